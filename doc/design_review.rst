@@ -1,0 +1,218 @@
+Bequia-TSO design review
+========================
+
+The specification was reviewed before any design work by working concrete cases through it and
+recomputing its budgets. Each fault below was shown with a failing case and is fixed in the
+specification. The first thirteen rows come from the first review, rows 14 to 18 from a second
+review of the revised specification, and rows 19 to 22 from working the revised pipeline timing,
+the header-end wait and the ring handshake cycle by cycle. The covering test is a bench run
+(``+test=`` name), one of the project's own scripts, or a flow run in the run table. Its status
+reads "planned" until that run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - With the 54-byte header as its own fragment and the payload starting at lane 1, segment 1
+       ends at byte 2,949, whose dense beat (bytes 2,944 to 2,975) completes only with the next
+       input beat. The turnaround was 11 cycles, and unbounded if the DMA engine pauses between
+       fragments.
+     - High
+     - The checksum tree sums each accepted input beat under its keep mask, pairing bytes by
+       frame offset. The packer writes a partial dense beat at each segment end and writes it
+       again when it fills.
+     - ``turnaround``, with odd fragment offsets and gaps between fragments, at most 10 cycles on
+       every segment
+     - planned
+   * - 2
+     - The segment sum was folded before the FIFO write, so the segmenter saw it one cycle late
+       and the turnaround came to 11 cycles.
+     - High
+     - The sum FIFO takes the unfolded 32-bit sum at the accumulate edge, with a bypass when
+       empty, and folding moves to the finish stages. The checksum is ready for a beat that leaves
+       at a+7.
+     - ``turnaround``, and the turnaround check of every bench run with the egress idle and
+       ``m_axis_tready`` high
+     - planned
+   * - 3
+     - With a ``gso_size`` of 16, one beat holds three segment pieces, but the tree forms only two
+       masked sums a beat, so the segment checksums are wrong.
+     - High
+     - A ``gso_size`` below 64 is dropped and counted (code 3), so a beat holds at most one cut.
+     - ``errors`` (``gso_size`` 63), ``headers`` (``gso_size`` 64, checked against the model)
+     - planned
+   * - 4
+     - ``hdr_len`` was trusted as the header length. A 66-byte header with ``hdr_len`` 128
+       replicated 62 payload bytes into every segment with wrong sequence numbers, and
+       ``hdr_len`` 200 dropped a valid frame.
+     - High
+     - The cut, the template length and the summed region come from the parsed header end.
+       ``hdr_len`` is ignored, and a parsed header over 128 bytes is dropped (code 6).
+     - ``headers`` (``hdr_len`` 128 and 200 on a 66-byte header)
+     - planned
+   * - 5
+     - A core reset alone in mid-frame paired every later frame with the wrong descriptor,
+       because the DMA engine resumed the old frame's tail, and the MAC saw a frame without
+       ``tlast``.
+     - High
+     - ``rst_n`` also resets the DMA engine's and the MAC's side of the three links, so both
+       streams restart at a frame boundary. The testbench resets its stream models with it.
+     - ``reset_core`` (``rst_n`` alone in mid-frame, the frames after it, and a transfer in the
+       first cycle after reset ends)
+     - planned
+   * - 6
+     - A ring read returned cleared data as good. The core side acknowledged at 0 ns, ``rst_n``
+       fell at 1.0 ns and cleared the held data at 3.6 ns, and the ring side used the data at
+       8.5 ns, before the core-reset indication reached it at 12.5 ns.
+     - High
+     - The core side of the handshake is reset only by the synchronized ring reset, and it
+       answers with the error flag while the core is in reset.
+     - ``reset_core`` (``rst_n`` asserted in each cycle of a ring read and a ring write, every
+       response checked)
+     - planned
+   * - 7
+     - A 1,024-flop context behind one clock gate lands about 130 to 160 ps after ungated flops,
+       against 80 ps of skew.
+     - High
+     - A gate drives at most 32 flops, gates stand at the leaf level of the tree, and the gated
+       nets are listed for the tree builder.
+     - Own clock tree script (skew and insertion over every register and macro clock pin, at
+       every corner)
+     - planned
+   * - 8
+     - Row A's clock pins sat 84 to 94 um up a flop-free channel at 25 fF each, giving 72 to 83 ps
+       of slew against 60 ps and 366 to 371 ps of insertion against 350 ps.
+     - Medium
+     - Row A of the banks and templates is flipped north-south, so the clock pins meet
+       mid-channel beside a clock buffer, hung at the mean register latency.
+     - Own clock tree script (slew at every macro clock pin, insertion at every corner)
+     - planned
+   * - 9
+     - B0 removes 38 ps. One 256-lane path group with that shortfall already touches about 1,280
+       of the 2,000 cells that 4% allows, and an A0 above 24% SLVT leaves no room under the 28%
+       cap.
+     - Medium
+     - The A0 flow repairs to a setup margin of 40 ps and keeps SLVT at or under 24%.
+     - Run table (placed and routed slack against 870 ps and the SLVT share of each run)
+     - planned
+   * - 10
+     - 200 um of macros plus five channels sized for their nets and halos came to about 108 um of
+       the 100 um left in the north row.
+     - Medium
+     - The template read buses run south over the templates on M5 to M7 to the contexts below,
+       and each channel has a set width (banks about 14 um, templates about 8 um).
+     - Floorplan run (congestion map and global-route overflow in the run table)
+     - planned
+   * - 11
+     - A UDP frame whose sum folds to 0xFFFF got a checksum of 0x0000, which means no checksum.
+     - Medium
+     - An inserted TCP or plain checksum of 0x0000 is sent as 0xFFFF.
+     - ``plain`` (a UDP frame built to fold to zero)
+     - planned
+   * - 12
+     - The 64 KB figure's 54-byte header did not match its MSS of 1,448, which usually comes with
+       TCP timestamps and a 66-byte header.
+     - Medium
+     - The bound of 2,200 stays on the 54-byte frame, and the 66-byte burst is measured as a
+       second figure with a bound of 2,230.
+     - ``workload`` (prints both figures)
+     - planned
+   * - 13
+     - A ready register still at 1 accepted a transfer in the cycle in which all flops reset, and
+       gated registers got no clock to reset.
+     - Medium
+     - Each ready is ANDed with the inverse of the synchronized reset (either stage), and the
+       reset is ORed into every clock gate enable.
+     - Own four-state reset simulation, ``reset_core`` (a transfer offered in the cycle reset
+       takes effect)
+     - planned
+   * - 14
+     - With the header delivered in 1-byte beats, the first four input beats hold only 4 bytes,
+       so lane sums held for those beats cannot remove the header and segment 0's checksum is
+       wrong.
+     - High
+     - GSO segment 0 is summed from byte 0 and the header part is removed by the constant A0.
+       Input at offsets of 118 bytes or more waits for the parsed header end.
+     - ``headers`` (a header in 1-byte beats)
+     - planned
+   * - 15
+     - With a 54-byte header and a ``gso_size`` of 64, a 190-byte frame has its cut at byte 182
+       and its end at byte 190 in one beat (bytes 160 to 189), which needs two FIFO entries in
+       one cycle from a pipeline that never stalls.
+     - High
+     - The info and sum FIFOs take two entries a cycle, and the ingress accepts a beat only while
+       both have at least 8 free entries, room for two from every beat in the pipeline.
+     - ``headers``, ``random``
+     - planned
+   * - 16
+     - A GSO frame of 60 bytes with a parsed 66-byte header has a negative payload, and a frame
+       with no payload has no segment, so its slot is never released.
+     - Medium
+     - A GSO frame shorter than its parsed header is dropped and counted (code 7). A frame with no
+       payload is one header-only segment with one sum.
+     - ``errors`` (code 7), ``headers`` (no payload)
+     - planned
+   * - 17
+     - Loading segment 0's context by writing the template and reading it back through the
+       macros adds three edges, so the checksum beat of a segment with a one-beat payload leaves
+       after a+10.
+     - High
+     - The context loads segment 0's header and record from the parser bypass, and the
+       turnaround is measured on one-beat payloads too.
+     - ``turnaround`` (one-beat payloads)
+     - planned
+   * - 18
+     - With two requests in flight, a response with HOP 0 reaching another node reads as a
+       request for that node unless it is marked, and a node sending its response can meet a
+       forwarded message.
+     - Medium
+     - The master keeps one request outstanding on the whole ring. Responses are marked by RESP
+       and forwarded unchanged. A message that arrives while a node sends its response is lost.
+     - ``ring``
+     - planned
+   * - 19
+     - A beat holding bytes 90 to 121 of a frame with two VLAN tags and 40 bytes of IPv4 options
+       carries the TCP data offset (byte 94) and reaches offset 118. If the whole input register
+       waits for the header end, the parser never receives byte 94 and the ingress hangs.
+     - High
+     - Only the checksum tree waits for the header end. The packer takes every beat as it
+       arrives, so the parser always receives the bytes it needs.
+     - ``headers`` (that beat layout)
+     - planned
+   * - 20
+     - Segment 0 of an IPv4 frame with two VLAN tags and 40 bytes of options (l4 = 82, H = 102,
+       checksum in output beat 3) and 10 payload bytes, in dense beats, ends in the beat that
+       completes the parse. With the early report 2 edges after the packer's beat, the first
+       command is registered at a+4 and the checksum beat leaves at a+11.
+     - High
+     - The parser registers its early report one edge after the packer presents the beat that
+       completes the parse. The first command is registered at a+3 and the beat leaves at a+10.
+     - ``turnaround`` (that shape, one-beat payload)
+     - planned
+   * - 21
+     - The same header with 20 payload bytes (a 122-byte frame) puts bytes 96 to 121 in the last
+       beat, which reaches offset 118. With a wait on every beat from offset 118, the beat is
+       summed only after the header end is known, the first command moves to a+4 and the
+       checksum beat leaves at a+11.
+     - High
+     - The tree waits only on a beat that can hold the first cut, from offset 54 + ``gso_size``
+       before l4 is known and l4 + 20 + ``gso_size`` after (166 here), so this beat does not
+       wait.
+     - ``turnaround`` (that shape)
+     - planned
+   * - 22
+     - On a one-node ring, a request sent right after the previous response reaches the node
+       while the previous acknowledge is still high, because REQ takes 2 to 3 ``clk`` cycles to
+       fall at the core side and ACK 2 to 3 ``ring_clk`` cycles to fall at the ring side. A node
+       that raised the new REQ at once would take the old acknowledge and data as its answer.
+     - Medium
+     - The node holds the new request and raises REQ only after it has seen ACK low.
+     - ``ring`` (back-to-back requests)
+     - planned

@@ -1,0 +1,268 @@
+Bequia-TSO integration notes
+============================
+
+Bequia-TSO is a hardened flat block (top module ``tso_top``) for the DPU's host-emulation tile. It
+sits between the virtqueue DMA engine and the port MAC, and the chip carries two instances, one
+for each 200G port. The ports, the processing rules and the register map are specified in
+*Bequia-TSO interface*, and the design, floorplan and clocking in *Bequia-TSO specification*.
+These notes collect what you need to place the block in the chip.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 48
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Notes
+   * - ``clk``
+     - 909 ps for A0, 870 ps for B0
+     - 10 ns
+     - Core clock of the descriptor link and both streams. Enters at the southwest corner, where
+       the tile spine drops it next to the DMA engine. Insertion delay at most 350 ps and skew at
+       most 80 ps inside the block.
+   * - ``ring_clk``
+     - 4 ns
+     - 10 ns
+     - Register ring clock, asynchronous to ``clk``. Enters on the south edge with the ring pins.
+
+The two clocks have no phase relation, and you need not align them. Only the request and
+acknowledge of the register access handshake cross between them, each through a two-flop
+synchronizer, with held address, data and read data. The clock root is frozen from A0 on, so B0
+uses the same clock entry.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Reset
+     - Minimum length
+     - Notes
+   * - ``rst_n``
+     - 8 ``clk`` cycles, with ``clk`` running
+     - Active low, asynchronous, synchronized inside. Resets the core domain. It must also reset
+       the DMA engine's and the MAC's side of the descriptor link and both streams, so that both
+       streams restart at a frame boundary. The MAC must discard a frame that a reset cut short.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles, with both clocks running
+     - Active low, asynchronous, synchronized inside into both domains. Resets the ring node and
+       both sides of the register access handshake. Traffic continues.
+
+Either reset may be asserted alone, and the two may be released in any order. After ``rst_n``
+rises, ``desc_ready`` and ``s_axis_tready`` rise within 4 ``clk`` cycles. After ``ring_rst_n``
+rises, the node takes a request 4 ``ring_clk`` cycles later at the latest. In test
+(``scan_mode`` = 1) the reset synchronizers are bypassed and the reset pins act directly, so the
+tester holds both resets steady through shift.
+
+Port timing budgets
+-------------------
+
+Each budget is the share of the period that the logic outside the block may use, in both
+directions, measured from the mean clock arrival at the block's registers. The block meets hold
+with no external delay. Every input is assumed to be driven by ``BUFx4_ASAP7_75t_L``, and every
+output sees a load of 4 fF. Port registers sit within 5% of the period of the mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 18 18
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget outside the block
+   * - Descriptor link
+     - ``desc_valid``, ``desc_ready``, ``desc_data``
+     - ``clk``
+     - 35%
+   * - Payload stream
+     - ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tvalid``,
+       ``s_axis_tready``
+     - ``clk``
+     - 40%
+   * - MAC stream
+     - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``, ``m_axis_tvalid``,
+       ``m_axis_tready``
+     - ``clk``
+     - 50%
+   * - Register ring
+     - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     - 45%
+   * - Scan
+     - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (chain 7 on ``ring_clk``)
+     - ``clk``, ``ring_clk``
+     - 30%
+   * - Every port in shift mode
+     - All
+     - both at 10 ns
+     - 30%
+
+The ready outputs (``desc_ready``, ``s_axis_tready``) carry their interface's budget like the
+other ports of that interface. At 909 ps the descriptor link leaves the block 591 ps, the payload
+stream 545 ps and the MAC stream 455 ps of each cycle, and at 870 ps 566, 522 and 435 ps.
+
+Pins and supplies
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - ``desc_``, ``s_axis_``
+     - 421
+   * - East
+     - ``m_axis_``
+     - 291
+   * - South
+     - ``ring_``, ``scan_``
+     - 86
+   * - Southwest corner
+     - ``clk``, ``rst_n``
+     - 2
+
+Place the DMA engine on the west side and the MAC on the east. Signals use M1 to M7 inside the
+block. The block's supply pins are its M7 straps (VDD and VSS), which you connect from the chip
+grid above them. The outline is a rectangle of 2:1 with its long side east-west. Its size is
+entered here after the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Die, width x height (um)
+     - to be filled from the first synthesis
+   * - Core, width x height (um)
+     - to be filled from the first synthesis
+
+Power and IR drop
+-----------------
+
+Static IR drop inside the block is at most 3% on each rail, measured from the block's M7 supply
+pins. The chip grid's own drop to those pins adds to it, so the chip's budget must cover the sum
+of the two levels. The block's analysis uses these macro powers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - Power each
+     - Count
+     - Total
+   * - ``fakeram_256x64``
+     - 5 mW
+     - 16
+     - 80 mW
+   * - ``fakeram7_64x256``
+     - 8 mW
+     - 4
+     - 32 mW
+   * - ``fakeram7_64x28``
+     - 2 mW
+     - 3
+     - 6 mW
+   * - All macros
+     -
+     - 23
+     - 118 mW
+
+The macros stand along the north edge, so most of the block's current is drawn there. The
+standard-cell power is taken from the activity of the sustained workload run and is entered here
+once that run passes.
+
+Register ring
+-------------
+
+The block is one node of a daisy-chained register ring. Connect ``ring_in_valid`` and
+``ring_in_data`` to the previous node (or the master) and ``ring_out_valid`` and ``ring_out_data``
+to the next node. A request addressed to the node at position i after the master carries HOP = i,
+and each node forwards a request with HOP - 1 one ``ring_clk`` cycle later. HOP has 5 bits, so a
+ring can hold up to 32 nodes.
+
+The master must follow these rules:
+
+- Keep at most one request outstanding on the whole ring, and send the next request only after
+  the previous response has returned. A message that reaches a node while that node sends its
+  response is lost.
+- After releasing ``ring_rst_n``, wait 4 ``ring_clk`` cycles before sending a request.
+- Time out a request that gets no response and send it again. A ring reset during an access loses
+  the access, and every writable register can be written again safely.
+- Treat a response with ERR set as an access that was not performed. It comes from an address that
+  is not a register, or from a request that reached the block while its core domain was in reset.
+
+A response's first word leaves the node 5 or 6 ``ring_clk`` cycles after the request's first word
+arrived, plus one cycle for every node between the master and the node in each direction.
+
+Test
+----
+
+The block has 8 scan chains. Chains 0 to 6 belong to the ``clk`` domain and chain 7 to the
+``ring_clk`` domain, on ``scan_in[7:0]`` and ``scan_out[7:0]``. Shift runs at 100 MHz on both
+clocks. The chain lengths are entered here after scan stitching.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Signal
+     - Use
+   * - ``scan_mode``
+     - 1 throughout test. Bypasses the reset synchronizers, so ``rst_n`` and ``ring_rst_n`` act
+       directly. 0 in functional operation.
+   * - ``scan_en``
+     - Shift enable. Also the test enable of every clock gate, so gated flops shift. 0 in
+       functional operation.
+
+The scan flops (``SDFHx*``) shift from their inverting output, so a chain with an odd number of
+flops returns its pattern inverted. Take the inversion from the chain lengths when you build the
+patterns.
+
+Hand-off views
+--------------
+
+The Makefile builds these views from the final A0 and B0 databases. The B0 database comes from the
+ECO scripts on the routed A0 database, which are handed over with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - View
+     - Contents
+   * - GDS
+     - Final layout of A0 and B0.
+   * - LEF
+     - Abstract with the outline, pins, supply pins and routing blockages.
+   * - Liberty
+     - Timing model of the block for each stepping at the sign-off corners.
+   * - Netlist
+     - Final Verilog netlist of A0 and B0, with the scan chains stitched.
+   * - SPEF
+     - Extracted parasitics of the final layouts.
+   * - SDC
+     - The block's constraints, functional mode and scan shift mode.
+
+Estimates
+---------
+
+The kit's SRAM macros have typical timing views only, and sign-off applies a 10% derate to them
+at every corner. Every figure that rests on those views is an estimate:
+
+- The macros' clock-to-output of 218 ps and setup and hold of 50 ps.
+- Slack, hold repair and insertion delay on every path that starts or ends at a macro pin,
+  including the macro clock pins.
+- The Liberty model's arcs and the port timing of the block wherever they pass through a macro.
+
+The macro powers above are the specification's figures and do not come from the views.

@@ -1,0 +1,877 @@
+Bequia-TSO specification
+========================
+
+Bequia-TSO is the transmit checksum and segmentation offload engine of the DPU's host-emulation
+tile. It sits between the virtqueue DMA engine and the port MAC, and the chip carries two of them,
+one for each 200G port. For every virtio-net transmit packet the engine inserts the checksum that
+the driver asked for, and it cuts TCP sends larger than the MSS into segments with rewritten
+headers (GSO). Without GSO it only inserts the checksum.
+
+The block is built in ASAP7 as one flat level named ``tso`` with the top module ``tso_top``. It
+holds about 50,000 cells and 23 SRAM macros. The A0 stepping runs at 1.10 GHz (909 ps). The B0
+stepping runs at 1.15 GHz (870 ps) after timing ECO rounds on the routed A0 database, which keep
+the netlist function, the macro placement, the pins and the clock root of A0.
+
+Everything that you can observe at the ports and registers, including the outcome for every
+input, is specified in *Bequia-TSO interface*. This document describes how the block meets those
+rules, and how it is floorplanned and clocked.
+
+Data flow
+---------
+
+A 128-bit valid/ready descriptor link brings each packet's 12-byte virtio-net header and its
+length. The frame follows on a 256-bit AXI4-Stream as gathered fragments with byte keeps, and it
+leaves on a 256-bit AXI4-Stream to the MAC, packed from lane 0. The engine sustains one beat per
+cycle in both directions.
+
+Each accepted input beat is held in the input register (a two-entry FIFO) and has two consumers.
+The checksum tree sums the beat itself under its keep mask, so a segment's sum never waits for
+bytes of a later input beat. The packer compacts the fragment bytes into dense 32-byte beats in
+frame byte order. Its beats go to the write queue of the payload buffer, and the first four of
+each frame also go to the header parser.
+
+The parser finds Ethernet (with up to two VLAN tags), IPv4 (with options) or IPv6, and TCP. It
+writes the frame's header template and its parsed record, and it hands both to the segmenter
+directly (the parser bypass) for the frame's first segment. The checksum unit splits the running
+sum at segment boundaries and pushes one sum per segment. The segmenter schedules the segments
+and owns the header rewrite contexts. A context loads a segment's template and record, rewrites
+the header fields, and forms the final checksum when the segment's payload sum arrives. The
+egress realigner reads the payload from the buffer, merges it with the header bytes from the
+context, inserts the checksum, and hands the beats to the egress register on ``m_axis_``.
+
+A segment leaves only when all of its payload is in the buffer and its sum is known. A segment is
+at most 9,216 bytes with its header, which always fits the 32 KB buffer, so store-and-forward
+cannot deadlock.
+
+Units
+-----
+
+The planned cell counts are those used to size the block. The synthesized counts are entered
+after the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 44 10 10
+
+   * - Unit
+     - Module
+     - Job
+     - Planned cells
+     - First synthesis
+   * - Descriptor ingress
+     - ``tso_desc_in``
+     - Accepts and checks descriptors and assigns a packet slot (0 to 63).
+     - 1,500
+     - to be filled from the first synthesis
+   * - Ingress realigner
+     - ``tso_pack``
+     - Compacts fragment bytes into dense 32-byte beats in frame byte order.
+     - 5,000
+     - to be filled from the first synthesis
+   * - Header parser
+     - ``tso_parser``
+     - Finds the Ethernet, IP and TCP headers, writes the template and the parsed record.
+     - 4,000
+     - to be filled from the first synthesis
+   * - Checksum unit
+     - ``tso_csum``
+     - Sums each input beat in a ones'-complement tree, splits it at segment boundaries, keeps
+       the running segment sum and the info and sum FIFOs.
+     - 3,500
+     - to be filled from the first synthesis
+   * - Payload buffer
+     - ``tso_buffer``
+     - Sixteen bank wrappers, the write queue, bank-group arbitration and free space.
+     - 3,000
+     - to be filled from the first synthesis
+   * - Segmenter
+     - ``tso_segmenter``
+     - Schedules segments, owns the header rewrite contexts, forms the final checksum.
+     - 3,000
+     - to be filled from the first synthesis
+   * - Header rewrite context
+     - ``tso_hdr_context`` (``HEADER_CONTEXTS`` copies)
+     - Holds one segment's 128-byte header and rewrites the sequence number, the lengths, the
+       IPv4 ID and header checksum, FIN, PSH and CWR, and the pseudo-header sum.
+     - 7,500 each
+     - to be filled from the first synthesis
+   * - Egress realigner
+     - ``tso_unpack``
+     - The 32-byte crossbar from the banks. Merges header and payload bytes and inserts the
+       checksum.
+     - 8,000
+     - to be filled from the first synthesis
+   * - Egress
+     - ``tso_egress``
+     - Output register and skid buffer on ``m_axis_``.
+     - 1,000
+     - to be filled from the first synthesis
+   * - Register ring node
+     - ``tso_ring_node``
+     - The ring protocol in the ``ring_clk`` domain.
+     - 1,000
+     - to be filled from the first synthesis
+   * - Registers
+     - ``tso_regs``
+     - Control, status and counters in the core domain, and the core side of the register
+       access handshake.
+     - 2,500
+     - to be filled from the first synthesis
+   * - Wrappers
+     - ``tso_sram_256x64``, ``tso_sram_64x256``, ``tso_sram_64x28``, ``tso_clock_gate``,
+       ``tso_sync``, ``tso_reset_sync``
+     - One kit cell or macro each.
+     -
+     - to be filled from the first synthesis
+   * - Total
+     -
+     - With two contexts.
+     - about 48,000
+     - to be filled from the first synthesis
+
+Sizing of the header contexts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``HEADER_CONTEXTS`` sets the number of header rewrite contexts, from 1 to 3, and moves the size
+more than any other choice. Two contexts let one segment's header be prepared while the previous
+segment is sent. With one context, every segment shorter than 256 bytes costs a bubble.
+
+After the first synthesis, take the synthesized count without contexts and the count of one
+context, and set ``HEADER_CONTEXTS`` to the value from 1 to 3 whose total comes nearest to 50,000
+cells. With the planned counts (32,500 without contexts and 7,500 for each), the totals are
+40,000, 47,500 and 55,000, so two contexts are planned. On a tie, take the larger value, because
+it removes bubbles.
+
+Pipeline
+--------
+
+Cycles are counted as ``clk`` edges. Let edge *a* be the ``s_axis_`` handshake of a beat, which
+loads the beat into the input FIFO. When the beat is consumed from the FIFO head in the next
+cycle, the units see it at these edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event
+   * - a
+     - The beat enters the input FIFO (the input register).
+   * - a+1
+     - Tree stage 1 is registered, and the segment info entry of a segment end in this beat is
+       written. The packer registers its write requests and the rotated beat for the parser.
+   * - a+2
+     - Tree stage 2 is registered. With an empty write queue and no read on the bank group, the
+       buffer performs the write.
+   * - a+3
+     - The accumulator is updated, and the unfolded sum of a finished segment is written to the
+       sum FIFO, or passed to the segmenter when the FIFO is empty.
+
+The checksum pipeline never stalls once a beat is consumed. A segment's sum is written exactly
+2 edges after its info entry.
+
+The segmenter issues one command per output beat. From a command at edge *E*, the buffer read
+takes place at E+1, the read data are registered at E+2, the merged beat enters the egress output
+register at E+3, and it handshakes on ``m_axis_`` at E+4 when ``m_axis_tready`` is high. The
+segmenter starts a segment once its record is known, its info entry is present, its commit token
+is present or being produced in that cycle, the previous segment's last command has been issued,
+and the egress has credit. It does not wait for the sum. The finish stages have the checksum
+ready before the beat that holds it is merged. Once a segment's first beat is issued, its beats
+are issued on consecutive cycles while credit allows, and credit runs out in the middle of a
+segment only when ``m_axis_tready`` is low.
+
+Segment turnaround
+~~~~~~~~~~~~~~~~~~
+
+The header beat that holds a segment's TCP checksum must leave at most 10 cycles after the
+segment's last payload beat is accepted, that is at edge a+10 at the latest, for every supported
+header shape. The limit applies with the egress idle and ``m_axis_tready`` held high.
+
+Two paths lead to that beat. The checksum itself passes these stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Edge
+     - Stage
+     - Work
+   * - a
+     - Input register
+     - The last payload beat enters the input FIFO.
+   * - a+1
+     - Tree, first half
+     - Lane pairs summed under the keep mask. The info entry is written.
+   * - a+2
+     - Tree, second half
+     - Two masked sums, lanes before and after the cut.
+   * - a+3
+     - Accumulate
+     - One 32-bit add. The unfolded sum enters the sum FIFO or its bypass.
+   * - a+4
+     - Finish, combine
+     - Fold to 16 bits, swap for an odd start, add the segment's constant and rewritten words.
+   * - a+5
+     - Finish, fold
+     - Fold and complement, and 0x0000 becomes 0xFFFF.
+   * - a+6
+     - Egress, merge
+     - The checksum is merged into the beat in the egress output register.
+   * - a+7
+     - Egress, output
+     - The beat handshakes on ``m_axis_``.
+
+The checksum alone would let the beat leave at a+7. The command path usually decides. The TCP
+checksum lies at byte l4 + 16, which is byte 50 for the smallest header and byte 98 for the
+largest l4 (82), so it falls in output beat *j* = 1, 2 or 3. Beat *j* leaves at E+4+j.
+
+For segments after the first, the info entry is written at a+1 and the commit token is produced
+by the buffer write at a+2, so the first command is registered at E = a+2 and beat *j* leaves at
+a+6+j.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Checksum in output beat
+     - Checksum ready for
+     - Command path
+     - Beat leaves
+   * - 1
+     - a+7
+     - a+7
+     - a+7
+   * - 2
+     - a+7
+     - a+8
+     - a+8
+   * - 3
+     - a+7
+     - a+9
+     - a+9
+
+A beat that is accepted while the input FIFO still holds another beat is consumed one cycle
+late. After any wait at the tree this delay can persist while the input runs without a gap, and
+the table's spare cycles cover it (a+10 for beat 3).
+
+For the frame's first segment (segment 0) the context loads the header and record from the parser
+bypass, so that the macro round trip is saved. Let edge a' be the handshake of the input beat that
+completes the parse, which is the beat that holds byte H - 1. The packer presents it at a'+1. The
+parser registers its early report (every record field except A0, K1 and K2) at a'+2, and the full
+record with the header follows at a'+3. The first command is then registered at
+E = max(a+2, a'+3), and beat *j* leaves at max(a+6+j, a'+7+j). It leaves one cycle later when
+segment 0's last beat waits at the tree for the header end (see `Which bytes are summed`_). Because
+a is never earlier than a', the first figure is a+10 at most. The beat that completes the parse
+waits only when the TCP header is 56 bytes or longer, which puts the checksum in beat 1 or 2, so a
+wait keeps the limit too. The context has the three edges from a'+3 to a'+6 to rewrite beat 0.
+
+The cases that reach the limit are the ones in which segment 0's last payload byte lies in the
+beat that completes the parse, so the turnaround must also be tested on one-beat payloads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Shape
+     - Checksum beat leaves
+   * - IPv4 with two VLAN tags and 40 bytes of options (l4 = 82, checksum in beat 3), segment 0
+       ending in the beat that holds byte H - 1
+     - a+10
+   * - Checksum in beat 2 and a TCP header of 56 bytes or more, segment 0 ending in the beat
+       that holds byte H - 1 and that beat waiting at the tree for the header end
+     - a+10
+
+These rules follow from the derivation and must hold in the RTL:
+
+- The parser registers its early report one edge after the packer presents the beat that
+  completes the parse. One more edge puts the first case above at a+11.
+- Only the checksum tree waits for the header end, and only on a beat that can hold the first
+  cut (see `Which bytes are summed`_). A wait on every beat from offset 118 puts the first case
+  above at a+11 when its frame extends past offset 118.
+
+Throughput
+~~~~~~~~~~
+
+The workload run sends two 64 KB TCP sends with a ``gso_size`` of 1,448. Each frame's header is
+its own fragment, starting at lane 0, and the payload follows in 4 KB fragments that start at an
+odd lane (lane 1 in the counts below). A 4 KB fragment that starts at lane 1 takes 129 input
+beats. Each figure counts the cycles from the descriptor handshake to the handshake of the
+frame's last output beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - 54-byte header (``gso64k_cycles``)
+     - 66-byte header with TCP timestamps (``gso64k_ts_cycles``)
+   * - Frame length
+     - 65,536 bytes
+     - 65,226 bytes
+   * - Payload
+     - 65,482 bytes
+     - 65,160 bytes
+   * - Segments
+     - 46 (45 of 1,448 bytes and one of 322)
+     - 45 of 1,448 bytes
+   * - Output beats of a full segment
+     - 1,502 bytes, 47 beats
+     - 1,514 bytes, 48 beats
+   * - Output beats of the last segment
+     - 376 bytes, 12 beats
+     - 48 beats
+   * - Output beats in total
+     - 45 x 47 + 12 = 2,127
+     - 45 x 48 = 2,160
+   * - Input beats in total
+     - 2 + 15 x 129 + 127 = 2,064
+     - 3 + 15 x 129 + 117 = 2,055
+   * - Input beats until segment 0 is complete
+     - 2 + 46 = 48
+     - 3 + 46 = 49
+   * - Estimated cycles (segment 0, turnaround, output beats)
+     - about 48 + 10 + 2,127 = 2,185
+     - about 49 + 10 + 2,160 = 2,219
+   * - Bound
+     - 2,200
+     - 2,230
+
+The send is bound by the output. A segment takes 1,448 / 32 = 45.25 input beats. The 16 fragment
+starts add one beat each over the frame (0.35 a segment), and the bank conflict of each segment
+costs about one input cycle, so a segment takes about 46.6 input cycles against 47 or 48 output
+beats. The input therefore stays ahead once segment 0 has left, and the output runs without a
+bubble. Neither frame waits for the header end, because its first cut lies far past the parse.
+
+Checksum method
+---------------
+
+Checksums are Internet ones'-complement sums of 16-bit big-endian words. The IPv4, UDP and
+Ethernet header layouts and the checksum method agree with the thesis "Utilizando SNMP para
+Asserções em Hardware", sections 5.1.1 (IP), 5.1.2 (UDP) and 6.1 (checksum), which serves as a
+cross-check for the reference model.
+
+The tree pairs bytes by their absolute frame offset. A byte at an even offset is the high byte of
+its word and a byte at an odd offset the low byte, whichever lane it arrives in. The tree is
+pipelined over two stages and forms two masked sums a beat, for the lanes before a cut and the
+lanes from it. The running segment sum is an unfolded 32-bit accumulator, so the single-cycle loop
+is one 32-bit add. The longest region that is ever summed is 65,557 bytes (32,779 words), whose
+sum stays below 2^32. Each finished segment pushes its unfolded sum (``cs_sum``) into a 32-entry
+flop FIFO. Folding, the odd-start swap and the complement happen in the finish stages.
+
+Which bytes are summed
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Frame or segment
+     - Summed region
+   * - GSO frame, segment 0
+     - From byte 0 to the end of segment 0, header included.
+   * - GSO frame, segment k of 1 or more
+     - Its payload, from the cut at H + k * ``gso_size``.
+   * - Plain frame with NEEDS_CSUM
+     - From ``csum_start`` to the frame end, with the checksum field's contents.
+   * - Plain frame without NEEDS_CSUM
+     - Any bytes, in one entry at the frame end (unused).
+   * - Frame dropped by the parser
+     - One entry at the end of the forwarded bytes (unused).
+
+H is the parsed header end, l4 plus four times the TCP data offset. The virtio ``hdr_len`` is
+only a hint and never sets a cut. Bytes beyond the descriptor's length are never forwarded.
+
+Segment 0 is summed from byte 0 because the tree does not know H while the first beats pass. The
+Ethernet and IP header bytes are removed again by the constant A0, and the TCP header bytes stay
+in the sum, where they belong. A header that arrives in many small beats therefore needs no held
+lane sums. Only the first cut, at H + ``gso_size``, needs H. Because H is at least 54 and
+``gso_size`` at least 64, no cut lies below offset 118. The tree waits for H only on a beat that
+reaches the lowest offset at which the first cut can lie, which is 54 + ``gso_size`` (118 for the
+smallest ``gso_size``) before the parser has found l4, and l4 + 20 + ``gso_size`` after. The beat
+that completes the parse can hold no cut, because every cut lies at least 64 bytes past H, and it
+waits only when the TCP header is 56 bytes or longer.
+
+Only the tree waits. The packer takes every beat as it arrives, so the parser always receives the
+bytes it needs. A beat such as bytes 90 to 121 of a frame with two VLAN tags and 40 bytes of IPv4
+options holds the TCP data offset (byte 94) and reaches offset 118, and if the whole input
+register waited for H the frame would never be parsed.
+
+Because ``gso_size`` is at least 64, a 32-byte beat holds at most one cut, and it can also hold the
+frame end. The info and sum FIFOs therefore take two entries a cycle. The ingress accepts a beat
+only while both FIFOs have at least 8 free entries, which keeps room for two entries from every
+beat still in the pipeline.
+
+A GSO frame shorter than its parsed header (H greater than the length, or ``tlast`` before byte
+H) is dropped and counted. A GSO frame with no payload is one header-only segment with one sum.
+
+Constants
+~~~~~~~~~
+
+The parser computes three 16-bit constants into each GSO record. In ones'-complement arithmetic,
+where + is the end-around add and -x is ~x:
+
+- A0 = -S[0, l4) - Lt + Ls_0 - fw + fw_0
+- K1 = the sum of the TCP header words in [l4, H) except the two sequence words (l4 + 4 and
+  l4 + 6) and fw, with the driver's seed at l4 + 16 included, - Lt
+- K2 = the sum of the IPv4 header words except the total length (l3 + 2), the ID (l3 + 4) and the
+  checksum (l3 + 10)
+
+S[x, y) is the sum of frame bytes x to y - 1 as words at even offsets. Lt = len - l4 is the
+unsegmented TCP length, and Ls_k = (H - l4) + L_k is the TCP length of segment k with L_k payload
+bytes. fw is the received word at l4 + 12 (data offset and flags), and fw_k its rewritten value
+for segment k. The driver seeds the TCP checksum field with the folded pseudo-header sum over Lt,
+as Linux does, and the constants replace Lt by the segment's own length.
+
+The finish stages form these results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Checksum
+     - Value
+   * - TCP, segment 0
+     - ~fold(A0 + cs_sum_0)
+   * - TCP, segment k of 1 or more
+     - ~fold(K1 + seq_k high word + seq_k low word + fw_k + Ls_k + pay_k)
+   * - IPv4 header, segment k
+     - ~fold(K2 + total length_k + ID_k)
+   * - Plain frame
+     - ~fold(cs_sum), with the folded sum byte-swapped first when ``csum_start`` is odd
+
+pay_k is fold(cs_sum_k), byte-swapped when k * ``gso_size`` is odd. H is always even (l3, 4 * IHL,
+40 and 4 * doff are even), so segment k starts at an odd offset exactly when k * ``gso_size`` is
+odd, and a sum weighted by absolute offset is then the byte swap of the segment's own sum. A TCP
+or plain checksum of 0x0000 is sent as 0xFFFF, as Linux does, because a zero UDP checksum means
+that there is none. The IPv4 header checksum is sent as computed.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 10 46
+
+   * - Use
+     - Macro
+     - Count
+     - Organisation
+   * - Payload buffer, 32 KB
+     - ``fakeram_256x64`` (16.72 x 42.0 um)
+     - 16
+     - 4 bank groups of 4 banks. A group stores one 256-bit beat. Beat address a (0 to 1023)
+       lies in group a mod 4, row a / 4.
+   * - Header templates
+     - ``fakeram7_64x256`` (33.25 x 46.8 um)
+     - 4
+     - Macro i holds beat i (bytes 32i to 32i + 31) of the template of slot s, at address s.
+   * - Parsed records
+     - ``fakeram7_64x28`` (14.63 x 6.0 um)
+     - 3
+     - One 84-bit record a slot, spread over the three macros.
+
+Every macro is single-port, so each bank group takes one access a cycle. Each frame starts at a
+fresh beat address. When a write and a read want the same group in one cycle, the read is
+performed, because a frame in flight cannot gap, and the write waits in its queue. The queue holds
+at least 8 entries and performs writes in order. This recurs about once per segment and costs
+only input cycles, which the output-bound send can spare. The packer writes its partial dense beat
+at each segment end at once, and writes the whole beat again when it fills, because the banks
+have no byte mask.
+
+The parser writes all four template macros of a slot in one cycle and the record of a slot in one
+cycle. These writes have priority and always happen at the next edge. Records are written in slot
+order, one for every frame that got a slot, plain frames included. A read that meets such a write
+waits one cycle.
+
+The macros read before they write. Their read data appear after the clock edge and are registered
+in the next cycle before any logic, and a wrapper never relies on the read data holding while the
+macro is not enabled. The kit gives the macros typical timing only. Their clock-to-output of
+218 ps and setup and hold of 50 ps each are estimates, and sign-off applies a 10% derate to them.
+Expect hold buffers on every macro input.
+
+Record format
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 0
+     - gso
+   * - 1
+     - drop (parse drop). The segmenter skips the frame, pops its entries and releases its beats
+       and slot.
+   * - 2
+     - needs_csum (plain frames)
+   * - 3
+     - v6
+   * - 5:4
+     - Number of VLAN tags (l3 = 14 + 4 * tags)
+   * - 9:6
+     - IHL (IPv4, 0 for IPv6)
+   * - 13:10
+     - TCP data offset (doff)
+   * - 27:14
+     - ``gso_size`` for a GSO frame, the insert position ``csum_start`` + ``csum_offset`` for a
+       plain frame
+   * - 28
+     - Bit 0 of ``csum_start`` for a plain frame (the sum must be byte-swapped)
+   * - 44:29
+     - A0 (GSO)
+   * - 60:45
+     - K1 (GSO)
+   * - 76:61
+     - K2 (GSO, IPv4)
+   * - 83:77
+     - Zero
+
+From the record, l4 = l3 + 40 for IPv6 and l3 + 4 * IHL for IPv4, and H = l4 + 4 * doff.
+
+Flow control
+------------
+
+The ingress accepts an input beat only while all of these hold:
+
+- The buffer has at least 2 free beat addresses (1024 less the addresses allocated and not yet
+  released, a frame's partial beat included).
+- The info and sum FIFOs both have at least 8 free entries.
+- The buffer's write queue has at least 4 free entries.
+
+A descriptor is accepted only while a packet slot is free and ENABLE is set. Slots are released in
+order as frames finish. Each of these stalls holds ``s_axis_tready`` low. The output
+never gaps within a segment, because a segment starts only when all of its payload is in the
+buffer.
+
+Errors and drops
+----------------
+
+A descriptor that fails a check, and a GSO frame whose parse fails, are dropped whole. The frame's
+beats are accepted and discarded up to ``tlast``, the drop is counted, and its reason is kept.
+The check order, the codes and the counters are listed under Processing rules in
+*Bequia-TSO interface*. If ``tlast`` and the descriptor's length disagree, the segments already
+complete stand, the rest of the frame is discarded up to ``tlast``, and the event is counted as a
+length error. A frame counted as a drop is never also counted as a length error.
+
+The limits have these reasons:
+
+- A plain frame, and each GSO segment with its header, is at most 9,216 bytes, so one segment
+  always fits the 32 KB buffer (codes 1 and 8).
+- A GSO frame is at most 65,535 bytes of IP packet plus its link header of up to 22 bytes (two
+  VLAN tags), 65,557 bytes in all (codes 1 and 8).
+- ``gso_size`` must be at least 64, so that a beat holds at most one cut (code 3).
+- The parsed header must fit the 128-byte template (code 6), and the frame must hold it (code 7).
+- UDP segmentation (``gso_type`` UDP and UDP_L4) is not supported (code 4), and a GSO frame must
+  carry NEEDS_CSUM (code 2), because its checksum is always inserted.
+- A GSO frame must parse as the IPv4 or IPv6 TCP frame that its ``gso_type`` names (code 5), and a
+  plain frame's checksum field must lie inside the frame (code 9).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 14 20 20
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 909 ps (870 ps for B0)
+     - 10 ns
+     - 3% of the period
+     - 8 ps
+   * - ``ring_clk``
+     - 4 ns, asynchronous to ``clk``
+     - 10 ns
+     - 3% of the period
+     - 8 ps
+
+Every flop has a synchronous reset or, in the datapath, none, because ASAP7's scan flops have no
+asynchronous reset. Each reset enters through a ``tso_reset_sync`` of the domain that it resets.
+The three synchronizers bring ``rst_n`` into ``clk``, ``ring_rst_n`` into ``ring_clk``, and
+``ring_rst_n`` into ``clk`` for the core side of the register access handshake. A synchronizer has
+two flops and two outputs, ``rst`` (the second stage) and ``rst_any`` (either stage).
+``scan_mode`` bypasses both stages, so that the reset pins act directly in test.
+
+``desc_ready`` and ``s_axis_tready`` are each their register ANDed with the inverse of the core
+domain's ``rst_any``. No port therefore accepts a transfer in the cycle in which reset takes effect,
+or while the logic behind it is in reset. The synchronized reset is ORed into the enable of every
+clock gate, so gated registers reset too.
+
+Effect of each reset
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Reset
+     - Clears
+     - Leaves untouched
+   * - ``rst_n`` alone
+     - Every core-domain flop except the core side of the register access handshake. This covers
+       the ingress, the pipeline, the FIFOs, the slots, the buffer pointers, the contexts, the
+       egress and all registers. Frames in flight are abandoned.
+     - The ring node and the core side of the handshake, which keeps answering requests with the
+       error flag set. The contents of the macros, which no pointer reaches after reset.
+   * - ``ring_rst_n`` alone
+     - The ring node and both sides of the register access handshake. An access in progress is
+       lost.
+     - All traffic and the core registers.
+   * - Both
+     - The union of the two. The order in which they are released is free.
+     -
+
+``rst_n`` is also the reset of the DMA engine's and the MAC's side of the descriptor link and
+the two streams, so after a core reset both streams restart at a frame boundary and the MAC
+discards a frame that the reset cut short.
+
+The core side of the handshake (its acknowledge, error flag, held read data and request
+synchronizer) is reset only by the ring reset synchronized into the core domain, never by
+``rst_n``. While the core domain is in reset it answers every request with the error flag set and
+read data 0 and performs no write. Held data therefore never change while the ring side samples
+them, and a core reset alone cannot hang or fool the ring. A ring reset alone clears both sides of
+the handshake, so no stale request is seen.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+An asynchronous edge can be missed by the first synchronizer stage once through metastability, so
+a reset is held by the first stage at most 2 edges after it is asserted. The second stage follows
+at the next edge, and the flops take their reset value at the edge after that, gated flops
+included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Step
+     - ``rst_n`` (``clk`` cycles)
+     - ``ring_rst_n`` (``ring_clk`` cycles)
+   * - First stage holds the reset, readies low
+     - 2
+     - 2
+   * - Second stage, ``rst`` high
+     - 1
+     - 1
+   * - Every flop of the domain reset
+     - 1
+     - 1
+   * - Sum
+     - 4
+     - 4
+   * - Specified minimum
+     - 8
+     - 4
+
+``rst_n`` must be held low for at least 8 ``clk`` cycles with ``clk`` running, which keeps 4 cycles
+of margin over the sequence. No handshake has to be cleared by it, because the core side of the
+register access handshake does not take it.
+
+``ring_rst_n`` must be held low for at least 4 ``ring_clk`` cycles with both clocks running. The
+same sequence in the core domain takes 4 ``clk`` cycles (3.6 ns), which fits in one ``ring_clk``
+cycle, so both sides of the handshake are in reset together. On release the core side leaves
+reset within 3 ``clk`` cycles and the ring side within 3 ``ring_clk`` cycles, so the core side is
+idle before the ring side can raise a new request.
+
+After ``rst_n`` rises, ``desc_ready`` and ``s_axis_tready`` rise within 4 ``clk`` cycles (up to
+3 edges for the synchronizer and one for the ready register). After ``ring_rst_n`` rises, the node
+takes a request 4 ``ring_clk`` cycles later at the latest.
+
+Register ring
+-------------
+
+The registers (ID, CONTROL, STATUS, SCRATCH, five counters and DROP_REASON) live in the core
+domain and are reached through a daisy-chained register ring on ``ring_clk``. The register map and
+the message format are specified in *Bequia-TSO interface*.
+
+A request carries a hop count. The node that receives it at zero takes it, and the others
+decrement the count and forward the request one ``ring_clk`` cycle later. Responses are marked by
+their RESP bit and are forwarded unchanged. The master keeps one request outstanding on the whole
+ring until its response returns, so a node never has to forward a message while it sends its
+response. A message that arrives anyway while a node sends its response is lost.
+
+A node crosses into the core domain with a four-phase request and acknowledge handshake with held
+address and data. The ring side raises the request, the core side performs the access and raises
+the acknowledge with the error flag and the read data held, the ring side sends the response and
+drops the request, and the core side drops the acknowledge. A request that arrives while the
+previous acknowledge is still high waits in the held registers until the acknowledge has fallen.
+
+Scan and clock gating
+---------------------
+
+Scan replaces every flop with ``SDFHx*`` cells and stitches 8 chains by location. Chains 0 to 6
+belong to the ``clk`` domain and chain 7 to the ``ring_clk`` domain, on ``scan_in[7:0]`` and
+``scan_out[7:0]``. ``SDFHx*`` shifts from its QN output, so each stage inverts the data, and a
+chain with an odd number of flops returns its pattern inverted. No chain ends on the first stage of
+a synchronizer, so that no output port is driven from a flop that samples another clock domain.
+In the RTL the scan ports are present, ``scan_in`` is unused and ``scan_out`` is tied low until the
+flow stitches the chains. ``scan_en`` is the shift enable and ``scan_mode`` is 1 throughout test.
+
+Clock gates are ``tso_clock_gate`` around ``ICGx1_ASAP7_75t_L``. They sit on the header contexts,
+the parser's header register, the template and record staging registers, the held read data and
+the counters. A gate drives at most 32 flops, so a wide register is split among several gates with
+the same enable. Every gate stands at the same tree depth as an ungated leaf buffer, and the gated
+nets are listed for the tree builder. The gate's test enable is ``scan_en``, and the synchronized
+reset is ORed into its enable.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of 2:1 with its long side east-west. The starting utilization is 54%,
+counted as the flow's ``CORE_UTILIZATION`` counts it (standard cells, taps and macros over the core
+area at the floorplan, before the clock tree and repair). The macros cover 17,724 um2. With the
+planned estimate of about 6,500 um2 of cells, the core comes to about 45,000 um2, about
+300 x 150 um, and the macro rows below are planned on that estimate. The first synthesis fixes the
+figures, and the outline joins the sign-off limits at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Die, width x height (um)
+     - to be filled from the first synthesis
+   * - Core, width x height (um)
+     - to be filled from the first synthesis
+   * - Standard cell area at the floorplan (um2)
+     - to be filled from the first synthesis
+   * - Macro area (um2)
+     - 17,724
+   * - Starting utilization
+     - 54%
+
+Placement
+~~~~~~~~~
+
+::
+
+   north +--------------------------------------------------------------+
+         | P P | P P | P P | P P   payload banks, row A   |  T  |  T     |
+         | P P | P P | P P | P P   payload banks, row B   |  T  |  T     |
+   desc  |            egress realigner (crossbar)   contexts   D        | m_axis
+   s_axis| input regs, packer, parser, checksum      segmenter   egress | (east)
+   (west)|  clk trunk                 ring node, registers               |
+         clk --------------- ring and scan pins (south) ---------------+
+
+The 16 banks stand in two rows of eight along the north edge. Each bank group is a 2 x 2 block
+whose pin edges face one shared channel of about 14 um, so one 256-bit bus leaves each group. The
+upper row (row A) is flipped north-south, so the four clock pins of a group, which sit at the top
+of a bank's pin edge, meet mid-channel beside one clock buffer. The four template macros form a
+2 x 2 block in the northeast corner, flipped the same way, with their pins toward a shared channel
+of about 8 um. Their 1,024 read bits run south over the macros on M5 to M7 to the contexts below
+them. A bank group is 16.72 + 14 + 16.72 = 47.4 um wide and the template block
+33.25 + 8 + 33.25 = 74.5 um. Four groups and the template block come to 264 um, and with halos the
+row needs about 275 um of the core's 300 um.
+
+The three record macros sit beside the segmenter, south of the templates. The egress realigner
+sits south of the bank rows and west of the contexts, and the egress registers sit at the east
+edge beside the ``m_axis_`` pins. The ingress occupies the west and south, and the ring node and
+registers sit by the ring pins on the south edge. Macro pins are on M4 at the macro's west edge
+(east when mirrored), and M5 to M7 route over the macros. Soft blockages keep logic out of the
+channel mouths.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Edge
+     - Ports
+     - Count
+   * - West
+     - ``desc_``, ``s_axis_``
+     - 421
+   * - East
+     - ``m_axis_``
+     - 291
+   * - South
+     - ``ring_``, ``scan_``
+     - 86
+   * - Southwest corner
+     - ``clk``, ``rst_n``
+     - 2
+
+On the estimated 150 um west edge, 421 pins come to one every 0.36 um, several tracks of the
+kit's horizontal pin layers apart.
+
+Clock tree
+~~~~~~~~~~
+
+The tile spine drops the clock at the southwest corner, far from most of its loads. A placed trunk
+of large buffers on upper layers, with a non-default rule, carries it to a tap near the centroid of
+the registers, and the tree is built from there. The budget is about 100 ps of trunk and 230 ps of
+tree, within 350 ps of insertion delay and 80 ps of skew. The SRAM clock pins are taken off before
+the tree is built and hung afterwards from their channel buffers at the mean register latency.
+Every clock pin, macros included, must meet the kit's 60 ps clock slew. Port registers must sit
+within 5% of the period (45 ps for A0) of the mean clock arrival.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps over the whole core including the macros, whose
+supply pins are on M4, and M7 straps that form the block's supply pins. Signals use M1 to M7.
+Static IR drop is at most 3% on each rail, with these macro powers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - Power each
+     - Count
+     - Total
+   * - ``fakeram_256x64``
+     - 5 mW
+     - 16
+     - 80 mW
+   * - ``fakeram7_64x256``
+     - 8 mW
+     - 4
+     - 32 mW
+   * - ``fakeram7_64x28``
+     - 2 mW
+     - 3
+     - 6 mW
+   * - All macros
+     -
+     - 23
+     - 118 mW
+
+The standard-cell power comes from the activity of the workload run. Two thirds of the macro
+power sits in the bank rows along the north edge, where the M5 and M6 straps run over the macros.
+
+Threshold voltages and the B0 margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cells are LVT, with SLVT on at most 28% of cells. A0 stays at or under 24% SLVT, and its flow
+repairs to a setup margin of 40 ps. B0's period is 39 ps shorter and its setup uncertainty
+1.2 ps smaller, so a path with 40 ps of slack at A0 still meets B0. B0's rounds then fit in 4% of
+instances (about 2,000 cells) and under the same SLVT cap.
+
+B0 timing ECO
+-------------
+
+B0 is the level ``tso_b0``, with its own sign-off configuration, a ``[frozen]`` table and its own
+targets. Each ECO round is a script on the routed A0 database that sizes, re-thresholds, buffers or
+moves standard cells. The rounds together touch at most 4% of instances, and each round is proved
+equivalent to A0 and signed off again at 870 ps with the same limits.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/tso.toml`` is the sign-off, in both modes at the SS and FF corners. The
+project's own scripts measure what the command does not: the starting utilization, the SLVT share,
+insertion delay, skew and slew over every register and macro clock pin, the segment turnaround,
+scan shift through every chain, and a four-state reset simulation in which no control output is
+unknown after reset.

@@ -1,0 +1,9 @@
+# Bench cases from the reference model
+
+.PHONY: cases model-test
+
+cases:
+	python3 model/gen_cases.py --out tests/cases
+
+model-test:
+	python3 model/test_model.py

@@ -1,0 +1,904 @@
+#!/usr/bin/env python3
+"""Bench case generator"""
+
+import argparse
+import os
+import random
+import sys
+from bisect import bisect_right
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from frames import (IPV4_MF, QINQ, TCP_ACK, TCP_CWR, TCP_ECE, TCP_FIN, TCP_PSH, TCP_URG, VLAN,
+                    Frame, gso_descriptor, plain_descriptor, tcp_frame, timestamp_option, udp_frame,
+                    zero_checksum_udp_frame)
+from tso_model import (DESCRIPTOR_DROPS, Descriptor, Engine, GSO_ECN, GSO_TCPV4, GSO_TCPV6,
+                       GSO_UDP, GSO_UDP_L4, NEEDS_CSUM, PARSE_DROPS)
+
+KIND_DESCRIPTOR = 0x01
+KIND_BEAT = 0x02
+KIND_OUTPUT = 0x03
+KIND_COUNTERS = 0x04
+KIND_FIGURE = 0x05
+KIND_BACKPRESSURE = 0x06
+KIND_RESET = 0x07
+KIND_END = 0xFF
+
+FLAG_LAST = 0x01
+FLAG_CHECKSUM_BEAT = 0x02
+FLAG_FRAME_END = 0x04
+
+RESET_CORE = 1
+RESET_RING = 2
+RESET_BOTH = 3
+CORE_RESET_CYCLES = 8
+RING_RESET_CYCLES = 4
+
+FIGURE_GSO64K = 1
+FIGURE_GSO64K_TS = 2
+
+BEAT_BYTES = 32
+MEMORY_LINES = 65536
+
+TS = timestamp_option(0x01020304, 0x0A0B0C0D)
+SACK_OPTIONS = bytes([1, 1, 5, 18]) + bytes(range(16))
+MAX_TCP_OPTIONS = TS + bytes([1, 1, 5, 26]) + bytes(range(24))
+ROUTER_ALERT = bytes([0x94, 4, 0, 0])
+RECORD_ROUTE = bytes([7, 39, 4]) + bytes(36) + bytes([0])
+
+
+# Input beat plans: each beat is (lane, byte count, idle cycles before it)
+
+def fragment(length, lane, idle=0):
+    """Beats of one DMA fragment: from lane to the end of the beat, then whole beats"""
+    beats = []
+    while length:
+        count = min(length, BEAT_BYTES - lane)
+        beats.append((lane, count, idle))
+        length -= count
+        lane = 0
+        idle = 0
+    return beats
+
+
+def fragments(*specs):
+    beats = []
+    for spec in specs:
+        beats += fragment(*spec)
+    return beats
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.seed = seed
+        self.rng = random.Random(seed)
+        self.engine = Engine()
+        self.lines = []
+        self.beats = 0
+        self.frames = 0
+        self.frame_beats = range(0)
+        self.phase_start = 0
+        self.phase_base = 0
+        self.backpressure_mode = (0, 0)
+        self.last_descriptor_drop = None
+        self.last_parse_drop = None
+
+    def add(self, kind, frame=0, aux0=0, aux1=0, flags=0, keep=0, data=0):
+        assert 0 <= aux0 < 1 << 16 and 0 <= aux1 < 1 << 16
+        self.lines.append("%02x%04x%04x%04x%02x%08x%08x%064x"
+                          % (kind, frame, aux0, aux1, flags, 0, keep, data))
+
+    def payload(self, count):
+        return self.rng.randbytes(count)
+
+    def send(self, desc, stream, beats=None, desc_idle=0, figure=None):
+        """Write one frame's descriptor, input beats and expected output beats"""
+        if isinstance(stream, Frame):
+            stream = stream.data
+        if beats is None:
+            beats = fragment(len(stream), 0)
+        assert sum(count for lane, count, idle in beats) == len(stream)
+        self.frames += 1
+        frame_id = self.frames
+        result = self.engine.run(desc, stream)
+
+        self.add(KIND_DESCRIPTOR, frame_id, desc_idle, data=desc.pack())
+        if figure:
+            self.add(KIND_FIGURE, frame_id, figure)
+
+        # Write input beats with filler in the lanes outside keep
+        starts = []
+        offset = 0
+        first_beat = self.beats
+        for number, (lane, count, idle) in enumerate(beats):
+            assert count >= 1 and lane + count <= BEAT_BYTES
+            lanes = bytearray(self.rng.randbytes(BEAT_BYTES))
+            lanes[lane:lane + count] = stream[offset:offset + count]
+            keep = ((1 << count) - 1) << lane
+            flags = FLAG_LAST if number == len(beats) - 1 else 0
+            self.add(KIND_BEAT, frame_id, idle, flags=flags, keep=keep,
+                     data=int.from_bytes(lanes, "little"))
+            starts.append(offset)
+            offset += count
+        self.beats += len(beats)
+        self.frame_beats = range(first_beat, self.beats)
+
+        # Write expected output, marking each checksum beat with the beat that completes its segment
+        for segment in result.segments:
+            completing = first_beat + bisect_right(starts, segment.end - 1) - 1
+            checksum_beat = None
+            if segment.tcp_checksum_at is not None:
+                checksum_beat = segment.tcp_checksum_at // BEAT_BYTES
+            data = segment.data
+            for beat_start in range(0, len(data), BEAT_BYTES):
+                chunk = data[beat_start:beat_start + BEAT_BYTES]
+                flags = 0
+                aux0 = 0
+                if beat_start + BEAT_BYTES >= len(data):
+                    flags |= FLAG_LAST
+                    if segment.last:
+                        flags |= FLAG_FRAME_END
+                if beat_start // BEAT_BYTES == checksum_beat:
+                    flags |= FLAG_CHECKSUM_BEAT
+                    aux0 = completing
+                self.add(KIND_OUTPUT, frame_id, aux0, flags=flags, keep=(1 << len(chunk)) - 1,
+                         data=int.from_bytes(chunk, "little"))
+
+        # Record drops for the drop reason check
+        if result.drop_reason in DESCRIPTOR_DROPS:
+            self.last_descriptor_drop = (frame_id, result.drop_reason)
+        elif result.drop_reason in PARSE_DROPS:
+            self.last_parse_drop = (frame_id, result.drop_reason)
+        return result
+
+    def backpressure(self, percent, seed=0):
+        self.backpressure_mode = (percent, seed)
+        self.add(KIND_BACKPRESSURE, 0, percent, seed)
+
+    def reset(self, domain, cycles, after_beat=None, randomize=True, delay=0, backpressure=None):
+        """Reset once input beat after_beat (file numbering, default the last one) is accepted"""
+        if after_beat is None:
+            after_beat = self.beats - 1
+        assert self.phase_start <= after_beat < self.beats
+
+        # Count from the previous core reset's trigger, because the beats it abandoned were
+        # never accepted
+        trigger = self.phase_base + after_beat + 1 - self.phase_start
+        assert trigger < 1 << 16 and delay < 1 << 16
+        self.add(KIND_RESET, 0, domain, cycles, 1 if randomize else 0, data=(delay << 16) | trigger)
+
+        # Start a new phase with cleared counters after a core reset
+        if domain & RESET_CORE:
+            self.phase_base = trigger
+            self.phase_start = self.beats
+            self.engine.reset()
+            self.last_descriptor_drop = None
+            self.last_parse_drop = None
+
+        # Restate the MAC mode after a core reset, because the sink restarts with it
+        if backpressure is not None:
+            self.backpressure(*backpressure)
+        elif domain & RESET_CORE:
+            self.backpressure(*self.backpressure_mode)
+
+    def finish(self):
+        # Refuse an uncertain DROP_REASON. Descriptors of later frames can be checked before an
+        # earlier frame's parse drop, so the last drop must be a parse drop if there is one.
+        descriptor, parse = self.last_descriptor_drop, self.last_parse_drop
+        assert descriptor is None or parse is None or parse[0] > descriptor[0], self.name
+        self.add(KIND_COUNTERS, data=self.engine.counters.pack())
+        self.add(KIND_END)
+
+    def write(self, directory):
+        path = os.path.join(directory, self.name + ".hex")
+        assert len(self.lines) <= MEMORY_LINES
+        with open(path, "w") as out:
+            out.write("// Generated by model/gen_cases.py (case %s, seed %d); do not edit\n"
+                      % (self.name, self.seed))
+            out.write("\n".join(self.lines) + "\n")
+        return len(self.lines) + 1
+
+
+# Common frame plans
+
+def header_then_payload(case, frame, sizes=(100, 1500)):
+    """Header as its own fragment, payload as fragments of random size at random lanes"""
+    rng = case.rng
+    beats = fragment(frame.header_end, rng.randrange(BEAT_BYTES))
+    remaining = frame.length - frame.header_end
+    while remaining:
+        size = min(remaining, rng.randint(*sizes))
+        beats += fragment(size, rng.randrange(BEAT_BYTES))
+        remaining -= size
+    return beats
+
+
+def random_beats(case, length, header_end=0):
+    """One fragment, random fragments, or random single beats, with random idle cycles"""
+    rng = case.rng
+    style = rng.random()
+    if style < 0.2:
+        beats = fragment(length, 0)
+    elif style < 0.8 or length > 400:
+        beats = fragment(header_end, rng.randrange(BEAT_BYTES)) if header_end else []
+        remaining = length - header_end
+        while remaining:
+            size = min(remaining, rng.choice([rng.randint(1, 64), rng.randint(1, 1024)]))
+            beats += fragment(size, rng.randrange(BEAT_BYTES))
+            remaining -= size
+    else:
+        beats = []
+        remaining = length
+        while remaining:
+            lane = rng.choice([0, rng.randrange(BEAT_BYTES)])
+            room = BEAT_BYTES - lane
+            count = min(remaining, rng.choice([room, rng.randint(1, room)]))
+            beats.append((lane, count, 0))
+            remaining -= count
+
+    # Add idle cycles before some beats
+    idled = []
+    for lane, count, idle in beats:
+        roll = rng.random()
+        if roll < 0.1:
+            idle = rng.randint(1, 4)
+        elif roll < 0.12:
+            idle = rng.randint(5, 30)
+        idled.append((lane, count, idle))
+    return idled
+
+
+def parse_drop(case):
+    """An IPv4 frame sent as TCPV6, dropped with code 5"""
+    frame = tcp_frame(case.payload(200))
+    case.send(gso_descriptor(frame, 100, gso_type=GSO_TCPV6), frame)
+
+
+def payload_for(case, gso_size, segments, short=None):
+    """Payload of the given segment count, the last one short bytes (random if None)"""
+    if short is None:
+        short = case.rng.randint(1, gso_size)
+    return case.payload((segments - 1) * gso_size + short)
+
+
+# Workload
+
+def workload_case():
+    case = Case("workload", 1001)
+    case.backpressure(0)
+
+    # Send 64 KB with the header as its own fragment and 4 KB fragments at odd lanes
+    frame = tcp_frame(case.payload(65536 - 54), seq=0x7A000000, ident=0x4321)
+    beats = fragment(54, 0)
+    remaining = frame.length - 54
+    lane = 1
+    while remaining:
+        size = min(remaining, 4096)
+        beats += fragment(size, lane)
+        remaining -= size
+        lane = (lane + 2) % BEAT_BYTES
+    case.send(gso_descriptor(frame, 1448), frame, beats, figure=FIGURE_GSO64K)
+
+    # Hold the second descriptor back until the first frame has left, so its figure is its own
+    stamped = tcp_frame(case.payload(45 * 1448), tcp_options=TS, tcp_flags=TCP_ACK | TCP_PSH,
+                        seq=0x7B000000, ident=0x4400)
+    beats = fragment(66, 0)
+    remaining = stamped.length - 66
+    while remaining:
+        size = min(remaining, 4096)
+        beats += fragment(size, 0)
+        remaining -= size
+    case.send(gso_descriptor(stamped, 1448), stamped, beats, desc_idle=2400,
+              figure=FIGURE_GSO64K_TS)
+    case.finish()
+    return case
+
+
+# Header shapes
+
+def headers_case():
+    case = Case("headers", 1002)
+    case.backpressure(0)
+    qinq = [(QINQ, 0x0064), (VLAN, 0x2005)]
+    vlan = [(VLAN, 0x600A)]
+    shapes = [
+        (dict(), 64, 4),
+        (dict(vlans=vlan, tcp_options=TS), 100, 4),
+        (dict(vlans=qinq), 536, 3),
+        (dict(tcp_options=TS), 1448, 3),
+        (dict(tcp_options=SACK_OPTIONS), 333, 3),
+        (dict(tcp_options=MAX_TCP_OPTIONS), 97, 4),
+        (dict(vlans=vlan, tcp_options=MAX_TCP_OPTIONS), 128, 2),
+        (dict(ip_options=ROUTER_ALERT), 64, 5),
+        (dict(ip_options=ROUTER_ALERT * 2, tcp_options=TS), 201, 3),
+        (dict(vlans=vlan, ip_options=RECORD_ROUTE), 150, 3),
+        (dict(vlans=qinq, ip_options=RECORD_ROUTE, tcp_options=TS), 64, 4),
+        (dict(ipv6=True), 64, 4),
+        (dict(ipv6=True, tcp_options=TS), 1220, 3),
+        (dict(ipv6=True, vlans=vlan), 1440, 2),
+        (dict(ipv6=True, vlans=vlan, tcp_options=TS), 65, 5),
+        (dict(ipv6=True, vlans=qinq), 200, 3),
+        (dict(ipv6=True, vlans=qinq, tcp_options=TS), 1000, 3),
+        (dict(ipv6=True, vlans=qinq, tcp_options=MAX_TCP_OPTIONS), 64, 3),
+    ]
+    for shape, gso_size, segments in shapes:
+        frame = tcp_frame(payload_for(case, gso_size, segments), ident=case.rng.randrange(1 << 16),
+                          seq=case.rng.randrange(1 << 32), **shape)
+        case.send(gso_descriptor(frame, gso_size), frame, header_then_payload(case, frame))
+
+    # Send a payload of exactly four segments and one shorter than gso_size
+    frame = tcp_frame(case.payload(4 * 300), tcp_options=TS)
+    case.send(gso_descriptor(frame, 300), frame, header_then_payload(case, frame))
+    frame = tcp_frame(case.payload(700), ipv6=True)
+    case.send(gso_descriptor(frame, 1448), frame, header_then_payload(case, frame))
+
+    # Vary hdr_len, which is only a hint
+    for hint in (128, 200, 0, 54):
+        frame = tcp_frame(payload_for(case, 500, 3), tcp_options=TS)
+        case.send(gso_descriptor(frame, 500, hdr_len=hint), frame, header_then_payload(case, frame))
+
+    # Set FIN, PSH and CWR on frames of several segments and of one
+    every_flag = TCP_ACK | TCP_PSH | TCP_FIN | TCP_CWR | TCP_ECE | TCP_URG
+    frame = tcp_frame(payload_for(case, 100, 4), tcp_flags=every_flag)
+    case.send(gso_descriptor(frame, 100), frame, header_then_payload(case, frame))
+    frame = tcp_frame(payload_for(case, 128, 3), ipv6=True, tcp_flags=TCP_ACK | TCP_FIN | TCP_CWR)
+    case.send(gso_descriptor(frame, 128), frame, header_then_payload(case, frame))
+    frame = tcp_frame(case.payload(90), tcp_flags=every_flag)
+    case.send(gso_descriptor(frame, 100), frame, header_then_payload(case, frame))
+
+    # Wrap the IPv4 ID and the sequence number
+    frame = tcp_frame(payload_for(case, 64, 4), ident=0xFFFE)
+    case.send(gso_descriptor(frame, 64), frame, header_then_payload(case, frame))
+    frame = tcp_frame(payload_for(case, 100, 5), seq=0xFFFFFF00, tcp_options=TS)
+    case.send(gso_descriptor(frame, 100), frame, header_then_payload(case, frame))
+    frame = tcp_frame(payload_for(case, 999, 3), ipv6=True, seq=0xFFFFFC00)
+    case.send(gso_descriptor(frame, 999), frame, header_then_payload(case, frame))
+
+    # Set the ECN bit of gso_type
+    frame = tcp_frame(payload_for(case, 256, 2))
+    case.send(gso_descriptor(frame, 256, gso_type=GSO_TCPV4 | GSO_ECN), frame,
+              header_then_payload(case, frame))
+    frame = tcp_frame(payload_for(case, 256, 2), ipv6=True)
+    case.send(gso_descriptor(frame, 256, gso_type=GSO_TCPV6 | GSO_ECN), frame,
+              header_then_payload(case, frame))
+
+    # Send whole frames as one fragment at lane 0 and at lane 31
+    frame = tcp_frame(payload_for(case, 700, 3), tcp_options=TS)
+    case.send(gso_descriptor(frame, 700), frame)
+    frame = tcp_frame(payload_for(case, 640, 3), ipv6=True, vlans=vlan)
+    case.send(gso_descriptor(frame, 640), frame, fragment(frame.length, 31))
+
+    # Send the largest segment the specification allows
+    frame = tcp_frame(case.payload(9150 + 100), tcp_options=TS)
+    case.send(gso_descriptor(frame, 9150), frame, header_then_payload(case, frame, (2000, 5000)))
+    case.finish()
+    return case
+
+
+# Plain frames
+
+def plain_case():
+    case = Case("plain", 1003)
+    case.backpressure(0)
+    vlan = [(VLAN, 0x0123)]
+    qinq = [(QINQ, 0x0010), (VLAN, 0x0020)]
+
+    def send(frame, desc, beats=None):
+        if beats is None:
+            beats = random_beats(case, len(frame.data) if isinstance(frame, Frame) else len(frame))
+        case.send(desc, frame, beats)
+
+    # Insert TCP and UDP checksums over IPv4 and IPv6
+    built = [
+        tcp_frame(case.payload(6)),
+        tcp_frame(case.payload(536)),
+        tcp_frame(case.payload(1460)),
+        tcp_frame(case.payload(1000), ipv6=True, vlans=vlan, tcp_options=TS),
+        tcp_frame(case.payload(333), ipv6=True),
+        udp_frame(case.payload(92)),
+        udp_frame(case.payload(1201), vlans=qinq),
+        udp_frame(case.payload(1400), ipv6=True, vlans=qinq),
+        udp_frame(case.payload(17), ipv6=True),
+    ]
+    for frame in built:
+        send(frame, plain_descriptor(frame))
+
+    # Pass frames without NEEDS_CSUM unchanged
+    for frame in (tcp_frame(case.payload(700), checksum_mode="full"),
+                  udp_frame(case.payload(301), ipv6=True, checksum_mode="full"),
+                  udp_frame(case.payload(64), checksum_mode="zero")):
+        send(frame, plain_descriptor(frame, needs_csum=False))
+
+    # Use odd csum_start values and insert positions across beat boundaries
+    raw = case.payload(400)
+    for start, offset in ((15, 16), (25, 6), (33, 6), (1, 0), (47, 16), (40, 23), (0, 31),
+                          (63, 0), (201, 197)):
+        send(raw, Descriptor(len(raw), NEEDS_CSUM, 0, 0, 0, start, offset))
+
+    # Send a computed checksum of zero as 0xFFFF
+    for ipv6 in (False, True):
+        frame = zero_checksum_udp_frame(case.payload(128), ipv6=ipv6)
+        send(frame, plain_descriptor(frame))
+
+    # Send the minimum and maximum lengths
+    send(case.payload(14), Descriptor(14, NEEDS_CSUM, 0, 0, 0, 0, 12))
+    send(case.payload(14), Descriptor(14))
+    send(case.payload(15), Descriptor(15, NEEDS_CSUM, 0, 0, 0, 1, 11))
+    frame = tcp_frame(case.payload(9216 - 54))
+    send(frame, plain_descriptor(frame), header_then_payload(case, frame, (1000, 4096)))
+    raw = case.payload(9216)
+    send(raw, Descriptor(9216, NEEDS_CSUM, 0, 0, 0, 9201, 13), fragment(9216, 7))
+
+    # Ignore the fields that only GSO frames use
+    frame = udp_frame(case.payload(77))
+    desc = plain_descriptor(frame)
+    desc.gso_type = GSO_ECN
+    desc.gso_size = 10
+    desc.hdr_len = 999
+    send(frame, desc)
+    case.finish()
+    return case
+
+
+# Drops and length errors
+
+def errors_case():
+    case = Case("errors", 1004)
+    case.backpressure(0)
+    qinq = [(QINQ, 0x0001), (VLAN, 0x0002)]
+
+    def send(desc, stream, beats=None):
+        length = len(stream.data) if isinstance(stream, Frame) else len(stream)
+        if beats is None:
+            beats = random_beats(case, length)
+        return case.send(desc, stream, beats)
+
+    def expect(result, drop=0, segments=None, length_error=False):
+        assert result.drop_reason == drop, (result.drop_reason, drop)
+        assert result.length_error == length_error
+        if segments is not None:
+            assert len(result.segments) == segments, len(result.segments)
+
+    # Check code 1 at the plain and GSO length limits
+    frame = tcp_frame(case.payload(9216 - 54))
+    expect(send(plain_descriptor(frame), frame, fragment(frame.length, 3)), segments=1)
+    frame = tcp_frame(case.payload(9217 - 54))
+    expect(send(plain_descriptor(frame), frame, fragment(frame.length, 3)), drop=1)
+    expect(send(Descriptor(14), case.payload(14)), segments=1)
+    expect(send(Descriptor(13), case.payload(13)), drop=1)
+    big = tcp_frame(case.payload(65557 - 74), vlans=qinq, tcp_options=TS)
+    expect(send(gso_descriptor(big, 1448), big, header_then_payload(case, big, (4096, 4096))),
+           segments=46)
+    bigger = tcp_frame(case.payload(65558 - 74), vlans=qinq, tcp_options=TS)
+    beats = header_then_payload(case, bigger, (4096, 4096))
+    expect(send(gso_descriptor(bigger, 1448), bigger, beats), drop=1)
+
+    # Check code 8 by IP packet size with 65,550 bytes behind a 14-byte link header
+    wide = tcp_frame(case.payload(65550 - 54))
+    expect(send(gso_descriptor(wide, 1448), wide, fragment(wide.length, 0)), drop=8)
+
+    # Check code 4 with UDP, UDP_L4 and unknown types
+    small = udp_frame(case.payload(300))
+    for gso_type in (GSO_UDP, GSO_UDP_L4, 2, 6, GSO_UDP | GSO_ECN):
+        expect(send(Descriptor(small.length, NEEDS_CSUM, gso_type, 42, 100, 34, 6), small), drop=4)
+
+    # Check codes 2 and 3 next to their passing values
+    frame = tcp_frame(payload_for(case, 64, 3))
+    expect(send(gso_descriptor(frame, 64), frame), segments=3)
+    expect(send(gso_descriptor(frame, 64, flags=0), frame), drop=2)
+    expect(send(gso_descriptor(frame, 63), frame), drop=3)
+
+    # Check code 9 with the checksum field ending at len and one byte beyond
+    raw = case.payload(200)
+    expect(send(Descriptor(200, NEEDS_CSUM, 0, 0, 0, 100, 98), raw), segments=1)
+    expect(send(Descriptor(200, NEEDS_CSUM, 0, 0, 0, 100, 99), raw), drop=9)
+    expect(send(Descriptor(200, NEEDS_CSUM, 0, 0, 0, 250, 0), raw), drop=9)
+
+    # Discard a dropped frame's beats up to tlast, whatever their number
+    expect(send(gso_descriptor(frame, 32), frame.data[:10]), drop=3)
+    expect(send(Descriptor(13), case.payload(100)), drop=1)
+
+    # Check code 5 with headers that the parser refuses
+    v4 = tcp_frame(payload_for(case, 100, 2))
+    v6 = tcp_frame(payload_for(case, 100, 2), ipv6=True)
+    expect(send(gso_descriptor(v6, 100, gso_type=GSO_TCPV4), v6), drop=5)
+    expect(send(gso_descriptor(v4, 100, gso_type=GSO_TCPV6), v4), drop=5)
+
+    def patched(frame, offset, value):
+        data = bytearray(frame.data)
+        data[offset] = value
+        return bytes(data)
+
+    desc4 = gso_descriptor(v4, 100)
+    expect(send(desc4, patched(v4, 14, 0x55)), drop=5)
+    expect(send(desc4, patched(v4, 14, 0x44)), drop=5)
+    expect(send(desc4, v4), segments=2)
+    expect(send(desc4, patched(v4, 23, 17)), drop=5)
+    expect(send(desc4, patched(v4, 20, 0x60)), drop=5)
+    expect(send(desc4, patched(v4, 21, 0x01)), drop=5)
+    expect(send(desc4, patched(v4, 46, 0x40)), drop=5)
+    expect(send(desc4, patched(v4, 46, 0x50)), segments=2)
+    expect(send(gso_descriptor(v6, 100), patched(v6, 20, 0)), drop=5)
+    expect(send(gso_descriptor(v6, 100), patched(v6, 14, 0x45)), drop=5)
+    fragmented = tcp_frame(payload_for(case, 100, 2), ip_flags=IPV4_MF)
+    expect(send(gso_descriptor(fragmented, 100), fragmented), drop=5)
+    three = tcp_frame(payload_for(case, 100, 2), vlans=qinq + [(VLAN, 3)])
+    expect(send(gso_descriptor(three, 100), three), drop=5)
+    two = tcp_frame(payload_for(case, 100, 2), vlans=qinq)
+    expect(send(gso_descriptor(two, 100), two), segments=2)
+    expect(send(desc4, v4.data[:46]), drop=5)
+
+    # Check code 6. The header end is always 2 mod 4, so 126 is the largest that passes.
+    fits = tcp_frame(payload_for(case, 64, 2), ip_options=RECORD_ROUTE,
+                     tcp_options=MAX_TCP_OPTIONS[:32])
+    assert fits.header_end == 126
+    expect(send(gso_descriptor(fits, 64), fits), segments=2)
+    over = tcp_frame(payload_for(case, 64, 2), ip_options=RECORD_ROUTE,
+                     tcp_options=MAX_TCP_OPTIONS[:36])
+    assert over.header_end == 130
+    expect(send(gso_descriptor(over, 64), over), drop=6)
+
+    # Check code 7 with the header beyond len or tlast, next to a header-only frame
+    stamped = tcp_frame(payload_for(case, 64, 2), tcp_options=TS)
+    expect(send(gso_descriptor(stamped, 64, length=65), stamped.data[:65]), drop=7)
+    header_only = tcp_frame(b"", tcp_options=TS)
+    expect(send(gso_descriptor(header_only, 64), header_only), segments=1)
+    expect(send(gso_descriptor(stamped, 64), stamped.data[:60]), drop=7)
+    expect(send(gso_descriptor(stamped, 64), stamped.data[:65]), drop=7)
+    short = bytearray(tcp_frame(b"").data)
+    short[46] = 0xF0
+    expect(send(Descriptor(54, NEEDS_CSUM, GSO_TCPV4, 54, 64, 34, 16), bytes(short)), drop=7)
+
+    # Check code 8 by segment size, 66 + 9150 being the largest segment
+    frame = tcp_frame(case.payload(9150 + 50), tcp_options=TS)
+    beats = header_then_payload(case, frame, (4096, 4096))
+    expect(send(gso_descriptor(frame, 9150), frame, beats), segments=2)
+    expect(send(gso_descriptor(frame, 9151), frame, beats), drop=8)
+
+    # End the stream early in a segment, at a segment end and right after the header
+    frame = tcp_frame(payload_for(case, 100, 4), tcp_options=TS)
+    desc = gso_descriptor(frame, 100)
+    expect(send(desc, frame.data[:66 + 250]), segments=2, length_error=True)
+    expect(send(desc, frame.data[:66 + 200]), segments=2, length_error=True)
+    expect(send(desc, frame.data[:66]), segments=0, length_error=True)
+    expect(send(desc, frame.data[:66 + 1]), segments=0, length_error=True)
+
+    # End the stream late in the last beat and several beats later
+    expect(send(desc, frame.data + case.payload(1)), segments=3, length_error=True)
+    expect(send(desc, frame.data + case.payload(100)), segments=3, length_error=True)
+    single = tcp_frame(case.payload(50), ipv6=True)
+    expect(send(gso_descriptor(single, 100), single.data + case.payload(40)), segments=0,
+           length_error=True)
+
+    # Discard plain frames with early and late tlast whole
+    frame = udp_frame(case.payload(500))
+    expect(send(plain_descriptor(frame), frame.data[:-1]), segments=0, length_error=True)
+    expect(send(plain_descriptor(frame), frame.data[:100]), segments=0, length_error=True)
+    expect(send(plain_descriptor(frame, needs_csum=False), frame.data + case.payload(3)),
+           segments=0, length_error=True)
+    expect(send(plain_descriptor(frame), frame), segments=1)
+
+    # Finish on a parse drop to make the last drop reason certain
+    expect(send(desc4, patched(v4, 23, 17)), drop=5)
+    case.finish()
+    return case
+
+
+# Segment turnaround
+
+def turnaround_case():
+    case = Case("turnaround", 1005)
+    case.backpressure(0)
+    gap = 24
+
+    def spaced(beats, ends):
+        """Idle before each beat that completes a segment, so the egress is idle by then"""
+        out = []
+        offset = 0
+        for lane, count, idle in beats:
+            if any(offset < end <= offset + count for end in ends):
+                idle = max(idle, gap)
+            out.append((lane, count, idle))
+            offset += count
+        return out
+
+    def segment_ends(frame, gso_size):
+        ends = list(range(frame.header_end + gso_size, frame.length, gso_size))
+        return ends + [frame.length]
+
+    def send(frame, gso_size, beats, **desc_kw):
+        first = beats[0]
+        beats = [(first[0], first[1], max(first[2], gap))] + beats[1:]
+        case.send(gso_descriptor(frame, gso_size, **desc_kw), frame, beats, desc_idle=gap)
+
+    # Send the header as its own fragment and the payload in one-beat pieces at odd lanes
+    for gso_size, segments, ipv6 in ((64, 6, False), (100, 4, True), (65, 5, False)):
+        frame = tcp_frame(payload_for(case, gso_size, segments), ipv6=ipv6)
+        beats = fragment(frame.header_end, 0)
+        remaining = frame.length - frame.header_end
+        while remaining:
+            lane = case.rng.randrange(1, BEAT_BYTES, 2)
+            count = min(remaining, case.rng.randint(1, BEAT_BYTES - lane))
+            beats.append((lane, count, case.rng.randint(1, 8)))
+            remaining -= count
+        send(frame, gso_size, spaced(beats, segment_ends(frame, gso_size)))
+
+    # Send 4 KB fragments at odd lanes with pauses between them
+    frame = tcp_frame(case.payload(3 * 1448 + 700))
+    beats = fragment(54, 0)
+    remaining = frame.length - 54
+    lane = 1
+    while remaining:
+        size = min(remaining, 4096)
+        beats += fragment(size, lane, 12)
+        remaining -= size
+        lane += 2
+    send(frame, 1448, spaced(beats, segment_ends(frame, 1448)))
+
+    # End last segments of 1 to 31 bytes in the same input beat as the segment before
+    for short in range(1, 32):
+        placements = {(0, 1), (0, BEAT_BYTES - short), (BEAT_BYTES - 1 - short, 1)}
+        for lane, before in sorted(placements):
+            frame = tcp_frame(payload_for(case, 64, 3, short))
+            payload = frame.length - 54
+            head = payload - short - before
+            beats = fragment(54, 0) + fragment(head, case.rng.randrange(BEAT_BYTES))
+            beats.append((lane, before + short, gap))
+            send(frame, 64, beats)
+
+    # Follow a 54-byte header with full payload beats
+    frame = tcp_frame(case.payload(32))
+    send(frame, 64, fragment(54, 0) + fragment(32, 0, gap))
+    frame = tcp_frame(case.payload(96))
+    send(frame, 64, fragment(54, 0) + [(0, 32, gap), (0, 32, 0), (0, 32, gap)])
+
+    # Split the 66-byte header into fragments at lanes 25, 20 and 10
+    frame = tcp_frame(payload_for(case, 64, 4), tcp_options=TS)
+    beats = fragments((14, 25), (20, 20), (32, 10))
+    beats += [(3, 29, 0)] + fragment(frame.length - 66 - 29, 0)
+    send(frame, 64, spaced(beats, segment_ends(frame, 64)))
+
+    # Place checksums in output beat 2 (IPv6, two tags) and 3 (IPv4, two tags, 40 option bytes)
+    qinq = [(QINQ, 0x0007), (VLAN, 0x0008)]
+    for shape in (dict(ipv6=True, vlans=qinq), dict(ipv6=True, vlans=qinq, tcp_options=TS),
+                  dict(vlans=qinq, ip_options=RECORD_ROUTE),
+                  dict(vlans=qinq, ip_options=RECORD_ROUTE, tcp_options=TS)):
+        frame = tcp_frame(payload_for(case, 64, 4), **shape)
+        beats = fragment(frame.header_end, case.rng.randrange(BEAT_BYTES))
+        remaining = frame.length - frame.header_end
+        while remaining:
+            lane = case.rng.randrange(1, BEAT_BYTES, 2)
+            count = min(remaining, BEAT_BYTES - lane)
+            beats.append((lane, count, 2))
+            remaining -= count
+        send(frame, 64, spaced(beats, segment_ends(frame, 64)))
+
+    # Cut segments at odd offsets behind a large header
+    frame = tcp_frame(payload_for(case, 97, 4), vlans=qinq, ip_options=RECORD_ROUTE,
+                      tcp_options=TS)
+    send(frame, 97, spaced(header_then_payload(case, frame, (1, 40)), segment_ends(frame, 97)))
+    case.finish()
+    return case
+
+
+# Random traffic
+
+def random_gso_frame(case):
+    rng = case.rng
+    ipv6 = rng.random() < 0.4
+    vlans = rng.choice([[], [(VLAN, rng.randrange(4096))],
+                        [(QINQ, rng.randrange(4096)), (VLAN, rng.randrange(4096))]])
+    ip_options = b"" if ipv6 else rng.choice([b"", b"", ROUTER_ALERT, ROUTER_ALERT * 3,
+                                              RECORD_ROUTE])
+    l4 = 14 + 4 * len(vlans) + (40 if ipv6 else 20 + len(ip_options))
+    room = min(40, 128 - l4 - 20)
+    tcp_options = rng.choice([b"", TS, TS, bytes([1]) * (4 * rng.randint(0, room // 4))])
+    gso_size = rng.choice([rng.randint(64, 128), rng.randint(64, 600), 536, 1448])
+    segments = rng.choice([1, 1, 2, 2, 3, 4, 6])
+    while segments > 1 and (segments - 1) * gso_size > 2500:
+        segments -= 1
+    flags = TCP_ACK | rng.choice([0, TCP_PSH, TCP_PSH | TCP_FIN, TCP_CWR, TCP_ECE | TCP_CWR])
+    frame = tcp_frame(payload_for(case, gso_size, segments), ipv6=ipv6, vlans=vlans,
+                      ip_options=ip_options, tcp_options=tcp_options, tcp_flags=flags,
+                      seq=rng.randrange(1 << 32), ident=rng.randrange(1 << 16))
+    return frame, gso_size
+
+
+def random_plain_frame(case):
+    rng = case.rng
+    size = rng.choice([rng.randint(0, 200), rng.randint(0, 1500), rng.randint(1500, 3000)])
+    ipv6 = rng.random() < 0.4
+    vlans = rng.choice([[], [(VLAN, 5)], [(QINQ, 1), (VLAN, 2)]])
+    if rng.random() < 0.5:
+        return tcp_frame(case.payload(size), ipv6=ipv6, vlans=vlans)
+    return udp_frame(case.payload(size), ipv6=ipv6, vlans=vlans)
+
+
+def random_error(case):
+    """A frame that is dropped or has a length error"""
+    rng = case.rng
+    frame, gso_size = random_gso_frame(case)
+    desc = gso_descriptor(frame, gso_size)
+    stream = frame.data
+    choice = rng.randrange(10)
+    if choice == 0:
+        length = rng.randint(1, 13)
+        desc = Descriptor(length)
+        stream = case.payload(length)
+    elif choice == 1:
+        desc.flags = 0
+    elif choice == 2:
+        desc.gso_size = rng.randint(1, 63)
+    elif choice == 3:
+        desc.gso_type = rng.choice([GSO_UDP, GSO_UDP_L4])
+    elif choice == 4:
+        desc = plain_descriptor(frame)
+        desc.csum_offset = frame.length - frame.l4 - 1
+    elif choice == 5:
+        desc.gso_type ^= GSO_TCPV4 ^ GSO_TCPV6
+    elif choice == 6:
+        desc.gso_size = 9216 - frame.header_end + 1
+    elif choice == 7:
+        cut = rng.randint(frame.l4 + 13, frame.header_end - 1)
+        desc.length = cut
+        stream = stream[:cut]
+    elif choice == 8 and frame.length > frame.header_end:
+        stream = stream[:rng.randint(frame.header_end, frame.length - 1)]
+    else:
+        stream = stream + case.payload(rng.randint(1, 64))
+    return desc, stream, frame.header_end
+
+
+def random_case(seed):
+    case = Case("random", seed)
+    sections = [(80, 0), (80, 25), (60, 60), (80, 5)]
+    for count, percent in sections:
+        case.backpressure(percent, case.rng.randrange(1, 1 << 16))
+        for _ in range(count):
+            roll = case.rng.random()
+            if roll < 0.45:
+                frame, gso_size = random_gso_frame(case)
+                hint = case.rng.choice([frame.header_end, 128, 0])
+                desc = gso_descriptor(frame, gso_size, hdr_len=hint)
+                stream = frame.data
+                header_end = frame.header_end
+            elif roll < 0.88:
+                frame = random_plain_frame(case)
+                desc = plain_descriptor(frame, needs_csum=case.rng.random() < 0.7)
+                stream = frame.data
+                header_end = 0
+            else:
+                desc, stream, header_end = random_error(case)
+                header_end = min(header_end, len(stream))
+            desc_idle = case.rng.choice([0, 0, 0, case.rng.randint(1, 40)])
+            case.send(desc, stream, random_beats(case, len(stream), header_end), desc_idle)
+
+    # End on a parse drop if needed to make the last drop reason certain
+    descriptor, parse = case.last_descriptor_drop, case.last_parse_drop
+    if descriptor and parse and parse[0] < descriptor[0]:
+        parse_drop(case)
+    case.finish()
+    return case
+
+
+# Resets
+
+def long_gso_frame(case, payload_length=2600, ipv6=False):
+    frame = tcp_frame(case.payload(payload_length), ipv6=ipv6, tcp_options=TS,
+                      seq=case.rng.randrange(1 << 32))
+    return frame, fragment(frame.header_end, 0) + fragment(payload_length, 5)
+
+
+def mixed_traffic(case, count):
+    """Ordinary frames: GSO, plain with NEEDS_CSUM and plain without"""
+    for number in range(count):
+        if number % 3 == 0:
+            frame, gso_size = random_gso_frame(case)
+            case.send(gso_descriptor(frame, gso_size), frame,
+                      random_beats(case, frame.length, frame.header_end))
+        elif number % 3 == 1:
+            frame = random_plain_frame(case)
+            case.send(plain_descriptor(frame), frame, random_beats(case, frame.length))
+        else:
+            frame = udp_frame(case.payload(case.rng.randint(20, 600)))
+            case.send(plain_descriptor(frame, needs_csum=False), frame,
+                      random_beats(case, frame.length))
+
+
+def reset_mid_frame(case, domain, cycles, frame_kind="gso", backpressure=None):
+    """Send a long frame and reset in the middle of its beats"""
+    if frame_kind == "gso":
+        frame, beats = long_gso_frame(case)
+        case.send(gso_descriptor(frame, 536), frame, beats)
+    elif frame_kind == "plain":
+        frame = tcp_frame(case.payload(3000))
+        case.send(plain_descriptor(frame), frame, fragment(frame.length, 9))
+    else:
+        frame = tcp_frame(case.payload(2600))
+        case.send(gso_descriptor(frame, 40), frame, fragment(frame.length, 0))
+    middle = case.frame_beats[len(case.frame_beats) // 2]
+    case.reset(domain, cycles, after_beat=middle, backpressure=backpressure)
+
+
+def core_reset_case(name, seed, domain, cycles, backpressure_phase=False):
+    case = Case(name, seed)
+    case.backpressure(0)
+
+    # Reset an idle engine, then offer a descriptor and a beat in the first cycle after it
+    mixed_traffic(case, 5)
+    case.reset(domain, cycles, randomize=False, delay=800)
+    frame = tcp_frame(case.payload(300))
+    case.send(plain_descriptor(frame), frame)
+
+    # Reset in the middle of a GSO frame, a plain frame and a dropped frame
+    mixed_traffic(case, 4)
+    if backpressure_phase:
+        reset_mid_frame(case, domain, cycles, backpressure=(50, 0x5A5A))
+    else:
+        reset_mid_frame(case, domain, cycles)
+    mixed_traffic(case, 3)
+    reset_mid_frame(case, domain, 2 * cycles, "plain", backpressure=(0, 0))
+    mixed_traffic(case, 3)
+    reset_mid_frame(case, domain, cycles, "dropped")
+
+    # Reset while the parser works on a header
+    mixed_traffic(case, 4)
+    frame, beats = long_gso_frame(case, 1200, ipv6=True)
+    case.send(gso_descriptor(frame, 300), frame, beats)
+    case.reset(domain, cycles, after_beat=case.frame_beats[1])
+
+    # Finish with traffic and a drop after the last reset
+    mixed_traffic(case, 6)
+    parse_drop(case)
+    case.finish()
+    return case
+
+
+def reset_core_case():
+    return core_reset_case("reset_core", 1007, RESET_CORE, CORE_RESET_CYCLES,
+                           backpressure_phase=True)
+
+
+def reset_both_case():
+    return core_reset_case("reset_both", 1009, RESET_BOTH, CORE_RESET_CYCLES)
+
+
+def reset_ring_case():
+    case = Case("reset_ring", 1008)
+    case.backpressure(0)
+    mixed_traffic(case, 4)
+    reset_mid_frame(case, RESET_RING, RING_RESET_CYCLES)
+    mixed_traffic(case, 4)
+    reset_mid_frame(case, RESET_RING, RING_RESET_CYCLES, "plain")
+    mixed_traffic(case, 4)
+    case.reset(RESET_RING, RING_RESET_CYCLES, randomize=False, delay=200)
+    mixed_traffic(case, 4)
+    reset_mid_frame(case, RESET_RING, 2 * RING_RESET_CYCLES)
+    mixed_traffic(case, 4)
+    parse_drop(case)
+    case.finish()
+    return case
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the random case")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    builders = [workload_case, headers_case, plain_case, lambda: random_case(args.seed),
+                errors_case, turnaround_case, reset_core_case, reset_ring_case, reset_both_case]
+    total = 0
+    for build in builders:
+        case = build()
+        lines = case.write(args.out)
+        total += lines
+        print("%-12s %5d frames %6d input beats %6d lines" % (case.name, case.frames, case.beats,
+                                                             lines))
+    print("total %d lines" % total)
+
+
+if __name__ == "__main__":
+    main()
