@@ -128,7 +128,8 @@ class Case:
         for segment in result.segments:
             completing = first_beat + bisect_right(starts, segment.end - 1) - 1
             checksum_beat = None
-            if segment.tcp_checksum_at is not None:
+            # A header-only segment has no payload beat, so the turnaround bound does not apply to it
+            if segment.tcp_checksum_at is not None and segment.payload_length:
                 checksum_beat = segment.tcp_checksum_at // BEAT_BYTES
             data = segment.data
             for beat_start in range(0, len(data), BEAT_BYTES):

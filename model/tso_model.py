@@ -133,6 +133,7 @@ class Segment:
     end: int
     last: bool
     tcp_checksum_at: int = None
+    payload_length: int = None
 
 
 @dataclass
@@ -325,7 +326,7 @@ def gso_frame(desc, stream):
         segment += stream[start:end]
         tcp = layout.l4
         put16(segment, tcp + 16, checksum(ones_sum(segment, tcp)) or 0xFFFF)
-        result.segments.append(Segment(bytes(segment), index, end, last, tcp + 16))
+        result.segments.append(Segment(bytes(segment), index, end, last, tcp + 16, end - start))
     return result
 
 

@@ -1,0 +1,24 @@
+// fakeram7_64x28 simulation model
+
+module fakeram7_64x28 (
+    output reg  [27:0] rd_out,
+    input  wire [5:0]  addr_in,
+    input  wire        we_in,
+    input  wire [27:0] wd_in,
+    input  wire        clk,
+    input  wire        ce_in
+);
+
+    reg [27:0] memory [0:63];
+
+    // Read the old word and store the new one at the same edge
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                memory[addr_in] <= wd_in;
+            end
+            rd_out <= memory[addr_in];
+        end
+    end
+
+endmodule

@@ -1,0 +1,663 @@
+// Header parser and record builder
+module tso_parser (
+  input  wire          clk,
+  input  wire          core_rst,
+  input  wire          scan_en,
+  input  wire          fs_valid,
+  input  wire [5:0]    fs_slot,
+  input  wire          fs_gso,
+  input  wire          fs_v6,
+  input  wire [16:0]   fs_len,
+  input  wire [15:0]   fs_gso_size,
+  input  wire          fs_needs_csum,
+  // The checksum insert position is below 9216, so only 14 bits are used
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire [15:0]   fs_csum_start,
+  input  wire [15:0]   fs_csum_offset,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  wire          pk_rot_valid,
+  input  wire [255:0]  pk_rot_data,
+  input  wire [31:0]   pk_rot_mask,
+  input  wire [7:0]    pk_rot_off,
+  input  wire [7:0]    pk_rot_end,
+  input  wire          pk_rot_last,
+  output reg           pr_busy,
+  output reg           pr_done,
+  output reg           pr_drop,
+  output reg           pr_cut,
+  output reg  [16:0]   pr_cut_at,
+  output reg  [7:0]    pr_need_end,
+  output reg           pr_tp_we,
+  output wire [5:0]    pr_tp_slot,
+  output wire [1023:0] pr_tp_data,
+  output reg           pr_rec_we,
+  output wire [5:0]    pr_rec_slot,
+  output wire [83:0]   pr_rec_data,
+  output reg           pr_byp_valid,
+  output wire [5:0]    pr_byp_slot,
+  output wire [1023:0] pr_byp_hdr,
+  output wire [83:0]   pr_byp_rec,
+  output reg           pr_byp_early,
+  output reg           ev_parse_drop,
+  output reg  [3:0]    ev_parse_reason
+);
+
+  integer n;
+  integer m;
+
+  // Frame parameters, latched at frame start
+  reg [5:0]  fr_slot;
+  reg        fr_v6;
+  reg        fr_needs;
+  reg [16:0] fr_len;
+  reg [13:0] fr_gso_size;
+  reg [16:0] fr_size_14;
+  reg [15:0] fr_len_14;
+  reg [17:0] fr_len_size_14;
+  reg        fr_limit_neg;
+  reg        fr_limit_big;
+  reg [7:0]  fr_limit;
+  reg        fr_len_over_14;
+  reg        fr_len_over_18;
+
+  wire [16:0] size_limit;
+  assign size_limit = 17'd9216 - {1'b0, fs_gso_size};
+
+  always @(posedge clk) begin
+    if (fs_valid) begin
+      fr_slot <= fs_slot;
+      fr_v6 <= fs_v6;
+      fr_needs <= fs_needs_csum;
+      fr_len <= fs_len;
+      fr_gso_size <= fs_gso_size[13:0];
+      fr_size_14 <= {1'b0, fs_gso_size} + 17'd14;
+      fr_len_14 <= fs_len[15:0] - 16'd14;
+      fr_len_size_14 <= {1'b0, fs_len} - {2'b00, fs_gso_size} - 18'd14;
+      fr_limit_neg <= size_limit[16];
+      fr_limit_big <= ~size_limit[16] & (|size_limit[15:8]);
+      fr_limit <= size_limit[7:0];
+      fr_len_over_14 <= (fs_len > 17'd65549);
+      fr_len_over_18 <= (fs_len > 17'd65553);
+    end
+  end
+
+  assign pr_tp_slot = fr_slot;
+  assign pr_rec_slot = fr_slot;
+  assign pr_byp_slot = fr_slot;
+
+  // Frame progress
+  reg        l3_done;
+  reg        l4_done;
+  reg        size_drop;
+  reg        decided;
+  reg        dropped;
+  reg [7:0]  have;
+  reg        ended;
+  wire [7:0] have_next;
+  wire       ended_next;
+  assign have_next = pk_rot_valid ? pk_rot_end : have;
+  assign ended_next = ended | (pk_rot_valid & pk_rot_last);
+
+  // Header register write enables
+  wire [1023:0] hdr;
+  wire [1023:0] hdr_next;
+  wire [127:0]  hdr_we;
+  wire          rot_take;
+  wire [2:0]    rot_beat;
+  wire [2:0]    rot_wrap_beat;
+  assign rot_take = pk_rot_valid & pr_busy & ~pk_rot_off[7];
+  assign rot_beat = {1'b0, pk_rot_off[6:5]};
+  assign rot_wrap_beat = rot_beat + 3'd1;
+
+  // Lanes at or above the first dense lane belong to the first beat
+  reg [31:0] lane_upper;
+  always @* begin
+    for (m = 0; m < 32; m = m + 1)
+      lane_upper[m] = (m >= pk_rot_off[4:0]);
+  end
+
+  genvar g;
+  generate
+    for (g = 0; g < 128; g = g + 1) begin : g_hdr_byte
+      localparam [31:0] LANE = g % 32;
+      localparam [31:0] BEAT = g / 32;
+      assign hdr_we[g] = rot_take & pk_rot_mask[LANE] & (lane_upper[LANE] ? (rot_beat == BEAT[2:0]) : (rot_wrap_beat == BEAT[2:0]));
+      assign hdr_next[8*g +: 8] = hdr_we[g] ? pk_rot_data[8*LANE +: 8] : hdr[8*g +: 8];
+    end
+  endgenerate
+
+  // Header register, gated in groups of four bytes
+  generate
+    for (g = 0; g < 32; g = g + 1) begin : g_hdr
+      wire       hdr_gclk;
+      reg [31:0] hdr_group;
+      tso_clock_gate u_hdr_gate (
+        .clk     (clk),
+        .enable  (|hdr_we[4*g +: 4]),
+        .scan_en (scan_en),
+        .gclk    (hdr_gclk)
+      );
+      always @(posedge hdr_gclk)
+        hdr_group <= hdr_next[32*g +: 32];
+      assign hdr[32*g +: 32] = hdr_group;
+    end
+  endgenerate
+
+  assign pr_tp_data = hdr;
+  assign pr_byp_hdr = hdr;
+
+  // Link layer: up to two VLAN tags
+  wire [15:0] type_12;
+  wire [15:0] type_16;
+  wire        vlan_12;
+  wire        vlan_16;
+  wire [1:0]  tags;
+  assign type_12 = {hdr_next[8*12 +: 8], hdr_next[8*13 +: 8]};
+  assign type_16 = {hdr_next[8*16 +: 8], hdr_next[8*17 +: 8]};
+  assign vlan_12 = (type_12 == 16'h8100) | (type_12 == 16'h88A8);
+  assign vlan_16 = (type_16 == 16'h8100) | (type_16 == 16'h88A8);
+  assign tags = vlan_12 ? (vlan_16 ? 2'd2 : 2'd1) : 2'd0;
+
+  // Check the network header at each possible l3 in parallel, then pick by the tag count
+  wire [2:0]  opt_ok;
+  wire [2:0]  opt_ready;
+  wire [11:0] opt_ihl;
+  generate
+    for (g = 0; g < 3; g = g + 1) begin : g_l3
+      localparam integer BASE = 14 + 4 * g;
+      localparam [31:0] NEED_V6 = BASE + 7;
+      localparam [31:0] NEED_V4 = BASE + 10;
+      wire [15:0] net_type;
+      wire [7:0]  ip_b0;
+      wire [7:0]  ip_b6;
+      wire [7:0]  ip_b7;
+      wire [7:0]  ip_b9;
+      wire        v4_ok;
+      wire        v6_ok;
+      assign net_type = {hdr_next[8*(BASE-2) +: 8], hdr_next[8*(BASE-1) +: 8]};
+      assign ip_b0 = hdr_next[8*BASE +: 8];
+      assign ip_b6 = hdr_next[8*(BASE+6) +: 8];
+      assign ip_b7 = hdr_next[8*(BASE+7) +: 8];
+      assign ip_b9 = hdr_next[8*(BASE+9) +: 8];
+      assign v4_ok = (net_type == 16'h0800) & (ip_b0[7:4] == 4'd4) & (ip_b0[3:0] >= 4'd5) & (ip_b9 == 8'd6) & (ip_b6[5:0] == 6'd0) & (ip_b7 == 8'd0);
+      assign v6_ok = (net_type == 16'h86DD) & (ip_b0[7:4] == 4'd6) & (ip_b6 == 8'd6);
+      assign opt_ok[g] = fr_v6 ? v6_ok : v4_ok;
+      assign opt_ready[g] = fr_v6 ? (have_next >= NEED_V6[7:0]) : (have_next >= NEED_V4[7:0]);
+      assign opt_ihl[4*g +: 4] = ip_b0[3:0];
+    end
+  endgenerate
+
+  wire       net_ok;
+  wire       net_ready;
+  wire [3:0] net_ihl;
+  wire [4:0] l4_words;
+  assign net_ok = opt_ok[tags];
+  assign net_ready = opt_ready[tags];
+  assign net_ihl = opt_ihl[4*tags +: 4];
+
+  // l4 = 14 + 4 * l4_words
+  assign l4_words = {3'd0, tags} + (fr_v6 ? 5'd10 : {1'b0, net_ihl});
+
+  reg [1:0]  lk_tags;
+  reg [3:0]  lk_ihl;
+  reg [4:0]  lk_words;
+  reg [7:0]  lk_l3;
+  reg [7:0]  lk_l4;
+  reg [7:0]  lk_need;
+  reg [16:0] lk_cut_base;
+  reg [15:0] lk_tcp_len;
+  reg [17:0] lk_rest;
+
+  // Transport layer: data offset at l4 + 12, FIN and PSH at l4 + 13
+  reg [3:0] doff_nibble;
+  reg [1:0] fin_psh;
+  always @* begin
+    doff_nibble = 4'd0;
+    fin_psh = 2'd0;
+    for (n = 5; n < 18; n = n + 1) begin
+      if (lk_words == n[4:0]) begin
+        doff_nibble = hdr_next[8*(26+4*n)+4 +: 4];
+        fin_psh = {hdr[8*(27+4*n)+3], hdr[8*(27+4*n)]};
+      end
+    end
+  end
+
+  // Capture the data offset byte first and decide a cycle later
+  reg        tcp_seen;
+  reg        tcp_step;
+  reg        tcp_enough;
+  reg [3:0]  tcp_doff;
+  wire       tcp_look;
+  wire       tcp_bytes;
+  assign tcp_bytes = (have_next >= lk_need);
+  assign tcp_look = pr_busy & l3_done & ~tcp_seen & ~decided & (tcp_bytes | ended_next);
+
+  always @(posedge clk) begin
+    if (core_rst | fs_valid) begin
+      tcp_seen <= 1'b0;
+      tcp_step <= 1'b0;
+    end else begin
+      tcp_step <= tcp_look;
+      if (tcp_look)
+        tcp_seen <= 1'b1;
+    end
+    if (tcp_look) begin
+      tcp_enough <= tcp_bytes;
+      tcp_doff <= doff_nibble;
+    end
+  end
+
+  wire [3:0]  doff;
+  wire [7:0]  hdr_end;
+  wire [16:0] cut_at;
+  wire [17:0] rest_after;
+  wire        tcp_ready;
+  wire        over_128;
+  wire        over_len;
+  wire        over_size;
+  assign doff = tcp_doff;
+  assign hdr_end = lk_l4 + {2'b00, doff, 2'b00};
+  assign cut_at = lk_cut_base + {11'd0, doff, 2'b00};
+  assign rest_after = lk_rest - {12'd0, doff, 2'b00};
+  assign tcp_ready = tcp_enough;
+  assign over_128 = (hdr_end > 8'd128);
+  assign over_len = ~|fr_len[16:8] & (hdr_end > fr_len[7:0]);
+  assign over_size = fr_limit_neg | (~fr_limit_big & (hdr_end > fr_limit)) | ((lk_tags == 2'd0) & fr_len_over_14) | ((lk_tags == 2'd1) & fr_len_over_18);
+
+  reg [3:0]  tc_doff;
+  reg [7:0]  tc_end;
+  reg [15:0] tc_rest;
+  reg        tc_single;
+
+  // Parse decisions
+  wire       net_step;
+  wire       wait_step;
+  wire       have_all;
+  reg        drop_now;
+  reg [3:0]  drop_code;
+  assign net_step = pr_busy & ~l3_done & ~decided & (net_ready | ended_next);
+  assign have_all = (have >= tc_end);
+  assign wait_step = pr_busy & l4_done & ~decided & (have_all | ended);
+
+  always @* begin
+    drop_now = 1'b0;
+    drop_code = 4'd0;
+    if (net_step & ~(net_ready & net_ok)) begin
+      drop_now = 1'b1;
+      drop_code = 4'd5;
+    end
+    if (tcp_step) begin
+      drop_now = 1'b1;
+      if (~tcp_ready | (doff < 4'd5))
+        drop_code = 4'd5;
+      else if (over_128)
+        drop_code = 4'd6;
+      else if (over_len)
+        drop_code = 4'd7;
+      else
+        drop_now = 1'b0;
+    end
+    if (wait_step) begin
+      if (~have_all) begin
+        drop_now = 1'b1;
+        drop_code = 4'd7;
+      end else if (size_drop) begin
+        drop_now = 1'b1;
+        drop_code = 4'd8;
+      end
+    end
+  end
+
+  // Wide per-frame terms follow the link and network decision by one cycle, ahead of the first transport decision
+  reg lk_fresh;
+  always @(posedge clk)
+    lk_fresh <= ~core_rst & net_step & ~drop_now;
+
+  wire tcp_pass;
+  wire accept;
+  assign tcp_pass = tcp_step & ~drop_now;
+  assign accept = wait_step & ~drop_now;
+
+  always @(posedge clk) begin
+    if (net_step) begin
+      lk_tags <= tags;
+      lk_ihl <= fr_v6 ? 4'd0 : net_ihl;
+      lk_words <= l4_words;
+      lk_l3 <= 8'd14 + {4'd0, tags, 2'b00};
+      lk_l4 <= 8'd14 + {1'b0, l4_words, 2'b00};
+      lk_need <= 8'd27 + {1'b0, l4_words, 2'b00};
+    end
+    if (lk_fresh) begin
+      lk_cut_base <= fr_size_14 + {10'd0, lk_words, 2'b00};
+      lk_tcp_len <= fr_len_14 - {9'd0, lk_words, 2'b00};
+      lk_rest <= fr_len_size_14 - {11'd0, lk_words, 2'b00};
+    end
+    if (tcp_step) begin
+      tc_doff <= doff;
+      tc_end <= hdr_end;
+      tc_rest <= rest_after[15:0];
+      tc_single <= rest_after[17] | (rest_after == 18'd0);
+    end
+    if (tcp_step)
+      pr_cut_at <= cut_at;
+  end
+
+  // Frame state
+  wire sums_done;
+
+  always @(posedge clk) begin
+    if (core_rst) begin
+      pr_busy <= 1'b0;
+      l3_done <= 1'b0;
+      l4_done <= 1'b0;
+      size_drop <= 1'b0;
+      decided <= 1'b0;
+      dropped <= 1'b0;
+      have <= 8'd0;
+      ended <= 1'b0;
+      pr_done <= 1'b0;
+      pr_drop <= 1'b0;
+      pr_cut <= 1'b0;
+      ev_parse_drop <= 1'b0;
+      ev_parse_reason <= 4'd0;
+      pr_need_end <= 8'd32;
+    end else begin
+      pr_done <= (net_step & drop_now) | tcp_step;
+      pr_drop <= drop_now;
+      pr_cut <= tcp_pass & ~over_size;
+      ev_parse_drop <= drop_now;
+      if (drop_now)
+        ev_parse_reason <= drop_code;
+      if (fs_valid) begin
+        pr_busy <= fs_gso;
+        l3_done <= 1'b0;
+        l4_done <= 1'b0;
+        size_drop <= 1'b0;
+        decided <= 1'b0;
+        dropped <= 1'b0;
+        have <= 8'd0;
+        ended <= 1'b0;
+        pr_need_end <= 8'd32;
+      end else begin
+        have <= have_next;
+        ended <= ended_next;
+        if (net_step & ~drop_now) begin
+          l3_done <= 1'b1;
+          pr_need_end <= 8'd27 + {1'b0, l4_words, 2'b00};
+        end
+        if (tcp_pass) begin
+          l4_done <= 1'b1;
+          size_drop <= over_size;
+        end
+        if (drop_now | accept)
+          decided <= 1'b1;
+        if (drop_now)
+          dropped <= 1'b1;
+        if (pr_rec_we)
+          pr_busy <= 1'b0;
+      end
+    end
+  end
+
+  // Word classes: [0, l4) for A0, IPv4 header for K2, TCP header for K1. They are registered, so they trail the parse results by one cycle.
+  reg [63:0] cls_a0;
+  reg [63:0] cls_ip;
+  reg [63:0] cls_tcp;
+  reg        cls_net_ok;
+  reg        cls_tcp_ok;
+  generate
+    for (g = 0; g < 64; g = g + 1) begin : g_word
+      localparam [7:0] POS = 2 * g;
+      always @(posedge clk) begin
+        cls_a0[g] <= (POS < lk_l4);
+        cls_ip[g] <= ~fr_v6 & (POS >= lk_l3) & (POS < lk_l4) & (POS != lk_l3 + 8'd2) & (POS != lk_l3 + 8'd4) & (POS != lk_l3 + 8'd10);
+        cls_tcp[g] <= (POS >= lk_l4) & (POS < tc_end) & (POS != lk_l4 + 8'd4) & (POS != lk_l4 + 8'd6) & (POS != lk_l4 + 8'd12);
+      end
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (core_rst | fs_valid) begin
+      cls_net_ok <= 1'b0;
+      cls_tcp_ok <= 1'b0;
+    end else begin
+      cls_net_ok <= l3_done;
+      cls_tcp_ok <= l4_done;
+    end
+  end
+
+  // Header sums: one 32-byte beat of the header register per cycle
+  reg  [1:0]   sum_beat;
+  reg          sum_seq_done;
+  wire [2:0]   beat_top;
+  wire         beat_last;
+  wire         beat_ready;
+  wire         beat_go;
+  assign beat_top = {1'b0, sum_beat} + 3'd1;
+  assign beat_last = (sum_beat != 2'd0) & ({beat_top, 5'd0} >= tc_end);
+  assign beat_ready = (sum_beat == 2'd0) ? (cls_net_ok & (have >= 8'd32)) : (cls_tcp_ok & ~size_drop & ((have >= {beat_top, 5'd0}) | have_all));
+  assign beat_go = pr_busy & ~dropped & ~sum_seq_done & beat_ready;
+
+  // Select the beat and its classes
+  reg [255:0] beat_bytes;
+  reg [15:0]  beat_a0;
+  reg [15:0]  beat_ip;
+  reg [15:0]  beat_tcp;
+  always @* begin
+    case (sum_beat)
+      2'd1: begin
+        beat_bytes = hdr[511:256];
+        beat_a0 = cls_a0[31:16];
+        beat_ip = cls_ip[31:16];
+        beat_tcp = cls_tcp[31:16];
+      end
+      2'd2: begin
+        beat_bytes = hdr[767:512];
+        beat_a0 = cls_a0[47:32];
+        beat_ip = cls_ip[47:32];
+        beat_tcp = cls_tcp[47:32];
+      end
+      2'd3: begin
+        beat_bytes = hdr[1023:768];
+        beat_a0 = cls_a0[63:48];
+        beat_ip = cls_ip[63:48];
+        beat_tcp = cls_tcp[63:48];
+      end
+      default: begin
+        beat_bytes = hdr[255:0];
+        beat_a0 = cls_a0[15:0];
+        beat_ip = cls_ip[15:0];
+        beat_tcp = cls_tcp[15:0];
+      end
+    endcase
+  end
+
+  // Sum eight masked big-endian words in one carry-save expression
+  function [18:0] word_sum8;
+    input [127:0] bytes;
+    input [7:0]   mask;
+    reg [127:0] words;
+    integer k;
+    begin
+      for (k = 0; k < 8; k = k + 1)
+        words[16*k +: 16] = mask[k] ? {bytes[16*k +: 8], bytes[16*k+8 +: 8]} : 16'd0;
+      word_sum8 = {3'd0, words[15:0]} + {3'd0, words[31:16]} + {3'd0, words[47:32]} + {3'd0, words[63:48]} + {3'd0, words[79:64]} + {3'd0, words[95:80]} + {3'd0, words[111:96]} + {3'd0, words[127:112]};
+    end
+  endfunction
+
+  // Sum stage 1: two halves of each class
+  reg        hs_valid;
+  reg        hs_last;
+  reg [18:0] hs_a0_lo;
+  reg [18:0] hs_a0_hi;
+  reg [18:0] hs_ip_lo;
+  reg [18:0] hs_ip_hi;
+  reg [18:0] hs_tcp_lo;
+  reg [18:0] hs_tcp_hi;
+
+  always @(posedge clk) begin
+    if (core_rst | fs_valid) begin
+      hs_valid <= 1'b0;
+      sum_beat <= 2'd0;
+      sum_seq_done <= 1'b0;
+    end else begin
+      hs_valid <= beat_go;
+      if (beat_go) begin
+        sum_beat <= sum_beat + 2'd1;
+        if (beat_last)
+          sum_seq_done <= 1'b1;
+      end
+    end
+    hs_last <= beat_last;
+    hs_a0_lo <= word_sum8(beat_bytes[127:0], beat_a0[7:0]);
+    hs_a0_hi <= word_sum8(beat_bytes[255:128], beat_a0[15:8]);
+    hs_ip_lo <= word_sum8(beat_bytes[127:0], beat_ip[7:0]);
+    hs_ip_hi <= word_sum8(beat_bytes[255:128], beat_ip[15:8]);
+    hs_tcp_lo <= word_sum8(beat_bytes[127:0], beat_tcp[7:0]);
+    hs_tcp_hi <= word_sum8(beat_bytes[255:128], beat_tcp[15:8]);
+  end
+
+  // Sum stage 2: accumulate; the last beat adds the length and flag corrections
+  reg  [22:0] acc_a0;
+  reg  [22:0] acc_ip;
+  reg  [22:0] acc_tcp;
+  reg         fold_go;
+  reg  [16:0] a0_extra;
+  wire [15:0] tcp_extra;
+
+  // Form the A0 correction while the last beat is in sum stage 1
+  always @(posedge clk) begin
+    if (beat_go)
+      a0_extra <= tc_single ? 17'd0 : ({1'b0, tc_rest} + {13'd0, fin_psh[1], 2'b00, fin_psh[0]});
+  end
+  assign tcp_extra = ~lk_tcp_len;
+
+  always @(posedge clk) begin
+    if (core_rst | fs_valid) begin
+      acc_a0 <= 23'd0;
+      acc_ip <= 23'd0;
+      acc_tcp <= 23'd0;
+      fold_go <= 1'b0;
+    end else begin
+      fold_go <= hs_valid & hs_last & ~dropped;
+      if (hs_valid) begin
+        acc_a0 <= acc_a0 + {4'd0, hs_a0_lo} + {4'd0, hs_a0_hi} + (hs_last ? {6'd0, a0_extra} : 23'd0);
+        acc_ip <= acc_ip + {4'd0, hs_ip_lo} + {4'd0, hs_ip_hi};
+        acc_tcp <= acc_tcp + {4'd0, hs_tcp_lo} + {4'd0, hs_tcp_hi} + (hs_last ? {7'd0, tcp_extra} : 23'd0);
+      end
+    end
+  end
+
+  // Fold to 16 bits in ones' complement
+  function [15:0] fold23;
+    input [22:0] value;
+    reg [16:0] partial;
+    begin
+      partial = {1'b0, value[15:0]} + {10'd0, value[22:16]};
+      fold23 = partial[15:0] + {15'd0, partial[16]};
+    end
+  endfunction
+
+  // A0 negates the prefix sum: 8388480 is a multiple of 65535 above any accumulated value
+  wire [22:0] a0_negated;
+  assign a0_negated = 23'd8388480 - acc_a0;
+  assign sums_done = fold_go;
+
+  // Record staging, gated per field group
+  reg [28:0] rec_fields;
+  reg [15:0] rec_a0;
+  reg [15:0] rec_k1;
+  reg [15:0] rec_k2;
+  reg [28:0] fields_next;
+  wire       fields_load;
+  wire       fields_gclk;
+  wire       sums_gclk_0;
+  wire       sums_gclk_1;
+  wire       plain_start;
+  assign plain_start = fs_valid & ~fs_gso;
+  assign fields_load = plain_start | drop_now | accept;
+
+  always @* begin
+    fields_next = 29'd0;
+    if (plain_start) begin
+      fields_next[2] = fs_needs_csum;
+      fields_next[27:14] = fs_csum_start[13:0] + fs_csum_offset[13:0];
+      fields_next[28] = fs_csum_start[0];
+    end else begin
+      fields_next[0] = 1'b1;
+      fields_next[1] = drop_now;
+      fields_next[2] = fr_needs;
+      fields_next[3] = fr_v6;
+      fields_next[5:4] = lk_tags;
+      fields_next[9:6] = lk_ihl;
+      fields_next[13:10] = tc_doff;
+      fields_next[27:14] = fr_gso_size;
+    end
+  end
+
+  tso_clock_gate u_fields_gate (
+    .clk     (clk),
+    .enable  (fields_load),
+    .scan_en (scan_en),
+    .gclk    (fields_gclk)
+  );
+
+  // Plain and dropped frames get zero sums
+  wire sums_load;
+  assign sums_load = sums_done | plain_start | drop_now;
+
+  tso_clock_gate u_sums_gate_0 (
+    .clk     (clk),
+    .enable  (sums_load),
+    .scan_en (scan_en),
+    .gclk    (sums_gclk_0)
+  );
+
+  tso_clock_gate u_sums_gate_1 (
+    .clk     (clk),
+    .enable  (sums_load),
+    .scan_en (scan_en),
+    .gclk    (sums_gclk_1)
+  );
+
+  always @(posedge fields_gclk)
+    rec_fields <= fields_next;
+
+  always @(posedge sums_gclk_0) begin
+    rec_a0 <= sums_done ? fold23(a0_negated) : 16'd0;
+    rec_k1 <= sums_done ? fold23(acc_tcp) : 16'd0;
+  end
+
+  always @(posedge sums_gclk_1)
+    rec_k2 <= sums_done ? fold23(acc_ip) : 16'd0;
+
+  assign pr_rec_data = {7'd0, rec_k2, rec_k1, rec_a0, rec_fields};
+  assign pr_byp_rec = pr_rec_data;
+
+  // Record, template and bypass strobes
+  reg rec_pending;
+
+  always @(posedge clk) begin
+    if (core_rst) begin
+      pr_tp_we <= 1'b0;
+      pr_rec_we <= 1'b0;
+      pr_byp_valid <= 1'b0;
+      pr_byp_early <= 1'b0;
+      rec_pending <= 1'b0;
+    end else begin
+      pr_tp_we <= accept;
+      rec_pending <= plain_start | drop_now;
+      pr_rec_we <= rec_pending | sums_done;
+      if (fs_valid) begin
+        pr_byp_valid <= 1'b0;
+        pr_byp_early <= ~fs_gso;
+      end else begin
+        if (drop_now | accept)
+          pr_byp_early <= 1'b1;
+        if (rec_pending | sums_done)
+          pr_byp_valid <= 1'b1;
+      end
+    end
+  end
+
+endmodule
