@@ -5,6 +5,7 @@ module tso_hdr_context (
   input  wire          scan_en,
   input  wire          hc_load_tmpl,
   input  wire          hc_load_byp,
+  input  wire          hc_load_k1,
   input  wire [1023:0] hc_tmpl_data,
   input  wire [1023:0] hc_byp_data,
   input  wire          hc_rec_v6,
@@ -12,6 +13,7 @@ module tso_hdr_context (
   input  wire [3:0]    hc_rec_l4_code,
   input  wire [15:0]   hc_rec_a0,
   input  wire [15:0]   hc_rec_k1,
+  input  wire [15:0]   hc_byp_k1,
   input  wire [15:0]   hc_rec_k2,
   input  wire          hc_prep,
   input  wire [10:0]   hc_seg_k,
@@ -72,9 +74,12 @@ module tso_hdr_context (
       tags <= hc_rec_tags;
       l4_code <= hc_rec_l4_code;
       a0 <= hc_rec_a0;
-      k1 <= hc_rec_k1;
       k2 <= hc_rec_k2;
     end
+    if (load)
+      k1 <= hc_rec_k1;
+    else if (hc_load_k1)
+      k1 <= hc_byp_k1;
   end
 
   // Segment index and offset

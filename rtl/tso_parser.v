@@ -38,6 +38,7 @@ module tso_parser (
   output wire [1023:0] pr_byp_hdr,
   output wire [83:0]   pr_byp_rec,
   output reg           pr_byp_early,
+  output reg           pr_byp_sums,
   output reg           ev_parse_drop,
   output reg  [3:0]    ev_parse_reason
 );
@@ -426,16 +427,26 @@ module tso_parser (
     end
   end
 
-  // Header sums: one 32-byte beat of the header register per cycle
+  // Header sums: one 32-byte beat of the header register per cycle. The first pass covers [0, l4) for A0 and K2 and
+  // needs only the network parse, so the segmenter can start a first segment before the TCP header is summed.
   reg  [1:0]   sum_beat;
+  reg          sum_pass;
   reg          sum_seq_done;
   wire [2:0]   beat_top;
   wire         beat_last;
   wire         beat_ready;
   wire         beat_go;
+  wire         net_beat_last;
+  wire         net_beat_ready;
+  wire         tcp_beat_last;
+  wire         tcp_beat_ready;
   assign beat_top = {1'b0, sum_beat} + 3'd1;
-  assign beat_last = (sum_beat != 2'd0) & ({beat_top, 5'd0} >= tc_end);
-  assign beat_ready = (sum_beat == 2'd0) ? (cls_net_ok & (have >= 8'd32)) : (cls_tcp_ok & ~size_drop & ((have >= {beat_top, 5'd0}) | have_all));
+  assign net_beat_last = ({beat_top, 5'd0} >= lk_l4);
+  assign net_beat_ready = cls_net_ok & ((have >= {beat_top, 5'd0}) | (have >= lk_l4));
+  assign tcp_beat_last = ({beat_top, 5'd0} >= tc_end);
+  assign tcp_beat_ready = cls_tcp_ok & ~size_drop & ((have >= {beat_top, 5'd0}) | have_all);
+  assign beat_last = sum_pass ? tcp_beat_last : net_beat_last;
+  assign beat_ready = sum_pass ? tcp_beat_ready : net_beat_ready;
   assign beat_go = pr_busy & ~dropped & ~sum_seq_done & beat_ready;
 
   // Select the beat and its classes
@@ -488,6 +499,7 @@ module tso_parser (
   // Sum stage 1: two halves of each class
   reg        hs_valid;
   reg        hs_last;
+  reg        hs_pass;
   reg [18:0] hs_a0_lo;
   reg [18:0] hs_a0_hi;
   reg [18:0] hs_ip_lo;
@@ -499,16 +511,22 @@ module tso_parser (
     if (core_rst | fs_valid) begin
       hs_valid <= 1'b0;
       sum_beat <= 2'd0;
+      sum_pass <= 1'b0;
       sum_seq_done <= 1'b0;
     end else begin
       hs_valid <= beat_go;
       if (beat_go) begin
         sum_beat <= sum_beat + 2'd1;
-        if (beat_last)
+        if (beat_last & ~sum_pass) begin
+          sum_pass <= 1'b1;
+          sum_beat <= lk_l4[6:5];
+        end
+        if (beat_last & sum_pass)
           sum_seq_done <= 1'b1;
       end
     end
     hs_last <= beat_last;
+    hs_pass <= sum_pass;
     hs_a0_lo <= word_sum8(beat_bytes[127:0], beat_a0[7:0]);
     hs_a0_hi <= word_sum8(beat_bytes[255:128], beat_a0[15:8]);
     hs_ip_lo <= word_sum8(beat_bytes[127:0], beat_ip[7:0]);
@@ -517,18 +535,18 @@ module tso_parser (
     hs_tcp_hi <= word_sum8(beat_bytes[255:128], beat_tcp[15:8]);
   end
 
-  // Sum stage 2: accumulate; the last beat adds the length and flag corrections
+  // Sum stage 2: accumulate each class in its own pass; the last TCP beat adds the length correction
   reg  [22:0] acc_a0;
   reg  [22:0] acc_ip;
   reg  [22:0] acc_tcp;
-  reg         fold_go;
+  reg         net_acc_done;
+  reg         tcp_acc_done;
   reg  [16:0] a0_extra;
   wire [15:0] tcp_extra;
 
-  // Form the A0 correction while the last beat is in sum stage 1
+  // Track the A0 correction until the header is complete, which the A0 step waits for
   always @(posedge clk) begin
-    if (beat_go)
-      a0_extra <= tc_single ? 17'd0 : ({1'b0, tc_rest} + {13'd0, fin_psh[1], 2'b00, fin_psh[0]});
+    a0_extra <= tc_single ? 17'd0 : ({1'b0, tc_rest} + {13'd0, fin_psh[1], 2'b00, fin_psh[0]});
   end
   assign tcp_extra = ~lk_tcp_len;
 
@@ -537,14 +555,19 @@ module tso_parser (
       acc_a0 <= 23'd0;
       acc_ip <= 23'd0;
       acc_tcp <= 23'd0;
-      fold_go <= 1'b0;
+      net_acc_done <= 1'b0;
+      tcp_acc_done <= 1'b0;
     end else begin
-      fold_go <= hs_valid & hs_last & ~dropped;
-      if (hs_valid) begin
-        acc_a0 <= acc_a0 + {4'd0, hs_a0_lo} + {4'd0, hs_a0_hi} + (hs_last ? {6'd0, a0_extra} : 23'd0);
+      if (hs_valid & hs_last & ~hs_pass)
+        net_acc_done <= 1'b1;
+      if (hs_valid & hs_last & hs_pass)
+        tcp_acc_done <= 1'b1;
+      if (hs_valid & ~hs_pass) begin
+        acc_a0 <= acc_a0 + {4'd0, hs_a0_lo} + {4'd0, hs_a0_hi};
         acc_ip <= acc_ip + {4'd0, hs_ip_lo} + {4'd0, hs_ip_hi};
-        acc_tcp <= acc_tcp + {4'd0, hs_tcp_lo} + {4'd0, hs_tcp_hi} + (hs_last ? {7'd0, tcp_extra} : 23'd0);
       end
+      if (hs_valid & hs_pass)
+        acc_tcp <= acc_tcp + {4'd0, hs_tcp_lo} + {4'd0, hs_tcp_hi} + (hs_last ? {7'd0, tcp_extra} : 23'd0);
     end
   end
 
@@ -558,10 +581,28 @@ module tso_parser (
     end
   endfunction
 
-  // A0 negates the prefix sum: 8388480 is a multiple of 65535 above any accumulated value
+  // Publish A0 and K2 once the frame is accepted, K1 after them
+  reg  net_sent;
+  reg  tcp_sent;
+  wire net_go;
+  assign net_go = pr_busy & net_acc_done & ~net_sent & cls_tcp_ok & decided & ~dropped;
+  assign sums_done = pr_busy & tcp_acc_done & ~tcp_sent & (net_sent | net_go) & ~dropped;
+
+  always @(posedge clk) begin
+    if (core_rst | fs_valid) begin
+      net_sent <= 1'b0;
+      tcp_sent <= 1'b0;
+    end else begin
+      if (net_go)
+        net_sent <= 1'b1;
+      if (sums_done)
+        tcp_sent <= 1'b1;
+    end
+  end
+
+  // A0 negates the prefix sum and the correction: 8388480 is a multiple of 65535 above any accumulated value
   wire [22:0] a0_negated;
-  assign a0_negated = 23'd8388480 - acc_a0;
-  assign sums_done = fold_go;
+  assign a0_negated = 23'd8388480 - acc_a0 - {6'd0, a0_extra};
 
   // Record staging, gated per field group
   reg [28:0] rec_fields;
@@ -603,19 +644,21 @@ module tso_parser (
   );
 
   // Plain and dropped frames get zero sums
-  wire sums_load;
-  assign sums_load = sums_done | plain_start | drop_now;
+  wire net_sums_load;
+  wire tcp_sums_load;
+  assign net_sums_load = net_go | plain_start | drop_now;
+  assign tcp_sums_load = sums_done | plain_start | drop_now;
 
   tso_clock_gate u_sums_gate_0 (
     .clk     (clk),
-    .enable  (sums_load),
+    .enable  (net_sums_load),
     .scan_en (scan_en),
     .gclk    (sums_gclk_0)
   );
 
   tso_clock_gate u_sums_gate_1 (
     .clk     (clk),
-    .enable  (sums_load),
+    .enable  (tcp_sums_load),
     .scan_en (scan_en),
     .gclk    (sums_gclk_1)
   );
@@ -624,12 +667,12 @@ module tso_parser (
     rec_fields <= fields_next;
 
   always @(posedge sums_gclk_0) begin
-    rec_a0 <= sums_done ? fold23(a0_negated) : 16'd0;
-    rec_k1 <= sums_done ? fold23(acc_tcp) : 16'd0;
+    rec_a0 <= net_go ? fold23(a0_negated) : 16'd0;
+    rec_k2 <= net_go ? fold23(acc_ip) : 16'd0;
   end
 
   always @(posedge sums_gclk_1)
-    rec_k2 <= sums_done ? fold23(acc_ip) : 16'd0;
+    rec_k1 <= sums_done ? fold23(acc_tcp) : 16'd0;
 
   assign pr_rec_data = {7'd0, rec_k2, rec_k1, rec_a0, rec_fields};
   assign pr_byp_rec = pr_rec_data;
@@ -643,6 +686,7 @@ module tso_parser (
       pr_rec_we <= 1'b0;
       pr_byp_valid <= 1'b0;
       pr_byp_early <= 1'b0;
+      pr_byp_sums <= 1'b0;
       rec_pending <= 1'b0;
     end else begin
       pr_tp_we <= accept;
@@ -651,9 +695,12 @@ module tso_parser (
       if (fs_valid) begin
         pr_byp_valid <= 1'b0;
         pr_byp_early <= ~fs_gso;
+        pr_byp_sums <= 1'b0;
       end else begin
         if (drop_now | accept)
           pr_byp_early <= 1'b1;
+        if (rec_pending | net_go | sums_done)
+          pr_byp_sums <= 1'b1;
         if (rec_pending | sums_done)
           pr_byp_valid <= 1'b1;
       end

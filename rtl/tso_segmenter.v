@@ -18,6 +18,7 @@ module tso_segmenter #(
   input  wire [83:0]   pr_byp_rec,
   /* verilator lint_on UNUSEDSIGNAL */
   input  wire          pr_byp_early,
+  input  wire          pr_byp_sums,
   input  wire          cs_info_valid,
   input  wire [16:0]   cs_info_end,
   input  wire          cs_info_last,
@@ -254,8 +255,11 @@ module tso_segmenter #(
 
   // Prepare the context of the next segment
   wire prep_idle    = kind_gso & frame_have & (start_state == CTX_FREE);
-  wire prep_held    = prep_idle & ctx_hold[start_ptr];
-  wire prep_bypass  = prep_idle & ~ctx_hold[start_ptr] & bypass_match & pr_byp_valid;
+  // A first segment starts with A0 and K2, before K1 is known
+  reg  [3:0] ctx_k1_wait;
+  wire byp_ready    = (next_k == 11'd0) ? pr_byp_sums : pr_byp_valid;
+  wire prep_held    = prep_idle & ctx_hold[start_ptr] & ~ctx_k1_wait[start_ptr];
+  wire prep_bypass  = prep_idle & ~ctx_hold[start_ptr] & bypass_match & byp_ready;
   wire prep_fetch   = prep_idle & ~ctx_hold[start_ptr] & ~prep_bypass & frame_full & tmpl_written[frame_slot] & ~pr_tp_we & ~tmpl_read_done & ~tmpl_stage_ok;
   assign tmpl_read  = prep_fetch;
   wire prep_arrive  = tmpl_stage_ok;
@@ -279,6 +283,9 @@ module tso_segmenter #(
   wire prep_load_bypass = prep_bypass & ~(do_start & discard);
   wire prep_held_go     = prep_held & ~(do_start & discard);
 
+  // A fetch beside a discard reads the macro but loads no context, because the frame may be retired by it
+  wire prep_fetch_go    = prep_fetch & ~(do_start & discard);
+
   // Read the record when the bypass is not there
   assign rec_read = ~frame_have & ~bypass_any & rec_written[frame_slot] & ~pr_rec_we & ~rec_read_done & ~rec_stage_ok;
 
@@ -292,9 +299,9 @@ module tso_segmenter #(
     end else begin
       rec_read_done <= rec_read;
       rec_stage_ok <= rec_read_done;
-      tmpl_read_done <= tmpl_read;
+      tmpl_read_done <= prep_fetch_go;
       tmpl_stage_ok <= tmpl_read_done;
-      if (tmpl_read)
+      if (prep_fetch_go)
         tmpl_target <= start_ptr;
     end
   end
@@ -428,6 +435,7 @@ module tso_segmenter #(
         .scan_en        (scan_en),
         .hc_load_tmpl   (prep_arrive & (tmpl_target == x)),
         .hc_load_byp    (prep_load_bypass & here),
+        .hc_load_k1     (ctx_k1_wait[x] & bypass_match & pr_byp_valid),
         .hc_tmpl_data   (tmpl_stage),
         .hc_byp_data    (pr_byp_hdr),
         .hc_rec_v6      (hc_rec_v6),
@@ -435,6 +443,7 @@ module tso_segmenter #(
         .hc_rec_l4_code (hc_rec_l4_code),
         .hc_rec_a0      (hc_rec_a0),
         .hc_rec_k1      (hc_rec_k1),
+        .hc_byp_k1      (pr_byp_rec[60:45]),
         .hc_rec_k2      (hc_rec_k2),
         .hc_prep        (((prep_load_bypass | prep_held_go) & here) | (prep_arrive & (tmpl_target == x))),
         .hc_seg_k       (next_k),
@@ -483,6 +492,19 @@ module tso_segmenter #(
   wire [1:0] start_next = (start_ptr == LAST_CONTEXT) ? 2'd0 : start_ptr + 2'd1;
   always @(posedge clk) begin
     if (core_rst) begin
+      ctx_k1_wait <= 4'd0;
+    end else begin
+      for (c = 0; c < N; c = c + 1) begin
+        if (prep_load_bypass & (start_ptr == c[1:0]))
+          ctx_k1_wait[c] <= ~pr_byp_valid;
+        else if ((prep_arrive & (tmpl_target == c[1:0])) | (bypass_match & pr_byp_valid))
+          ctx_k1_wait[c] <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (core_rst) begin
       start_ptr <= 2'd0;
       ctx_hold <= 4'd0;
       for (c = 0; c < 4; c = c + 1)
@@ -498,7 +520,7 @@ module tso_segmenter #(
             ctx_state[c] <= CTX_FLIGHT;
           else if (do_start & discard & kind_gso & (start_state == CTX_PREPPED))
             ctx_state[c] <= CTX_FREE;
-          else if (prep_fetch)
+          else if (prep_fetch_go)
             ctx_state[c] <= CTX_LOADING;
           else if (prep_load_bypass | prep_held_go)
             ctx_state[c] <= CTX_PREPPED;

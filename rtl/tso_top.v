@@ -143,6 +143,7 @@ module tso_top #(
     wire [1023:0] pr_byp_hdr;
     wire [83:0]   pr_byp_rec;
     wire          pr_byp_early;
+    wire          pr_byp_sums;
     wire          ev_parse_drop;
     wire [3:0]    ev_parse_reason;
 
@@ -349,6 +350,7 @@ module tso_top #(
         .pr_byp_hdr      (pr_byp_hdr),
         .pr_byp_rec      (pr_byp_rec),
         .pr_byp_early    (pr_byp_early),
+        .pr_byp_sums     (pr_byp_sums),
         .ev_parse_drop   (ev_parse_drop),
         .ev_parse_reason (ev_parse_reason)
     );
@@ -391,6 +393,7 @@ module tso_top #(
         .pr_byp_hdr          (pr_byp_hdr),
         .pr_byp_rec          (pr_byp_rec),
         .pr_byp_early        (pr_byp_early),
+        .pr_byp_sums         (pr_byp_sums),
         .cs_info_valid       (cs_info_valid),
         .cs_info_end         (cs_info_end),
         .cs_info_last        (cs_info_last),
