@@ -1,7 +1,7 @@
 // Bequia-TSO transmit offload engine
 
 module tso_top #(
-    parameter HEADER_CONTEXTS = 2
+    parameter HEADER_CONTEXTS = 1
 ) (
     input  wire         clk,
     input  wire         rst_n,
