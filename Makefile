@@ -18,7 +18,7 @@ bench:
 # Continuous integration, run by .ci/run
 ci:
 	@echo "CI step: sign-off of the sources"
-	$(SIGNOFF) run signoff/tso.toml --only lock,design,bench,mutants --out build/signoff-ci
+	$(SIGNOFF) run signoff/tso.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
 	@echo "CI step: flow through placement"
 	$(MAKE) place
 	@echo "CI step: early sign-off on the placed database"
