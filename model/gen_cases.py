@@ -822,7 +822,7 @@ def reset_mid_frame(case, domain, cycles, frame_kind="gso", backpressure=None):
     case.reset(domain, cycles, after_beat=middle, backpressure=backpressure)
 
 
-def core_reset_case(name, seed, domain, cycles, backpressure_phase=False):
+def core_reset_case(name, seed, domain, cycles, backpressure_phase=False, single_frame_phase=False):
     case = Case(name, seed)
     case.backpressure(0)
 
@@ -849,6 +849,17 @@ def core_reset_case(name, seed, domain, cycles, backpressure_phase=False):
     case.send(gso_descriptor(frame, 300), frame, beats)
     case.reset(domain, cycles, after_beat=case.frame_beats[1])
 
+    # Reset after a phase of one frame, so that slot 0 is taken again by a frame whose first
+    # segment ends two beats after its header and needs the parser bypass to meet the turnaround
+    if single_frame_phase:
+        mixed_traffic(case, 3)
+        case.reset(domain, cycles, randomize=False, delay=200)
+        frame = udp_frame(case.payload(100))
+        case.send(plain_descriptor(frame), frame)
+        case.reset(domain, cycles, randomize=False, delay=200)
+        frame = tcp_frame(payload_for(case, 64, 3))
+        case.send(gso_descriptor(frame, 64), frame, fragment(frame.length, 0, 40), desc_idle=40)
+
     # Finish with traffic and a drop after the last reset
     mixed_traffic(case, 6)
     parse_drop(case)
@@ -858,7 +869,7 @@ def core_reset_case(name, seed, domain, cycles, backpressure_phase=False):
 
 def reset_core_case():
     return core_reset_case("reset_core", 1007, RESET_CORE, CORE_RESET_CYCLES,
-                           backpressure_phase=True)
+                           backpressure_phase=True, single_frame_phase=True)
 
 
 def reset_both_case():
