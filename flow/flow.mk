@@ -1,0 +1,63 @@
+# Physical design flow targets
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_HOOK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/
+FLOW_CONFIG ?= $(FLOW_HOOK_DIR)config.mk
+FLOW_WORK_HOME ?= $(abspath $(FLOW_HOOK_DIR)../build/flow)
+FLOW_VARIANT_NAME ?= base
+FLOW_RESULTS = $(FLOW_WORK_HOME)/results/asap7/tso/$(FLOW_VARIANT_NAME)
+
+# The platform sets its own list of cells not to use, so ours must come from the command line. DFFHQx4 and DFFLQx4 have no scan twin. Scan flops stay usable so that repair can size them.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
+	WORK_HOME=$(FLOW_WORK_HOME) \
+	FLOW_VARIANT=$(FLOW_VARIANT_NAME) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# Stage results and the hooks that they read
+FLOW_HOOKS = \
+	2_1_floorplan:scan_replace.tcl \
+	2_2_floorplan_macro:floorplan.tcl \
+	2_4_floorplan_pdn:pdn.tcl \
+	3_1_place_gp_skip_io:scan_stitch.tcl \
+	3_2_place_iop:io.tcl \
+	3_4_place_resized:place_repair.tcl \
+	4_1_cts:cts_setup.tcl \
+	4_1_cts:cts_repair.tcl
+
+.PHONY: synth floorplan place cts route final check-floorplan flow-hooks
+
+# Drop each stage result that is older than its hook, so that make redoes that stage and every later one
+flow-hooks:
+	@for pair in $(FLOW_HOOKS); do \
+	    result=$(FLOW_RESULTS)/$${pair%%:*}.odb; \
+	    hook=$(FLOW_HOOK_DIR)$${pair#*:}; \
+	    if [ -f $$result ] && [ $$hook -nt $$result ]; then \
+	        echo "flow: $$hook changed, redoing $${pair%%:*}"; \
+	        rm -f $$result; \
+	    fi; \
+	done
+
+synth:
+	$(ORFS) synth
+
+floorplan: flow-hooks
+	$(ORFS) floorplan
+
+place: flow-hooks
+	$(ORFS) place
+
+cts: flow-hooks
+	$(ORFS) cts
+
+route: flow-hooks
+	$(ORFS) route
+
+final: flow-hooks
+	$(ORFS) finish
+
+# Floorplan and scan targets on the placed database
+check-floorplan: place
+	FLOW_RESULTS=$(FLOW_RESULTS) openroad -exit -no_init -threads 4 $(FLOW_HOOK_DIR)../scripts/check_floorplan.tcl

@@ -1,0 +1,3 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+001-first-synthesis,2026-12-24,e1a5fed,synthesis,,,,,,29895,97189,two header contexts
+001-first-synthesis,2026-12-24,07e3df5,synthesis,,,,,,28300,87784,one header context
