@@ -130,6 +130,7 @@ module tso_top #(
     wire          pr_busy;
     wire          pr_done;
     wire          pr_drop;
+    wire [7:0]    pr_need_end;
     wire          pr_cut;
     wire [16:0]   pr_cut_at;
     wire          pr_tp_we;
@@ -227,6 +228,7 @@ module tso_top #(
         .pr_busy         (pr_busy),
         .pr_done         (pr_done),
         .pr_drop         (pr_drop),
+        .pr_need_end     (pr_need_end),
         .fs_valid        (fs_valid),
         .fs_slot         (fs_slot),
         .fs_gso          (fs_gso),
@@ -337,6 +339,7 @@ module tso_top #(
         .pr_busy         (pr_busy),
         .pr_done         (pr_done),
         .pr_drop         (pr_drop),
+        .pr_need_end     (pr_need_end),
         .pr_cut          (pr_cut),
         .pr_cut_at       (pr_cut_at),
         .pr_tp_we        (pr_tp_we),
