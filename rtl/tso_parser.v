@@ -449,77 +449,81 @@ module tso_parser (
   assign beat_ready = sum_pass ? tcp_beat_ready : net_beat_ready;
   assign beat_go = pr_busy & ~dropped & ~sum_seq_done & beat_ready;
 
-  // Select the beat and its classes
-  reg [255:0] beat_bytes;
-  reg [15:0]  beat_a0;
-  reg [15:0]  beat_ip;
-  reg [15:0]  beat_tcp;
-  always @* begin
-    case (sum_beat)
-      2'd1: begin
-        beat_bytes = hdr[511:256];
-        beat_a0 = cls_a0[31:16];
-        beat_ip = cls_ip[31:16];
-        beat_tcp = cls_tcp[31:16];
-      end
-      2'd2: begin
-        beat_bytes = hdr[767:512];
-        beat_a0 = cls_a0[47:32];
-        beat_ip = cls_ip[47:32];
-        beat_tcp = cls_tcp[47:32];
-      end
-      2'd3: begin
-        beat_bytes = hdr[1023:768];
-        beat_a0 = cls_a0[63:48];
-        beat_ip = cls_ip[63:48];
-        beat_tcp = cls_tcp[63:48];
-      end
-      default: begin
-        beat_bytes = hdr[255:0];
-        beat_a0 = cls_a0[15:0];
-        beat_ip = cls_ip[15:0];
-        beat_tcp = cls_tcp[15:0];
-      end
-    endcase
-  end
+  // Select the beat and its classes with a one-hot copy of sum_beat, so no decode sits ahead of the 256 data muxes
+  reg  [3:0]   sum_sel;
+  wire [255:0] beat_bytes;
+  wire [15:0]  beat_a0;
+  wire [15:0]  beat_ip;
+  wire [15:0]  beat_tcp;
+  wire [3:0]   pass_sel;
+  assign pass_sel = 4'd1 << lk_l4[6:5];
+  assign beat_bytes = ({256{sum_sel[0]}} & hdr[255:0]) | ({256{sum_sel[1]}} & hdr[511:256]) | ({256{sum_sel[2]}} & hdr[767:512]) | ({256{sum_sel[3]}} & hdr[1023:768]);
+  assign beat_a0 = ({16{sum_sel[0]}} & cls_a0[15:0]) | ({16{sum_sel[1]}} & cls_a0[31:16]) | ({16{sum_sel[2]}} & cls_a0[47:32]) | ({16{sum_sel[3]}} & cls_a0[63:48]);
+  assign beat_ip = ({16{sum_sel[0]}} & cls_ip[15:0]) | ({16{sum_sel[1]}} & cls_ip[31:16]) | ({16{sum_sel[2]}} & cls_ip[47:32]) | ({16{sum_sel[3]}} & cls_ip[63:48]);
+  assign beat_tcp = ({16{sum_sel[0]}} & cls_tcp[15:0]) | ({16{sum_sel[1]}} & cls_tcp[31:16]) | ({16{sum_sel[2]}} & cls_tcp[47:32]) | ({16{sum_sel[3]}} & cls_tcp[63:48]);
 
-  // Sum eight masked big-endian words in one carry-save expression
-  function [18:0] word_sum8;
-    input [127:0] bytes;
-    input [7:0]   mask;
-    reg [127:0] words;
-    integer k;
+  // Compress four vectors to a sum and a carry vector, with the late input d in the last XOR
+  function [39:0] compress4;
+    input [19:0] a;
+    input [19:0] b;
+    input [19:0] c;
+    input [19:0] d;
+    reg [19:0] sum1;
+    reg [19:0] carry1;
     begin
-      for (k = 0; k < 8; k = k + 1)
-        words[16*k +: 16] = mask[k] ? {bytes[16*k +: 8], bytes[16*k+8 +: 8]} : 16'd0;
-      word_sum8 = {3'd0, words[15:0]} + {3'd0, words[31:16]} + {3'd0, words[47:32]} + {3'd0, words[63:48]} + {3'd0, words[79:64]} + {3'd0, words[95:80]} + {3'd0, words[111:96]} + {3'd0, words[127:112]};
+      sum1 = a ^ b ^ c;
+      carry1 = ((a & b) | (a & c) | (b & c)) << 1;
+      compress4[19:0] = (carry1 ^ d) ^ sum1;
+      compress4[39:20] = ((carry1 & d) | (sum1 & (carry1 | d))) << 1;
     end
   endfunction
 
-  // Sum stage 1: two halves of each class
+  // Reduce sixteen masked big-endian words to carry-save form. The sum is below 2^20, so no carry is lost.
+  function [39:0] word_csa16;
+    input [255:0] bytes;
+    input [15:0]  mask;
+    reg [319:0] words;
+    reg [159:0] level1;
+    reg [79:0]  level2;
+    integer k;
+    begin
+      for (k = 0; k < 16; k = k + 1)
+        words[20*k +: 20] = mask[k] ? {4'd0, bytes[16*k +: 8], bytes[16*k+8 +: 8]} : 20'd0;
+      for (k = 0; k < 4; k = k + 1)
+        level1[40*k +: 40] = compress4(words[80*k +: 20], words[80*k+20 +: 20], words[80*k+40 +: 20], words[80*k+60 +: 20]);
+      for (k = 0; k < 2; k = k + 1)
+        level2[40*k +: 40] = compress4(level1[80*k +: 20], level1[80*k+40 +: 20], level1[80*k+20 +: 20], level1[80*k+60 +: 20]);
+      word_csa16 = compress4(level2[0 +: 20], level2[40 +: 20], level2[20 +: 20], level2[60 +: 20]);
+    end
+  endfunction
+
+  // Sum stage 1: each class of the beat in carry-save form
   reg        hs_valid;
   reg        hs_last;
   reg        hs_pass;
-  reg [18:0] hs_a0_lo;
-  reg [18:0] hs_a0_hi;
-  reg [18:0] hs_ip_lo;
-  reg [18:0] hs_ip_hi;
-  reg [18:0] hs_tcp_lo;
-  reg [18:0] hs_tcp_hi;
+  reg [19:0] hs_a0_sum;
+  reg [19:0] hs_a0_carry;
+  reg [19:0] hs_ip_sum;
+  reg [19:0] hs_ip_carry;
+  reg [19:0] hs_tcp_sum;
+  reg [19:0] hs_tcp_carry;
 
   always @(posedge clk) begin
     if (core_rst | fs_valid) begin
       hs_valid <= 1'b0;
       sum_beat <= 2'd0;
+      sum_sel <= 4'd1;
       sum_pass <= 1'b0;
       sum_seq_done <= 1'b0;
     end else begin
       hs_valid <= beat_go;
       if (beat_go) begin
         sum_beat <= sum_beat + 2'd1;
+        sum_sel <= {sum_sel[2:0], sum_sel[3]};
         if (beat_last & ~sum_pass) begin
           sum_pass <= 1'b1;
           sum_beat <= lk_l4[6:5];
+          sum_sel <= pass_sel;
         end
         if (beat_last & sum_pass)
           sum_seq_done <= 1'b1;
@@ -527,12 +531,9 @@ module tso_parser (
     end
     hs_last <= beat_last;
     hs_pass <= sum_pass;
-    hs_a0_lo <= word_sum8(beat_bytes[127:0], beat_a0[7:0]);
-    hs_a0_hi <= word_sum8(beat_bytes[255:128], beat_a0[15:8]);
-    hs_ip_lo <= word_sum8(beat_bytes[127:0], beat_ip[7:0]);
-    hs_ip_hi <= word_sum8(beat_bytes[255:128], beat_ip[15:8]);
-    hs_tcp_lo <= word_sum8(beat_bytes[127:0], beat_tcp[7:0]);
-    hs_tcp_hi <= word_sum8(beat_bytes[255:128], beat_tcp[15:8]);
+    {hs_a0_carry, hs_a0_sum} <= word_csa16(beat_bytes, beat_a0);
+    {hs_ip_carry, hs_ip_sum} <= word_csa16(beat_bytes, beat_ip);
+    {hs_tcp_carry, hs_tcp_sum} <= word_csa16(beat_bytes, beat_tcp);
   end
 
   // Sum stage 2: accumulate each class in its own pass; the last TCP beat adds the length correction
@@ -550,6 +551,48 @@ module tso_parser (
   end
   assign tcp_extra = ~lk_tcp_len;
 
+  // Compress three accumulator terms to a sum and a carry vector
+  function [45:0] compress3;
+    input [22:0] a;
+    input [22:0] b;
+    input [22:0] c;
+    begin
+      compress3[22:0] = a ^ b ^ c;
+      compress3[45:23] = ((a & b) | (a & c) | (b & c)) << 1;
+    end
+  endfunction
+
+  // Add two vectors with a Kogge-Stone carry tree
+  function [22:0] add23;
+    input [22:0] a;
+    input [22:0] b;
+    reg [22:0] carry_gen;
+    reg [22:0] carry_prop;
+    integer span;
+    integer k;
+    begin
+      carry_gen = a & b;
+      carry_prop = a ^ b;
+      for (span = 1; span < 23; span = 2 * span) begin
+        for (k = 22; k >= span; k = k - 1) begin
+          carry_gen[k] = carry_gen[k] | (carry_prop[k] & carry_gen[k-span]);
+          carry_prop[k] = carry_prop[k] & carry_prop[k-span];
+        end
+      end
+      add23 = a ^ b ^ {carry_gen[21:0], 1'b0};
+    end
+  endfunction
+
+  // Reduce each accumulator update to two vectors
+  wire [45:0] a0_terms;
+  wire [45:0] ip_terms;
+  wire [45:0] tcp_partial;
+  wire [45:0] tcp_terms;
+  assign a0_terms = compress3(acc_a0, {3'd0, hs_a0_sum}, {3'd0, hs_a0_carry});
+  assign ip_terms = compress3(acc_ip, {3'd0, hs_ip_sum}, {3'd0, hs_ip_carry});
+  assign tcp_partial = compress3(acc_tcp, {3'd0, hs_tcp_sum}, {3'd0, hs_tcp_carry});
+  assign tcp_terms = compress3(tcp_partial[22:0], tcp_partial[45:23], hs_last ? {7'd0, tcp_extra} : 23'd0);
+
   always @(posedge clk) begin
     if (core_rst | fs_valid) begin
       acc_a0 <= 23'd0;
@@ -563,11 +606,11 @@ module tso_parser (
       if (hs_valid & hs_last & hs_pass)
         tcp_acc_done <= 1'b1;
       if (hs_valid & ~hs_pass) begin
-        acc_a0 <= acc_a0 + {4'd0, hs_a0_lo} + {4'd0, hs_a0_hi};
-        acc_ip <= acc_ip + {4'd0, hs_ip_lo} + {4'd0, hs_ip_hi};
+        acc_a0 <= add23(a0_terms[22:0], a0_terms[45:23]);
+        acc_ip <= add23(ip_terms[22:0], ip_terms[45:23]);
       end
       if (hs_valid & hs_pass)
-        acc_tcp <= acc_tcp + {4'd0, hs_tcp_lo} + {4'd0, hs_tcp_hi} + (hs_last ? {7'd0, tcp_extra} : 23'd0);
+        acc_tcp <= add23(tcp_terms[22:0], tcp_terms[45:23]);
     end
   end
 
