@@ -46,7 +46,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=ring"
+      "+test=ring",
+      "+test=random_b +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -679,6 +679,23 @@ def turnaround_case():
     frame = tcp_frame(payload_for(case, 97, 4), vlans=qinq, ip_options=RECORD_ROUTE,
                       tcp_options=TS)
     send(frame, 97, spaced(header_then_payload(case, frame, (1, 40)), segment_ends(frame, 97)))
+
+    # End an IPv6 single segment one or two beats after the beat with the data offset, some with
+    # the last bytes before l4 in that beat too
+    for lane, payload in ((15, 18), (18, 57), (9, 30), (27, 40)):
+        frame = tcp_frame(case.payload(payload), ipv6=True)
+        beats = fragment(frame.length, lane)
+        send(frame, 1448, [(beats[0][0], beats[0][1], 64)] + beats[1:])
+    for options, payload in ((b"", 33), (b"", 50), (TS, 21), (TS, 53)):
+        frame = tcp_frame(case.payload(payload), ipv6=True, tcp_options=options)
+        beats = fragments((13, 0), (10, 2), (2, 29), (4, 28), (12, 20), (11, 0))
+        beats += fragment(frame.length - 52, 0, 30)
+        send(frame, 536, [(0, 13, 64)] + beats[1:])
+
+    # Bring the flags byte in the beat after the data offset, with FIN and PSH to clear on segment 0
+    frame = tcp_frame(payload_for(case, 64, 2), ipv6=True, tcp_flags=TCP_ACK | TCP_PSH | TCP_FIN)
+    beats = fragment(67, 0, 64) + fragment(frame.length - 67, 3)
+    send(frame, 64, spaced(beats, segment_ends(frame, 64)))
     case.finish()
     return case
 
@@ -751,8 +768,8 @@ def random_error(case):
     return desc, stream, frame.header_end
 
 
-def random_case(seed):
-    case = Case("random", seed)
+def random_case(seed, name="random"):
+    case = Case(name, seed)
     sections = [(80, 0), (80, 25), (60, 60), (80, 5)]
     for count, percent in sections:
         case.backpressure(percent, case.rng.randrange(1, 1 << 16))
@@ -900,8 +917,10 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
+    # random_b keeps seed 12, whose traffic once deadlocked the engine
     builders = [workload_case, headers_case, plain_case, lambda: random_case(args.seed),
-                errors_case, turnaround_case, reset_core_case, reset_ring_case, reset_both_case]
+                lambda: random_case(12, "random_b"), errors_case, turnaround_case,
+                reset_core_case, reset_ring_case, reset_both_case]
     total = 0
     for build in builders:
         case = build()

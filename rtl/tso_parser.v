@@ -218,7 +218,7 @@ module tso_parser (
     for (n = 5; n < 18; n = n + 1) begin
       if (lk_words == n[4:0]) begin
         doff_nibble = hdr_next[8*(26+4*n)+4 +: 4];
-        fin_psh = {hdr[8*(27+4*n)+3], hdr[8*(27+4*n)]};
+        fin_psh = {hdr_next[8*(27+4*n)+3], hdr_next[8*(27+4*n)]};
       end
     end
   end
@@ -265,10 +265,7 @@ module tso_parser (
   assign over_len = ~|fr_len[16:8] & (hdr_end > fr_len[7:0]);
   assign over_size = fr_limit_neg | (~fr_limit_big & (hdr_end > fr_limit)) | ((lk_tags == 2'd0) & fr_len_over_14) | ((lk_tags == 2'd1) & fr_len_over_18);
 
-  reg [3:0]  tc_doff;
   reg [7:0]  tc_end;
-  reg [15:0] tc_rest;
-  reg        tc_single;
 
   // Parse decisions
   wire       net_step;
@@ -314,10 +311,15 @@ module tso_parser (
   always @(posedge clk)
     lk_fresh <= ~core_rst & net_step & ~drop_now;
 
+  // Accept in the transport step when the whole header is in by the end of the cycle, else wait for it
+  wire header_in;
+  wire accept_early;
   wire tcp_pass;
   wire accept;
+  assign header_in = (have_next >= hdr_end);
+  assign accept_early = tcp_step & ~over_size & header_in;
   assign tcp_pass = tcp_step & ~drop_now;
-  assign accept = wait_step & ~drop_now;
+  assign accept = (wait_step | accept_early) & ~drop_now;
 
   always @(posedge clk) begin
     if (net_step) begin
@@ -333,12 +335,8 @@ module tso_parser (
       lk_tcp_len <= fr_len_14 - {9'd0, lk_words, 2'b00};
       lk_rest <= fr_len_size_14 - {11'd0, lk_words, 2'b00};
     end
-    if (tcp_step) begin
-      tc_doff <= doff;
+    if (tcp_step)
       tc_end <= hdr_end;
-      tc_rest <= rest_after[15:0];
-      tc_single <= rest_after[17] | (rest_after == 18'd0);
-    end
     if (tcp_step)
       pr_cut_at <= cut_at;
   end
@@ -406,11 +404,12 @@ module tso_parser (
   reg [63:0] cls_tcp;
   reg        cls_net_ok;
   reg        cls_tcp_ok;
+  // Bytes below 34 always precede l4, so their A0 class is fixed
   generate
     for (g = 0; g < 64; g = g + 1) begin : g_word
       localparam [7:0] POS = 2 * g;
       always @(posedge clk) begin
-        cls_a0[g] <= (POS < lk_l4);
+        cls_a0[g] <= (POS < 8'd34) | (POS < lk_l4);
         cls_ip[g] <= ~fr_v6 & (POS >= lk_l3) & (POS < lk_l4) & (POS != lk_l3 + 8'd2) & (POS != lk_l3 + 8'd4) & (POS != lk_l3 + 8'd10);
         cls_tcp[g] <= (POS >= lk_l4) & (POS < tc_end) & (POS != lk_l4 + 8'd4) & (POS != lk_l4 + 8'd6) & (POS != lk_l4 + 8'd12);
       end
@@ -442,7 +441,8 @@ module tso_parser (
   wire         tcp_beat_ready;
   assign beat_top = {1'b0, sum_beat} + 3'd1;
   assign net_beat_last = ({beat_top, 5'd0} >= lk_l4);
-  assign net_beat_ready = cls_net_ok & ((have >= {beat_top, 5'd0}) | (have >= lk_l4));
+  // The first IPv6 prefix beat has fixed classes, so it starts without waiting for them
+  assign net_beat_ready = (cls_net_ok | (fr_v6 & l3_done & sum_sel[0])) & ((have >= {beat_top, 5'd0}) | (have >= lk_l4));
   assign tcp_beat_last = ({beat_top, 5'd0} >= tc_end);
   assign tcp_beat_ready = cls_tcp_ok & ~size_drop & ((have >= {beat_top, 5'd0}) | have_all);
   assign beat_last = sum_pass ? tcp_beat_last : net_beat_last;
@@ -542,12 +542,16 @@ module tso_parser (
   reg  [22:0] acc_tcp;
   reg         net_acc_done;
   reg         tcp_acc_done;
-  reg  [16:0] a0_extra;
+  reg  [15:0] a0_rest;
+  reg  [1:0]  a0_flags;
+  wire        single;
   wire [15:0] tcp_extra;
 
-  // Track the A0 correction until the header is complete, which the A0 step waits for
+  // Track the A0 correction from the data offset on. It is complete once the frame is accepted.
+  assign single = rest_after[17] | (rest_after == 18'd0);
   always @(posedge clk) begin
-    a0_extra <= tc_single ? 17'd0 : ({1'b0, tc_rest} + {13'd0, fin_psh[1], 2'b00, fin_psh[0]});
+    a0_rest <= single ? 16'd0 : rest_after[15:0];
+    a0_flags <= single ? 2'd0 : fin_psh;
   end
   assign tcp_extra = ~lk_tcp_len;
 
@@ -624,11 +628,51 @@ module tso_parser (
     end
   endfunction
 
-  // Publish A0 and K2 once the frame is accepted, K1 after them
+  // Add three 16-bit vectors in ones' complement to a sum and a carry vector
+  function [31:0] ones_csa;
+    input [15:0] a;
+    input [15:0] b;
+    input [15:0] c;
+    reg [15:0] majority;
+    begin
+      majority = (a & b) | (a & c) | (b & c);
+      ones_csa[15:0] = a ^ b ^ c;
+      ones_csa[31:16] = {majority[14:0], majority[15]};
+    end
+  endfunction
+
+  // Add two 16-bit vectors with end-around carry on a Kogge-Stone tree. The result is zero only when both are.
+  function [15:0] ones_add;
+    input [15:0] a;
+    input [15:0] b;
+    reg [15:0] carry_gen;
+    reg [15:0] carry_prop;
+    reg [15:0] carry_in;
+    integer span;
+    integer k;
+    begin
+      carry_gen = a & b;
+      carry_prop = a ^ b;
+      for (span = 1; span < 16; span = 2 * span) begin
+        for (k = 15; k >= span; k = k - 1) begin
+          carry_gen[k] = carry_gen[k] | (carry_prop[k] & carry_gen[k-span]);
+          carry_prop[k] = carry_prop[k] & carry_prop[k-span];
+        end
+      end
+      carry_in = {carry_gen[14:0] | (carry_prop[14:0] & {15{carry_gen[15]}}), carry_gen[15]};
+      ones_add = a ^ b ^ carry_in;
+    end
+  endfunction
+
+  // Publish A0 and K2 once the frame is accepted, in the cycle of the last prefix beat at the earliest; K1 follows
   reg  net_sent;
   reg  tcp_sent;
+  wire net_beat;
+  wire net_final;
   wire net_go;
-  assign net_go = pr_busy & net_acc_done & ~net_sent & cls_tcp_ok & decided & ~dropped;
+  assign net_beat = hs_valid & ~hs_pass;
+  assign net_final = net_acc_done | (net_beat & hs_last);
+  assign net_go = pr_busy & net_final & ~net_sent & decided & ~dropped;
   assign sums_done = pr_busy & tcp_acc_done & ~tcp_sent & (net_sent | net_go) & ~dropped;
 
   always @(posedge clk) begin
@@ -643,9 +687,43 @@ module tso_parser (
     end
   end
 
-  // A0 negates the prefix sum and the correction: 8388480 is a multiple of 65535 above any accumulated value
-  wire [22:0] a0_negated;
-  assign a0_negated = 23'd8388480 - acc_a0 - {6'd0, a0_extra};
+  // Take the beat in flight when it is a prefix beat
+  wire [19:0] net_a0_sum;
+  wire [19:0] net_a0_carry;
+  wire [19:0] net_ip_sum;
+  wire [19:0] net_ip_carry;
+  assign net_a0_sum = {20{net_beat}} & hs_a0_sum;
+  assign net_a0_carry = {20{net_beat}} & hs_a0_carry;
+  assign net_ip_sum = {20{net_beat}} & hs_ip_sum;
+  assign net_ip_carry = {20{net_beat}} & hs_ip_carry;
+
+  // A0 adds the complements of the prefix sum and the correction. A complement of a short term is never zero, so A0 is never zero either.
+  wire [31:0] a0_level1a;
+  wire [31:0] a0_level1b;
+  wire [31:0] a0_level2a;
+  wire [31:0] a0_level2b;
+  wire [31:0] a0_level3;
+  wire [31:0] a0_level4;
+  wire [15:0] a0_value;
+  assign a0_level1a = ones_csa(~acc_a0[15:0], ~{9'd0, acc_a0[22:16]}, ~a0_rest);
+  assign a0_level1b = ones_csa(~{12'd0, a0_flags[1], 2'b00, a0_flags[0]}, ~net_a0_sum[15:0], ~net_a0_carry[15:0]);
+  assign a0_level2a = ones_csa(a0_level1a[15:0], a0_level1a[31:16], a0_level1b[15:0]);
+  assign a0_level2b = ones_csa(a0_level1b[31:16], ~{12'd0, net_a0_sum[19:16]}, ~{12'd0, net_a0_carry[19:16]});
+  assign a0_level3 = ones_csa(a0_level2a[15:0], a0_level2a[31:16], a0_level2b[15:0]);
+  assign a0_level4 = ones_csa(a0_level3[15:0], a0_level3[31:16], a0_level2b[31:16]);
+  assign a0_value = ones_add(a0_level4[15:0], a0_level4[31:16]);
+
+  // Sum the IPv4 words for K2. The result is zero only when every word is, as with a fold of the binary sum.
+  wire [31:0] k2_level1a;
+  wire [31:0] k2_level1b;
+  wire [31:0] k2_level2;
+  wire [31:0] k2_level3;
+  wire [15:0] k2_value;
+  assign k2_level1a = ones_csa(acc_ip[15:0], {9'd0, acc_ip[22:16]}, net_ip_sum[15:0]);
+  assign k2_level1b = ones_csa(net_ip_carry[15:0], {12'd0, net_ip_sum[19:16]}, {12'd0, net_ip_carry[19:16]});
+  assign k2_level2 = ones_csa(k2_level1a[15:0], k2_level1a[31:16], k2_level1b[15:0]);
+  assign k2_level3 = ones_csa(k2_level2[15:0], k2_level2[31:16], k2_level1b[31:16]);
+  assign k2_value = ones_add(k2_level3[15:0], k2_level3[31:16]);
 
   // Record staging, gated per field group
   reg [28:0] rec_fields;
@@ -659,7 +737,7 @@ module tso_parser (
   wire       sums_gclk_1;
   wire       plain_start;
   assign plain_start = fs_valid & ~fs_gso;
-  assign fields_load = plain_start | drop_now | accept;
+  assign fields_load = plain_start | drop_now | wait_step | accept_early;
 
   always @* begin
     fields_next = 29'd0;
@@ -674,7 +752,7 @@ module tso_parser (
       fields_next[3] = fr_v6;
       fields_next[5:4] = lk_tags;
       fields_next[9:6] = lk_ihl;
-      fields_next[13:10] = tc_doff;
+      fields_next[13:10] = tcp_doff;
       fields_next[27:14] = fr_gso_size;
     end
   end
@@ -710,8 +788,8 @@ module tso_parser (
     rec_fields <= fields_next;
 
   always @(posedge sums_gclk_0) begin
-    rec_a0 <= net_go ? fold23(a0_negated) : 16'd0;
-    rec_k2 <= net_go ? fold23(acc_ip) : 16'd0;
+    rec_a0 <= net_go ? a0_value : 16'd0;
+    rec_k2 <= net_go ? k2_value : 16'd0;
   end
 
   always @(posedge sums_gclk_1)
