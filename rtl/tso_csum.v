@@ -122,21 +122,57 @@ module tso_csum (
     s1_before <= before_16;
   end
 
-  // Sum sixteen bytes as a balanced tree
-  function [11:0] byte_sum16;
+  // Add three words in carry-save form, carry word above the sum word.
+  // The carry out of bit 11 is dropped because sixteen bytes sum to at most 4080.
+  function [23:0] compress3;
+    input [11:0] a;
+    input [11:0] b;
+    input [11:0] c;
+    reg   [10:0] carry;
+    begin
+      carry = (a[10:0] & b[10:0]) | (a[10:0] & c[10:0]) | (b[10:0] & c[10:0]);
+      compress3 = {carry, 1'b0, a ^ b ^ c};
+    end
+  endfunction
+
+  // Reduce sixteen bytes to a carry and a sum word in six compressor levels.
+  // The carry-propagate add is left to the accumulate stage, where there is slack.
+  function [23:0] byte_sum16;
     input [127:0] bytes;
-    reg [71:0] level1;
-    reg [39:0] level2;
-    reg [21:0] level3;
+    reg [191:0] level0;
+    reg [131:0] level1;
+    reg [95:0]  level2;
+    reg [71:0]  level3;
+    reg [47:0]  level4;
+    reg [35:0]  level5;
     integer k;
     begin
-      for (k = 0; k < 8; k = k + 1)
-        level1[9*k +: 9] = {1'b0, bytes[16*k +: 8]} + {1'b0, bytes[16*k+8 +: 8]};
-      for (k = 0; k < 4; k = k + 1)
-        level2[10*k +: 10] = {1'b0, level1[18*k +: 9]} + {1'b0, level1[18*k+9 +: 9]};
+      for (k = 0; k < 16; k = k + 1)
+        level0[12*k +: 12] = {4'd0, bytes[8*k +: 8]};
+
+      // 16 words to 11
+      for (k = 0; k < 5; k = k + 1)
+        level1[24*k +: 24] = compress3(level0[36*k +: 12], level0[36*k+12 +: 12], level0[36*k+24 +: 12]);
+      level1[120 +: 12] = level0[180 +: 12];
+
+      // 11 words to 8
+      for (k = 0; k < 3; k = k + 1)
+        level2[24*k +: 24] = compress3(level1[36*k +: 12], level1[36*k+12 +: 12], level1[36*k+24 +: 12]);
+      level2[72 +: 24] = level1[108 +: 24];
+
+      // 8 words to 6
       for (k = 0; k < 2; k = k + 1)
-        level3[11*k +: 11] = {1'b0, level2[20*k +: 10]} + {1'b0, level2[20*k+10 +: 10]};
-      byte_sum16 = {1'b0, level3[10:0]} + {1'b0, level3[21:11]};
+        level3[24*k +: 24] = compress3(level2[36*k +: 12], level2[36*k+12 +: 12], level2[36*k+24 +: 12]);
+      level3[48 +: 24] = level2[72 +: 24];
+
+      // 6 words to 4
+      for (k = 0; k < 2; k = k + 1)
+        level4[24*k +: 24] = compress3(level3[36*k +: 12], level3[36*k+12 +: 12], level3[36*k+24 +: 12]);
+
+      // 4 words to 3, then 2
+      level5[0 +: 24] = compress3(level4[0 +: 12], level4[12 +: 12], level4[24 +: 12]);
+      level5[24 +: 12] = level4[36 +: 12];
+      byte_sum16 = compress3(level5[0 +: 12], level5[12 +: 12], level5[24 +: 12]);
     end
   endfunction
 
@@ -154,14 +190,15 @@ module tso_csum (
     end
   end
 
+  // Keep each group as a carry word over a sum word
   reg        s2_valid;
   reg        s2_hit;
   reg        s2_start;
   reg        s2_last;
-  reg [11:0] s2_high_before;
-  reg [11:0] s2_low_before;
-  reg [11:0] s2_high_after;
-  reg [11:0] s2_low_after;
+  reg [23:0] s2_high_before;
+  reg [23:0] s2_low_before;
+  reg [23:0] s2_high_after;
+  reg [23:0] s2_low_after;
 
   always @(posedge clk) begin
     if (core_rst)
@@ -185,8 +222,8 @@ module tso_csum (
   wire        sum_push1;
   wire [31:0] sum_data0;
   wire [31:0] sum_data1;
-  assign part_after = {s2_high_after, 8'd0} + {8'd0, s2_low_after};
-  assign acc_total = acc + {12'd0, s2_high_before, 8'd0} + {20'd0, s2_low_before};
+  assign part_after = {s2_high_after[11:0], 8'd0} + {s2_high_after[23:12], 8'd0} + {8'd0, s2_low_after[11:0]} + {8'd0, s2_low_after[23:12]};
+  assign acc_total = acc + {12'd0, s2_high_before[11:0], 8'd0} + {12'd0, s2_high_before[23:12], 8'd0} + {20'd0, s2_low_before[11:0]} + {20'd0, s2_low_before[23:12]};
   assign sum_push0 = s2_valid & ((s2_hit & ~s2_start) | s2_last);
   assign sum_push1 = s2_valid & s2_hit & ~s2_start & s2_last;
   assign sum_data0 = (s2_hit & s2_start) ? {12'd0, part_after} : acc_total;
@@ -220,6 +257,7 @@ module tso_csum (
   wire [18:0]  info_head;
   reg  [4:0]  info_wp;
   reg  [4:0]  info_rp;
+  reg  [4:0]  info_rp1;
   reg  [5:0]  info_count;
   wire        info_pop;
   wire [5:0]  info_count_next;
@@ -240,10 +278,12 @@ module tso_csum (
     if (core_rst) begin
       info_wp <= 5'd0;
       info_rp <= 5'd0;
+      info_rp1 <= 5'd1;
       info_count <= 6'd0;
     end else begin
       info_wp <= info_wp + {4'd0, info_push0} + {4'd0, info_push1};
       info_rp <= info_rp + {4'd0, info_pop};
+      info_rp1 <= info_rp1 + {4'd0, info_pop};
       info_count <= info_count_next;
     end
   end
@@ -301,7 +341,7 @@ module tso_csum (
     end
   endgenerate
 
-  // Read the heads through a binary mux tree on the read pointers
+  // Read the entry after the info head and the sum head through binary mux trees
   reg [607:0]  info_select;
   reg [1023:0] sum_select;
   integer level;
@@ -311,13 +351,38 @@ module tso_csum (
     sum_select = sum_entry;
     for (level = 0; level < 5; level = level + 1) begin
       for (k = 0; k < (16 >> level); k = k + 1) begin
-        info_select[19*k +: 19] = info_rp[level] ? info_select[19*(2*k+1) +: 19] : info_select[19*(2*k) +: 19];
+        info_select[19*k +: 19] = info_rp1[level] ? info_select[19*(2*k+1) +: 19] : info_select[19*(2*k) +: 19];
         sum_select[32*k +: 32] = sum_rp[level] ? sum_select[32*(2*k+1) +: 32] : sum_select[32*(2*k) +: 32];
       end
     end
   end
-  assign info_head = info_select[18:0];
   assign sum_head = sum_select[31:0];
+
+  // Load the info head register with entry info_rp as it stands after this cycle's writes.
+  // The segment start decodes the head in the same cycle and has no time left for the 32:1 mux.
+  reg  [18:0] info_head_q;
+  wire        write_rp;
+  wire        write_rp1;
+  wire        write_zero;
+  wire [18:0] next_rp;
+  wire [18:0] next_rp1;
+  wire [18:0] next_zero;
+  assign write_rp = (info_push0 & (info_wp == info_rp)) | (info_push1 & (info_wp1 == info_rp));
+  assign write_rp1 = (info_push0 & (info_wp == info_rp1)) | (info_push1 & (info_wp1 == info_rp1));
+  assign write_zero = (info_push0 & (info_wp == 5'd0)) | (info_push1 & (info_wp1 == 5'd0));
+  assign next_rp = write_rp ? (info_rp[0] ? info_odd : info_even) : info_head_q;
+  assign next_rp1 = write_rp1 ? (info_rp1[0] ? info_odd : info_even) : info_select[18:0];
+  assign next_zero = write_zero ? info_even : info_entry[18:0];
+
+  always @(posedge clk) begin
+    if (core_rst)
+      info_head_q <= next_zero;
+    else if (info_pop)
+      info_head_q <= next_rp1;
+    else
+      info_head_q <= next_rp;
+  end
+  assign info_head = info_head_q;
 
   // Room for the beats in flight: two entries each for up to three beats
   always @(posedge clk) begin

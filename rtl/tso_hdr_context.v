@@ -87,14 +87,27 @@ module tso_hdr_context (
   reg [10:0] seg_k;
   reg [16:0] seg_kg;
   reg [2:0]  prep_count;
+  reg [2:0]  prep_next;
+  reg        first_next;
+  reg        ready;
+
+  // Step the prepare count
+  always @* begin
+    prep_next = prep_count;
+    if (core_rst)
+      prep_next = 3'd0;
+    else if (hc_prep)
+      prep_next = 3'd1;
+    else if (prep_count != 3'd7 && prep_count != 3'd0)
+      prep_next = prep_count + 3'd1;
+    first_next = hc_prep ? (hc_seg_k == 11'd0) : seg_first;
+  end
+
+  // A first segment needs only the header; later ones wait for the constants below.
+  // The flag is registered to keep the header fanout of seg_first off the start decision.
   always @(posedge clk) begin
-    if (core_rst) begin
-      prep_count <= 3'd0;
-    end else if (hc_prep) begin
-      prep_count <= 3'd1;
-    end else if (prep_count != 3'd7 && prep_count != 3'd0) begin
-      prep_count <= prep_count + 3'd1;
-    end
+    prep_count <= prep_next;
+    ready <= (prep_next != 3'd0) & (first_next | (prep_next == 3'd7) | (prep_next == 3'd6));
   end
 
   always @(posedge clk) begin
@@ -105,8 +118,7 @@ module tso_hdr_context (
     end
   end
 
-  // A first segment needs only the header; later ones wait for the constants below.
-  assign hc_ready = (prep_count != 3'd0) & (seg_first | (prep_count == 3'd7) | (prep_count == 3'd6));
+  assign hc_ready = ready;
 
   // Extract the original fields
   reg [31:0] seq_live;
