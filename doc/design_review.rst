@@ -6,8 +6,16 @@ recomputing its budgets. Each fault below was shown with a failing case and is f
 specification. The first thirteen rows come from the first review, rows 14 to 18 from a second
 review of the revised specification, and rows 19 to 22 from working the revised pipeline timing,
 the header-end wait and the ring handshake cycle by cycle. The covering test is a bench run
-(``+test=`` name), one of the project's own scripts, or a flow run in the run table. Its status
-reads "planned" until that run passes.
+(``+test=`` name), one of the project's own scripts, or a flow run in the run table. Rows 23 to 26
+are faults found in the RTL by the bench and the sign-off's checks, and rows 27 to 29 are open
+weaknesses with no fix.
+
+Every bench run passes on the current RTL: ``workload``, ``headers``, ``plain``, ``random``
+(``+seed=1`` and ``+seed=2``), ``errors``, ``turnaround``, ``reset_core``, ``reset_ring``,
+``reset_both``, ``ring`` and ``random_b`` (``+seed=1``). The sign-off's bench passes, coverage
+reaches 99.8% of lines and 99.3% of branches, and of the mutants 47 are caught, 3 are judged
+equivalent and 3 survive. The block has been placed but not routed, so the rows that need the
+clock tree, IR drop or routing are still open.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +38,7 @@ reads "planned" until that run passes.
        again when it fills.
      - ``turnaround``, with odd fragment offsets and gaps between fragments, at most 10 cycles on
        every segment
-     - planned
+     - passes (``turnaround``)
    * - 2
      - The segment sum was folded before the FIFO write, so the segmenter saw it one cycle late
        and the turnaround came to 11 cycles.
@@ -40,14 +48,14 @@ reads "planned" until that run passes.
        at a+7.
      - ``turnaround``, and the turnaround check of every bench run with the egress idle and
        ``m_axis_tready`` high
-     - planned
+     - passes (``turnaround`` and every bench run)
    * - 3
      - With a ``gso_size`` of 16, one beat holds three segment pieces, but the tree forms only two
        masked sums a beat, so the segment checksums are wrong.
      - High
      - A ``gso_size`` below 64 is dropped and counted (code 3), so a beat holds at most one cut.
      - ``errors`` (``gso_size`` 63), ``headers`` (``gso_size`` 64, checked against the model)
-     - planned
+     - passes (``errors``, ``headers``)
    * - 4
      - ``hdr_len`` was trusted as the header length. A 66-byte header with ``hdr_len`` 128
        replicated 62 payload bytes into every segment with wrong sequence numbers, and
@@ -56,7 +64,7 @@ reads "planned" until that run passes.
      - The cut, the template length and the summed region come from the parsed header end.
        ``hdr_len`` is ignored, and a parsed header over 128 bytes is dropped (code 6).
      - ``headers`` (``hdr_len`` 128 and 200 on a 66-byte header)
-     - planned
+     - passes (``headers``)
    * - 5
      - A core reset alone in mid-frame paired every later frame with the wrong descriptor,
        because the DMA engine resumed the old frame's tail, and the MAC saw a frame without
@@ -66,7 +74,7 @@ reads "planned" until that run passes.
        streams restart at a frame boundary. The testbench resets its stream models with it.
      - ``reset_core`` (``rst_n`` alone in mid-frame, the frames after it, and a transfer in the
        first cycle after reset ends)
-     - planned
+     - passes (``reset_core``)
    * - 6
      - A ring read returned cleared data as good. The core side acknowledged at 0 ns, ``rst_n``
        fell at 1.0 ns and cleared the held data at 3.6 ns, and the ring side used the data at
@@ -76,7 +84,7 @@ reads "planned" until that run passes.
        answers with the error flag while the core is in reset.
      - ``reset_core`` (``rst_n`` asserted in each cycle of a ring read and a ring write, every
        response checked)
-     - planned
+     - passes (``reset_core``)
    * - 7
      - A 1,024-flop context behind one clock gate lands about 130 to 160 ps after ungated flops,
        against 80 ps of skew.
@@ -85,7 +93,7 @@ reads "planned" until that run passes.
        nets are listed for the tree builder.
      - Own clock tree script (skew and insertion over every register and macro clock pin, at
        every corner)
-     - planned
+     - open: block placed, not yet routed
    * - 8
      - Row A's clock pins sat 84 to 94 um up a flop-free channel at 25 fF each, giving 72 to 83 ps
        of slew against 60 ps and 366 to 371 ps of insertion against 350 ps.
@@ -93,7 +101,7 @@ reads "planned" until that run passes.
      - Row A of the banks and templates is flipped north-south, so the clock pins meet
        mid-channel beside a clock buffer, hung at the mean register latency.
      - Own clock tree script (slew at every macro clock pin, insertion at every corner)
-     - planned
+     - open: block placed, not yet routed
    * - 9
      - B0 removes 38 ps. One 256-lane path group with that shortfall already touches about 1,280
        of the 2,000 cells that 4% allows, and an A0 above 24% SLVT leaves no room under the 28%
@@ -101,7 +109,7 @@ reads "planned" until that run passes.
      - Medium
      - The A0 flow repairs to a setup margin of 40 ps and keeps SLVT at or under 24%.
      - Run table (placed and routed slack against 870 ps and the SLVT share of each run)
-     - planned
+     - open: block placed, not yet routed (placement: 12.7% SLVT, -71.1 ps at 909 ps)
    * - 10
      - 200 um of macros plus five channels sized for their nets and halos came to about 108 um of
        the 100 um left in the north row.
@@ -109,13 +117,13 @@ reads "planned" until that run passes.
      - The template read buses run south over the templates on M5 to M7 to the contexts below,
        and each channel has a set width (banks about 14 um, templates about 8 um).
      - Floorplan run (congestion map and global-route overflow in the run table)
-     - planned
+     - open: block placed, not yet routed
    * - 11
      - A UDP frame whose sum folds to 0xFFFF got a checksum of 0x0000, which means no checksum.
      - Medium
      - An inserted TCP or plain checksum of 0x0000 is sent as 0xFFFF.
      - ``plain`` (a UDP frame built to fold to zero)
-     - planned
+     - passes (``plain``)
    * - 12
      - The 64 KB figure's 54-byte header did not match its MSS of 1,448, which usually comes with
        TCP timestamps and a 66-byte header.
@@ -123,7 +131,7 @@ reads "planned" until that run passes.
      - The bound of 2,200 stays on the 54-byte frame, and the 66-byte burst is measured as a
        second figure with a bound of 2,230.
      - ``workload`` (prints both figures)
-     - planned
+     - passes (``workload``, 2,181 and 2,215 cycles)
    * - 13
      - A ready register still at 1 accepted a transfer in the cycle in which all flops reset, and
        gated registers got no clock to reset.
@@ -132,7 +140,7 @@ reads "planned" until that run passes.
        reset is ORed into every clock gate enable.
      - Own four-state reset simulation, ``reset_core`` (a transfer offered in the cycle reset
        takes effect)
-     - planned
+     - ``reset_core`` passes. The four-state reset simulation has not been run.
    * - 14
      - With the header delivered in 1-byte beats, the first four input beats hold only 4 bytes,
        so lane sums held for those beats cannot remove the header and segment 0's checksum is
@@ -141,7 +149,7 @@ reads "planned" until that run passes.
      - GSO segment 0 is summed from byte 0 and the header part is removed by the constant A0.
        Input at offsets of 118 bytes or more waits for the parsed header end.
      - ``headers`` (a header in 1-byte beats)
-     - planned
+     - passes (``headers``)
    * - 15
      - With a 54-byte header and a ``gso_size`` of 64, a 190-byte frame has its cut at byte 182
        and its end at byte 190 in one beat (bytes 160 to 189), which needs two FIFO entries in
@@ -150,7 +158,7 @@ reads "planned" until that run passes.
      - The info and sum FIFOs take two entries a cycle, and the ingress accepts a beat only while
        both have at least 8 free entries, room for two from every beat in the pipeline.
      - ``headers``, ``random``
-     - planned
+     - passes (``headers``, ``random``)
    * - 16
      - A GSO frame of 60 bytes with a parsed 66-byte header has a negative payload, and a frame
        with no payload has no segment, so its slot is never released.
@@ -158,7 +166,7 @@ reads "planned" until that run passes.
      - A GSO frame shorter than its parsed header is dropped and counted (code 7). A frame with no
        payload is one header-only segment with one sum.
      - ``errors`` (code 7), ``headers`` (no payload)
-     - planned
+     - passes (``errors``, ``headers``)
    * - 17
      - Loading segment 0's context by writing the template and reading it back through the
        macros adds three edges, so the checksum beat of a segment with a one-beat payload leaves
@@ -167,7 +175,7 @@ reads "planned" until that run passes.
      - The context loads segment 0's header and record from the parser bypass, and the
        turnaround is measured on one-beat payloads too.
      - ``turnaround`` (one-beat payloads)
-     - planned
+     - passes (``turnaround``)
    * - 18
      - With two requests in flight, a response with HOP 0 reaching another node reads as a
        request for that node unless it is marked, and a node sending its response can meet a
@@ -176,37 +184,38 @@ reads "planned" until that run passes.
      - The master keeps one request outstanding on the whole ring. Responses are marked by RESP
        and forwarded unchanged. A message that arrives while a node sends its response is lost.
      - ``ring``
-     - planned
+     - passes (``ring``)
    * - 19
      - A beat holding bytes 90 to 121 of a frame with two VLAN tags and 40 bytes of IPv4 options
        carries the TCP data offset (byte 94) and reaches offset 118. If the whole input register
        waits for the header end, the parser never receives byte 94 and the ingress hangs.
      - High
-     - Only the checksum tree waits for the header end. The packer takes every beat as it
-       arrives, so the parser always receives the bytes it needs.
-     - ``headers`` (that beat layout)
-     - planned
+     - The ingress never holds a beat that starts below the parser's next needed byte
+       (``pr_need_end``, 32 before the network header is parsed and l4 + 13 after, 95 here), so
+       the beat that carries the data offset always reaches the parser.
+     - ``headers`` (that beat layout), ``random_b``
+     - passes (``headers``, ``random_b``)
    * - 20
      - Segment 0 of an IPv4 frame with two VLAN tags and 40 bytes of options (l4 = 82, H = 102,
        checksum in output beat 3) and 10 payload bytes, in dense beats, ends in the beat that
        completes the parse. With the early report 2 edges after the packer's beat, the first
        command is registered at a+4 and the checksum beat leaves at a+11.
      - High
-     - The parser registers its early report one edge after the packer presents the beat that
-       completes the parse. The first command is registered at a+3 and the beat leaves at a+10.
+     - The parser reports in steps. ``pr_byp_sums`` (A0 and K2) comes at d+4, d being the
+       handshake of the beat that carries the data offset, and segment 0 starts on it. The first
+       command is registered at d+5, no later than a+3, and the beat leaves at a+10.
      - ``turnaround`` (that shape, one-beat payload)
-     - planned
+     - passes (``turnaround``)
    * - 21
      - The same header with 20 payload bytes (a 122-byte frame) puts bytes 96 to 121 in the last
        beat, which reaches offset 118. With a wait on every beat from offset 118, the beat is
        summed only after the header end is known, the first command moves to a+4 and the
        checksum beat leaves at a+11.
      - High
-     - The tree waits only on a beat that can hold the first cut, from offset 54 + ``gso_size``
-       before l4 is known and l4 + 20 + ``gso_size`` after (166 here), so this beat does not
-       wait.
+     - The beat (96 to 121) starts past ``pr_need_end`` and is held at the ingress only until the
+       parser's report, which the rework of row 25 brings early enough for the limit.
      - ``turnaround`` (that shape)
-     - planned
+     - passes (``turnaround``)
    * - 22
      - On a one-node ring, a request sent right after the previous response reaches the node
        while the previous acknowledge is still high, because REQ takes 2 to 3 ``clk`` cycles to
@@ -215,4 +224,65 @@ reads "planned" until that run passes.
      - Medium
      - The node holds the new request and raises REQ only after it has seen ACK low.
      - ``ring`` (back-to-back requests)
-     - planned
+     - passes (``ring``)
+   * - 23
+     - The ``pr_need_end`` port was left unconnected between the parser and the descriptor
+       ingress. A beat that carried the TCP data offset and also reached offset 118 was held for
+       the parser's report, which needed that beat, and the ingress deadlocked.
+     - High
+     - ``pr_need_end`` is connected, so a beat that starts below the parser's next needed byte is
+       never held.
+     - ``random_b`` (the case that deadlocked)
+     - passes
+   * - 24
+     - A template fetch in the same cycle as a discard (a length error on frame 65) moved the
+       header context to its loading state. Frame 68 later started from it and sent frame 65's
+       header.
+     - High
+     - The fetch is gated by the discard, as the bypass and held paths already were.
+     - ``random`` (frame 68)
+     - passes
+   * - 25
+     - Segment 0 of a frame whose header ends one to three input beats before the segment's last
+       payload beat missed the turnaround by 1 to 3 cycles, because the parser gave A0, K1 and K2
+       together seven edges after the beat that completed the header.
+     - High
+     - The parser sums the bytes below l4 (A0, K2) in a first pass and the TCP header (K1) in a
+       second, and reports sooner: ``pr_byp_early`` at d+3 and ``pr_byp_sums`` at d+4. Segment 0
+       starts on ``pr_byp_sums`` and the context takes K1 when ``pr_byp_valid`` arrives.
+     - ``turnaround``, ``reset_ring``, ``reset_both``, ``random_b``
+     - passes
+   * - 26
+     - The first stage of the reset synchronizer fed the ready outputs through ``rst_any``, which
+       the crossing check rejects.
+     - Medium
+     - A third register (``held``) gives the reset seen by the logic, and ``rst_any`` is the
+       second stage or ``held``, so the first stage feeds only the second. The readies still fall
+       one edge before the logic resets. Release takes one edge more, so the readies rise within
+       5 ``clk`` cycles and the node takes a request 5 ``ring_clk`` cycles after release at the
+       latest. The testbench checks 4, which simulation meets because it misses no edge.
+     - ``reset_core``, ``reset_ring``, ``reset_both``, sign-off crossing check
+     - passes
+   * - 27
+     - Header-only GSO segments (zero payload) have no payload beat and are not held to the
+       turnaround bound. They leave up to 14 cycles after the header's last beat.
+     - Low
+     - None.
+     - ``errors``, ``headers`` (output checked, turnaround not)
+     - open
+   * - 28
+     - The block is about 1.8 times the planned cell count (87,784 cells with one header context
+       against 48,000 planned), mostly in wide flop arrays of the checksum unit, parser, buffer and
+       egress.
+     - Medium
+     - None.
+     - Run table (cell count of each run)
+     - open
+   * - 29
+     - Three mutants survive: a ring-reset clear of ``rg_err``, the ``pend_empty`` guard on plain
+       frames, and a bypass-stale guard. They are judged equivalent under legal inputs, but this
+       is not proved.
+     - Low
+     - None.
+     - Sign-off mutant check
+     - open

@@ -55,8 +55,8 @@ Resets
        both sides of the register access handshake. Traffic continues.
 
 Either reset may be asserted alone, and the two may be released in any order. After ``rst_n``
-rises, ``desc_ready`` and ``s_axis_tready`` rise within 4 ``clk`` cycles. After ``ring_rst_n``
-rises, the node takes a request 4 ``ring_clk`` cycles later at the latest. In test
+rises, ``desc_ready`` and ``s_axis_tready`` rise within 5 ``clk`` cycles. After ``ring_rst_n``
+rises, the node takes a request 5 ``ring_clk`` cycles later at the latest. In test
 (``scan_mode`` = 1) the reset synchronizers are bypassed and the reset pins act directly, so the
 tester holds both resets steady through shift.
 
@@ -132,8 +132,8 @@ Pins and supplies
 
 Place the DMA engine on the west side and the MAC on the east. Signals use M1 to M7 inside the
 block. The block's supply pins are its M7 straps (VDD and VSS), which you connect from the chip
-grid above them. The outline is a rectangle of 2:1 with its long side east-west. Its size is
-entered here after the first synthesis.
+grid above them. The outline is a rectangle of 2:1 with its long side east-west. Its size comes
+from the first placement and is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -142,9 +142,9 @@ entered here after the first synthesis.
    * - Quantity
      - Value
    * - Die, width x height (um)
-     - to be filled from the first synthesis
+     - 335.8 x 169.9
    * - Core, width x height (um)
-     - to be filled from the first synthesis
+     - 331.7 x 165.5
 
 Power and IR drop
 -----------------
@@ -196,7 +196,7 @@ The master must follow these rules:
 - Keep at most one request outstanding on the whole ring, and send the next request only after
   the previous response has returned. A message that reaches a node while that node sends its
   response is lost.
-- After releasing ``ring_rst_n``, wait 4 ``ring_clk`` cycles before sending a request.
+- After releasing ``ring_rst_n``, wait 5 ``ring_clk`` cycles before sending a request.
 - Time out a request that gets no response and send it again. A ring reset during an access loses
   the access, and every writable register can be written again safely.
 - Treat a response with ERR set as an access that was not performed. It comes from an address that
@@ -232,8 +232,9 @@ patterns.
 Hand-off views
 --------------
 
-The Makefile builds these views from the final A0 and B0 databases. The B0 database comes from the
-ECO scripts on the routed A0 database, which are handed over with it.
+None of these views is built yet, because the block has been placed but not routed. They are to
+come from the final A0 and B0 databases, and the B0 database from the ECO scripts on the routed A0
+database, which are handed over with it.
 
 .. list-table::
    :header-rows: 1

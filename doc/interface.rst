@@ -371,10 +371,11 @@ Timing at the ports
 The engine sustains one beat per cycle in both directions.
 
 The header beat that holds a GSO segment's TCP checksum handshakes on ``m_axis_`` at most 10
-``clk`` cycles after the ``s_axis_`` handshake of the beat that completes the segment (the beat
-that holds its last payload byte, or the header's last byte for a header-only segment). The limit
-applies when the egress had no output beat pending at that handshake and ``m_axis_tready`` stayed
-high, for every supported header shape and payload length.
+``clk`` cycles after the ``s_axis_`` handshake of the beat that holds the segment's last payload
+byte. The limit applies when the egress had no output beat pending at that handshake and
+``m_axis_tready`` stayed high, for every supported header shape and payload length. A header-only
+segment has no payload beat and is not held to the limit. It leaves up to 14 cycles after the
+handshake of the header's last beat.
 
 The workload run sends two 64 KB TCP sends with a ``gso_size`` of 1,448, each with its header as
 its own fragment and its payload in 4 KB fragments that start at odd lanes, with
@@ -546,16 +547,17 @@ clock after the reset input changed.
      - ``rst_n``
      - ``ring_rst_n``
    * - ``desc_ready``, ``s_axis_tready``
-     - Low after the second ``clk`` edge at the latest. Rise within 4 ``clk`` cycles after
-       ``rst_n`` rises.
+     - Low after the third ``clk`` edge at the latest, one edge before the logic's reset takes
+       effect. Rise within 5 ``clk`` cycles after ``rst_n`` rises, or within 4 when the first edge
+       after the release is not missed.
      - Unaffected.
    * - ``m_axis_tvalid``
-     - Low after the fourth ``clk`` edge at the latest, until the next frame leaves. A frame in
+     - Low after the fifth ``clk`` edge at the latest, until the next frame leaves. A frame in
        progress ends without ``m_axis_tlast``.
      - Unaffected.
    * - ``ring_out_valid``, ``ring_out_data``
      - Unaffected. Responses to requests that reach the core side while it is in reset carry ERR.
-     - Low after the fourth ``ring_clk`` edge at the latest. A message that arrives during reset
+     - Low after the fifth ``ring_clk`` edge at the latest. A message that arrives during reset
        is neither taken nor forwarded.
 
 ``rst_n`` also resets the DMA engine's and the MAC's side of the descriptor link and both streams.
@@ -564,10 +566,10 @@ discards a frame that the reset cut short. Every counter and register returns to
 
 After ``rst_n`` rises, a descriptor or beat offered in the first cycle is accepted once the ready
 rises. A register access whose request reaches the core side before the core reset has ended is
-answered with ERR, and the core side leaves reset within 3 ``clk`` cycles after ``rst_n`` rises.
-After ``ring_rst_n`` rises, the node takes a request 4 ``ring_clk`` cycles later at the latest. A
-message that arrives earlier can be lost, so the master waits 4 cycles or retries after its
-time-out.
+answered with ERR, and the core side leaves reset within 4 ``clk`` cycles after ``rst_n`` rises.
+After ``ring_rst_n`` rises, the node takes a request 5 ``ring_clk`` cycles later at the latest, or
+4 when the first edge after the release is not missed. A message that arrives earlier can be lost,
+so the master waits 5 cycles or retries after its time-out.
 
 Requests that meet
 ------------------

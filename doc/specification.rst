@@ -8,9 +8,10 @@ the driver asked for, and it cuts TCP sends larger than the MSS into segments wi
 headers (GSO). Without GSO it only inserts the checksum.
 
 The block is built in ASAP7 as one flat level named ``tso`` with the top module ``tso_top``. It
-holds about 50,000 cells and 23 SRAM macros. The A0 stepping runs at 1.10 GHz (909 ps). The B0
-stepping runs at 1.15 GHz (870 ps) after timing ECO rounds on the routed A0 database, which keep
-the netlist function, the macro placement, the pins and the clock root of A0.
+holds 87,784 cells after synthesis, about 1.8 times the planned 50,000, and 23 SRAM macros. The A0
+stepping runs at 1.10 GHz (909 ps). The B0 stepping runs at 1.15 GHz (870 ps) after timing ECO
+rounds on the routed A0 database, which keep the netlist function, the macro placement, the pins
+and the clock root of A0.
 
 Everything that you can observe at the ports and registers, including the outcome for every
 input, is specified in *Bequia-TSO interface*. This document describes how the block meets those
@@ -46,8 +47,9 @@ cannot deadlock.
 Units
 -----
 
-The planned cell counts are those used to size the block. The synthesized counts are entered
-after the first synthesis.
+The planned cell counts are those used to size the block. The synthesized counts come from the
+first synthesis, with two header contexts. The buffer is counted without its 16 banks and the
+segmenter without its contexts and macros.
 
 .. list-table::
    :header-rows: 1
@@ -62,85 +64,96 @@ after the first synthesis.
      - ``tso_desc_in``
      - Accepts and checks descriptors and assigns a packet slot (0 to 63).
      - 1,500
-     - to be filled from the first synthesis
+     - 4,118
    * - Ingress realigner
      - ``tso_pack``
      - Compacts fragment bytes into dense 32-byte beats in frame byte order.
      - 5,000
-     - to be filled from the first synthesis
+     - 6,126
    * - Header parser
      - ``tso_parser``
      - Finds the Ethernet, IP and TCP headers, writes the template and the parsed record.
      - 4,000
-     - to be filled from the first synthesis
+     - 15,730
    * - Checksum unit
      - ``tso_csum``
      - Sums each input beat in a ones'-complement tree, splits it at segment boundaries, keeps
        the running segment sum and the info and sum FIFOs.
      - 3,500
-     - to be filled from the first synthesis
+     - 13,181
    * - Payload buffer
      - ``tso_buffer``
      - Sixteen bank wrappers, the write queue, bank-group arbitration and free space.
      - 3,000
-     - to be filled from the first synthesis
+     - 13,812
    * - Segmenter
      - ``tso_segmenter``
      - Schedules segments, owns the header rewrite contexts, forms the final checksum.
      - 3,000
-     - to be filled from the first synthesis
+     - 8,351
    * - Header rewrite context
      - ``tso_hdr_context`` (``HEADER_CONTEXTS`` copies)
      - Holds one segment's 128-byte header and rewrites the sequence number, the lengths, the
        IPv4 ID and header checksum, FIN, PSH and CWR, and the pseudo-header sum.
      - 7,500 each
-     - to be filled from the first synthesis
+     - 8,553 each
    * - Egress realigner
      - ``tso_unpack``
      - The 32-byte crossbar from the banks. Merges header and payload bytes and inserts the
        checksum.
      - 8,000
-     - to be filled from the first synthesis
+     - 12,168
    * - Egress
      - ``tso_egress``
      - Output register and skid buffer on ``m_axis_``.
      - 1,000
-     - to be filled from the first synthesis
+     - 4,738
    * - Register ring node
      - ``tso_ring_node``
      - The ring protocol in the ``ring_clk`` domain.
      - 1,000
-     - to be filled from the first synthesis
+     - 396
    * - Registers
      - ``tso_regs``
      - Control, status and counters in the core domain, and the core side of the register
        access handshake.
      - 2,500
-     - to be filled from the first synthesis
+     - 1,097
    * - Wrappers
      - ``tso_sram_256x64``, ``tso_sram_64x256``, ``tso_sram_64x28``, ``tso_clock_gate``,
        ``tso_sync``, ``tso_reset_sync``
      - One kit cell or macro each.
      -
-     - to be filled from the first synthesis
+     - 366 (the rest of the total, with the top level)
    * - Total
      -
      - With two contexts.
      - about 48,000
-     - to be filled from the first synthesis
+     - 97,189
 
 Sizing of the header contexts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``HEADER_CONTEXTS`` sets the number of header rewrite contexts, from 1 to 3, and moves the size
 more than any other choice. Two contexts let one segment's header be prepared while the previous
-segment is sent. With one context, every segment shorter than 256 bytes costs a bubble.
+segment is sent.
 
-After the first synthesis, take the synthesized count without contexts and the count of one
-context, and set ``HEADER_CONTEXTS`` to the value from 1 to 3 whose total comes nearest to 50,000
-cells. With the planned counts (32,500 without contexts and 7,500 for each), the totals are
-40,000, 47,500 and 55,000, so two contexts are planned. On a tie, take the larger value, because
-it removes bubbles.
+The value is the one from 1 to 3 whose total comes nearest to 50,000 cells, the larger one on a
+tie, because it removes bubbles. The planned counts (32,500 without contexts and 7,500 for each)
+gave totals of 40,000, 47,500 and 55,000 and planned two contexts. The first synthesis counts
+80,083 cells without contexts and 8,553 for each, so the totals are about 88,600, 97,200 and
+105,700, and ``HEADER_CONTEXTS`` is 1. Synthesized with one context, the block has 87,784 cells
+and 28,300 um2 of cell and macro area.
+
+The block is therefore about 1.8 times the planned size. The units over their plan are the ones
+that hold wide flop arrays: the checksum unit's two 32-entry FIFOs, which take two entries a cycle
+(about 5,000 cells), the parser's 1,024-bit header register with a write multiplexer on every byte
+and its masked sum stage, the buffer's 8-entry write queue of two 256-bit beats, and the egress's
+5-entry credit buffer of 289-bit beats. The first synthesis also mapped each Yosys gate to a cell
+without logic restructuring (``-noabc``), which raised every count.
+
+With one context, every segment shorter than 256 bytes costs a bubble. The workload's segments
+are far longer, so its figures are unaffected (see `Throughput`_).
 
 Pipeline
 --------
@@ -251,43 +264,54 @@ a+6+j.
      - a+9
 
 A beat that is accepted while the input FIFO still holds another beat is consumed one cycle
-late. After any wait at the tree this delay can persist while the input runs without a gap, and
+late. After a hold at the ingress this delay can persist while the input runs without a gap, and
 the table's spare cycles cover it (a+10 for beat 3).
 
 For the frame's first segment (segment 0) the context loads the header and record from the parser
-bypass, so that the macro round trip is saved. Let edge a' be the handshake of the input beat that
-completes the parse, which is the beat that holds byte H - 1. The packer presents it at a'+1. The
-parser registers its early report (every record field except A0, K1 and K2) at a'+2, and the full
-record with the header follows at a'+3. The first command is then registered at
-E = max(a+2, a'+3), and beat *j* leaves at max(a+6+j, a'+7+j). It leaves one cycle later when
-segment 0's last beat waits at the tree for the header end (see `Which bytes are summed`_). Because
-a is never earlier than a', the first figure is a+10 at most. The beat that completes the parse
-waits only when the TCP header is 56 bytes or longer, which puts the checksum in beat 1 or 2, so a
-wait keeps the limit too. The context has the three edges from a'+3 to a'+6 to rewrite beat 0.
-
-The cases that reach the limit are the ones in which segment 0's last payload byte lies in the
-beat that completes the parse, so the turnaround must also be tested on one-beat payloads:
+bypass, so that the macro round trip is saved. The parser hands the record over in three steps.
+Let edge *d* be the ``s_axis_`` handshake of the input beat that carries the TCP data offset (byte
+l4 + 12).
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 20 56 24
 
-   * - Shape
-     - Checksum beat leaves
-   * - IPv4 with two VLAN tags and 40 bytes of options (l4 = 82, checksum in beat 3), segment 0
-       ending in the beat that holds byte H - 1
-     - a+10
-   * - Checksum in beat 2 and a TCP header of 56 bytes or more, segment 0 ending in the beat
-       that holds byte H - 1 and that beat waiting at the tree for the header end
-     - a+10
+   * - Signal
+     - Carries
+     - Edge
+   * - ``pr_byp_early``
+     - Every record field except the sums A0, K1 and K2
+     - d+3
+   * - ``pr_byp_sums``
+     - A0 and K2 as well. Segment 0 can start.
+     - d+4
+   * - ``pr_byp_valid``
+     - K1 as well. The context takes K1 when it arrives.
+     - after ``pr_byp_sums``
+
+``pr_byp_sums`` comes at d+4 when the header's last byte has arrived by then, and otherwise after
+that byte. Segment 0's checksum needs only A0, and K1 is needed only from segment 1 on. The first
+command is registered one edge after ``pr_byp_sums``, at E = max(a+2, d+5), and beat *j* leaves at
+max(a+6+j, d+9+j). Segment 0 ends at least at byte l4 + 83 (H is at least l4 + 20 and
+``gso_size`` at least 64), and the beat that carries the data offset ends at most at byte l4 + 43,
+so its last payload beat is accepted two beats after that beat at the earliest, and a is at least
+d+2. The second figure is therefore a+10 at most. The context has the edges from d+5 to d+8 to
+rewrite beat 0. A last payload beat that the ingress holds for the parser's report (see `Which
+bytes are summed`_) is consumed only after the report, and the turnaround run covers these shapes
+too.
+
+The case that reaches the limit has the checksum in beat 3 (IPv4 with two VLAN tags and 40 bytes
+of options, l4 = 82) and segment 0's last payload beat accepted two beats after the beat that
+carries the data offset. Its checksum beat leaves at a+10, so the turnaround must also be tested
+on short segment 0 payloads.
 
 These rules follow from the derivation and must hold in the RTL:
 
-- The parser registers its early report one edge after the packer presents the beat that
-  completes the parse. One more edge puts the first case above at a+11.
-- Only the checksum tree waits for the header end, and only on a beat that can hold the first
-  cut (see `Which bytes are summed`_). A wait on every beat from offset 118 puts the first case
-  above at a+11 when its frame extends past offset 118.
+- ``pr_byp_sums`` is registered at d+4 and segment 0 starts on it without waiting for K1. One more
+  edge puts the case above at a+11.
+- A beat that starts below the parser's next needed byte is never held for the parser's report
+  (see `Which bytes are summed`_). Otherwise the beat that carries the data offset can wait for a
+  report that needs it, and the ingress deadlocks.
 
 Throughput
 ~~~~~~~~~~
@@ -332,6 +356,9 @@ frame's last output beat.
    * - Estimated cycles (segment 0, turnaround, output beats)
      - about 48 + 10 + 2,127 = 2,185
      - about 49 + 10 + 2,160 = 2,219
+   * - Measured (``workload`` run)
+     - 2,181
+     - 2,215
    * - Bound
      - 2,200
      - 2,230
@@ -340,7 +367,8 @@ The send is bound by the output. A segment takes 1,448 / 32 = 45.25 input beats.
 starts add one beat each over the frame (0.35 a segment), and the bank conflict of each segment
 costs about one input cycle, so a segment takes about 46.6 input cycles against 47 or 48 output
 beats. The input therefore stays ahead once segment 0 has left, and the output runs without a
-bubble. Neither frame waits for the header end, because its first cut lies far past the parse.
+bubble. Only beats ahead of the parser's report can be held at the ingress, so any hold falls in
+segment 0.
 
 Checksum method
 ---------------
@@ -385,16 +413,16 @@ Segment 0 is summed from byte 0 because the tree does not know H while the first
 Ethernet and IP header bytes are removed again by the constant A0, and the TCP header bytes stay
 in the sum, where they belong. A header that arrives in many small beats therefore needs no held
 lane sums. Only the first cut, at H + ``gso_size``, needs H. Because H is at least 54 and
-``gso_size`` at least 64, no cut lies below offset 118. The tree waits for H only on a beat that
-reaches the lowest offset at which the first cut can lie, which is 54 + ``gso_size`` (118 for the
-smallest ``gso_size``) before the parser has found l4, and l4 + 20 + ``gso_size`` after. The beat
-that completes the parse can hold no cut, because every cut lies at least 64 bytes past H, and it
-waits only when the TCP header is 56 bytes or longer.
+``gso_size`` at least 64, no cut lies below offset 118.
 
-Only the tree waits. The packer takes every beat as it arrives, so the parser always receives the
-bytes it needs. A beat such as bytes 90 to 121 of a frame with two VLAN tags and 40 bytes of IPv4
-options holds the TCP data offset (byte 94) and reaches offset 118, and if the whole input
-register waited for H the frame would never be parsed.
+The descriptor ingress therefore holds a beat of a GSO frame that reaches offset 118 or beyond
+until the parser reports the header end, unless the beat starts below the parser's next needed
+byte (``pr_need_end``). ``pr_need_end`` is 32 until the network header is parsed and l4 + 13
+after, so the beat that carries the data offset is never held. A beat taken on this rule ends at
+least 40 bytes ahead of the first cut. A held beat stops the whole ingress, the packer and the
+parser's feed included. A beat such as bytes 90 to 121 of a frame with two VLAN tags and 40 bytes
+of IPv4 options carries the TCP data offset (byte 94) and reaches offset 118. It starts below
+``pr_need_end`` (95), and if it were held the frame would never be parsed.
 
 Because ``gso_size`` is at least 64, a 32-byte beat holds at most one cut, and it can also hold the
 frame end. The info and sum FIFOs therefore take two entries a cycle. The ingress accepts a beat
@@ -594,13 +622,17 @@ Every flop has a synchronous reset or, in the datapath, none, because ASAP7's sc
 asynchronous reset. Each reset enters through a ``tso_reset_sync`` of the domain that it resets.
 The three synchronizers bring ``rst_n`` into ``clk``, ``ring_rst_n`` into ``ring_clk``, and
 ``ring_rst_n`` into ``clk`` for the core side of the register access handshake. A synchronizer has
-two flops and two outputs, ``rst`` (the second stage) and ``rst_any`` (either stage).
-``scan_mode`` bypasses both stages, so that the reset pins act directly in test.
+two synchronizer flops (``stage1``, ``stage2``) and a third register (``held``), whose output is
+the reset seen by the logic (``rst``). Its second output, ``rst_any``, is ``stage2`` or ``held``.
+The first stage feeds only the second, as the crossing check requires. ``scan_mode`` bypasses all
+three, so that the reset pins act directly in test.
 
 ``desc_ready`` and ``s_axis_tready`` are each their register ANDed with the inverse of the core
-domain's ``rst_any``. No port therefore accepts a transfer in the cycle in which reset takes effect,
-or while the logic behind it is in reset. The synchronized reset is ORed into the enable of every
-clock gate, so gated registers reset too.
+domain's ``rst_any``. The readies therefore fall one ``clk`` edge before the logic's reset takes
+effect, and they rise at the first edge at which the logic is out of reset, when their registers
+are loaded. No port accepts a transfer in the cycle in which reset takes effect, or while the
+logic behind it is in reset. The synchronized reset is ORed into the enable of every clock gate,
+so gated registers reset too.
 
 Effect of each reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -642,8 +674,9 @@ Minimum reset lengths
 
 An asynchronous edge can be missed by the first synchronizer stage once through metastability, so
 a reset is held by the first stage at most 2 edges after it is asserted. The second stage follows
-at the next edge, and the flops take their reset value at the edge after that, gated flops
-included.
+at the next edge, which raises ``rst_any`` and drops the readies, and the third register at the
+edge after that, which raises ``rst``. The flops take their reset value at the next edge, gated
+flops included.
 
 .. list-table::
    :header-rows: 1
@@ -652,35 +685,44 @@ included.
    * - Step
      - ``rst_n`` (``clk`` cycles)
      - ``ring_rst_n`` (``ring_clk`` cycles)
-   * - First stage holds the reset, readies low
+   * - First stage holds the reset
      - 2
      - 2
-   * - Second stage, ``rst`` high
+   * - Second stage, ``rst_any`` high, readies low
+     - 1
+     - 1
+   * - Third register, ``rst`` high
      - 1
      - 1
    * - Every flop of the domain reset
      - 1
      - 1
    * - Sum
-     - 4
-     - 4
+     - 5
+     - 5
    * - Specified minimum
      - 8
      - 4
 
-``rst_n`` must be held low for at least 8 ``clk`` cycles with ``clk`` running, which keeps 4 cycles
+``rst_n`` must be held low for at least 8 ``clk`` cycles with ``clk`` running, which keeps 3 cycles
 of margin over the sequence. No handshake has to be cleared by it, because the core side of the
-register access handshake does not take it.
+register access handshake does not take it. The testbench checks the readies low from the third
+``clk`` edge of a core reset, because simulation misses no edge.
 
-``ring_rst_n`` must be held low for at least 4 ``ring_clk`` cycles with both clocks running. The
-same sequence in the core domain takes 4 ``clk`` cycles (3.6 ns), which fits in one ``ring_clk``
-cycle, so both sides of the handshake are in reset together. On release the core side leaves
-reset within 3 ``clk`` cycles and the ring side within 3 ``ring_clk`` cycles, so the core side is
-idle before the ring side can raise a new request.
+``ring_rst_n`` must be held low for at least 4 ``ring_clk`` cycles with both clocks running. That
+is one cycle less than the sequence, which is enough because the chain carries a reset on once the
+first stage holds it. A reset held for 4 cycles is held by the first stage for at least 2 edges,
+so ``rst`` is high for at least 2 edges and every flop of the domain resets. The same sequence in
+the core domain takes 5 ``clk`` cycles (4.5 ns), while the ring side needs at least 3 ``ring_clk``
+edges (8 ns) to raise its ``rst``, so the core side is in reset first and both sides of the
+handshake are in reset together. On release the core side leaves reset within 4 ``clk`` cycles
+and the ring side within 4 ``ring_clk`` cycles, so the core side is idle before the ring side can
+raise a new request.
 
-After ``rst_n`` rises, ``desc_ready`` and ``s_axis_tready`` rise within 4 ``clk`` cycles (up to
-3 edges for the synchronizer and one for the ready register). After ``ring_rst_n`` rises, the node
-takes a request 4 ``ring_clk`` cycles later at the latest.
+After ``rst_n`` rises, ``desc_ready`` and ``s_axis_tready`` rise within 5 ``clk`` cycles (up to
+4 edges for the synchronizer and one for the ready register), or within 4 when the first edge
+after the release is not missed, as in simulation. After ``ring_rst_n`` rises, the node takes a
+request 5 ``ring_clk`` cycles later at the latest, or 4 without a missed edge.
 
 Register ring
 -------------
@@ -727,10 +769,9 @@ Outline
 
 The outline is a rectangle of 2:1 with its long side east-west. The starting utilization is 54%,
 counted as the flow's ``CORE_UTILIZATION`` counts it (standard cells, taps and macros over the core
-area at the floorplan, before the clock tree and repair). The macros cover 17,724 um2. With the
-planned estimate of about 6,500 um2 of cells, the core comes to about 45,000 um2, about
-300 x 150 um, and the macro rows below are planned on that estimate. The first synthesis fixes the
-figures, and the outline joins the sign-off limits at RTL freeze.
+area at the floorplan, before the clock tree and repair). The macros cover 17,724 um2. The figures
+below come from the first placement, on the RTL with one header context, which reached 55% after
+placement and repair. The outline joins the sign-off limits at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -739,15 +780,17 @@ figures, and the outline joins the sign-off limits at RTL freeze.
    * - Quantity
      - Value
    * - Die, width x height (um)
-     - to be filled from the first synthesis
+     - 335.8 x 169.9
    * - Core, width x height (um)
-     - to be filled from the first synthesis
-   * - Standard cell area at the floorplan (um2)
-     - to be filled from the first synthesis
+     - 331.7 x 165.5 (2.00:1)
+   * - Standard cell area after synthesis (um2)
+     - 10,576 (28,300 with the macros)
+   * - Standard cell area after placement and repair (um2)
+     - 12,650 (30,374 with the macros)
    * - Macro area (um2)
      - 17,724
    * - Starting utilization
-     - 54%
+     - 54% at the floorplan, 55% after placement and repair
 
 Placement
 ~~~~~~~~~
@@ -770,7 +813,7 @@ of a bank's pin edge, meet mid-channel beside one clock buffer. The four templat
 of about 8 um. Their 1,024 read bits run south over the macros on M5 to M7 to the contexts below
 them. A bank group is 16.72 + 14 + 16.72 = 47.4 um wide and the template block
 33.25 + 8 + 33.25 = 74.5 um. Four groups and the template block come to 264 um, and with halos the
-row needs about 275 um of the core's 300 um.
+row needs about 275 um of the core's 331.7 um.
 
 The three record macros sit beside the segmenter, south of the templates. The egress realigner
 sits south of the bank rows and west of the contexts, and the egress registers sit at the east
@@ -802,8 +845,8 @@ Pins
      - ``clk``, ``rst_n``
      - 2
 
-On the estimated 150 um west edge, 421 pins come to one every 0.36 um, several tracks of the
-kit's horizontal pin layers apart.
+On the 169.9 um west edge, 421 pins come to one every 0.40 um, several tracks of the kit's
+horizontal pin layers apart.
 
 Clock tree
 ~~~~~~~~~~
@@ -857,7 +900,7 @@ Threshold voltages and the B0 margin
 Cells are LVT, with SLVT on at most 28% of cells. A0 stays at or under 24% SLVT, and its flow
 repairs to a setup margin of 40 ps. B0's period is 39 ps shorter and its setup uncertainty
 1.2 ps smaller, so a path with 40 ps of slack at A0 still meets B0. B0's rounds then fit in 4% of
-instances (about 2,000 cells) and under the same SLVT cap.
+instances (about 3,650 of the 91,343 cells placed) and under the same SLVT cap.
 
 B0 timing ECO
 -------------

@@ -1,4 +1,11 @@
-# Setup repair after placement
+# Repair after placement
+
+# Buffer the scan enable
+# The functional SDC holds scan_en at 0, so the stock repair skips it and leaves one net on every scan flop and clock gate.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -verbose
+set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup toward the flow's margin before legalization
 # Every corner is loaded, so setup is judged at the slow one.

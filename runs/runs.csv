@@ -1,3 +1,4 @@
 run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 001-first-synthesis,2026-12-24,e1a5fed,synthesis,,,,,,29895,97189,two header contexts
 001-first-synthesis,2026-12-24,07e3df5,synthesis,,,,,,28300,87784,one header context
+003-first-placement,2026-12-24,07e3df5,placement,-71.1,-8077,,,,30374,91343,55% utilization; 12.7% SLVT; die 335.8 x 169.9 um
