@@ -13,8 +13,8 @@ weaknesses with no fix.
 Every bench run passes on the current RTL: ``workload``, ``headers``, ``plain``, ``random``
 (``+seed=1`` and ``+seed=2``), ``errors``, ``turnaround``, ``reset_core``, ``reset_ring``,
 ``reset_both``, ``ring`` and ``random_b`` (``+seed=1``). The sign-off's bench passes, coverage
-reaches 99.8% of lines and 99.3% of branches, and of the mutants 47 are caught, 3 are judged
-equivalent and 3 survive. The block has been placed but not routed, so the rows that need the
+reaches 99.8% of lines and 99.6% of branches, and the benches catch 27 of 30 mutants over all
+modules and 19 of 20 in control logic (run of commit 7bf0e79); the survivors are listed below. The block has been placed but not routed, so the rows that need the
 clock tree, IR drop or routing are still open.
 
 .. list-table::

@@ -1,4 +1,6 @@
 run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
-001-first-synthesis,2026-12-24,e1a5fed,synthesis,,,,,,29895,97189,two header contexts
+001-first-synthesis,2026-12-24,e1a5fed (working tree),synthesis,,,,,,29500,97189,two header contexts
 001-first-synthesis,2026-12-24,07e3df5,synthesis,,,,,,28300,87784,one header context
 003-first-placement,2026-12-24,07e3df5,placement,-71.1,-8077,,,,30374,91343,55% utilization; 12.7% SLVT; die 335.8 x 169.9 um
+004-placement-met,2026-12-24,7bf0e79,placement,22.7,0,,,,30335,88126,55% utilization; 13.1% SLVT; setup met with ideal clocks
+005-first-clock-tree,2026-12-24,e5b87d4+,cts,-13.9,,-14.6,,,,107680,intermediate tree; 12105 hold buffers; 11.6% SLVT
