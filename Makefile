@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci cases bench signoff clean-build
+.PHONY: all ci cases bench signoff own-checks starting-utilization vt-share clock-tree turnaround scan-shift four-state views
 
 all: cases place
 
@@ -27,5 +27,33 @@ ci:
 	$(MAKE) check-floorplan
 
 # Full rebuild and sign-off
+# The sign-off run and every own check run even when an earlier one fails, and the target fails if any did.
 signoff: final
-	$(SIGNOFF) run signoff/tso.toml --out build/signoff/tso
+	@status=0; \
+	$(SIGNOFF) run signoff/tso.toml --out build/signoff/tso || status=1; \
+	$(MAKE) -k own-checks views || status=1; \
+	exit $$status
+
+# Targets that signoff does not measure
+own-checks: starting-utilization vt-share clock-tree turnaround scan-shift four-state
+
+starting-utilization: check-floorplan
+
+vt-share: final
+	scripts/vt_share.tcl $(FLOW_RESULTS)/6_final.odb 24
+
+clock-tree: final
+	scripts/clock_tree.sh
+
+turnaround:
+	scripts/turnaround.sh
+
+scan-shift: final
+	$(PYTHON) scripts/scan_shift.py $(FLOW_RESULTS)/6_final.odb
+
+four-state:
+	scripts/four_state.sh
+
+# Hand-off views from the final database
+views: final
+	scripts/write_views.sh --db $(FLOW_RESULTS)/6_final.odb build/views/out

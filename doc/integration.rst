@@ -225,9 +225,10 @@ clocks. The chain lengths are entered here after scan stitching.
      - Shift enable. Also the test enable of every clock gate, so gated flops shift. 0 in
        functional operation.
 
-The scan flops (``SDFHx*``) shift from their inverting output, so a chain with an odd number of
-flops returns its pattern inverted. Take the inversion from the chain lengths when you build the
-patterns.
+The scan flops (``SDFHx*``) shift from their inverting output. A chain with an odd number of flops
+ends in an inverter ahead of its ``scan_out``, so every chain returns its pattern unchanged. Each
+stage inside a chain still holds the inverse of its neighbour's value, which matters when you load
+or read a capture state.
 
 Hand-off views
 --------------

@@ -748,8 +748,9 @@ Scan and clock gating
 
 Scan replaces every flop with ``SDFHx*`` cells and stitches 8 chains by location. Chains 0 to 6
 belong to the ``clk`` domain and chain 7 to the ``ring_clk`` domain, on ``scan_in[7:0]`` and
-``scan_out[7:0]``. ``SDFHx*`` shifts from its QN output, so each stage inverts the data, and a
-chain with an odd number of flops returns its pattern inverted. No chain ends on the first stage of
+``scan_out[7:0]``. ``SDFHx*`` shifts from its QN output, so each stage inverts the data. A
+chain with an odd number of flops gets an inverter ahead of its ``scan_out``, so every chain returns
+its pattern unchanged. No chain ends on the first stage of
 a synchronizer, so that no output port is driven from a flop that samples another clock domain.
 In the RTL the scan ports are present, ``scan_in`` is unused and ``scan_out`` is tied low until the
 flow stitches the chains. ``scan_en`` is the shift enable and ``scan_mode`` is 1 throughout test.
@@ -854,7 +855,12 @@ Clock tree
 The tile spine drops the clock at the southwest corner, far from most of its loads. A placed trunk
 of large buffers on upper layers, with a non-default rule, carries it to a tap near the centroid of
 the registers, and the tree is built from there. The budget is about 100 ps of trunk and 230 ps of
-tree, within 350 ps of insertion delay and 80 ps of skew. The SRAM clock pins are taken off before
+tree, within 350 ps of insertion delay and 80 ps of skew. The trunk, the clock gates, the tree and
+the SRAM clock buffers use SLVT cells, because in LVT the path to the farthest register alone
+would take most of the 350 ps. Each clock gate drives its registers with no buffer below it. Where
+placement spreads a gate's registers, the gate is cloned once for every 25 um tile that they
+occupy, and each clone is placed among its registers, so gated registers are clocked one gate
+delay after the ungated ones. The SRAM clock pins are taken off before
 the tree is built and hung afterwards from their channel buffers at the mean register latency.
 Every clock pin, macros included, must meet the kit's 60 ps clock slew. Port registers must sit
 within 5% of the period (45 ps for A0) of the mean clock arrival.
@@ -893,6 +899,35 @@ Static IR drop is at most 3% on each rail, with these macro powers:
 
 The standard-cell power comes from the activity of the workload run. Two thirds of the macro
 power sits in the bank rows along the north edge, where the M5 and M6 straps run over the macros.
+
+The block's supply pins are its M7 straps, 31 for VDD and 31 for VSS, 0.544 um wide and 10.8 um
+apart for each net, running north-south over the whole core. You feed them from the chip's M8
+grid. A VDD and a VSS strap of M8 must cross the block at least every 54 um, and each crossing
+must join the M7 strap of its net through a V7 array across the full strap width.
+
+Static IR drop is signed off at the SS corner, with the workload's power and the macro powers
+above. The block is fed only where three M8 rows of each net cross its 31 straps of that net,
+which gives 93 feed points a net on M7, in block coordinates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Net
+     - M7 strap centres, x (um)
+     - M8 rows, y (um)
+   * - VDD
+     - 4.852 + 10.8 k, k = 0 to 30
+     - 30, 84, 138
+   * - VSS
+     - 4.052 + 10.8 k, k = 0 to 30
+     - 32, 86, 140
+
+No point of a strap is then more than 30 um from its nearest feed. The 3% on each rail covers
+the drop from these points to every cell and macro pin. The chip's own drop from its bumps to the
+M8 straps comes on top of it and must be budgeted at chip level. A denser M8 grid only lowers
+the block's drop. If your straps fall elsewhere, or more sparsely, the block's analysis must be
+run again with your crossings.
 
 Threshold voltages and the B0 margin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

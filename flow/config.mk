@@ -63,6 +63,14 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 # The stock flow clears SDC_FILE after synthesis, so the hook reads its own copy.
 export FLOW_SDC_FILE = $(SDC_FILE)
 
+# Routing
+# Clock nets route on M5 and above, which the tree's wire estimate assumes.
+export MIN_CLK_ROUTING_LAYER = M5
+
+# GDS
+# The kit's SRAM macros come with no layout, so their cells stay empty in the merged GDS.
+export GDS_ALLOW_EMPTY = fakeram.*
+
 # Timing repair
 # The setup margin is the gap between the A0 and B0 periods, so that the B0 rounds start from positive slack.
 export SETUP_SLACK_MARGIN = 40

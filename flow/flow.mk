@@ -25,19 +25,25 @@ FLOW_HOOKS = \
 	3_2_place_iop:io.tcl \
 	3_4_place_resized:place_repair.tcl \
 	4_1_cts:cts_setup.tcl \
+	4_1_cts:cts_balance.tcl \
 	4_1_cts:cts_repair.tcl
 
 .PHONY: synth floorplan place cts route final check-floorplan flow-hooks
 
-# Drop each stage result that is older than its hook, so that make redoes that stage and every later one
+# Drop each stage result whose hook has changed in content since the stage last ran, so that make redoes that stage and every later one
+# Contents are compared rather than dates, because a fresh checkout dates every file anew.
 flow-hooks:
+	@mkdir -p $(FLOW_RESULTS)
 	@for pair in $(FLOW_HOOKS); do \
-	    result=$(FLOW_RESULTS)/$${pair%%:*}.odb; \
+	    stage=$${pair%%:*}; \
 	    hook=$(FLOW_HOOK_DIR)$${pair#*:}; \
-	    if [ -f $$result ] && [ $$hook -nt $$result ]; then \
-	        echo "flow: $$hook changed, redoing $${pair%%:*}"; \
-	        rm -f $$result; \
+	    stamp=$(FLOW_RESULTS)/$$stage.$${pair#*:}.md5; \
+	    sum=$$(md5sum < $$hook | cut -d' ' -f1); \
+	    if [ -f $(FLOW_RESULTS)/$$stage.odb ] && [ "$$(cat $$stamp 2>/dev/null)" != "$$sum" ]; then \
+	        echo "flow: $$hook changed, redoing $$stage"; \
+	        rm -f $(FLOW_RESULTS)/$$stage.odb; \
 	    fi; \
+	    echo $$sum > $$stamp; \
 	done
 
 synth:

@@ -432,6 +432,7 @@ module tso_parser (
   reg          sum_pass;
   reg          sum_seq_done;
   wire [2:0]   beat_top;
+  reg  [3:0]   sum_sel;
   wire         beat_last;
   wire         beat_ready;
   wire         beat_go;
@@ -450,7 +451,6 @@ module tso_parser (
   assign beat_go = pr_busy & ~dropped & ~sum_seq_done & beat_ready;
 
   // Select the beat and its classes with a one-hot copy of sum_beat, so no decode sits ahead of the 256 data muxes
-  reg  [3:0]   sum_sel;
   wire [255:0] beat_bytes;
   wire [15:0]  beat_a0;
   wire [15:0]  beat_ip;

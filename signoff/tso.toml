@@ -96,3 +96,52 @@ reason = "the virtio-net header's flag bits other than NEEDS_CSUM, the ECN bit o
 
 [power]
 workload = "test=workload"
+# The targets hold at SS, where the supply is lowest and leakage highest, so power and IR drop are judged there.
+corner = "SS"
+# Feed points where the chip's M8 straps cross the block's M7 supply pins, one VDD and one VSS strap every 54 um
+sources.VDD = [
+    # chip M8 VDD strap at y = 30
+    ["M7", 4.852, 30.0], ["M7", 15.652, 30.0], ["M7", 26.452, 30.0], ["M7", 37.252, 30.0], ["M7", 48.052, 30.0], ["M7", 58.852, 30.0],
+    ["M7", 69.652, 30.0], ["M7", 80.452, 30.0], ["M7", 91.252, 30.0], ["M7", 102.052, 30.0], ["M7", 112.852, 30.0], ["M7", 123.652, 30.0],
+    ["M7", 134.452, 30.0], ["M7", 145.252, 30.0], ["M7", 156.052, 30.0], ["M7", 166.852, 30.0], ["M7", 177.652, 30.0], ["M7", 188.452, 30.0],
+    ["M7", 199.252, 30.0], ["M7", 210.052, 30.0], ["M7", 220.852, 30.0], ["M7", 231.652, 30.0], ["M7", 242.452, 30.0], ["M7", 253.252, 30.0],
+    ["M7", 264.052, 30.0], ["M7", 274.852, 30.0], ["M7", 285.652, 30.0], ["M7", 296.452, 30.0], ["M7", 307.252, 30.0], ["M7", 318.052, 30.0],
+    ["M7", 328.852, 30.0],
+    # chip M8 VDD strap at y = 84
+    ["M7", 4.852, 84.0], ["M7", 15.652, 84.0], ["M7", 26.452, 84.0], ["M7", 37.252, 84.0], ["M7", 48.052, 84.0], ["M7", 58.852, 84.0],
+    ["M7", 69.652, 84.0], ["M7", 80.452, 84.0], ["M7", 91.252, 84.0], ["M7", 102.052, 84.0], ["M7", 112.852, 84.0], ["M7", 123.652, 84.0],
+    ["M7", 134.452, 84.0], ["M7", 145.252, 84.0], ["M7", 156.052, 84.0], ["M7", 166.852, 84.0], ["M7", 177.652, 84.0], ["M7", 188.452, 84.0],
+    ["M7", 199.252, 84.0], ["M7", 210.052, 84.0], ["M7", 220.852, 84.0], ["M7", 231.652, 84.0], ["M7", 242.452, 84.0], ["M7", 253.252, 84.0],
+    ["M7", 264.052, 84.0], ["M7", 274.852, 84.0], ["M7", 285.652, 84.0], ["M7", 296.452, 84.0], ["M7", 307.252, 84.0], ["M7", 318.052, 84.0],
+    ["M7", 328.852, 84.0],
+    # chip M8 VDD strap at y = 138
+    ["M7", 4.852, 138.0], ["M7", 15.652, 138.0], ["M7", 26.452, 138.0], ["M7", 37.252, 138.0], ["M7", 48.052, 138.0], ["M7", 58.852, 138.0],
+    ["M7", 69.652, 138.0], ["M7", 80.452, 138.0], ["M7", 91.252, 138.0], ["M7", 102.052, 138.0], ["M7", 112.852, 138.0], ["M7", 123.652, 138.0],
+    ["M7", 134.452, 138.0], ["M7", 145.252, 138.0], ["M7", 156.052, 138.0], ["M7", 166.852, 138.0], ["M7", 177.652, 138.0], ["M7", 188.452, 138.0],
+    ["M7", 199.252, 138.0], ["M7", 210.052, 138.0], ["M7", 220.852, 138.0], ["M7", 231.652, 138.0], ["M7", 242.452, 138.0], ["M7", 253.252, 138.0],
+    ["M7", 264.052, 138.0], ["M7", 274.852, 138.0], ["M7", 285.652, 138.0], ["M7", 296.452, 138.0], ["M7", 307.252, 138.0], ["M7", 318.052, 138.0],
+    ["M7", 328.852, 138.0],
+]
+sources.VSS = [
+    # chip M8 VSS strap at y = 32
+    ["M7", 4.052, 32.0], ["M7", 14.852, 32.0], ["M7", 25.652, 32.0], ["M7", 36.452, 32.0], ["M7", 47.252, 32.0], ["M7", 58.052, 32.0],
+    ["M7", 68.852, 32.0], ["M7", 79.652, 32.0], ["M7", 90.452, 32.0], ["M7", 101.252, 32.0], ["M7", 112.052, 32.0], ["M7", 122.852, 32.0],
+    ["M7", 133.652, 32.0], ["M7", 144.452, 32.0], ["M7", 155.252, 32.0], ["M7", 166.052, 32.0], ["M7", 176.852, 32.0], ["M7", 187.652, 32.0],
+    ["M7", 198.452, 32.0], ["M7", 209.252, 32.0], ["M7", 220.052, 32.0], ["M7", 230.852, 32.0], ["M7", 241.652, 32.0], ["M7", 252.452, 32.0],
+    ["M7", 263.252, 32.0], ["M7", 274.052, 32.0], ["M7", 284.852, 32.0], ["M7", 295.652, 32.0], ["M7", 306.452, 32.0], ["M7", 317.252, 32.0],
+    ["M7", 328.052, 32.0],
+    # chip M8 VSS strap at y = 86
+    ["M7", 4.052, 86.0], ["M7", 14.852, 86.0], ["M7", 25.652, 86.0], ["M7", 36.452, 86.0], ["M7", 47.252, 86.0], ["M7", 58.052, 86.0],
+    ["M7", 68.852, 86.0], ["M7", 79.652, 86.0], ["M7", 90.452, 86.0], ["M7", 101.252, 86.0], ["M7", 112.052, 86.0], ["M7", 122.852, 86.0],
+    ["M7", 133.652, 86.0], ["M7", 144.452, 86.0], ["M7", 155.252, 86.0], ["M7", 166.052, 86.0], ["M7", 176.852, 86.0], ["M7", 187.652, 86.0],
+    ["M7", 198.452, 86.0], ["M7", 209.252, 86.0], ["M7", 220.052, 86.0], ["M7", 230.852, 86.0], ["M7", 241.652, 86.0], ["M7", 252.452, 86.0],
+    ["M7", 263.252, 86.0], ["M7", 274.052, 86.0], ["M7", 284.852, 86.0], ["M7", 295.652, 86.0], ["M7", 306.452, 86.0], ["M7", 317.252, 86.0],
+    ["M7", 328.052, 86.0],
+    # chip M8 VSS strap at y = 140
+    ["M7", 4.052, 140.0], ["M7", 14.852, 140.0], ["M7", 25.652, 140.0], ["M7", 36.452, 140.0], ["M7", 47.252, 140.0], ["M7", 58.052, 140.0],
+    ["M7", 68.852, 140.0], ["M7", 79.652, 140.0], ["M7", 90.452, 140.0], ["M7", 101.252, 140.0], ["M7", 112.052, 140.0], ["M7", 122.852, 140.0],
+    ["M7", 133.652, 140.0], ["M7", 144.452, 140.0], ["M7", 155.252, 140.0], ["M7", 166.052, 140.0], ["M7", 176.852, 140.0], ["M7", 187.652, 140.0],
+    ["M7", 198.452, 140.0], ["M7", 209.252, 140.0], ["M7", 220.052, 140.0], ["M7", 230.852, 140.0], ["M7", 241.652, 140.0], ["M7", 252.452, 140.0],
+    ["M7", 263.252, 140.0], ["M7", 274.052, 140.0], ["M7", 284.852, 140.0], ["M7", 295.652, 140.0], ["M7", 306.452, 140.0], ["M7", 317.252, 140.0],
+    ["M7", 328.052, 140.0],
+]

@@ -1,0 +1,206 @@
+# Hand-off views
+
+# Sessions are chosen by scripts/write_views.sh, one step and at most one corner each, because
+# Liberty can't be unloaded and a second corner in the session would give every view the slow
+# corner's delays.
+set step $::env(VIEWS_STEP)
+set database $::env(VIEWS_DB)
+set out_dir $::env(VIEWS_OUT)
+set placed [expr {[info exists ::env(VIEWS_PLACED)] && $::env(VIEWS_PLACED)}]
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform_dir $flow_home/platforms/asap7
+set script_dir [file dirname [file normalize [info script]]]
+set project_root [file dirname $script_dir]
+set top tso_top
+set spef_file $out_dir/$top.spef
+
+proc note {text} {
+    puts "views: $text"
+    flush stdout
+}
+
+proc fail {text} {
+    puts "views: ERROR $text"
+    exit 1
+}
+
+# Put a title line ahead of a written text view
+proc add_title {path opening {closing ""}} {
+    set handle [open $path]
+    set body [read $handle]
+    close $handle
+    set handle [open $path w]
+    puts $handle "$opening written by scripts/write_views.tcl from [file tail $::database]$closing"
+    puts -nonewline $handle $body
+    close $handle
+}
+
+# Read the kit's Liberty for one corner
+# Only the threshold flavours that the database uses are read. The SRAM macros have a typical view
+# only, which stands for every corner.
+proc read_corner {corner} {
+    global platform_dir
+    set lib_dir $platform_dir/lib/NLDM
+    set flavours {}
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            dict set macros [$master getName] 1
+        } elseif {[regexp {_ASAP7_75t_(L|SL|R)$} [$master getName] -> tag]} {
+            dict set flavours [dict get {L LVT SL SLVT R RVT} $tag] 1
+        }
+    }
+    set files {}
+    foreach flavour [dict keys $flavours] {
+        lappend files \
+            $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+    }
+    foreach macro [dict keys $macros] {
+        lappend files $lib_dir/$macro.lib
+    }
+    foreach file $files {
+        if {![file exists $file]} {
+            fail "no Liberty file $file"
+        }
+        read_liberty $file
+    }
+    note "$corner: [llength $files] Liberty files, flavours [dict keys $flavours], macros [dict keys $macros]"
+}
+
+# Load the parasitics that the database allows
+proc read_parasitics {} {
+    global placed platform_dir spef_file
+    if {$placed} {
+        source $platform_dir/setRC.tcl
+        estimate_parasitics -placement
+        note "parasitics estimated from placement"
+    } else {
+        if {![file exists $spef_file]} {
+            fail "no extracted parasitics in $spef_file"
+        }
+        read_spef $spef_file
+        note "parasitics read from [file tail $spef_file]"
+        report_parasitic_annotation
+    }
+}
+
+# Tell the SDC whether the clock tree is built
+# Before the tree, every clock sink hangs on the clock port's own net.
+proc set_tree_state {} {
+    set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+    set sinks [llength [$clock_net getITerms]]
+    set ::clock_tree_built [expr {$sinks < 64}]
+    note "clock port drives $sinks pins, clocks [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
+    if {!$::placed && !$::clock_tree_built} {
+        fail "a routed database without a clock tree"
+    }
+}
+
+proc mode_sdc {mode} {
+    global project_root
+    set path $project_root/constraints/tso_$mode.sdc
+    if {![file exists $path]} {
+        fail "no SDC $path"
+    }
+    return $path
+}
+
+note "step $step on $database"
+if {![file exists $database]} {
+    fail "no database $database"
+}
+read_db $database
+file mkdir $out_dir
+
+switch $step {
+    layout {
+        # Write the abstract
+        write_abstract_lef -bloat_occupied_layers $out_dir/$top.lef
+        add_title $out_dir/$top.lef "# Abstract"
+        note "wrote $top.lef"
+
+        # Write the netlist without taps, fillers and decaps
+        set physical {}
+        foreach lib [[ord::get_db] getLibs] {
+            foreach master [$lib getMasters] {
+                set signal 0
+                foreach mterm [$master getMTerms] {
+                    if {[$mterm getSigType] ni {POWER GROUND}} {
+                        set signal 1
+                    }
+                }
+                if {!$signal} {
+                    lappend physical [$master getName]
+                }
+            }
+        }
+        puts "physical-only masters: $physical"
+        write_verilog -remove_cells $physical $out_dir/$top.v
+        add_title $out_dir/$top.v "// Netlist"
+        note "wrote $top.v, leaving out [llength $physical] physical-only masters"
+
+        # Extract parasitics
+        # The kit ships one set of extraction rules, so the one SPEF serves every corner.
+        if {$placed} {
+            note "no SPEF: the database is not routed"
+        } else {
+            set routed 0
+            foreach net [[ord::get_db_block] getNets] {
+                if {[$net getWire] ne "NULL"} {
+                    incr routed
+                }
+            }
+            if {$routed == 0} {
+                fail "the database has no routed net, so it can't be extracted"
+            }
+            define_process_corner -ext_model_index 0 X
+            extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+            write_spef $spef_file
+            note "wrote $top.spef from $routed routed nets"
+        }
+    }
+    sdc {
+        # Write the mode's constraints as the block was signed off with them
+        set mode $::env(VIEWS_MODE)
+        read_corner SS
+        read_parasitics
+        set_tree_state
+        read_sdc [mode_sdc $mode]
+        write_sdc -no_timestamp $out_dir/${top}_$mode.sdc
+        add_title $out_dir/${top}_$mode.sdc "# $mode mode at the SS corner,"
+        note "wrote ${top}_$mode.sdc"
+    }
+    liberty {
+        set corner $::env(VIEWS_CORNER)
+        set name ${top}_[string tolower $corner]
+        read_corner $corner
+        read_parasitics
+        set_tree_state
+
+        # Read the functional SDC without its input drivers
+        # write_timing_model counts each input's driving cell into the arcs from that input, so the
+        # clock port's driver would land in every arc. The drivers are the integrator's.
+        set ::views_drivers 0
+        rename set_driving_cell views_set_driving_cell
+        proc set_driving_cell {args} {
+            incr ::views_drivers
+        }
+        read_sdc [mode_sdc func]
+        rename set_driving_cell {}
+        rename views_set_driving_cell set_driving_cell
+        note "func SDC read, $::views_drivers set_driving_cell left out"
+
+        # Write the timing view
+        write_timing_model -library_name $name -cell_name $top $out_dir/$name.lib
+        add_title $out_dir/$name.lib "/* $corner corner, func mode," " */"
+        note "wrote $name.lib"
+    }
+    default {
+        fail "unknown step $step"
+    }
+}
