@@ -8,7 +8,9 @@ review of the revised specification, and rows 19 to 22 from working the revised 
 the header-end wait and the ring handshake cycle by cycle. The covering test is a bench run
 (``+test=`` name), one of the project's own scripts, or a flow run in the run table. Rows 23 to 26
 are faults found in the RTL by the bench and the sign-off's checks, and rows 27 to 29 are open
-weaknesses with no fix.
+weaknesses with no fix. Rows 30 to 34 come from a review of two changes made during physical
+design: the template channel widened from 8 to 52 um, and clock gates clocked at the leaf level
+with clones by location instead of standing at a leaf buffer's depth.
 
 Every bench run passes on the current RTL: ``workload``, ``headers``, ``plain``, ``random``
 (``+seed=1`` and ``+seed=2``), ``errors``, ``turnaround``, ``reset_core``, ``reset_ring``,
@@ -285,4 +287,46 @@ clock tree, IR drop or routing are still open.
      - Low
      - None.
      - Sign-off mutant check
+     - open
+   * - 30
+     - Each template column's two clock pins are 0.2 um apart, but the columns are now 52 um
+       apart. One buffer mid-channel would drive four 25 fF pins and 52 um of wire, about 95 ps
+       of slew at the pins against the 60 ps limit.
+     - Medium
+     - The SRAM clock buffers group pins within 25 um, so each template column gets a buffer of
+       its own. Each bank group keeps one buffer for its four pins.
+     - ``scripts/clock_tree.sh``, slew at every macro clock pin
+     - open, not yet run on a routed database
+   * - 31
+     - The three descriptor macros in a row are 43.9 um wide under a 33.25 um template column, so
+       they reach 10.6 um under the channel mouth, which carries 2,084 nets.
+     - Low
+     - None yet. Stacking them under the west column would clear the mouth.
+     - Global route congestion report (run 008)
+     - open
+   * - 32
+     - An ICGx4 reaches the 60 ps slew limit at about 22 fF. A gate whose 32 flops fill one
+       25 um tile needs about 59 um of wire and reaches 64 to 78 ps, so the flop count and the
+       tile do not bound the load.
+     - High
+     - None yet. Clones should be split by load (about 18 fF with wire) rather than by tile.
+     - ``scripts/clock_tree.sh``, slew at every gate output
+     - open
+   * - 33
+     - A gate adds 25 to 45 ps at SS, so gated registers are clocked up to 45 ps after ungated
+       ones. With the planned 330 ps of trunk and tree they arrive at 355 to 377 ps, over the
+       350 ps limit, and the ungated tree keeps only 35 ps of the 80 ps skew. The mean gap of
+       18 ps measured in run 006 does not show the worst case.
+     - High
+     - None yet. The gates' clock pins should be clocked earlier by their own delay, as the plan
+       intended.
+     - ``scripts/clock_tree.sh``, worst insertion and skew
+     - open; the check fails (runs 006, 007)
+   * - 34
+     - The trunk's two buffers are about 113 um apart. The slew at the second buffer is 40 to
+       43 ps on M6 or M7 but 62 ps on M5 and 70 ps on M4.
+     - Medium
+     - Clock nets route on M5 to M7, and the trunk carries a double-spacing rule on M5 and M6.
+       A third buffer, or a rule that keeps the trunk on M6 and M7, is not in place.
+     - ``scripts/clock_tree.sh``, slew at the trunk buffers
      - open

@@ -811,10 +811,12 @@ whose pin edges face one shared channel of about 14 um, so one 256-bit bus leave
 upper row (row A) is flipped north-south, so the four clock pins of a group, which sit at the top
 of a bank's pin edge, meet mid-channel beside one clock buffer. The four template macros form a
 2 x 2 block in the northeast corner, flipped the same way, with their pins toward a shared channel
-of about 8 um. Their 1,024 read bits run south over the macros on M5 to M7 to the contexts below
-them. A bank group is 16.72 + 14 + 16.72 = 47.4 um wide and the template block
-33.25 + 8 + 33.25 = 74.5 um. Four groups and the template block come to 264 um, and with halos the
-row needs about 275 um of the core's 331.7 um.
+of 52 um. The templates bring 2,084 signal pins to that channel (256 read bits, 256 write bits,
+address and controls on each), against 556 for a bank group, so the channel is wide enough to
+carry them south at a bank channel's density. Over the macros only M6 runs east-west, so the pins
+cannot escape sideways there, and an 8 um channel overflowed global routing (run 007). A bank
+group is 16.72 + 14 + 16.72 = 47.4 um wide and the template block 33.25 + 52 + 33.25 = 118.5 um.
+Four groups and the template block come to 308 um of the core's 331.7 um.
 
 The three record macros sit beside the segmenter, south of the templates. The egress realigner
 sits south of the bank rows and west of the contexts, and the egress registers sit at the east

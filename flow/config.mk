@@ -66,6 +66,7 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 # Routing
 # Clock nets route on M5 and above, which the tree's wire estimate assumes.
 export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
 
 # GDS
 # The kit's SRAM macros come with no layout, so their cells stay empty in the merged GDS.

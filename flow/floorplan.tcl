@@ -110,8 +110,8 @@ for {set group 0} {$group < 4} {incr group} {
 }
 
 # Template block in the northeast corner
-# Same arrangement as a bank group, with a narrower channel because the read buses leave south over the macros.
-set template_channel [expr {round(8.0 * $dbu)}]
+# Same arrangement as a bank group. The four templates bring 2,084 signal pins to their channel, almost four times a bank group's 556, so the channel is widened in proportion to 52 um. An 8 um channel left the pins to escape over the macros on M6 alone, the only free horizontal layer there, and global routing overflowed for 30 iterations.
+set template_channel [expr {round(52.0 * $dbu)}]
 set east_x [snap_x [expr {$core_urx - $template_width}]]
 set west_x [snap_x [expr {$east_x - $template_channel - $template_width}]]
 set upper_y [fit_y [lindex $templates 0] MX [expr {$core_ury - $template_height}]]

@@ -26,7 +26,8 @@ FLOW_HOOKS = \
 	3_4_place_resized:place_repair.tcl \
 	4_1_cts:cts_setup.tcl \
 	4_1_cts:cts_balance.tcl \
-	4_1_cts:cts_repair.tcl
+	4_1_cts:cts_repair.tcl \
+	5_1_grt:global_route_setup.tcl
 
 .PHONY: synth floorplan place cts route final check-floorplan flow-hooks
 

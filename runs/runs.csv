@@ -4,3 +4,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 003-first-placement,2026-12-24,07e3df5,placement,-71.1,-8077,,,,30374,91343,55% utilization; 12.7% SLVT; die 335.8 x 169.9 um
 004-placement-met,2026-12-24,7bf0e79,placement,22.7,0,,,,30335,88126,55% utilization; 13.1% SLVT; setup met with ideal clocks
 005-first-clock-tree,2026-12-24,e5b87d4+,cts,-13.9,,-14.6,,,,107680,intermediate tree; 12105 hold buffers; 11.6% SLVT
+006-clock-tree-trials,2026-12-24,7bf0e79 netlist,cts trials,,,,,,,,eight tree-only trials; best skew 138 ps with M5 clock wires
+007-global-route-overflow,2026-12-24,1915496,global route,-2.9,,-20.3,2733 gcells at iteration 15,,,104405,stopped at extra iteration 19 of 30; overflow over the template macros
+008-template-channel,2026-12-24,this commit,placement,40.0,0,,4.51% tiles (placer estimate),,,87475,52 um template channel; 54.48% starting utilization; 12.1% SLVT; stopped in the clock tree step

@@ -226,8 +226,8 @@ if {[llength $templates] == 4} {
     set east_gap [expr {[$core xMax] - [[$east_upper getBBox] xMax]}]
     set top_gap [expr {[$core yMax] - [[$east_upper getBBox] yMax]}]
     set stacked [expr {[[$west_upper getBBox] yMin] - [[$west_lower getBBox] yMax]}]
-    check "template position" [expr {abs($channel - 8 * $dbu) <= $dbu / 2 && $east_gap < $site_width && $top_gap < $flush && $stacked >= 0 && $stacked < $flush}] \
-        "pin channel [microns $channel] um (planned 8), [microns $east_gap] um from the east edge, [microns $top_gap] um below the north edge, upper row [microns $stacked] um above the lower"
+    check "template position" [expr {abs($channel - 52 * $dbu) <= $dbu / 2 && $east_gap < $site_width && $top_gap < $flush && $stacked >= 0 && $stacked < $flush}] \
+        "pin channel [microns $channel] um (planned 52), [microns $east_gap] um from the east edge, [microns $top_gap] um below the north edge, upper row [microns $stacked] um above the lower"
     set template_channel [list [[$west_lower getBBox] xMax] [[$east_lower getBBox] xMin] [[$west_lower getBBox] yMin]]
     set template_west [[$west_lower getBBox] xMin]
     set template_bottom [[$west_lower getBBox] yMin]
