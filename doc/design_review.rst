@@ -309,7 +309,9 @@ clock tree, IR drop or routing are still open.
        25 um tile needs about 59 um of wire and reaches 64 to 78 ps, so the flop count and the
        tile do not bound the load.
      - High
-     - None yet. Clones should be split by load (about 18 fF with wire) rather than by tile.
+     - None in the flow. A tree-only trial split each tile's clones to at most 16 registers
+       (runs/010-clock-tree-trials.rst, v9); the tree around it missed its limits for other
+       causes, so the split did not go in.
      - ``scripts/clock_tree.sh``, slew at every gate output
      - open
    * - 33
@@ -318,15 +320,19 @@ clock tree, IR drop or routing are still open.
        350 ps limit, and the ungated tree keeps only 35 ps of the 80 ps skew. The mean gap of
        18 ps measured in run 006 does not show the worst case.
      - High
-     - None yet. The gates' clock pins should be clocked earlier by their own delay, as the plan
-       intended.
+     - None in the flow. Trials show the gated registers trailing by the gate's delay wherever the
+       gate hangs below a leaf, and the tree builder's leaf inputs carry 16 to 20 loads, so a gate
+       cannot hang one level higher on them (runs/010-clock-tree-trials.rst, v6 to v8). Leaf
+       drivers of the project's own, with the gates among them, are the fix still to build.
      - ``scripts/clock_tree.sh``, worst insertion and skew
-     - open; the check fails (runs 006, 007)
+     - open; the check fails (runs 006, 007, 009)
    * - 34
      - The trunk's two buffers are about 113 um apart. The slew at the second buffer is 40 to
        43 ps on M6 or M7 but 62 ps on M5 and 70 ps on M4.
      - Medium
      - Clock nets route on M5 to M7, and the trunk carries a double-spacing rule on M5 and M6.
-       A third buffer, or a rule that keeps the trunk on M6 and M7, is not in place.
+       A trial with a third buffer at the pin left the trunk's delay at 124 ps on M5
+       (runs/010-clock-tree-trials.rst, v3), so it did not go in; a rule that keeps the trunk on
+       M6 and M7 is not in place.
      - ``scripts/clock_tree.sh``, slew at the trunk buffers
      - open

@@ -10,13 +10,17 @@ declare -A spef=()
 corners="SS TT FF"
 modes="func shift"
 work=$project_root/build/clock_tree
+dump=""
 seconds=1800
 
 usage() {
     cat >&2 <<EOF
 usage: $0 [--odb FILE] [--spef FILE | --spef CORNER=FILE]... [--corners "SS TT FF"] [--modes "func shift"]
-          [--max-insertion PS] [--max-skew PS] [--max-slew PS] [--work DIR] [--timeout SECONDS]
+          [--max-insertion PS] [--max-skew PS] [--max-slew PS] [--clock-layer LAYER] [--dump FILE] [--work DIR] [--timeout SECONDS]
 With no --odb, the routed database and its SPEF are read from $results.
+Without a SPEF, clock wires are estimated with the platform's figures, or on LAYER with --clock-layer,
+as the flow estimates them while it builds the tree; such figures only compare trees before routing.
+--dump writes each sink's latency to FILE.CORNER-MODE.
 EOF
     exit 2
 }
@@ -36,6 +40,8 @@ while [ $# -gt 0 ]; do
         --max-insertion) export CLOCK_TREE_MAX_INSERTION=$2 ;;
         --max-skew) export CLOCK_TREE_MAX_SKEW=$2 ;;
         --max-slew) export CLOCK_TREE_MAX_SLEW=$2 ;;
+        --clock-layer) export CLOCK_TREE_CLOCK_LAYER=$2 ;;
+        --dump) dump=$2 ;;
         --work) work=$2 ;;
         --timeout) seconds=$2 ;;
         *) usage ;;
@@ -63,7 +69,7 @@ for corner in $corners; do
         corner_spef=${spef[$corner]:-${spef[all]:-}}
         echo "clock_tree: $corner $mode: session started, log $log"
         start=$SECONDS
-        CLOCK_TREE_CORNER=$corner CLOCK_TREE_MODE=$mode CLOCK_TREE_ODB=$odb CLOCK_TREE_SPEF=$corner_spef \
+        CLOCK_TREE_CORNER=$corner CLOCK_TREE_MODE=$mode CLOCK_TREE_ODB=$odb CLOCK_TREE_SPEF=$corner_spef CLOCK_TREE_DUMP=${dump:+$dump.$corner-$mode} \
             timeout "$seconds" openroad -exit -no_init -threads 4 "$project_root/scripts/clock_tree.tcl" 2>&1 \
             | tee "$log" | grep --line-buffered -E '^(clock_tree:|CLOCK_TREE|corner |[A-Z][A-Z] +(func|shift) |    )'
         status=${PIPESTATUS[0]}

@@ -130,8 +130,15 @@ if {$spef_file ne ""} {
     set parasitics "SPEF [file tail $spef_file]"
 } else {
     say "no SPEF given, so parasitics are estimated from placement"
-    estimate_parasitics -placement
     set parasitics "estimated from placement"
+    if {[info exists ::env(CLOCK_TREE_CLOCK_LAYER)] && $::env(CLOCK_TREE_CLOCK_LAYER) ne ""} {
+        if {[catch {set_wire_rc -clock -layer $::env(CLOCK_TREE_CLOCK_LAYER)} message]} {
+            give_up "set_wire_rc -clock -layer $::env(CLOCK_TREE_CLOCK_LAYER) failed: $message"
+        }
+        say "clock wires estimated on $::env(CLOCK_TREE_CLOCK_LAYER)"
+        append parasitics ", clock wires on $::env(CLOCK_TREE_CLOCK_LAYER)"
+    }
+    estimate_parasitics -placement
 }
 
 # Read the mode's constraints with propagated clocks
@@ -308,6 +315,18 @@ foreach pin $register_sinks {
 }
 if {$inverted} {
     say "note: $inverted sinks see their rise from the falling clock edge, and their latency counts from that edge"
+}
+
+# Write every sink's latency to a file when asked, for study of a tree
+if {[info exists ::env(CLOCK_TREE_DUMP)] && $::env(CLOCK_TREE_DUMP) ne ""} {
+    set dump [open $::env(CLOCK_TREE_DUMP) w]
+    dict for {clock entries} $arrivals {
+        foreach entry $entries {
+            puts $dump "$clock $entry"
+        }
+    }
+    close $dump
+    say "sink latencies written to $::env(CLOCK_TREE_DUMP)"
 }
 
 # Measure slew at every tree and sink pin, per clock
