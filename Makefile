@@ -3,6 +3,8 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
+# Extra arguments for the whole sign-off run, such as --record to renew runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 .PHONY: all ci cases bench signoff own-checks starting-utilization vt-share clock-tree turnaround scan-shift four-state views
 
@@ -26,11 +28,12 @@ ci:
 	@echo "CI step: floorplan and scan targets"
 	$(MAKE) check-floorplan
 
-# Full rebuild and sign-off
+# Full rebuild and sign-off, on the routed block of the flow
+# The closing ECO (make eco) does not yet complete its detailed route (runs/011-closing-eco.rst), so sign-off reads the flow's routed block.
 # The sign-off run and every own check run even when an earlier one fails, and the target fails if any did.
 signoff: final
 	@status=0; \
-	$(SIGNOFF) run signoff/tso.toml --out build/signoff/tso || status=1; \
+	$(SIGNOFF) run signoff/tso.toml --out build/signoff/tso $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks views || status=1; \
 	exit $$status
 
@@ -43,7 +46,7 @@ vt-share: final
 	scripts/vt_share.tcl $(FLOW_RESULTS)/6_final.odb 24
 
 clock-tree: final
-	scripts/clock_tree.sh
+	FLOW_RESULTS=$(FLOW_RESULTS) scripts/clock_tree.sh
 
 turnaround:
 	scripts/turnaround.sh

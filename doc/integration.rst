@@ -133,7 +133,8 @@ Pins and supplies
 Place the DMA engine on the west side and the MAC on the east. Signals use M1 to M7 inside the
 block. The block's supply pins are its M7 straps (VDD and VSS), which you connect from the chip
 grid above them. The outline is a rectangle of 2:1 with its long side east-west. Its size comes
-from the first placement and is fixed at RTL freeze.
+from the first placement and is fixed at RTL freeze (declared with the first full pass to GDS,
+runs 009 and 011).
 
 .. list-table::
    :header-rows: 1
@@ -142,9 +143,9 @@ from the first placement and is fixed at RTL freeze.
    * - Quantity
      - Value
    * - Die, width x height (um)
-     - 335.8 x 169.9
+     - 335.731 x 169.866
    * - Core, width x height (um)
-     - 331.7 x 165.5
+     - 331.668 x 165.510, 2.0 um inside the die on each side
 
 Power and IR drop
 -----------------

@@ -772,7 +772,16 @@ The outline is a rectangle of 2:1 with its long side east-west. The starting uti
 counted as the flow's ``CORE_UTILIZATION`` counts it (standard cells, taps and macros over the core
 area at the floorplan, before the clock tree and repair). The macros cover 17,724 um2. The figures
 below come from the first placement, on the RTL with one header context, which reached 55% after
-placement and repair. The outline joins the sign-off limits at RTL freeze.
+placement and repair.
+
+RTL freeze
+    The RTL is frozen at the commit that records the first full pass to GDS (runs/009 and 011),
+    and it has not changed since commit 1915496. From then on every RTL change needs a reason
+    from a report, a review or a failing test. The outline that the first synthesis and the 54%
+    starting utilization gave is fixed with it: die 335.731 x 169.866 um, core 331.668 x
+    165.510 um, with the core 2.0 um inside the die on every side. The locked sign-off limits
+    are kept outside this repository, so the outline stands here and in the integration notes
+    rather than in the limits file.
 
 .. list-table::
    :header-rows: 1
@@ -946,6 +955,19 @@ B0 is the level ``tso_b0``, with its own sign-off configuration, a ``[frozen]`` 
 targets. Each ECO round is a script on the routed A0 database that sizes, re-thresholds, buffers or
 moves standard cells. The rounds together touch at most 4% of instances, and each round is proved
 equivalent to A0 and signed off again at 870 ps with the same limits.
+
+Closing ECO
+-----------
+
+The routed block of the flow is closed by a scripted ECO stage on its database (``make eco``,
+``flow/eco.tcl``), which the sign-off then reads. With the extracted parasitics at both corners it
+buffers the scan enable branch nets (the functional SDC holds ``scan_en`` at 0, so the flow's
+repairs skip them), splits each clock gate clone or leaf buffer whose register clock pins are
+over 55 ps of slew at either corner into two halves by position, repairs setup to a 10 ps margin
+and hold to 8 ps, legalizes only the new and resized cells, and routes the changed nets and
+their row neighbours again. It is part of A0, not one of the B0 rounds. Its detailed route has not
+yet been completed and signed off (runs/011-closing-eco.rst), so ``make signoff`` reads the
+flow's routed block until it is.
 
 Sign-off and own checks
 -----------------------

@@ -29,7 +29,22 @@ FLOW_HOOKS = \
 	4_1_cts:cts_repair.tcl \
 	5_1_grt:global_route_setup.tcl
 
-.PHONY: synth floorplan place cts route final check-floorplan flow-hooks
+# The closing ECO on the routed database runs as a variant of its own
+ECO_VARIANT_NAME ?= eco
+ECO_RESULTS = $(FLOW_WORK_HOME)/results/asap7/tso/$(ECO_VARIANT_NAME)
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 8
+ECO_CLOCK_SLEW_PS ?= 55
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
+	WORK_HOME=$(FLOW_WORK_HOME) \
+	FLOW_VARIANT=$(ECO_VARIANT_NAME) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS)
+
+.PHONY: synth floorplan place cts route final eco check-floorplan flow-hooks
 
 # Drop each stage result whose hook has changed in content since the stage last ran, so that make redoes that stage and every later one
 # Contents are compared rather than dates, because a fresh checkout dates every file anew.
@@ -64,6 +79,25 @@ route: flow-hooks
 
 final: flow-hooks
 	$(ORFS) finish
+
+# Closing ECO: redone when the routed base database or the ECO script changes in content
+eco: final
+	@mkdir -p $(ECO_RESULTS)
+	@sum=$$(cat $(FLOW_HOOK_DIR)eco.tcl $(FLOW_RESULTS)/6_final.odb | md5sum | cut -d' ' -f1); \
+	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco.md5 2>/dev/null)" = "$$sum" ]; then \
+	    echo "eco: up to date"; \
+	else \
+	    rm -f $(ECO_RESULTS)/eco.md5 $(ECO_RESULTS)/6_*; \
+	    cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb && \
+	    cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc && \
+	    cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_base.spef && \
+	    cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v && \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_HOOK_DIR)eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	    test -f $(ECO_RESULTS)/6_1_fill.odb && \
+	    $(ORFS_ECO) do-6_report do-gds && \
+	    echo $$sum > $(ECO_RESULTS)/eco.md5; \
+	fi
+	@test -f $(ECO_RESULTS)/eco.md5
 
 # Floorplan and scan targets on the placed database
 check-floorplan: place

@@ -6,4 +6,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 005-first-clock-tree,2026-12-24,e5b87d4+,cts,-13.9,,-14.6,,,,107680,intermediate tree; 12105 hold buffers; 11.6% SLVT
 006-clock-tree-trials,2026-12-24,7bf0e79 netlist,cts trials,,,,,,,,eight tree-only trials; best skew 138 ps with M5 clock wires
 007-global-route-overflow,2026-12-24,1915496,global route,-2.9,,-20.3,2733 gcells at iteration 15,,,104405,stopped at extra iteration 19 of 30; overflow over the template macros
-008-template-channel,2026-12-24,this commit,placement,40.0,0,,4.51% tiles (placer estimate),,,87475,52 um template channel; 54.48% starting utilization; 12.1% SLVT; stopped in the clock tree step
+008-template-channel,2026-12-24,8708d5f,placement,40.0,0,,4.51% tiles (placer estimate),,,87475,52 um template channel; 54.48% starting utilization; 12.1% SLVT; stopped in the clock tree step
+009-first-full-pass,2026-12-24,8708d5f,signoff,-34.4,-757,-11.4,0 gcells,0 (detailed route),13941,104555,first GDS; whole signoff in both modes; IR 8.86%; clock tree 453.5/140.6 ps at SS routed
+010-clock-tree-trials,2026-12-24,8708d5f placement,cts trials,,,,,,,,twelve tree-only trials; lowest insertion 418.4 ps and skew 97.5 ps (M5 estimates); none within the limits
+011-closing-eco,2026-12-24,this commit's flow/eco.tcl on run 009,eco,,,,,,,,session repair met 10 ps setup and 8 ps hold margins; 100 clock drivers split; 17 scan enable buffers; detailed route not finished at commit

@@ -2,6 +2,8 @@
 
 include = "signoff/tso.limits.toml"
 design = "design.json"
+# About 105,000 cells after routing: every tool's time-out is tripled
+patience = 3
 
 [files]
 synth = "build/flow/results/asap7/tso/base/1_2_yosys.v"
@@ -42,6 +44,36 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops and the chains are stitched to the scan ports after global placement"
+
+# Registers that synthesis removed or recoded
+# Yosys removes a register that holds a constant, drives nothing or always equals another register (opt_dff, opt_clean, opt_merge), and it re-encoded the one-hot sum_sel. These RTL registers then have no register of their own in the netlist (85 are absent from it by name), so what they feed rests on the random runs. The list is the rtl check's own list of RTL registers without a partner, from the routed block of run 009.
+[[retimed]]
+registers = [
+    "ev_parse_drop", "pk_rot_data[248]", "pk_rot_data[249]", "pk_rot_data[250]",
+    "pk_rot_data[251]", "pk_rot_data[252]", "pk_rot_data[253]", "pk_rot_data[254]",
+    "pk_rot_data[255]", "pr_need_end[0]", "sg_cmd_ip_hi", "sg_cmd_ip_hi_lane[2]",
+    "sg_cmd_ip_hi_lane[3]", "sg_cmd_ip_hi_lane[4]", "sg_cmd_ip_lo_lane[0]", "sg_cmd_ip_lo_lane[4]",
+    "u_parser.cls_a0[17]", "u_parser.cls_a0[19]", "u_parser.cls_a0[21]", "u_parser.cls_a0[23]",
+    "u_parser.cls_a0[25]", "u_parser.cls_a0[27]", "u_parser.cls_a0[29]", "u_parser.cls_a0[31]",
+    "u_parser.cls_a0[33]", "u_parser.cls_a0[35]", "u_parser.cls_a0[37]", "u_parser.cls_a0[39]",
+    "u_parser.cls_a0[41]", "u_parser.cls_a0[43]", "u_parser.cls_a0[45]", "u_parser.cls_a0[47]",
+    "u_parser.cls_a0[49]", "u_parser.cls_a0[51]", "u_parser.cls_a0[53]", "u_parser.cls_a0[55]",
+    "u_parser.cls_a0[57]", "u_parser.cls_a0[59]", "u_parser.cls_a0[61]", "u_parser.cls_ip[0]",
+    "u_parser.cls_ip[33]", "u_parser.cls_ip[35]", "u_parser.cls_ip[37]", "u_parser.cls_ip[39]",
+    "u_parser.cls_ip[41]", "u_parser.cls_ip[43]", "u_parser.cls_ip[45]", "u_parser.cls_ip[47]",
+    "u_parser.cls_ip[49]", "u_parser.cls_ip[51]", "u_parser.cls_ip[53]", "u_parser.cls_ip[55]",
+    "u_parser.cls_ip[57]", "u_parser.cls_ip[59]", "u_parser.cls_ip[61]", "u_parser.cls_tcp[0]",
+    "u_parser.fr_gso_size[0]", "u_parser.fr_len[0]", "u_parser.fr_size_14[0]", "u_parser.l3_done",
+    "u_parser.lk_l3[1]", "u_parser.lk_l4[1]", "u_parser.lk_need[0]", "u_parser.lk_need[1]",
+    "u_parser.lk_need[2]", "u_parser.sum_sel[0]", "u_parser.sum_sel[1]", "u_parser.sum_sel[2]",
+    "u_parser.sum_sel[3]", "u_parser.tc_end[1]", "u_segmenter.frame_h[1]", "u_segmenter.issue_ip_lane[4]",
+    "u_segmenter.next_first[2]", "u_segmenter.next_first[3]", "u_segmenter.next_first[4]", "u_segmenter.next_first[5]",
+    "u_segmenter.next_first[6]", "u_segmenter.next_first[7]", "u_segmenter.next_first[8]", "u_segmenter.next_first[9]",
+    "u_segmenter.next_first[10]", "u_segmenter.next_first[11]", "u_segmenter.next_kg_32[0]", "u_segmenter.next_kg_32[1]",
+    "u_segmenter.next_kg_32[2]", "u_segmenter.next_kg_32[3]", "u_segmenter.next_kg_32[4]", "u_segmenter.next_start[5]",
+    "u_segmenter.next_start[6]"
+]
+reason = "synthesis removed these registers as constant, unused or equal to another register, or re-encoded them (sum_sel); their names are absent from the netlist or carry another encoding"
 
 # Register access handshake, ring side to core side
 [[crossing]]

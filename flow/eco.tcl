@@ -1,0 +1,264 @@
+# Closing ECO on the routed database
+#
+# Reads the routed block of the base flow (6_0_base.odb, copied from the base variant's 6_final.odb)
+# with its extracted parasitics at both corners, repairs what sign-off reads on the routed block,
+# and routes the change incrementally. It writes 6_1_fill.odb and 6_1_fill.sdc, from which the
+# flow's own final report and GDS steps make 6_final.*.
+#
+# What it repairs, and why here:
+# - Slew on the scan enable. The functional SDC holds scan_en at 0, so the flow's repair after the
+#   clock tree skips the scan enable nets, and the clock gate clones added by the tree step hang
+#   on branch nets that were buffered for the original gate alone (124 pins over 320 ps at SS in
+#   run 009).
+# - Clock slew at register clock pins: sign-off holds them to 60 ps at TT, and 96 pins were over
+#   in run 009 (71.7 ps worst), below clock gate clones and leaf buffers whose loads spread. Each
+#   such driver is split: a copy of it takes the eastern half of its registers.
+# - Setup at SS and hold at FF with extracted parasitics, which the flow judged only with
+#   global-route estimates (run 009: -34 ps setup on 71 endpoints, -11 ps hold on 111).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_base.odb 6_0_base.sdc
+
+set block [ord::get_db_block]
+
+# Constraints as sign-off reads them, with the tree built
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+
+# Extracted parasitics of the routed block at each corner
+# One set of extraction rules serves both corners, so the same SPEF is read for each.
+foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/6_0_base.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# Record every instance's master and place, to find what the repair changes
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+
+# Split the clock drivers whose register clock pins are over the slew threshold at any corner
+# The threshold sits below sign-off's 60 ps at TT, because the slow corner's slew is the larger.
+set reroute [dict create]
+set drivers [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW_PS)} {
+        continue
+    }
+    set clock_net [[sta::sta_to_db_pin $pin] getNet]
+    if {$clock_net eq "NULL"} {
+        continue
+    }
+    foreach driver_pin [$clock_net getITerms] {
+        if {[$driver_pin isOutputSignal]} {
+            dict set drivers [[$driver_pin getInst] getName] [$driver_pin getInst]
+        }
+    }
+}
+set splits 0
+dict for {name driver} $drivers {
+    set master [$driver getMaster]
+    if {![string match ICG* [$master getName]] && ![string match BUF* [$master getName]]} {
+        continue
+    }
+    set output [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]
+    set net [[$driver findITerm $output] getNet]
+    set sinks {}
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+            lappend sinks [list [lindex [[$pin getInst] getLocation] 0] $pin]
+        }
+    }
+    if {[llength $sinks] < 2} {
+        continue
+    }
+    set sinks [lsort -integer -index 0 $sinks]
+    set moved [lrange $sinks [expr {[llength $sinks] / 2}] end]
+    set copy [odb::dbInst_create $block $master "${name}_eco_split"]
+    foreach pin [$driver getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+            [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+            dict set reroute [[$pin getNet] getName] [$pin getNet]
+        }
+    }
+    set copy_net [odb::dbNet_create $block "[$net getName]_eco_split"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm $output] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $moved {
+        set pin [lindex $entry 1]
+        lassign [[$pin getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        $pin disconnect
+        $pin connect $copy_net
+    }
+    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    dict set reroute [$net getName] $net
+    incr splits
+}
+utl::info FLW 951 "eco: split $splits clock drivers with register clock pins over $::env(ECO_CLOCK_SLEW_PS) ps"
+
+# Routing layers and capacity as the flow's global route set them
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+# Buffer the scan enable nets, with the case analysis lifted for the repair alone
+unset_case_analysis [get_ports scan_en]
+repair_design -verbose
+set_case_analysis 0 [get_ports scan_en]
+
+# Repair setup, then hold, to small margins
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Legalize only the new and resized cells: every other cell is locked where it stands
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net whose pins were added, resized or moved, so that the router redoes them
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    incr changed
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $reroute {
+    dict set touched $name $net
+}
+
+# Also reroute the nets of the cells that stand within 3 um of a changed cell in its row
+# With their wires left in place, the router found no access point on a neighbour's pin
+# (DRT-1231 on u_egress/entry[1].entry_q[236]/SE, a flop beside a new scan enable buffer).
+set reach [expr {3 * [$block getDefUnits]}]
+set changed_boxes {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        lappend changed_boxes [$inst getBBox]
+    }
+}
+set neighbours 0
+set rows [dict create]
+foreach box $changed_boxes {
+    dict lappend rows [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+    }
+    foreach span [dict get $rows [$box yMin]] {
+        lassign $span x0 x1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1} {
+            incr neighbours
+            foreach pin [$inst getITerms] {
+                set net [$pin getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched [$net getName] $net
+                }
+            }
+            break
+        }
+    }
+}
+utl::info FLW 952 "eco: $neighbours cells stand within 3 um of a changed cell in its row"
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 950 "eco: $changed instances added, resized or moved; wires taken off [dict size $touched] nets"
+
+global_route -end_incremental
+
+# Detailed route of the changed nets
+# The routing layers are those that the global route setup gave. Where the router still stops on a
+# pin without an access point (DRT-1231), the wires of that pin's cell and its row neighbours come
+# off and the route runs again, at most three more times.
+set log_file $::env(LOG_DIR)/6_0_eco.log
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+        break
+    }
+    set pins {}
+    if {[file readable $log_file]} {
+        set handle [open $log_file]
+        foreach line [split [read $handle] "\n"] {
+            if {[regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+                lappend pins $pin
+            }
+        }
+        close $handle
+    }
+    if {$attempt > 3 || ![llength $pins]} {
+        utl::error FLW 953 "eco: detailed route failed: $message"
+    }
+    set freed 0
+    foreach pin $pins {
+        set name [join [lrange [split $pin /] 0 end-1] /]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map [list "\\" ""] $name]]
+        }
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach other [$block getInsts] {
+            set obox [$other getBBox]
+            if {[$obox yMin] == [$box yMin] && [$obox xMax] >= [$box xMin] - $reach && [$obox xMin] <= [$box xMax] + $reach} {
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$net getWire]
+                        incr freed
+                    }
+                }
+            }
+        }
+    }
+    utl::warn FLW 954 "eco: detailed route stopped on [llength $pins] pins without an access point; wires taken off $freed nets around them, attempt [expr {$attempt + 1}]"
+    global_route -start_incremental
+    global_route -end_incremental
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Timing with estimated parasitics on the rerouted nets is judged by the final report and sign-off
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
