@@ -775,7 +775,7 @@ below come from the first placement, on the RTL with one header context, which r
 placement and repair.
 
 RTL freeze
-    The RTL is frozen at the commit that records the first full pass to GDS (runs/009 and 011),
+    The RTL is frozen at commit af1e8b1, which records the first full pass to GDS (runs/009 and 011),
     and it has not changed since commit 1915496. From then on every RTL change needs a reason
     from a report, a review or a failing test. The outline that the first synthesis and the 54%
     starting utilization gave is fixed with it: die 335.731 x 169.866 um, core 331.668 x

@@ -55,7 +55,7 @@ are estimates.
 
 ## RTL freeze
 
-The RTL is frozen at the commit that adds runs 009 and 011; it has not changed since commit
+The RTL is frozen at commit af1e8b1, which adds runs 009 and 011; it has not changed since commit
 1915496. From here every RTL change needs a reason from a report, a review or a failing test.
 The outline fixed with it is the one above (die 335.731 x 169.866 um, core 331.668 x 165.510 um),
 stated in the specification and the integration notes.
