@@ -29,7 +29,7 @@ ci:
 	$(MAKE) check-floorplan
 
 # Full rebuild and sign-off, on the routed block of the flow
-# The closing ECO (make eco) does not yet complete its detailed route (runs/011-closing-eco.rst), so sign-off reads the flow's routed block.
+# The closing ECO (make eco) does not yet converge in its detailed route (runs/011-closing-eco.rst), so sign-off reads the flow's routed block.
 # The sign-off run and every own check run even when an earlier one fails, and the target fails if any did.
 signoff: final
 	@status=0; \

@@ -965,9 +965,9 @@ buffers the scan enable branch nets (the functional SDC holds ``scan_en`` at 0, 
 repairs skip them), splits each clock gate clone or leaf buffer whose register clock pins are
 over 55 ps of slew at either corner into two halves by position, repairs setup to a 10 ps margin
 and hold to 8 ps, legalizes only the new and resized cells, and routes the changed nets and
-their row neighbours again. It is part of A0, not one of the B0 rounds. Its detailed route has not
-yet been completed and signed off (runs/011-closing-eco.rst), so ``make signoff`` reads the
-flow's routed block until it is.
+their row neighbours again. It is part of A0, not one of the B0 rounds. Its incremental detailed route
+has not yet converged (runs/011-closing-eco.rst), so ``make signoff`` reads the flow's routed
+block until it does.
 
 Sign-off and own checks
 -----------------------

@@ -254,6 +254,17 @@ for {set attempt 1} {1} {incr attempt} {
     global_route -end_incremental
 }
 
+# Stop the stage on a route that ends with violations, so that no GDS is written from it
+set drc_file $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+if {[file exists $drc_file] && [file size $drc_file] > 0} {
+    set handle [open $drc_file]
+    set markers [regexp -all {violation type} [read $handle]]
+    close $handle
+    if {$markers > 0} {
+        utl::error FLW 955 "eco: detailed route ended with $markers violations ($drc_file)"
+    }
+}
+
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
 global_connect

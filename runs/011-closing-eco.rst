@@ -53,12 +53,25 @@ DRT-1231. The router stopped on the same pin, and the first retry freed 30 nets 
 Result
 ------
 
-In the third attempt the router passed the point where it had stopped, and ended its first
-iteration with 63,898 violations, against 53,883 in the first iteration of run 009's full route;
-its later iterations were still running when this record was committed, so this run has no
-routed database, no GDS and no sign-off. ``make signoff`` therefore still reads the flow's routed
-block of run 009, and the pending rows for slack, electrical and clocks keep run 009's figures.
+In the third attempt the router passed the point where it had stopped, but it did not converge:
 
-Not yet known: whether the route converges, and whether the repairs hold at sign-off once the
-new nets are extracted. If the access-point stop returns, the next step is to move the cell by a
-site before the route, as well as freeing its neighbours.
+::
+
+    [INFO DRT-0199]   Number of violations = 63898.   (iteration 0)
+    [INFO DRT-0199]   Number of violations = 22664.   (iteration 1)
+    [INFO DRT-0199]   Number of violations = 20884.   (iteration 2)
+    [INFO DRT-0199]   Number of violations = 10633.   (iteration 3, and every iteration to 64)
+    [INFO DRT-0267] cpu time = 09:00:33, elapsed time = 01:12:44, memory = 36520.11 (MB), peak = 41425.93 (MB)
+
+Of the 10,633 markers in ``6_0_eco_drc.rpt``, 5,040 are shorts, 4,021 end-of-line keep-outs and
+771 metal spacing; all lie at x below 30 um, between y = 0 and 180 um, mostly on M2: the strip
+along the west edge where the descriptor and payload input pins and their input buffers stand.
+Run 009's full route of the same block ended clean, so the incremental route of 8,587 freed nets
+in that dense strip is what fails, not the block. The flow's final report then ran on the
+database and was stopped with the session: this run has no usable routed database, no GDS and no
+sign-off, and ``make signoff`` still reads the flow's routed block of run 009. The pending rows
+for slack, electrical and clocks keep run 009's figures.
+
+Next: free only the changed nets and the cells named by the router, move a cell whose pin has no
+access point by a site, keep the west pin strip's wires, and judge the route after its first
+three iterations before letting it run on.

@@ -9,4 +9,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 008-template-channel,2026-12-24,8708d5f,placement,40.0,0,,4.51% tiles (placer estimate),,,87475,52 um template channel; 54.48% starting utilization; 12.1% SLVT; stopped in the clock tree step
 009-first-full-pass,2026-12-24,8708d5f,signoff,-34.4,-757,-11.4,0 gcells,0 (detailed route),13941,104555,first GDS; whole signoff in both modes; IR 8.86%; clock tree 453.5/140.6 ps at SS routed
 010-clock-tree-trials,2026-12-24,8708d5f placement,cts trials,,,,,,,,twelve tree-only trials; lowest insertion 418.4 ps and skew 97.5 ps (M5 estimates); none within the limits
-011-closing-eco,2026-12-24,af1e8b1 on run 009,eco,,,,,,,,session repair met 10 ps setup and 8 ps hold margins; 100 clock drivers split; 17 scan enable buffers; detailed route not finished at commit
+011-closing-eco,2026-12-24,af1e8b1 on run 009,eco,,,,,10633,,,session repair met 10 ps setup and 8 ps hold margins; 100 clock drivers split; 17 scan enable buffers; incremental detailed route stuck at 10633 violations along the west edge

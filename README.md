@@ -21,8 +21,9 @@ mutants pass, and the RTL comparison passes with the registers that synthesis re
 under `[[retimed]]`. Open: setup (-34 ps) and hold (-11 ps) on the routed block, slew on the
 clock gates' scan enable pins, clock pin slew, IR drop (8.9% against 3%), and the clock tree's
 insertion, skew and slew. A scripted closing ECO on the routed database
-(`make eco`, run 011) repairs the first three in its session, but its detailed route had not
-finished when this commit was made, so `make signoff` reads the flow's routed block of run 009.
+(`make eco`, run 011) repairs the first three in its session, but its incremental detailed
+route stuck at 10,633 violations along the west edge, so `make signoff` reads the flow's routed
+block of run 009.
 The RTL is frozen (see below).
 
 ## Targets and measured results
@@ -77,7 +78,8 @@ figures (written with `--record`).
 
 Open (each stands in `signoff/pending` with its figure):
 - Timing on the routed block: setup -34.4 ps at SS, hold -11.4 ps at FF (run 009). The closing
-  ECO (run 011) repairs with the extracted parasitics.
+  ECO (run 011) meets 10 ps and 8 ps margins in its session, but its incremental route did not
+  converge (10,633 violations in the west pin strip), so it is not yet the signed-off block.
 - Electrical: the clock gate clones' scan enable pins reach 556 ps of slew against 320 ps,
   because the functional SDC's case analysis on `scan_en` kept the flow's repair off those nets.
   The closing ECO buffers them.
@@ -99,7 +101,7 @@ Open (each stands in `signoff/pending` with its figure):
 ## Using the repository
 
 You need the tools of this machine: `signoff` (the project's sign-off command), OpenROAD-flow-scripts
-in `$FLOW_HOME` with the ASAP7 platform, Yosys, OpenROAD, Verilator and Python 3.
+in `$FLOW_HOME` with the ASAP7 platform, Yosys, OpenROAD, Verilator and Python 3; `scripts/routed_picture.sh` also needs ImageMagick.
 
 | command | what it does |
 |---|---|
