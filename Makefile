@@ -28,12 +28,16 @@ ci:
 	@echo "CI step: floorplan and scan targets"
 	$(MAKE) check-floorplan
 
-# Full rebuild and sign-off, on the routed block of the flow
-# The closing ECO (make eco) does not yet converge in its detailed route (runs/011-closing-eco.rst), so sign-off reads the flow's routed block.
+# Database that sign-off reads: eco, the closing ECO on the flow's routed block, or base, the routed block itself
+SIGNOFF_VARIANT ?= eco
+SIGNOFF_STAGE = $(if $(filter base,$(SIGNOFF_VARIANT)),final,eco)
+SIGNOFF_RESULTS = $(FLOW_WORK_HOME)/results/asap7/tso/$(SIGNOFF_VARIANT)
+
+# Full rebuild and sign-off
 # The sign-off run and every own check run even when an earlier one fails, and the target fails if any did.
-signoff: final
+signoff: $(SIGNOFF_STAGE)
 	@status=0; \
-	$(SIGNOFF) run signoff/tso.toml --out build/signoff/tso $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/tso.toml -D variant=$(SIGNOFF_VARIANT) --out build/signoff/tso $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks views || status=1; \
 	exit $$status
 
@@ -42,21 +46,21 @@ own-checks: starting-utilization vt-share clock-tree turnaround scan-shift four-
 
 starting-utilization: check-floorplan
 
-vt-share: final
-	scripts/vt_share.tcl $(FLOW_RESULTS)/6_final.odb 24
+vt-share: $(SIGNOFF_STAGE)
+	scripts/vt_share.tcl $(SIGNOFF_RESULTS)/6_final.odb 24
 
-clock-tree: final
-	FLOW_RESULTS=$(FLOW_RESULTS) scripts/clock_tree.sh
+clock-tree: $(SIGNOFF_STAGE)
+	FLOW_RESULTS=$(SIGNOFF_RESULTS) scripts/clock_tree.sh
 
 turnaround:
 	scripts/turnaround.sh
 
-scan-shift: final
-	$(PYTHON) scripts/scan_shift.py $(FLOW_RESULTS)/6_final.odb
+scan-shift: $(SIGNOFF_STAGE)
+	$(PYTHON) scripts/scan_shift.py $(SIGNOFF_RESULTS)/6_final.odb
 
 four-state:
 	scripts/four_state.sh
 
-# Hand-off views from the final database
-views: final
-	scripts/write_views.sh --db $(FLOW_RESULTS)/6_final.odb build/views/out
+# Hand-off views from the signed-off database
+views: $(SIGNOFF_STAGE)
+	scripts/write_views.sh --db $(SIGNOFF_RESULTS)/6_final.odb build/views/out

@@ -10,14 +10,17 @@ the header-end wait and the ring handshake cycle by cycle. The covering test is 
 are faults found in the RTL by the bench and the sign-off's checks, and rows 27 to 29 are open
 weaknesses with no fix. Rows 30 to 34 come from a review of two changes made during physical
 design: the template channel widened from 8 to 52 um, and clock gates clocked at the leaf level
-with clones by location instead of standing at a leaf buffer's depth.
+with clones by location instead of standing at a leaf buffer's depth. Rows 35 to 37 come from
+working the clock tree of the project's own and the revised power grid through their trials and
+the first full pass.
 
 Every bench run passes on the current RTL: ``workload``, ``headers``, ``plain``, ``random``
 (``+seed=1`` and ``+seed=2``), ``errors``, ``turnaround``, ``reset_core``, ``reset_ring``,
 ``reset_both``, ``ring`` and ``random_b`` (``+seed=1``). The sign-off's bench passes, coverage
 reaches 99.8% of lines and 99.6% of branches, and the benches catch 27 of 30 mutants over all
-modules and 19 of 20 in control logic (run of commit 7bf0e79); the survivors are listed below. The block has been placed but not routed, so the rows that need the
-clock tree, IR drop or routing are still open.
+modules and 19 of 20 in control logic (run of commit 7bf0e79); the survivors are listed below.
+The block has been routed and run through the sign-off in runs 009 and 013, and a row stays
+open while its check fails on the latest routed block.
 
 .. list-table::
    :header-rows: 1
@@ -293,10 +296,10 @@ clock tree, IR drop or routing are still open.
        apart. One buffer mid-channel would drive four 25 fF pins and 52 um of wire, about 95 ps
        of slew at the pins against the 60 ps limit.
      - Medium
-     - The SRAM clock buffers group pins within 25 um, so each template column gets a buffer of
-       its own. Each bank group keeps one buffer for its four pins.
+     - The SRAM clock buffers group pins within 12 um, so each template column and each pair of
+       banks gets a buffer of its own, fed from the parent net of the nearest tap buffer.
      - ``scripts/clock_tree.sh``, slew at every macro clock pin
-     - open, not yet run on a routed database
+     - open; sign-off's clock pin slew passes at TT (run 013), and the own check fails on a tree arm, not at a macro pin
    * - 31
      - The three descriptor macros in a row are 43.9 um wide under a 33.25 um template column, so
        they reach 10.6 um under the channel mouth, which carries 2,084 nets.
@@ -309,30 +312,55 @@ clock tree, IR drop or routing are still open.
        25 um tile needs about 59 um of wire and reaches 64 to 78 ps, so the flop count and the
        tile do not bound the load.
      - High
-     - None in the flow. A tree-only trial split each tile's clones to at most 16 registers
-       (runs/010-clock-tree-trials.rst, v9); the tree around it missed its limits for other
-       causes, so the split did not go in.
+     - Each tile's clones drive at most 8 registers, and each clone stands among its registers
+       (runs/012-own-clock-tree.rst, v5).
      - ``scripts/clock_tree.sh``, slew at every gate output
-     - open
+     - closed for sign-off's clock pin slew at TT (run 013); the own check's slew fails on tree arms (row 35)
    * - 33
      - A gate adds 25 to 45 ps at SS, so gated registers are clocked up to 45 ps after ungated
        ones. With the planned 330 ps of trunk and tree they arrive at 355 to 377 ps, over the
        350 ps limit, and the ungated tree keeps only 35 ps of the 80 ps skew. The mean gap of
        18 ps measured in run 006 does not show the worst case.
      - High
-     - None in the flow. Trials show the gated registers trailing by the gate's delay wherever the
-       gate hangs below a leaf, and the tree builder's leaf inputs carry 16 to 20 loads, so a gate
-       cannot hang one level higher on them (runs/010-clock-tree-trials.rst, v6 to v8). Leaf
-       drivers of the project's own, with the gates among them, are the fix still to build.
+     - An H-tree of the project's own, in which the clock gates hang on the tap buffers beside the
+       leaf buffers, so gated and free registers stand at the same depth
+       (runs/012-own-clock-tree.rst).
      - ``scripts/clock_tree.sh``, worst insertion and skew
-     - open; the check fails (runs 006, 007, 009)
+     - skew 63.0 ps passes; insertion 351.2 ps at SS is 1.2 ps over (run 013)
    * - 34
      - The trunk's two buffers are about 113 um apart. The slew at the second buffer is 40 to
        43 ps on M6 or M7 but 62 ps on M5 and 70 ps on M4.
      - Medium
-     - Clock nets route on M5 to M7, and the trunk carries a double-spacing rule on M5 and M6.
-       A trial with a third buffer at the pin left the trunk's delay at 124 ps on M5
-       (runs/010-clock-tree-trials.rst, v3), so it did not go in; a rule that keeps the trunk on
-       M6 and M7 is not in place.
+     - The first trunk buffer stands at the pin, the others at most 120 um apart, and clock nets
+       route on M6 and M7 only.
      - ``scripts/clock_tree.sh``, slew at the trunk buffers
-     - open
+     - closed: trunk stages of 24 to 45 ps and slews under 20 ps at SS, routed (run 013)
+   * - 35
+     - In the own H-tree, parallel tap buffers standing at one point load their parent net with up
+       to 32 inputs: 95 ps of slew at the tap buffers (run 012, v5). A buffer that drives several
+       arms at once carries all their wire: 77 ps (v9).
+     - High
+     - Each arm of a node has buffers of its own, each with at most four loads, and each tap
+       buffer stands at the centre of its own loads (v12 to v19).
+     - ``scripts/clock_tree.sh``, slew at every tree pin
+     - open: routed, two arm stages took 69 ps and the worst tree slew is 98.1 ps at SS (run 013)
+   * - 36
+     - The M7 supply pairs 10.8 um apart, fed only where M8 rows cross them every 54 um, give
+       about 20 ohm of strap between two feed rows. With the block's 4 W/mm2 at SS, run 009
+       dropped 8.86% on VDD against 3%.
+     - High
+     - M7 pairs every 5.4 um, and the chip's M8 grid crosses the block every 27 um (a requirement
+       on integration, in the specification and the integration notes).
+     - ``signoff`` ir
+     - open: no figure, because the run 013 grid left one macro cut off (row 37)
+   * - 37
+     - A record SRAM's current leaves its M4 rails only where an M5 strap crosses them. With the
+       core's M5 pitch of 5.4 um it has two or three VDD crossings, and it dropped 25 mV more
+       than the cells around it (run 009).
+     - High
+     - Over every macro a pair of M5 straps stands every 1.08 um (14 VDD crossings on a record
+       SRAM).
+     - ``signoff`` ir
+     - open: over the 6 um record SRAMs the macro straps crossed no M6 strap, and record[2] was
+       cut off in run 013; M6 straps in the macro grid connected it in a grid-only rerun, not
+       yet through the flow

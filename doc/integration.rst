@@ -152,7 +152,9 @@ Power and IR drop
 
 Static IR drop inside the block is at most 3% on each rail, measured from the block's M7 supply
 pins. The chip grid's own drop to those pins adds to it, so the chip's budget must cover the sum
-of the two levels. The block's analysis uses these macro powers:
+of the two levels. The block's M7 supply pins stand 5.4 um apart for each net, and the chip's
+M8 grid must cross them with a VDD and a VSS strap at least every 27 um, as the specification's
+feed table gives. The block's analysis uses these macro powers:
 
 .. list-table::
    :header-rows: 1

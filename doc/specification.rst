@@ -758,9 +758,8 @@ flow stitches the chains. ``scan_en`` is the shift enable and ``scan_mode`` is 1
 Clock gates are ``tso_clock_gate`` around ``ICGx1_ASAP7_75t_L``. They sit on the header contexts,
 the parser's header register, the template and record staging registers, the held read data and
 the counters. A gate drives at most 32 flops, so a wide register is split among several gates with
-the same enable. Every gate stands at the same tree depth as an ungated leaf buffer, and the gated
-nets are listed for the tree builder. The gate's test enable is ``scan_en``, and the synchronized
-reset is ORed into its enable.
+the same enable. Every gate stands at the same tree depth as an ungated leaf buffer. The gate's
+test enable is ``scan_en``, and the synchronized reset is ORed into its enable.
 
 Floorplan
 ---------
@@ -864,23 +863,37 @@ Clock tree
 ~~~~~~~~~~
 
 The tile spine drops the clock at the southwest corner, far from most of its loads. A placed trunk
-of large buffers on upper layers, with a non-default rule, carries it to a tap near the centroid of
-the registers, and the tree is built from there. The budget is about 100 ps of trunk and 230 ps of
-tree, within 350 ps of insertion delay and 80 ps of skew. The trunk, the clock gates, the tree and
-the SRAM clock buffers use SLVT cells, because in LVT the path to the farthest register alone
-would take most of the 350 ps. Each clock gate drives its registers with no buffer below it. Where
-placement spreads a gate's registers, the gate is cloned once for every 25 um tile that they
-occupy, and each clone is placed among its registers, so gated registers are clocked one gate
-delay after the ungated ones. The SRAM clock pins are taken off before
-the tree is built and hung afterwards from their channel buffers at the mean register latency.
-Every clock pin, macros included, must meet the kit's 60 ps clock slew. Port registers must sit
-within 5% of the period (45 ps for A0) of the mean clock arrival.
+of large buffers, the first at the pin and the others at most 120 um apart, carries it to the
+centre of the registers' bounding box, and an H-tree of the project's own is built from there
+(``flow/cts_tree.tcl``). The tree halves the box across its long side and then quarters each half
+twice, which gives 32 tap regions of about 41 by 41 um. Each region's buffers stand at its centre,
+so every path from the trunk to a tap region has the same length and the same number of stages,
+wherever the registers are. Each arm gets buffers of its own, at most four loads each, and every
+net of the tree stays short enough for the kit's 60 ps clock slew.
+
+In a tap region, the free registers are grouped by position into leaf buffers of at most 16, and
+the clock gates stand beside the leaf buffers as loads of the tap buffers, at most 12 loads a tap
+buffer. A gated register therefore sits one gate below the tap and a free register one leaf
+buffer below it. Where placement spreads a gate's registers, the gate is cloned once for every
+25 um tile that they occupy, with at most 8 registers a clone, and each clone is placed among its
+registers, because an ``ICGx4`` with 16 registers took 78 ps at SS against 29 ps for a leaf buffer.
+The SRAM clock pins are taken off before the tree is built and hung on buffers of their own, fed
+from the parent net of the nearest tap buffer, so that they are clocked at the tap buffers' depth.
+The tree builder of the flow builds only the ring clock's tree.
+
+The trunk, the tree, the clock gates and the SRAM clock buffers use SLVT cells, because in LVT the
+path to the farthest register alone would take most of the 350 ps. Clock nets route on M6 and M7,
+whose resistance is about 12 ohm/um against 19 on M5, and the trunk and tree nets carry a
+double-spacing rule. Every clock pin, macros included, must meet the kit's 60 ps clock slew. Port
+registers must sit within 5% of the period (45 ps for A0) of the mean clock arrival.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The grid has M1 and M2 rails, M5 and M6 straps over the whole core including the macros, whose
-supply pins are on M4, and M7 straps that form the block's supply pins. Signals use M1 to M7.
+supply pins are on M4, and M7 straps that form the block's supply pins. Over each macro the M5
+straps stand five times as dense (a VDD and a VSS strap every 1.08 um), because a macro's
+current leaves its thin M4 rails only where an M5 strap crosses them. Signals use M1 to M7.
 Static IR drop is at most 3% on each rail, with these macro powers:
 
 .. list-table::
@@ -911,14 +924,15 @@ Static IR drop is at most 3% on each rail, with these macro powers:
 The standard-cell power comes from the activity of the workload run. Two thirds of the macro
 power sits in the bank rows along the north edge, where the M5 and M6 straps run over the macros.
 
-The block's supply pins are its M7 straps, 31 for VDD and 31 for VSS, 0.544 um wide and 10.8 um
-apart for each net, running north-south over the whole core. You feed them from the chip's M8
-grid. A VDD and a VSS strap of M8 must cross the block at least every 54 um, and each crossing
-must join the M7 strap of its net through a V7 array across the full strap width.
+The block's supply pins are its M7 straps, 61 for VDD and 62 for VSS, 0.544 um wide (the widest
+M7 width of the kit) and 5.4 um apart for each net, running north-south over the whole core. You
+feed them from the chip's M8 grid. A VDD and a VSS strap of M8 must cross the block at least every
+27 um, and each crossing must join the M7 strap of its net through a V7 array across the full
+strap width.
 
 Static IR drop is signed off at the SS corner, with the workload's power and the macro powers
-above. The block is fed only where three M8 rows of each net cross its 31 straps of that net,
-which gives 93 feed points a net on M7, in block coordinates:
+above. The block is fed only where seven M8 rows of each net cross its M7 straps of that net,
+which gives 427 feed points on VDD and 434 on VSS, in block coordinates:
 
 .. list-table::
    :header-rows: 1
@@ -928,17 +942,18 @@ which gives 93 feed points a net on M7, in block coordinates:
      - M7 strap centres, x (um)
      - M8 rows, y (um)
    * - VDD
-     - 4.852 + 10.8 k, k = 0 to 30
-     - 30, 84, 138
+     - 4.852 + 5.4 k, k = 0 to 60
+     - 3 + 27 j, j = 0 to 6
    * - VSS
-     - 4.052 + 10.8 k, k = 0 to 30
-     - 32, 86, 140
+     - 4.052 + 5.4 k, k = 0 to 61
+     - 5 + 27 j, j = 0 to 6
 
-No point of a strap is then more than 30 um from its nearest feed. The 3% on each rail covers
-the drop from these points to every cell and macro pin. The chip's own drop from its bumps to the
-M8 straps comes on top of it and must be budgeted at chip level. A denser M8 grid only lowers
-the block's drop. If your straps fall elsewhere, or more sparsely, the block's analysis must be
-run again with your crossings.
+No point of a strap is then more than 13.5 um from its nearest feed. The block draws about 4 W
+per mm2 at SS, half of it in the macros, and with M8 rows 54 um apart and half as many M7
+straps the drop reached 8.9% (run 009). The 3% on each rail covers the drop from these points to
+every cell and macro pin. The chip's own drop from its bumps to the M8 straps comes on top of it
+and must be budgeted at chip level. A denser M8 grid only lowers the block's drop. If your straps
+fall elsewhere, or more sparsely, the block's analysis must be run again with your crossings.
 
 Threshold voltages and the B0 margin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -964,10 +979,9 @@ The routed block of the flow is closed by a scripted ECO stage on its database (
 buffers the scan enable branch nets (the functional SDC holds ``scan_en`` at 0, so the flow's
 repairs skip them), splits each clock gate clone or leaf buffer whose register clock pins are
 over 55 ps of slew at either corner into two halves by position, repairs setup to a 10 ps margin
-and hold to 8 ps, legalizes only the new and resized cells, and routes the changed nets and
-their row neighbours again. It is part of A0, not one of the B0 rounds. Its incremental detailed route
-has not yet converged (runs/011-closing-eco.rst), so ``make signoff`` reads the flow's routed
-block until it does.
+and hold to 8 ps, legalizes only the new and resized cells, and routes the changed nets again.
+Where the router finds a pin without an access point, the nets of that cell and its row
+neighbours within 3 um are routed again too. It is part of A0, not one of the B0 rounds.
 
 Sign-off and own checks
 -----------------------

@@ -4,12 +4,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 
-# Estimate clock wires on M5
-# The platform's clock wire estimate is 51 ohm/um, while the tree is routed on M5 and above at about 19 ohm/um.
-set_wire_rc -clock -layer M5
+# Estimate clock wires on M6
+# The platform's clock wire estimate is 51 ohm/um, while the tree is routed on M6 and M7 at about 12 ohm/um.
+set_wire_rc -clock -layer M6
 
 # Take the SRAM clock pins off the clock net
-# Left on, the tree builder gives the SRAMs a tree of their own and delays the register tree to match it. The pins are hung on the register tree once it is built.
+# The H-tree's sinks are the registers and clock gates. The SRAM pins are hung on the tree once it is built.
 set ::sram_clock_nets [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 utl::info FLW 931 "cts_setup: took [dict size $::sram_clock_nets] SRAM clock pins off the tree"
 
 # Size the clock gates to drive their registers directly
-# No tree is built below a gate, so each one needs a leaf buffer's drive.
+# Each gate stands at the depth of a leaf buffer, so it needs a leaf buffer's drive.
 set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
 set gates {}
 foreach inst [$block getInsts] {
@@ -34,19 +34,39 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Clone each clock gate for every 25 um tile that its registers occupy
-# Placement spreads a gate's registers over up to 140 um, and a tree below the gate then lags the ungated leaves by 150 ps or more. A clone in each tile drives a compact group at one gate delay below the leaf level.
+# Clone each clock gate for every 25 um tile that its registers occupy, with at most 8 registers a clone
+# Placement spreads a gate's registers over up to 140 um. A clone in each tile drives a compact group at the depth of a leaf buffer. A clone with 16 registers took 78 ps at SS against 29 ps for a leaf buffer with as many, so a larger group is cut in two at its median x until each part holds 8 or fewer.
 set tile [expr {25 * $dbu}]
+set group_limit 8
 set clones 0
 foreach gate $gates {
-    set groups [dict create]
+    set tiles [dict create]
     foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
         if {![$pin isInputSignal]} {
             continue
         }
         set box [[$pin getInst] getBBox]
         set key [list [expr {[$box xMin] / $tile}] [expr {[$box yMin] / $tile}]]
-        dict lappend groups $key $pin
+        dict lappend tiles $key [list [$box xMin] $pin]
+    }
+    set groups [dict create]
+    dict for {key members} $tiles {
+        set parts [list [lsort -integer -index 0 $members]]
+        while {[llength [lindex $parts 0]] > $group_limit} {
+            set part [lindex $parts 0]
+            set half [expr {[llength $part] / 2}]
+            set parts [lreplace $parts 0 0]
+            lappend parts [lrange $part 0 [expr {$half - 1}]] [lrange $part $half end]
+            set parts [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $parts]
+        }
+        set index 0
+        foreach part $parts {
+            set pins {}
+            foreach member $part {
+                lappend pins [lindex $member 1]
+            }
+            dict set groups [list {*}$key [incr index]] $pins
+        }
     }
     if {[dict size $groups] < 2} {
         continue
@@ -83,45 +103,47 @@ foreach gate $gates {
 }
 utl::info FLW 934 "cts_setup: sized [llength $gates] clock gates to [$gate_master getName] and added $clones clones, one for each 25 um tile of registers"
 
-# Find the core clock's sinks and their centroid
+# Find the core clock's sinks and the centre of their bounding box
 set clock_port [$block findBTerm clk]
 set port_net [$clock_port getNet]
 set sinks {}
-set sum_x 0
-set sum_y 0
+set xs {}
+set ys {}
 foreach pin [$port_net getITerms] {
     if {![$pin isInputSignal]} {
         continue
     }
     set box [[$pin getInst] getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
     lappend sinks $pin
 }
-set centroid_x [expr {$sum_x / [llength $sinks]}]
-set centroid_y [expr {$sum_y / [llength $sinks]}]
+set xs [lsort -integer $xs]
+set ys [lsort -integer $ys]
+set centre_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+set centre_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
 
-# Place the trunk from the clk pin to the centroid
-# The pin sits at the southwest corner, far from most loads. Buffers at most 110 um apart carry the clock there on M5 and above, and the tree is built from the last buffer's output (the tap).
+# Place the trunk from the clk pin to the centre, where the H-tree starts
+# The pin sits at the southwest corner, far from most loads. The first buffer stands at the pin, because the port's driver took 30 ps and 91 ps of slew into a long first span, and the others follow at most 120 um apart.
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-set length [expr {abs($centroid_x - $port_x) + abs($centroid_y - $port_y)}]
-set stages [expr {max(1, int(ceil(double($length) / (110.0 * $dbu))))}]
+set length [expr {abs($centre_x - $port_x) + abs($centre_y - $port_y)}]
+set spans [expr {max(1, int(ceil(double($length) / (120.0 * $dbu))))}]
 set trunk_master [$db findMaster BUFx24_ASAP7_75t_SL]
 set ::trunk_nets [list [$port_net getName]]
 set input_net $port_net
-for {set stage 1} {$stage <= $stages} {incr stage} {
-    set fraction [expr {double($stage) / $stages}]
-    set x [expr {round($port_x + ($centroid_x - $port_x) * $fraction)}]
-    set y [expr {round($port_y + ($centroid_y - $port_y) * $fraction)}]
-    set buffer [odb::dbInst_create $block $trunk_master "clk_trunk_buf_$stage"]
+for {set stage 0} {$stage <= $spans} {incr stage} {
+    set fraction [expr {double($stage) / $spans}]
+    set x [expr {round($port_x + ($centre_x - $port_x) * $fraction)}]
+    set y [expr {round($port_y + ($centre_y - $port_y) * $fraction)}]
+    set buffer [odb::dbInst_create $block $trunk_master "clk_trunk_buf_[expr {$stage + 1}]"]
     $buffer setLocation [expr {$x - [$trunk_master getWidth] / 2}] [expr {$y - [$trunk_master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
-    if {$stage == $stages} {
+    if {$stage == $spans} {
         set output_net [odb::dbNet_create $block clk_tap]
     } else {
-        set output_net [odb::dbNet_create $block "clk_trunk_$stage"]
+        set output_net [odb::dbNet_create $block "clk_trunk_[expr {$stage + 1}]"]
         lappend ::trunk_nets [$output_net getName]
     }
     $output_net setSigType CLOCK
@@ -133,18 +155,21 @@ foreach pin $sinks {
     $pin disconnect
     $pin connect $input_net
 }
-utl::info FLW 935 "cts_setup: trunk of $stages buffers over [expr {$length / $dbu}] um to ([expr {double($centroid_x) / $dbu}], [expr {double($centroid_y) / $dbu}]), tap drives [llength $sinks] sinks"
+utl::info FLW 935 "cts_setup: trunk of [expr {$spans + 1}] buffers over [expr {$length / $dbu}] um to ([expr {double($centre_x) / $dbu}], [expr {double($centre_y) / $dbu}]), tap drives [llength $sinks] sinks"
 
-# Keep the trunk at double spacing on M5 and M6
+# Build the core clock's H-tree from the tap
+source [file join [file dirname [info script]] cts_tree.tcl]
+
+# Keep the trunk and the tree at double spacing on M5 and M6
 # The kit's width tables allow no width between the minimum and five times it on M5 and above, so the rule widens the spacing alone. create_ndr rejects a list of three layers (ODB-1006), so M7 keeps the default spacing.
 create_ndr -name clk_trunk -spacing {M5:0.048 M6:0.064}
-foreach name $::trunk_nets {
+foreach name [concat $::trunk_nets $::tree_nets] {
     assign_ndr -ndr clk_trunk -net $name
 }
 
-# Build trees from the tap and on the ring clock
-# The tree uses SLVT buffers, because the path from the corner pin to the farthest register would take about 40 ps more in LVT than the insertion limit allows. Nets behind the clock gates are left out, so each gate drives its registers directly.
+# Build the ring clock's tree with the tree builder
+# The core clock's tree is complete, so the builder gets only the ring clock's net.
 set ring_net [[$block findBTerm ring_clk] getNet]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
     -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL \
-    -clk_nets [list clk_tap [$ring_net getName]]]
+    -clk_nets [list [$ring_net getName]]]

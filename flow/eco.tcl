@@ -1,21 +1,6 @@
-# Closing ECO on the routed database
-#
-# Reads the routed block of the base flow (6_0_base.odb, copied from the base variant's 6_final.odb)
-# with its extracted parasitics at both corners, repairs what sign-off reads on the routed block,
-# and routes the change incrementally. It writes 6_1_fill.odb and 6_1_fill.sdc, from which the
-# flow's own final report and GDS steps make 6_final.*.
-#
-# What it repairs, and why here:
-# - Slew on the scan enable. The functional SDC holds scan_en at 0, so the flow's repair after the
-#   clock tree skips the scan enable nets, and the clock gate clones added by the tree step hang
-#   on branch nets that were buffered for the original gate alone (124 pins over 320 ps at SS in
-#   run 009).
-# - Clock slew at register clock pins: sign-off holds them to 60 ps at TT, and 96 pins were over
-#   in run 009 (71.7 ps worst), below clock gate clones and leaf buffers whose loads spread. Each
-#   such driver is split: a copy of it takes the eastern half of its registers.
-# - Setup at SS and hold at FF with extracted parasitics, which the flow judged only with
-#   global-route estimates (run 009: -34 ps setup on 71 endpoints, -11 ps hold on 111).
+# Closing ECO on the routed block
 
+# Read the routed block of the base flow with its extracted parasitics
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_base.odb 6_0_base.sdc
 
@@ -156,43 +141,15 @@ dict for {name net} $reroute {
     dict set touched $name $net
 }
 
-# Also reroute the nets of the cells that stand within 3 um of a changed cell in its row
-# With their wires left in place, the router found no access point on a neighbour's pin
-# (DRT-1231 on u_egress/entry[1].entry_q[236]/SE, a flop beside a new scan enable buffer).
-set reach [expr {3 * [$block getDefUnits]}]
-set changed_boxes {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-        lappend changed_boxes [$inst getBBox]
-    }
-}
-set neighbours 0
-set rows [dict create]
-foreach box $changed_boxes {
-    dict lappend rows [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
-}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {![dict exists $rows [$box yMin]] || [[$inst getMaster] getType] ne "CORE"} {
-        continue
-    }
-    foreach span [dict get $rows [$box yMin]] {
-        lassign $span x0 x1
-        if {[$box xMax] >= $x0 && [$box xMin] <= $x1} {
-            incr neighbours
-            foreach pin [$inst getITerms] {
-                set net [$pin getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set touched [$net getName] $net
-                }
-            }
-            break
+# Take the wires off every signal net instead, where asked
+# The router then redoes the whole block on the incremental global route's guides, as the base flow's detailed route did.
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            dict set touched [$net getName] $net
         }
     }
 }
-utl::info FLW 952 "eco: $neighbours cells stand within 3 um of a changed cell in its row"
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -203,13 +160,11 @@ utl::info FLW 950 "eco: $changed instances added, resized or moved; wires taken 
 
 global_route -end_incremental
 
-# Detailed route of the changed nets
-# The routing layers are those that the global route setup gave. Where the router still stops on a
-# pin without an access point (DRT-1231), the wires of that pin's cell and its row neighbours come
-# off and the route runs again, at most three more times.
+# Route the changed nets
+# Where the router stops on a pin without an access point (DRT-1231), the wires of that pin's cell and its row neighbours within 3 um come off and the route runs again, at most three more times. Freeing the row neighbours of every changed cell up front (8,587 nets) left 10,633 violations in the west pin strip from the third iteration to the 64th (run 011), so only the named pins get that treatment, and the route stops after 20 iterations, twice what the base flow's full route needed.
 set log_file $::env(LOG_DIR)/6_0_eco.log
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
         break
     }
     set pins {}
@@ -222,6 +177,7 @@ for {set attempt 1} {1} {incr attempt} {
         }
         close $handle
     }
+    set reach [expr {3 * [$block getDefUnits]}]
     if {$attempt > 3 || ![llength $pins]} {
         utl::error FLW 953 "eco: detailed route failed: $message"
     }

@@ -25,7 +25,7 @@ FLOW_HOOKS = \
 	3_2_place_iop:io.tcl \
 	3_4_place_resized:place_repair.tcl \
 	4_1_cts:cts_setup.tcl \
-	4_1_cts:cts_balance.tcl \
+	4_1_cts:cts_tree.tcl \
 	4_1_cts:cts_repair.tcl \
 	5_1_grt:global_route_setup.tcl
 
@@ -35,6 +35,8 @@ ECO_RESULTS = $(FLOW_WORK_HOME)/results/asap7/tso/$(ECO_VARIANT_NAME)
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 8
 ECO_CLOCK_SLEW_PS ?= 55
+# 1 takes the wires off every signal net, so that the whole block is routed again on its guides
+ECO_REROUTE_ALL ?= 0
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK_HOME) \
@@ -42,7 +44,8 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS)
+	ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) \
+	ECO_REROUTE_ALL=$(ECO_REROUTE_ALL)
 
 .PHONY: synth floorplan place cts route final eco check-floorplan flow-hooks
 
@@ -83,7 +86,7 @@ final: flow-hooks
 # Closing ECO: redone when the routed base database or the ECO script changes in content
 eco: final
 	@mkdir -p $(ECO_RESULTS)
-	@sum=$$(cat $(FLOW_HOOK_DIR)eco.tcl $(FLOW_RESULTS)/6_final.odb | md5sum | cut -d' ' -f1); \
+	@sum=$$( (cat $(FLOW_HOOK_DIR)eco.tcl $(FLOW_RESULTS)/6_final.odb; echo $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_REROUTE_ALL)) | md5sum | cut -d' ' -f1); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco.md5 2>/dev/null)" = "$$sum" ]; then \
 	    echo "eco: up to date"; \
 	else \
