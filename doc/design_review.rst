@@ -359,8 +359,9 @@ open while its check fails on the latest routed block.
        than the cells around it (run 009).
      - High
      - Over every macro a pair of M5 straps stands every 1.08 um (14 VDD crossings on a record
-       SRAM).
-     - ``signoff`` ir
+       SRAM), and the macro grid has M6 straps of its own every 2.7 um, because the M5 straps
+       end at the macro's rails and crossed no core M6 strap over ``record[2]`` (run 013).
+     - ``signoff`` grid and ir
      - open: over the 6 um record SRAMs the macro straps crossed no M6 strap, and record[2] was
        cut off in run 013; M6 straps in the macro grid connected it in a grid-only rerun, not
        yet through the flow

@@ -27,10 +27,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # pdngen spaces V6 cuts 34 nm apart by the LEF, and the DRC deck wants 45 nm.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# Tie the macros' M4 supply pins to dense M5 straps above them
+# Tie the macros' M4 supply pins to dense M5 and M6 straps above them
 # A macro's current leaves its thin M4 rails only where an M5 strap crosses them. With the core's 5.4 um pitch the three record SRAMs had two VDD crossings each and dropped 25 mV more than the cells around them (run 009), so over the macros a pair of M5 straps stands every 1.08 um.
+# The macro's M5 straps end at its first and last rail, so a 6 um record SRAM can fall between two core M6 straps 5.4 um apart, as record[2] did (run 013). The macro grid therefore has M6 straps of its own every 2.7 um, joined to the core's M7 straps.
 define_pdn_grid -name macros -macro -voltage_domains CORE \
     -cells {fakeram_256x64 fakeram7_64x256 fakeram7_64x28} -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.08 0.08}

@@ -2,7 +2,7 @@ Clock tree of the project's own
 ===============================
 
 Run: nineteen tree-only trials of an H-tree built by the project's own script, on the placed
-database of run 013 (``3_place.odb``, commit of this record's parent with the new power grid),
+database of run 013 (``3_place.odb``, the flow of commit 0446377 through placement),
 each in one OpenROAD session with four threads: the SRAM clock pins off, the clock gates sized and
 cloned, a trunk, the H-tree with its leaf level, the SRAM clock buffers, and detailed placement,
 with no timing repair. Each was measured by ``scripts/clock_tree.sh --corners SS --modes func

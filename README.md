@@ -27,7 +27,7 @@ the routed block; B0 has not started.
 
 ## Targets and measured results
 
-Figures come from run 013 (the flow of commit RUN013_COMMIT, the whole `signoff` run of its routed
+Figures come from run 013 (the flow of commit 0446377, the whole `signoff` run of its routed
 block and the project's own checks) unless a row names another run. Figures that rest on the
 typical-only SRAM views are estimates.
 
