@@ -28,8 +28,9 @@ ci:
 	@echo "CI step: floorplan and scan targets"
 	$(MAKE) check-floorplan
 
-# Database that sign-off reads: eco, the closing ECO on the flow's routed block, or base, the routed block itself
-SIGNOFF_VARIANT ?= eco
+# Database that sign-off reads: base, the flow's routed block, or eco, the closing ECO on it
+# The ECO's detailed route has not yet completed on a routed block (runs 011 and 013), so sign-off reads the flow's block.
+SIGNOFF_VARIANT ?= base
 SIGNOFF_STAGE = $(if $(filter base,$(SIGNOFF_VARIANT)),final,eco)
 SIGNOFF_RESULTS = $(FLOW_WORK_HOME)/results/asap7/tso/$(SIGNOFF_VARIANT)
 

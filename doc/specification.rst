@@ -980,8 +980,10 @@ buffers the scan enable branch nets (the functional SDC holds ``scan_en`` at 0, 
 repairs skip them), splits each clock gate clone or leaf buffer whose register clock pins are
 over 55 ps of slew at either corner into two halves by position, repairs setup to a 10 ps margin
 and hold to 8 ps, legalizes only the new and resized cells, and routes the changed nets again.
-Where the router finds a pin without an access point, the nets of that cell and its row
-neighbours within 3 um are routed again too. It is part of A0, not one of the B0 rounds.
+Where the router finds a pin without an access point, the stage stops and names the pin,
+because the router has by then taken the block's wires out of the database. It is part of A0,
+not one of the B0 rounds. Its route has not yet completed on a routed block (runs 011 and 013),
+so ``make signoff`` reads the flow's routed block unless ``SIGNOFF_VARIANT=eco`` is given.
 
 Sign-off and own checks
 -----------------------

@@ -161,12 +161,9 @@ utl::info FLW 950 "eco: $changed instances added, resized or moved; wires taken 
 global_route -end_incremental
 
 # Route the changed nets
-# Where the router stops on a pin without an access point (DRT-1231), the wires of that pin's cell and its row neighbours within 3 um come off and the route runs again, at most three more times. Freeing the row neighbours of every changed cell up front (8,587 nets) left 10,633 violations in the west pin strip from the third iteration to the 64th (run 011), so only the named pins get that treatment, and the route stops after 20 iterations, twice what the base flow's full route needed.
+# A router that stops on a pin without an access point (DRT-1231) has already taken every wire out of the database, and a retry in the same session routes the whole block again (runs 011 and 013). The stage therefore stops and names the pins, so that the next attempt starts from the saved block.
 set log_file $::env(LOG_DIR)/6_0_eco.log
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
-        break
-    }
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
     set pins {}
     if {[file readable $log_file]} {
         set handle [open $log_file]
@@ -177,37 +174,7 @@ for {set attempt 1} {1} {incr attempt} {
         }
         close $handle
     }
-    set reach [expr {3 * [$block getDefUnits]}]
-    if {$attempt > 3 || ![llength $pins]} {
-        utl::error FLW 953 "eco: detailed route failed: $message"
-    }
-    set freed 0
-    foreach pin $pins {
-        set name [join [lrange [split $pin /] 0 end-1] /]
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map [list "\\" ""] $name]]
-        }
-        if {$inst eq "NULL"} {
-            continue
-        }
-        set box [$inst getBBox]
-        foreach other [$block getInsts] {
-            set obox [$other getBBox]
-            if {[$obox yMin] == [$box yMin] && [$obox xMax] >= [$box xMin] - $reach && [$obox xMin] <= [$box xMax] + $reach} {
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                        odb::dbWire_destroy [$net getWire]
-                        incr freed
-                    }
-                }
-            }
-        }
-    }
-    utl::warn FLW 954 "eco: detailed route stopped on [llength $pins] pins without an access point; wires taken off $freed nets around them, attempt [expr {$attempt + 1}]"
-    global_route -start_incremental
-    global_route -end_incremental
+    utl::error FLW 953 "eco: detailed route failed on pins without an access point ([join $pins {, }]): $message"
 }
 
 # Stop the stage on a route that ends with violations, so that no GDS is written from it

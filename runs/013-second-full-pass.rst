@@ -157,3 +157,42 @@ now read with the routed SPEF:
 against 453.5 ps, 140.6 ps and 241.5 ps at SS in run 009. Insertion is 1.2 ps over its limit at
 SS, and skew passes at every corner. The worst slew, 98 ps at ``clk_tree_buf_0_2_1/A``, is on an
 arm of the tree: routed, the arm stages took 69 ps where the M6 estimate of run 012 gave about 40.
+
+Closing ECO
+-----------
+
+The ECO stage (``flow/eco.tcl`` of commit 0446377, which takes the wires off the changed nets
+only) ran on this routed block by hand, as ``make eco`` depends on the failing final report. Its
+session read the same worst slacks as the sign-off and met its margins:
+
+::
+
+    worst slack max -62.35
+    worst slack min -2.18
+    [INFO FLW-0951] eco: split 0 clock drivers with register clock pins over 55 ps
+    [INFO RSZ-0038] Inserted 13 buffers in 16 nets.
+        final | ... |   10.077 | ... |      0 | (setup, 10 ps margin met; 191 cells resized, 145 of them by threshold)
+    [INFO RSZ-0032] Inserted 26 hold buffers.
+    [INFO FLW-0950] eco: 205 instances added, resized or moved; wires taken off 544 nets
+
+The 16 nets are the scan enable nets that sign-off flagged. The router stopped about five
+minutes into its first iteration, at 20% of the block with no violation, on a flop beside one of
+the new scan enable buffers:
+
+::
+
+    [ERROR DRT-1231] Pin u_buffer/entry\[3\].data_q\[98\]$_DFF_P_/SE does not have access point
+    [WARNING FLW-0954] eco: detailed route stopped on 1 pins without an access point; wires taken off 21 nets around them, attempt 2
+    [INFO DRT-0199]   Number of violations = 51673.
+
+The retry in the same session started from a block with no signal wires: 51,673 violations after
+its first iteration, as many as the flow's full route (51,026). The router that stops on
+DRT-1231 has already taken the wires out of the database. Run 011's retry met the same state,
+which explains its 63,898 violations and the stall at 10,633. The full route would have taken
+another two hours, so the run was stopped there; it left no database, and the block of this run
+is signed off without the ECO.
+
+After this run the ECO stage stops on DRT-1231 and names the pins instead of retrying in the
+same session. Next: write the block after the repair and the legalization, run the route in a
+session of its own, and on DRT-1231 start that session again from the written block with the
+named cell's nets freed, or with the new buffer beside it moved by a site.

@@ -11,4 +11,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 010-clock-tree-trials,2026-12-24,8708d5f placement,cts trials,,,,,,,,twelve tree-only trials; lowest insertion 418.4 ps and skew 97.5 ps (M5 estimates); none within the limits
 011-closing-eco,2026-12-24,af1e8b1 on run 009,eco,,,,,10633,,,session repair met 10 ps setup and 8 ps hold margins; 100 clock drivers split; 17 scan enable buffers; incremental detailed route stuck at 10633 violations along the west edge
 012-own-clock-tree,2026-12-25,0446377 placement,cts trials,,,,,,,,nineteen tree-only trials of an own H-tree; v19 328.7 ps insertion 43.8 ps skew 59.7 ps slew at SS (M6 estimate)
-013-second-full-pass,2026-12-25,0446377,signoff,-62.3,-3348,-2.2,0 gcells,0 (detailed route),13655,98604,own H-tree; denser grid; record[2] supply cut off (grid; macros; lvs); clock tree 351.2/63.0/98.1 ps at SS routed
+013-second-full-pass,2026-12-25,0446377,signoff,-62.3,-3348,-2.2,0 gcells,0 (detailed route),13655,98604,own H-tree; denser grid; record[2] supply cut off (grid; macros; lvs); clock tree 351.2/63.0/98.1 ps at SS routed; closing ECO met 10/8 ps margins in session but its route stopped on DRT-1231

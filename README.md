@@ -23,7 +23,9 @@ crossings, gate-level simulation, coverage, mutants and clocks. Open: setup (-62
 supply pins the grid does not reach (grid, macros, LVS and so IR drop), whose fix is in
 `flow/pdn.tcl` but has not been through the flow. The clock tree meets its skew limit and misses
 insertion by 1.2 ps and clock slew by 38 ps. The closing ECO is the step that repairs timing on
-the routed block; B0 has not started.
+the routed block: on run 013 it met 10 ps setup and 8 ps hold margins in its session, but its
+router stopped on a pin without an access point and the same-session retry found the block's
+wires gone, so sign-off reads the flow's block. B0 has not started.
 
 ## Targets and measured results
 
@@ -76,7 +78,9 @@ since the kit has no antenna rules. `runs/signoff.csv` holds run 013's figures (
 Open (each stands in `signoff/pending` with its figure):
 - Timing on the routed block: setup -62.3 ps at SS on 238 endpoints, hold -2.2 ps at FF on one.
   The worst path loses 91 ps to clock skew between two tree arms. The closing ECO
-  (`make eco`) is the repair step on the routed block (runs 011 and 013).
+  (`make eco`) met 10 ps and 8 ps margins in its session, but its detailed route has not yet
+  completed (runs 011 and 013): a router that stops on DRT-1231 has already taken the wires out,
+  so the retry must start from a saved database in a new session.
 - Electrical: up to 151 clock gate clone `SE` pins reach 526 ps of slew against 320 ps. The
   repair after the tree buffered 20 scan enable nets but not these.
 - Grid, macros and LVS: the supply pins of the record SRAM `record[2]` are cut off, because the
@@ -110,7 +114,7 @@ in `$FLOW_HOME` with the ASAP7 platform, Yosys, OpenROAD, Verilator and Python 3
 | `make bench` | the testbench through `signoff` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, each restarting from the stage that changed |
 | `make eco` | the closing ECO on the routed database (`flow/eco.tcl`), as a flow variant of its own, with its final report and GDS |
-| `make signoff` | the block to GDS through the closing ECO, the whole `signoff` run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the project's own checks and the hand-off views; `SIGNOFF_VARIANT=base` judges the flow's routed block without the ECO |
+| `make signoff` | the block to GDS, the whole `signoff` run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the project's own checks and the hand-off views; `SIGNOFF_VARIANT=eco` judges the block after the closing ECO |
 | `make own-checks` | the own checks alone: `starting-utilization`, `vt-share`, `clock-tree`, `turnaround`, `scan-shift`, `four-state` |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/views/out` |
 
