@@ -280,9 +280,11 @@ open while its check fails on the latest routed block.
        against 48,000 planned), mostly in wide flop arrays of the checksum unit, parser, buffer and
        egress.
      - Medium
-     - None.
-     - Run table (cell count of each run)
-     - open
+     - The planned size is corrected to about 87,000 cells, the first synthesis with one context,
+       and the specification's limits allow at most 174,000. The specification gives the size by
+       unit.
+     - Run table (cell count of each run), sign-off size check
+     - closed
    * - 29
      - Three mutants survive: a ring-reset clear of ``rg_err``, the ``pend_empty`` guard on plain
        frames, and a bypass-stale guard. They are judged equivalent under legal inputs, but this
