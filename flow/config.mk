@@ -35,6 +35,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # ABC maps without wires, so at the clock period it trades placed slack for area: the first placed run showed 16-bit subtracts mapped as ripple chains 45 ps short. A 650 ps target keeps the faster structures, and the cell count fell by 1,300.
 export ABC_CLOCK_PERIOD_IN_PS = 650
 
+# Wire parasitics for every estimate, fitted to the extraction of a routed block
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
+
 # Floorplan
 export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 0.5
@@ -75,7 +78,8 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # Timing repair
 # The setup margin is the gap between the A0 and B0 periods, so that the B0 rounds start from positive slack.
 export SETUP_SLACK_MARGIN = 40
-export HOLD_SLACK_MARGIN = 15
+# The hold margin is the allowance for flat timing at the chip, where hold inside a block reads a few ps worse than alone. At 15 ps, 5,600 of the 8,251 hold buffers after the tree went on scan shift paths, where a register drives its neighbour across less than 21 ps of skew (run 013).
+export HOLD_SLACK_MARGIN = 6
 
 # Run
 export NUM_CORES = 8

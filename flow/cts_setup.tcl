@@ -4,10 +4,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 
-# Estimate clock wires on M6
-# The platform's clock wire estimate is 51 ohm/um, while the tree is routed on M6 and M7 at about 12 ohm/um.
-set_wire_rc -clock -layer M6
-
 # Take the SRAM clock pins off the clock net
 # The H-tree's sinks are the registers and clock gates. The SRAM pins are hung on the tree once it is built.
 set ::sram_clock_nets [dict create]

@@ -75,11 +75,22 @@ proc split_points {points limit} {
         [split_points [lrange $sorted $half end] $limit]]
 }
 
+# Find the centre of a list of points
+proc centre {points} {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+    }
+    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
 # Drive loads from one point, with as many parallel buffers as the fanout limit needs
-# Each load is {x y pins}. Each buffer is returned as a load of the level above.
+# Each load is {x y pins}. Each buffer is returned as a load of the level above. A repeated arm gets a second buffer at the midpoint to its loads.
 set ::tree_nets {}
 set ::tap_drivers {}
-proc drive_loads {x y loads limit name} {
+proc drive_loads {x y loads limit name {repeat 0}} {
     set drivers {}
     set index 0
     foreach part [split_points $loads $limit] {
@@ -89,6 +100,14 @@ proc drive_loads {x y loads limit name} {
         set buffer [add_buffer $::tree_master "clk_tree_buf${name}_$index" $x $y "clk_tree${name}_$index"]
         set net [[$buffer findITerm Y] getNet]
         lappend ::tree_nets [$net getName]
+        if {$repeat} {
+            lassign [centre $part] load_x load_y
+            set repeater [add_buffer $::tree_master "clk_tree_rep${name}_$index" \
+                [expr {($x + $load_x) / 2}] [expr {($y + $load_y) / 2}] "clk_tree_rep${name}_$index"]
+            [$repeater findITerm A] connect $net
+            set net [[$repeater findITerm Y] getNet]
+            lappend ::tree_nets [$net getName]
+        }
         foreach load $part {
             foreach pin [lindex $load 2] {
                 $pin disconnect
@@ -99,17 +118,6 @@ proc drive_loads {x y loads limit name} {
         incr index
     }
     return $drivers
-}
-
-# Find the centre of a list of points
-proc centre {points} {
-    set sum_x 0
-    set sum_y 0
-    foreach point $points {
-        incr sum_x [lindex $point 0]
-        incr sum_y [lindex $point 1]
-    }
-    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
 # Drive the sinks of one tap region
@@ -167,6 +175,10 @@ proc drive_tap_region {members name} {
 # Build the tree by halving the sinks' bounding box across its longer side, then quartering twice
 # A region's buffers stand at its centre, and the centres of its parts lie at equal distances from it, so every path from the root to a tap region has the same length and the same number of stages. Each arm has buffers of its own, at most four loads each, because a buffer driving several arms at once gave 77 ps of slew.
 set ::tree_splits {2 4 4}
+
+# Repeat the arms longer than 60 um at their midpoints
+# The routed arms of 80 to 113 um reached 98 ps of slew with four loads in run 013, and the extracted wire takes a 55 ps slew no further than about 75 um. The span is measured between region centres, so every arm of one level is repeated or none is.
+set ::repeater_span [expr {60 * $dbu}]
 proc build_region {x0 y0 x1 y1 depth name members} {
     if {![llength $members]} {
         return {}
@@ -196,8 +208,9 @@ proc build_region {x0 y0 x1 y1 depth name members} {
             }
         }
         set loads [build_region $part_x0 $part_y0 $part_x1 $part_y1 [expr {$depth + 1}] ${name}_$index $inside]
+        set span [expr {abs(($part_x0 + $part_x1) / 2 - $x) + abs(($part_y0 + $part_y1) / 2 - $y)}]
         if {[llength $loads]} {
-            lappend drivers {*}[drive_loads $x $y $loads 4 ${name}_$index]
+            lappend drivers {*}[drive_loads $x $y $loads 4 ${name}_$index [expr {$span > $::repeater_span}]]
         }
         incr index
     }

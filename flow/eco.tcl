@@ -160,39 +160,6 @@ utl::info FLW 950 "eco: $changed instances added, resized or moved; wires taken 
 
 global_route -end_incremental
 
-# Route the changed nets
-# A router that stops on a pin without an access point (DRT-1231) has already taken every wire out of the database, and a retry in the same session routes the whole block again (runs 011 and 013). The stage therefore stops and names the pins, so that the next attempt starts from the saved block.
-set log_file $::env(LOG_DIR)/6_0_eco.log
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
-    set pins {}
-    if {[file readable $log_file]} {
-        set handle [open $log_file]
-        foreach line [split [read $handle] "\n"] {
-            if {[regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-                lappend pins $pin
-            }
-        }
-        close $handle
-    }
-    utl::error FLW 953 "eco: detailed route failed on pins without an access point ([join $pins {, }]): $message"
-}
-
-# Stop the stage on a route that ends with violations, so that no GDS is written from it
-set drc_file $::env(REPORTS_DIR)/6_0_eco_drc.rpt
-if {[file exists $drc_file] && [file size $drc_file] > 0} {
-    set handle [open $drc_file]
-    set markers [regexp -all {violation type} [read $handle]]
-    close $handle
-    if {$markers > 0} {
-        utl::error FLW 955 "eco: detailed route ended with $markers violations ($drc_file)"
-    }
-}
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# Timing with estimated parasitics on the rerouted nets is judged by the final report and sign-off
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+# Save the repaired block with its guides, so that every routing attempt starts from it
+write_db $::env(RESULTS_DIR)/6_0_eco_repaired.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_eco_repaired.sdc

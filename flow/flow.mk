@@ -22,6 +22,7 @@ FLOW_HOOKS = \
 	2_2_floorplan_macro:floorplan.tcl \
 	2_4_floorplan_pdn:pdn.tcl \
 	3_1_place_gp_skip_io:scan_stitch.tcl \
+	3_1_place_gp_skip_io:wire_rc.tcl \
 	3_2_place_iop:io.tcl \
 	3_4_place_resized:place_repair.tcl \
 	4_1_cts:cts_setup.tcl \
@@ -37,6 +38,8 @@ ECO_HOLD_MARGIN ?= 8
 ECO_CLOCK_SLEW_PS ?= 55
 # 1 takes the wires off every signal net, so that the whole block is routed again on its guides
 ECO_REROUTE_ALL ?= 0
+# Each routing attempt that stops on DRT-1231 frees the named cells' nets for the next one
+ECO_ROUTE_ATTEMPTS ?= 4
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK_HOME) \
@@ -86,7 +89,7 @@ final: flow-hooks
 # Closing ECO: redone when the routed base database or the ECO script changes in content
 eco: final
 	@mkdir -p $(ECO_RESULTS)
-	@sum=$$( (cat $(FLOW_HOOK_DIR)eco.tcl $(FLOW_RESULTS)/6_final.odb; echo $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_REROUTE_ALL)) | md5sum | cut -d' ' -f1); \
+	@sum=$$( (cat $(FLOW_HOOK_DIR)eco.tcl $(FLOW_HOOK_DIR)eco_route.tcl $(FLOW_RESULTS)/6_final.odb; echo $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_REROUTE_ALL)) | md5sum | cut -d' ' -f1); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco.md5 2>/dev/null)" = "$$sum" ]; then \
 	    echo "eco: up to date"; \
 	else \
@@ -96,6 +99,15 @@ eco: final
 	    cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_base.spef && \
 	    cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v && \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_HOOK_DIR)eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	    test -f $(ECO_RESULTS)/6_0_eco_repaired.odb && \
+	    for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+	        echo "eco: route attempt $$attempt"; \
+	        $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_HOOK_DIR)eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route; \
+	        cp $(FLOW_WORK_HOME)/logs/asap7/tso/$(ECO_VARIANT_NAME)/6_0_eco_route.log \
+	            $(FLOW_WORK_HOME)/logs/asap7/tso/$(ECO_VARIANT_NAME)/6_0_eco_route_$$attempt.log; \
+	        test -f $(ECO_RESULTS)/6_1_fill.odb && break; \
+	        grep -q 'FLW-0954' $(FLOW_WORK_HOME)/logs/asap7/tso/$(ECO_VARIANT_NAME)/6_0_eco_route.log || break; \
+	    done && \
 	    test -f $(ECO_RESULTS)/6_1_fill.odb && \
 	    $(ORFS_ECO) do-6_report do-gds && \
 	    echo $$sum > $(ECO_RESULTS)/eco.md5; \

@@ -20,6 +20,17 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 2.0
 
+# Add M7 pairs over the record SRAMs
+# The three record SRAMs draw about 24 mA a net from a column 15 um wide, midway between M8 rows 27 um apart, so most of their drop is along the M7 straps. A pair between each of the core's three pairs over them halves that part, for 60 of the 5,182 M7 tracks.
+set block [ord::get_db_block]
+set core_left [expr {[[$block getCoreArea] xMin] / double([$block getDefUnits])}]
+set record_left [lindex [lsort -real [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_64x28"} continue
+    expr {[[$inst getBBox] xMin] / double([$block getDefUnits])}
+}]] 0]
+set record_offset [expr {2.0 + 2.7 + 5.4 * floor(($record_left - $core_left - 2.0) / 5.4)}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset $record_offset -number_of_straps 3
+
 # Connect the layers
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -29,11 +40,21 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # Tie the macros' M4 supply pins to dense M5 and M6 straps above them
 # A macro's current leaves its thin M4 rails only where an M5 strap crosses them. With the core's 5.4 um pitch the three record SRAMs had two VDD crossings each and dropped 25 mV more than the cells around them (run 009), so over the macros a pair of M5 straps stands every 1.08 um.
-# The macro's M5 straps end at its first and last rail, so a 6 um record SRAM can fall between two core M6 straps 5.4 um apart, as record[2] did (run 013). The macro grid therefore has M6 straps of its own every 2.7 um, joined to the core's M7 straps.
+# The macro's M5 straps end at its first and last rail, so a 6 um record SRAM can fall between two core M6 straps 5.4 um apart, as record[2] did (run 013). The macro grids therefore have M6 straps of their own every 2.7 um, joined to the core's M7 straps.
 define_pdn_grid -name macros -macro -voltage_domains CORE \
-    -cells {fakeram_256x64 fakeram7_64x256 fakeram7_64x28} -halo {2.0 2.0 2.0 2.0}
+    -cells {fakeram_256x64 fakeram7_64x256} -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# Grid the record SRAMs with a short halo above and below
+# The record SRAMs are stacked 0.48 um apart. With a 2 um halo all round, each one's grid gave way to its neighbour's halo, so the M5 straps missed the outer rails and the middle SRAM kept four of its eight rails on each net.
+define_pdn_grid -name records -macro -voltage_domains CORE \
+    -cells {fakeram7_64x28} -halo {2.0 0.2 2.0 0.2}
+add_pdn_stripe -grid records -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid records -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_connect -grid records -layers {M4 M5}
+add_pdn_connect -grid records -layers {M5 M6}
+add_pdn_connect -grid records -layers {M6 M7} -cut_pitch {0.08 0.08}
