@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 # Extra arguments for the whole sign-off run, such as --record to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: all ci cases bench signoff own-checks starting-utilization vt-share clock-tree turnaround scan-shift four-state views
+.PHONY: all ci cases bench signoff own-checks starting-utilization vt-share clock-tree turnaround scan-shift four-state proofs views
 
 all: cases place
 
@@ -43,7 +43,7 @@ signoff: $(SIGNOFF_STAGE)
 	exit $$status
 
 # Targets that signoff does not measure
-own-checks: starting-utilization vt-share clock-tree turnaround scan-shift four-state
+own-checks: starting-utilization vt-share clock-tree turnaround scan-shift four-state proofs
 
 starting-utilization: check-floorplan
 
@@ -61,6 +61,11 @@ scan-shift: $(SIGNOFF_STAGE)
 
 four-state:
 	scripts/four_state.sh
+
+# Equivalence proofs of two surviving mutants
+proofs:
+	sh scripts/prove_bypass_stale.sh
+	sh scripts/prove_ring_error.sh
 
 # Hand-off views from the signed-off database
 views: $(SIGNOFF_STAGE)

@@ -12,13 +12,17 @@ weaknesses with no fix. Rows 30 to 34 come from a review of two changes made dur
 design: the template channel widened from 8 to 52 um, and clock gates clocked at the leaf level
 with clones by location instead of standing at a leaf buffer's depth. Rows 35 to 37 come from
 working the clock tree of the project's own and the revised power grid through their trials and
-the first full pass.
+the first full pass. Rows 38 to 44 come from a review of the changes made for the third
+full pass: repeaters on the long H-tree arms, buffers on the clock gate clones' scan enable, the
+hold margin of 6 ps, the wire RC fitted to extraction, and the record SRAMs' own grid with three
+more M7 pairs.
 
 Every bench run passes on the current RTL: ``workload``, ``headers``, ``plain``, ``random``
 (``+seed=1`` and ``+seed=2``), ``errors``, ``turnaround``, ``reset_core``, ``reset_ring``,
-``reset_both``, ``ring`` and ``random_b`` (``+seed=1``). The sign-off's bench passes, coverage
+``reset_both``, ``ring``, ``random_b`` (``+seed=1``) and ``ipv4_fields``. The sign-off's bench passes, coverage
 reaches 99.8% of lines and 99.6% of branches, and the benches catch 27 of 30 mutants over all
-modules and 19 of 20 in control logic (run of commit 7bf0e79); the survivors are listed below.
+modules and 19 of 20 in control logic (run of commit 7bf0e79); run 013 and the ``ipv4_fields``
+run are in row 29.
 The block has been routed and run through the sign-off in runs 009 and 013, and a row stays
 open while its check fails on the latest routed block.
 
@@ -286,13 +290,26 @@ open while its check fails on the latest routed block.
      - Run table (cell count of each run), sign-off size check
      - closed
    * - 29
-     - Three mutants survive: a ring-reset clear of ``rg_err``, the ``pend_empty`` guard on plain
-       frames, and a bypass-stale guard. They are judged equivalent under legal inputs, but this
-       is not proved.
-     - Low
-     - None.
-     - Sign-off mutant check
-     - open
+     - Four mutants survived the sign-off's mutant check in run 013: a carry term dropped from
+       the parser's IPv4 header sum (``tso_parser.v`` line 658), the bypass-stale guard of the
+       segmenter held at 1 (``tso_segmenter.v`` line 176), the ring reset no longer clearing
+       ``rg_err`` (``tso_regs.v`` line 90), and the ``pend_empty`` guard dropped for plain frames
+       that ask for a checksum (``tso_segmenter.v`` line 271).
+     - Medium
+     - The bench run ``ipv4_fields`` (300 IPv4 GSO frames with random addresses, IDs, options
+       and VLAN tags) kills the first. ``scripts/prove_bypass_stale.sh`` proves the second
+       equivalent: after a core reset the guard never reads 0, from any input sequence at the
+       segmenter's ports (``abc pdr``); run against a killable mutant of line 181 it gives a
+       counterexample at step 3. ``scripts/prove_ring_error.sh`` proves the third equal to the
+       RTL in every response loaded while ``ring_rst_n`` is high, and finds a difference in a
+       response loaded while it is low, which the interface says cannot return. So the RTL can
+       send a response after a ring reset during an access, with ERR 0 and read data 0, which
+       the interface does not allow. No test reaches that window yet. The fourth has neither a
+       killing test nor a proof: nine directed cases of back-to-back short plain frames did
+       not kill it, and a formal run on a cut-down top stopped on undriven bits.
+     - ``ipv4_fields``, ``make proofs``, sign-off mutant check (28 of 30 over all modules, 19
+       of 20 in control logic, with ``ipv4_fields``)
+     - open: the ring reset window and the fourth mutant
    * - 30
      - Each template column's two clock pins are 0.2 um apart, but the columns are now 52 um
        apart. One buffer mid-channel would drive four 25 fF pins and 52 um of wire, about 95 ps
@@ -367,3 +384,102 @@ open while its check fails on the latest routed block.
      - open: over the 6 um record SRAMs the macro straps crossed no M6 strap, and record[2] was
        cut off in run 013; M6 straps in the macro grid connected it in a grid-only rerun, not
        yet through the flow
+   * - 38
+     - The repeater of the north-east depth-1 arm of the west half falls at (99.43, 104.39) um
+       on ``group[2].bank[0]``. The halo boxes of bank rows A and B overlap, because the rows
+       stand 0.12 um apart, so ``free_point`` moves the point back and forth between them and
+       gives up after nine tries at (94.93, 104.39), on ``group[1].bank[1]``. The depth-2 centre
+       at (41.67, 124.81) ends on ``group[0].bank[3]`` the same way. The legalizer then moves
+       these buffers by an unknown amount. The midpoints are taken from the nominal centres,
+       while the east half's centre moves 14.7 um south off ``template[0]``, so the arms of one
+       level differ in length. The two depth-0 arms are 82.95 and 95.60 um, and the eight
+       depth-1 arms 64.66 to 94.04 um, in segments of 24.98 to 56.13 um (run 013's sinks and
+       macros).
+     - Medium
+     - None yet. ``free_point`` should merge abutting macro boxes and take the nearest point
+       outside all of them, and warn when it fails. Each repeater should stand at the midpoint
+       of the moved buffer and its moved loads.
+     - ``scripts/clock_tree.sh`` (skew and insertion), and a count of tree buffers placed on a
+       macro before legalization
+     - open
+   * - 39
+     - The repeaters add two BUFx24 stages to every path. On run 013's tree with the new wire
+       RC, the estimated insertion at SS rises from 377.2 to 399.1 ps (21.9 ps more), and the
+       routed tree of run 013 was already at 351.2 ps against 350 ps. The worst tree slew falls
+       only from 86.8 to 77.3 ps. It moves to the tap buffers at the ends of the unrepeated
+       40 um depth-2 arms, which stay over the 60 ps limit.
+     - High
+     - None yet. The upper levels need less delay, and the depth-2 arms need a fix for slew as
+       well. One option is to move each arm's buffer toward its loads instead of adding a stage.
+     - ``scripts/clock_tree.sh`` (insertion and slew at every tree pin, routed, at every corner)
+     - open
+   * - 40
+     - The flow's hold margin falls from 15 to 6 ps, which is meant to cover flat timing at the
+       chip, where hold inside a block reads 4 to 6 ps worse. The margin applies only to the
+       flow's estimates. In run 013 the flow met 15 ps after the tree, and sign-off read
+       -2.2 ps at FF, so the estimate was at least 17.2 ps optimistic on that path. At 6 ps
+       nothing keeps the signed-off block 6 ps clear, because the sign-off limit is 0 ps. The
+       integration notes say nothing about flat hold.
+     - High
+     - The allowance is applied to extracted timing. The closing ECO's hold margin of 8 ps
+       covers it when the ECO's database is the one signed off. The integration notes then
+       state that every hold path inside the block keeps at least 6 ps of slack at FF on top of
+       the 8 ps uncertainty, and that flat timing at the chip must be run and any path that reads
+       more than 6 ps worse must be repaired at the chip.
+     - ``signoff`` slack (hold at FF, at least 6 ps on the signed-off database), flat timing
+       script
+     - open
+   * - 41
+     - ``flow/wire_rc.tcl`` raises the resistance of M2 to M5 and their cuts by 1.4 on every net,
+       short ones included, to match the worst 3,000 endpoints. Setup then reads pessimistic
+       everywhere, so repair can upsize, buffer and re-threshold paths that meet after
+       extraction, which costs area and SLVT share under the 24% A0 cap. Longer data delays
+       make hold read optimistic, which adds to row 40. The clock estimate of 22 ohm/um gives
+       377.2 ps of insertion on run 013's tree, which measured 351.2 ps routed.
+     - Medium
+     - None yet. The factor should come from a fit against each net's extracted delay, and the
+       fit should be checked at FF for hold as well as at SS for setup.
+     - Run table (placed, routed and extracted setup and hold at both corners, cell area and
+       SLVT share of the next run against run 013)
+     - open
+   * - 42
+     - The three extra M7 pairs are supply pins too, but the specification and the integration
+       notes still give 61 VDD and 62 VSS straps, 427 and 434 feed points, and straps every
+       5.4 um. A chip that joins only those straps leaves the extra pairs unfed, and the grid
+       then read 2.63% on VDD and 2.59% on VSS instead of 2.40% and 2.28% (estimates). The 21
+       new points per net in ``signoff/tso.toml`` are typed in for the records at x = 215.19 um,
+       while ``flow/pdn.tcl`` places the pairs from the records' position, so a moved record
+       column would leave the sign-off's points off the straps.
+     - Medium
+     - Both documents now list the extra straps (VDD at 218.152, 223.552 and 228.952 um, VSS
+       at 217.352, 222.752 and 228.152 um), 64 and 65 straps, and 448 and 455 feed points. An
+       own check that holds every feed point of the sign-off configuration to an M7 strap of its
+       net is not written yet.
+     - ``signoff`` grid and ir, a pdn-only rerun of the tapcell database (every point of both
+       nets lies on a strap of its own net, every strap has seven points)
+     - open
+   * - 43
+     - With a 2 um halo all round, each stacked record SRAM's grid gave way to its neighbour's
+       halo (the records stand 0.48 um apart), so the M5 straps missed the outer rails and the
+       middle SRAM kept four of its eight rails on each net.
+     - High
+     - The record SRAMs get a grid of their own with a halo of 0.2 um above and below. In a
+       pdn-only rerun of run 013's tapcell database, each record reaches all eight rails of each
+       net through 112 M4 to M5 vias and joins every M7 strap over it. No standard-cell row or
+       rail comes within 2 um of the column, and the closest shapes of the two nets are the
+       designed pair spacings (0.072 um on M5, 0.096 um on M6).
+     - ``signoff`` grid and macros, ``check_power_grid`` on VDD and VSS
+     - fixed in ``flow/pdn.tcl``, to be confirmed by the next full run
+   * - 44
+     - A0 left no IR margin for B0, which cannot touch the grid. Macro power stays fixed while
+       cell power rises by 909/870, so an A0 drop of 2.95% would read about 3.08% at B0.
+     - High
+     - The A0 grid is closed well under 2.85% and judged at B0's power before it is frozen. A
+       grid analysis of the revised grid at run 013's instance powers, on the clock tree
+       database with the 448 and 455 feed points, gives 2.40% on VDD and 2.28% on VSS for A0.
+       At B0's power (cell power times 909/870 and 10% more leakage, 236.3 mW) it gives the same
+       worst point, at ``record[2]``, where the macro's current dominates. Both are estimates
+       from a grid analysis, not sign-off. Even if the whole drop scaled with cell power, B0 would
+       stay under 2.51% and 2.39%.
+     - ``signoff`` ir for A0 and for B0, side by side in the run record
+     - open: estimates only, since run 013 gave no ir figure

@@ -65,7 +65,10 @@ Port timing budgets
 
 Each budget is the share of the period that the logic outside the block may use, in both
 directions, measured from the mean clock arrival at the block's registers. The block meets hold
-with no external delay. Every input is assumed to be driven by ``BUFx4_ASAP7_75t_L``, and every
+with no external delay. Every hold path inside the block keeps at least 6 ps of slack at FF on
+top of the 8 ps hold uncertainty, because hold inside a block reads a few ps worse in flat timing
+at the chip than in the block alone. Run flat timing at the chip, and repair there any path into
+or inside the block that reads worse than that. Every input is assumed to be driven by ``BUFx4_ASAP7_75t_L``, and every
 output sees a load of 4 fF. Port registers sit within 5% of the period of the mean clock arrival.
 
 .. list-table::
@@ -151,10 +154,11 @@ Power and IR drop
 -----------------
 
 Static IR drop inside the block is at most 3% on each rail, measured from the block's M7 supply
-pins. The chip grid's own drop to those pins adds to it, so the chip's budget must cover the sum
-of the two levels. The block's M7 supply pins stand 5.4 um apart for each net, and the chip's
-M8 grid must cross them with a VDD and a VSS strap at least every 27 um, as the specification's
-feed table gives. The block's analysis uses these macro powers:
+pins. The chip grid's own drop to those pins adds to it, so the chip may lose at most 2% of the
+supply between its bumps and the block's M7 pins, for at most 5% at any cell of the block. The
+block's M7 supply pins stand 5.4 um apart for each net (2.7 um over the record SRAMs), and the
+chip's M8 grid must cross them with a VDD and a VSS strap at least every 27 um, as the
+specification's feed table gives. The block's analysis uses these macro powers:
 
 .. list-table::
    :header-rows: 1

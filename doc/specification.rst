@@ -918,8 +918,11 @@ centre of the registers' bounding box, and an H-tree of the project's own is bui
 (``flow/cts_tree.tcl``). The tree halves the box across its long side and then quarters each half
 twice, which gives 32 tap regions of about 41 by 41 um. Each region's buffers stand at its centre,
 so every path from the trunk to a tap region has the same length and the same number of stages,
-wherever the registers are. Each arm gets buffers of its own, at most four loads each, and every
-net of the tree stays short enough for the kit's 60 ps clock slew.
+wherever the registers are. Each arm gets buffers of its own, at most four loads each. The arms
+of the first two levels span about 82 um between region centres, and a routed arm with four loads
+takes a 55 ps slew no further than about 75 um, so each of those arms gets a repeater at its
+midpoint. Every path keeps the same number of stages, and every net of the tree stays short
+enough for the kit's 60 ps clock slew.
 
 In a tap region, the free registers are grouped by position into leaf buffers of at most 16, and
 the clock gates stand beside the leaf buffers as loads of the tap buffers, at most 12 loads a tap
@@ -943,7 +946,10 @@ Power grid and IR drop
 The grid has M1 and M2 rails, M5 and M6 straps over the whole core including the macros, whose
 supply pins are on M4, and M7 straps that form the block's supply pins. Over each macro the M5
 straps stand five times as dense (a VDD and a VSS strap every 1.08 um), because a macro's
-current leaves its thin M4 rails only where an M5 strap crosses them. Signals use M1 to M7.
+current leaves its thin M4 rails only where an M5 strap crosses them, and each macro has M6
+straps of its own every 2.7 um that join the M7 straps. The three record SRAMs are stacked
+0.48 um apart, so their grid keeps a halo of only 0.2 um above and below, and its M5 straps reach
+every rail of each macro. Signals use M1 to M7.
 Static IR drop is at most 3% on each rail, with these macro powers:
 
 .. list-table::
@@ -974,15 +980,17 @@ Static IR drop is at most 3% on each rail, with these macro powers:
 The standard-cell power comes from the activity of the workload run. Two thirds of the macro
 power sits in the bank rows along the north edge, where the M5 and M6 straps run over the macros.
 
-The block's supply pins are its M7 straps, 61 for VDD and 62 for VSS, 0.544 um wide (the widest
-M7 width of the kit) and 5.4 um apart for each net, running north-south over the whole core. You
+The block's supply pins are its M7 straps, 64 for VDD and 65 for VSS, 0.544 um wide (the widest
+M7 width of the kit), running north-south over the whole core. Each net has a strap every 5.4 um,
+and over the record SRAMs every 2.7 um, because those three macros draw about 24 mA a net from a
+column 15 um wide. You
 feed them from the chip's M8 grid. A VDD and a VSS strap of M8 must cross the block at least every
 27 um, and each crossing must join the M7 strap of its net through a V7 array across the full
 strap width.
 
 Static IR drop is signed off at the SS corner, with the workload's power and the macro powers
 above. The block is fed only where seven M8 rows of each net cross its M7 straps of that net,
-which gives 427 feed points on VDD and 434 on VSS, in block coordinates:
+which gives 448 feed points on VDD and 455 on VSS, in block coordinates:
 
 .. list-table::
    :header-rows: 1
@@ -992,10 +1000,10 @@ which gives 427 feed points on VDD and 434 on VSS, in block coordinates:
      - M7 strap centres, x (um)
      - M8 rows, y (um)
    * - VDD
-     - 4.852 + 5.4 k, k = 0 to 60
+     - 4.852 + 5.4 k, k = 0 to 60, and 218.152, 223.552, 228.952
      - 3 + 27 j, j = 0 to 6
    * - VSS
-     - 4.052 + 5.4 k, k = 0 to 61
+     - 4.052 + 5.4 k, k = 0 to 61, and 217.352, 222.752, 228.152
      - 5 + 27 j, j = 0 to 6
 
 No point of a strap is then more than 13.5 um from its nearest feed. The block draws about 4 W

@@ -14,6 +14,12 @@ synth = "build/flow/results/asap7/tso/$variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/tso/$variant/6_final.odb"
 gds = "build/flow/results/asap7/tso/$variant/6_final.gds"
 
+# Bench runs beyond the twelve of design.json, on the same testbench
+[[extra_bench]]
+top = "tso_tb"
+files = ["tb/tso_tb.sv"]
+plusargs = ["+test=ipv4_fields"]
+
 # Modes
 [[mode]]
 name = "func"
@@ -143,11 +149,11 @@ sources.VDD = [
     ["M7", 102.052, 3.0], ["M7", 107.452, 3.0], ["M7", 112.852, 3.0], ["M7", 118.252, 3.0], ["M7", 123.652, 3.0], ["M7", 129.052, 3.0],
     ["M7", 134.452, 3.0], ["M7", 139.852, 3.0], ["M7", 145.252, 3.0], ["M7", 150.652, 3.0], ["M7", 156.052, 3.0], ["M7", 161.452, 3.0],
     ["M7", 166.852, 3.0], ["M7", 172.252, 3.0], ["M7", 177.652, 3.0], ["M7", 183.052, 3.0], ["M7", 188.452, 3.0], ["M7", 193.852, 3.0],
-    ["M7", 199.252, 3.0], ["M7", 204.652, 3.0], ["M7", 210.052, 3.0], ["M7", 215.452, 3.0], ["M7", 220.852, 3.0], ["M7", 226.252, 3.0],
-    ["M7", 231.652, 3.0], ["M7", 237.052, 3.0], ["M7", 242.452, 3.0], ["M7", 247.852, 3.0], ["M7", 253.252, 3.0], ["M7", 258.652, 3.0],
-    ["M7", 264.052, 3.0], ["M7", 269.452, 3.0], ["M7", 274.852, 3.0], ["M7", 280.252, 3.0], ["M7", 285.652, 3.0], ["M7", 291.052, 3.0],
-    ["M7", 296.452, 3.0], ["M7", 301.852, 3.0], ["M7", 307.252, 3.0], ["M7", 312.652, 3.0], ["M7", 318.052, 3.0], ["M7", 323.452, 3.0],
-    ["M7", 328.852, 3.0],
+    ["M7", 199.252, 3.0], ["M7", 204.652, 3.0], ["M7", 210.052, 3.0], ["M7", 215.452, 3.0], ["M7", 218.152, 3.0], ["M7", 220.852, 3.0],
+    ["M7", 223.552, 3.0], ["M7", 226.252, 3.0], ["M7", 228.952, 3.0], ["M7", 231.652, 3.0], ["M7", 237.052, 3.0], ["M7", 242.452, 3.0],
+    ["M7", 247.852, 3.0], ["M7", 253.252, 3.0], ["M7", 258.652, 3.0], ["M7", 264.052, 3.0], ["M7", 269.452, 3.0], ["M7", 274.852, 3.0],
+    ["M7", 280.252, 3.0], ["M7", 285.652, 3.0], ["M7", 291.052, 3.0], ["M7", 296.452, 3.0], ["M7", 301.852, 3.0], ["M7", 307.252, 3.0],
+    ["M7", 312.652, 3.0], ["M7", 318.052, 3.0], ["M7", 323.452, 3.0], ["M7", 328.852, 3.0],
     # chip M8 VDD strap at y = 30
     ["M7", 4.852, 30.0], ["M7", 10.252, 30.0], ["M7", 15.652, 30.0], ["M7", 21.052, 30.0], ["M7", 26.452, 30.0], ["M7", 31.852, 30.0],
     ["M7", 37.252, 30.0], ["M7", 42.652, 30.0], ["M7", 48.052, 30.0], ["M7", 53.452, 30.0], ["M7", 58.852, 30.0], ["M7", 64.252, 30.0],
@@ -155,11 +161,11 @@ sources.VDD = [
     ["M7", 102.052, 30.0], ["M7", 107.452, 30.0], ["M7", 112.852, 30.0], ["M7", 118.252, 30.0], ["M7", 123.652, 30.0], ["M7", 129.052, 30.0],
     ["M7", 134.452, 30.0], ["M7", 139.852, 30.0], ["M7", 145.252, 30.0], ["M7", 150.652, 30.0], ["M7", 156.052, 30.0], ["M7", 161.452, 30.0],
     ["M7", 166.852, 30.0], ["M7", 172.252, 30.0], ["M7", 177.652, 30.0], ["M7", 183.052, 30.0], ["M7", 188.452, 30.0], ["M7", 193.852, 30.0],
-    ["M7", 199.252, 30.0], ["M7", 204.652, 30.0], ["M7", 210.052, 30.0], ["M7", 215.452, 30.0], ["M7", 220.852, 30.0], ["M7", 226.252, 30.0],
-    ["M7", 231.652, 30.0], ["M7", 237.052, 30.0], ["M7", 242.452, 30.0], ["M7", 247.852, 30.0], ["M7", 253.252, 30.0], ["M7", 258.652, 30.0],
-    ["M7", 264.052, 30.0], ["M7", 269.452, 30.0], ["M7", 274.852, 30.0], ["M7", 280.252, 30.0], ["M7", 285.652, 30.0], ["M7", 291.052, 30.0],
-    ["M7", 296.452, 30.0], ["M7", 301.852, 30.0], ["M7", 307.252, 30.0], ["M7", 312.652, 30.0], ["M7", 318.052, 30.0], ["M7", 323.452, 30.0],
-    ["M7", 328.852, 30.0],
+    ["M7", 199.252, 30.0], ["M7", 204.652, 30.0], ["M7", 210.052, 30.0], ["M7", 215.452, 30.0], ["M7", 218.152, 30.0], ["M7", 220.852, 30.0],
+    ["M7", 223.552, 30.0], ["M7", 226.252, 30.0], ["M7", 228.952, 30.0], ["M7", 231.652, 30.0], ["M7", 237.052, 30.0], ["M7", 242.452, 30.0],
+    ["M7", 247.852, 30.0], ["M7", 253.252, 30.0], ["M7", 258.652, 30.0], ["M7", 264.052, 30.0], ["M7", 269.452, 30.0], ["M7", 274.852, 30.0],
+    ["M7", 280.252, 30.0], ["M7", 285.652, 30.0], ["M7", 291.052, 30.0], ["M7", 296.452, 30.0], ["M7", 301.852, 30.0], ["M7", 307.252, 30.0],
+    ["M7", 312.652, 30.0], ["M7", 318.052, 30.0], ["M7", 323.452, 30.0], ["M7", 328.852, 30.0],
     # chip M8 VDD strap at y = 57
     ["M7", 4.852, 57.0], ["M7", 10.252, 57.0], ["M7", 15.652, 57.0], ["M7", 21.052, 57.0], ["M7", 26.452, 57.0], ["M7", 31.852, 57.0],
     ["M7", 37.252, 57.0], ["M7", 42.652, 57.0], ["M7", 48.052, 57.0], ["M7", 53.452, 57.0], ["M7", 58.852, 57.0], ["M7", 64.252, 57.0],
@@ -167,11 +173,11 @@ sources.VDD = [
     ["M7", 102.052, 57.0], ["M7", 107.452, 57.0], ["M7", 112.852, 57.0], ["M7", 118.252, 57.0], ["M7", 123.652, 57.0], ["M7", 129.052, 57.0],
     ["M7", 134.452, 57.0], ["M7", 139.852, 57.0], ["M7", 145.252, 57.0], ["M7", 150.652, 57.0], ["M7", 156.052, 57.0], ["M7", 161.452, 57.0],
     ["M7", 166.852, 57.0], ["M7", 172.252, 57.0], ["M7", 177.652, 57.0], ["M7", 183.052, 57.0], ["M7", 188.452, 57.0], ["M7", 193.852, 57.0],
-    ["M7", 199.252, 57.0], ["M7", 204.652, 57.0], ["M7", 210.052, 57.0], ["M7", 215.452, 57.0], ["M7", 220.852, 57.0], ["M7", 226.252, 57.0],
-    ["M7", 231.652, 57.0], ["M7", 237.052, 57.0], ["M7", 242.452, 57.0], ["M7", 247.852, 57.0], ["M7", 253.252, 57.0], ["M7", 258.652, 57.0],
-    ["M7", 264.052, 57.0], ["M7", 269.452, 57.0], ["M7", 274.852, 57.0], ["M7", 280.252, 57.0], ["M7", 285.652, 57.0], ["M7", 291.052, 57.0],
-    ["M7", 296.452, 57.0], ["M7", 301.852, 57.0], ["M7", 307.252, 57.0], ["M7", 312.652, 57.0], ["M7", 318.052, 57.0], ["M7", 323.452, 57.0],
-    ["M7", 328.852, 57.0],
+    ["M7", 199.252, 57.0], ["M7", 204.652, 57.0], ["M7", 210.052, 57.0], ["M7", 215.452, 57.0], ["M7", 218.152, 57.0], ["M7", 220.852, 57.0],
+    ["M7", 223.552, 57.0], ["M7", 226.252, 57.0], ["M7", 228.952, 57.0], ["M7", 231.652, 57.0], ["M7", 237.052, 57.0], ["M7", 242.452, 57.0],
+    ["M7", 247.852, 57.0], ["M7", 253.252, 57.0], ["M7", 258.652, 57.0], ["M7", 264.052, 57.0], ["M7", 269.452, 57.0], ["M7", 274.852, 57.0],
+    ["M7", 280.252, 57.0], ["M7", 285.652, 57.0], ["M7", 291.052, 57.0], ["M7", 296.452, 57.0], ["M7", 301.852, 57.0], ["M7", 307.252, 57.0],
+    ["M7", 312.652, 57.0], ["M7", 318.052, 57.0], ["M7", 323.452, 57.0], ["M7", 328.852, 57.0],
     # chip M8 VDD strap at y = 84
     ["M7", 4.852, 84.0], ["M7", 10.252, 84.0], ["M7", 15.652, 84.0], ["M7", 21.052, 84.0], ["M7", 26.452, 84.0], ["M7", 31.852, 84.0],
     ["M7", 37.252, 84.0], ["M7", 42.652, 84.0], ["M7", 48.052, 84.0], ["M7", 53.452, 84.0], ["M7", 58.852, 84.0], ["M7", 64.252, 84.0],
@@ -179,11 +185,11 @@ sources.VDD = [
     ["M7", 102.052, 84.0], ["M7", 107.452, 84.0], ["M7", 112.852, 84.0], ["M7", 118.252, 84.0], ["M7", 123.652, 84.0], ["M7", 129.052, 84.0],
     ["M7", 134.452, 84.0], ["M7", 139.852, 84.0], ["M7", 145.252, 84.0], ["M7", 150.652, 84.0], ["M7", 156.052, 84.0], ["M7", 161.452, 84.0],
     ["M7", 166.852, 84.0], ["M7", 172.252, 84.0], ["M7", 177.652, 84.0], ["M7", 183.052, 84.0], ["M7", 188.452, 84.0], ["M7", 193.852, 84.0],
-    ["M7", 199.252, 84.0], ["M7", 204.652, 84.0], ["M7", 210.052, 84.0], ["M7", 215.452, 84.0], ["M7", 220.852, 84.0], ["M7", 226.252, 84.0],
-    ["M7", 231.652, 84.0], ["M7", 237.052, 84.0], ["M7", 242.452, 84.0], ["M7", 247.852, 84.0], ["M7", 253.252, 84.0], ["M7", 258.652, 84.0],
-    ["M7", 264.052, 84.0], ["M7", 269.452, 84.0], ["M7", 274.852, 84.0], ["M7", 280.252, 84.0], ["M7", 285.652, 84.0], ["M7", 291.052, 84.0],
-    ["M7", 296.452, 84.0], ["M7", 301.852, 84.0], ["M7", 307.252, 84.0], ["M7", 312.652, 84.0], ["M7", 318.052, 84.0], ["M7", 323.452, 84.0],
-    ["M7", 328.852, 84.0],
+    ["M7", 199.252, 84.0], ["M7", 204.652, 84.0], ["M7", 210.052, 84.0], ["M7", 215.452, 84.0], ["M7", 218.152, 84.0], ["M7", 220.852, 84.0],
+    ["M7", 223.552, 84.0], ["M7", 226.252, 84.0], ["M7", 228.952, 84.0], ["M7", 231.652, 84.0], ["M7", 237.052, 84.0], ["M7", 242.452, 84.0],
+    ["M7", 247.852, 84.0], ["M7", 253.252, 84.0], ["M7", 258.652, 84.0], ["M7", 264.052, 84.0], ["M7", 269.452, 84.0], ["M7", 274.852, 84.0],
+    ["M7", 280.252, 84.0], ["M7", 285.652, 84.0], ["M7", 291.052, 84.0], ["M7", 296.452, 84.0], ["M7", 301.852, 84.0], ["M7", 307.252, 84.0],
+    ["M7", 312.652, 84.0], ["M7", 318.052, 84.0], ["M7", 323.452, 84.0], ["M7", 328.852, 84.0],
     # chip M8 VDD strap at y = 111
     ["M7", 4.852, 111.0], ["M7", 10.252, 111.0], ["M7", 15.652, 111.0], ["M7", 21.052, 111.0], ["M7", 26.452, 111.0], ["M7", 31.852, 111.0],
     ["M7", 37.252, 111.0], ["M7", 42.652, 111.0], ["M7", 48.052, 111.0], ["M7", 53.452, 111.0], ["M7", 58.852, 111.0], ["M7", 64.252, 111.0],
@@ -191,11 +197,11 @@ sources.VDD = [
     ["M7", 102.052, 111.0], ["M7", 107.452, 111.0], ["M7", 112.852, 111.0], ["M7", 118.252, 111.0], ["M7", 123.652, 111.0], ["M7", 129.052, 111.0],
     ["M7", 134.452, 111.0], ["M7", 139.852, 111.0], ["M7", 145.252, 111.0], ["M7", 150.652, 111.0], ["M7", 156.052, 111.0], ["M7", 161.452, 111.0],
     ["M7", 166.852, 111.0], ["M7", 172.252, 111.0], ["M7", 177.652, 111.0], ["M7", 183.052, 111.0], ["M7", 188.452, 111.0], ["M7", 193.852, 111.0],
-    ["M7", 199.252, 111.0], ["M7", 204.652, 111.0], ["M7", 210.052, 111.0], ["M7", 215.452, 111.0], ["M7", 220.852, 111.0], ["M7", 226.252, 111.0],
-    ["M7", 231.652, 111.0], ["M7", 237.052, 111.0], ["M7", 242.452, 111.0], ["M7", 247.852, 111.0], ["M7", 253.252, 111.0], ["M7", 258.652, 111.0],
-    ["M7", 264.052, 111.0], ["M7", 269.452, 111.0], ["M7", 274.852, 111.0], ["M7", 280.252, 111.0], ["M7", 285.652, 111.0], ["M7", 291.052, 111.0],
-    ["M7", 296.452, 111.0], ["M7", 301.852, 111.0], ["M7", 307.252, 111.0], ["M7", 312.652, 111.0], ["M7", 318.052, 111.0], ["M7", 323.452, 111.0],
-    ["M7", 328.852, 111.0],
+    ["M7", 199.252, 111.0], ["M7", 204.652, 111.0], ["M7", 210.052, 111.0], ["M7", 215.452, 111.0], ["M7", 218.152, 111.0], ["M7", 220.852, 111.0],
+    ["M7", 223.552, 111.0], ["M7", 226.252, 111.0], ["M7", 228.952, 111.0], ["M7", 231.652, 111.0], ["M7", 237.052, 111.0], ["M7", 242.452, 111.0],
+    ["M7", 247.852, 111.0], ["M7", 253.252, 111.0], ["M7", 258.652, 111.0], ["M7", 264.052, 111.0], ["M7", 269.452, 111.0], ["M7", 274.852, 111.0],
+    ["M7", 280.252, 111.0], ["M7", 285.652, 111.0], ["M7", 291.052, 111.0], ["M7", 296.452, 111.0], ["M7", 301.852, 111.0], ["M7", 307.252, 111.0],
+    ["M7", 312.652, 111.0], ["M7", 318.052, 111.0], ["M7", 323.452, 111.0], ["M7", 328.852, 111.0],
     # chip M8 VDD strap at y = 138
     ["M7", 4.852, 138.0], ["M7", 10.252, 138.0], ["M7", 15.652, 138.0], ["M7", 21.052, 138.0], ["M7", 26.452, 138.0], ["M7", 31.852, 138.0],
     ["M7", 37.252, 138.0], ["M7", 42.652, 138.0], ["M7", 48.052, 138.0], ["M7", 53.452, 138.0], ["M7", 58.852, 138.0], ["M7", 64.252, 138.0],
@@ -203,11 +209,11 @@ sources.VDD = [
     ["M7", 102.052, 138.0], ["M7", 107.452, 138.0], ["M7", 112.852, 138.0], ["M7", 118.252, 138.0], ["M7", 123.652, 138.0], ["M7", 129.052, 138.0],
     ["M7", 134.452, 138.0], ["M7", 139.852, 138.0], ["M7", 145.252, 138.0], ["M7", 150.652, 138.0], ["M7", 156.052, 138.0], ["M7", 161.452, 138.0],
     ["M7", 166.852, 138.0], ["M7", 172.252, 138.0], ["M7", 177.652, 138.0], ["M7", 183.052, 138.0], ["M7", 188.452, 138.0], ["M7", 193.852, 138.0],
-    ["M7", 199.252, 138.0], ["M7", 204.652, 138.0], ["M7", 210.052, 138.0], ["M7", 215.452, 138.0], ["M7", 220.852, 138.0], ["M7", 226.252, 138.0],
-    ["M7", 231.652, 138.0], ["M7", 237.052, 138.0], ["M7", 242.452, 138.0], ["M7", 247.852, 138.0], ["M7", 253.252, 138.0], ["M7", 258.652, 138.0],
-    ["M7", 264.052, 138.0], ["M7", 269.452, 138.0], ["M7", 274.852, 138.0], ["M7", 280.252, 138.0], ["M7", 285.652, 138.0], ["M7", 291.052, 138.0],
-    ["M7", 296.452, 138.0], ["M7", 301.852, 138.0], ["M7", 307.252, 138.0], ["M7", 312.652, 138.0], ["M7", 318.052, 138.0], ["M7", 323.452, 138.0],
-    ["M7", 328.852, 138.0],
+    ["M7", 199.252, 138.0], ["M7", 204.652, 138.0], ["M7", 210.052, 138.0], ["M7", 215.452, 138.0], ["M7", 218.152, 138.0], ["M7", 220.852, 138.0],
+    ["M7", 223.552, 138.0], ["M7", 226.252, 138.0], ["M7", 228.952, 138.0], ["M7", 231.652, 138.0], ["M7", 237.052, 138.0], ["M7", 242.452, 138.0],
+    ["M7", 247.852, 138.0], ["M7", 253.252, 138.0], ["M7", 258.652, 138.0], ["M7", 264.052, 138.0], ["M7", 269.452, 138.0], ["M7", 274.852, 138.0],
+    ["M7", 280.252, 138.0], ["M7", 285.652, 138.0], ["M7", 291.052, 138.0], ["M7", 296.452, 138.0], ["M7", 301.852, 138.0], ["M7", 307.252, 138.0],
+    ["M7", 312.652, 138.0], ["M7", 318.052, 138.0], ["M7", 323.452, 138.0], ["M7", 328.852, 138.0],
     # chip M8 VDD strap at y = 165
     ["M7", 4.852, 165.0], ["M7", 10.252, 165.0], ["M7", 15.652, 165.0], ["M7", 21.052, 165.0], ["M7", 26.452, 165.0], ["M7", 31.852, 165.0],
     ["M7", 37.252, 165.0], ["M7", 42.652, 165.0], ["M7", 48.052, 165.0], ["M7", 53.452, 165.0], ["M7", 58.852, 165.0], ["M7", 64.252, 165.0],
@@ -215,11 +221,11 @@ sources.VDD = [
     ["M7", 102.052, 165.0], ["M7", 107.452, 165.0], ["M7", 112.852, 165.0], ["M7", 118.252, 165.0], ["M7", 123.652, 165.0], ["M7", 129.052, 165.0],
     ["M7", 134.452, 165.0], ["M7", 139.852, 165.0], ["M7", 145.252, 165.0], ["M7", 150.652, 165.0], ["M7", 156.052, 165.0], ["M7", 161.452, 165.0],
     ["M7", 166.852, 165.0], ["M7", 172.252, 165.0], ["M7", 177.652, 165.0], ["M7", 183.052, 165.0], ["M7", 188.452, 165.0], ["M7", 193.852, 165.0],
-    ["M7", 199.252, 165.0], ["M7", 204.652, 165.0], ["M7", 210.052, 165.0], ["M7", 215.452, 165.0], ["M7", 220.852, 165.0], ["M7", 226.252, 165.0],
-    ["M7", 231.652, 165.0], ["M7", 237.052, 165.0], ["M7", 242.452, 165.0], ["M7", 247.852, 165.0], ["M7", 253.252, 165.0], ["M7", 258.652, 165.0],
-    ["M7", 264.052, 165.0], ["M7", 269.452, 165.0], ["M7", 274.852, 165.0], ["M7", 280.252, 165.0], ["M7", 285.652, 165.0], ["M7", 291.052, 165.0],
-    ["M7", 296.452, 165.0], ["M7", 301.852, 165.0], ["M7", 307.252, 165.0], ["M7", 312.652, 165.0], ["M7", 318.052, 165.0], ["M7", 323.452, 165.0],
-    ["M7", 328.852, 165.0],
+    ["M7", 199.252, 165.0], ["M7", 204.652, 165.0], ["M7", 210.052, 165.0], ["M7", 215.452, 165.0], ["M7", 218.152, 165.0], ["M7", 220.852, 165.0],
+    ["M7", 223.552, 165.0], ["M7", 226.252, 165.0], ["M7", 228.952, 165.0], ["M7", 231.652, 165.0], ["M7", 237.052, 165.0], ["M7", 242.452, 165.0],
+    ["M7", 247.852, 165.0], ["M7", 253.252, 165.0], ["M7", 258.652, 165.0], ["M7", 264.052, 165.0], ["M7", 269.452, 165.0], ["M7", 274.852, 165.0],
+    ["M7", 280.252, 165.0], ["M7", 285.652, 165.0], ["M7", 291.052, 165.0], ["M7", 296.452, 165.0], ["M7", 301.852, 165.0], ["M7", 307.252, 165.0],
+    ["M7", 312.652, 165.0], ["M7", 318.052, 165.0], ["M7", 323.452, 165.0], ["M7", 328.852, 165.0]
 ]
 sources.VSS = [
     # chip M8 VSS strap at y = 5
@@ -229,11 +235,11 @@ sources.VSS = [
     ["M7", 101.252, 5.0], ["M7", 106.652, 5.0], ["M7", 112.052, 5.0], ["M7", 117.452, 5.0], ["M7", 122.852, 5.0], ["M7", 128.252, 5.0],
     ["M7", 133.652, 5.0], ["M7", 139.052, 5.0], ["M7", 144.452, 5.0], ["M7", 149.852, 5.0], ["M7", 155.252, 5.0], ["M7", 160.652, 5.0],
     ["M7", 166.052, 5.0], ["M7", 171.452, 5.0], ["M7", 176.852, 5.0], ["M7", 182.252, 5.0], ["M7", 187.652, 5.0], ["M7", 193.052, 5.0],
-    ["M7", 198.452, 5.0], ["M7", 203.852, 5.0], ["M7", 209.252, 5.0], ["M7", 214.652, 5.0], ["M7", 220.052, 5.0], ["M7", 225.452, 5.0],
-    ["M7", 230.852, 5.0], ["M7", 236.252, 5.0], ["M7", 241.652, 5.0], ["M7", 247.052, 5.0], ["M7", 252.452, 5.0], ["M7", 257.852, 5.0],
-    ["M7", 263.252, 5.0], ["M7", 268.652, 5.0], ["M7", 274.052, 5.0], ["M7", 279.452, 5.0], ["M7", 284.852, 5.0], ["M7", 290.252, 5.0],
-    ["M7", 295.652, 5.0], ["M7", 301.052, 5.0], ["M7", 306.452, 5.0], ["M7", 311.852, 5.0], ["M7", 317.252, 5.0], ["M7", 322.652, 5.0],
-    ["M7", 328.052, 5.0], ["M7", 333.452, 5.0],
+    ["M7", 198.452, 5.0], ["M7", 203.852, 5.0], ["M7", 209.252, 5.0], ["M7", 214.652, 5.0], ["M7", 217.352, 5.0], ["M7", 220.052, 5.0],
+    ["M7", 222.752, 5.0], ["M7", 225.452, 5.0], ["M7", 228.152, 5.0], ["M7", 230.852, 5.0], ["M7", 236.252, 5.0], ["M7", 241.652, 5.0],
+    ["M7", 247.052, 5.0], ["M7", 252.452, 5.0], ["M7", 257.852, 5.0], ["M7", 263.252, 5.0], ["M7", 268.652, 5.0], ["M7", 274.052, 5.0],
+    ["M7", 279.452, 5.0], ["M7", 284.852, 5.0], ["M7", 290.252, 5.0], ["M7", 295.652, 5.0], ["M7", 301.052, 5.0], ["M7", 306.452, 5.0],
+    ["M7", 311.852, 5.0], ["M7", 317.252, 5.0], ["M7", 322.652, 5.0], ["M7", 328.052, 5.0], ["M7", 333.452, 5.0],
     # chip M8 VSS strap at y = 32
     ["M7", 4.052, 32.0], ["M7", 9.452, 32.0], ["M7", 14.852, 32.0], ["M7", 20.252, 32.0], ["M7", 25.652, 32.0], ["M7", 31.052, 32.0],
     ["M7", 36.452, 32.0], ["M7", 41.852, 32.0], ["M7", 47.252, 32.0], ["M7", 52.652, 32.0], ["M7", 58.052, 32.0], ["M7", 63.452, 32.0],
@@ -241,11 +247,11 @@ sources.VSS = [
     ["M7", 101.252, 32.0], ["M7", 106.652, 32.0], ["M7", 112.052, 32.0], ["M7", 117.452, 32.0], ["M7", 122.852, 32.0], ["M7", 128.252, 32.0],
     ["M7", 133.652, 32.0], ["M7", 139.052, 32.0], ["M7", 144.452, 32.0], ["M7", 149.852, 32.0], ["M7", 155.252, 32.0], ["M7", 160.652, 32.0],
     ["M7", 166.052, 32.0], ["M7", 171.452, 32.0], ["M7", 176.852, 32.0], ["M7", 182.252, 32.0], ["M7", 187.652, 32.0], ["M7", 193.052, 32.0],
-    ["M7", 198.452, 32.0], ["M7", 203.852, 32.0], ["M7", 209.252, 32.0], ["M7", 214.652, 32.0], ["M7", 220.052, 32.0], ["M7", 225.452, 32.0],
-    ["M7", 230.852, 32.0], ["M7", 236.252, 32.0], ["M7", 241.652, 32.0], ["M7", 247.052, 32.0], ["M7", 252.452, 32.0], ["M7", 257.852, 32.0],
-    ["M7", 263.252, 32.0], ["M7", 268.652, 32.0], ["M7", 274.052, 32.0], ["M7", 279.452, 32.0], ["M7", 284.852, 32.0], ["M7", 290.252, 32.0],
-    ["M7", 295.652, 32.0], ["M7", 301.052, 32.0], ["M7", 306.452, 32.0], ["M7", 311.852, 32.0], ["M7", 317.252, 32.0], ["M7", 322.652, 32.0],
-    ["M7", 328.052, 32.0], ["M7", 333.452, 32.0],
+    ["M7", 198.452, 32.0], ["M7", 203.852, 32.0], ["M7", 209.252, 32.0], ["M7", 214.652, 32.0], ["M7", 217.352, 32.0], ["M7", 220.052, 32.0],
+    ["M7", 222.752, 32.0], ["M7", 225.452, 32.0], ["M7", 228.152, 32.0], ["M7", 230.852, 32.0], ["M7", 236.252, 32.0], ["M7", 241.652, 32.0],
+    ["M7", 247.052, 32.0], ["M7", 252.452, 32.0], ["M7", 257.852, 32.0], ["M7", 263.252, 32.0], ["M7", 268.652, 32.0], ["M7", 274.052, 32.0],
+    ["M7", 279.452, 32.0], ["M7", 284.852, 32.0], ["M7", 290.252, 32.0], ["M7", 295.652, 32.0], ["M7", 301.052, 32.0], ["M7", 306.452, 32.0],
+    ["M7", 311.852, 32.0], ["M7", 317.252, 32.0], ["M7", 322.652, 32.0], ["M7", 328.052, 32.0], ["M7", 333.452, 32.0],
     # chip M8 VSS strap at y = 59
     ["M7", 4.052, 59.0], ["M7", 9.452, 59.0], ["M7", 14.852, 59.0], ["M7", 20.252, 59.0], ["M7", 25.652, 59.0], ["M7", 31.052, 59.0],
     ["M7", 36.452, 59.0], ["M7", 41.852, 59.0], ["M7", 47.252, 59.0], ["M7", 52.652, 59.0], ["M7", 58.052, 59.0], ["M7", 63.452, 59.0],
@@ -253,11 +259,11 @@ sources.VSS = [
     ["M7", 101.252, 59.0], ["M7", 106.652, 59.0], ["M7", 112.052, 59.0], ["M7", 117.452, 59.0], ["M7", 122.852, 59.0], ["M7", 128.252, 59.0],
     ["M7", 133.652, 59.0], ["M7", 139.052, 59.0], ["M7", 144.452, 59.0], ["M7", 149.852, 59.0], ["M7", 155.252, 59.0], ["M7", 160.652, 59.0],
     ["M7", 166.052, 59.0], ["M7", 171.452, 59.0], ["M7", 176.852, 59.0], ["M7", 182.252, 59.0], ["M7", 187.652, 59.0], ["M7", 193.052, 59.0],
-    ["M7", 198.452, 59.0], ["M7", 203.852, 59.0], ["M7", 209.252, 59.0], ["M7", 214.652, 59.0], ["M7", 220.052, 59.0], ["M7", 225.452, 59.0],
-    ["M7", 230.852, 59.0], ["M7", 236.252, 59.0], ["M7", 241.652, 59.0], ["M7", 247.052, 59.0], ["M7", 252.452, 59.0], ["M7", 257.852, 59.0],
-    ["M7", 263.252, 59.0], ["M7", 268.652, 59.0], ["M7", 274.052, 59.0], ["M7", 279.452, 59.0], ["M7", 284.852, 59.0], ["M7", 290.252, 59.0],
-    ["M7", 295.652, 59.0], ["M7", 301.052, 59.0], ["M7", 306.452, 59.0], ["M7", 311.852, 59.0], ["M7", 317.252, 59.0], ["M7", 322.652, 59.0],
-    ["M7", 328.052, 59.0], ["M7", 333.452, 59.0],
+    ["M7", 198.452, 59.0], ["M7", 203.852, 59.0], ["M7", 209.252, 59.0], ["M7", 214.652, 59.0], ["M7", 217.352, 59.0], ["M7", 220.052, 59.0],
+    ["M7", 222.752, 59.0], ["M7", 225.452, 59.0], ["M7", 228.152, 59.0], ["M7", 230.852, 59.0], ["M7", 236.252, 59.0], ["M7", 241.652, 59.0],
+    ["M7", 247.052, 59.0], ["M7", 252.452, 59.0], ["M7", 257.852, 59.0], ["M7", 263.252, 59.0], ["M7", 268.652, 59.0], ["M7", 274.052, 59.0],
+    ["M7", 279.452, 59.0], ["M7", 284.852, 59.0], ["M7", 290.252, 59.0], ["M7", 295.652, 59.0], ["M7", 301.052, 59.0], ["M7", 306.452, 59.0],
+    ["M7", 311.852, 59.0], ["M7", 317.252, 59.0], ["M7", 322.652, 59.0], ["M7", 328.052, 59.0], ["M7", 333.452, 59.0],
     # chip M8 VSS strap at y = 86
     ["M7", 4.052, 86.0], ["M7", 9.452, 86.0], ["M7", 14.852, 86.0], ["M7", 20.252, 86.0], ["M7", 25.652, 86.0], ["M7", 31.052, 86.0],
     ["M7", 36.452, 86.0], ["M7", 41.852, 86.0], ["M7", 47.252, 86.0], ["M7", 52.652, 86.0], ["M7", 58.052, 86.0], ["M7", 63.452, 86.0],
@@ -265,11 +271,11 @@ sources.VSS = [
     ["M7", 101.252, 86.0], ["M7", 106.652, 86.0], ["M7", 112.052, 86.0], ["M7", 117.452, 86.0], ["M7", 122.852, 86.0], ["M7", 128.252, 86.0],
     ["M7", 133.652, 86.0], ["M7", 139.052, 86.0], ["M7", 144.452, 86.0], ["M7", 149.852, 86.0], ["M7", 155.252, 86.0], ["M7", 160.652, 86.0],
     ["M7", 166.052, 86.0], ["M7", 171.452, 86.0], ["M7", 176.852, 86.0], ["M7", 182.252, 86.0], ["M7", 187.652, 86.0], ["M7", 193.052, 86.0],
-    ["M7", 198.452, 86.0], ["M7", 203.852, 86.0], ["M7", 209.252, 86.0], ["M7", 214.652, 86.0], ["M7", 220.052, 86.0], ["M7", 225.452, 86.0],
-    ["M7", 230.852, 86.0], ["M7", 236.252, 86.0], ["M7", 241.652, 86.0], ["M7", 247.052, 86.0], ["M7", 252.452, 86.0], ["M7", 257.852, 86.0],
-    ["M7", 263.252, 86.0], ["M7", 268.652, 86.0], ["M7", 274.052, 86.0], ["M7", 279.452, 86.0], ["M7", 284.852, 86.0], ["M7", 290.252, 86.0],
-    ["M7", 295.652, 86.0], ["M7", 301.052, 86.0], ["M7", 306.452, 86.0], ["M7", 311.852, 86.0], ["M7", 317.252, 86.0], ["M7", 322.652, 86.0],
-    ["M7", 328.052, 86.0], ["M7", 333.452, 86.0],
+    ["M7", 198.452, 86.0], ["M7", 203.852, 86.0], ["M7", 209.252, 86.0], ["M7", 214.652, 86.0], ["M7", 217.352, 86.0], ["M7", 220.052, 86.0],
+    ["M7", 222.752, 86.0], ["M7", 225.452, 86.0], ["M7", 228.152, 86.0], ["M7", 230.852, 86.0], ["M7", 236.252, 86.0], ["M7", 241.652, 86.0],
+    ["M7", 247.052, 86.0], ["M7", 252.452, 86.0], ["M7", 257.852, 86.0], ["M7", 263.252, 86.0], ["M7", 268.652, 86.0], ["M7", 274.052, 86.0],
+    ["M7", 279.452, 86.0], ["M7", 284.852, 86.0], ["M7", 290.252, 86.0], ["M7", 295.652, 86.0], ["M7", 301.052, 86.0], ["M7", 306.452, 86.0],
+    ["M7", 311.852, 86.0], ["M7", 317.252, 86.0], ["M7", 322.652, 86.0], ["M7", 328.052, 86.0], ["M7", 333.452, 86.0],
     # chip M8 VSS strap at y = 113
     ["M7", 4.052, 113.0], ["M7", 9.452, 113.0], ["M7", 14.852, 113.0], ["M7", 20.252, 113.0], ["M7", 25.652, 113.0], ["M7", 31.052, 113.0],
     ["M7", 36.452, 113.0], ["M7", 41.852, 113.0], ["M7", 47.252, 113.0], ["M7", 52.652, 113.0], ["M7", 58.052, 113.0], ["M7", 63.452, 113.0],
@@ -277,11 +283,11 @@ sources.VSS = [
     ["M7", 101.252, 113.0], ["M7", 106.652, 113.0], ["M7", 112.052, 113.0], ["M7", 117.452, 113.0], ["M7", 122.852, 113.0], ["M7", 128.252, 113.0],
     ["M7", 133.652, 113.0], ["M7", 139.052, 113.0], ["M7", 144.452, 113.0], ["M7", 149.852, 113.0], ["M7", 155.252, 113.0], ["M7", 160.652, 113.0],
     ["M7", 166.052, 113.0], ["M7", 171.452, 113.0], ["M7", 176.852, 113.0], ["M7", 182.252, 113.0], ["M7", 187.652, 113.0], ["M7", 193.052, 113.0],
-    ["M7", 198.452, 113.0], ["M7", 203.852, 113.0], ["M7", 209.252, 113.0], ["M7", 214.652, 113.0], ["M7", 220.052, 113.0], ["M7", 225.452, 113.0],
-    ["M7", 230.852, 113.0], ["M7", 236.252, 113.0], ["M7", 241.652, 113.0], ["M7", 247.052, 113.0], ["M7", 252.452, 113.0], ["M7", 257.852, 113.0],
-    ["M7", 263.252, 113.0], ["M7", 268.652, 113.0], ["M7", 274.052, 113.0], ["M7", 279.452, 113.0], ["M7", 284.852, 113.0], ["M7", 290.252, 113.0],
-    ["M7", 295.652, 113.0], ["M7", 301.052, 113.0], ["M7", 306.452, 113.0], ["M7", 311.852, 113.0], ["M7", 317.252, 113.0], ["M7", 322.652, 113.0],
-    ["M7", 328.052, 113.0], ["M7", 333.452, 113.0],
+    ["M7", 198.452, 113.0], ["M7", 203.852, 113.0], ["M7", 209.252, 113.0], ["M7", 214.652, 113.0], ["M7", 217.352, 113.0], ["M7", 220.052, 113.0],
+    ["M7", 222.752, 113.0], ["M7", 225.452, 113.0], ["M7", 228.152, 113.0], ["M7", 230.852, 113.0], ["M7", 236.252, 113.0], ["M7", 241.652, 113.0],
+    ["M7", 247.052, 113.0], ["M7", 252.452, 113.0], ["M7", 257.852, 113.0], ["M7", 263.252, 113.0], ["M7", 268.652, 113.0], ["M7", 274.052, 113.0],
+    ["M7", 279.452, 113.0], ["M7", 284.852, 113.0], ["M7", 290.252, 113.0], ["M7", 295.652, 113.0], ["M7", 301.052, 113.0], ["M7", 306.452, 113.0],
+    ["M7", 311.852, 113.0], ["M7", 317.252, 113.0], ["M7", 322.652, 113.0], ["M7", 328.052, 113.0], ["M7", 333.452, 113.0],
     # chip M8 VSS strap at y = 140
     ["M7", 4.052, 140.0], ["M7", 9.452, 140.0], ["M7", 14.852, 140.0], ["M7", 20.252, 140.0], ["M7", 25.652, 140.0], ["M7", 31.052, 140.0],
     ["M7", 36.452, 140.0], ["M7", 41.852, 140.0], ["M7", 47.252, 140.0], ["M7", 52.652, 140.0], ["M7", 58.052, 140.0], ["M7", 63.452, 140.0],
@@ -289,11 +295,11 @@ sources.VSS = [
     ["M7", 101.252, 140.0], ["M7", 106.652, 140.0], ["M7", 112.052, 140.0], ["M7", 117.452, 140.0], ["M7", 122.852, 140.0], ["M7", 128.252, 140.0],
     ["M7", 133.652, 140.0], ["M7", 139.052, 140.0], ["M7", 144.452, 140.0], ["M7", 149.852, 140.0], ["M7", 155.252, 140.0], ["M7", 160.652, 140.0],
     ["M7", 166.052, 140.0], ["M7", 171.452, 140.0], ["M7", 176.852, 140.0], ["M7", 182.252, 140.0], ["M7", 187.652, 140.0], ["M7", 193.052, 140.0],
-    ["M7", 198.452, 140.0], ["M7", 203.852, 140.0], ["M7", 209.252, 140.0], ["M7", 214.652, 140.0], ["M7", 220.052, 140.0], ["M7", 225.452, 140.0],
-    ["M7", 230.852, 140.0], ["M7", 236.252, 140.0], ["M7", 241.652, 140.0], ["M7", 247.052, 140.0], ["M7", 252.452, 140.0], ["M7", 257.852, 140.0],
-    ["M7", 263.252, 140.0], ["M7", 268.652, 140.0], ["M7", 274.052, 140.0], ["M7", 279.452, 140.0], ["M7", 284.852, 140.0], ["M7", 290.252, 140.0],
-    ["M7", 295.652, 140.0], ["M7", 301.052, 140.0], ["M7", 306.452, 140.0], ["M7", 311.852, 140.0], ["M7", 317.252, 140.0], ["M7", 322.652, 140.0],
-    ["M7", 328.052, 140.0], ["M7", 333.452, 140.0],
+    ["M7", 198.452, 140.0], ["M7", 203.852, 140.0], ["M7", 209.252, 140.0], ["M7", 214.652, 140.0], ["M7", 217.352, 140.0], ["M7", 220.052, 140.0],
+    ["M7", 222.752, 140.0], ["M7", 225.452, 140.0], ["M7", 228.152, 140.0], ["M7", 230.852, 140.0], ["M7", 236.252, 140.0], ["M7", 241.652, 140.0],
+    ["M7", 247.052, 140.0], ["M7", 252.452, 140.0], ["M7", 257.852, 140.0], ["M7", 263.252, 140.0], ["M7", 268.652, 140.0], ["M7", 274.052, 140.0],
+    ["M7", 279.452, 140.0], ["M7", 284.852, 140.0], ["M7", 290.252, 140.0], ["M7", 295.652, 140.0], ["M7", 301.052, 140.0], ["M7", 306.452, 140.0],
+    ["M7", 311.852, 140.0], ["M7", 317.252, 140.0], ["M7", 322.652, 140.0], ["M7", 328.052, 140.0], ["M7", 333.452, 140.0],
     # chip M8 VSS strap at y = 167
     ["M7", 4.052, 167.0], ["M7", 9.452, 167.0], ["M7", 14.852, 167.0], ["M7", 20.252, 167.0], ["M7", 25.652, 167.0], ["M7", 31.052, 167.0],
     ["M7", 36.452, 167.0], ["M7", 41.852, 167.0], ["M7", 47.252, 167.0], ["M7", 52.652, 167.0], ["M7", 58.052, 167.0], ["M7", 63.452, 167.0],
@@ -301,9 +307,9 @@ sources.VSS = [
     ["M7", 101.252, 167.0], ["M7", 106.652, 167.0], ["M7", 112.052, 167.0], ["M7", 117.452, 167.0], ["M7", 122.852, 167.0], ["M7", 128.252, 167.0],
     ["M7", 133.652, 167.0], ["M7", 139.052, 167.0], ["M7", 144.452, 167.0], ["M7", 149.852, 167.0], ["M7", 155.252, 167.0], ["M7", 160.652, 167.0],
     ["M7", 166.052, 167.0], ["M7", 171.452, 167.0], ["M7", 176.852, 167.0], ["M7", 182.252, 167.0], ["M7", 187.652, 167.0], ["M7", 193.052, 167.0],
-    ["M7", 198.452, 167.0], ["M7", 203.852, 167.0], ["M7", 209.252, 167.0], ["M7", 214.652, 167.0], ["M7", 220.052, 167.0], ["M7", 225.452, 167.0],
-    ["M7", 230.852, 167.0], ["M7", 236.252, 167.0], ["M7", 241.652, 167.0], ["M7", 247.052, 167.0], ["M7", 252.452, 167.0], ["M7", 257.852, 167.0],
-    ["M7", 263.252, 167.0], ["M7", 268.652, 167.0], ["M7", 274.052, 167.0], ["M7", 279.452, 167.0], ["M7", 284.852, 167.0], ["M7", 290.252, 167.0],
-    ["M7", 295.652, 167.0], ["M7", 301.052, 167.0], ["M7", 306.452, 167.0], ["M7", 311.852, 167.0], ["M7", 317.252, 167.0], ["M7", 322.652, 167.0],
-    ["M7", 328.052, 167.0], ["M7", 333.452, 167.0],
+    ["M7", 198.452, 167.0], ["M7", 203.852, 167.0], ["M7", 209.252, 167.0], ["M7", 214.652, 167.0], ["M7", 217.352, 167.0], ["M7", 220.052, 167.0],
+    ["M7", 222.752, 167.0], ["M7", 225.452, 167.0], ["M7", 228.152, 167.0], ["M7", 230.852, 167.0], ["M7", 236.252, 167.0], ["M7", 241.652, 167.0],
+    ["M7", 247.052, 167.0], ["M7", 252.452, 167.0], ["M7", 257.852, 167.0], ["M7", 263.252, 167.0], ["M7", 268.652, 167.0], ["M7", 274.052, 167.0],
+    ["M7", 279.452, 167.0], ["M7", 284.852, 167.0], ["M7", 290.252, 167.0], ["M7", 295.652, 167.0], ["M7", 301.052, 167.0], ["M7", 306.452, 167.0],
+    ["M7", 311.852, 167.0], ["M7", 317.252, 167.0], ["M7", 322.652, 167.0], ["M7", 328.052, 167.0], ["M7", 333.452, 167.0]
 ]

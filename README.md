@@ -65,7 +65,7 @@ stated in the specification and the integration notes.
 ## What is closed and what is open
 
 Closed: the specification and its review table, the reference model and its cases, the full-size
-RTL (frozen), the testbench (twelve runs, all pass), coverage and mutants, the constraints for
+RTL (frozen), the testbench (thirteen runs, all pass), coverage and mutants, the constraints for
 `func` and `shift`, the floorplan, pin and scan scripts, placement, the clock trunk and the
 project's own H-tree, global and detailed routing with no overflow and no violation, GDS, the
 hand-off views, and the project's own checks. In run 013 these `signoff` checks pass: lock,
@@ -96,13 +96,16 @@ Open (each stands in `signoff/pending` with its figure):
   not started.
 - Header-only GSO segments leave up to 14 cycles after the header's last beat; they have no
   payload beat, so the turnaround bound does not apply to them.
-- Three mutants over all modules and one in control logic survive; they are judged equivalent
-  under legal inputs but not proved.
+- Of the four mutants that survived in run 013, the bench run `ipv4_fields` kills one and
+  `make proofs` proves one equivalent. The third differs from the RTL only in a response loaded
+  during a ring reset, which shows that the RTL can answer an access cut by a ring reset, against
+  the interface's rule (review row 29). The fourth (the `pend_empty` guard on plain frames) has
+  neither a killing test nor a proof.
 
 ## Using the repository
 
 You need the tools of this machine: `signoff` (the project's sign-off command), OpenROAD-flow-scripts
-in `$FLOW_HOME` with the ASAP7 platform, Yosys, OpenROAD, Verilator and Python 3; `scripts/routed_picture.sh` also needs ImageMagick.
+in `$FLOW_HOME` with the ASAP7 platform, Yosys, OpenROAD, Verilator, SymbiYosys and Python 3; `scripts/routed_picture.sh` also needs ImageMagick.
 
 | command | what it does |
 |---|---|
@@ -110,9 +113,10 @@ in `$FLOW_HOME` with the ASAP7 platform, Yosys, OpenROAD, Verilator and Python 3
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the testbench through `signoff` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, each restarting from the stage that changed |
-| `make eco` | the closing ECO on the routed database (`flow/eco.tcl`), as a flow variant of its own, with its final report and GDS |
+| `make eco` | the closing ECO on the routed database, as a flow variant of its own: repair and legalization (`flow/eco.tcl`), then up to four routing attempts (`flow/eco_route.tcl`), each from the repaired block, then its final report and GDS |
 | `make signoff` | the block to GDS, the whole `signoff` run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the project's own checks and the hand-off views; `SIGNOFF_VARIANT=eco` judges the block after the closing ECO |
-| `make own-checks` | the own checks alone: `starting-utilization`, `vt-share`, `clock-tree`, `turnaround`, `scan-shift`, `four-state` |
+| `make own-checks` | the own checks alone: `starting-utilization`, `vt-share`, `clock-tree`, `turnaround`, `scan-shift`, `four-state`, `proofs` |
+| `make proofs` | the equivalence proofs of two surviving mutants (SymbiYosys with `abc pdr`) |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/views/out` |
 
 `.ci/run` installs what the flow needs and runs `make ci`.
