@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 # Extra arguments for the whole sign-off run, such as --record to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: all ci cases bench signoff own-checks starting-utilization vt-share clock-tree turnaround scan-shift four-state proofs views
+.PHONY: all ci cases bench signoff own-checks starting-utilization vt-share clock-tree turnaround scan-shift four-state proofs ring-reset-window views
 
 all: cases place
 
@@ -43,7 +43,7 @@ signoff: $(SIGNOFF_STAGE)
 	exit $$status
 
 # Targets that signoff does not measure
-own-checks: starting-utilization vt-share clock-tree turnaround scan-shift four-state proofs
+own-checks: starting-utilization vt-share clock-tree turnaround scan-shift four-state proofs ring-reset-window
 
 starting-utilization: check-floorplan
 
@@ -61,6 +61,10 @@ scan-shift: $(SIGNOFF_STAGE)
 
 four-state:
 	scripts/four_state.sh
+
+# Ring reset swept over every edge of a ring access
+ring-reset-window:
+	scripts/ring_reset_window.sh
 
 # Equivalence proofs of two surviving mutants
 proofs:

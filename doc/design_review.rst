@@ -15,7 +15,8 @@ working the clock tree of the project's own and the revised power grid through t
 the first full pass. Rows 38 to 44 come from a review of the changes made for the third
 full pass: repeaters on the long H-tree arms, buffers on the clock gate clones' scan enable, the
 hold margin of 6 ps, the wire RC fitted to extraction, and the record SRAMs' own grid with three
-more M7 pairs.
+more M7 pairs. Row 45 is a fault in the RTL, found by a formal probe of a surviving mutant and
+shown by a bench run that sweeps a ring reset over a ring access.
 
 Every bench run passes on the current RTL: ``workload``, ``headers``, ``plain``, ``random``
 (``+seed=1`` and ``+seed=2``), ``errors``, ``turnaround``, ``reset_core``, ``reset_ring``,
@@ -483,3 +484,17 @@ open while its check fails on the latest routed block.
        stay under 2.51% and 2.39%.
      - ``signoff`` ir for A0 and for B0, side by side in the run record
      - open: estimates only, since run 013 gave no ir figure
+   * - 45
+     - A ring reset that falls during a ring access, after edge 3 to 6 of it, still lets response
+       words of that access leave on ``ring_out_*`` (122 of 288 sweeps, resets at 8 phases after
+       each of edges 0 to 8). The core side of the ring reset clears ``rg_ack``, ``rg_err`` and
+       ``rg_rdata`` about one ring cycle before the ring side stops, so the acknowledge already
+       on its way starts a response with ERR 0 and read data 0, even for a bad address or a core
+       in reset. The interface says that no response returns.
+     - Medium
+     - None yet. The RTL is frozen, and either the ring node must stop its outputs at the first
+       ring edge that sees the reset, or the interface must allow words in the first edges after
+       the fall and tell the master to discard them.
+     - ``scripts/ring_reset_window.sh`` (bench run ``ring_reset_window``), the strict task of
+       ``scripts/prove_ring_error.sh``
+     - open
