@@ -12,6 +12,7 @@ all: cases place
 
 include model/cases.mk
 include flow/flow.mk
+include eco/b0.mk
 
 # Sign-off function checks, while working
 bench:

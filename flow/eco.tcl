@@ -101,7 +101,11 @@ repair_design -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup, then hold, to small margins
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
+set sequence {}
+if {[info exists ::env(ECO_SETUP_SEQUENCE)] && $::env(ECO_SETUP_SEQUENCE) ne ""} {
+    set sequence [list -sequence $::env(ECO_SETUP_SEQUENCE)]
+}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp {*}$sequence -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Legalize only the new and resized cells: every other cell is locked where it stands

@@ -40,6 +40,10 @@ ECO_CLOCK_SLEW_PS ?= 55
 ECO_REROUTE_ALL ?= 0
 # Each routing attempt that stops on DRT-1231 frees the named cells' nets for the next one
 ECO_ROUTE_ATTEMPTS ?= 4
+# A round for another period sets TSO_CLK_PERIOD (ps), which the SDC reads, and may name the repair's move sequence
+TSO_CLK_PERIOD ?=
+ECO_SETUP_SEQUENCE ?=
+ECO_LOGS = $(FLOW_WORK_HOME)/logs/asap7/tso/$(ECO_VARIANT_NAME)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK_HOME) \
@@ -48,9 +52,11 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) \
-	ECO_REROUTE_ALL=$(ECO_REROUTE_ALL)
+	ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) \
+	ECO_SETUP_SEQUENCE='$(ECO_SETUP_SEQUENCE)' \
+	$(if $(TSO_CLK_PERIOD),TSO_CLK_PERIOD=$(TSO_CLK_PERIOD))
 
-.PHONY: synth floorplan place cts route final eco check-floorplan flow-hooks
+.PHONY: synth floorplan place cts route final eco eco-round check-floorplan flow-hooks
 
 # Drop each stage result whose hook has changed in content since the stage last ran, so that make redoes that stage and every later one
 # Contents are compared rather than dates, because a fresh checkout dates every file anew.
@@ -86,27 +92,30 @@ route: flow-hooks
 final: flow-hooks
 	$(ORFS) finish
 
-# Closing ECO: redone when the routed base database or the ECO script changes in content
+# Closing ECO on the flow's routed block
 eco: final
+	@$(MAKE) --no-print-directory eco-round ECO_SOURCE_RESULTS=$(FLOW_RESULTS)
+
+# One ECO round from a routed database, redone when that database, the ECO scripts or the settings change in content
+eco-round:
 	@mkdir -p $(ECO_RESULTS)
-	@sum=$$( (cat $(FLOW_HOOK_DIR)eco.tcl $(FLOW_HOOK_DIR)eco_route.tcl $(FLOW_RESULTS)/6_final.odb; echo $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_REROUTE_ALL)) | md5sum | cut -d' ' -f1); \
+	@sum=$$( (cat $(FLOW_HOOK_DIR)eco.tcl $(FLOW_HOOK_DIR)eco_route.tcl $(ECO_SOURCE_RESULTS)/6_final.odb; echo $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_REROUTE_ALL) $(TSO_CLK_PERIOD) $(ECO_SETUP_SEQUENCE)) | md5sum | cut -d' ' -f1); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco.md5 2>/dev/null)" = "$$sum" ]; then \
-	    echo "eco: up to date"; \
+	    echo "eco: $(ECO_VARIANT_NAME) up to date"; \
 	else \
 	    rm -f $(ECO_RESULTS)/eco.md5 $(ECO_RESULTS)/6_*; \
-	    cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb && \
-	    cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc && \
-	    cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_base.spef && \
-	    cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v && \
+	    cp $(ECO_SOURCE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb && \
+	    cp $(ECO_SOURCE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc && \
+	    cp $(ECO_SOURCE_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_base.spef && \
+	    cp $(ECO_SOURCE_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v && \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_HOOK_DIR)eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
 	    test -f $(ECO_RESULTS)/6_0_eco_repaired.odb && \
 	    for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
-	        echo "eco: route attempt $$attempt"; \
+	        echo "eco: $(ECO_VARIANT_NAME) route attempt $$attempt"; \
 	        $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_HOOK_DIR)eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route; \
-	        cp $(FLOW_WORK_HOME)/logs/asap7/tso/$(ECO_VARIANT_NAME)/6_0_eco_route.log \
-	            $(FLOW_WORK_HOME)/logs/asap7/tso/$(ECO_VARIANT_NAME)/6_0_eco_route_$$attempt.log; \
+	        cp $(ECO_LOGS)/6_0_eco_route.log $(ECO_LOGS)/6_0_eco_route_$$attempt.log; \
 	        test -f $(ECO_RESULTS)/6_1_fill.odb && break; \
-	        grep -q 'FLW-0954' $(FLOW_WORK_HOME)/logs/asap7/tso/$(ECO_VARIANT_NAME)/6_0_eco_route.log || break; \
+	        grep -q 'FLW-0954' $(ECO_LOGS)/6_0_eco_route.log || break; \
 	    done && \
 	    test -f $(ECO_RESULTS)/6_1_fill.odb && \
 	    $(ORFS_ECO) do-6_report do-gds && \

@@ -1,0 +1,31 @@
+# B0 timing ECO rounds
+
+# Each round repairs setup at the B0 period on the routed database of the one before, starting from the A0 block that sign-off judged
+B0_START_VARIANT ?= eco
+B0_PERIOD_PS = 870
+# Threshold swaps need no new wires, so they come before sizing and buffering
+B0_SETUP_SEQUENCE ?= vt_swap,sizeup,swap,buffer
+B0_SETUP_MARGIN ?= 5
+B0_RESULTS = $(FLOW_WORK_HOME)/results/asap7/tso/b0
+
+.PHONY: b0 b0-config signoff-b0
+
+b0-config:
+	$(PYTHON) scripts/b0_config.py --start build/flow/results/asap7/tso/$(B0_START_VARIANT)/6_final.odb
+
+b0: $(if $(filter eco,$(B0_START_VARIANT)),eco,final)
+	@$(MAKE) --no-print-directory eco-round \
+	    ECO_SOURCE_RESULTS=$(FLOW_WORK_HOME)/results/asap7/tso/$(B0_START_VARIANT) \
+	    ECO_VARIANT_NAME=b0 \
+	    TSO_CLK_PERIOD=$(B0_PERIOD_PS) \
+	    ECO_SETUP_SEQUENCE=$(B0_SETUP_SEQUENCE) \
+	    ECO_SETUP_MARGIN=$(B0_SETUP_MARGIN)
+
+# B0 sign-off and the own checks on its block
+signoff-b0: b0 b0-config
+	@status=0; \
+	$(SIGNOFF) run signoff/tso_b0.toml --out build/signoff/tso_b0 $(SIGNOFF_ARGS) || status=1; \
+	scripts/vt_share.tcl $(B0_RESULTS)/6_final.odb 28 || status=1; \
+	FLOW_RESULTS=$(B0_RESULTS) scripts/clock_tree.sh --work build/clock_tree_b0 || status=1; \
+	$(PYTHON) scripts/scan_shift.py $(B0_RESULTS)/6_final.odb || status=1; \
+	exit $$status
