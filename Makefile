@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 # Extra arguments for the whole sign-off run, such as --record to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: all ci cases bench signoff own-checks starting-utilization vt-share clock-tree turnaround scan-shift four-state proofs ring-reset-window views
+.PHONY: all ci cases bench signoff own-checks starting-utilization vt-share clock-tree turnaround scan-shift four-state proofs prove-pend-empty ring-reset-window views
 
 all: cases place
 
@@ -62,6 +62,10 @@ scan-shift: $(SIGNOFF_STAGE)
 
 four-state:
 	scripts/four_state.sh
+
+# Equivalence proof of the pend_empty mutant, undecided so far
+prove-pend-empty:
+	sh scripts/prove_pend_empty.sh
 
 # Ring reset swept over every edge of a ring access
 ring-reset-window:

@@ -305,11 +305,13 @@ open while its check fails on the latest routed block.
        RTL in every response loaded while ``ring_rst_n`` is high, and finds a difference in a
        response loaded while it is low, which the interface says cannot return. So the RTL can
        send a response after a ring reset during an access, with ERR 0 and read data 0, which
-       the interface does not allow. No test reaches that window yet. The fourth has neither a
-       killing test nor a proof: nine directed cases of back-to-back short plain frames did
-       not kill it, and a formal run on a cut-down top stopped on undriven bits.
-     - ``ipv4_fields``, ``make proofs``, sign-off mutant check (28 of 30 over all modules, 19
-       of 20 in control logic, with ``ipv4_fields``)
+       the interface does not allow (row 45). The fourth has neither a killing test nor a
+       proof. Nine directed cases of back-to-back short plain frames did not kill it. ``scripts/prove_pend_empty.sh`` models the checksum unit's
+       FIFOs from the specification and the parser's bypass two edges after the previous frame
+       end, which the RTL gives but the specification does not state. That proof was undecided
+       after 900 s, and with the bypass one edge earlier the guarded state is reached.
+     - ``ipv4_fields``, ``make proofs``, ``make prove-pend-empty``, sign-off mutant check (28 of
+       30 over all modules, 19 of 20 in control logic, with ``ipv4_fields``)
      - open: the ring reset window and the fourth mutant
    * - 30
      - Each template column's two clock pins are 0.2 um apart, but the columns are now 52 um

@@ -115,7 +115,8 @@ in `$FLOW_HOME` with the ASAP7 platform, Yosys, OpenROAD, Verilator, SymbiYosys 
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, each restarting from the stage that changed |
 | `make eco` | the closing ECO on the routed database, as a flow variant of its own: repair and legalization (`flow/eco.tcl`), then up to four routing attempts (`flow/eco_route.tcl`), each from the repaired block, then its final report and GDS |
 | `make signoff` | the block to GDS, the whole `signoff` run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the project's own checks and the hand-off views; `SIGNOFF_VARIANT=eco` judges the block after the closing ECO |
-| `make own-checks` | the own checks alone: `starting-utilization`, `vt-share`, `clock-tree`, `turnaround`, `scan-shift`, `four-state`, `proofs` |
+| `make b0`, `make signoff-b0` | the B0 timing ECO round at 870 ps on the A0 block that sign-off judged (`eco/b0.mk`), and its sign-off with `signoff/tso_b0.toml`, which `make b0-config` writes from the A0 configuration |
+| `make own-checks` | the own checks alone: `starting-utilization`, `vt-share`, `clock-tree`, `turnaround`, `scan-shift`, `four-state`, `proofs`, `ring-reset-window` |
 | `make proofs` | the equivalence proofs of two surviving mutants (SymbiYosys with `abc pdr`) |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/views/out` |
 
@@ -130,7 +131,8 @@ in `$FLOW_HOME` with the ASAP7 platform, Yosys, OpenROAD, Verilator, SymbiYosys 
 | `model/` | the reference model and the case generator |
 | `tests/cases/` | generated bench cases |
 | `constraints/` | SDC for `func` and `shift` |
-| `flow/` | flow settings and Tcl hooks: scan, floorplan, pins, power grid, placement repair, clock trunk and H-tree, closing ECO |
+| `flow/` | flow settings and Tcl hooks: scan, floorplan, pins, power grid, wire parasitics, placement repair, clock trunk and H-tree, closing ECO |
+| `eco/` | the B0 timing ECO round |
 | `scripts/` | the project's own checks, the view writer and the layout pictures |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
