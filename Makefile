@@ -29,9 +29,9 @@ ci:
 	@echo "CI step: floorplan and scan targets"
 	$(MAKE) check-floorplan
 
-# Database that sign-off reads: base, the flow's routed block, or eco, the closing ECO on it
-# The ECO's detailed route has not yet completed on a routed block (runs 011 and 013), so sign-off reads the flow's block.
-SIGNOFF_VARIANT ?= base
+# Database that sign-off reads: eco, the closing ECO on the flow's routed block, or base, the flow's block
+# The flow's block names some buffers after their output nets, which its netlist cannot hold, and the closing ECO renames those nets (run 014).
+SIGNOFF_VARIANT ?= eco
 SIGNOFF_STAGE = $(if $(filter base,$(SIGNOFF_VARIANT)),final,eco)
 SIGNOFF_RESULTS = $(FLOW_WORK_HOME)/results/asap7/tso/$(SIGNOFF_VARIANT)
 

@@ -414,8 +414,10 @@ open while its check fails on the latest routed block.
      - High
      - None yet. The upper levels need less delay, and the depth-2 arms need a fix for slew as
        well. One option is to move each arm's buffer toward its loads instead of adding a stage.
-     - ``scripts/clock_tree.sh`` (insertion and slew at every tree pin, routed, at every corner)
-     - open
+     - ``scripts/clock_tree.sh`` (insertion and slew at every tree pin, routed, at every corner).
+       Routed in run 014 the repeaters cost no insertion (347.1 ps at SS against 351.2 ps in
+       run 013), and the worst slew, 80.6 ps, is at the tap buffers of the unrepeated third level.
+     - open: slew
    * - 40
      - The flow's hold margin falls from 15 to 6 ps, which is meant to cover flat timing at the
        chip, where hold inside a block reads 4 to 6 ps worse. The margin applies only to the
@@ -471,8 +473,8 @@ open while its check fails on the latest routed block.
        net through 112 M4 to M5 vias and joins every M7 strap over it. No standard-cell row or
        rail comes within 2 um of the column, and the closest shapes of the two nets are the
        designed pair spacings (0.072 um on M5, 0.096 um on M6).
-     - ``signoff`` grid and macros, ``check_power_grid`` on VDD and VSS
-     - fixed in ``flow/pdn.tcl``, to be confirmed by the next full run
+     - ``signoff`` grid and macros, ``check_power_grid`` on VDD and VSS (both pass in run 014)
+     - closed
    * - 44
      - A0 left no IR margin for B0, which cannot touch the grid. Macro power stays fixed while
        cell power rises by 909/870, so an A0 drop of 2.95% would read about 3.08% at B0.
@@ -484,8 +486,9 @@ open while its check fails on the latest routed block.
        worst point, at ``record[2]``, where the macro's current dominates. Both are estimates
        from a grid analysis, not sign-off. Even if the whole drop scaled with cell power, B0 would
        stay under 2.51% and 2.39%.
-     - ``signoff`` ir for A0 and for B0, side by side in the run record
-     - open: estimates only, since run 013 gave no ir figure
+     - ``signoff`` ir for A0 and for B0, side by side in the run record. Run 014's sign-off
+       reads 2.41% on VDD and 2.58% on VSS for A0.
+     - open until B0 is judged
    * - 45
      - A ring reset that falls during a ring access, after edge 3 to 6 of it, still lets response
        words of that access leave on ``ring_out_*`` (122 of 288 sweeps, resets at 8 phases after

@@ -6,6 +6,10 @@ load_design 6_0_base.odb 6_0_base.sdc
 
 set block [ord::get_db_block]
 
+# Keep the repair to the flow's cells
+# The run target sources no stage script, so the list is applied here. Without it the repair of run 014 drove 139 um of wire from an HB1xp67.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Constraints as sign-off reads them, with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
@@ -163,6 +167,18 @@ dict for {name net} $touched {
 utl::info FLW 950 "eco: $changed instances added, resized or moved; wires taken off [dict size $touched] nets"
 
 global_route -end_incremental
+
+# Rename every net that shares its name with a cell
+# The flow's clock repeaters and clock gate scan enable buffers were given their output net's name, which a Verilog netlist cannot hold (run 014).
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename "${name}_net"
+        incr renamed
+    }
+}
+utl::info FLW 958 "eco: renamed $renamed nets that shared a cell's name"
 
 # Save the repaired block with its guides, so that every routing attempt starts from it
 write_db $::env(RESULTS_DIR)/6_0_eco_repaired.odb

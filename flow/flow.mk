@@ -35,7 +35,8 @@ ECO_VARIANT_NAME ?= eco
 ECO_RESULTS = $(FLOW_WORK_HOME)/results/asap7/tso/$(ECO_VARIANT_NAME)
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 8
-ECO_CLOCK_SLEW_PS ?= 55
+# Clock drivers whose register pins read more slew than this are split. The split is left off, because on run 014 the one split it made joined a copy far out on a tree net and cost the tree 70 ps of insertion.
+ECO_CLOCK_SLEW_PS ?= 1000
 # 1 takes the wires off every signal net, so that the whole block is routed again on its guides
 ECO_REROUTE_ALL ?= 0
 # Each routing attempt that stops on DRT-1231 frees the named cells' nets for the next one

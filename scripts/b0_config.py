@@ -32,7 +32,7 @@ def main():
     text, count = re.subn(r'^design = "design.json"$', 'design = "build/b0/design.json"', text, flags=re.M)
     assert count == 1, "no design line in signoff/tso.toml"
     text = re.sub(r"^# Routed block to judge.*\n", "# Routed block to judge, the last B0 round\n", text, flags=re.M)
-    text, count = re.subn(r'^variant = "base"$', 'variant = "b0"', text, flags=re.M)
+    text, count = re.subn(r'^variant = "\w+"$', 'variant = "b0"', text, flags=re.M)
     assert count == 1, "no variant line in signoff/tso.toml"
     text, count = re.subn(r'(\[\[mode\]\]\nname = "func"\nsdc = \["constraints/tso_func.sdc"\]\n)',
                           rf'\1vars = {{ TSO_CLK_PERIOD = "{B0_PERIOD_PS}" }}\n', text)

@@ -5,9 +5,9 @@ design = "design.json"
 # About 105,000 cells after routing: every tool's time-out is tripled
 patience = 3
 
-# Routed block to judge: base (the flow's routed block, by default) or eco (the closing ECO), by -D variant=NAME
+# Routed block to judge: eco (the closing ECO, by default) or base (the flow's routed block), by -D variant=NAME
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/tso/$variant/1_2_yosys.v"

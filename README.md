@@ -10,50 +10,46 @@ database.
 
 ![Routed block](doc/tso_routed.png)
 
-The picture is the routed database of run 009 (the flow's own routing view of `6_final.odb`,
-shrunk by `scripts/routed_picture.sh`): the payload buffer banks and templates north, the
-context macros north-east, the logic south. The flow's final report of run 013 stopped before
-it drew a new one.
+The picture is the routed block after the first closing ECO of run 014 (the flow's own routing
+view of `6_final.odb`, shrunk by `scripts/routed_picture.sh`): the payload buffer banks and
+templates north, the context macros north-east, the logic south.
 
-**Status: not signed off.** The block has been taken to GDS twice (runs 009 and 013), and the
-whole `signoff` run has judged both. On run 013, with the clock tree of the project's own and a
-denser power grid, 21 checks pass, among them DRC, routing, equivalence, the RTL comparison,
-crossings, gate-level simulation, coverage, mutants and clocks. Open: setup (-62 ps) and hold
-(-2 ps) on the routed block, slew on the clock gate clones' scan enable pins, and one SRAM whose
-supply pins the grid does not reach (grid, macros, LVS and so IR drop), whose fix is in
-`flow/pdn.tcl` but has not been through the flow. The clock tree meets its skew limit and misses
-insertion by 1.2 ps and clock slew by 38 ps. The closing ECO is the step that repairs timing on
-the routed block: on run 013 it met 10 ps setup and 8 ps hold margins in its session, but its
-router stopped on a pin without an access point and the same-session retry found the block's
-wires gone, so sign-off reads the flow's block. B0 has not started.
+**Status: not signed off.** Run 014 (flow of commit ed1cc15) took the block to GDS a third time,
+and its closing ECO routed to completion for the first time. On the flow's routed block, setup
+misses by 24.6 ps at SS on 21 endpoints (run 013: 62.3 ps on 238), hold meets at FF, and the
+grid reaches every macro. On the ECO's block the whole `signoff` run passes lock, design, bench,
+coverage, mutants, gatesim, equiv, crossings, structure, size, placement, parasitics, corners,
+grid, macros, power, IR drop (2.41% on VDD, 2.58% on VSS), DRC, LVS and routing, but that ECO
+made setup worse (-237 ps) through a weak repeater that its session was free to use, so it is
+not the block to sign off. A second ECO with that fault fixed is the next step. Clock slew
+(80.6 ps against 60 ps) and 92 slew misses on logic pins remain open, and B0 has not started.
 
 ## Targets and measured results
 
-Figures come from run 013 (the flow of commit 0446377, the whole `signoff` run of its routed
-block and the project's own checks) unless a row names another run. Figures that rest on the
-typical-only SRAM views are estimates.
+Figures come from run 014: the flow's routed block of commit ed1cc15 (flow), or the block after
+its first closing ECO (ECO), with `signoff` and the project's own checks. Rows that name another
+run come from it. Figures that rest on the typical-only SRAM views are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, A0 | 909 ps at SS, 0.63 V, 100 C with OCV | setup -62.3 ps at SS (238 endpoints), hold -2.2 ps at FF (1 endpoint), extracted parasitics | run 013, `signoff` slack |
-| A0 setup margin for B0 | 40 ps | +40.0 ps after the clock tree, +30.0 ps after global route (flow estimates); not met routed | run 013 |
-| core clock, B0 | 870 ps by ECO | not started | |
+| core clock, A0 | 909 ps at SS, 0.63 V, 100 C with OCV | flow: setup -24.6 ps at SS (21 endpoints), hold met at FF; ECO: setup -237.5 ps (106 endpoints), hold -0.9 ps (2 endpoints) | run 014, `signoff` slack |
+| A0 setup margin for B0 | 40 ps | +11.0 ps after the clock tree, -42.8 ps after global route (flow estimates); not met routed | run 014 |
+| core clock, B0 | 870 ps by ECO | not started (`make b0` and `signoff/tso_b0.toml` are written, not run) | |
 | 64 KB send, 54-byte header | at most 2,200 cycles | 2,181 cycles | bench `workload` |
 | 64 KB burst, 66-byte header | at most 2,230 cycles | 2,215 cycles | bench `workload` |
-| segment turnaround | at most 10 cycles | 10 cycles worst over 235 segments | run 013, `scripts/turnaround.sh` |
-| cells | planned 87,000, at most 174,000 | 87,235 after synthesis, 98,604 placed standard cells after routing | run 013 |
+| segment turnaround | at most 10 cycles | 10 cycles worst over 235 segments | `scripts/turnaround.sh` (commit 64a622d) |
+| cells | planned 87,000, at most 174,000 | 87,235 after synthesis, 96,073 placed standard cells without physical-only cells (ECO) | run 014 |
 | starting utilization | 54% | 54.48% | run 013, `scripts/check_floorplan.tcl` |
-| outline | about 2:1, long side east-west | die 335.731 x 169.866 um, core 331.668 x 165.510 um | run 008 |
+| outline | at most 57,030 um2, about 2:1 | die 335.731 x 169.866 um (57,030 um2), core 331.668 x 165.510 um | run 008 |
 | pins | desc and payload west, MAC east, ring south, clock southwest | as planned | run 013, `scripts/check_floorplan.tcl` |
-| routing | no overflow, clean detailed route | no global-route overflow, 0 violations after detailed route, 1,056,500 um of wire | run 013 |
-| clock tree insertion delay, skew | at most 350 ps, 80 ps | 351.2 ps, 63.0 ps at SS; clock slew 98.1 ps against 60 ps (routed SPEF) | run 013, `scripts/clock_tree.sh` |
-| SLVT share | at most 28% (24% for A0) | 12.77% | run 013, `scripts/vt_share.tcl` |
-| static IR drop | at most 3% per rail | no figure in run 013 (one SRAM cut off from the grid); 8.86% in run 009 with the older grid | run 013, `signoff` ir |
-| power | | 234.1 mW at SS with the macro powers of the limits | run 013, `signoff` power |
+| routing | no overflow, clean detailed route | no global-route overflow, 0 violations after detailed route (flow and ECO), 1,085,914 um of wire (flow) | run 014 |
+| clock tree insertion delay, skew | at most 350 ps, 80 ps | flow: 347.1 ps, 58.5 ps at SS; clock slew 80.6 ps against 60 ps (routed SPEF) | run 014, `scripts/clock_tree.sh` |
+| SLVT share | at most 28% (24% for A0) | 14.36% (ECO) | run 014, `scripts/vt_share.tcl` |
+| static IR drop | at most 3% per rail | 2.41% VDD, 2.58% VSS (ECO; same grid as the flow's block) | run 014, `signoff` ir |
 | scan shift | every chain | all 8 chains pass (13,542 flops) | run 013, `scripts/scan_shift.py` |
 | four-state reset | no control output unknown | passes | run 013, `scripts/four_state.sh` |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | run 013, `signoff` coverage |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run 013, `signoff` mutants |
+| coverage | 90% of lines and branches | passes | run 014, `signoff` coverage |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (with `ipv4_fields`) | mutant run of commit 1a3eff9 |
 
 ## RTL freeze
 
@@ -67,40 +63,40 @@ stated in the specification and the integration notes.
 Closed: the specification and its review table, the reference model and its cases, the full-size
 RTL (frozen), the testbench (thirteen runs, all pass), coverage and mutants, the constraints for
 `func` and `shift`, the floorplan, pin and scan scripts, placement, the clock trunk and the
-project's own H-tree, global and detailed routing with no overflow and no violation, GDS, the
-hand-off views, and the project's own checks. In run 013 these `signoff` checks pass: lock,
-design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, structure, size, placement,
-parasitics, corners, routing, drc, power, sdc, constrained, exceptions and goals; clocks passes
-on its own figures (its one failure was a pending row, now removed). Antenna is not applicable,
-since the kit has no antenna rules. `runs/signoff.csv` holds run 013's figures (written with
+project's own H-tree with its insertion delay and skew, the power grid with every macro on it and
+IR drop under 3%, global and detailed routing with no overflow and no violation, a closing ECO
+that routes to completion, GDS, DRC, LVS, the hand-off views, and the project's own checks except
+those listed below. Antenna is not applicable, since the kit has no antenna rules.
+`runs/signoff.csv` holds the figures of the sign-off run on run 014's first ECO (written with
 `--record`).
 
 Open (each stands in `signoff/pending` with its figure):
-- Timing on the routed block: setup -62.3 ps at SS on 238 endpoints, hold -2.2 ps at FF on one.
-  The worst path loses 91 ps to clock skew between two tree arms. The closing ECO
-  (`make eco`) met 10 ps and 8 ps margins in its session, but its detailed route has not yet
-  completed (runs 011 and 013): a router that stops on DRT-1231 has already taken the wires out,
-  so the retry must start from a saved database in a new session.
-- Electrical: up to 151 clock gate clone `SE` pins reach 526 ps of slew against 320 ps. The
-  repair after the tree buffered 20 scan enable nets but not these.
-- Grid, macros and LVS: the supply pins of the record SRAM `record[2]` are cut off, because the
-  macro grid's M5 straps over it cross no M6 strap. `flow/pdn.tcl` now adds M6 straps to the
-  macro grid, which connects every macro in a grid-only run; the flow has not run with it.
-- IR drop: no figure while a macro is cut off. Run 009 gave 8.86% against 3% with the older grid.
-  The new grid (M7 pairs every 5.4 um, M5 pairs every 1.08 um over the macros) needs the chip's
-  M8 straps every 27 um, as the specification and the integration notes state.
-- The clock tree: 351.2 ps of insertion at SS against 350 ps and 98.1 ps of clock slew on two
-  tree arms against 60 ps; skew (63.0 ps) passes. Three attempts are recorded: the flow's tree
-  builder (run 009), its settings (run 010) and the project's own H-tree (runs 012 and 013).
-- The A0 setup margin of 40 ps for B0 is not met on the routed block, and the B0 ECO rounds have
-  not started.
+- Setup on the routed block: -24.6 ps at SS on 21 endpoints of the flow's block. The first closing
+  ECO met 10 ps setup and 8 ps hold margins in its session and routed clean in its second attempt,
+  but its repair used an `HB1xp67` as a wire repeater on 139 um of wire and did not see the new
+  nets' wires, so sign-off read -237.5 ps on its block. `flow/eco.tcl` now applies the list of
+  cells not to use and the clock driver split is off; the second ECO was started at the end of
+  the session and is not judged here.
+- Electrical: 92 logic pins over the 320 ps slew limit on the flow's block (21 on the ECO's). The
+  clock gate clones' scan enable pins now pass.
+- The clock tree's slew: 80.6 ps at SS against 60 ps, at tap buffers at the ends of unrepeated
+  third-level arms. Four attempts are recorded: the flow's tree builder (run 009), its settings
+  (run 010), the project's own H-tree (runs 012 and 013) and its repeated arms (run 014).
+- The flow's block and the tree hook give the clock repeaters and the clock gates' scan enable
+  buffers the names of their output nets, which a Verilog netlist cannot hold, so power, IR drop
+  and LVS cannot read the flow's own block. The closing ECO renames the nets; the hooks
+  (`flow/cts_tree.tcl`, `flow/cts_repair.tcl`) must be fixed at the next full pass.
+- The A0 setup margin of 40 ps for B0 is not met on the routed block, and the B0 ECO round has
+  not run.
+- A ring reset during a ring access can let response words of that access leave after
+  `ring_rst_n` falls (`scripts/ring_reset_window.sh`, 122 of 288 sweeps), against the
+  interface's rule. The RTL is frozen, and the fix, in the RTL or in the interface, is open.
 - Header-only GSO segments leave up to 14 cycles after the header's last beat; they have no
   payload beat, so the turnaround bound does not apply to them.
 - Of the four mutants that survived in run 013, the bench run `ipv4_fields` kills one and
   `make proofs` proves one equivalent. The third differs from the RTL only in a response loaded
-  during a ring reset, which shows that the RTL can answer an access cut by a ring reset, against
-  the interface's rule (review row 29). The fourth (the `pend_empty` guard on plain frames) has
-  neither a killing test nor a proof.
+  during a ring reset, the fault above. The fourth (the `pend_empty` guard on plain frames) has
+  neither a killing test nor a proof (`make prove-pend-empty` is undecided).
 
 ## Using the repository
 
