@@ -205,6 +205,28 @@ ECO improves on it, the flow's block is the one that ``make signoff`` judges
 (``SIGNOFF_VARIANT=base``), although its own netlist cannot be read for power, IR drop and LVS
 because of the clash of names above.
 
+Second closing ECO
+------------------
+
+With the list of cells not to use applied and the clock driver split turned off (commit
+9ff4bc3), ``make eco`` was run again on the same flow's block. The repair met the same margins
+(45 cells resized, 568 hold buffers, 608 instances changed, wires taken off 1,222 nets). The
+first routing attempt stopped on the same two scan enable pins, and the second routed clean
+(2,312, 238, 186, 21, 3 and 0 violations). ``signoff --only slack,electrical`` on its block:
+
+::
+
+    fail setup/func/SS: -0.012419 ns, u_pack/rot_q[148]$_DFFE_PP_/QN to
+         u_parser/u_fields_gate/u_icg_clone_2/ENA; 13 of 30791 endpoints miss, by 0.09986 ns in all
+    fail hold/func/FF: -0.00091 ns, u_parser/rec_k2[15]$_SDFF_PN0_/QN to
+         u_segmenter/record[2].u_sram/u_macro/wd_in[20]; 3 of 30783 endpoints miss
+    fail slew/func/SS: 5 pins over; worst place21251/A 0.3607 ns
+
+This is the best routed block so far. The repair still does not see the wires of the nets that
+it creates, which is the likely reason why 12 ps of setup and 0.9 ps of hold remain where the
+session reported 10 ps and 8 ps margins. The rest of the sign-off, the clock tree check and the
+own checks were not run on this block before the session ended.
+
 Figures
 -------
 
@@ -215,42 +237,52 @@ Figures
      - Run 013
      - Run 014, flow
      - Run 014, first ECO
+     - Run 014, second ECO
    * - Setup at SS (ps), endpoints
      - -62.3, 238
      - -24.6, 21
      - -237.4, 106
+     - -12.4, 13
    * - Hold at FF (ps)
      - -2.2
      - met
+     - -0.9
      - -0.9
    * - Slew misses at SS
      - 96 to 151 clone SE pins
      - 92 logic pins
      - 21 pins
+     - 5 pins
    * - Hold buffers, tree and global route
      - 8,251 and 728
      - 2,654 and 517
+     -
      -
    * - Detailed route
      - 2 h 20 min, 38.1 GB
      - 1 h 50 min, 39.0 GB
      - 47 min (second attempt)
+     - second attempt
    * - Clock insertion, skew, slew at SS (ps)
      - 351.2, 63.0, 98.1
      - 347.1, 58.5, 80.6
      - 420.6, 94.9, 128.9
+     - not run
    * - IR drop VDD, VSS
      - none
      - unreadable
      - 2.41%, 2.58%
+     - not run
    * - Power at SS
      - 234.1 mW
      - unreadable
      - 235.6 mW
+     - not run
    * - Wire length
      - 1,056,500 um
      - 1,085,914 um
      - 1,086,792 um
+     - not read
 
 Not run on this block: the scan shift simulation and the four-state run (the RTL and the scan
 chains are unchanged since run 013), and the hand-off views. The flow's block was not run through

@@ -14,3 +14,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 013-second-full-pass,2026-12-25,0446377,signoff,-62.3,-3348,-2.2,0 gcells,0 (detailed route),13655,98604,own H-tree; denser grid; record[2] supply cut off (grid; macros; lvs); clock tree 351.2/63.0/98.1 ps at SS routed; closing ECO met 10/8 ps margins in session but its route stopped on DRT-1231
 014-third-full-pass,2026-12-25,ed1cc15,signoff (flow block),-24.6,-240,met,0 gcells,0 (detailed route),,,fitted wire RC; repeated tree arms; record SRAM grid; hold margin 6 ps (2654+517 hold buffers); clock tree 347.1/58.5/80.6 ps at SS routed; power and IR unreadable (buffers named after their nets)
 014-third-full-pass,2026-12-25,ed1cc15,signoff (first closing ECO),-237.4,,-0.9,0 gcells,0 (detailed route),13623,96073,ECO routed in its second attempt after DRT-1231; IR 2.41% VDD 2.58% VSS; HB1xp67 wire repeater on 139 um; clock tree 420.6/94.9/128.9 ps at SS
+014-third-full-pass,2026-12-25,9ff4bc3,signoff slack and electrical (second closing ECO),-12.4,-100,-0.9,0 gcells,0 (detailed route),,,cells not to use applied and clock split off; routed in its second attempt after DRT-1231 on the same two pins; 5 slew misses

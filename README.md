@@ -15,14 +15,13 @@ view of `6_final.odb`, shrunk by `scripts/routed_picture.sh`): the payload buffe
 templates north, the context macros north-east, the logic south.
 
 **Status: not signed off.** Run 014 (flow of commit ed1cc15) took the block to GDS a third time,
-and its closing ECO routed to completion for the first time. On the flow's routed block, setup
-misses by 24.6 ps at SS on 21 endpoints (run 013: 62.3 ps on 238), hold meets at FF, and the
-grid reaches every macro. On the ECO's block the whole `signoff` run passes lock, design, bench,
-coverage, mutants, gatesim, equiv, crossings, structure, size, placement, parasitics, corners,
-grid, macros, power, IR drop (2.41% on VDD, 2.58% on VSS), DRC, LVS and routing, but that ECO
-made setup worse (-237 ps) through a weak repeater that its session was free to use, so it is
-not the block to sign off. A second ECO with that fault fixed is the next step. Clock slew
-(80.6 ps against 60 ps) and 92 slew misses on logic pins remain open, and B0 has not started.
+and the closing ECO now routes to completion. The best block is the second closing ECO (commit
+9ff4bc3): setup misses by 12.4 ps at SS on 13 endpoints, hold by 0.9 ps at FF on 3, and 5 pins
+miss the slew limit. The whole `signoff` run on the first ECO's block (same grid and nearly the
+same wires) passes lock, design, bench, coverage, mutants, gatesim, equiv, rtl, crossings,
+structure, size, placement, parasitics, corners, grid, macros, power, IR drop (2.41% on VDD, 2.58%
+on VSS), DRC, LVS, routing, clocks, sdc, constrained and goals. The clock tree meets insertion
+(347.1 ps) and skew (58.5 ps) and misses clock slew (80.6 ps against 60 ps). B0 has not started.
 
 ## Targets and measured results
 
@@ -32,7 +31,7 @@ run come from it. Figures that rest on the typical-only SRAM views are estimates
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, A0 | 909 ps at SS, 0.63 V, 100 C with OCV | flow: setup -24.6 ps at SS (21 endpoints), hold met at FF; ECO: setup -237.5 ps (106 endpoints), hold -0.9 ps (2 endpoints) | run 014, `signoff` slack |
+| core clock, A0 | 909 ps at SS, 0.63 V, 100 C with OCV | second ECO: setup -12.4 ps at SS (13 endpoints), hold -0.9 ps at FF (3 endpoints); flow: setup -24.6 ps (21 endpoints), hold met | run 014, `signoff` slack |
 | A0 setup margin for B0 | 40 ps | +11.0 ps after the clock tree, -42.8 ps after global route (flow estimates); not met routed | run 014 |
 | core clock, B0 | 870 ps by ECO | not started (`make b0` and `signoff/tso_b0.toml` are written, not run) | |
 | 64 KB send, 54-byte header | at most 2,200 cycles | 2,181 cycles | bench `workload` |
@@ -71,13 +70,11 @@ those listed below. Antenna is not applicable, since the kit has no antenna rule
 `--record`).
 
 Open (each stands in `signoff/pending` with its figure):
-- Setup on the routed block: -24.6 ps at SS on 21 endpoints of the flow's block. The first closing
-  ECO met 10 ps setup and 8 ps hold margins in its session and routed clean in its second attempt,
-  but its repair used an `HB1xp67` as a wire repeater on 139 um of wire and did not see the new
-  nets' wires, so sign-off read -237.5 ps on its block. `flow/eco.tcl` now applies the list of
-  cells not to use and the clock driver split is off; the second ECO was started at the end of
-  the session and is not judged here.
-- Electrical: 92 logic pins over the 320 ps slew limit on the flow's block (21 on the ECO's). The
+- Timing on the routed block: the second closing ECO's block misses setup by 12.4 ps at SS on 13
+  endpoints and hold by 0.9 ps at FF on 3. The ECO's repair does not see the wires of the nets
+  that it creates, which is the likely reason why its 10 ps and 8 ps margins did not hold. The
+  first ECO, whose session was free to use an `HB1xp67` as a wire repeater, read -237.5 ps.
+- Electrical: 5 pins over the 320 ps slew limit on the second ECO's block (92 on the flow's). The
   clock gate clones' scan enable pins now pass.
 - The clock tree's slew: 80.6 ps at SS against 60 ps, at tap buffers at the ends of unrepeated
   third-level arms. Four attempts are recorded: the flow's tree builder (run 009), its settings
