@@ -29,10 +29,10 @@ ci:
 	@echo "CI step: floorplan and scan targets"
 	$(MAKE) check-floorplan
 
-# Database that sign-off reads: eco, the closing ECO on the flow's routed block, or base, the flow's block
+# Database that sign-off reads: eco2, the second closing ECO round, eco, the first, or base, the flow's block
 # The flow's block names some buffers after their output nets, which its netlist cannot hold, and the closing ECO renames those nets (run 014).
-SIGNOFF_VARIANT ?= eco
-SIGNOFF_STAGE = $(if $(filter base,$(SIGNOFF_VARIANT)),final,eco)
+SIGNOFF_VARIANT ?= eco2
+SIGNOFF_STAGE = $(if $(filter base,$(SIGNOFF_VARIANT)),final,$(SIGNOFF_VARIANT))
 SIGNOFF_RESULTS = $(FLOW_WORK_HOME)/results/asap7/tso/$(SIGNOFF_VARIANT)
 
 # Full rebuild and sign-off

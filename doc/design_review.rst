@@ -16,7 +16,10 @@ the first full pass. Rows 38 to 44 come from a review of the changes made for th
 full pass: repeaters on the long H-tree arms, buffers on the clock gate clones' scan enable, the
 hold margin of 6 ps, the wire RC fitted to extraction, and the record SRAMs' own grid with three
 more M7 pairs. Row 45 is a fault in the RTL, found by a formal probe of a surviving mutant and
-shown by a bench run that sweeps a ring reset over a ring access.
+shown by a bench run that sweeps a ring reset over a ring access. Row 46 is a fault in the flow's
+naming that hid most of the routed tree's insertion delay from the timer, found by reading the
+same wires before and after the closing ECO renamed the nets. Rows 47 to 50 are findings 14, 15,
+17 and 18 of the plan's review of the closure and B0 plan; its finding 16 is row 44.
 
 Every bench run passes on the current RTL: ``workload``, ``headers``, ``plain``, ``random``
 (``+seed=1`` and ``+seed=2``), ``errors``, ``turnaround``, ``reset_core``, ``reset_ring``,
@@ -415,9 +418,11 @@ open while its check fails on the latest routed block.
      - None yet. The upper levels need less delay, and the depth-2 arms need a fix for slew as
        well. One option is to move each arm's buffer toward its loads instead of adding a stage.
      - ``scripts/clock_tree.sh`` (insertion and slew at every tree pin, routed, at every corner).
-       Routed in run 014 the repeaters cost no insertion (347.1 ps at SS against 351.2 ps in
-       run 013), and the worst slew, 80.6 ps, is at the tap buffers of the unrepeated third level.
-     - open: slew
+       Run 014's flow block read 347.1 ps at SS, but that figure lacks the wires of every
+       repeater net (row 46). Read from the closing ECO's block, whose nets are renamed, the
+       routed tree has 418.4 ps of insertion, 92.7 ps of skew and 128.8 ps of slew at SS, and two
+       of the four repeater nets are routed at 2.0 and 2.1 times their bounding box.
+     - open: insertion, skew and slew
    * - 40
      - The flow's hold margin falls from 15 to 6 ps, which is meant to cover flat timing at the
        chip, where hold inside a block reads 4 to 6 ps worse. The margin applies only to the
@@ -503,3 +508,57 @@ open while its check fails on the latest routed block.
      - ``scripts/ring_reset_window.sh`` (bench run ``ring_reset_window``), the strict task of
        ``scripts/prove_ring_error.sh``
      - open
+   * - 46
+     - The tree hook names each arm repeater's output net after the repeater, and the clock gate
+       scan enable buffers likewise. OpenSTA's SPEF reader then takes the net's internal nodes
+       for pins of the cell of the same name and drops them with a warning (STA-1652, 1,000
+       warnings on run 014's flow block), so the net is timed without its wire. The own clock
+       tree check read 347.1 ps of insertion and 58.5 ps of skew at SS on that block, and passed
+       both. The same wires, read after the closing ECO renamed the nets, give 418.4 ps and
+       92.7 ps. The flow's repair after routing and the first closing round read the same
+       SPEF, so they worked on a clock that was about 70 ps early at the latest sinks.
+     - High
+     - ``scripts/clock_tree.sh`` fails a session in which the SPEF reader warns (seen to fail on
+       run 014's flow block, 1,000 warnings), and the closing rounds rename every net that shares
+       a cell's name before the block is written. The tree hook and the scan enable buffering
+       still give the names; they are to be fixed with the tree at the next full pass.
+     - ``scripts/clock_tree.sh`` on the flow's block and on each closing round's block
+     - open: the tree misses insertion, skew and slew
+   * - 47
+     - B0's setup uncertainty would fall below the locked value: the functional SDC derives 3%
+       of the period, 26.1 ps at 870 ps, against the least value of 27.3 ps (plan review,
+       finding 14).
+     - High
+     - B0's func mode reads ``eco/tso_b0_func.sdc`` after the A0 constraints, which sets 27.3 ps
+       again, and the B0 round's repair reads the same pair through ``eco/tso_b0_flow.sdc``.
+     - ``signoff`` sdc and constrained on ``tso_b0`` (``make signoff-b0``)
+     - open until B0 is signed off
+   * - 48
+     - B0's power and IR drop would be judged at A0's clock or with the wrong feeds (plan
+       review, finding 15).
+     - High
+     - ``signoff/tso_b0.toml`` is generated from the A0 configuration by
+       ``scripts/b0_config.py`` with its own design file at 870 ps, so the bench, the power
+       figure and the IR drop are taken at B0's clock, and it carries A0's ``[power]`` table
+       (SS corner, the 448 and 455 M8 feed points), macros and other entries.
+     - ``signoff`` power and ir on ``tso_b0`` (``make signoff-b0``), beside A0's in the run record
+     - open until B0 is signed off
+   * - 49
+     - The 4% instance budget of the B0 rounds was not defined, and fill, decap and tap cells,
+       which every round removes and places again, would swamp it (plan review, finding 17).
+     - Medium
+     - ``scripts/b0_changes.py`` counts the logic instances (a signal pin, as
+       ``scripts/vt_share.tcl`` sorts them) that the rounds add, remove, resize, re-threshold or
+       move, each once, against the A0 block's logic instances, and fails over 4%. It also
+       compares the macros' origins and orientations and the clock root (the ``clk`` pin and the
+       trunk up to its tap) between A0 and the last round. It was seen to fail on a placed
+       database against a routed one (44.49% changed, no trunk).
+     - ``scripts/b0_changes.py`` in ``make signoff-b0``
+     - open until B0 is signed off
+   * - 50
+     - Only the last ECO round would be proved and signed off (plan review, finding 18).
+     - Medium
+     - B0 is a single round, so the round that ``signoff/tso_b0.toml`` proves equivalent to the
+       A0 netlist and judges at 870 ps is every round.
+     - ``signoff`` equiv and frozen on ``tso_b0`` (``make signoff-b0``)
+     - open until B0 is signed off

@@ -1017,31 +1017,51 @@ Threshold voltages and the B0 margin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Cells are LVT, with SLVT on at most 28% of cells. A0 stays at or under 24% SLVT, and its flow
-repairs to a setup margin of 40 ps. B0's period is 39 ps shorter and its setup uncertainty
-1.2 ps smaller, so a path with 40 ps of slack at A0 still meets B0. B0's rounds then fit in 4% of
-instances (about 3,650 of the 91,343 cells placed) and under the same SLVT cap.
+repairs to a setup margin of 40 ps. B0's period is 39 ps shorter and its setup uncertainty stays
+at 27.3 ps (see B0 timing ECO), so a path with 39 ps of slack at A0 still meets B0. B0's rounds
+then fit in 4% of the A0 block's logic instances (the cells with a signal pin; fill, decap and tap
+cells, which every round removes and places again, are neither counted nor in the base), which
+is 3,844 of the 96,092 logic instances of the first closing ECO's block, and under the same SLVT
+cap.
 
 B0 timing ECO
 -------------
 
 B0 is the level ``tso_b0``, with its own sign-off configuration, a ``[frozen]`` table and its own
 targets. Each ECO round is a script on the routed A0 database that sizes, re-thresholds, buffers or
-moves standard cells. The rounds together touch at most 4% of instances, and each round is proved
-equivalent to A0 and signed off again at 870 ps with the same limits.
+moves standard cells. The rounds together touch at most 4% of the A0 block's logic instances, each
+counted once whether it was added, removed, resized, re-thresholded or moved (``scripts/b0_changes.py``,
+which also holds the macros' origins and orientations and the clock root, the ``clk`` pin and the
+trunk up to its tap, to A0). B0 is a single round (``make b0``), so the round that sign-off proves
+equivalent to A0 and signs off at 870 ps is the only one.
+
+B0's functional mode reads the A0 functional constraints at 870 ps (``TSO_CLK_PERIOD``) and then
+``eco/tso_b0_func.sdc``, which sets the core clock's setup uncertainty back to 27.3 ps: the A0
+constraints derive 3% of the period, 26.1 ps at 870 ps, below the least value of 27.3 ps. The
+round's repair reads the same pair (``eco/tso_b0_flow.sdc``). The port budgets are fractions of the
+period and scale with it: the external delays of the descriptor inputs, the payload stream and
+the MAC stream are 35%, 40% and 50% of the period, 304.5, 348 and 435 ps at 870 ps, which leaves
+the block 566, 522 and 435 ps of each cycle. B0's sign-off has its own design file at 870 ps,
+so that the bench, the power figure and the IR drop are taken at B0's clock, with A0's SS power
+corner and M8 feed points.
 
 Closing ECO
 -----------
 
-The routed block of the flow is closed by a scripted ECO stage on its database (``make eco``,
-``flow/eco.tcl``), which the sign-off then reads. With the extracted parasitics at both corners it
+The routed block of the flow is closed by two scripted ECO rounds on its database (``make eco``
+and ``make eco2``, ``flow/eco.tcl`` and ``flow/eco_route.tcl``), the second on the first one's
+routed block, which the sign-off then reads. With the extracted parasitics at both corners a round
 buffers the scan enable branch nets (the functional SDC holds ``scan_en`` at 0, so the flow's
-repairs skip them), splits each clock gate clone or leaf buffer whose register clock pins are
-over 55 ps of slew at either corner into two halves by position, repairs setup to a 10 ps margin
-and hold to 8 ps, legalizes only the new and resized cells, and routes the changed nets again.
-Where the router finds a pin without an access point, the stage stops and names the pin,
-because the router has by then taken the block's wires out of the database. It is part of A0,
-not one of the B0 rounds. Its route has not yet completed on a routed block (runs 011 and 013),
-so ``make signoff`` reads the flow's routed block unless ``SIGNOFF_VARIANT=eco`` is given.
+repairs skip them), repairs setup (10 ps of margin in the first round, 20 ps in the second) and
+hold (8 ps, then 10 ps), legalizes only the new and resized cells, writes the repaired block, and
+routes the changed nets again in a step of its own. Where the router finds a pin without an access
+point (DRT-1231), the attempt records the nets of the named pins' cells and stops, and the next
+attempt starts again from the repaired block with those nets freed as well. The repair sees the
+nets that it creates without wires (wire load models), so the second round repairs against the
+first round's extraction, in which they have their routed parasitics. Both rounds are part of A0,
+not B0 rounds. A round also renames each net that shares its name with a cell, which the flow's
+clock repeaters and scan enable buffers do and which neither a Verilog netlist nor OpenSTA's SPEF
+reader can hold.
 
 Sign-off and own checks
 -----------------------

@@ -44,6 +44,8 @@ ECO_ROUTE_ATTEMPTS ?= 4
 # A round for another period sets TSO_CLK_PERIOD (ps), which the SDC reads, and may name the repair's move sequence
 TSO_CLK_PERIOD ?=
 ECO_SETUP_SEQUENCE ?=
+# Further files whose content a round depends on, such as its own constraints
+ECO_INPUTS ?=
 ECO_LOGS = $(FLOW_WORK_HOME)/logs/asap7/tso/$(ECO_VARIANT_NAME)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) \
@@ -57,7 +59,7 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	ECO_SETUP_SEQUENCE='$(ECO_SETUP_SEQUENCE)' \
 	$(if $(TSO_CLK_PERIOD),TSO_CLK_PERIOD=$(TSO_CLK_PERIOD))
 
-.PHONY: synth floorplan place cts route final eco eco-round check-floorplan flow-hooks
+.PHONY: synth floorplan place cts route final eco eco2 eco-round check-floorplan flow-hooks
 
 # Drop each stage result whose hook has changed in content since the stage last ran, so that make redoes that stage and every later one
 # Contents are compared rather than dates, because a fresh checkout dates every file anew.
@@ -97,10 +99,18 @@ final: flow-hooks
 eco: final
 	@$(MAKE) --no-print-directory eco-round ECO_SOURCE_RESULTS=$(FLOW_RESULTS)
 
+# Second closing round on the first round's routed block
+# The repair of a round sees the nets that it changes without wires (EST-0027: wire load models), so the first round left a BUFx2 driving 36 fF and missed setup by 12.4 ps (run 014). The second round reads the first round's extraction, in which those nets have their routed parasitics, and repairs to wider margins for the few nets that it changes itself.
+ECO2_SETUP_MARGIN ?= 20
+ECO2_HOLD_MARGIN ?= 10
+eco2: eco
+	@$(MAKE) --no-print-directory eco-round ECO_SOURCE_RESULTS=$(ECO_RESULTS) ECO_VARIANT_NAME=eco2 \
+	    ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO2_HOLD_MARGIN)
+
 # One ECO round from a routed database, redone when that database, the ECO scripts or the settings change in content
 eco-round:
 	@mkdir -p $(ECO_RESULTS)
-	@sum=$$( (cat $(FLOW_HOOK_DIR)eco.tcl $(FLOW_HOOK_DIR)eco_route.tcl $(ECO_SOURCE_RESULTS)/6_final.odb; echo $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_REROUTE_ALL) $(TSO_CLK_PERIOD) $(ECO_SETUP_SEQUENCE)) | md5sum | cut -d' ' -f1); \
+	@sum=$$( (cat $(FLOW_HOOK_DIR)eco.tcl $(FLOW_HOOK_DIR)eco_route.tcl $(ECO_SOURCE_RESULTS)/6_final.odb $(ECO_INPUTS); echo $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_REROUTE_ALL) $(TSO_CLK_PERIOD) $(ECO_SETUP_SEQUENCE)) | md5sum | cut -d' ' -f1); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco.md5 2>/dev/null)" = "$$sum" ]; then \
 	    echo "eco: $(ECO_VARIANT_NAME) up to date"; \
 	else \
@@ -120,6 +130,7 @@ eco-round:
 	    done && \
 	    test -f $(ECO_RESULTS)/6_1_fill.odb && \
 	    $(ORFS_ECO) do-6_report do-gds && \
+	    cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
 	    echo $$sum > $(ECO_RESULTS)/eco.md5; \
 	fi
 	@test -f $(ECO_RESULTS)/eco.md5

@@ -11,7 +11,7 @@ B0_PERIOD_PS = 870
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--start", default="build/flow/results/asap7/tso/eco/6_final.odb")
+    parser.add_argument("--start", default="build/flow/results/asap7/tso/eco2/6_final.odb")
     args = parser.parse_args()
 
     # Write the design file with the B0 period, which the bench and the power check read
@@ -34,8 +34,10 @@ def main():
     text = re.sub(r"^# Routed block to judge.*\n", "# Routed block to judge, the last B0 round\n", text, flags=re.M)
     text, count = re.subn(r'^variant = "\w+"$', 'variant = "b0"', text, flags=re.M)
     assert count == 1, "no variant line in signoff/tso.toml"
-    text, count = re.subn(r'(\[\[mode\]\]\nname = "func"\nsdc = \["constraints/tso_func.sdc"\]\n)',
-                          rf'\1vars = {{ TSO_CLK_PERIOD = "{B0_PERIOD_PS}" }}\n', text)
+    # The func mode reads the A0 constraints at the B0 period and then the B0 setup uncertainty
+    text, count = re.subn(r'\[\[mode\]\]\nname = "func"\nsdc = \["constraints/tso_func.sdc"\]\n',
+                          '[[mode]]\nname = "func"\nsdc = ["constraints/tso_func.sdc", "eco/tso_b0_func.sdc"]\n'
+                          f'vars = {{ TSO_CLK_PERIOD = "{B0_PERIOD_PS}" }}\n', text)
     assert count == 1, "no func mode in signoff/tso.toml"
 
     frozen = f'''

@@ -77,6 +77,14 @@ for corner in $corners; do
             echo "CLOCK_TREE FAIL $corner $mode: session timed out after $seconds s"
         fi
 
+        # Fail a session whose SPEF the timer could not read in full
+        # A net that shares its name with a cell loses its parasitics in OpenSTA's SPEF reader with only a warning (STA-1652), which made the flow's routed block of run 014 read 71 ps less insertion than it has.
+        spef_warnings=$(grep -cE '^\[WARNING STA-[0-9]+\] .*\.spef line ' "$log")
+        if [ "$spef_warnings" -gt 0 ]; then
+            echo "CLOCK_TREE FAIL $corner $mode: $spef_warnings warnings from the SPEF reader, first: $(grep -m 1 -E '^\[WARNING STA-[0-9]+\] .*\.spef line ' "$log")"
+            status=1
+        fi
+
         # Count a session as passed only with a pass line and exit status 0
         if [ $status -ne 0 ] || ! grep -q "^CLOCK_TREE $corner $mode PASS$" "$log"; then
             failed=$((failed + 1))

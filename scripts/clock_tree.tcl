@@ -332,8 +332,12 @@ if {[info exists ::env(CLOCK_TREE_DUMP)] && $::env(CLOCK_TREE_DUMP) ne ""} {
 # Measure slew at every tree and sink pin, per clock
 set slews [dict create]
 set slew_pins [dict create]
+set over_slew {}
 foreach pin [concat $tree_pins $register_sinks] {
     set slew [get_property $pin slew_max]
+    if {$slew > $limit(slew)} {
+        lappend over_slew [list $slew $pin]
+    }
     foreach clock [get_property $pin clocks] {
         set name [get_name $clock]
         if {![dict exists $slews $name] || $slew > [lindex [dict get $slews $name] 0]} {
@@ -399,6 +403,37 @@ foreach clock {clk ring_clk} {
             puts "CLOCK_TREE FAIL $label $clock $figure [format %.1f $value] ps over $limit($figure) ps"
             incr failures
         }
+    }
+}
+# Name the drivers of the pins over the slew limit, worst first, so that a repair knows which arms to mend
+if {[llength $over_slew]} {
+    set drivers [dict create]
+    foreach entry [lsort -real -decreasing -index 0 $over_slew] {
+        lassign $entry slew pin
+        set driver "-"
+        set fanout 0
+        set net [$pin net]
+        if {$net ne "NULL"} {
+            set fanout [expr {[llength [get_pins -of_objects $net]] - 1}]
+            set pins [$net pin_iterator]
+            while {[$pins has_next]} {
+                set other [$pins next]
+                if {[$other is_driver] && ![$other is_top_level_port]} {
+                    set driver "[get_full_name [$other instance]] [[[$other instance] liberty_cell] name]"
+                }
+            }
+            $pins finish
+        }
+        dict lappend drivers $driver [list $slew [get_full_name $pin] $fanout]
+    }
+    say "[llength $over_slew] clock pins over $limit(slew) ps of slew, on [dict size $drivers] nets"
+    set shown 0
+    dict for {driver entries} $drivers {
+        if {[incr shown] > 40} {
+            break
+        }
+        lassign [lindex $entries 0] slew name fanout
+        puts "    over slew [format %6.1f $slew] ps  $name, driven by $driver, fanout $fanout, [llength $entries] pins over"
     }
 }
 say "limits: insertion $limit(insertion) ps, skew $limit(skew) ps, slew $limit(slew) ps; parasitics $parasitics"

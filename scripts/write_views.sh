@@ -74,6 +74,11 @@ for corner in SS TT FF; do
     session liberty_$corner VIEWS_STEP=liberty VIEWS_CORNER=$corner
 done
 
+# Read each Liberty view back and compare its ports' slack with the flat timing of its session
+for corner in SS TT FF; do
+    session compare_$corner VIEWS_STEP=compare VIEWS_CORNER=$corner
+done
+
 # Copy the flow's GDS
 if [ $placed = 0 ]; then
     if [ -f "$gds" ]; then

@@ -89,6 +89,20 @@ proc read_parasitics {} {
     }
 }
 
+# Write each port's worst setup and hold slack in the session's timing, for the comparison of a view with flat timing
+proc write_port_slacks {path} {
+    set handle [open $path w]
+    set count 0
+    foreach port [lsort [get_full_name [get_ports *]]] {
+        set pin [get_ports $port]
+        set direction [get_property $pin direction]
+        puts $handle [join [list $port $direction [get_property $pin slack_max] [get_property $pin slack_min]] "\t"]
+        incr count
+    }
+    close $handle
+    note "port slacks of $count ports written to [file tail $path]"
+}
+
 # Tell the SDC whether the clock tree is built
 # Before the tree, every clock sink hangs on the clock port's own net.
 proc set_tree_state {} {
@@ -114,7 +128,10 @@ note "step $step on $database"
 if {![file exists $database]} {
     fail "no database $database"
 }
-read_db $database
+# The comparison session reads the written views only
+if {$step ne "compare"} {
+    read_db $database
+}
 file mkdir $out_dir
 
 switch $step {
@@ -195,10 +212,123 @@ switch $step {
         rename views_set_driving_cell set_driving_cell
         note "func SDC read, $::views_drivers set_driving_cell left out"
 
-        # Write the timing view
+        # Record flat timing at the ports, then write the timing view
+        sta::worst_slack_cmd max
+        write_port_slacks $out_dir/logs/ports_flat_$corner.tsv
         write_timing_model -library_name $name -cell_name $top $out_dir/$name.lib
         add_title $out_dir/$name.lib "/* $corner corner, func mode," " */"
         note "wrote $name.lib"
+    }
+    compare {
+        # Time the block as its Liberty view inside a wrapper with the same ports and constraints, and compare each port's slack with flat timing
+        set corner $::env(VIEWS_CORNER)
+        set name ${top}_[string tolower $corner]
+        foreach path [list $out_dir/$name.lib $out_dir/$top.v $out_dir/logs/ports_flat_$corner.tsv] {
+            if {![file exists $path]} {
+                fail "no $path"
+            }
+        }
+
+        # Take the port declarations that follow the netlist's module header, up to its first wire or cell
+        set handle [open $out_dir/$top.v]
+        set declarations {}
+        set inside 0
+        while {[gets $handle line] >= 0} {
+            if {!$inside} {
+                set inside [regexp "^module $top\\M" $line]
+                continue
+            }
+            if {[regexp {^\s*(input|output|inout)\s*(\[[0-9]+:[0-9]+\])?\s*([A-Za-z_][A-Za-z0-9_]*)\s*;} $line -> direction range port]} {
+                lappend declarations [list $direction $range $port]
+            } elseif {[regexp {^\s*(wire|endmodule)\M} $line] || [regexp {^\s*[A-Za-z_][A-Za-z0-9_]*\s+\S+\s*\(} $line]} {
+                break
+            }
+        }
+        close $handle
+        if {[llength $declarations] == 0} {
+            fail "no port declarations for $top in [file tail $out_dir/$top.v]"
+        }
+        note "$corner: [llength $declarations] port declarations read from [file tail $out_dir/$top.v]"
+        set wrapper $out_dir/logs/views_wrapper_$corner.v
+        set handle [open $wrapper w]
+        puts $handle "// Wrapper for the comparison of the $corner view with flat timing, written by scripts/write_views.tcl"
+        puts $handle "module views_top ([join [lmap entry $declarations {lindex $entry 2}] {, }]);"
+        foreach entry $declarations {
+            lassign $entry direction range port
+            puts $handle "  $direction $range $port;"
+        }
+        puts $handle "  $top u_block ([join [lmap entry $declarations {format {.%s(%s)} [lindex $entry 2] [lindex $entry 2]}] {, }]);"
+        puts $handle "endmodule"
+        close $handle
+
+        read_liberty $out_dir/$name.lib
+        read_verilog $wrapper
+        link_design views_top
+        set ::clock_tree_built 1
+        rename set_driving_cell views_set_driving_cell
+        proc set_driving_cell {args} {}
+        read_sdc [mode_sdc func]
+        rename set_driving_cell {}
+        rename views_set_driving_cell set_driving_cell
+        sta::worst_slack_cmd max
+        write_port_slacks $out_dir/logs/ports_view_$corner.tsv
+
+        # Compare port by port
+        set flat [dict create]
+        set handle [open $out_dir/logs/ports_flat_$corner.tsv]
+        foreach line [split [string trim [read $handle]] "\n"] {
+            lassign [split $line "\t"] port direction setup hold
+            dict set flat $port [list $direction $setup $hold]
+        }
+        close $handle
+        set handle [open $out_dir/logs/ports_view_$corner.tsv]
+        set view [dict create]
+        foreach line [split [string trim [read $handle]] "\n"] {
+            lassign [split $line "\t"] port direction setup hold
+            dict set view $port [list $direction $setup $hold]
+        }
+        close $handle
+        set problems 0
+        set worst [dict create setup {0 -} hold {0 -}]
+        set compared [dict create setup 0 hold 0]
+        dict for {port entry} $flat {
+            if {$port eq "clk" || $port eq "ring_clk"} {
+                continue
+            }
+            if {![dict exists $view $port]} {
+                note "$corner: port $port is missing from the view's wrapper"
+                incr problems
+                continue
+            }
+            foreach check {setup hold} index {1 2} {
+                set a [lindex $entry $index]
+                set b [lindex [dict get $view $port] $index]
+                set a_timed [expr {[string is double -strict $a] && abs($a) < 1e20}]
+                set b_timed [expr {[string is double -strict $b] && abs($b) < 1e20}]
+                if {$a_timed != $b_timed} {
+                    note "$corner: $check at port $port is timed in [expr {$a_timed ? {flat timing} : {the view}}] only ($a against $b)"
+                    incr problems
+                    continue
+                }
+                if {!$a_timed} {
+                    continue
+                }
+                dict incr compared $check
+                set difference [expr {$b - $a}]
+                if {abs($difference) > abs([lindex [dict get $worst $check] 0])} {
+                    dict set worst $check [list $difference $port $a $b]
+                }
+            }
+        }
+        foreach check {setup hold} {
+            lassign [dict get $worst $check] difference port a b
+            note [format "%s: %s slack at %d ports, largest difference view less flat %+.1f ps at %s (flat %s, view %s)" \
+                $corner $check [dict get $compared $check] $difference $port $a $b]
+        }
+        if {$problems} {
+            fail "$corner: $problems ports could not be compared"
+        }
+        note "$corner: view compared with flat timing"
     }
     default {
         fail "unknown step $step"

@@ -5,9 +5,9 @@ design = "design.json"
 # About 105,000 cells after routing: every tool's time-out is tripled
 patience = 3
 
-# Routed block to judge: eco (the closing ECO, by default) or base (the flow's routed block), by -D variant=NAME
+# Routed block to judge: eco2 (the second closing ECO round, by default), eco (the first) or base (the flow's routed block), by -D variant=NAME
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/flow/results/asap7/tso/$variant/1_2_yosys.v"
