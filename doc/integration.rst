@@ -212,6 +212,14 @@ The master must follow these rules:
 A response's first word leaves the node 5 or 6 ``ring_clk`` cycles after the request's first word
 arrived, plus one cycle for every node between the master and the node in each direction.
 
+The chip's two engines, one for each 200G port, stand as two consecutive nodes of the tile's
+ring. Connect the first engine's ``ring_out_valid`` and ``ring_out_data`` to the second engine's
+``ring_in_valid`` and ``ring_in_data``, so that if the first engine is node i after the master, the
+second is node i + 1. Both engines take the same ``ring_clk`` and ``ring_rst_n``, and each takes
+the core clock and ``rst_n`` of its own port. The wires between the two engines' ring pins must
+meet the ring's budget of 45% of the ``ring_clk`` period, which a chip route of a few hundred um
+meets with a large margin.
+
 Test
 ----
 

@@ -99,6 +99,12 @@ utl::info FLW 951 "eco: split $splits clock drivers with register clock pins ove
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
+
+# Keep the weakest buffers out of the slew and setup repair
+# The repair times each net that it creates or changes as a point (EST-0027, wire load models), so a BUFx2 that it puts on a long wire looks fast. The second closing round of run 014 split such a wire behind a BUFx2 with a second BUFx2 and missed setup by 47.2 ps. An estimate on the global routes is no way out on a routed block: it reads 90 ps worse than the SPEF and stops on nets whose routes it cannot rebuild (RSZ-0074).
+set weak_buffers {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}
+set_dont_use $weak_buffers
+
 # Buffer the scan enable nets, with the case analysis lifted for the repair alone
 unset_case_analysis [get_ports scan_en]
 repair_design -verbose
@@ -110,6 +116,7 @@ if {[info exists ::env(ECO_SETUP_SEQUENCE)] && $::env(ECO_SETUP_SEQUENCE) ne ""}
     set sequence [list -sequence $::env(ECO_SETUP_SEQUENCE)]
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp {*}$sequence -verbose
+unset_dont_use $weak_buffers
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Legalize only the new and resized cells: every other cell is locked where it stands

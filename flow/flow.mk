@@ -119,6 +119,8 @@ eco-round:
 	    cp $(ECO_SOURCE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc && \
 	    cp $(ECO_SOURCE_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_base.spef && \
 	    cp $(ECO_SOURCE_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v && \
+	    mkdir -p $(subst /results/,/reports/,$(ECO_RESULTS)) && \
+	    cp $(subst /results/,/reports/,$(ECO_SOURCE_RESULTS))/scan_chains.txt $(subst /results/,/reports/,$(ECO_RESULTS))/scan_chains.txt && \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_HOOK_DIR)eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
 	    test -f $(ECO_RESULTS)/6_0_eco_repaired.odb && \
 	    for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \

@@ -56,8 +56,11 @@ session() {
     shift
     local start=$SECONDS
     echo "views: session $name"
+    # The comparison reads a Liberty view into a netlist without a layout, which OpenSTA alone does
+    local tool=openroad
+    [[ $name == compare_* ]] && tool=sta
     env "$@" VIEWS_DB="$database" VIEWS_OUT="$out_dir" VIEWS_PLACED=$placed \
-        openroad -exit -no_init -threads 4 "$script_dir/write_views.tcl" >"$out_dir/logs/$name.log" 2>&1
+        $tool -exit -no_init -threads 4 "$script_dir/write_views.tcl" >"$out_dir/logs/$name.log" 2>&1
     local status=$?
     grep -h -E '^views:|unannotated drivers' "$out_dir/logs/$name.log" | sed 's/^/  /'
     grep -h -E '^\[ERROR|^Error' "$out_dir/logs/$name.log" | sed 's/^/  /'

@@ -91,16 +91,34 @@ proc read_parasitics {} {
 
 # Write each port's worst setup and hold slack in the session's timing, for the comparison of a view with flat timing
 proc write_port_slacks {path} {
+    set rows {}
+    foreach port [get_ports *] {
+        lappend rows [join [list [get_full_name $port] [get_property $port direction] \
+            [get_property $port slack_max] [get_property $port slack_min]] "\t"]
+    }
     set handle [open $path w]
-    set count 0
-    foreach port [lsort [get_full_name [get_ports *]]] {
-        set pin [get_ports $port]
-        set direction [get_property $pin direction]
-        puts $handle [join [list $port $direction [get_property $pin slack_max] [get_property $pin slack_min]] "\t"]
-        incr count
+    puts $handle [join [lsort $rows] "\n"]
+    close $handle
+    set count [llength $rows]
+    note "port slacks of $count ports written to [file tail $path]"
+}
+
+# Write the clock arrival at each register pin that the port budgets refer to, and the inputs that drive nothing
+# The SDC times the ports against a register clock pin at the mean arrival (at_mean_arrival), which a timing view does not contain, so the comparison needs its arrival.
+proc write_references {path} {
+    set handle [open $path w]
+    foreach key [array names ::clock_arrival::chosen] {
+        lassign [split $key ,] clock label
+        set pin [get_pins $::clock_arrival::chosen($key)]
+        puts $handle [join [list reference $clock $label [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]] "\t"]
+    }
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] eq "INPUT" && ($net eq "NULL" || [llength [$net getITerms]] == 0)} {
+            puts $handle [join [list unread [$bterm getName]] "\t"]
+        }
     }
     close $handle
-    note "port slacks of $count ports written to [file tail $path]"
 }
 
 # Tell the SDC whether the clock tree is built
@@ -125,7 +143,7 @@ proc mode_sdc {mode} {
 }
 
 note "step $step on $database"
-if {![file exists $database]} {
+if {$step ne "compare" && ![file exists $database]} {
     fail "no database $database"
 }
 # The comparison session reads the written views only
@@ -215,6 +233,8 @@ switch $step {
         # Record flat timing at the ports, then write the timing view
         sta::worst_slack_cmd max
         write_port_slacks $out_dir/logs/ports_flat_$corner.tsv
+        write_references $out_dir/logs/references_$corner.tsv
+        write_sdc -no_timestamp $out_dir/logs/func_$corner.sdc
         write_timing_model -library_name $name -cell_name $top $out_dir/$name.lib
         add_title $out_dir/$name.lib "/* $corner corner, func mode," " */"
         note "wrote $name.lib"
@@ -264,12 +284,58 @@ switch $step {
         read_liberty $out_dir/$name.lib
         read_verilog $wrapper
         link_design views_top
-        set ::clock_tree_built 1
-        rename set_driving_cell views_set_driving_cell
-        proc set_driving_cell {args} {}
-        read_sdc [mode_sdc func]
-        rename set_driving_cell {}
-        rename views_set_driving_cell set_driving_cell
+        # Take the flat session's reference arrivals and unread inputs
+        set arrival [dict create]
+        set unread [dict create]
+        set handle [open $out_dir/logs/references_$corner.tsv]
+        foreach line [split [string trim [read $handle]] "\n"] {
+            set fields [split $line "\t"]
+            if {[lindex $fields 0] eq "reference"} {
+                lassign $fields - clock label late early
+                dict set arrival $label [list $late $early]
+            } elseif {[lindex $fields 0] eq "unread"} {
+                dict set unread [lindex $fields 1] 1
+            }
+        }
+        close $handle
+        if {![dict size $arrival]} {
+            fail "$corner: no reference arrival from the flat session"
+        }
+
+        # Rewrite the mode's written constraints for the view
+        # A port delay against a register clock pin becomes one against the clock port, moved by that pin's arrival: inputs launch later by the late arrival (early for hold), and outputs are captured later by the early arrival (late for hold). Driving cells are left out, as in the view.
+        set handle [open $out_dir/logs/func_$corner.sdc]
+        set text [read $handle]
+        close $handle
+        set text [string map [list "\\\n" ""] $text]
+        set rewritten {}
+        set moved 0
+        foreach line [split $text "\n"] {
+            if {[string match set_driving_cell* $line]} {
+                continue
+            }
+            if {[regexp {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]*)\}\] (.*)$} $line -> command kind value middle label rest]} {
+                if {![dict exists $arrival $label]} {
+                    fail "$corner: no arrival for the reference pin $label"
+                }
+                lassign [dict get $arrival $label] late early
+                set max [string match *-max* $middle]
+                if {$kind eq "input"} {
+                    set value [expr {$value + ($max ? $late : $early)}]
+                } else {
+                    set value [expr {$value - ($max ? $early : $late)}]
+                }
+                set line "$command $value $middle $rest"
+                incr moved
+            }
+            lappend rewritten $line
+        }
+        set adjusted $out_dir/logs/views_constraints_$corner.sdc
+        set handle [open $adjusted w]
+        puts $handle [join $rewritten "\n"]
+        close $handle
+        note "$corner: $moved port delays moved from their reference pins to the clock port"
+        read_sdc $adjusted
         sta::worst_slack_cmd max
         write_port_slacks $out_dir/logs/ports_view_$corner.tsv
 
@@ -291,8 +357,11 @@ switch $step {
         set problems 0
         set worst [dict create setup {0 -} hold {0 -}]
         set compared [dict create setup 0 hold 0]
+        set skipped 0
+        set groups [dict create]
         dict for {port entry} $flat {
-            if {$port eq "clk" || $port eq "ring_clk"} {
+            if {$port in {clk ring_clk VDD VSS} || [dict exists $unread $port]} {
+                incr skipped
                 continue
             }
             if {![dict exists $view $port]} {
@@ -315,6 +384,12 @@ switch $step {
                 }
                 dict incr compared $check
                 set difference [expr {$b - $a}]
+                set group [regsub {\[.*} $port {}]
+                if {![dict exists $groups $group $check]} {
+                    dict set groups $group $check [list $difference $difference]
+                }
+                lassign [dict get $groups $group $check] low high
+                dict set groups $group $check [list [expr {min($low, $difference)}] [expr {max($high, $difference)}]]
                 if {abs($difference) > abs([lindex [dict get $worst $check] 0])} {
                     dict set worst $check [list $difference $port $a $b]
                 }
@@ -325,6 +400,17 @@ switch $step {
             note [format "%s: %s slack at %d ports, largest difference view less flat %+.1f ps at %s (flat %s, view %s)" \
                 $corner $check [dict get $compared $check] $difference $port $a $b]
         }
+        dict for {group checks} $groups {
+            set text {}
+            foreach check {setup hold} {
+                if {[dict exists $checks $check]} {
+                    lassign [dict get $checks $check] low high
+                    lappend text [format "%s %+.1f to %+.1f ps" $check [expr {$low * 1.0}] [expr {$high * 1.0}]]
+                }
+            }
+            note "$corner: $group, view less flat: [join $text {, }]"
+        }
+        note "$corner: $skipped ports left out (clocks, supplies and inputs that drive nothing)"
         if {$problems} {
             fail "$corner: $problems ports could not be compared"
         }
