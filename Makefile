@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 # Extra arguments for the whole sign-off run, such as --record to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: all ci cases bench signoff own-checks starting-utilization vt-share clock-tree turnaround scan-shift four-state proofs prove-pend-empty ring-reset-window views
+.PHONY: all ci cases bench signoff own-checks starting-utilization vt-share clock-tree turnaround scan-shift four-state proofs prove-pend-empty ring-reset-window views views-a0 views-b0
 
 all: cases place
 
@@ -40,7 +40,7 @@ SIGNOFF_RESULTS = $(FLOW_WORK_HOME)/results/asap7/tso/$(SIGNOFF_VARIANT)
 signoff: $(SIGNOFF_STAGE)
 	@status=0; \
 	$(SIGNOFF) run signoff/tso.toml -D variant=$(SIGNOFF_VARIANT) --out build/signoff/tso $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k own-checks views || status=1; \
+	$(MAKE) -k own-checks signoff-b0 views || status=1; \
 	exit $$status
 
 # Targets that signoff does not measure
@@ -76,6 +76,13 @@ proofs:
 	sh scripts/prove_bypass_stale.sh
 	sh scripts/prove_ring_error.sh
 
-# Hand-off views from the signed-off database
-views: $(SIGNOFF_STAGE)
-	scripts/write_views.sh --db $(SIGNOFF_RESULTS)/6_final.odb build/views/out
+# Hand-off views of A0 and B0, with the ECO scripts between them
+views: views-a0 views-b0
+
+views-a0: $(SIGNOFF_STAGE)
+	scripts/write_views.sh --db $(SIGNOFF_RESULTS)/6_final.odb build/views/a0
+
+views-b0: b0
+	TSO_CLK_PERIOD=$(B0_PERIOD_PS) VIEWS_EXTRA_SDC=$(abspath eco/tso_b0_func.sdc) scripts/write_views.sh --db $(B0_RESULTS)/6_final.odb build/views/b0
+	mkdir -p build/views/b0/eco
+	cp eco/b0.mk eco/tso_b0_flow.sdc eco/tso_b0_func.sdc flow/eco.tcl flow/eco_route.tcl build/views/b0/eco/

@@ -23,7 +23,9 @@ Clocks
      - 10 ns
      - Core clock of the descriptor link and both streams. Enters at the southwest corner, where
        the tile spine drops it next to the DMA engine. Insertion delay at most 350 ps and skew at
-       most 80 ps inside the block.
+       most 80 ps inside the block are the targets; the routed A0 block of run 015 has 419.9 ps
+       (mean 356.0 ps) and 93.1 ps at SS, which your tree must match until the block's tree is
+       rebuilt.
    * - ``ring_clk``
      - 4 ns
      - 10 ns
@@ -185,9 +187,9 @@ specification's feed table gives. The block's analysis uses these macro powers:
      - 23
      - 118 mW
 
-The macros stand along the north edge, so most of the block's current is drawn there. The
-standard-cell power is taken from the activity of the sustained workload run and is entered here
-once that run passes.
+The macros stand along the north edge, so most of the block's current is drawn there. With the
+standard cells' power from the sustained workload run, the block draws 235.8 mW at SS (run 015),
+and its worst static drop is 2.41% on VDD and 2.56% on VSS.
 
 Register ring
 -------------
@@ -248,28 +250,39 @@ or read a capture state.
 Hand-off views
 --------------
 
-None of these views is built yet, because the block has been placed but not routed. They are to
-come from the final A0 and B0 databases, and the B0 database from the ECO scripts on the routed A0
-database, which are handed over with it.
+``make views`` writes the views of A0 into ``build/views/a0`` and those of B0 into
+``build/views/b0``, from the routed blocks that sign-off judges. Each Liberty view is written in
+a session of its own for its corner, from the functional constraints without the driving cells,
+so that the clock port's driver is yours. The B0 folder also holds the ECO scripts that make B0
+from the A0 database (``eco/``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 22 78
 
    * - View
      - Contents
-   * - GDS
-     - Final layout of A0 and B0.
-   * - LEF
+   * - ``tso_top.gds``
+     - Final layout.
+   * - ``tso_top.lef``
      - Abstract with the outline, pins, supply pins and routing blockages.
-   * - Liberty
-     - Timing model of the block for each stepping at the sign-off corners.
-   * - Netlist
-     - Final Verilog netlist of A0 and B0, with the scan chains stitched.
-   * - SPEF
-     - Extracted parasitics of the final layouts.
-   * - SDC
-     - The block's constraints, functional mode and scan shift mode.
+   * - ``tso_top_ss.lib``, ``tso_top_tt.lib``, ``tso_top_ff.lib``
+     - Timing model of the block at each sign-off corner, functional mode.
+   * - ``tso_top.v``
+     - Final netlist, with the scan chains stitched and without fill, decap and tap cells.
+   * - ``tso_top.spef``
+     - Extracted parasitics. The kit has one set of extraction rules, so the one file serves every
+       corner.
+   * - ``tso_top_func.sdc``, ``tso_top_shift.sdc``
+     - The block's constraints in each mode, as the block was signed off with them. B0's
+       functional file holds the 870 ps clock and its 27.3 ps setup uncertainty.
+
+Each Liberty view is read back in OpenSTA and its ports' slack compared with the flat timing of
+the block (``logs/compare_*.log`` in each folder). On the A0 block of run 015 the views read 20 to
+34 ps more setup slack than flat timing at the core clock's inputs and 50 to 60 ps less at its
+outputs at SS, and ``rst_n`` far more, because the view does not keep its
+``set_max_delay -ignore_clock_latency``. Until that is resolved, time the block flat at the chip
+(netlist and SPEF) and use the views for early budgeting only.
 
 Estimates
 ---------

@@ -3,8 +3,9 @@
 # Each round repairs setup at the B0 period on the routed database of the one before, starting from the A0 block that sign-off judged
 B0_START_VARIANT ?= eco2
 B0_PERIOD_PS = 870
-# Threshold swaps need no new wires, so they come before sizing and buffering
-B0_SETUP_SEQUENCE ?= vt_swap,sizeup,swap,buffer
+# Threshold swaps need no new wires, so they come before sizing and pin swaps
+# Rebuffering stops the round (RSZ-0074), because it builds its trees from global routes that the incremental router of a routed block does not hold for every net.
+B0_SETUP_SEQUENCE ?= vt_swap,sizeup,swap
 B0_SETUP_MARGIN ?= 5
 # The round's repair reads the A0 functional constraints at 870 ps and the B0 setup uncertainty, as sign-off's func mode does
 B0_SDC_FILES = constraints/tso_func.sdc eco/tso_b0_func.sdc eco/tso_b0_flow.sdc

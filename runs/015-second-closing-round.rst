@@ -98,6 +98,173 @@ with B0's constraints reads -51.4 ps of setup at SS on 389 of 30,791 endpoints (
 worst on the same path, and hold -0.9 ps at FF. These are the endpoints that the B0 round starts
 from.
 
+The second closing round
+------------------------
+
+``make eco2`` (commit 026b499) repaired the first round's routed block against that block's
+extraction, to 20 ps of setup margin and 10 ps of hold margin. The flow's timer read the block
+at -41.66 ps and -2.82 ps before the repair, where the sign-off reads -12.4 ps and -0.9 ps: with
+its own SPEF it stays 20 to 30 ps pessimistic on setup, as on the flow's block (-45.4 against
+-24.6 ps).
+
+::
+
+    [INFO RSZ-0034] Found 5 slew violations.
+    [INFO RSZ-0038] Inserted 2 buffers in 5 nets.
+    [INFO RSZ-0094] Found 274 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 137 instances: 45 up, 0 up match, 0 down, 92 VT
+    [INFO RSZ-0046] Found 1383 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1323 hold buffers.
+    [INFO FLW-0950] eco: 1440 instances added, resized or moved; wires taken off 2886 nets
+
+The route took three attempts of about 55 minutes each (13:20 to 15:52). The first stopped on
+``u_buffer/group[0].read_q[21]$_DFF_P_/SE`` (DRT-1231), the same pin as in both attempts of the
+first round, and the second in its third iteration on ``u_egress/entry[3].entry_q[256]$_DFF_P_/D``.
+The third routed with 0 violations after 7 iterations (6,691 violations after the first).
+
+The sign-off (``signoff run signoff/tso.toml -D variant=eco2 -j 8``) gives ``SIGNOFF FAIL tso
+(not signed off): 26 passed; failed: record; open: slack, electrical``. Hold is met (+5.2 ps at
+FF), one pin misses the slew limit (``place20993/A``, 342.9 ps at SS), and setup is worse:
+-47.2 ps at SS on 37 endpoints, on the same path. The slew repair split the long wire that the
+first round left behind ``wire27698`` (a ``BUFx2``) with a second ``BUFx2``, ``wire28274``:
+
+::
+
+     1   19.3637    0.0861    0.0437    0.5485 v wire27698/Y (BUFx2_ASAP7_75t_SL)
+     1   28.2715    0.1272    0.0920    0.6405 v wire28274/Y (BUFx2_ASAP7_75t_SL)
+     2    5.4691    0.0235    0.1140    0.7545 v place21251/Y (BUFx12f_ASAP7_75t_SL)
+
+From ``wire26900`` to ``place21251`` the path took 212 ps after the first round and takes 250 ps
+now. The repair timed the new net as a point (EST-0027), so it saw neither the slew nor the
+delay of the wire that the new ``BUFx2`` drives. ``flow/eco.tcl`` now keeps ``BUFx2`` and
+``BUFx3`` out of the slew and setup repair (commit bdf648e); hold repair may still use them.
+Timing every net on its global route instead, which the flow does before routing, does not
+serve on a routed block: in a trial of the B0 round the estimate read -192.6 ps where the SPEF
+read -103.1 ps, and the repair stopped on a net whose route the incremental router could not
+give (``[ERROR RSZ-0074] Failed to build tree from global routes ... found route to 82 pins,
+expected 88``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - setup at SS
+     - hold at FF
+     - slew misses
+     - IR drop VDD, VSS
+     - power
+   * - flow (run 014)
+     - -24.6 ps, 21 endpoints
+     - met
+     - 92 pins
+     - not read
+     - not read
+   * - first round (run 014, commit 9ff4bc3)
+     - -12.4 ps, 13 endpoints
+     - -0.9 ps, 3 endpoints
+     - 5 pins
+     - 2.41%, 2.56%
+     - 235.6 mW
+   * - second round (commit 026b499)
+     - -47.2 ps, 37 endpoints
+     - +5.2 ps
+     - 1 pin
+     - 2.41%, 2.56%
+     - 235.8 mW
+
+The own checks on the second round's block: ``scripts/clock_tree.sh`` fails (insertion 419.9 ps
+at SS, 353.0 at TT and 319.6 at FF; skew 93.1, 85.3 and 81.9 ps; slew 128.8, 129.8 and
+134.2 ps, in both modes), ``scripts/vt_share.tcl`` passes (SLVT 14.27% of all standard cells,
+16.72% of logic cells), and ``scripts/scan_shift.py`` passes on all 8 chains (13,542 flops, 182 s)
+once the round carries the flow's chain report forward, which it now does.
+
+Hold buffers by the pin that they serve
+---------------------------------------
+
+``scripts/hold_buffers.tcl`` follows every chain of hold buffers to the pins that it drives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - hold buffers
+     - serving scan shift (SI)
+     - serving flop D pins
+     - serving logic
+   * - flow (run 014)
+     - 2,441
+     - 1,837
+     - 73
+     - 639
+   * - first round
+     - 3,004
+     - 2,184
+     - 77
+     - 852
+   * - second round
+     - 4,158
+     - 2,955
+     - 89
+     - 1,278
+
+About three quarters of the hold buffers serve scan shift paths from one flop's output to the next
+flop's SI, which the chain order sets. Chains reordered within each leaf buffer's and clock gate's
+registers would need a new scan stitch and a full pass. No hold buffer drives an SRAM pin
+directly; those on SRAM inputs stand ahead of logic and count under it.
+
+Views read back against flat timing
+-----------------------------------
+
+``scripts/write_views.sh`` wrote the A0 views of the second round's block, each corner's Liberty
+view in a session of its own from the functional SDC without its driving cells. Each view was
+then read back in OpenSTA inside a wrapper with the block's ports, under the same constraints,
+and every port's worst setup and hold slack compared with the flat timing of the session that
+wrote the view. The SDC times the ports against a register clock pin at the mean clock arrival,
+which a view does not contain, so the comparison moves each port delay to the clock port by that
+pin's arrival in the flat session (347.6 ps late and 300.4 ps early at SS). View less flat, at
+SS, by interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup
+     - hold
+   * - ``desc_data``, ``desc_valid``
+     - +18.8 to +33.2 ps
+     - +19.1 to +29.0 ps
+   * - ``s_axis_*`` inputs
+     - +21.7 to +34.3 ps
+     - +21.6 to +25.1 ps
+   * - ``m_axis_tready``
+     - +28.2 ps
+     - +22.9 ps
+   * - ``desc_ready``, ``s_axis_tready``
+     - -49.4 ps
+     - +38.3 to +47.3 ps
+   * - ``m_axis_*`` outputs
+     - -59.6 to -49.1 ps
+     - -28.3 to -20.7 ps
+   * - ``ring_in_*``
+     - +5.8 to +16.6 ps
+     - +5.4 to +6.3 ps
+   * - ``ring_out_*``
+     - -19.8 to -19.7 ps
+     - +7.7 to +8.5 ps
+   * - ``rst_n``, ``ring_rst_n``
+     - +323.0, +51.0 ps
+     - not timed
+   * - ``scan_in``, ``scan_out``
+     - +6.4 to +24.4, -59.4 to -19.8 ps
+     - +6.5 to +24.1, -24.3 to +11.1 ps
+
+The views are optimistic by 20 to 34 ps at the core clock's inputs and pessimistic by 50 to
+60 ps at its outputs, at TT and FF by less (largest setup difference +268.9 and +241.7 ps, at
+``rst_n``). So they do not yet stand in for flat timing at the chip. The reset inputs carry a
+``set_max_delay -ignore_clock_latency`` that the view does not keep. For the rest the cause is
+not found; the translation of the reference pin is this script's own and may account for part
+of it. 40 descriptor inputs drive nothing and are left out.
+
 IR drop split, before and after the grid changes
 ------------------------------------------------
 

@@ -15,3 +15,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 014-third-full-pass,2026-12-25,ed1cc15,signoff (flow block),-24.6,-240,met,0 gcells,0 (detailed route),,,fitted wire RC; repeated tree arms; record SRAM grid; hold margin 6 ps (2654+517 hold buffers); clock tree 347.1/58.5/80.6 ps at SS routed; power and IR unreadable (buffers named after their nets)
 014-third-full-pass,2026-12-25,ed1cc15,signoff (first closing ECO),-237.4,,-0.9,0 gcells,0 (detailed route),13623,96073,ECO routed in its second attempt after DRT-1231; IR 2.41% VDD 2.58% VSS; HB1xp67 wire repeater on 139 um; clock tree 420.6/94.9/128.9 ps at SS
 014-third-full-pass,2026-12-25,9ff4bc3,signoff slack and electrical (second closing ECO),-12.4,-100,-0.9,0 gcells,0 (detailed route),,,cells not to use applied and clock split off; routed in its second attempt after DRT-1231 on the same two pins; 5 slew misses
+015-second-closing-round,2026-12-25,9ff4bc3,signoff (first closing ECO; whole run),-12.4,-100,-0.9,0 gcells,0 (detailed route),13609,,26 classes pass; record fails on the older figures; clock tree re-read 418.4/92.7/128.8 ps at SS once nets no longer share cell names
+015-second-closing-round,2026-12-25,026b499,signoff (second closing round),-47.2,-738,5.2,0 gcells,0 (detailed route),13708,97419,20 ps setup and 10 ps hold margin; 1323 hold buffers; three route attempts (DRT-1231 twice); repair put a second BUFx2 on a long wire; 1 slew miss; clock tree 419.9/93.1/128.8 ps at SS

@@ -133,6 +133,15 @@ proc set_tree_state {} {
     }
 }
 
+# Read a mode's constraints, and for the functional mode any further file that a stepping adds (VIEWS_EXTRA_SDC, B0's setup uncertainty)
+proc read_mode_sdc {mode} {
+    read_sdc [mode_sdc $mode]
+    if {$mode eq "func" && [info exists ::env(VIEWS_EXTRA_SDC)] && $::env(VIEWS_EXTRA_SDC) ne ""} {
+        read_sdc $::env(VIEWS_EXTRA_SDC)
+        note "read $::env(VIEWS_EXTRA_SDC) after the functional constraints"
+    }
+}
+
 proc mode_sdc {mode} {
     global project_root
     set path $project_root/constraints/tso_$mode.sdc
@@ -205,7 +214,7 @@ switch $step {
         read_corner SS
         read_parasitics
         set_tree_state
-        read_sdc [mode_sdc $mode]
+        read_mode_sdc $mode
         write_sdc -no_timestamp $out_dir/${top}_$mode.sdc
         add_title $out_dir/${top}_$mode.sdc "# $mode mode at the SS corner,"
         note "wrote ${top}_$mode.sdc"
@@ -225,7 +234,7 @@ switch $step {
         proc set_driving_cell {args} {
             incr ::views_drivers
         }
-        read_sdc [mode_sdc func]
+        read_mode_sdc func
         rename set_driving_cell {}
         rename views_set_driving_cell set_driving_cell
         note "func SDC read, $::views_drivers set_driving_cell left out"
