@@ -173,7 +173,9 @@ dict for {name net} $touched {
 }
 utl::info FLW 950 "eco: $changed instances added, resized or moved; wires taken off [dict size $touched] nets"
 
-global_route -end_incremental
+# Leave the last overflow to the detailed router
+# The B0 round's upsizing left the incremental global route with congestion (GRT-0116), which stops the round before the router that can resolve it is tried. The route step stops on any violation it leaves.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
 
 # Rename every net that shares its name with a cell
 # The flow's clock repeaters and clock gate scan enable buffers were given their output net's name, which a Verilog netlist cannot hold (run 014).
