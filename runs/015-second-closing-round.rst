@@ -403,3 +403,18 @@ arrives 287.3 ps after the edge in the fitted estimate and 258.6 ps extracted, a
 clock 364.6 and 349.7 ps, so the estimate gives the path 13.8 ps more skew in its favour than
 the routed tree has. The estimate's tree arms were shorter than the routed ones; the detours
 above (up to 2.1 times the bounding box) are not in any estimate.
+
+What the next full pass must change
+-----------------------------------
+
+- The tree: two stages fewer on every path. The depth-0 buffers stand at the trunk's tap, so the
+  trunk's last buffer can drive the depth-0 repeaters itself, and the depth-1 arms (83 um between
+  region centres) need either no repeater or a wire class that keeps them on M6 and M7. Each
+  repeater must stand at the midpoint of its moved driver and loads (review row 38).
+- The names: the tree hook's repeater nets and the scan enable buffers' nets named apart from
+  their cells, so that the flow's own final report and the first closing round read the SPEF in
+  full.
+- The scan chains reordered within each leaf buffer's and clock gate's registers, for the three
+  quarters of the hold buffers that serve shift paths.
+- The closing rounds with ``BUFx2`` and ``BUFx3`` kept out of their slew and setup repair, which
+  no A0 round has run with yet.
