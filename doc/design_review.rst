@@ -491,9 +491,10 @@ open while its check fails on the latest routed block.
        worst point, at ``record[2]``, where the macro's current dominates. Both are estimates
        from a grid analysis, not sign-off. Even if the whole drop scaled with cell power, B0 would
        stay under 2.51% and 2.39%.
-     - ``signoff`` ir for A0 and for B0, side by side in the run record. Run 014's sign-off
-       reads 2.41% on VDD and 2.58% on VSS for A0.
-     - open until B0 is judged
+     - ``signoff`` ir for A0 and for B0, side by side in the run record. The sign-off reads
+       2.41% on VDD and 2.56% on VSS for A0 (run 015) and 2.47% and 2.67% for B0 at its own
+       power (run 016).
+     - closed
    * - 45
      - A ring reset that falls during a ring access, after edge 3 to 6 of it, still lets response
        words of that access leave on ``ring_out_*`` (122 of 288 sweeps, resets at 8 phases after
@@ -531,8 +532,9 @@ open while its check fails on the latest routed block.
      - High
      - B0's func mode reads ``eco/tso_b0_func.sdc`` after the A0 constraints, which sets 27.3 ps
        again, and the B0 round's repair reads the same pair through ``eco/tso_b0_flow.sdc``.
-     - ``signoff`` sdc and constrained on ``tso_b0`` (``make signoff-b0``)
-     - open until B0 is signed off
+     - ``signoff`` sdc and constrained on ``tso_b0`` (``make signoff-b0``), both passing in
+       run 016
+     - closed
    * - 48
      - B0's power and IR drop would be judged at A0's clock or with the wrong feeds (plan
        review, finding 15).
@@ -541,8 +543,9 @@ open while its check fails on the latest routed block.
        ``scripts/b0_config.py`` with its own design file at 870 ps, so the bench, the power
        figure and the IR drop are taken at B0's clock, and it carries A0's ``[power]`` table
        (SS corner, the 448 and 455 M8 feed points), macros and other entries.
-     - ``signoff`` power and ir on ``tso_b0`` (``make signoff-b0``), beside A0's in the run record
-     - open until B0 is signed off
+     - ``signoff`` power and ir on ``tso_b0`` (``make signoff-b0``), beside A0's in the run record;
+       both pass in run 016 (IR drop 2.47% and 2.67% at B0's power)
+     - closed
    * - 49
      - The 4% instance budget of the B0 rounds was not defined, and fill, decap and tap cells,
        which every round removes and places again, would swamp it (plan review, finding 17).
@@ -553,12 +556,13 @@ open while its check fails on the latest routed block.
        compares the macros' origins and orientations and the clock root (the ``clk`` pin and the
        trunk up to its tap) between A0 and the last round. It was seen to fail on a placed
        database against a routed one (44.49% changed, no trunk).
-     - ``scripts/b0_changes.py`` in ``make signoff-b0``
-     - open until B0 is signed off
+     - ``scripts/b0_changes.py`` in ``make signoff-b0``: 416 of 97,419 logic instances (0.43%)
+       in run 016, macros and clock root as in A0
+     - closed
    * - 50
      - Only the last ECO round would be proved and signed off (plan review, finding 18).
      - Medium
      - B0 is a single round, so the round that ``signoff/tso_b0.toml`` proves equivalent to the
        A0 netlist and judges at 870 ps is every round.
-     - ``signoff`` equiv and frozen on ``tso_b0`` (``make signoff-b0``)
-     - open until B0 is signed off
+     - ``signoff`` equiv and frozen on ``tso_b0`` (``make signoff-b0``), both passing in run 016
+     - closed

@@ -17,3 +17,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 014-third-full-pass,2026-12-25,9ff4bc3,signoff slack and electrical (second closing ECO),-12.4,-100,-0.9,0 gcells,0 (detailed route),,,cells not to use applied and clock split off; routed in its second attempt after DRT-1231 on the same two pins; 5 slew misses
 015-second-closing-round,2026-12-25,9ff4bc3,signoff (first closing ECO; whole run),-12.4,-100,-0.9,0 gcells,0 (detailed route),13609,,26 classes pass; record fails on the older figures; clock tree re-read 418.4/92.7/128.8 ps at SS once nets no longer share cell names
 015-second-closing-round,2026-12-25,026b499,signoff (second closing round),-47.2,-738,5.2,0 gcells,0 (detailed route),13708,97419,20 ps setup and 10 ps hold margin; 1323 hold buffers; three route attempts (DRT-1231 twice); repair put a second BUFx2 on a long wire; 1 slew miss; clock tree 419.9/93.1/128.8 ps at SS
+016-b0-round,2026-12-25,bfcaf9a,signoff tso_b0 (B0 round at 870 ps),-29.8,-461,met,allowed (GRT-0115),0 (detailed route),,97423,threshold swaps sizing and pin swaps; 416 logic instances changed (0.43%); two route attempts (DRT-1231 once); IR 2.47% VDD 2.67% VSS; 1 slew miss; SLVT 14.50%

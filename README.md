@@ -23,7 +23,8 @@ but its repair timed the nets that it created as points and put two `BUFx2` on o
 setup fell to -47.2 ps. Every other sign-off class passes on both blocks, including grid, macros,
 power (235.8 mW), IR drop (2.41% on VDD, 2.56% on VSS), DRC, LVS, equivalence and the mutant
 check. The own clock tree check fails on insertion, skew and clock slew, which run 014 read
-wrongly as passing. B0 runs from the second round's block; its figures are in its row below.
+wrongly as passing. The B0 round on the second round's block (run 016) misses setup at 870 ps
+by 29.8 ps and passes every other class but one slew pin, within 0.43% of A0's instances.
 
 ## Targets and measured results
 
@@ -31,7 +32,7 @@ wrongly as passing. B0 runs from the second round's block; its figures are in it
 |---|---|---|---|
 | core clock, A0 | 909 ps at SS, 0.63 V, 100 C with OCV | setup -47.2 ps at SS (37 endpoints), hold +5.2 ps at FF; best block: setup -12.4 ps (13 endpoints), hold -0.9 ps (3 endpoints) | run 015 (026b499); best run 014 (9ff4bc3), `signoff` slack |
 | A0 setup margin for B0 | 40 ps | -51.4 ps at 870 ps on 389 endpoints (best block) | run 015, `signoff/tso_b0.toml --only slack` |
-| core clock, B0 | 870 ps by ECO | the round's repair reads -13.1 ps at 870 ps with its 5 ps margin (flow estimate, 416 logic instances changed); routed sign-off not yet | run 016 |
+| core clock, B0 | 870 ps by ECO | setup -29.8 ps at SS on 54 endpoints, hold met, 1 slew miss; 416 logic instances changed (0.43%, at most 4%); IR drop 2.47% VDD, 2.67% VSS at B0's power | run 016 (bfcaf9a), `make signoff-b0` |
 | 64 KB send, 54-byte header | at most 2,200 cycles | 2,181 cycles | run 015, bench `workload` |
 | 64 KB burst, 66-byte header | at most 2,230 cycles | 2,215 cycles | run 015, bench `workload` |
 | segment turnaround | at most 10 cycles | 10 cycles worst over 235 segments | `scripts/turnaround.sh` (commit 64a622d) |
@@ -84,9 +85,11 @@ Open (each stands in `signoff/pending` with its figure):
   rename them, and the hooks are to be fixed with the tree.
 - About three quarters of the hold buffers (2,955 of 4,158) serve scan shift paths; reordering
   the chains within each leaf group needs a new scan stitch and a full pass.
-- B0 at 870 ps: the round repairs with threshold swaps, sizing and pin swaps only, and its
-  first routed block has not yet been signed off (`make signoff-b0`), nor counted against the 4%
-  of instances (`scripts/b0_changes.py`).
+- B0 at 870 ps: one round (threshold swaps, sizing and pin swaps on 416 logic instances, 0.43%)
+  takes setup at 870 ps to -29.8 ps on 54 endpoints, from -51.4 ps on 389 on the best A0 block.
+  Its sign-off passes every other class, equivalence and the frozen A0 function, pins and outline
+  among them, and IR drop at B0's power (2.47%, 2.67%); one slew pin misses. The own checks pass
+  except the clock tree, which B0 inherits from A0.
 - The Liberty views read back in OpenSTA differ from flat timing by up to 34 ps at the inputs and
   60 ps at the outputs at SS, for a cause not yet found.
 - A ring reset during a ring access can let response words of that access leave after
