@@ -21,7 +21,7 @@ electrical`, with setup 12.4 ps short at SS on 13 endpoints, hold 0.9 ps short a
 pins over the slew limit. The second closing round (run 015) met hold and all but one slew pin,
 but its repair timed the nets that it created as points and put two `BUFx2` on one long wire, so
 setup fell to -47.2 ps. Every other sign-off class passes on both blocks, including grid, macros,
-power (235.8 mW), IR drop (2.41% on VDD, 2.56% on VSS), DRC, LVS, equivalence and the mutant
+power (235.6 and 235.8 mW), IR drop (2.41% on VDD, 2.56% on VSS), DRC, LVS, equivalence and the mutant
 check. The own clock tree check fails on insertion, skew and clock slew, which run 014 read
 wrongly as passing. The B0 round on the second round's block (run 016) misses setup at 870 ps
 by 29.8 ps and passes every other class but one slew pin, within 0.43% of A0's instances.
@@ -64,9 +64,9 @@ RTL (frozen), the testbench (thirteen runs, all pass), coverage and mutants, the
 macro on it and IR drop under 3%, global and detailed routing with no overflow and no violation,
 two closing ECO rounds that route to completion, GDS, DRC, LVS, equivalence, the hand-off views
 and the project's own checks except those listed below. Antenna is not applicable, since the kit
-has no antenna rules. `runs/signoff.csv` holds the figures of the sign-off run on run 014's first
-closing round (written with `--record`), so the sign-off's `record` check fails on later blocks
-until a signed-off block is recorded.
+has no antenna rules. `runs/signoff.csv` holds the figures of the sign-off run on the second closing
+round's block (written with `--record`, run 015: `SIGNOFF OPEN tso (not signed off): 26 passed;
+open: slack, electrical`).
 
 Open (each stands in `signoff/pending` with its figure):
 - Setup on the routed A0 block. Three attempts missed: the flow's repair before routing
