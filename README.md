@@ -64,9 +64,10 @@ RTL (frozen), the testbench (thirteen runs, all pass), coverage and mutants, the
 macro on it and IR drop under 3%, global and detailed routing with no overflow and no violation,
 two closing ECO rounds that route to completion, GDS, DRC, LVS, equivalence, the hand-off views
 and the project's own checks except those listed below. Antenna is not applicable, since the kit
-has no antenna rules. `runs/signoff.csv` holds the figures of the sign-off run on the second closing
-round's block (written with `--record`, run 015: `SIGNOFF OPEN tso (not signed off): 26 passed;
-open: slack, electrical`).
+has no antenna rules. `runs/signoff.csv` holds the figures of the sign-off runs on the second closing
+round's block and on the B0 round's block (written with `--record`: `SIGNOFF OPEN tso (not
+signed off): 26 passed; open: slack, electrical` and `SIGNOFF OPEN tso_b0 (not signed off): 27
+passed; open: slack, electrical`).
 
 Open (each stands in `signoff/pending` with its figure):
 - Setup on the routed A0 block. Three attempts missed: the flow's repair before routing
