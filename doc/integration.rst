@@ -277,12 +277,33 @@ from the A0 database (``eco/``).
      - The block's constraints in each mode, as the block was signed off with them. B0's
        functional file holds the 870 ps clock and its 27.3 ps setup uncertainty.
 
-Each Liberty view is read back in OpenSTA and its ports' slack compared with the flat timing of
-the block (``logs/compare_*.log`` in each folder). On the A0 block of run 015 the views read 20 to
-34 ps more setup slack than flat timing at the core clock's inputs and 50 to 60 ps less at its
-outputs at SS, and ``rst_n`` far more, because the view does not keep its
-``set_max_delay -ignore_clock_latency``. Until that is resolved, time the block flat at the chip
-(netlist and SPEF) and use the views for early budgeting only.
+OpenSTA's ``write_timing_model`` gives each view its pins and arcs, and the values of the arcs
+are then set from the block's own flat timing in the same session. Each check becomes a table over
+the input transition (0 to 320 ps), with the block's 5% OCV in it, because no reader derates a
+check. Each output gets a late and an early clock-to-output arc over its load (the pin capacitance
+plus 0 to 128 fF) at nominal delay, which your reader derates by the block's 5% as sign-off does.
+``rst_n`` and ``ring_rst_n`` get setup checks without the block's clock latency, as their
+``set_max_delay -ignore_clock_latency`` bounds ask. Time the views with a 5% cell derate and no
+check derate.
+
+Each view is then read back in OpenSTA and its ports' slack compared with flat timing, rise and
+fall, setup and hold, at the constraints' own input transition and load and again at 30 ps and
+12 fF, between the characterized points (``logs/compare_*.log`` in each folder). The step fails
+when any port differs by more than 1.0 ps. Note that the first comparison checks the writing and
+reading of the values more than the model, since the values come from the same flat timing. The
+second comparison tests the tables between their points.
+
+The model has these limits, measured on the A0 block of run 015 outside the comparison:
+
+- A data input with a long wire inside the block (4.5 to 24 fF of pin capacitance) is modelled as
+  a lumped load on your driver. With a ``BUFx4`` driving each input, 64 inputs differ from flat
+  timing by more than 1 ps, at most 10.9 ps of setup and 10.1 ps of optimistic hold
+  (``desc_data[64]`` at SS, 7.0 ps at FF). Keep that margin at the descriptor and payload inputs,
+  or time them flat.
+- The tables assume an ideal edge at ``clk`` and ``ring_clk``. A ``BUFx4`` clock driver moves the
+  outputs by 4.6 ps (7.0 ps for the ring) at SS.
+- Between the 32 and 64 fF load points, interpolation is off by up to 1.6 ps
+  (``ring_out_data[23]`` at 40 fF).
 
 Estimates
 ---------

@@ -16,10 +16,11 @@ seconds=1800
 usage() {
     cat >&2 <<EOF
 usage: $0 [--odb FILE] [--spef FILE | --spef CORNER=FILE]... [--corners "SS TT FF"] [--modes "func shift"]
-          [--max-insertion PS] [--max-skew PS] [--max-slew PS] [--clock-layer LAYER] [--dump FILE] [--work DIR] [--timeout SECONDS]
+          [--max-insertion PS] [--max-skew PS] [--max-slew PS] [--clock-layer LAYER] [--wire-rc FILE.tcl] [--dump FILE] [--work DIR] [--timeout SECONDS]
 With no --odb, the routed database and its SPEF are read from $results.
 Without a SPEF, clock wires are estimated with the platform's figures, or on LAYER with --clock-layer,
-as the flow estimates them while it builds the tree; such figures only compare trees before routing.
+as the flow estimates them while it builds the tree, or with the wire figures that FILE.tcl sets
+(the flow's flow/wire_rc.tcl); such figures only compare trees before routing.
 --dump writes each sink's latency to FILE.CORNER-MODE.
 EOF
     exit 2
@@ -41,6 +42,7 @@ while [ $# -gt 0 ]; do
         --max-skew) export CLOCK_TREE_MAX_SKEW=$2 ;;
         --max-slew) export CLOCK_TREE_MAX_SLEW=$2 ;;
         --clock-layer) export CLOCK_TREE_CLOCK_LAYER=$2 ;;
+        --wire-rc) export CLOCK_TREE_WIRE_RC=$(realpath -m "$2") ;;
         --dump) dump=$2 ;;
         --work) work=$2 ;;
         --timeout) seconds=$2 ;;

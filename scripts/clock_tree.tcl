@@ -131,6 +131,13 @@ if {$spef_file ne ""} {
 } else {
     say "no SPEF given, so parasitics are estimated from placement"
     set parasitics "estimated from placement"
+    if {[info exists ::env(CLOCK_TREE_WIRE_RC)] && $::env(CLOCK_TREE_WIRE_RC) ne ""} {
+        if {![file readable $::env(CLOCK_TREE_WIRE_RC)] || [catch {source $::env(CLOCK_TREE_WIRE_RC)} message]} {
+            give_up "cannot read the wire figures in $::env(CLOCK_TREE_WIRE_RC)"
+        }
+        say "wire figures from $::env(CLOCK_TREE_WIRE_RC)"
+        append parasitics ", wires as [file tail $::env(CLOCK_TREE_WIRE_RC)] sets them"
+    }
     if {[info exists ::env(CLOCK_TREE_CLOCK_LAYER)] && $::env(CLOCK_TREE_CLOCK_LAYER) ne ""} {
         if {[catch {set_wire_rc -clock -layer $::env(CLOCK_TREE_CLOCK_LAYER)} message]} {
             give_up "set_wire_rc -clock -layer $::env(CLOCK_TREE_CLOCK_LAYER) failed: $message"

@@ -8,12 +8,16 @@ results=$project_root/build/flow/results/asap7/tso/base
 database=$results/6_final.odb
 gds=""
 placed=0
+compare_only=0
+tolerance=1.0
 out_dir=$project_root/build/views/out
 top=tso_top
 
 usage() {
-    echo "usage: $0 [--db FILE.odb] [--gds FILE.gds] [--placed] [OUT_DIR]" >&2
-    echo "  --placed  a placed or clock-tree database: timing from placement estimates, no SPEF or GDS" >&2
+    echo "usage: $0 [--db FILE.odb] [--gds FILE.gds] [--placed] [--tolerance PS] [--compare-only] [OUT_DIR]" >&2
+    echo "  --placed        a placed or clock-tree database: timing from placement estimates, no SPEF or GDS" >&2
+    echo "  --tolerance     the largest difference in ps between a view and flat timing at any port (default 1.0)" >&2
+    echo "  --compare-only  compare the Liberty views already in OUT_DIR with their flat timing again, and write none" >&2
     exit 2
 }
 
@@ -23,6 +27,8 @@ while [ $# -gt 0 ]; do
         --db) database=$2; shift 2 ;;
         --gds) gds=$2; shift 2 ;;
         --placed) placed=1; shift ;;
+        --tolerance) tolerance=$2; shift 2 ;;
+        --compare-only) compare_only=1; shift ;;
         -h|--help) usage ;;
         -*) usage ;;
         *) out_dir=$1; shift ;;
@@ -31,7 +37,7 @@ done
 database=$(realpath -m "$database")
 out_dir=$(realpath -m "$out_dir")
 [ -n "$gds" ] || gds=$(dirname "$database")/6_final.gds
-if [ ! -f "$database" ]; then
+if [ $compare_only = 0 ] && [ ! -f "$database" ]; then
     echo "views: FAIL, no database $database"
     exit 1
 fi
@@ -44,10 +50,14 @@ fi
 
 # Clear earlier views
 mkdir -p "$out_dir/logs"
-for view in $top.lef $top.v ${top}_func.sdc ${top}_shift.sdc ${top}_ss.lib ${top}_tt.lib ${top}_ff.lib $top.spef $top.gds; do
-    rm -f "$out_dir/$view"
-done
-echo "views: $database into $out_dir$([ $placed = 1 ] && echo ', placed database')"
+if [ $compare_only = 0 ]; then
+    for view in $top.lef $top.v ${top}_func.sdc ${top}_shift.sdc ${top}_ss.lib ${top}_tt.lib ${top}_ff.lib $top.spef $top.gds; do
+        rm -f "$out_dir/$view"
+    done
+    echo "views: $database into $out_dir$([ $placed = 1 ] && echo ', placed database')"
+else
+    echo "views: comparing the Liberty views in $out_dir with flat timing again"
+fi
 
 # Run one openroad session and show its progress
 failures=0
@@ -59,7 +69,7 @@ session() {
     # The comparison reads a Liberty view into a netlist without a layout, which OpenSTA alone does
     local tool=openroad
     [[ $name == compare_* ]] && tool=sta
-    env "$@" VIEWS_DB="$database" VIEWS_OUT="$out_dir" VIEWS_PLACED=$placed \
+    env "$@" VIEWS_DB="$database" VIEWS_OUT="$out_dir" VIEWS_PLACED=$placed VIEWS_TOLERANCE=$tolerance \
         $tool -exit -no_init -threads 4 "$script_dir/write_views.tcl" >"$out_dir/logs/$name.log" 2>&1
     local status=$?
     grep -h -E '^views:|unannotated drivers' "$out_dir/logs/$name.log" | sed 's/^/  /'
@@ -69,18 +79,28 @@ session() {
 }
 
 # Write the abstract, the netlist and the parasitics first, since the timing sessions read the SPEF
-session layout VIEWS_STEP=layout
-for mode in func shift; do
-    session sdc_$mode VIEWS_STEP=sdc VIEWS_MODE=$mode
-done
-for corner in SS TT FF; do
-    session liberty_$corner VIEWS_STEP=liberty VIEWS_CORNER=$corner
-done
+if [ $compare_only = 0 ]; then
+    session layout VIEWS_STEP=layout
+    for mode in func shift; do
+        session sdc_$mode VIEWS_STEP=sdc VIEWS_MODE=$mode
+    done
+    for corner in SS TT FF; do
+        session liberty_$corner VIEWS_STEP=liberty VIEWS_CORNER=$corner
+    done
+fi
 
 # Read each Liberty view back and compare its ports' slack with the flat timing of its session
 for corner in SS TT FF; do
     session compare_$corner VIEWS_STEP=compare VIEWS_CORNER=$corner
 done
+if [ $compare_only = 1 ]; then
+    if [ $failures -gt 0 ]; then
+        echo "views: FAIL, $failures of 3 comparisons failed"
+        exit 1
+    fi
+    echo "views: PASS, the Liberty views in $out_dir match flat timing within $tolerance ps"
+    exit 0
+fi
 
 # Copy the flow's GDS
 if [ $placed = 0 ]; then

@@ -13,6 +13,11 @@ set script_dir [file dirname [file normalize [info script]]]
 set project_root [file dirname $script_dir]
 set top tso_top
 set spef_file $out_dir/$top.spef
+set port_spef_file $out_dir/logs/port_nets.spef
+
+# Conditions of the second comparison, between the points at which the views are characterized
+set offpoint_transition 30
+set offpoint_load 12
 
 proc note {text} {
     puts "views: $text"
@@ -89,12 +94,62 @@ proc read_parasitics {} {
     }
 }
 
-# Write each port's worst setup and hold slack in the session's timing, for the comparison of a view with flat timing
+# Write the port nets of the SPEF into a file of their own, after the header and name map
+proc write_port_spef {path} {
+    set source [open $::spef_file]
+    set handle [open $path w]
+    set header 1
+    set block {}
+    set port 0
+    set nets 0
+    while {[gets $source line] >= 0} {
+        if {[string match {\*D_NET *} $line]} {
+            set header 0
+            set block [list $line]
+            set port 0
+        } elseif {$header} {
+            puts $handle $line
+        } else {
+            lappend block $line
+            if {[string match {\*P *} $line]} {
+                set port 1
+            } elseif {[string match {\*END*} $line]} {
+                if {$port} {
+                    puts $handle [join $block "\n"]
+                    puts $handle ""
+                    incr nets
+                }
+                set block {}
+            }
+        }
+    }
+    close $source
+    close $handle
+    note "wrote the parasitics of $nets port nets to [file tail $path]"
+}
+
+# Annotate the port nets again after a change of their loads
+# After a set_load on a port, OpenSTA keeps the net's reduced parasitics from the old load or drops
+# the port wire: m_axis_tdata[13] read 453.2 ps from 0 to 8 fF and 445.8 ps at 12 fF, and 439.9 ps
+# and 477.9 ps once the port nets were read again. So every load change is followed by that read.
+proc reload_port_parasitics {} {
+    if {$::placed} {
+        estimate_parasitics -placement
+    } else {
+        read_spef $::port_spef_file
+    }
+}
+
+# Write each port's worst setup and hold slack in the session's timing, rise and fall, for the comparison of a view with flat timing
 proc write_port_slacks {path} {
+    sta::worst_slack_cmd max
     set rows {}
     foreach port [get_ports *] {
-        lappend rows [join [list [get_full_name $port] [get_property $port direction] \
-            [get_property $port slack_max] [get_property $port slack_min]] "\t"]
+        set row [list [get_full_name $port] [get_property $port direction]]
+        foreach key {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+            lappend row [get_property $port $key]
+        }
+        lappend rows [join $row "\t"]
     }
     set handle [open $path w]
     puts $handle [join [lsort $rows] "\n"]
@@ -134,12 +189,44 @@ proc set_tree_state {} {
 }
 
 # Read a mode's constraints, and for the functional mode any further file that a stepping adds (VIEWS_EXTRA_SDC, B0's setup uncertainty)
-proc read_mode_sdc {mode} {
-    read_sdc [mode_sdc $mode]
+# With drivers 0, each file is read from a copy in logs/ without its set_driving_cell commands.
+proc read_mode_sdc {mode {drivers 1}} {
+    set files [list [mode_sdc $mode]]
     if {$mode eq "func" && [info exists ::env(VIEWS_EXTRA_SDC)] && $::env(VIEWS_EXTRA_SDC) ne ""} {
-        read_sdc $::env(VIEWS_EXTRA_SDC)
-        note "read $::env(VIEWS_EXTRA_SDC) after the functional constraints"
+        lappend files $::env(VIEWS_EXTRA_SDC)
     }
+    foreach path $files {
+        if {!$drivers} {
+            set path [copy_without_drivers $path]
+        }
+        read_sdc $path
+        note "read $path"
+    }
+}
+
+# Copy an SDC into logs/ without its set_driving_cell commands
+proc copy_without_drivers {path} {
+    if {![file exists $path]} {
+        fail "no SDC $path"
+    }
+    set handle [open $path]
+    set text [string map [list "\\\n" " "] [read $handle]]
+    close $handle
+    set kept {}
+    set dropped 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*set_driving_cell\M} $line] && [info complete $line]} {
+            incr dropped
+            continue
+        }
+        lappend kept $line
+    }
+    set copy $::out_dir/logs/[file rootname [file tail $path]]_without_drivers.sdc
+    set handle [open $copy w]
+    puts $handle [join $kept "\n"]
+    close $handle
+    note "[file tail $path]: $dropped set_driving_cell left out of [file tail $copy]"
+    return $copy
 }
 
 proc mode_sdc {mode} {
@@ -151,7 +238,416 @@ proc mode_sdc {mode} {
     return $path
 }
 
-note "step $step on $database"
+# Collect the arrival, slew and slack of each port, rise and fall, early and late
+# The ports in bounds also get their worst setup slack towards each clock, as their checks are set one clock at a time.
+proc port_timing {bounds} {
+    sta::worst_slack_cmd max
+    set timing [dict create]
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        set pin [sta::find_pin $name]
+        set values [dict create]
+        foreach side {max min} {
+            foreach edge {rise fall} {
+                dict set values arrival_${side}_$edge [get_property $pin arrival_${side}_$edge]
+                dict set values slew_${side}_$edge [get_property $pin slew_${side}_$edge]
+                dict set values slack_${side}_$edge [get_property $port slack_${side}_$edge]
+            }
+        }
+        if {[dict exists $bounds $name]} {
+            foreach clock [all_clocks] {
+                foreach edge {rise fall} {
+                    set paths [find_timing_paths -${edge}_from $port -to $clock -path_delay max]
+                    if {[llength $paths]} {
+                        dict set values slack_[get_name $clock]_$edge [sta::time_sta_ui [[lindex $paths 0] slack]]
+                    }
+                }
+            }
+        }
+        dict set timing $name $values
+    }
+    return $timing
+}
+
+proc port_value {timing port key} {
+    if {![dict exists $timing $port $key]} {
+        fail "$port has no $key in flat timing"
+    }
+    set value [dict get $timing $port $key]
+    if {![string is double -strict $value] || abs($value) > 1e20} {
+        fail "$port has no $key in flat timing ($value)"
+    }
+    return $value
+}
+
+# List the inputs that are no clock source
+proc data_inputs {} {
+    set sources {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend sources [get_full_name $source]
+        }
+    }
+    set ports {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni $sources} {
+            lappend ports $port
+        }
+    }
+    return $ports
+}
+
+# Read the clocks' uncertainties, the outputs' loads and the asynchronous inputs' bounds from a written SDC
+proc written_constraints {path} {
+    set handle [open $path]
+    set text [string map [list "\\\n" " "] [read $handle]]
+    close $handle
+    set found [dict create clocks {} loads {} bounds {}]
+    foreach line [split $text "\n"] {
+        set line [regsub -all {\s+} [string trim $line] " "]
+        if {[regexp {^set_clock_uncertainty -(setup|hold) (\S+) (\S+)$} $line -> check value clock]} {
+            dict set found clocks $clock $check $value
+        } elseif {[regexp {^set_load -pin_load (\S+) \[get_ports \{([^\}]+)\}\]$} $line -> value port]} {
+            dict set found loads $port $value
+        } elseif {[regexp {^set_max_delay -ignore_clock_latency -from (.*) (\S+)$} $line -> from value] && ![string match *-to* $from]} {
+            foreach {- port} [regexp -all -inline {get_ports \{([^\}]+)\}} $from] {
+                dict set found bounds $port $value
+            }
+        }
+    }
+    return $found
+}
+
+# Find the model's outputs with their capacitance
+proc model_outputs {path} {
+    set handle [open $path]
+    set outputs [dict create]
+    set pin ""
+    set capacitance 0.0
+    while {[gets $handle line] >= 0} {
+        regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+        regexp {^\s*capacitance : ([-0-9.eE+]+)} $line -> capacitance
+        if {[regexp {timing_type : rising_edge} $line]} {
+            dict set outputs $pin $capacitance
+        }
+    }
+    close $handle
+    return $outputs
+}
+
+# Interpolate a one-dimensional table, beyond its ends too
+proc table_value {index values x} {
+    set count [llength $index]
+    if {$count == 1} {
+        return [lindex $values 0]
+    }
+    set k 0
+    while {$k < $count - 2 && $x > [lindex $index [expr {$k + 1}]]} {
+        incr k
+    }
+    lassign [lrange $index $k [expr {$k + 1}]] x0 x1
+    lassign [lrange $values $k [expr {$k + 1}]] y0 y1
+    return [expr {$y0 + ($x - $x0) * ($y1 - $y0) / ($x1 - $x0)}]
+}
+
+# Take the numbers of a Liberty list
+proc number_list {text} {
+    return [regexp -all -inline {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?} $text]
+}
+
+proc liberty_list {values} {
+    return [join [lmap value $values {format %.5f $value}] ", "]
+}
+
+# The check value that gives an input's flat slack against its related clock
+proc check_value {check timing port edge period uncertainty} {
+    if {$check eq "setup"} {
+        return [expr {$period - $uncertainty - [port_value $timing $port arrival_max_$edge] - [port_value $timing $port slack_max_$edge]}]
+    }
+    return [expr {[port_value $timing $port arrival_min_$edge] - [port_value $timing $port slack_min_$edge] - $uncertainty}]
+}
+
+# Set the timing model's arcs from flat timing
+# write_timing_model leaves out set_timing_derate, takes each check at one input transition, and
+# gives each output one arc for setup and hold, timed with the port wire as a lumped load. So every
+# check becomes a table over the input transition, set from the flat slack with the derates, since
+# no reader derates a check. Each output gets a late and an early arc over the load, equal to flat
+# timing without derates, which the reader derates as the block does. An input under
+# set_max_delay -ignore_clock_latency gets its setup checks without the block's clock latency, which
+# a view can't leave out by itself.
+proc calibrate_model {model view transitions derated nominal loads loaded constraints} {
+    set clocks [dict get $constraints clocks]
+    set bounds [dict get $constraints bounds]
+    set handle [open $model]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set written {}
+    set pin ""
+    set capacitance 0.0
+    set checks 0
+    set outputs 0
+    set template 0
+    set largest [dict create check {0 -} output {0 -}]
+    set i 0
+    while {$i < [llength $lines]} {
+        set line [lindex $lines $i]
+        if {!$template && [regexp {^(\s*)(type|cell) \(} $line -> indent]} {
+            lappend written "${indent}lu_table_template(input_transition) \{" \
+                "${indent}  variable_1 : constrained_pin_transition;" \
+                "${indent}  index_1(\"[liberty_list $transitions]\");" "${indent}\}"
+            set template 1
+        }
+        regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+        regexp {^\s*capacitance : ([-0-9.eE+]+)} $line -> capacitance
+        if {![regexp {^\s*timing\(\)\s*\{} $line]} {
+            lappend written $line
+            incr i
+            continue
+        }
+
+        # Take the whole timing group
+        set group {}
+        set depth 0
+        while {$i < [llength $lines]} {
+            set part [lindex $lines $i]
+            lappend group $part
+            incr depth [expr {[regexp -all {\{} $part] - [regexp -all {\}} $part]}]
+            incr i
+            if {$depth == 0} {
+                break
+            }
+        }
+        set related ""
+        set type ""
+        foreach part $group {
+            regexp {related_pin : "([^"]+)"} $part -> related
+            regexp {timing_type : (\w+)} $part -> type
+        }
+
+        # Split the group into its opening lines, its tables and its closing line
+        set opening {}
+        set tables [dict create]
+        set table ""
+        foreach part [lrange $group 0 end-1] {
+            if {[regexp {^\s*(\w+)\((\w+)\)\s*\{} $part -> table]} {
+                dict set tables $table [list $part]
+            } elseif {$table ne ""} {
+                dict lappend tables $table $part
+            } else {
+                lappend opening $part
+            }
+        }
+        set closing [lindex $group end]
+
+        switch -regexp -- $type {
+            {^(setup|hold)_rising$} {
+                set check [expr {[string match setup* $type] ? "setup" : "hold"}]
+                if {![dict exists $clocks $related $check]} {
+                    fail "no $check uncertainty for $related, the related clock of $pin"
+                }
+                set uncertainty [dict get $clocks $related $check]
+                set period [get_property [get_clocks $related] period]
+                lappend written {*}$opening
+                dict for {table body} $tables {
+                    if {![regexp {^(rise|fall)_constraint$} $table -> edge] || ![regexp {^(\s*)\w+\(scalar\)} [lindex $body 0] -> indent]
+                        || ![regexp {values\("([^"]+)"\)} [lindex $body 1] -> old]} {
+                        fail "$pin $type has a table [lindex $body 0], where a scalar constraint was expected"
+                    }
+                    set values {}
+                    foreach transition $transitions {
+                        set timing [dict get $derated $transition]
+                        if {$check eq "setup" && [dict exists $bounds $pin]} {
+                            lappend values [expr {[dict get $bounds $pin] - [port_value $timing $pin arrival_max_$edge] \
+                                - [port_value $timing $pin slack_${related}_$edge]}]
+                        } else {
+                            lappend values [check_value $check $timing $pin $edge $period $uncertainty]
+                        }
+                    }
+
+                    # Without derates, flat timing must give write_timing_model's own value
+                    if {![dict exists $bounds $pin] || $check eq "hold"} {
+                        set expected [check_value $check $nominal $pin $edge $period $uncertainty]
+                        if {abs($expected - $old) > 0.05} {
+                            fail [format "%s %s %s: write_timing_model gives %.3f ps, flat timing without derates %.3f ps" \
+                                $pin $type $edge $old $expected]
+                        }
+                    }
+                    set change [expr {[lindex $values 0] - $old}]
+                    if {abs($change) > abs([lindex [dict get $largest check] 0])} {
+                        dict set largest check [list $change "$pin $check $edge"]
+                    }
+                    lappend written "$indent${table}(input_transition) \{" \
+                        "$indent  index_1(\"[liberty_list $transitions]\");" \
+                        "$indent  values(\"[liberty_list $values]\");" "$indent\}"
+                    incr checks
+                }
+                lappend written $closing
+            }
+            {^rising_edge$} {
+                set index [lmap load [dict get $loads $pin] {expr {$capacitance + $load}}]
+                set count [llength $index]
+                foreach table {cell_rise cell_fall rise_transition fall_transition} {
+                    if {![dict exists $tables $table]} {
+                        fail "output $pin has no $table"
+                    }
+                }
+
+                # Take the delays and slews that flat timing gave at each load
+                set results [dict create]
+                foreach side {max min} {
+                    foreach edge {rise fall} {
+                        set delays {}
+                        set slews {}
+                        for {set k 0} {$k < $count} {incr k} {
+                            set timing [dict get $loaded $k]
+                            lappend delays [port_value $timing $pin arrival_${side}_$edge]
+                            lappend slews [port_value $timing $pin slew_${side}_$edge]
+                        }
+                        dict set results $side cell_$edge $delays
+                        dict set results $side ${edge}_transition $slews
+                    }
+                }
+
+                # Measure the model's own error at the SDC's load
+                set load [expr {$capacitance + [dict get $constraints loads $pin]}]
+                foreach edge {rise fall} {
+                    set body [dict get $tables cell_$edge]
+                    regexp {index_1\("([^"]+)"\)} [join $body] -> text
+                    regexp {values\("([^"]+)"\)} [join $body] -> values
+                    set error [expr {[table_value [number_list $text] [number_list $values] $load] \
+                        - [table_value $index [dict get $results max cell_$edge] $load]}]
+                    if {abs($error) > abs([lindex [dict get $largest output] 0])} {
+                        dict set largest output [list $error "$pin $edge"]
+                    }
+                }
+
+                # Write the late arc, then the early one as a group for each edge
+                # OpenSTA keeps one of two groups with the same pins and edges and drops the other, so the
+                # early groups must differ from the late one in their edges. Between parallel arcs a
+                # reader takes the later for setup and the earlier for hold.
+                set groups {max {cell_rise rise_transition cell_fall fall_transition} min {cell_rise rise_transition} min {cell_fall fall_transition}}
+                foreach {side names} $groups {
+                    lappend written {*}$opening
+                    foreach table $names {
+                        set first [lindex [dict get $tables $table] 0]
+                        regexp {^(\s*)} $first -> indent
+                        lappend written $first "$indent  index_1(\"[liberty_list $index]\");" \
+                            "$indent  values(\"[liberty_list [dict get $results $side $table]]\");" "$indent\}"
+                    }
+                    lappend written $closing
+                }
+                incr outputs
+            }
+            {^(min|max)_clock_tree_path$} {
+                lappend written {*}$group
+            }
+            default {
+                fail "$pin has a $type arc, which the calibration does not handle"
+            }
+        }
+    }
+    set handle [open $view w]
+    puts -nonewline $handle [join $written "\n"]
+    close $handle
+    lassign [dict get $largest check] change where
+    note [format "%d checks set from flat timing at %d input transitions, at 0 ps up to %+.1f ps off write_timing_model's (%s)" \
+        $checks [llength $transitions] $change $where]
+    lassign [dict get $largest output] change where
+    note [format "%d outputs given a late and an early arc over the load, write_timing_model's late arc off by up to %+.1f ps at the SDC's load (%s)" \
+        $outputs $change $where]
+    foreach port [dict keys $bounds] {
+        note "$port: setup checks without the block's clock latency, for its set_max_delay -ignore_clock_latency"
+    }
+}
+
+# Compare the port slacks of a view with those of flat timing, and count the port edges beyond the tolerance
+proc compare_slacks {label flat_path view_path left_out tolerance} {
+    foreach path [list $flat_path $view_path] kind {flat view} {
+        set handle [open $path]
+        dict set slacks $kind {}
+        foreach line [split [string trim [read $handle]] "\n"] {
+            set fields [split $line "\t"]
+            if {[llength $fields] != 6} {
+                fail "$label: unexpected line in [file tail $path]: $line"
+            }
+            dict set slacks $kind [lindex $fields 0] [lrange $fields 1 end]
+        }
+        close $handle
+    }
+    set problems 0
+    set beyond 0
+    set worst [dict create setup {0 -} hold {0 -}]
+    set compared [dict create setup 0 hold 0]
+    set skipped 0
+    set groups [dict create]
+    dict for {port entry} [dict get $slacks flat] {
+        if {$port in {clk ring_clk VDD VSS} || [dict exists $left_out $port]} {
+            incr skipped
+            continue
+        }
+        if {![dict exists $slacks view $port]} {
+            note "$label: port $port is missing from the view's wrapper"
+            incr problems
+            continue
+        }
+        foreach check {setup setup hold hold} edge {rise fall rise fall} index {1 2 3 4} {
+            set a [lindex $entry $index]
+            set b [lindex [dict get $slacks view $port] $index]
+            set a_timed [expr {[string is double -strict $a] && abs($a) < 1e20}]
+            set b_timed [expr {[string is double -strict $b] && abs($b) < 1e20}]
+            if {$a_timed != $b_timed} {
+                note "$label: $check $edge at port $port is timed in [expr {$a_timed ? {flat timing} : {the view}}] only ($a against $b)"
+                incr problems
+                continue
+            }
+            if {!$a_timed} {
+                continue
+            }
+            dict incr compared $check
+            set difference [expr {$b - $a}]
+            set group [regsub {\[.*} $port {}]
+            if {![dict exists $groups $group $check]} {
+                dict set groups $group $check [list $difference $difference]
+            }
+            lassign [dict get $groups $group $check] low high
+            dict set groups $group $check [list [expr {min($low, $difference)}] [expr {max($high, $difference)}]]
+            if {abs($difference) > abs([lindex [dict get $worst $check] 0])} {
+                dict set worst $check [list $difference "$port $edge" $a $b]
+            }
+            if {abs($difference) > $tolerance} {
+                incr beyond
+                if {$beyond <= 20} {
+                    note [format "%s: %s %s at port %s differs by %+.2f ps (flat %s, view %s)" $label $check $edge $port $difference $a $b]
+                }
+            }
+        }
+    }
+    foreach check {setup hold} {
+        lassign [dict get $worst $check] difference port a b
+        note [format "%s: %s slack at %d port edges, largest difference view less flat %+.2f ps at %s (flat %s, view %s)" \
+            $label $check [dict get $compared $check] $difference $port $a $b]
+    }
+    dict for {group checks} $groups {
+        set text {}
+        foreach check {setup hold} {
+            if {[dict exists $checks $check]} {
+                lassign [dict get $checks $check] low high
+                lappend text [format "%s %+.2f to %+.2f ps" $check [expr {$low * 1.0}] [expr {$high * 1.0}]]
+            }
+        }
+        note "$label: $group, view less flat: [join $text {, }]"
+    }
+    note "$label: $skipped ports left out (clocks, supplies, inputs that drive nothing and constants)"
+    if {$problems} {
+        fail "$label: $problems ports could not be compared"
+    }
+    if {[dict get $compared setup] == 0 || [dict get $compared hold] == 0} {
+        fail "$label: no setup or no hold slack to compare"
+    }
+    return $beyond
+}
+
+note "step $step on [expr {$step eq "compare" ? "the views in $out_dir" : $database}]"
 if {$step ne "compare" && ![file exists $database]} {
     fail "no database $database"
 }
@@ -229,22 +725,66 @@ switch $step {
         # Read the functional SDC without its input drivers
         # write_timing_model counts each input's driving cell into the arcs from that input, so the
         # clock port's driver would land in every arc. The drivers are the integrator's.
-        set ::views_drivers 0
-        rename set_driving_cell views_set_driving_cell
-        proc set_driving_cell {args} {
-            incr ::views_drivers
-        }
-        read_mode_sdc func
-        rename set_driving_cell {}
-        rename views_set_driving_cell set_driving_cell
-        note "func SDC read, $::views_drivers set_driving_cell left out"
+        read_mode_sdc func 0
 
-        # Record flat timing at the ports, then write the timing view
+        # Record flat timing at the ports
         sta::worst_slack_cmd max
         write_port_slacks $out_dir/logs/ports_flat_$corner.tsv
         write_references $out_dir/logs/references_$corner.tsv
         write_sdc -no_timestamp $out_dir/logs/func_$corner.sdc
-        write_timing_model -library_name $name -cell_name $top $out_dir/$name.lib
+        set constraints [written_constraints $out_dir/logs/func_$corner.sdc]
+
+        # Write the timing model, which gives the view its pins and arcs
+        set model $out_dir/logs/model_$corner.lib
+        write_timing_model -library_name $name -cell_name $top $model
+        note "wrote [file tail $model]"
+
+        # Time the checks at each input transition, with the derates
+        set inputs [data_inputs]
+        set transitions {0 10 20 40 80 160 320}
+        set derated [dict create]
+        foreach transition $transitions {
+            set_input_transition $transition $inputs
+            dict set derated $transition [port_timing [dict get $constraints bounds]]
+        }
+        note "timed the checks at input transitions of $transitions ps"
+
+        # Record flat timing between the characterized points, for the second comparison
+        if {!$placed} {
+            write_port_spef $port_spef_file
+        }
+        set_input_transition $offpoint_transition $inputs
+        set_load $offpoint_load [all_outputs]
+        reload_port_parasitics
+        write_port_slacks $out_dir/logs/ports_flat_offpoint_$corner.tsv
+        set_input_transition 0 $inputs
+        dict for {port load} [dict get $constraints loads] {
+            set_load $load [get_ports $port]
+        }
+        reload_port_parasitics
+
+        # Time the outputs at each load, without the derates
+        unset_timing_derate
+        set nominal [port_timing {}]
+        set loads [dict create]
+        set count 0
+        dict for {pin capacitance} [model_outputs $model] {
+            if {![dict exists $constraints loads $pin]} {
+                fail "output $pin has no set_load"
+            }
+            dict set loads $pin [lsort -real -unique [list 0 2 4 8 16 32 64 128 [dict get $constraints loads $pin]]]
+            set count [expr {max($count, [llength [dict get $loads $pin]])}]
+        }
+        set loaded [dict create]
+        for {set k 0} {$k < $count} {incr k} {
+            dict for {pin list} $loads {
+                set_load [lindex $list [expr {min($k, [llength $list] - 1)}]] [get_ports $pin]
+            }
+            reload_port_parasitics
+            dict set loaded $k [port_timing {}]
+        }
+        note "timed [dict size $loads] outputs at $count loads each"
+        calibrate_model $model $out_dir/$name.lib $transitions $derated $nominal $loads $loaded $constraints
         add_title $out_dir/$name.lib "/* $corner corner, func mode," " */"
         note "wrote $name.lib"
     }
@@ -252,7 +792,7 @@ switch $step {
         # Time the block as its Liberty view inside a wrapper with the same ports and constraints, and compare each port's slack with flat timing
         set corner $::env(VIEWS_CORNER)
         set name ${top}_[string tolower $corner]
-        foreach path [list $out_dir/$name.lib $out_dir/$top.v $out_dir/logs/ports_flat_$corner.tsv] {
+        foreach path [list $out_dir/$name.lib $out_dir/$top.v $out_dir/logs/ports_flat_$corner.tsv $out_dir/logs/ports_flat_offpoint_$corner.tsv] {
             if {![file exists $path]} {
                 fail "no $path"
             }
@@ -295,7 +835,7 @@ switch $step {
         link_design views_top
         # Take the flat session's reference arrivals and unread inputs
         set arrival [dict create]
-        set unread [dict create]
+        set left_out [dict create]
         set handle [open $out_dir/logs/references_$corner.tsv]
         foreach line [split [string trim [read $handle]] "\n"] {
             set fields [split $line "\t"]
@@ -303,7 +843,7 @@ switch $step {
                 lassign $fields - clock label late early
                 dict set arrival $label [list $late $early]
             } elseif {[lindex $fields 0] eq "unread"} {
-                dict set unread [lindex $fields 1] 1
+                dict set left_out [lindex $fields 1] 1
             }
         }
         close $handle
@@ -312,7 +852,10 @@ switch $step {
         }
 
         # Rewrite the mode's written constraints for the view
-        # A port delay against a register clock pin becomes one against the clock port, moved by that pin's arrival: inputs launch later by the late arrival (early for hold), and outputs are captured later by the early arrival (late for hold). Driving cells are left out, as in the view.
+        # A port delay against a register clock pin becomes one against the clock port, moved by that
+        # pin's arrival. OpenSTA takes the late arrival of a reference pin for setup and the early one
+        # for hold, at inputs and at outputs alike, and applies no reconvergence credit to it. Driving
+        # cells are left out, as in the view.
         set handle [open $out_dir/logs/func_$corner.sdc]
         set text [read $handle]
         close $handle
@@ -323,6 +866,9 @@ switch $step {
             if {[string match set_driving_cell* $line]} {
                 continue
             }
+            if {[regexp {^set_case_analysis \S+ \[get_ports \{([^\}]+)\}\]} $line -> port]} {
+                dict set left_out $port 1
+            }
             if {[regexp {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]*)\}\] (.*)$} $line -> command kind value middle label rest]} {
                 if {![dict exists $arrival $label]} {
                     fail "$corner: no arrival for the reference pin $label"
@@ -332,7 +878,7 @@ switch $step {
                 if {$kind eq "input"} {
                     set value [expr {$value + ($max ? $late : $early)}]
                 } else {
-                    set value [expr {$value - ($max ? $early : $late)}]
+                    set value [expr {$value - ($max ? $late : $early)}]
                 }
                 set line "$command $value $middle $rest"
                 incr moved
@@ -349,81 +895,22 @@ switch $step {
         write_port_slacks $out_dir/logs/ports_view_$corner.tsv
 
         # Compare port by port
-        set flat [dict create]
-        set handle [open $out_dir/logs/ports_flat_$corner.tsv]
-        foreach line [split [string trim [read $handle]] "\n"] {
-            lassign [split $line "\t"] port direction setup hold
-            dict set flat $port [list $direction $setup $hold]
+        set tolerance 1.0
+        if {[info exists ::env(VIEWS_TOLERANCE)] && $::env(VIEWS_TOLERANCE) ne ""} {
+            set tolerance $::env(VIEWS_TOLERANCE)
         }
-        close $handle
-        set handle [open $out_dir/logs/ports_view_$corner.tsv]
-        set view [dict create]
-        foreach line [split [string trim [read $handle]] "\n"] {
-            lassign [split $line "\t"] port direction setup hold
-            dict set view $port [list $direction $setup $hold]
+        set beyond [compare_slacks "$corner" $out_dir/logs/ports_flat_$corner.tsv $out_dir/logs/ports_view_$corner.tsv $left_out $tolerance]
+
+        # Compare again between the characterized input transitions and loads
+        set_input_transition $offpoint_transition [data_inputs]
+        set_load $offpoint_load [all_outputs]
+        write_port_slacks $out_dir/logs/ports_view_offpoint_$corner.tsv
+        incr beyond [compare_slacks "$corner at $offpoint_transition ps and $offpoint_load fF" \
+            $out_dir/logs/ports_flat_offpoint_$corner.tsv $out_dir/logs/ports_view_offpoint_$corner.tsv $left_out $tolerance]
+        if {$beyond} {
+            fail "$corner: $beyond port checks differ from flat timing by more than $tolerance ps"
         }
-        close $handle
-        set problems 0
-        set worst [dict create setup {0 -} hold {0 -}]
-        set compared [dict create setup 0 hold 0]
-        set skipped 0
-        set groups [dict create]
-        dict for {port entry} $flat {
-            if {$port in {clk ring_clk VDD VSS} || [dict exists $unread $port]} {
-                incr skipped
-                continue
-            }
-            if {![dict exists $view $port]} {
-                note "$corner: port $port is missing from the view's wrapper"
-                incr problems
-                continue
-            }
-            foreach check {setup hold} index {1 2} {
-                set a [lindex $entry $index]
-                set b [lindex [dict get $view $port] $index]
-                set a_timed [expr {[string is double -strict $a] && abs($a) < 1e20}]
-                set b_timed [expr {[string is double -strict $b] && abs($b) < 1e20}]
-                if {$a_timed != $b_timed} {
-                    note "$corner: $check at port $port is timed in [expr {$a_timed ? {flat timing} : {the view}}] only ($a against $b)"
-                    incr problems
-                    continue
-                }
-                if {!$a_timed} {
-                    continue
-                }
-                dict incr compared $check
-                set difference [expr {$b - $a}]
-                set group [regsub {\[.*} $port {}]
-                if {![dict exists $groups $group $check]} {
-                    dict set groups $group $check [list $difference $difference]
-                }
-                lassign [dict get $groups $group $check] low high
-                dict set groups $group $check [list [expr {min($low, $difference)}] [expr {max($high, $difference)}]]
-                if {abs($difference) > abs([lindex [dict get $worst $check] 0])} {
-                    dict set worst $check [list $difference $port $a $b]
-                }
-            }
-        }
-        foreach check {setup hold} {
-            lassign [dict get $worst $check] difference port a b
-            note [format "%s: %s slack at %d ports, largest difference view less flat %+.1f ps at %s (flat %s, view %s)" \
-                $corner $check [dict get $compared $check] $difference $port $a $b]
-        }
-        dict for {group checks} $groups {
-            set text {}
-            foreach check {setup hold} {
-                if {[dict exists $checks $check]} {
-                    lassign [dict get $checks $check] low high
-                    lappend text [format "%s %+.1f to %+.1f ps" $check [expr {$low * 1.0}] [expr {$high * 1.0}]]
-                }
-            }
-            note "$corner: $group, view less flat: [join $text {, }]"
-        }
-        note "$corner: $skipped ports left out (clocks, supplies and inputs that drive nothing)"
-        if {$problems} {
-            fail "$corner: $problems ports could not be compared"
-        }
-        note "$corner: view compared with flat timing"
+        note "$corner: view within $tolerance ps of flat timing at every compared port"
     }
     default {
         fail "unknown step $step"

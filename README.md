@@ -91,8 +91,9 @@ Open (each stands in `signoff/pending` with its figure):
   Its sign-off passes every other class, equivalence and the frozen A0 function, pins and outline
   among them, and IR drop at B0's power (2.47%, 2.67%); one slew pin misses. The own checks pass
   except the clock tree, which B0 inherits from A0.
-- The Liberty views read back in OpenSTA differ from flat timing by up to 34 ps at the inputs and
-  60 ps at the outputs at SS, for a cause not yet found.
+- The Liberty views carry the block's OCV in their checks and read back within 1.0 ps of flat timing
+  at every port and corner, but a data input with a long wire inside the block is a lumped load in
+  them: up to 10.9 ps off at SS with a `BUFx4` driver (integration notes, "Hand-off views").
 - A ring reset during a ring access can let response words of that access leave after
   `ring_rst_n` falls (`scripts/ring_reset_window.sh`, 122 of 288 sweeps), against the
   interface's rule. The RTL is frozen, and the fix, in the RTL or in the interface, is open.
