@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 # Extra arguments for the whole sign-off run, such as --record to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: all ci cases bench signoff own-checks starting-utilization vt-share clock-tree turnaround scan-shift four-state proofs prove-pend-empty ring-reset-window views views-a0 views-b0
+.PHONY: all ci cases bench signoff own-checks starting-utilization vt-share clock-tree turnaround scan-shift four-state proofs prove-pend-empty ring-reset-window slot-reuse views views-a0 views-b0
 
 all: cases place
 
@@ -44,7 +44,7 @@ signoff: $(SIGNOFF_STAGE)
 	exit $$status
 
 # Targets that signoff does not measure
-own-checks: starting-utilization vt-share clock-tree turnaround scan-shift four-state proofs ring-reset-window
+own-checks: starting-utilization vt-share clock-tree turnaround scan-shift four-state proofs ring-reset-window slot-reuse
 
 starting-utilization: check-floorplan
 
@@ -63,13 +63,17 @@ scan-shift: $(SIGNOFF_STAGE)
 four-state:
 	scripts/four_state.sh
 
-# Equivalence proof of the pend_empty mutant, undecided so far
+# Proof chain of the pend_empty mutant, which still rests on an assumption that the slot reuse fault breaks
 prove-pend-empty:
 	sh scripts/prove_pend_empty.sh
 
 # Ring reset swept over every edge of a ring access
 ring-reset-window:
 	scripts/ring_reset_window.sh
+
+# Slot reused after a record written in the cycle its frame was retired
+slot-reuse:
+	scripts/slot_reuse.sh
 
 # Equivalence proofs of two surviving mutants
 proofs:

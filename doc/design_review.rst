@@ -19,7 +19,9 @@ more M7 pairs. Row 45 is a fault in the RTL, found by a formal probe of a surviv
 shown by a bench run that sweeps a ring reset over a ring access. Row 46 is a fault in the flow's
 naming that hid most of the routed tree's insertion delay from the timer, found by reading the
 same wires before and after the closing ECO renamed the nets. Rows 47 to 50 are findings 14, 15,
-17 and 18 of the plan's review of the closure and B0 plan; its finding 16 is row 44.
+17 and 18 of the plan's review of the closure and B0 plan; its finding 16 is row 44. Row 51 is a
+fault in the RTL, found while working the proof of the fourth mutant of row 29 and shown by a
+bench case.
 
 Every bench run passes on the current RTL: ``workload``, ``headers``, ``plain``, ``random``
 (``+seed=1`` and ``+seed=2``), ``errors``, ``turnaround``, ``reset_core``, ``reset_ring``,
@@ -309,10 +311,18 @@ open while its check fails on the latest routed block.
        response loaded while it is low, which the interface says cannot return. So the RTL can
        send a response after a ring reset during an access, with ERR 0 and read data 0, which
        the interface does not allow (row 45). The fourth has neither a killing test nor a
-       proof. Nine directed cases of back-to-back short plain frames did not kill it. ``scripts/prove_pend_empty.sh`` models the checksum unit's
-       FIFOs from the specification and the parser's bypass two edges after the previous frame
-       end, which the RTL gives but the specification does not state. That proof was undecided
-       after 900 s, and with the bypass one edge earlier the guarded state is reached.
+       complete proof. Nine directed cases of back-to-back short plain frames did not kill it.
+       ``scripts/prove_pend_empty.sh`` proves on the descriptor ingress, realigner, checksum
+       unit and parser that the parser's bypass names the newest frame and comes two edges
+       after the previous frame end at the earliest (``abc pdr``, 85 to 127 s), and finds a
+       counterexample for three edges. On the segmenter with one header context and the real
+       checksum unit it then proves, by induction over two steps (about 10 s), that the guarded
+       state is never reached while every kind of start stays reachable, and with the bypass
+       one edge earlier it reaches the state at step 5. That proof also assumes that a frame
+       with a cut has a GSO record that is not dropped, and without it the state is reached at
+       step 6. The fault of row 51 breaks that assumption, so the proof does not stand for the
+       RTL, and a killing test would have to pass on an RTL that already fails in those
+       traces.
      - ``ipv4_fields``, ``make proofs``, ``make prove-pend-empty``, sign-off mutant check (28 of
        30 over all modules, 19 of 20 in control logic, with ``ipv4_fields``)
      - open: the ring reset window and the fourth mutant
@@ -566,3 +576,18 @@ open while its check fails on the latest routed block.
        A0 netlist and judges at 870 ps is every round.
      - ``signoff`` equiv and frozen on ``tso_b0`` (``make signoff-b0``), both passing in run 016
      - closed
+   * - 51
+     - A slot's record can outlive its frame. When the segmenter retires a frame in the cycle
+       that the parser writes the frame's record, the write keeps ``rec_written`` set for the
+       slot, because the write wins over the clear. A one-beat plain frame without NEEDS_CSUM
+       on an idle engine does this, and so does a parse drop of a frame that has already
+       ended. When the slot comes round again and the segmenter reaches it before the parser
+       starts the slot's next frame, it reads the old record. In ``slot_reuse`` frame 65 leaves
+       without its checksum. In a trial case outside the tree, a dropped record taken this way
+       for a GSO frame discarded the frame's first segment and the engine stopped.
+     - High
+     - None yet. The RTL is frozen. Giving the clear priority over the write makes
+       ``slot_reuse`` and the twelve bench runs and ``ipv4_fields`` pass in a trial outside the
+       tree; a record written after its frame has been retired would still be left.
+     - ``scripts/slot_reuse.sh`` (bench case ``slot_reuse``)
+     - open

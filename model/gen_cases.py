@@ -800,6 +800,29 @@ def random_case(seed, name="random"):
     return case
 
 
+# Slot reuse
+
+def slot_reuse_case():
+    """Reuse slot 0 after its first frame was retired in the cycle that its record was written"""
+    case = Case("slot_reuse", 1011)
+    case.backpressure(0)
+
+    # Send a one-beat plain frame without NEEDS_CSUM to an idle engine
+    raw = case.payload(20)
+    case.send(Descriptor(20), raw, fragment(20, 0), desc_idle=50)
+
+    # Fill slots 1 to 63
+    for _ in range(63):
+        raw = case.payload(100)
+        case.send(Descriptor(100, NEEDS_CSUM, 0, 0, 0, 3, 5), raw)
+
+    # Reuse slot 0 once the engine is idle, with a checksum to insert
+    raw = case.payload(80)
+    case.send(Descriptor(80, NEEDS_CSUM, 0, 0, 0, 2, 4), raw, fragment(80, 0, 400), desc_idle=400)
+    case.finish()
+    return case
+
+
 # Resets
 
 def long_gso_frame(case, payload_length=2600, ipv6=False):
@@ -920,7 +943,7 @@ def main():
     # random_b keeps seed 12, whose traffic once deadlocked the engine
     builders = [workload_case, headers_case, plain_case, lambda: random_case(args.seed),
                 lambda: random_case(12, "random_b"), errors_case, turnaround_case,
-                reset_core_case, reset_ring_case, reset_both_case]
+                reset_core_case, reset_ring_case, reset_both_case, slot_reuse_case]
     total = 0
     for build in builders:
         case = build()

@@ -1,11 +1,30 @@
 // Plain checksum start check
 
 module pend_empty_check #(
-    parameter BYPASS_GAP = 2
+    parameter GAP = 2,
+    parameter RECORD = 1,
+    parameter LEMMAS = 1,
+    parameter COVERS = 0
 ) (
     input wire          clk,
     input wire          core_rst,
-    input wire          scan_en,
+    input wire          bt_valid,
+    input wire [5:0]    bt_count,
+    input wire [16:0]   bt_off,
+    input wire [16:0]   bt_end,
+    input wire          bt_last,
+    input wire          bt_err,
+    input wire          fs_valid,
+    input wire          fs_gso,
+    input wire          fs_needs_csum,
+    input wire [15:0]   fs_csum_start,
+    input wire [16:0]   fs_len,
+    input wire [15:0]   fs_gso_size,
+    input wire          pr_done,
+    input wire          pr_cut,
+    input wire [16:0]   pr_cut_at,
+    input wire [255:0]  pk_rot_data,
+    input wire [31:0]   pk_rot_mask,
     input wire          pr_tp_we,
     input wire [5:0]    pr_tp_slot,
     input wire [1023:0] pr_tp_data,
@@ -18,138 +37,90 @@ module pend_empty_check #(
     input wire [83:0]   pr_byp_rec,
     input wire          pr_byp_early,
     input wire          pr_byp_sums,
-    input wire [16:0]   cs_info_end,
-    input wire [31:0]   cs_sum,
     input wire          bf_commit_ready,
-    input wire [1:0]    up_hdr_ctx,
-    input wire [1:0]    up_hdr_beat,
-    input wire [1:0]    up_merge_ctx,
     input wire          up_busy,
     input wire          eg_beat_sent,
-    input wire          eg_empty,
-    input wire [1:0]    seg_ends,
-    input wire          seg_last,
-    input wire          seg_err
+    input wire          eg_empty
 );
 
-    wire sg_info_pop;
-    wire sg_sum_pop;
-    wire common_ok;
-    wire discard;
-    wire kind_plain;
-    wire credit_ok;
-    wire pend_empty;
-    wire frame_have;
-    wire frame_gso;
-    wire frame_drop;
-    wire frame_ncsum;
+    wire          cs_seg_end;
+    wire [5:0]    cs_seg_bytes;
+    wire          cs_space_ok;
+    wire          cs_info_valid;
+    wire [16:0]   cs_info_end;
+    wire          cs_info_last;
+    wire          cs_info_err;
+    wire          cs_sum_valid;
+    wire [31:0]   cs_sum;
+    wire          sg_info_pop;
+    wire          sg_sum_pop;
+    wire          sg_commit_take;
+    wire [10:0]   sg_rel_ptr;
+    wire          sg_slot_release;
+    wire          ev_seg_out;
+    wire          ev_frame_out;
+    wire          ev_len_err;
+    wire          st_out_idle;
+    wire          sg_cmd_valid;
+    wire          sg_cmd_read;
+    wire [9:0]    sg_cmd_addr;
+    wire [4:0]    sg_cmd_shift;
+    wire [5:0]    sg_cmd_hdr_lanes;
+    wire [5:0]    sg_cmd_keep_lanes;
+    wire          sg_cmd_last;
+    wire [1:0]    sg_cmd_ctx;
+    wire [1:0]    sg_cmd_beat;
+    wire          sg_cmd_csum_hi;
+    wire [4:0]    sg_cmd_csum_hi_lane;
+    wire          sg_cmd_csum_lo;
+    wire [4:0]    sg_cmd_csum_lo_lane;
+    wire          sg_cmd_ip_hi;
+    wire [4:0]    sg_cmd_ip_hi_lane;
+    wire          sg_cmd_ip_lo;
+    wire [4:0]    sg_cmd_ip_lo_lane;
+    wire [255:0]  sg_hdr_data;
+    wire [15:0]   sg_ip_csum;
+    wire [15:0]   sg_csum;
 
-    // Info and sum FIFO heads of the checksum unit
-    reg  [31:0] info_last = 32'd0;
-    reg  [31:0] info_err = 32'd0;
-    reg  [4:0]  info_wp = 5'd0;
-    reg  [4:0]  info_rp = 5'd0;
-    reg  [5:0]  info_count = 6'd0;
-    reg  [1:0]  sum_due_1 = 2'd0;
-    reg  [1:0]  sum_due_2 = 2'd0;
-    reg  [5:0]  sum_count = 6'd0;
-
-    wire cs_info_valid = (info_count != 6'd0);
-    wire cs_info_last = info_last[info_rp];
-    wire cs_info_err = info_err[info_rp];
-    wire cs_sum_valid = (sum_count != 6'd0);
-
-    tso_segmenter dut (
-        .clk               (clk),
-        .core_rst          (core_rst),
-        .scan_en           (scan_en),
-        .pr_tp_we          (pr_tp_we),
-        .pr_tp_slot        (pr_tp_slot),
-        .pr_tp_data        (pr_tp_data),
-        .pr_rec_we         (pr_rec_we),
-        .pr_rec_slot       (pr_rec_slot),
-        .pr_rec_data       (pr_rec_data),
-        .pr_byp_valid      (pr_byp_valid),
-        .pr_byp_slot       (pr_byp_slot),
-        .pr_byp_hdr        (pr_byp_hdr),
-        .pr_byp_rec        (pr_byp_rec),
-        .pr_byp_early      (pr_byp_early),
-        .pr_byp_sums       (pr_byp_sums),
-        .cs_info_valid     (cs_info_valid),
-        .cs_info_end       (cs_info_end),
-        .cs_info_last      (cs_info_last),
-        .cs_info_err       (cs_info_err),
-        .sg_info_pop       (sg_info_pop),
-        .cs_sum_valid      (cs_sum_valid),
-        .cs_sum            (cs_sum),
-        .sg_sum_pop        (sg_sum_pop),
-        .bf_commit_ready   (bf_commit_ready),
-        .up_hdr_ctx        (up_hdr_ctx),
-        .up_hdr_beat       (up_hdr_beat),
-        .up_merge_ctx      (up_merge_ctx),
-        .up_busy           (up_busy),
-        .eg_beat_sent      (eg_beat_sent),
-        .eg_empty          (eg_empty),
-        .common_ok         (common_ok),
-        .discard           (discard),
-        .kind_plain        (kind_plain),
-        .credit_ok         (credit_ok),
-        .pend_empty        (pend_empty),
-        .frame_have        (frame_have),
-        .frame_gso         (frame_gso),
-        .frame_drop        (frame_drop),
-        .frame_ncsum       (frame_ncsum)
+    tso_csum u_csum (
+        .clk (clk), .core_rst (core_rst), .bt_valid (bt_valid), .bt_count (bt_count), .bt_off (bt_off),
+        .bt_end (bt_end), .bt_last (bt_last), .bt_err (bt_err), .fs_valid (fs_valid), .fs_gso (fs_gso),
+        .fs_needs_csum (fs_needs_csum), .fs_csum_start (fs_csum_start), .fs_len (fs_len),
+        .fs_gso_size (fs_gso_size), .pr_done (pr_done), .pr_cut (pr_cut), .pr_cut_at (pr_cut_at),
+        .pk_rot_data (pk_rot_data), .pk_rot_mask (pk_rot_mask), .cs_seg_end (cs_seg_end),
+        .cs_seg_bytes (cs_seg_bytes), .cs_space_ok (cs_space_ok), .cs_info_valid (cs_info_valid),
+        .cs_info_end (cs_info_end), .cs_info_last (cs_info_last), .cs_info_err (cs_info_err),
+        .sg_info_pop (sg_info_pop), .cs_sum_valid (cs_sum_valid), .cs_sum (cs_sum), .sg_sum_pop (sg_sum_pop)
     );
 
-    // Hold the scan enable low
-    always @*
-        assume (!scan_en);
+    tso_segmenter #(
+        .HEADER_CONTEXTS (1)
+    ) u_segmenter (
+        .clk (clk), .core_rst (core_rst), .scan_en (1'b0),
+        .pr_tp_we (pr_tp_we), .pr_tp_slot (pr_tp_slot), .pr_tp_data (pr_tp_data),
+        .pr_rec_we (pr_rec_we), .pr_rec_slot (pr_rec_slot), .pr_rec_data (pr_rec_data),
+        .pr_byp_valid (pr_byp_valid), .pr_byp_slot (pr_byp_slot), .pr_byp_hdr (pr_byp_hdr),
+        .pr_byp_rec (pr_byp_rec), .pr_byp_early (pr_byp_early), .pr_byp_sums (pr_byp_sums),
+        .cs_info_valid (cs_info_valid), .cs_info_end (cs_info_end), .cs_info_last (cs_info_last),
+        .cs_info_err (cs_info_err), .sg_info_pop (sg_info_pop), .cs_sum_valid (cs_sum_valid),
+        .cs_sum (cs_sum), .sg_sum_pop (sg_sum_pop), .bf_commit_ready (bf_commit_ready),
+        .sg_commit_take (sg_commit_take), .sg_rel_ptr (sg_rel_ptr), .sg_slot_release (sg_slot_release),
+        .ev_seg_out (ev_seg_out), .ev_frame_out (ev_frame_out), .ev_len_err (ev_len_err),
+        .st_out_idle (st_out_idle), .sg_cmd_valid (sg_cmd_valid), .sg_cmd_read (sg_cmd_read),
+        .sg_cmd_addr (sg_cmd_addr), .sg_cmd_shift (sg_cmd_shift), .sg_cmd_hdr_lanes (sg_cmd_hdr_lanes),
+        .sg_cmd_keep_lanes (sg_cmd_keep_lanes), .sg_cmd_last (sg_cmd_last), .sg_cmd_ctx (sg_cmd_ctx),
+        .sg_cmd_beat (sg_cmd_beat), .sg_cmd_csum_hi (sg_cmd_csum_hi), .sg_cmd_csum_hi_lane (sg_cmd_csum_hi_lane),
+        .sg_cmd_csum_lo (sg_cmd_csum_lo), .sg_cmd_csum_lo_lane (sg_cmd_csum_lo_lane),
+        .sg_cmd_ip_hi (sg_cmd_ip_hi), .sg_cmd_ip_hi_lane (sg_cmd_ip_hi_lane), .sg_cmd_ip_lo (sg_cmd_ip_lo),
+        .sg_cmd_ip_lo_lane (sg_cmd_ip_lo_lane), .up_hdr_ctx (2'd0), .up_hdr_beat (2'd0),
+        .sg_hdr_data (sg_hdr_data), .up_merge_ctx (2'd0), .sg_ip_csum (sg_ip_csum), .sg_csum (sg_csum),
+        .up_busy (up_busy), .eg_beat_sent (eg_beat_sent), .eg_empty (eg_empty)
+    );
 
-    // A beat ends at most two segments, a cut and then the frame end
-    wire push_two = (seg_ends == 2'd2);
-    wire push_any = (seg_ends != 2'd0);
-    wire first_last = seg_last & ~push_two;
-    wire first_err = seg_err & first_last;
-    wire info_pop = sg_info_pop & cs_info_valid;
-    wire sum_pop = sg_sum_pop & cs_sum_valid;
-
-    always @* begin
-        assume (seg_ends != 2'd3);
-        assume (info_count + {4'd0, seg_ends} <= 6'd32);
-        assume (sum_count + {4'd0, sum_due_2} <= 6'd32);
-    end
-
-    // Write the entries and pop the heads
-    always @(posedge clk) begin
-        if (core_rst) begin
-            info_wp <= 5'd0;
-            info_rp <= 5'd0;
-            info_count <= 6'd0;
-            sum_due_1 <= 2'd0;
-            sum_due_2 <= 2'd0;
-            sum_count <= 6'd0;
-        end else begin
-            if (push_any) begin
-                info_last[info_wp] <= first_last;
-                info_err[info_wp] <= first_err;
-            end
-            if (push_two) begin
-                info_last[info_wp + 5'd1] <= 1'b1;
-                info_err[info_wp + 5'd1] <= seg_err;
-            end
-            info_wp <= info_wp + {3'd0, seg_ends};
-            info_rp <= info_rp + {4'd0, info_pop};
-            info_count <= info_count + {4'd0, seg_ends} - {5'd0, info_pop};
-            sum_due_1 <= seg_ends;
-            sum_due_2 <= sum_due_1;
-            sum_count <= sum_count + {4'd0, sum_due_2} - {5'd0, sum_pop};
-        end
-    end
-
-    // Count the frames whose end entry is written, and keep the last two edges that wrote one
-    reg [5:0] frames_ended = 6'd0;
-    reg [1:0] end_history = 2'd0;
-    wire end_now = push_two | (push_any & seg_last);
+    // Count the frame ends written to the info FIFO
+    wire end_now = bt_valid & bt_last;
+    reg  [5:0] frames_ended;
+    reg  [1:0] end_history;
 
     always @(posedge clk) begin
         if (core_rst) begin
@@ -161,23 +132,6 @@ module pend_empty_check #(
         end
     end
 
-    // The next frame's bypass appears only after its frame start, which follows the previous frame end
-    wire [5:0] after_newest = frames_ended;
-    wire [5:0] after_older = frames_ended - {5'd0, end_history[0]};
-    wire       bypass_shown = pr_byp_early | pr_byp_sums | pr_byp_valid;
-
-    always @* begin
-        if (bypass_shown & end_history[0] & (pr_byp_slot == after_newest))
-            assume (BYPASS_GAP < 1);
-        if (bypass_shown & end_history[1] & (pr_byp_slot == after_older))
-            assume (BYPASS_GAP < 2);
-    end
-
-    // Only a GSO frame that the parser accepted has a cut
-    always @*
-        if (frame_have & cs_info_valid & ~cs_info_last)
-            assume (frame_gso & ~frame_drop);
-
     // Judge only states that follow a core reset
     reg reset_seen = 1'b0;
 
@@ -185,10 +139,154 @@ module pend_empty_check #(
         if (core_rst)
             reset_seen <= 1'b1;
 
-    // The guard of plain_ok is 0 only in this state, so a design that never reaches it cannot tell
-    // the guard from a constant 1.
-    always @*
-        if (reset_seen)
-            assert (!(common_ok & ~discard & kind_plain & credit_ok & frame_ncsum & cs_sum_valid & ~pend_empty));
+    // Assume what bypass_timing_check proves of the units ahead
+    wire shown = pr_byp_early | pr_byp_valid | pr_byp_sums;
+    wire [5:0] after_older = frames_ended - {5'd0, end_history[0]};
+
+    always @* begin
+        if (reset_seen) begin
+            assume (!bt_valid || cs_space_ok);
+            assume (!shown || (pr_byp_slot == frames_ended) || (pr_byp_slot == frames_ended - 6'd1));
+            if (GAP > 0)
+                assume (!(shown && end_history[0] && (pr_byp_slot == frames_ended)));
+            if (GAP > 1)
+                assume (!(shown && end_history[1] && (pr_byp_slot == after_older)));
+            assume (pr_rec_slot == pr_byp_slot);
+        end
+    end
+
+    // Assume that only a frame with a GSO record that is not dropped has a cut. A record left in
+    // a slot from the slot's previous frame breaks this (scripts/slot_reuse.sh).
+    always @* begin
+        if (reset_seen && RECORD)
+            if (u_segmenter.frame_have && u_segmenter.cs_info_valid && !u_segmenter.cs_info_last)
+                assume (u_segmenter.frame_gso && !u_segmenter.frame_drop);
+    end
+
+    // Track the last start and the kind of entry it took
+    reg started_last;
+    reg pend_last;
+
+    always @(posedge clk) begin
+        if (core_rst)
+            started_last <= 1'b0;
+        else
+            started_last <= u_segmenter.do_start;
+        if (u_segmenter.do_start)
+            pend_last <= u_csum.cs_info_last;
+    end
+
+    // Count the entries of the beats in the checksum pipeline
+    wire [1:0] push_s1 = {1'b0, u_csum.s1_valid & ((u_csum.s1_hit & ~u_csum.s1_start) | u_csum.s1_last)}
+                       + {1'b0, u_csum.s1_valid & u_csum.s1_hit & ~u_csum.s1_start & u_csum.s1_last};
+    wire [1:0] push_s2 = {1'b0, u_csum.s2_valid & ((u_csum.s2_hit & ~u_csum.s2_start) | u_csum.s2_last)}
+                       + {1'b0, u_csum.s2_valid & u_csum.s2_hit & ~u_csum.s2_start & u_csum.s2_last};
+
+    // Tag each info entry with the frame it belongs to
+    reg [5:0] tag [0:31];
+    wire [4:0] write_index0 = u_csum.info_wp;
+    wire [4:0] write_index1 = u_csum.info_wp + 5'd1;
+
+    always @(posedge clk) begin
+        if (u_csum.info_push0)
+            tag[write_index0] <= frames_ended;
+        if (u_csum.info_push1)
+            tag[write_index1] <= frames_ended;
+    end
+
+    // Check the err bits of the cut entries and the tags of neighbouring entries
+    reg       cut_err;
+    reg       tag_step_bad;
+    reg [4:0] index;
+    integer   k;
+
+    always @* begin
+        cut_err = 1'b0;
+        tag_step_bad = 1'b0;
+        for (k = 0; k < 32; k = k + 1) begin
+            index = k[4:0] - u_csum.info_rp;
+            if ({1'b0, index} < u_csum.info_count) begin
+                if (!u_csum.info_entry[19*k + 1] && u_csum.info_entry[19*k])
+                    cut_err = 1'b1;
+            end
+            if ({1'b0, index} + 6'd1 < u_csum.info_count) begin
+                if (tag[(k + 1) % 32] != tag[k] + {5'd0, u_csum.info_entry[19*k + 1]})
+                    tag_step_bad = 1'b1;
+            end
+        end
+    end
+
+    wire [4:0] head_index = u_csum.info_rp;
+    wire [1:0] head_entry = u_csum.info_entry[19*head_index +: 2];
+    wire [4:0] newest_index = u_csum.info_wp - 5'd1;
+    wire       newest_last = u_csum.info_entry[19*newest_index + 1];
+
+    // Prove these lemmas with the guarded state, so that two steps of induction close
+    always @* begin
+        if (reset_seen && !core_rst && LEMMAS) begin
+            assert (!u_csum.cs_space_ok || ((u_csum.info_count <= 6'd24) && (u_csum.sum_count <= 6'd24)));
+            assert (u_csum.info_count <= 6'd26);
+            assert (u_csum.sum_count <= 6'd30);
+            assert (u_csum.info_wp == u_csum.info_rp + u_csum.info_count[4:0]);
+            assert (u_csum.info_rp1 == u_csum.info_rp + 5'd1);
+            assert (!u_csum.cs_info_valid || (u_csum.info_head_q[1:0] == head_entry));
+            assert (!cut_err);
+            assert ({4'd0, u_segmenter.pend_count} + {1'b0, u_csum.info_count} == {1'b0, u_csum.sum_count} + {5'd0, push_s1} + {5'd0, push_s2});
+            assert (u_segmenter.pend_count <= 3'd1);
+            assert (!started_last || u_segmenter.issue_active || !u_segmenter.frame_have);
+            assert (!((u_segmenter.pend_count == 3'd1) && !u_csum.cs_sum_valid) || (started_last && (push_s2 != 2'd0)));
+            assert (!tag_step_bad);
+            assert (!u_csum.cs_info_valid || (tag[head_index] == u_segmenter.frame_slot));
+            assert ((u_csum.info_count != 6'd0) || (u_segmenter.frame_slot == frames_ended));
+            assert ((u_csum.info_count == 6'd0) || (tag[newest_index] + {5'd0, newest_last} == frames_ended));
+            assert (end_history[0] == (u_csum.s1_valid & u_csum.s1_last));
+            assert (end_history[1] == (u_csum.s2_valid & u_csum.s2_last));
+            assert (!u_segmenter.frame_have || !u_segmenter.rec_read_done);
+            assert (u_csum.info_count >= {4'd0, push_s1});
+            assert (!({1'b0, u_csum.sum_count} + {5'd0, push_s2} <= {4'd0, u_segmenter.pend_count}) || (u_csum.info_count == {4'd0, push_s1}));
+            assert (!((u_csum.info_count == {4'd0, push_s1}) && (push_s1 != 2'd0)) || (u_csum.cs_info_last == !(u_csum.s1_hit & !u_csum.s1_start)));
+            assert (!((u_segmenter.pend_count == 3'd1) && !u_csum.cs_sum_valid) || (pend_last == !(u_csum.s2_hit & !u_csum.s2_start)));
+            assert (!(started_last && u_segmenter.frame_have) || (u_segmenter.frame_gso && !u_segmenter.frame_drop));
+            assert (!started_last || !u_segmenter.rec_stage_ok);
+        end
+    end
+
+    // Show that the assumptions leave every kind of start reachable
+    always @* begin
+        if (reset_seen && COVERS) begin
+            cover (u_segmenter.do_start && !u_segmenter.discard && u_segmenter.kind_plain && u_segmenter.frame_ncsum);
+            cover (u_segmenter.do_start && !u_segmenter.discard && u_segmenter.kind_plain && !u_segmenter.frame_ncsum);
+            cover (u_segmenter.do_start && !u_segmenter.discard && !u_segmenter.kind_plain);
+            cover (u_segmenter.do_start && u_segmenter.discard);
+        end
+    end
 
 endmodule
+
+// Guarded state inside the segmenter
+module pend_empty_start (
+    input wire clk,
+    input wire core_rst,
+    input wire frame_ncsum,
+    input wire cs_sum_valid,
+    input wire common_ok,
+    input wire discard,
+    input wire kind_plain,
+    input wire credit_ok,
+    input wire pend_empty
+);
+
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk)
+        if (core_rst)
+            reset_seen <= 1'b1;
+
+    // The guard of plain_ok is 0 only in this state
+    always @*
+        if (reset_seen)
+            assert (!(common_ok && !discard && kind_plain && credit_ok && frame_ncsum && cs_sum_valid && !pend_empty));
+
+endmodule
+
+bind tso_segmenter pend_empty_start u_pend_empty_start (.*);

@@ -102,7 +102,12 @@ Open (each stands in `signoff/pending` with its figure):
 - Of the four mutants that survived in run 013, the bench run `ipv4_fields` kills one and
   `make proofs` proves one equivalent. The third differs from the RTL only in a response loaded
   during a ring reset, the fault above. The fourth (the `pend_empty` guard on plain frames) has
-  neither a killing test nor a proof (`make prove-pend-empty` is undecided).
+  neither a killing test nor a complete proof: `make prove-pend-empty` proves the guard redundant
+  only while a frame with a cut has a GSO record that is not dropped, which the next fault breaks.
+- A slot's record can outlive its frame: a record written in the cycle that its frame is retired
+  stays marked, and 64 frames later the segmenter can take it for the slot's next frame
+  (`scripts/slot_reuse.sh`, frame 65 leaves without its checksum). The RTL is frozen, and the fix
+  is open.
 
 ## Using the repository
 
@@ -118,7 +123,7 @@ in `$FLOW_HOME` with the ASAP7 platform, Yosys, OpenROAD, Verilator, SymbiYosys 
 | `make eco`, `make eco2` | the two closing rounds on the routed database, each a flow variant of its own: repair and legalization (`flow/eco.tcl`), then up to four routing attempts (`flow/eco_route.tcl`), each from the repaired block, then its final report and GDS |
 | `make signoff` | the block to GDS, the whole `signoff` run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the project's own checks, B0 and its sign-off, and the hand-off views; `SIGNOFF_VARIANT=eco` or `base` judges the first round's or the flow's block instead of the second round's |
 | `make b0`, `make signoff-b0` | the B0 timing ECO round at 870 ps on the A0 block that sign-off judged (`eco/b0.mk`), and its sign-off with `signoff/tso_b0.toml` (which `make b0-config` writes from the A0 configuration), the SLVT share, clock tree, scan shift and `scripts/b0_changes.py`, which counts the changed logic instances against 4% of A0's and holds the macros and the clock root to A0 |
-| `make own-checks` | the own checks alone: `starting-utilization`, `vt-share`, `clock-tree`, `turnaround`, `scan-shift`, `four-state`, `proofs`, `ring-reset-window` |
+| `make own-checks` | the own checks alone: `starting-utilization`, `vt-share`, `clock-tree`, `turnaround`, `scan-shift`, `four-state`, `proofs`, `ring-reset-window`, `slot-reuse` |
 | `make proofs` | the equivalence proofs of two surviving mutants (SymbiYosys with `abc pdr`) |
 | `make views` | for A0 and B0, in `build/views/a0` and `build/views/b0`: GDS, LEF, Liberty at SS, TT and FF (a session for each), netlist, SPEF and SDC, each Liberty view read back and compared with flat timing, and the ECO scripts between A0 and B0 |
 
