@@ -6,7 +6,8 @@ B0_PERIOD_PS = 870
 # Threshold swaps need no new wires, so they come before sizing and pin swaps
 # Rebuffering stops the round (RSZ-0074), because it builds its trees from global routes that the incremental router of a routed block does not hold for every net.
 B0_SETUP_SEQUENCE ?= vt_swap,sizeup,swap
-B0_SETUP_MARGIN ?= 5
+# The round's reading from the flow's own SPEF came out 16.7 ps better than sign-off's after the resizing of run 016 (-13.1 against -29.8 ps), so the margin covers that gap
+B0_SETUP_MARGIN ?= 25
 # The round's repair reads the A0 functional constraints at 870 ps and the B0 setup uncertainty, as sign-off's func mode does
 B0_SDC_FILES = constraints/tso_func.sdc eco/tso_b0_func.sdc eco/tso_b0_flow.sdc
 B0_RESULTS = $(FLOW_WORK_HOME)/results/asap7/tso/b0
