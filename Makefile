@@ -29,9 +29,9 @@ ci:
 	@echo "CI step: floorplan and scan targets"
 	$(MAKE) check-floorplan
 
-# Database that sign-off reads: eco2, the second closing ECO round, eco, the first, or base, the flow's block
+# Database that sign-off reads: eco3, the threshold swaps on the second closing round, eco2 or eco, the routed rounds, or base, the flow's block
 # The flow's block names some buffers after their output nets, which its netlist cannot hold, and the closing ECO renames those nets (run 014).
-SIGNOFF_VARIANT ?= eco2
+SIGNOFF_VARIANT ?= eco3
 SIGNOFF_STAGE = $(if $(filter base,$(SIGNOFF_VARIANT)),final,$(SIGNOFF_VARIANT))
 SIGNOFF_RESULTS = $(FLOW_WORK_HOME)/results/asap7/tso/$(SIGNOFF_VARIANT)
 

@@ -1,13 +1,10 @@
 # B0 timing ECO rounds
 
-# Each round repairs setup at the B0 period on the routed database of the one before, starting from the A0 block that sign-off judged
-B0_START_VARIANT ?= eco2
+# The round swaps thresholds at the B0 period on the A0 block that sign-off judged, timed with sign-off's own extraction of that block
+# Threshold twins share their layout, so the round moves no cell and needs no route. Run 016's routed round, which also sized cells and swapped pins against the flow's own extraction, read 16.7 ps better than sign-off did.
+B0_START_VARIANT ?= eco3
 B0_PERIOD_PS = 870
-# Threshold swaps need no new wires, so they come before sizing and pin swaps
-# Rebuffering stops the round (RSZ-0074), because it builds its trees from global routes that the incremental router of a routed block does not hold for every net.
-B0_SETUP_SEQUENCE ?= vt_swap,sizeup,swap
-# The round's reading from the flow's own SPEF came out 16.7 ps better than sign-off's after the resizing of run 016 (-13.1 against -29.8 ps), so the margin covers that gap
-B0_SETUP_MARGIN ?= 25
+B0_SETUP_MARGIN ?= 5
 # The round's repair reads the A0 functional constraints at 870 ps and the B0 setup uncertainty, as sign-off's func mode does
 B0_SDC_FILES = constraints/tso_func.sdc eco/tso_b0_func.sdc eco/tso_b0_flow.sdc
 B0_RESULTS = $(FLOW_WORK_HOME)/results/asap7/tso/b0
@@ -18,11 +15,10 @@ b0-config:
 	$(PYTHON) scripts/b0_config.py --start build/flow/results/asap7/tso/$(B0_START_VARIANT)/6_final.odb
 
 b0: $(if $(filter base,$(B0_START_VARIANT)),final,$(B0_START_VARIANT))
-	@$(MAKE) --no-print-directory eco-round \
-	    ECO_SOURCE_RESULTS=$(FLOW_WORK_HOME)/results/asap7/tso/$(B0_START_VARIANT) \
+	@$(MAKE) --no-print-directory eco-vt-round \
+	    ECO_SOURCE_VARIANT=$(B0_START_VARIANT) \
 	    ECO_VARIANT_NAME=b0 \
 	    TSO_CLK_PERIOD=$(B0_PERIOD_PS) \
-	    ECO_SETUP_SEQUENCE=$(B0_SETUP_SEQUENCE) \
 	    ECO_SETUP_MARGIN=$(B0_SETUP_MARGIN) \
 	    FLOW_SDC_FILE=$(abspath eco/tso_b0_flow.sdc) \
 	    ECO_INPUTS='$(B0_SDC_FILES)'

@@ -59,7 +59,7 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	ECO_SETUP_SEQUENCE='$(ECO_SETUP_SEQUENCE)' \
 	$(if $(TSO_CLK_PERIOD),TSO_CLK_PERIOD=$(TSO_CLK_PERIOD))
 
-.PHONY: synth floorplan place cts route final eco eco2 eco-round check-floorplan flow-hooks
+.PHONY: synth floorplan place cts route final eco eco2 eco3 eco-round eco-vt-round check-floorplan flow-hooks
 
 # Drop each stage result whose hook has changed in content since the stage last ran, so that make redoes that stage and every later one
 # Contents are compared rather than dates, because a fresh checkout dates every file anew.
@@ -130,6 +130,42 @@ eco-round:
 	        test -f $(ECO_RESULTS)/6_1_fill.odb && break; \
 	        grep -q 'FLW-0954' $(ECO_LOGS)/6_0_eco_route.log || break; \
 	    done && \
+	    test -f $(ECO_RESULTS)/6_1_fill.odb && \
+	    $(ORFS_ECO) do-6_report do-gds && \
+	    cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
+	    echo $$sum > $(ECO_RESULTS)/eco.md5; \
+	fi
+	@test -f $(ECO_RESULTS)/eco.md5
+
+# Threshold swaps on the second round's routed block, timed with sign-off's extraction
+# The second round's repair read its block 40 ps better than sign-off did on u_pack/rot_q[148] to the u_fields_gate clone's enable (run 017), and its hold buffers and rerouting cost an hour a round. Threshold twins share their layout, so this round needs no route.
+ECO3_SETUP_MARGIN ?= 5
+eco3: eco2
+	@$(MAKE) --no-print-directory eco-vt-round ECO_SOURCE_VARIANT=eco2 ECO_VARIANT_NAME=eco3 ECO_SETUP_MARGIN=$(ECO3_SETUP_MARGIN)
+
+# One threshold-swap round from a routed database, redone when that database, the script or the settings change in content
+ECO_SOURCE_VARIANT ?= eco2
+ECO_MAX_SLEW_PS ?= 320
+ECO_PARASITICS = $(abspath $(FLOW_HOOK_DIR)../build/signoff-parasitics-$(ECO_SOURCE_VARIANT))
+ECO_SOURCE_VT = $(FLOW_WORK_HOME)/results/asap7/tso/$(ECO_SOURCE_VARIANT)
+eco-vt-round:
+	@mkdir -p $(ECO_RESULTS)
+	@src=$(ECO_SOURCE_VT); \
+	sum=$$( (cat $(FLOW_HOOK_DIR)eco_vt.tcl $(FLOW_HOOK_DIR)eco_vt_apply.tcl $$src/6_final.odb $(ECO_INPUTS); echo $(ECO_SETUP_MARGIN) $(ECO_MAX_SLEW_PS) $(TSO_CLK_PERIOD)) | md5sum | cut -d' ' -f1); \
+	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco.md5 2>/dev/null)" = "$$sum" ]; then \
+	    echo "eco: $(ECO_VARIANT_NAME) up to date"; \
+	else \
+	    rm -f $(ECO_RESULTS)/eco.md5 $(ECO_RESULTS)/6_*; \
+	    $(SIGNOFF) run signoff/tso.toml -D variant=$(ECO_SOURCE_VARIANT) --only parasitics --out $(ECO_PARASITICS) && \
+	    cp $$src/6_final.odb $(ECO_RESULTS)/6_0_base.odb && \
+	    cp $$src/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc && \
+	    cp $$src/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v && \
+	    mkdir -p $(subst /results/,/reports/,$(ECO_RESULTS)) && \
+	    cp $(subst /results/,/reports/,$(ECO_SOURCE_VT))/scan_chains.txt $(subst /results/,/reports/,$(ECO_RESULTS))/scan_chains.txt && \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_HOOK_DIR)eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt \
+	        ECO_SIGNOFF_SPEF_SLOW=$(ECO_PARASITICS)/parasitics/SS.spef ECO_SIGNOFF_SPEF_FAST=$(ECO_PARASITICS)/parasitics/FF.spef \
+	        ECO_MAX_SLEW_PS=$(ECO_MAX_SLEW_PS) && \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_HOOK_DIR)eco_vt_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_vt_apply && \
 	    test -f $(ECO_RESULTS)/6_1_fill.odb && \
 	    $(ORFS_ECO) do-6_report do-gds && \
 	    cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \

@@ -11,7 +11,7 @@ B0_PERIOD_PS = 870
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--start", default="build/flow/results/asap7/tso/eco2/6_final.odb")
+    parser.add_argument("--start", default="build/flow/results/asap7/tso/eco3/6_final.odb")
     args = parser.parse_args()
 
     # Write the design file with the B0 period, which the bench and the power check read

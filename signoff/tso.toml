@@ -5,9 +5,9 @@ design = "design.json"
 # About 105,000 cells after routing: every tool's time-out is tripled
 patience = 3
 
-# Routed block to judge: eco2 (the second closing ECO round, by default), eco (the first) or base (the flow's routed block), by -D variant=NAME
+# Routed block to judge: eco3 (the threshold swaps on the second closing round, by default), eco2 or eco (the routed closing rounds) or base (the flow's routed block), by -D variant=NAME
 [vars]
-variant = "eco2"
+variant = "eco3"
 
 [files]
 synth = "build/flow/results/asap7/tso/$variant/1_2_yosys.v"
