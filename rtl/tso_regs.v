@@ -86,10 +86,11 @@ module tso_regs (
     end
 
     // Answer the ring side, with an error while the core is in reset
+    // The ring reset clears only the acknowledge. The error flag and the read data keep the last access's
+    // values, because the ring side still sends them for a few ring_clk edges after this side is in reset.
     always @(posedge clk) begin
         if (ring_rst_core) begin
             rg_ack <= 1'b0;
-            rg_err <= 1'b0;
         end else if (access) begin
             rg_ack <= 1'b1;
             rg_err <= core_rst | ~address_valid;
@@ -99,7 +100,7 @@ module tso_regs (
     end
 
     // Hold the read data for the ring side
-    wire read_data_enable = access | ring_rst_core;
+    wire read_data_enable = access;
     wire read_data_clk;
 
     tso_clock_gate u_read_data_gate (
@@ -110,7 +111,7 @@ module tso_regs (
     );
 
     always @(posedge read_data_clk) begin
-        if (ring_rst_core | core_rst | rn_write | ~address_valid) begin
+        if (core_rst | rn_write | ~address_valid) begin
             rg_rdata <= 32'd0;
         end else begin
             rg_rdata <= read_value;

@@ -3,6 +3,7 @@
 module tso_ring_node (
     input  wire        ring_clk,
     input  wire        ring_rst,
+    input  wire        ring_rst_any,
 
     input  wire        ring_in_valid,
     input  wire [31:0] ring_in_data,
@@ -47,8 +48,10 @@ module tso_ring_node (
     wire [31:0] forward_first = {ring_in_data[31:29], forward_hop, ring_in_data[23:0]};
 
     // Claim the output for a response only when no message is passing through
+    // Start no response once the ring reset reaches the second synchronizer stage. A response started
+    // before then still sends its second word before ring_rst clears the output.
     wire forward_busy = in_forward | (forward_second & ring_in_valid);
-    wire response_start = held_valid & rn_req & ack_sync & ~response_second & ~forward_busy;
+    wire response_start = held_valid & rn_req & ack_sync & ~response_second & ~forward_busy & ~ring_rst_any;
     wire [31:0] response_first = {1'b1, rn_write, rg_err, 5'd0, 12'd0, rn_addr};
 
     // Hold at most one request, taking the next one as the current response starts

@@ -42,10 +42,11 @@ module tso_top #(
     wire core_rst;
     wire core_rst_any;
     wire ring_rst;
+    wire ring_rst_any;
     wire ring_rst_core;
 
     // Synchronize the resets
-    // Only the core domain has ready outputs to hold low, so the two ring resets leave rst_any open.
+    // The core side of the handshake has no early use for the ring reset, so it leaves rst_any open.
     /* verilator lint_off PINCONNECTEMPTY */
     tso_reset_sync u_core_reset_sync (
         .clk       (clk),
@@ -60,7 +61,7 @@ module tso_top #(
         .rst_n_in  (ring_rst_n),
         .scan_mode (scan_mode),
         .rst       (ring_rst),
-        .rst_any   ()
+        .rst_any   (ring_rst_any)
     );
 
     tso_reset_sync u_ring_core_reset_sync (
@@ -497,6 +498,7 @@ module tso_top #(
     tso_ring_node u_ring_node (
         .ring_clk       (ring_clk),
         .ring_rst       (ring_rst),
+        .ring_rst_any   (ring_rst_any),
         .ring_in_valid  (ring_in_valid),
         .ring_in_data   (ring_in_data),
         .ring_out_valid (ring_out_valid),
