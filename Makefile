@@ -71,7 +71,7 @@ prove-pend-empty:
 ring-reset-window:
 	scripts/ring_reset_window.sh
 
-# Equivalence proofs of two surviving mutants
+# Proofs of the bypass-stale guard and of the ring error flag
 proofs:
 	sh scripts/prove_bypass_stale.sh
 	sh scripts/prove_ring_error.sh

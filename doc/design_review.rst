@@ -304,11 +304,14 @@ open while its check fails on the latest routed block.
        and VLAN tags) kills the first. ``scripts/prove_bypass_stale.sh`` proves the second
        equivalent: after a core reset the guard never reads 0, from any input sequence at the
        segmenter's ports (``abc pdr``); run against a killable mutant of line 181 it gives a
-       counterexample at step 3. ``scripts/prove_ring_error.sh`` proves the third equal to the
-       RTL in every response loaded while ``ring_rst_n`` is high, and finds a difference in a
-       response loaded while it is low, which the interface says cannot return. So the RTL can
-       send a response after a ring reset during an access, with ERR 0 and read data 0, which
-       the interface does not allow (row 45). The fourth has neither a killing test nor a
+       counterexample at step 3. ``scripts/prove_ring_error.sh`` proved the third equal to the
+       RTL in every response loaded while ``ring_rst_n`` is high, and found a difference in a
+       response loaded while it is low, which the interface says cannot return. So the RTL could
+       send a response after a ring reset during an access, with ERR 0 and read data 0 (row 45).
+       The fix of row 45 keeps ``rg_err`` through a ring reset, as that mutant did, so the mutant
+       no longer exists, and the script now proves that every response carries the error flag
+       of its own access. Given the ``tso_regs.v`` of before the fix, it fails at step 128. The
+       fourth has neither a killing test nor a
        proof. Nine directed cases of back-to-back short plain frames did not kill it. ``scripts/prove_pend_empty.sh`` models the checksum unit's
        FIFOs from the specification and the parser's bypass two edges after the previous frame
        end, which the RTL gives but the specification does not state. That proof was undecided
@@ -503,12 +506,22 @@ open while its check fails on the latest routed block.
        on its way starts a response with ERR 0 and read data 0, even for a bad address or a core
        in reset. The interface says that no response returns.
      - Medium
-     - None yet. The RTL is frozen, and either the ring node must stop its outputs at the first
-       ring edge that sees the reset, or the interface must allow words in the first edges after
-       the fall and tell the master to discard them.
-     - ``scripts/ring_reset_window.sh`` (bench run ``ring_reset_window``), the strict task of
-       ``scripts/prove_ring_error.sh``
-     - open
+     - The ring reset now clears only ``rg_ack``. ``rg_err`` and ``rg_rdata`` have no reset and
+       change only at an access, so a response that leaves after the fall carries its own
+       access's answer. The ring node starts no response once the second stage of its reset
+       synchronizer is set (``rst_any``), so a response already started leaves whole before
+       ``ring_rst`` clears the output. The sweep then gives 96 of 288 with words after the fall,
+       for resets after edges 4 to 6, each a whole message with the answer that the access gives
+       without a reset (64 wrong and 26 one-word before). No RTL within the crossing rules does
+       better, because the raw reset reaches only the first synchronizer stage, so a response
+       loaded at the first or second ``ring_clk`` edge after the fall was started before any
+       logic can see the reset. A reset that falls between a response's two words (32 of the 96)
+       defeats any design, because the second word either leaves after the fall or is cut off.
+       The interface must therefore allow a whole response in the first 3 ``ring_clk`` edges
+       after the fall (4 with a missed edge), and the sweep must then judge against that rule.
+     - ``scripts/ring_reset_window.sh`` (bench run ``ring_reset_window``, 96 of 288 on commit
+       d623037), ``scripts/prove_ring_error.sh``
+     - open: the interface rule
    * - 46
      - The tree hook names each arm repeater's output net after the repeater, and the clock gate
        scan enable buffers likewise. OpenSTA's SPEF reader then takes the net's internal nodes

@@ -681,8 +681,8 @@ three, so that the reset pins act directly in test.
 domain's ``rst_any``. The readies therefore fall one ``clk`` edge before the logic's reset takes
 effect, and they rise at the first edge at which the logic is out of reset, when their registers
 are loaded. No port accepts a transfer in the cycle in which reset takes effect, or while the
-logic behind it is in reset. The synchronized reset is ORed into the enable of every clock gate,
-so gated registers reset too.
+logic behind it is in reset. The synchronized reset is ORed into the enable of every clock gate
+whose registers take a reset, so gated registers reset too.
 
 Effect of each reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -712,12 +712,14 @@ Effect of each reset
 the two streams, so after a core reset both streams restart at a frame boundary and the MAC
 discards a frame that the reset cut short.
 
-The core side of the handshake (its acknowledge, error flag, held read data and request
-synchronizer) is reset only by the ring reset synchronized into the core domain, never by
-``rst_n``. While the core domain is in reset it answers every request with the error flag set and
-read data 0 and performs no write. Held data therefore never change while the ring side samples
-them, and a core reset alone cannot hang or fool the ring. A ring reset alone clears both sides of
-the handshake, so no stale request is seen.
+The core side of the handshake never takes ``rst_n``. Its acknowledge is cleared only by the ring
+reset synchronized into the core domain. Its error flag and held read data have no reset and are
+loaded only by an access, so they keep the last access's values through a ring reset. This matters
+because the core side enters a ring reset before the ring side stops, and a response that the ring
+side starts in between must carry its own access's answer. While the core domain is in reset it
+answers every request with the error flag set and read data 0 and performs no write. Held data
+therefore never change while the ring side samples them, and a core reset alone cannot hang or
+fool the ring. A ring reset alone clears both sides of the handshake, so no stale request is seen.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -765,9 +767,13 @@ first stage holds it. A reset held for 4 cycles is held by the first stage for a
 so ``rst`` is high for at least 2 edges and every flop of the domain resets. The same sequence in
 the core domain takes 5 ``clk`` cycles (4.5 ns), while the ring side needs at least 3 ``ring_clk``
 edges (8 ns) to raise its ``rst``, so the core side is in reset first and both sides of the
-handshake are in reset together. On release the core side leaves reset within 4 ``clk`` cycles
-and the ring side within 4 ``ring_clk`` cycles, so the core side is idle before the ring side can
-raise a new request.
+handshake are in reset together. The ring node starts no response once its second synchronizer
+stage holds the reset, one edge before ``rst`` rises, so a response already started sends its
+second word at that edge and leaves whole. A response can therefore still leave in the first 3
+``ring_clk`` edges after ``ring_rst_n`` falls, or 4 when the first stage misses an edge, and so
+no later than a reset of the minimum length ends. On release the core side leaves reset within
+4 ``clk`` cycles and the ring side within 4 ``ring_clk`` cycles, so the core side is idle before
+the ring side can raise a new request.
 
 After ``rst_n`` rises, ``desc_ready`` and ``s_axis_tready`` rise within 5 ``clk`` cycles (up to
 4 edges for the synchronizer and one for the ready register), or within 4 when the first edge
@@ -809,7 +815,8 @@ Clock gates are ``tso_clock_gate`` around ``ICGx1_ASAP7_75t_L``. They sit on the
 the parser's header register, the template and record staging registers, the held read data and
 the counters. A gate drives at most 32 flops, so a wide register is split among several gates with
 the same enable. Every gate stands at the same tree depth as an ungated leaf buffer. The gate's
-test enable is ``scan_en``, and the synchronized reset is ORed into its enable.
+test enable is ``scan_en``, and the synchronized reset is ORed into its enable, except on the held
+read data, which no reset clears.
 
 Floorplan
 ---------

@@ -29,18 +29,12 @@ for wire in $cut; do
 done
 
 cat > "$work/ring_error.sby" <<SBY
-[tasks]
-window_open
-strict
-
 [options]
-window_open: mode prove
-strict: mode prove
+mode prove
 multiclock on
 
 [engines]
-window_open: abc pdr
-strict: abc pdr
+abc pdr
 
 [script]
 read_slang $(echo "$sources" | sed 's/ .*//' | sed 's|.*/||' | tr '\n' ' ') fakeram_256x64.v fakeram7_64x256.v fakeram7_64x28.v ICGx1_ASAP7_75t_L.v --top tso_top
@@ -48,8 +42,7 @@ hierarchy -top tso_top
 flatten
 cutpoint$cutpoints
 expose tso_top/w:rg_ack tso_top/w:rg_err tso_top/w:ring_rst tso_top/w:u_ring_node.response_start
-window_open: read_verilog -formal -sv -DRESET_WINDOW_OPEN ring_error_check.sv
-strict: read_verilog -formal -sv ring_error_check.sv
+read_verilog -formal -sv ring_error_check.sv
 hierarchy -top ring_error_check
 prep -top ring_error_check
 
@@ -62,12 +55,10 @@ $root/tb/models/ICGx1_ASAP7_75t_L.v
 $root/scripts/formal/ring_error_check.sv
 SBY
 
-# Prove equality outside the ring reset, then show the difference inside it
+# Prove the flag of every response, including those loaded while ring_rst_n is low
 cd "$work"
-sby -f ring_error.sby window_open
-echo "prove_ring_error: PASS, the error flag agrees in every response loaded while ring_rst_n is high"
-if sby -f ring_error.sby strict; then
-    echo "prove_ring_error: FAIL, no difference found inside the ring reset either"
+if ! sby -f ring_error.sby; then
+    echo "prove_ring_error: FAIL, a response carries another error flag than its access gave, see $work/ring_error"
     exit 1
 fi
-echo "prove_ring_error: the strict check fails as expected, on a response loaded while ring_rst_n is low"
+echo "prove_ring_error: PASS, every response carries the error flag of its access, inside a ring reset too"

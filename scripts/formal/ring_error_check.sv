@@ -122,39 +122,33 @@ module ring_error_check (
             assume (core_low_edges >= 5'd8);
     end
 
-    // Model the mutant's error flag, which keeps the value of the last access
+    // Model the error flag of the last access
     reg  rg_ack_q = 1'b0;
-    reg  mutant_err = 1'b0;
+    reg  access_err = 1'b0;
     wire access_now = rg_ack & ~rg_ack_q;
-    wire mutant_err_now = access_now ? rg_err : mutant_err;
+    wire access_err_now = access_now ? rg_err : access_err;
 
     always @($global_clock) begin
         rg_ack_q <= rg_ack;
-        mutant_err <= mutant_err_now;
+        access_err <= access_err_now;
     end
 
     // Keep the values that the node sees just before each ring_clk edge
     reg load_q = 1'b0;
     reg err_q = 1'b0;
-    reg mutant_err_q = 1'b0;
+    reg access_err_q = 1'b0;
 
     always @($global_clock) begin
         load_q <= ~ring_rst & response_start;
         err_q <= rg_err;
-        mutant_err_q <= mutant_err_now;
+        access_err_q <= access_err_now;
     end
 
     // Compare the error flag of each response word 0 once the first resets are over
     wire judged = ring_released & core_released & ring_rise & load_q;
 
     always @*
-        if (judged) begin
-`ifdef RESET_WINDOW_OPEN
-            if (ring_rst_n_q)
-                assert (err_q == mutant_err_q);
-`else
-            assert (err_q == mutant_err_q);
-`endif
-        end
+        if (judged)
+            assert (err_q == access_err_q);
 
 endmodule

@@ -93,14 +93,18 @@ Open (each stands in `signoff/pending` with its figure):
   except the clock tree, which B0 inherits from A0.
 - The Liberty views read back in OpenSTA differ from flat timing by up to 34 ps at the inputs and
   60 ps at the outputs at SS, for a cause not yet found.
-- A ring reset during a ring access can let response words of that access leave after
-  `ring_rst_n` falls (`scripts/ring_reset_window.sh`, 122 of 288 sweeps), against the
-  interface's rule. The RTL is frozen, and the fix, in the RTL or in the interface, is open.
+- A ring reset during a ring access can still let the response of that access leave in the first
+  3 `ring_clk` edges after `ring_rst_n` falls (`scripts/ring_reset_window.sh`, 96 of 288 sweeps),
+  against the interface's rule. The RTL now keeps each such response whole and correct (122 sweeps,
+  64 of them with a wrong answer, before), and no RTL within the crossing rules can stop it
+  earlier, so the interface's rule is open. The routed blocks of runs 015 and 016 predate this
+  RTL change.
 - Header-only GSO segments leave up to 14 cycles after the header's last beat; they have no
   payload beat, so the turnaround bound does not apply to them.
 - Of the four mutants that survived in run 013, the bench run `ipv4_fields` kills one and
-  `make proofs` proves one equivalent. The third differs from the RTL only in a response loaded
-  during a ring reset, the fault above. The fourth (the `pend_empty` guard on plain frames) has
+  `make proofs` proves one equivalent. The third, the ring reset no longer clearing `rg_err`, is
+  what the RTL now does, and `make proofs` proves that every response carries its own access's
+  error flag. The fourth (the `pend_empty` guard on plain frames) has
   neither a killing test nor a proof (`make prove-pend-empty` is undecided).
 
 ## Using the repository
@@ -118,7 +122,7 @@ in `$FLOW_HOME` with the ASAP7 platform, Yosys, OpenROAD, Verilator, SymbiYosys 
 | `make signoff` | the block to GDS, the whole `signoff` run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the project's own checks, B0 and its sign-off, and the hand-off views; `SIGNOFF_VARIANT=eco` or `base` judges the first round's or the flow's block instead of the second round's |
 | `make b0`, `make signoff-b0` | the B0 timing ECO round at 870 ps on the A0 block that sign-off judged (`eco/b0.mk`), and its sign-off with `signoff/tso_b0.toml` (which `make b0-config` writes from the A0 configuration), the SLVT share, clock tree, scan shift and `scripts/b0_changes.py`, which counts the changed logic instances against 4% of A0's and holds the macros and the clock root to A0 |
 | `make own-checks` | the own checks alone: `starting-utilization`, `vt-share`, `clock-tree`, `turnaround`, `scan-shift`, `four-state`, `proofs`, `ring-reset-window` |
-| `make proofs` | the equivalence proofs of two surviving mutants (SymbiYosys with `abc pdr`) |
+| `make proofs` | the proofs of the bypass-stale guard and of the ring error flag (SymbiYosys with `abc pdr`) |
 | `make views` | for A0 and B0, in `build/views/a0` and `build/views/b0`: GDS, LEF, Liberty at SS, TT and FF (a session for each), netlist, SPEF and SDC, each Liberty view read back and compared with flat timing, and the ECO scripts between A0 and B0 |
 
 `.ci/run` installs what the flow needs and runs `make ci`.
