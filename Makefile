@@ -71,7 +71,7 @@ prove-pend-empty:
 ring-reset-window:
 	scripts/ring_reset_window.sh
 
-# Slot reused after a record written in the cycle its frame was retired
+# Slot reused after a record written as or after its frame was retired
 slot-reuse:
 	scripts/slot_reuse.sh
 

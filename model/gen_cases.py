@@ -823,6 +823,28 @@ def slot_reuse_case():
     return case
 
 
+def late_record_case():
+    """Reuse slot 0 after its first frame was retired before its record was written"""
+    case = Case("late_record", 1012)
+    case.backpressure(0)
+
+    # Send a GSO frame of one segment to an idle engine, which starts it before K1 is known
+    frame = tcp_frame(case.payload(100), ident=0x0100, seq=0x11110000)
+    case.send(gso_descriptor(frame, 1448), frame, desc_idle=50)
+
+    # Fill slots 1 to 63
+    for _ in range(63):
+        raw = case.payload(100)
+        case.send(Descriptor(100, NEEDS_CSUM, 0, 0, 0, 3, 5), raw)
+
+    # Reuse slot 0 once the engine is idle, with other addresses and a different ID
+    frame = tcp_frame(case.payload(100), ident=0x0200, seq=0x22220000, src=bytes([10, 1, 2, 3]),
+                      dst=bytes([10, 4, 5, 6]))
+    case.send(gso_descriptor(frame, 1448), frame, desc_idle=400)
+    case.finish()
+    return case
+
+
 # Resets
 
 def long_gso_frame(case, payload_length=2600, ipv6=False):
@@ -943,7 +965,8 @@ def main():
     # random_b keeps seed 12, whose traffic once deadlocked the engine
     builders = [workload_case, headers_case, plain_case, lambda: random_case(args.seed),
                 lambda: random_case(12, "random_b"), errors_case, turnaround_case,
-                reset_core_case, reset_ring_case, reset_both_case, slot_reuse_case]
+                reset_core_case, reset_ring_case, reset_both_case, slot_reuse_case,
+                late_record_case]
     total = 0
     for build in builders:
         case = build()

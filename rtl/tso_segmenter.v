@@ -148,27 +148,40 @@ module tso_segmenter #(
     end
   endgenerate
 
-  // Slots with a template or record written
+  // Slots with a template written
   reg [63:0] tmpl_written;
-  reg [63:0] rec_written;
   wire       frame_advance;
   always @(posedge clk) begin
     if (core_rst) begin
       tmpl_written <= 64'd0;
-      rec_written <= 64'd0;
     end else begin
       for (slot = 0; slot < 64; slot = slot + 1) begin
         if (pr_tp_we & (pr_tp_slot == slot[5:0]))
           tmpl_written[slot] <= 1'b1;
         else if (frame_advance & (frame_slot == slot[5:0]))
           tmpl_written[slot] <= 1'b0;
-        if (pr_rec_we & (pr_rec_slot == slot[5:0]))
-          rec_written[slot] <= 1'b1;
-        else if (frame_advance & (frame_slot == slot[5:0]))
-          rec_written[slot] <= 1'b0;
       end
     end
   end
+
+  // Lap of each slot's last record write
+  // Each write flips the slot's bit, because the parser writes one record a frame in slot order.
+  // A record counts only in the lap that wrote it, since a record can be written in or after the
+  // cycle that its frame is retired and must not be taken for the slot's next frame.
+  reg [63:0] rec_lap;
+  reg        frame_lap;
+  always @(posedge clk) begin
+    if (core_rst) begin
+      rec_lap <= {64{1'b1}};
+    end else begin
+      for (slot = 0; slot < 64; slot = slot + 1) begin
+        if (pr_rec_we & (pr_rec_slot == slot[5:0]))
+          rec_lap[slot] <= ~rec_lap[slot];
+      end
+    end
+  end
+
+  wire rec_current = (rec_lap[frame_slot] == frame_lap);
 
   // Bypass for the current slot, unless it is left over from the slot's previous frame
   reg  bypass_stale;
@@ -287,7 +300,7 @@ module tso_segmenter #(
   wire prep_fetch_go    = prep_fetch & ~(do_start & discard);
 
   // Read the record when the bypass is not there
-  assign rec_read = ~frame_have & ~bypass_any & rec_written[frame_slot] & ~pr_rec_we & ~rec_read_done & ~rec_stage_ok;
+  assign rec_read = ~frame_have & ~bypass_any & rec_current & ~pr_rec_we & ~rec_read_done & ~rec_stage_ok;
 
   always @(posedge clk) begin
     if (core_rst) begin
@@ -346,12 +359,13 @@ module tso_segmenter #(
       frame_have <= 1'b0;
       frame_full <= 1'b0;
       frame_slot <= 6'd0;
+      frame_lap <= 1'b0;
       frame_base <= 11'd0;
       frame_len_err <= 1'b0;
     end else if (frame_advance) begin
       frame_have <= 1'b0;
       frame_full <= 1'b0;
-      frame_slot <= frame_slot + 6'd1;
+      {frame_lap, frame_slot} <= {frame_lap, frame_slot} + 7'd1;
       frame_len_err <= 1'b0;
     end else begin
       if (done_valid & done_frame_end)

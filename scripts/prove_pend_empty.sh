@@ -61,7 +61,7 @@ SBY
 # length, so the segmenter sees any values there; that only widens its behaviour.
 cut=""
 for wire in u_csum.hit cs_info_end cs_sum u_segmenter.tmpl_rdata u_segmenter.rec_rdata \
-    u_segmenter.tmpl_stage u_segmenter.rec_stage u_segmenter.tmpl_written u_segmenter.rec_written \
+    u_segmenter.tmpl_stage u_segmenter.rec_stage u_segmenter.tmpl_written u_segmenter.rec_lap \
     u_segmenter.ctx_ready u_segmenter.ctx_beat_all u_segmenter.ctx_const_all u_segmenter.ctx_ip_all \
     u_segmenter.ctx_go u_segmenter.discard_ok u_segmenter.issue_last; do
     cut="$cut pend_empty_check/w:$wire"

@@ -13,19 +13,32 @@ fail() {
 }
 
 cd "$project_root" || fail "no project root at $project_root"
-[ -f tests/cases/slot_reuse.hex ] || fail "tests/cases/slot_reuse.hex is missing, run make cases"
+for name in slot_reuse late_record; do
+    [ -f tests/cases/$name.hex ] || fail "tests/cases/$name.hex is missing, run make cases"
+done
 
 # Build the testbench
 source "$project_root/scripts/bench_build.sh"
 build_bench "$work" slot_reuse
 
-# Send 64 frames and then reuse slot 0 on an idle engine
-echo "slot_reuse: running +test=slot_reuse"
-timeout "$seconds" "$work/obj/bench" +test=slot_reuse +period_ns=$period_ns >"$work/run.log" 2>&1
-status=$?
-[ $status -eq 124 ] && fail "the run timed out after $seconds s"
-grep -E '^tso_tb: (traffic|end of case)' "$work/run.log" | tail -n 2
-verdict=$(grep -E '^BENCH (PASS|FAIL)' "$work/run.log" | head -n 1)
-[ -n "$verdict" ] || fail "the run printed no verdict, log $work/run.log"
-[ "$verdict" = "BENCH PASS" ] && [ $status -eq 0 ] || fail "${verdict#BENCH FAIL }"
+# Reuse slot 0 after a record written as its frame retires, then after one written later
+failed=""
+for name in slot_reuse late_record; do
+    echo "slot_reuse: running +test=$name"
+    timeout "$seconds" "$work/obj/bench" +test=$name +period_ns=$period_ns >"$work/$name.log" 2>&1
+    status=$?
+    grep -E '^tso_tb: (traffic|end of case)' "$work/$name.log" | tail -n 2
+    verdict=$(grep -E '^BENCH (PASS|FAIL)' "$work/$name.log" | head -n 1)
+    if [ $status -eq 124 ]; then
+        verdict="BENCH FAIL the run timed out after $seconds s"
+    elif [ -z "$verdict" ]; then
+        verdict="BENCH FAIL the run printed no verdict, log $work/$name.log"
+    elif [ $status -ne 0 ] && [ "$verdict" = "BENCH PASS" ]; then
+        verdict="BENCH FAIL the run ended with status $status"
+    fi
+    echo "slot_reuse: $name ${verdict#BENCH }"
+    [ "$verdict" = "BENCH PASS" ] || failed="$failed $name (${verdict#BENCH FAIL })"
+done
+
+[ -z "$failed" ] || fail "${failed# }"
 echo "SLOT_REUSE PASS"

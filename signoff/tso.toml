@@ -18,7 +18,7 @@ gds = "build/flow/results/asap7/tso/$variant/6_final.gds"
 [[extra_bench]]
 top = "tso_tb"
 files = ["tb/tso_tb.sv"]
-plusargs = ["+test=ipv4_fields"]
+plusargs = ["+test=ipv4_fields", "+test=slot_reuse", "+test=late_record"]
 
 # Modes
 [[mode]]
