@@ -63,7 +63,7 @@ scan-shift: $(SIGNOFF_STAGE)
 four-state:
 	scripts/four_state.sh
 
-# Proof chain of the pend_empty mutant, which still rests on an assumption that the slot reuse fault breaks
+# Proof chain of the pend_empty mutant, which still rests on an unproved record assumption
 prove-pend-empty:
 	sh scripts/prove_pend_empty.sh
 

@@ -25,10 +25,10 @@ bench case.
 
 Every bench run passes on the current RTL: ``workload``, ``headers``, ``plain``, ``random``
 (``+seed=1`` and ``+seed=2``), ``errors``, ``turnaround``, ``reset_core``, ``reset_ring``,
-``reset_both``, ``ring``, ``random_b`` (``+seed=1``) and ``ipv4_fields``. The sign-off's bench passes, coverage
-reaches 99.8% of lines and 99.6% of branches, and the benches catch 27 of 30 mutants over all
-modules and 19 of 20 in control logic (run of commit 7bf0e79); run 013 and the ``ipv4_fields``
-run are in row 29.
+``reset_both``, ``ring``, ``random_b`` (``+seed=1``), ``ipv4_fields``, ``slot_reuse`` and
+``late_record``. In the sign-off run of commit f0abb34 the bench passes, coverage reaches 99.8% of
+lines and 99.6% of branches, and the benches catch 29 of 30 mutants over all modules and 19 of 20
+in control logic; the earlier mutant runs are in row 29.
 The block has been routed and run through the sign-off in runs 009 and 013, and a row stays
 open while its check fails on the latest routed block.
 
@@ -323,11 +323,14 @@ open while its check fails on the latest routed block.
        state is never reached while every kind of start stays reachable, and with the bypass
        one edge earlier it reaches the state at step 5. That proof also assumes that a frame
        with a cut has a GSO record that is not dropped, and without it the state is reached at
-       step 6. The fault of row 51 breaks that assumption, so the proof does not stand for the
-       RTL, and a killing test would have to pass on an RTL that already fails in those
-       traces.
+       step 6. The fault of row 51 broke that assumption. Its fix keeps an old record from
+       every later frame, but no step of the chain proves the assumption yet, so the script
+       still fails at its last step. On commit f0abb34 the bypass timing proof takes 117 s and
+       the induction 15 s, and the mutant sits at line 284.
      - ``ipv4_fields``, ``make proofs``, ``make prove-pend-empty``, sign-off mutant check (28 of
-       30 over all modules, 19 of 20 in control logic, with ``ipv4_fields``)
+       30 over all modules, 19 of 20 in control logic, with ``ipv4_fields``; 29 of 30 and 19 of
+       20 on commit f0abb34 with ``slot_reuse`` and ``late_record`` as well, where the second
+       mutant, now at line 189, and the fourth survive)
      - open: the ring reset window and the fourth mutant
    * - 30
      - Each template column's two clock pins are 0.2 um apart, but the columns are now 52 um
@@ -529,8 +532,8 @@ open while its check fails on the latest routed block.
        defeats any design, because the second word either leaves after the fall or is cut off.
        The interface must therefore allow a whole response in the first 3 ``ring_clk`` edges
        after the fall (4 with a missed edge), and the sweep must then judge against that rule.
-     - ``scripts/ring_reset_window.sh`` (bench run ``ring_reset_window``, 96 of 288 on commit
-       d623037), ``scripts/prove_ring_error.sh``
+     - ``scripts/ring_reset_window.sh`` (bench run ``ring_reset_window``, 96 of 288 on commits
+       d623037 and f0abb34), ``scripts/prove_ring_error.sh`` (passes on f0abb34)
      - open: the interface rule
    * - 46
      - The tree hook names each arm repeater's output net after the repeater, and the clock gate
@@ -594,13 +597,20 @@ open while its check fails on the latest routed block.
        that the parser writes the frame's record, the write keeps ``rec_written`` set for the
        slot, because the write wins over the clear. A one-beat plain frame without NEEDS_CSUM
        on an idle engine does this, and so does a parse drop of a frame that has already
-       ended. When the slot comes round again and the segmenter reaches it before the parser
-       starts the slot's next frame, it reads the old record. In ``slot_reuse`` frame 65 leaves
-       without its checksum. In a trial case outside the tree, a dropped record taken this way
-       for a GSO frame discarded the frame's first segment and the engine stopped.
+       ended. A GSO frame of one segment is retired on ``pr_byp_sums``, and its record follows
+       with K1 two to four cycles later, which sets the flag again after the clear. When the
+       slot comes round again and the segmenter reaches it before the parser starts the slot's
+       next frame, it reads the old record. In ``slot_reuse`` and ``late_record`` frame 65
+       leaves with a wrong checksum. In a trial case outside the tree, a dropped record taken
+       this way for a GSO frame discarded the frame's first segment and the engine stopped.
      - High
-     - None yet. The RTL is frozen. Giving the clear priority over the write makes
-       ``slot_reuse`` and the twelve bench runs and ``ipv4_fields`` pass in a trial outside the
-       tree; a record written after its frame has been retired would still be left.
-     - ``scripts/slot_reuse.sh`` (bench case ``slot_reuse``)
-     - open
+     - A record is valid only in the lap that wrote it. Each slot has a lap bit (``rec_lap``)
+       that every record write flips, and the segmenter reads the record of its slot only
+       while that bit equals the seventh bit of its frame count (``frame_lap``). A record
+       written in or after the cycle that its frame is retired then belongs to the previous
+       lap. Giving the clear priority over the write instead passes ``slot_reuse`` but still
+       fails ``late_record`` at frame 65.
+     - ``scripts/slot_reuse.sh`` (bench cases ``slot_reuse`` and ``late_record``, also run by
+       the sign-off beside ``ipv4_fields``). Both fail at frame 65 on the RTL before the fix and
+       pass on commit f0abb34.
+     - closed

@@ -599,6 +599,9 @@ Where two requests meet on one address or resource, the outcome is as follows.
        and the input at most sees ``s_axis_tready`` low for a cycle. No data at the ports change.
    * - A template or record write and a read of the same macros in one cycle
      - The write is performed and the read waits a cycle. Nothing changes at the ports.
+   * - A frame retired in the cycle that its record is written, or before it
+     - The record is used for no later frame. The slot's next frame takes its own record or the
+       bypass, and nothing changes at the ports.
    * - A segment end and the frame end in one input beat
      - Both are handled in that cycle. Nothing changes at the ports.
    * - A descriptor offered in the cycle a core reset takes effect

@@ -561,6 +561,15 @@ cycle. These writes have priority and always happen at the next edge. Records ar
 order, one for every frame that got a slot, plain frames included. A read that meets such a write
 waits one cycle.
 
+A frame can be retired before its record is written, or in the same cycle. A GSO frame of one segment starts on
+``pr_byp_sums`` and can leave before K1 is known, and a one-beat plain frame or a parse drop can
+be retired in the cycle of its record write. A slot's record is therefore valid only in the lap
+that wrote it. Each slot has a lap bit, which is 1 after a core reset and flips with every record
+write to the slot, and the segmenter's frame count has a seventh bit above its slot number. The
+segmenter reads the record of its current slot only while the two bits are equal. A record
+written in or after the cycle that its frame is retired is never taken for the slot's next frame,
+which waits for its own record or for the bypass.
+
 The macros read before they write. Their read data appear after the clock edge and are registered
 in the next cycle before any logic, and a wrapper never relies on the read data holding while the
 macro is not enabled. The kit gives the macros typical timing only. Their clock-to-output of

@@ -152,4 +152,4 @@ run_task pend_empty no_record
 grep -m 1 "failed assertion" pend_empty_no_record.log | sed 's/^.*summary: */prove_pend_empty: no record assumption: /'
 
 # The record assumption is not yet a guarantee of the RTL
-fail "the chain holds only while a frame with a cut has a GSO record that is not dropped; a record left in a reused slot breaks that (scripts/slot_reuse.sh), so the mutant stays open"
+fail "the chain holds only while a frame with a cut has a GSO record that is not dropped, which no step proves yet, so the mutant stays open"

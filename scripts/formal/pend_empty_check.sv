@@ -155,8 +155,8 @@ module pend_empty_check #(
         end
     end
 
-    // Assume that only a frame with a GSO record that is not dropped has a cut. A record left in
-    // a slot from the slot's previous frame breaks this (scripts/slot_reuse.sh).
+    // Assume that only a frame with a GSO record that is not dropped has a cut. The record lap
+    // keeps an old record from the slot's next frame, but no step of the chain proves this yet.
     always @* begin
         if (reset_seen && RECORD)
             if (u_segmenter.frame_have && u_segmenter.cs_info_valid && !u_segmenter.cs_info_last)

@@ -47,19 +47,21 @@ by 29.8 ps and passes every other class but one slew pin, within 0.43% of A0's i
 | scan shift | every chain | all 8 chains pass (13,542 flops) | run 015, `scripts/scan_shift.py` |
 | four-state reset | no control output unknown | passes | run 013, `scripts/four_state.sh` |
 | coverage | 90% of lines and branches | passes | run 015, `signoff` coverage |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (with `ipv4_fields`) | mutant run of commit 1a3eff9 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (with `ipv4_fields`, `slot_reuse` and `late_record`) | `signoff` mutants on commit f0abb34 |
 
 ## RTL freeze
 
 The RTL is frozen at commit af1e8b1, which adds runs 009 and 011; it has not changed since commit
 1915496. From here every RTL change needs a reason from a report, a review or a failing test.
 The outline fixed with it is the one above (die 335.731 x 169.866 um, core 331.668 x 165.510 um),
-stated in the specification and the integration notes.
+stated in the specification and the integration notes. Two RTL changes have such a reason since:
+the ring reset fix (review row 45, commit d623037) and the record lap of the segmenter (review
+row 51, commit f0abb34). The routed blocks of runs 015 and 016 predate both.
 
 ## What is closed and what is open
 
 Closed: the specification and its review table, the reference model and its cases, the full-size
-RTL (frozen), the testbench (thirteen runs, all pass), coverage and mutants, the constraints for
+RTL (frozen), the testbench (fifteen runs, all pass), coverage and mutants, the constraints for
 `func` and `shift`, the floorplan, pin and scan scripts, placement, the power grid with every
 macro on it and IR drop under 3%, global and detailed routing with no overflow and no violation,
 two closing ECO rounds that route to completion, GDS, DRC, LVS, equivalence, the hand-off views
@@ -98,8 +100,7 @@ Open (each stands in `signoff/pending` with its figure):
   3 `ring_clk` edges after `ring_rst_n` falls (`scripts/ring_reset_window.sh`, 96 of 288 sweeps),
   against the interface's rule. The RTL now keeps each such response whole and correct (122 sweeps,
   64 of them with a wrong answer, before), and no RTL within the crossing rules can stop it
-  earlier, so the interface's rule is open. The routed blocks of runs 015 and 016 predate this
-  RTL change.
+  earlier, so the interface's rule is open.
 - Header-only GSO segments leave up to 14 cycles after the header's last beat; they have no
   payload beat, so the turnaround bound does not apply to them.
 - Of the four mutants that survived in run 013, the bench run `ipv4_fields` kills one and
@@ -107,11 +108,8 @@ Open (each stands in `signoff/pending` with its figure):
   what the RTL now does, and `make proofs` proves that every response carries its own access's
   error flag. The fourth (the `pend_empty` guard on plain frames) has neither a killing test nor
   a complete proof: `make prove-pend-empty` proves the guard redundant only while a frame with a
-  cut has a GSO record that is not dropped, which the next fault breaks.
-- A slot's record can outlive its frame: a record written in the cycle that its frame is retired
-  stays marked, and 64 frames later the segmenter can take it for the slot's next frame
-  (`scripts/slot_reuse.sh`, frame 65 leaves without its checksum). The RTL is frozen, and the fix
-  is open.
+  cut has a GSO record that is not dropped. The slot reuse fault that broke this is fixed (review
+  row 51), but the assumption itself is not yet proved.
 
 ## Using the repository
 
