@@ -63,7 +63,7 @@ scan-shift: $(SIGNOFF_STAGE)
 four-state:
 	scripts/four_state.sh
 
-# Proof chain of the pend_empty mutant, which still rests on an assumption that the slot reuse fault breaks
+# Proof chain of the pend_empty mutant, which still rests on an unproved record assumption
 prove-pend-empty:
 	sh scripts/prove_pend_empty.sh
 
@@ -71,11 +71,11 @@ prove-pend-empty:
 ring-reset-window:
 	scripts/ring_reset_window.sh
 
-# Slot reused after a record written in the cycle its frame was retired
+# Slot reused after a record written as or after its frame was retired
 slot-reuse:
 	scripts/slot_reuse.sh
 
-# Equivalence proofs of two surviving mutants
+# Proofs of the bypass-stale guard and of the ring error flag
 proofs:
 	sh scripts/prove_bypass_stale.sh
 	sh scripts/prove_ring_error.sh

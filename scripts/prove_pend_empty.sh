@@ -61,7 +61,7 @@ SBY
 # length, so the segmenter sees any values there; that only widens its behaviour.
 cut=""
 for wire in u_csum.hit cs_info_end cs_sum u_segmenter.tmpl_rdata u_segmenter.rec_rdata \
-    u_segmenter.tmpl_stage u_segmenter.rec_stage u_segmenter.tmpl_written u_segmenter.rec_written \
+    u_segmenter.tmpl_stage u_segmenter.rec_stage u_segmenter.tmpl_written u_segmenter.rec_lap \
     u_segmenter.ctx_ready u_segmenter.ctx_beat_all u_segmenter.ctx_const_all u_segmenter.ctx_ip_all \
     u_segmenter.ctx_go u_segmenter.discard_ok u_segmenter.issue_last; do
     cut="$cut pend_empty_check/w:$wire"
@@ -152,4 +152,4 @@ run_task pend_empty no_record
 grep -m 1 "failed assertion" pend_empty_no_record.log | sed 's/^.*summary: */prove_pend_empty: no record assumption: /'
 
 # The record assumption is not yet a guarantee of the RTL
-fail "the chain holds only while a frame with a cut has a GSO record that is not dropped; a record left in a reused slot breaks that (scripts/slot_reuse.sh), so the mutant stays open"
+fail "the chain holds only while a frame with a cut has a GSO record that is not dropped, which no step proves yet, so the mutant stays open"

@@ -44,19 +44,21 @@ kind on that block; its figures are in the table.
 | scan shift | every chain | all 8 chains pass (13,542 flops) | run 017, `scripts/scan_shift.py` |
 | four-state reset | no control output unknown | passes | run 013, `scripts/four_state.sh` |
 | coverage | 90% of lines and branches | passes | run 015, `signoff` coverage |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (with `ipv4_fields`) | mutant run of commit 1a3eff9 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (with `ipv4_fields`, `slot_reuse` and `late_record`) | `signoff` mutants on commit f0abb34 |
 
 ## RTL freeze
 
 The RTL is frozen at commit af1e8b1, which adds runs 009 and 011; it has not changed since commit
 1915496. From here every RTL change needs a reason from a report, a review or a failing test.
 The outline fixed with it is the one above (die 335.731 x 169.866 um, core 331.668 x 165.510 um),
-stated in the specification and the integration notes.
+stated in the specification and the integration notes. Two RTL changes have such a reason since:
+the ring reset fix (review row 45, commit d623037) and the record lap of the segmenter (review
+row 51, commit f0abb34). The routed blocks of runs 015 and 016 predate both.
 
 ## What is closed and what is open
 
 Closed: the specification and its review table, the reference model and its cases, the full-size
-RTL (frozen), the testbench (thirteen runs, all pass), coverage and mutants, the constraints for
+RTL (frozen), the testbench (fifteen runs, all pass), coverage and mutants, the constraints for
 `func` and `shift`, the floorplan, pin and scan scripts, placement, the power grid with every
 macro on it and IR drop under 3%, global and detailed routing with no overflow and no violation,
 two closing ECO rounds that route to completion, GDS, DRC, LVS, equivalence, the hand-off views
@@ -90,20 +92,20 @@ Open (each stands in `signoff/pending` with its figure):
 - The Liberty views carry the block's OCV in their checks and read back within 1.0 ps of flat timing
   at every port and corner, but a data input with a long wire inside the block is a lumped load in
   them: up to 10.9 ps off at SS with a `BUFx4` driver (integration notes, "Hand-off views").
-- A ring reset during a ring access can let response words of that access leave after
-  `ring_rst_n` falls (`scripts/ring_reset_window.sh`, 122 of 288 sweeps), against the
-  interface's rule. The RTL is frozen, and the fix, in the RTL or in the interface, is open.
+- A ring reset during a ring access can still let the response of that access leave in the first
+  3 `ring_clk` edges after `ring_rst_n` falls (`scripts/ring_reset_window.sh`, 96 of 288 sweeps),
+  against the interface's rule. The RTL now keeps each such response whole and correct (122 sweeps,
+  64 of them with a wrong answer, before), and no RTL within the crossing rules can stop it
+  earlier, so the interface's rule is open.
 - Header-only GSO segments leave up to 14 cycles after the header's last beat; they have no
   payload beat, so the turnaround bound does not apply to them.
 - Of the four mutants that survived in run 013, the bench run `ipv4_fields` kills one and
-  `make proofs` proves one equivalent. The third differs from the RTL only in a response loaded
-  during a ring reset, the fault above. The fourth (the `pend_empty` guard on plain frames) has
-  neither a killing test nor a complete proof: `make prove-pend-empty` proves the guard redundant
-  only while a frame with a cut has a GSO record that is not dropped, which the next fault breaks.
-- A slot's record can outlive its frame: a record written in the cycle that its frame is retired
-  stays marked, and 64 frames later the segmenter can take it for the slot's next frame
-  (`scripts/slot_reuse.sh`, frame 65 leaves without its checksum). The RTL is frozen, and the fix
-  is open.
+  `make proofs` proves one equivalent. The third, the ring reset no longer clearing `rg_err`, is
+  what the RTL now does, and `make proofs` proves that every response carries its own access's
+  error flag. The fourth (the `pend_empty` guard on plain frames) has neither a killing test nor
+  a complete proof: `make prove-pend-empty` proves the guard redundant only while a frame with a
+  cut has a GSO record that is not dropped. The slot reuse fault that broke this is fixed (review
+  row 51), but the assumption itself is not yet proved.
 
 ## Using the repository
 
@@ -120,7 +122,7 @@ in `$FLOW_HOME` with the ASAP7 platform, Yosys, OpenROAD, Verilator, SymbiYosys 
 | `make signoff` | the block to GDS, the whole `signoff` run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the project's own checks, B0 and its sign-off, and the hand-off views; `SIGNOFF_VARIANT=eco` or `base` judges the first round's or the flow's block instead of the second round's |
 | `make b0`, `make signoff-b0` | the B0 timing ECO round at 870 ps on the A0 block that sign-off judged (`eco/b0.mk`), and its sign-off with `signoff/tso_b0.toml` (which `make b0-config` writes from the A0 configuration), the SLVT share, clock tree, scan shift and `scripts/b0_changes.py`, which counts the changed logic instances against 4% of A0's and holds the macros and the clock root to A0 |
 | `make own-checks` | the own checks alone: `starting-utilization`, `vt-share`, `clock-tree`, `turnaround`, `scan-shift`, `four-state`, `proofs`, `ring-reset-window`, `slot-reuse` |
-| `make proofs` | the equivalence proofs of two surviving mutants (SymbiYosys with `abc pdr`) |
+| `make proofs` | the proofs of the bypass-stale guard and of the ring error flag (SymbiYosys with `abc pdr`) |
 | `make views` | for A0 and B0, in `build/views/a0` and `build/views/b0`: GDS, LEF, Liberty at SS, TT and FF (a session for each), netlist, SPEF and SDC, each Liberty view read back and compared with flat timing, and the ECO scripts between A0 and B0 |
 
 `.ci/run` installs what the flow needs and runs `make ci`.
