@@ -8,6 +8,9 @@ set db [ord::get_db]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 
+# Order the scan chains by clock driver
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 set dbu [$block getDefUnits]
 set se_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set group_limit 8
@@ -65,7 +68,7 @@ dict for {net_name points} $se_pins {
         set x [expr {$sum_x / [llength $group]}]
         set y [expr {$sum_y / [llength $group]}]
         set name "${net_name}_gate_se_$index"
-        set buffer [odb::dbInst_create $block $se_master $name]
+        set buffer [odb::dbInst_create $block $se_master "${name}_buf"]
         $buffer setLocation [expr {$x - [$se_master getWidth] / 2}] [expr {$y - [$se_master getHeight] / 2}]
         $buffer setPlacementStatus PLACED
         set group_net [odb::dbNet_create $block $name]

@@ -87,24 +87,32 @@ proc centre {points} {
 }
 
 # Drive loads from one point, with as many parallel buffers as the fanout limit needs
-# Each load is {x y pins}. Each buffer is returned as a load of the level above. A repeated arm gets a second buffer at the midpoint to its loads.
+# Each load is {x y pins}. Each buffer is returned as a load of the level above. A repeated arm gets a second buffer at the midpoint to its loads. An arm without a head starts at its repeater, which the trunk's tap drives directly: the head buffers of run 014 stood at the tap itself and added a stage of about 20 ps to every path.
 set ::tree_nets {}
 set ::tap_drivers {}
-proc drive_loads {x y loads limit name {repeat 0}} {
+proc drive_loads {x y loads limit name {repeat 0} {head 1}} {
     set drivers {}
     set index 0
     foreach part [split_points $loads $limit] {
         if {![llength $part]} {
             continue
         }
-        set buffer [add_buffer $::tree_master "clk_tree_buf${name}_$index" $x $y "clk_tree${name}_$index"]
-        set net [[$buffer findITerm Y] getNet]
-        lappend ::tree_nets [$net getName]
+        set input ""
+        if {$head || !$repeat} {
+            set buffer [add_buffer $::tree_master "clk_tree_buf${name}_$index" $x $y "clk_tree${name}_$index"]
+            set net [[$buffer findITerm Y] getNet]
+            lappend ::tree_nets [$net getName]
+            set input [$buffer findITerm A]
+        }
         if {$repeat} {
             lassign [centre $part] load_x load_y
             set repeater [add_buffer $::tree_master "clk_tree_rep${name}_$index" \
-                [expr {($x + $load_x) / 2}] [expr {($y + $load_y) / 2}] "clk_tree_rep${name}_$index"]
-            [$repeater findITerm A] connect $net
+                [expr {($x + $load_x) / 2}] [expr {($y + $load_y) / 2}] "clk_tree_rep${name}_${index}_out"]
+            if {$input eq ""} {
+                set input [$repeater findITerm A]
+            } else {
+                [$repeater findITerm A] connect $net
+            }
             set net [[$repeater findITerm Y] getNet]
             lappend ::tree_nets [$net getName]
         }
@@ -114,7 +122,7 @@ proc drive_loads {x y loads limit name {repeat 0}} {
                 $pin connect $net
             }
         }
-        lappend drivers [list $x $y [list [$buffer findITerm A]]]
+        lappend drivers [list $x $y [list $input]]
         incr index
     }
     return $drivers
@@ -210,7 +218,8 @@ proc build_region {x0 y0 x1 y1 depth name members} {
         set loads [build_region $part_x0 $part_y0 $part_x1 $part_y1 [expr {$depth + 1}] ${name}_$index $inside]
         set span [expr {abs(($part_x0 + $part_x1) / 2 - $x) + abs(($part_y0 + $part_y1) / 2 - $y)}]
         if {[llength $loads]} {
-            lappend drivers {*}[drive_loads $x $y $loads 4 ${name}_$index [expr {$span > $::repeater_span}]]
+            lappend drivers {*}[drive_loads $x $y $loads 4 ${name}_$index [expr {$span > $::repeater_span}] \
+                [expr {$depth > 0}]]
         }
         incr index
     }

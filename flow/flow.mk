@@ -28,6 +28,7 @@ FLOW_HOOKS = \
 	4_1_cts:cts_setup.tcl \
 	4_1_cts:cts_tree.tcl \
 	4_1_cts:cts_repair.tcl \
+	4_1_cts:scan_restitch.tcl \
 	5_1_grt:global_route_setup.tcl
 
 # The closing ECO on the routed database runs as a variant of its own
