@@ -19,7 +19,10 @@ more M7 pairs. Row 45 is a fault in the RTL, found by a formal probe of a surviv
 shown by a bench run that sweeps a ring reset over a ring access. Row 46 is a fault in the flow's
 naming that hid most of the routed tree's insertion delay from the timer, found by reading the
 same wires before and after the closing ECO renamed the nets. Rows 47 to 50 are findings 14, 15,
-17 and 18 of the plan's review of the closure and B0 plan; its finding 16 is row 44.
+17 and 18 of the plan's review of the closure and B0 plan; its finding 16 is row 44. Rows 52
+to 55 come from a review of the changes made for the next full pass: the H-tree's first arms
+without head buffers, the tree and scan enable nets named apart from their cells, and the scan
+chains ordered by clock net after the tree.
 
 Every bench run passes on the current RTL: ``workload``, ``headers``, ``plain``, ``random``
 (``+seed=1`` and ``+seed=2``), ``errors``, ``turnaround``, ``reset_core``, ``reset_ring``,
@@ -566,3 +569,60 @@ open while its check fails on the latest routed block.
        A0 netlist and judges at 870 ps is every round.
      - ``signoff`` equiv and frozen on ``tso_b0`` (``make signoff-b0``), both passing in run 016
      - closed
+   * - 52
+     - ``flow/scan_restitch.tcl`` reads the chain order from ``scan_chains.txt`` and writes the
+       new order over the same file, but the tree step always starts again from the placed
+       block, whose chains keep the stitch's order. A second run of the step on one placement,
+       which ``make`` starts after any change to a tree hook and which a retry after a failed
+       repair needs, stops on FLW-0944. The report is opened for writing before the chains are
+       compared, so that stop leaves it empty, and a third run then passes with the stitch's
+       order. Run three times on run 014's placed block with the tree of the placement estimate
+       without head buffers, the hook moved 8,591 scan inputs, then stopped at chain 0 with an
+       empty report, then moved none.
+     - High
+     - The stitch also writes ``scan_chains_stitched.txt``, which only it writes and which the
+       restitch reads, and the restitch writes ``scan_chains.txt`` to a temporary file that it
+       renames once every chain has been checked. Run again on the same block from the
+       stitched report, the hook moved the same 8,591 scan inputs.
+     - The same block and report in a scratch session, and ``scripts/scan_shift.py`` on the
+       next full pass
+     - fixed; the full pass is open
+   * - 53
+     - The restitch never checks that the report lists chains 0 to 7 and every scan flop. With
+       an empty report, as the second run of row 52 leaves it, the hook logs ``moved 0 scan
+       inputs``, writes an empty report again and lets the tree step finish. The block then
+       keeps the stitch's order, and only ``scripts/scan_shift.py`` at the end of the full pass
+       fails, on a report that lists no chain.
+     - Medium
+     - The restitch stops unless the stitched report lists one chain for each scan input
+       (FLW-0948) and the traced chains hold every scan flop of the block (FLW-0949). On an
+       empty stitched report it stopped with FLW-0948.
+     - The scratch session on an empty report, which stopped
+     - fixed
+   * - 54
+     - The first arms now start on ``clk_tap``, which gets no double-spacing rule, because
+       ``flow/cts_setup.tcl`` assigns the rule only to ``::trunk_nets`` (the port net and
+       ``clk_trunk_*``) and ``::tree_nets`` (buffer outputs). In the tree built from run 014's
+       placed block the trunk's last buffer stands at (156.6, 84.0) um and the five first-arm
+       repeaters at (118.2, 84.0) and (195.0, 84.0) um. The 76.8 um of wire that carried the
+       rule as the head buffers' nets now has none, where the specification says that the
+       trunk and tree nets carry it. The slew limit still holds, because the placement estimate
+       at SS reads 33.6 and 35.6 ps at the repeaters with the clock arms' capacitance, and 36.6
+       and 38.5 ps with that of signal wire.
+     - Low
+     - ``flow/cts_setup.tcl`` adds ``clk_tap`` to ``::trunk_nets``, so it carries the rule.
+     - A review case that lists the non-default rule of every trunk and tree net in the tree
+       step's database, and ``scripts/clock_tree.sh`` (routed slew at the first-arm repeaters)
+     - fixed in the script; the full pass is open
+   * - 55
+     - The specification still says that scan stitches the chains by location, and its closing
+       ECO section says that the flow's clock repeaters and scan enable buffers give their nets
+       their own names. It does not say that the tree step orders each chain by the net on its
+       flops' clock pins, with both ends and every synchronizer pair kept, nor that the first
+       arms start at their repeaters on the trunk's tap.
+     - Low
+     - The scan and clock tree sections describe the new chain order and the first arms, and
+       the closing ECO section says that the hooks name their nets apart from their cells.
+     - A reading of the specification's scan, clock tree and closing ECO sections against
+       ``flow/scan_restitch.tcl`` and ``flow/cts_tree.tcl`` with the next full pass's record
+     - fixed in the text; the full pass is open

@@ -805,6 +805,13 @@ a synchronizer, so that no output port is driven from a flop that samples anothe
 In the RTL the scan ports are present, ``scan_in`` is unused and ``scan_out`` is tied low until the
 flow stitches the chains. ``scan_en`` is the shift enable and ``scan_mode`` is 1 throughout test.
 
+Once the clock tree is built, each chain is put in a new order (``flow/scan_restitch.tcl``): its
+flops are grouped by the net on their clock pins, a leaf buffer's or a clock gate clone's, in the
+order in which each group first appears, with the chain's first and last flop and every
+synchronizer pair kept in place. A shift path inside a group sees no clock skew and needs no hold
+buffer. The stitch's own order is kept in ``scan_chains_stitched.txt`` and the final order in
+``scan_chains.txt``, which the scan shift check reads.
+
 Clock gates are ``tso_clock_gate`` around ``ICGx1_ASAP7_75t_L``. They sit on the header contexts,
 the parser's header register, the template and record staging registers, the held read data and
 the counters. A gate drives at most 32 flops, so a wide register is split among several gates with
@@ -921,7 +928,9 @@ so every path from the trunk to a tap region has the same length and the same nu
 wherever the registers are. Each arm gets buffers of its own, at most four loads each. The arms
 of the first two levels span about 82 um between region centres, and a routed arm with four loads
 takes a 55 ps slew no further than about 75 um, so each of those arms gets a repeater at its
-midpoint. Every path keeps the same number of stages, and every net of the tree stays short
+midpoint. The first arms have no buffer at the centre: the trunk's last buffer drives their
+repeaters directly, since a buffer there would drive only its repeater and add a stage of about
+20 ps. Every path keeps the same number of stages, and every net of the tree stays short
 enough for the kit's 60 ps clock slew.
 
 In a tap region, the free registers are grouped by position into leaf buffers of at most 16, and
@@ -1059,9 +1068,9 @@ point (DRT-1231), the attempt records the nets of the named pins' cells and stop
 attempt starts again from the repaired block with those nets freed as well. The repair sees the
 nets that it creates without wires (wire load models), so the second round repairs against the
 first round's extraction, in which they have their routed parasitics. Both rounds are part of A0,
-not B0 rounds. A round also renames each net that shares its name with a cell, which the flow's
-clock repeaters and scan enable buffers do and which neither a Verilog netlist nor OpenSTA's SPEF
-reader can hold.
+not B0 rounds. A round also renames any net that shares its name with a cell, which neither a
+Verilog netlist nor OpenSTA's SPEF reader can hold. The tree and scan enable hooks name their nets
+apart from their cells.
 
 Sign-off and own checks
 -----------------------

@@ -159,6 +159,7 @@ source [file join [file dirname [info script]] cts_tree.tcl]
 # Keep the trunk and the tree at double spacing on M5 and M6
 # The kit's width tables allow no width between the minimum and five times it on M5 and above, so the rule widens the spacing alone. create_ndr rejects a list of three layers (ODB-1006), so M7 keeps the default spacing.
 create_ndr -name clk_trunk -spacing {M5:0.048 M6:0.064}
+lappend ::trunk_nets clk_tap
 foreach name [concat $::trunk_nets $::tree_nets] {
     assign_ndr -ndr clk_trunk -net $name
 }

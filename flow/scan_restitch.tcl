@@ -2,12 +2,14 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+set stitched_path $::env(REPORTS_DIR)/scan_chains_stitched.txt
 set report_path $::env(REPORTS_DIR)/scan_chains.txt
 
 # Read the chain headers that the stitch wrote
+# The stitch keeps a report of its own, because this step writes scan_chains.txt anew, and a rerun of the tree step starts again from the stitched order.
 set headers {}
 set listed [dict create]
-set handle [open $report_path]
+set handle [open $stitched_path]
 foreach line [split [read $handle] "\n"] {
     if {[regexp {^chain (\d+) (\S+) (\d+) (\S+)$} $line -> index domain length ending]} {
         lappend headers [list $index $domain $length $ending]
@@ -17,6 +19,10 @@ foreach line [split [read $handle] "\n"] {
     }
 }
 close $handle
+set chain_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in*}]]
+if {[llength $headers] != $chain_count || $chain_count == 0} {
+    utl::error FLW 948 "scan_restitch: $stitched_path lists [llength $headers] chains for $chain_count scan inputs"
+}
 
 # Find the flop or port that drives a scan input, through the buffers that repair added
 proc scan_source {net} {
@@ -115,8 +121,9 @@ proc chain_figures {flops} {
 }
 
 # Chain each group in its new order and write the report again
-set report [open $report_path w]
+set report [open $report_path.new w]
 set moved 0
+set chained 0
 foreach header $headers {
     lassign $header index domain length ending
     set port "scan_in\[$index\]"
@@ -132,8 +139,9 @@ foreach header $headers {
         lappend names [$flop getName]
     }
     if {$names ne [dict get $listed $index]} {
-        utl::error FLW 944 "scan_restitch: chain $index in the netlist differs from $report_path"
+        utl::error FLW 944 "scan_restitch: chain $index in the netlist differs from $stitched_path"
     }
+    incr chained [llength $flops]
     set ordered [group_chain $flops]
     if {[llength $ordered] != [llength $flops]} {
         utl::error FLW 945 "scan_restitch: chain $index lost flops in grouping"
@@ -157,6 +165,16 @@ foreach header $headers {
     utl::info FLW 946 "scan_restitch: chain $index has $changes_before clock net changes over [expr {$length_before / $dbu}] um before, $changes_after over [expr {$length_after / $dbu}] um after"
 }
 close $report
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+if {$chained != $scan_flops} {
+    utl::error FLW 949 "scan_restitch: the chains hold $chained of $scan_flops scan flops"
+}
+file rename -force $report_path.new $report_path
 
 # Remove the buffers that drove scan inputs alone
 set removed 0

@@ -207,6 +207,7 @@ foreach flops $chains {
     incr index
 }
 close $report
+file copy -force $::env(REPORTS_DIR)/scan_chains.txt $::env(REPORTS_DIR)/scan_chains_stitched.txt
 
 # Check that every flop is on a chain and shifts on scan_en
 set stitched 0
