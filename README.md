@@ -23,6 +23,10 @@ only because `signoff/pending` still listed setup as open; the row is gone. The 
 check fails on insertion, skew and clock slew. B0 at 870 ps is a threshold-swap round of the same
 kind on that block; its figures are in the table.
 
+The RTL fixes of review rows 45 and 51 and the clock tree and scan chain changes of rows 52 to 55
+came after run 017 and have not been through the flow. The next full pass takes them, and until
+then `make` rebuilds a block that no run has judged.
+
 ## Targets and measured results
 
 | target | required | measured | run, commit |
@@ -80,10 +84,11 @@ Open (each stands in `signoff/pending` with its figure):
   such a read. Placement estimates (run 017) show that the tree's insertion is mostly buffer
   stages; taking the head buffers off the first arms saves about 20 ps, and the rest needs arms of
   lower resistance, a wide-wire rule not yet routed. That, and a full pass, are open.
-- The flow's tree and scan enable hooks still give nets their cells' names. The closing rounds
-  rename them, and the hooks are to be fixed with the tree.
-- About three quarters of the hold buffers (2,955 of 4,158) serve scan shift paths; reordering
-  the chains within each leaf group needs a new scan stitch and a full pass.
+- About three quarters of the hold buffers (2,955 of 4,158 in run 015) serve scan shift paths.
+  The tree step now orders each chain by clock net (`flow/scan_restitch.tcl`), which cut the shift
+  paths that change clock net from about 1,200 to about 370 a chain in a placement estimate, and
+  the tree and scan enable hooks now name their nets apart from their cells; neither has been
+  through a full pass.
 - B0 at 870 ps: one round (threshold swaps, sizing and pin swaps on 416 logic instances, 0.43%)
   takes setup at 870 ps to -29.8 ps on 54 endpoints, from -51.4 ps on 389 on the best A0 block.
   Its sign-off passes every other class, equivalence and the frozen A0 function, pins and outline
@@ -119,7 +124,8 @@ in `$FLOW_HOME` with the ASAP7 platform, Yosys, OpenROAD, Verilator, SymbiYosys 
 | `make bench` | the testbench through `signoff` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, each restarting from the stage that changed |
 | `make eco`, `make eco2` | the two closing rounds on the routed database, each a flow variant of its own: repair and legalization (`flow/eco.tcl`), then up to four routing attempts (`flow/eco_route.tcl`), each from the repaired block, then its final report and GDS |
-| `make signoff` | the block to GDS, the whole `signoff` run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the project's own checks, B0 and its sign-off, and the hand-off views; `SIGNOFF_VARIANT=eco` or `base` judges the first round's or the flow's block instead of the second round's |
+| `make eco3` | threshold swaps on the second round's block, timed with sign-off's own extraction of it (`signoff --only parasitics`), with no new route (`flow/eco_vt.tcl` chooses them, `flow/eco_vt_apply.tcl` makes them), then its final report and GDS |
+| `make signoff` | the block to GDS, the whole `signoff` run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the project's own checks, B0 and its sign-off, and the hand-off views; `SIGNOFF_VARIANT=eco2`, `eco` or `base` judges a routed round's or the flow's block instead of the threshold-swap round's (`eco3`) |
 | `make b0`, `make signoff-b0` | the B0 timing ECO round at 870 ps on the A0 block that sign-off judged (`eco/b0.mk`), and its sign-off with `signoff/tso_b0.toml` (which `make b0-config` writes from the A0 configuration), the SLVT share, clock tree, scan shift and `scripts/b0_changes.py`, which counts the changed logic instances against 4% of A0's and holds the macros and the clock root to A0 |
 | `make own-checks` | the own checks alone: `starting-utilization`, `vt-share`, `clock-tree`, `turnaround`, `scan-shift`, `four-state`, `proofs`, `ring-reset-window`, `slot-reuse` |
 | `make proofs` | the proofs of the bypass-stale guard and of the ring error flag (SymbiYosys with `abc pdr`) |
