@@ -140,11 +140,22 @@ B0 is now a threshold-swap round of the same kind on the A0 block that sign-off 
 with B0's constraints and 5 ps of margin. Run 016's routed round also sized cells and swapped
 pins against the flow's own extraction and read 16.7 ps better than sign-off did.
 
-The round's sign-off was running when this record was written; its figures follow in the README.
-
 The flow's reading with sign-off's extraction of the A0 block went from -32.0 ps to -24.6 ps at
-870 ps with 280 threshold swaps, on 63 endpoints, worst ``u_parser/u_fields_gate/u_icg_clone_2/ENA``
-again. Threshold swaps alone do not reach B0.
+870 ps with 280 threshold swaps, and sign-off (``make signoff-b0 SIGNOFF_ARGS=--record``) reads the
+same:
+
+::
+
+    OPEN  slack        35 of 36 items passed, 314 s
+            fail setup/func/SS: -0.024649 ns (at least 0), u_pack/rot_q[138]$_DFFE_PP_/QN to u_parser/u_fields_gate/u_icg_clone_2/ENA; 55 of 30791 endpoints miss, by 0.5136 ns in all
+    SIGNOFF OPEN tso_b0 (not signed off): 27 passed; open: slack, electrical
+    b0_changes: 280 logic instances changed over 1 rounds, 0.29% of the A0 block's 97423 (limit 4.0%)
+    B0_CHANGES PASS
+
+Equivalence, the frozen A0 function and layout, power (240.8 mW) and IR drop (2.47% on VDD, 2.67%
+on VSS) pass, as do the SLVT share (14.35%) and scan shift. Threshold swaps alone do not reach B0:
+the worst paths run to the enable of a clock gate clone across the die, where the wire needs a
+larger driver or a buffer, and so a routed round with sign-off's extraction.
 
 Clock tree estimates
 --------------------

@@ -20,3 +20,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 016-b0-round,2026-12-25,bfcaf9a,signoff tso_b0 (B0 round at 870 ps),-29.8,-461,met,allowed (GRT-0115),0 (detailed route),,97423,threshold swaps sizing and pin swaps; 416 logic instances changed (0.43%); two route attempts (DRT-1231 once); IR 2.47% VDD 2.67% VSS; 1 slew miss; SLVT 14.50%
 017-threshold-closing,2026-12-26,e2bb20a,signoff (second closing round redone with BUFx2 and BUFx3 kept out),-20.3,-231,5.5,0 gcells,0 (detailed route),13709,,1 slew pin at SS and 22 at FF; 568 and 1324 hold buffers; route attempts 2 and 3 (DRT-1231 on the same pins as run 015)
 017-threshold-closing,2026-12-26,ffc787f,signoff (threshold swaps with sign-off's SPEF; no route),7.0,0,5.5,unchanged,unchanged,13709,,12 threshold swaps; slack class failed only on the stale pending row; 1 slew pin at SS and 22 at FF
+017-threshold-closing,2026-12-26,74b05cb,signoff tso_b0 (threshold round at 870 ps on eco3; no route),-24.6,-514,5.5,unchanged,unchanged,,97423,280 threshold swaps (0.29%); IR 2.47% VDD 2.67% VSS at 240.8 mW; slew as A0; SLVT 14.35%

@@ -21,15 +21,15 @@ sign-off's own extraction, and every sign-off class but `electrical` passes: one
 pins of one net at FF stand 3 to 15 ps over the 320 ps slew limit. That run read `SIGNOFF FAIL`
 only because `signoff/pending` still listed setup as open; the row is gone. The own clock tree
 check fails on insertion, skew and clock slew. B0 at 870 ps is a threshold-swap round of the same
-kind on that block; its figures are in the table.
+kind on that block and misses setup at 870 ps by 24.6 ps.
 
 ## Targets and measured results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
 | core clock, A0 | 909 ps at SS, 0.63 V, 100 C with OCV | setup +7.0 ps at SS, hold +5.5 ps at FF | run 017 (ffc787f), `signoff` slack |
-| A0 setup margin for B0 | 40 ps | -51.4 ps at 870 ps on 389 endpoints (best block) | run 015, `signoff/tso_b0.toml --only slack` |
-| core clock, B0 | 870 ps by ECO | setup -29.8 ps at SS on 54 endpoints, hold met, 1 slew miss; 416 logic instances changed (0.43%, at most 4%); IR drop 2.47% VDD, 2.67% VSS at B0's power | run 016 (bfcaf9a), `make signoff-b0` |
+| A0 setup margin for B0 | 40 ps | -32.0 ps at 870 ps on the threshold-swap block, in the flow with sign-off's extraction | run 017, `make b0` |
+| core clock, B0 | 870 ps by ECO | setup -24.6 ps at SS on 55 endpoints, hold met, slew as A0; 280 logic instances changed (0.29%, at most 4%); IR drop 2.47% VDD, 2.67% VSS at B0's power (240.8 mW) | run 017 (74b05cb), `make signoff-b0` |
 | 64 KB send, 54-byte header | at most 2,200 cycles | 2,181 cycles | run 015, bench `workload` |
 | 64 KB burst, 66-byte header | at most 2,230 cycles | 2,215 cycles | run 015, bench `workload` |
 | segment turnaround | at most 10 cycles | 10 cycles worst over 235 segments | `scripts/turnaround.sh` (commit 64a622d) |
@@ -82,11 +82,12 @@ Open (each stands in `signoff/pending` with its figure):
   rename them, and the hooks are to be fixed with the tree.
 - About three quarters of the hold buffers (2,955 of 4,158) serve scan shift paths; reordering
   the chains within each leaf group needs a new scan stitch and a full pass.
-- B0 at 870 ps: one round (threshold swaps, sizing and pin swaps on 416 logic instances, 0.43%)
-  takes setup at 870 ps to -29.8 ps on 54 endpoints, from -51.4 ps on 389 on the best A0 block.
-  Its sign-off passes every other class, equivalence and the frozen A0 function, pins and outline
-  among them, and IR drop at B0's power (2.47%, 2.67%); one slew pin misses. The own checks pass
-  except the clock tree, which B0 inherits from A0.
+- B0 at 870 ps: a threshold round on the A0 block (280 logic instances, 0.29%) takes setup at
+  870 ps from -32.0 to -24.6 ps on 55 endpoints, with sign-off reading what the round read. The
+  worst path is the A0 block's, a clock gate clone's enable across the die, which needs sizing or
+  a buffer and so a routed round. Its sign-off passes every other class, equivalence and the
+  frozen A0 function, pins and outline among them, and IR drop at B0's power (2.47%, 2.67%); the
+  slew misses are A0's. The own checks pass except the clock tree, which B0 inherits from A0.
 - The Liberty views carry the block's OCV in their checks and read back within 1.0 ps of flat timing
   at every port and corner, but a data input with a long wire inside the block is a lumped load in
   them: up to 10.9 ps off at SS with a `BUFx4` driver (integration notes, "Hand-off views").
