@@ -39,9 +39,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 650
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 
 # Floorplan
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 0.5
-export CORE_MARGIN = 2
+# The outline is fixed at the one that the first synthesis and 54% utilization gave, for A0 and B0. Sized from CORE_UTILIZATION, it grew to 336.249 x 170.125 um (57,205 um2) with the RTL of the ring reset and record fixes, over the specification's 57,030 um2.
+export DIE_AREA = 0 0 335.731 169.866
+export CORE_AREA = 2.052 2.16 333.72 167.67
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MACRO_ROWS_HALO_X = 2

@@ -48,7 +48,7 @@ if {[file exists $config_file]} {
     close $handle
 }
 puts "Checking $config_file"
-foreach {name expected} {CORE_UTILIZATION 54 CORE_ASPECT_RATIO 0.5 MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
+foreach {name expected} {DIE_AREA {0 0 335.731 169.866} CORE_AREA {2.052 2.16 333.72 167.67} MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
     set value [expr {[dict exists $settings $name] ? [dict get $settings $name] : "unset"}]
     check "setting $name" [expr {$value eq $expected}] "$value, planned $expected"
 }
