@@ -89,4 +89,4 @@ views-a0: $(SIGNOFF_STAGE)
 views-b0: b0
 	TSO_CLK_PERIOD=$(B0_PERIOD_PS) VIEWS_EXTRA_SDC=$(abspath eco/tso_b0_func.sdc) scripts/write_views.sh --db $(B0_RESULTS)/6_final.odb build/views/b0
 	mkdir -p build/views/b0/eco
-	cp eco/b0.mk eco/tso_b0_flow.sdc eco/tso_b0_func.sdc flow/eco.tcl flow/eco_route.tcl build/views/b0/eco/
+	cp eco/b0.mk eco/tso_b0_flow.sdc eco/tso_b0_func.sdc flow/eco_vt.tcl flow/eco_vt_apply.tcl build/views/b0/eco/

@@ -294,7 +294,8 @@ points, and fails beyond 1.0 ps.
      - +0.28
      - +0.19
 
-A scratch folder with three bad views (the raw model, a table off by 3 ps at two points, a missing
+``make views`` on the threshold-swap A0 block and on the B0 block of this run passes at every corner
+(``views: PASS, 9 views``). A scratch folder with three bad views (the raw model, a table off by 3 ps at two points, a missing
 flat-timing file) made the comparison fail on each. The limits that remain are in the integration
 notes: a long input wire modelled as a lumped load (up to 10.9 ps at ``desc_data[64]`` with a
 ``BUFx4`` driver) and an ideal clock edge at the clock ports.
@@ -316,3 +317,12 @@ edges after a frame's end at the earliest (abc pdr, 85 to 127 s, with a countere
 edges), and under that, and under the assumption that a frame with a cut has a record that is not
 dropped, the mutant's guarded state is unreachable (k-induction, about 10 s). The slot reuse fault
 breaks that assumption, so the script fails and says so (review rows 29 and 51).
+
+What was not done
+-----------------
+
+The wide-wire rule for the clock arms was not routed: a detailed route of the clock nets alone on
+run 014's clock-tree block sat in the router's pin query at 23 GB for 20 minutes and was stopped.
+No full pass ran with the tree, scan chain, outline and RTL changes that followed this run, so
+the clock tree check still reads run 014's tree, and the slew misses and B0's setup remain for a
+routed round that reads sign-off's extraction.
