@@ -10,7 +10,7 @@ database.
 
 ![Routed block](doc/tso_routed.png)
 
-The picture is the routed block of the second closing round, run 015 (the flow's own routing
+The picture is the routed A0 block of run 017 after its threshold swaps (the flow's own routing
 view of `6_final.odb`, shrunk by `scripts/routed_picture.sh`): the payload buffer banks and
 templates north, the context macros north-east, the logic south.
 
