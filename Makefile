@@ -29,7 +29,7 @@ ci:
 	@echo "CI step: floorplan and scan targets"
 	$(MAKE) check-floorplan
 
-# Database that sign-off reads: eco3, the threshold swaps on the second closing round, eco2 or eco, the routed rounds, or base, the flow's block
+# Database that sign-off reads: eco3, the threshold swaps on the closing round, eco (or eco2), the routed rounds, or base, the flow's block
 # The flow's block names some buffers after their output nets, which its netlist cannot hold, and the closing ECO renames those nets (run 014).
 SIGNOFF_VARIANT ?= eco3
 SIGNOFF_STAGE = $(if $(filter base,$(SIGNOFF_VARIANT)),final,$(SIGNOFF_VARIANT))
@@ -89,4 +89,4 @@ views-a0: $(SIGNOFF_STAGE)
 views-b0: b0
 	TSO_CLK_PERIOD=$(B0_PERIOD_PS) VIEWS_EXTRA_SDC=$(abspath eco/tso_b0_func.sdc) scripts/write_views.sh --db $(B0_RESULTS)/6_final.odb build/views/b0
 	mkdir -p build/views/b0/eco
-	cp eco/b0.mk eco/tso_b0_flow.sdc eco/tso_b0_func.sdc flow/eco_vt.tcl flow/eco_vt_apply.tcl build/views/b0/eco/
+	cp eco/b0.mk eco/tso_b0_flow.sdc eco/tso_b0_func.sdc flow/eco.tcl flow/eco_route.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl build/views/b0/eco/

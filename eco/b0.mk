@@ -9,24 +9,43 @@ B0_SETUP_MARGIN ?= 5
 B0_SDC_FILES = constraints/tso_func.sdc eco/tso_b0_func.sdc eco/tso_b0_flow.sdc
 B0_RESULTS = $(FLOW_WORK_HOME)/results/asap7/tso/b0
 
-.PHONY: b0 b0-config signoff-b0
+.PHONY: b0 b0-route b0-config signoff-b0
 
 b0-config:
 	$(PYTHON) scripts/b0_config.py --start build/flow/results/asap7/tso/$(B0_START_VARIANT)/6_final.odb
 
-b0: $(if $(filter base,$(B0_START_VARIANT)),final,$(B0_START_VARIANT))
+# First a routed round at the B0 period: sizing and buffers, timed with sign-off's extraction of the A0 block
+# Threshold swaps alone left run 017's B0 at -24.6 ps on the u_fields_gate clone's enable path, which needs a larger driver or a buffer.
+B0_ROUTED_SETUP_MARGIN ?= 10
+B0_ROUTED_HOLD_MARGIN ?= 8
+b0-route: $(if $(filter base,$(B0_START_VARIANT)),final,$(B0_START_VARIANT))
+	@$(MAKE) --no-print-directory eco-round \
+	    ECO_SOURCE_RESULTS=$(FLOW_WORK_HOME)/results/asap7/tso/$(B0_START_VARIANT) \
+	    ECO_VARIANT_NAME=b0r \
+	    TSO_CLK_PERIOD=$(B0_PERIOD_PS) \
+	    ECO_SETUP_MARGIN=$(B0_ROUTED_SETUP_MARGIN) \
+	    ECO_HOLD_MARGIN=$(B0_ROUTED_HOLD_MARGIN) \
+	    FLOW_SDC_FILE=$(abspath eco/tso_b0_flow.sdc) \
+	    ECO_INPUTS='$(B0_SDC_FILES)'
+
+# Then threshold swaps on the routed round's block, timed with sign-off's extraction of it
+b0: b0-route
 	@$(MAKE) --no-print-directory eco-vt-round \
-	    ECO_SOURCE_VARIANT=$(B0_START_VARIANT) \
+	    ECO_SOURCE_VARIANT=b0r \
 	    ECO_VARIANT_NAME=b0 \
 	    TSO_CLK_PERIOD=$(B0_PERIOD_PS) \
 	    ECO_SETUP_MARGIN=$(B0_SETUP_MARGIN) \
 	    FLOW_SDC_FILE=$(abspath eco/tso_b0_flow.sdc) \
 	    ECO_INPUTS='$(B0_SDC_FILES)'
 
-# B0 sign-off and the own checks on its block
+# B0 sign-off of each round, and the own checks on the last round's block
+# Each round is judged whole at 870 ps, equivalence with the A0 netlist and the frozen A0 logic among it, not only the last.
+B0_ROUNDS = b0r b0
 signoff-b0: b0 b0-config
 	@status=0; \
-	$(SIGNOFF) run signoff/tso_b0.toml --out build/signoff/tso_b0 $(SIGNOFF_ARGS) || status=1; \
+	for round in $(B0_ROUNDS); do \
+	    $(SIGNOFF) run signoff/tso_b0.toml -D variant=$$round --out build/signoff/tso_b0-$$round $(SIGNOFF_ARGS) || status=1; \
+	done; \
 	scripts/vt_share.tcl $(B0_RESULTS)/6_final.odb 28 || status=1; \
 	FLOW_RESULTS=$(B0_RESULTS) scripts/clock_tree.sh --work build/clock_tree_b0 || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(B0_RESULTS)/6_final.odb || status=1; \

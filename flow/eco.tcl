@@ -15,9 +15,14 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 
 # Extracted parasitics of the routed block at each corner
-# One set of extraction rules serves both corners, so the same SPEF is read for each.
+# Sign-off's own extraction, where the round is given it: the flow's extraction read the first round of run 017 40 ps better than sign-off on one path, and sign-off's own SPEF made the flow read what sign-off reads (-20.35 against -20.349 ps). Otherwise the flow's SPEF, one set of extraction rules for both corners.
 foreach corner $::env(CORNERS) {
-    log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/6_0_base.spef
+    if {[info exists ::env(ECO_SIGNOFF_SPEF_SLOW)] && $::env(ECO_SIGNOFF_SPEF_SLOW) ne ""} {
+        set spef [expr {$corner eq "fast" ? $::env(ECO_SIGNOFF_SPEF_FAST) : $::env(ECO_SIGNOFF_SPEF_SLOW)}]
+    } else {
+        set spef $::env(RESULTS_DIR)/6_0_base.spef
+    }
+    log_cmd read_spef -corner $corner $spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -106,8 +111,9 @@ set weak_buffers {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}
 set_dont_use $weak_buffers
 
 # Buffer the scan enable nets, with the case analysis lifted for the repair alone
+# A small slew margin, since the round times the nets that it changes without their wires (run 017: place20993/A at 334.7 ps against 320)
 unset_case_analysis [get_ports scan_en]
-repair_design -verbose
+repair_design -slew_margin 3 -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup, then hold, to small margins

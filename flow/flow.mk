@@ -108,21 +108,27 @@ eco2: eco
 	@$(MAKE) --no-print-directory eco-round ECO_SOURCE_RESULTS=$(ECO_RESULTS) ECO_VARIANT_NAME=eco2 \
 	    ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO2_HOLD_MARGIN)
 
+# The routed rounds' repair reads sign-off's own extraction of the block that it starts from (1), or the flow's (0)
+ECO_SIGNOFF_SPEF ?= 1
+ECO_ROUND_PARASITICS = $(abspath $(FLOW_HOOK_DIR)../build/signoff-parasitics-$(notdir $(ECO_SOURCE_RESULTS)))
+
 # One ECO round from a routed database, redone when that database, the ECO scripts or the settings change in content
 eco-round:
 	@mkdir -p $(ECO_RESULTS)
-	@sum=$$( (cat $(FLOW_HOOK_DIR)eco.tcl $(FLOW_HOOK_DIR)eco_route.tcl $(ECO_SOURCE_RESULTS)/6_final.odb $(ECO_INPUTS); echo $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_REROUTE_ALL) $(TSO_CLK_PERIOD) $(ECO_SETUP_SEQUENCE)) | md5sum | cut -d' ' -f1); \
+	@sum=$$( (cat $(FLOW_HOOK_DIR)eco.tcl $(FLOW_HOOK_DIR)eco_route.tcl $(ECO_SOURCE_RESULTS)/6_final.odb $(ECO_INPUTS); echo $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_REROUTE_ALL) $(TSO_CLK_PERIOD) $(ECO_SETUP_SEQUENCE) $(ECO_SIGNOFF_SPEF)) | md5sum | cut -d' ' -f1); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco.md5 2>/dev/null)" = "$$sum" ]; then \
 	    echo "eco: $(ECO_VARIANT_NAME) up to date"; \
 	else \
 	    rm -f $(ECO_RESULTS)/eco.md5 $(ECO_RESULTS)/6_*; \
+	    $(if $(filter 1,$(ECO_SIGNOFF_SPEF)),$(SIGNOFF) run signoff/tso.toml -D variant=$(notdir $(ECO_SOURCE_RESULTS)) --only parasitics --out $(ECO_ROUND_PARASITICS) &&) \
 	    cp $(ECO_SOURCE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb && \
 	    cp $(ECO_SOURCE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc && \
 	    cp $(ECO_SOURCE_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_base.spef && \
 	    cp $(ECO_SOURCE_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v && \
 	    mkdir -p $(subst /results/,/reports/,$(ECO_RESULTS)) && \
 	    cp $(subst /results/,/reports/,$(ECO_SOURCE_RESULTS))/scan_chains.txt $(subst /results/,/reports/,$(ECO_RESULTS))/scan_chains.txt && \
-	    $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_HOOK_DIR)eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_HOOK_DIR)eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	        $(if $(filter 1,$(ECO_SIGNOFF_SPEF)),ECO_SIGNOFF_SPEF_SLOW=$(ECO_ROUND_PARASITICS)/parasitics/SS.spef ECO_SIGNOFF_SPEF_FAST=$(ECO_ROUND_PARASITICS)/parasitics/FF.spef) && \
 	    test -f $(ECO_RESULTS)/6_0_eco_repaired.odb && \
 	    for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
 	        echo "eco: $(ECO_VARIANT_NAME) route attempt $$attempt"; \
@@ -138,11 +144,13 @@ eco-round:
 	fi
 	@test -f $(ECO_RESULTS)/eco.md5
 
-# Threshold swaps on the second round's routed block, timed with sign-off's extraction
+# Threshold swaps on the routed round's block, timed with sign-off's extraction
 # The second round's repair read its block 40 ps better than sign-off did on u_pack/rot_q[148] to the u_fields_gate clone's enable (run 017), and its hold buffers and rerouting cost an hour a round. Threshold twins share their layout, so this round needs no route.
+# The routed round reads sign-off's extraction since run 018, so the threshold round follows the first routed round; ECO3_SOURCE = eco2 puts the second routed round between them.
+ECO3_SOURCE ?= eco
 ECO3_SETUP_MARGIN ?= 5
-eco3: eco2
-	@$(MAKE) --no-print-directory eco-vt-round ECO_SOURCE_VARIANT=eco2 ECO_VARIANT_NAME=eco3 ECO_SETUP_MARGIN=$(ECO3_SETUP_MARGIN)
+eco3: $(ECO3_SOURCE)
+	@$(MAKE) --no-print-directory eco-vt-round ECO_SOURCE_VARIANT=$(ECO3_SOURCE) ECO_VARIANT_NAME=eco3 ECO_SETUP_MARGIN=$(ECO3_SETUP_MARGIN)
 
 # One threshold-swap round from a routed database, redone when that database, the script or the settings change in content
 ECO_SOURCE_VARIANT ?= eco2
