@@ -63,7 +63,7 @@ scan-shift: $(SIGNOFF_STAGE)
 four-state:
 	scripts/four_state.sh
 
-# Proof chain of the pend_empty mutant, which still rests on an unproved record assumption
+# Proof that the pend_empty mutant is equivalent, with the record lemmas that it rests on
 prove-pend-empty:
 	sh scripts/prove_pend_empty.sh
 
@@ -75,10 +75,11 @@ ring-reset-window:
 slot-reuse:
 	scripts/slot_reuse.sh
 
-# Proofs of the bypass-stale guard and of the ring error flag
+# Proofs of the bypass-stale guard, of the ring error flag and of the pend_empty guard
 proofs:
 	sh scripts/prove_bypass_stale.sh
 	sh scripts/prove_ring_error.sh
+	sh scripts/prove_pend_empty.sh
 
 # Hand-off views of A0 and B0, with the ECO scripts between them
 views: views-a0 views-b0

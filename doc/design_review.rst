@@ -326,14 +326,23 @@ open while its check fails on the latest routed block.
        one edge earlier it reaches the state at step 5. That proof also assumes that a frame
        with a cut has a GSO record that is not dropped, and without it the state is reached at
        step 6. The fault of row 51 broke that assumption. Its fix keeps an old record from
-       every later frame, but no step of the chain proves the assumption yet, so the script
-       still fails at its last step. On commit f0abb34 the bypass timing proof takes 117 s and
-       the induction 15 s, and the mutant sits at line 284.
+       every later frame, and the script now proves the assumption too, so the fourth mutant is
+       equivalent. Four groups of lemmas, each proved in a task of its own before any other task
+       assumes it, carry it: on the ingress, realigner, checksum unit and parser, each frame
+       writes one record after its fields show and before the next frame starts, and a frame
+       with a cut shows only GSO and not dropped; on the checksum unit, a cut entry at the head
+       of the info FIFO carries its frame's cut mark (one task for each of the 64 slots); on the
+       segmenter, a held frame has the fields that its own frame showed, across the record lap
+       bits and the record SRAM model. The segmenter proof then asserts the old assumption
+       instead of assuming it. Each lemma has a cover or a variant that must fail, and the whole
+       script took 13 min 54 s and passed on the RTL of commit f0abb34. Given a segmenter that ignores the
+       record lap, it fails at the record lap proof. The clock gate and SRAM simulation models
+       stand in for the cells, and the segmenter proofs hold for one header context.
      - ``ipv4_fields``, ``make proofs``, ``make prove-pend-empty``, sign-off mutant check (28 of
        30 over all modules, 19 of 20 in control logic, with ``ipv4_fields``; 29 of 30 and 19 of
        20 on commit f0abb34 with ``slot_reuse`` and ``late_record`` as well, where the second
        mutant, now at line 189, and the fourth survive)
-     - open: the ring reset window and the fourth mutant
+     - open: the ring reset window
    * - 30
      - Each template column's two clock pins are 0.2 um apart, but the columns are now 52 um
        apart. One buffer mid-channel would drive four 25 fF pins and 52 um of wire, about 95 ps

@@ -117,27 +117,45 @@ module pend_empty_check #(
         .up_busy (up_busy), .eg_beat_sent (eg_beat_sent), .eg_empty (eg_empty)
     );
 
-    // Count the frame ends written to the info FIFO
-    wire end_now = bt_valid & bt_last;
-    reg  [5:0] frames_ended;
+    // Follow the frames and the parser's current record
+    wire         reset_seen;
+    wire         started;
+    wire [6:0]   frames_started;
+    wire [6:0]   frames_ended_all;
+    wire [6:0]   releases;
+    wire [5:0]   current_slot;
+    wire         written;
+    wire         cut_seen;
+    wire         early_before;
+    wire         start_before;
+    wire [1:0]   fields_before;
+    wire [127:0] fields;
+    wire [63:0]  fields_valid;
+    wire [63:0]  cut_slots;
+    wire         cut_now = bt_valid & cs_seg_end;
+
+    record_ghost u_ghost (
+        .clk (clk), .core_rst (core_rst), .fs_valid (fs_valid), .bt_valid (bt_valid), .bt_last (bt_last),
+        .cut_now (cut_now), .pr_byp_early (pr_byp_early), .pr_byp_slot (pr_byp_slot),
+        .byp_fields (pr_byp_rec[1:0]), .pr_rec_we (pr_rec_we), .sg_slot_release (sg_slot_release),
+        .reset_seen (reset_seen), .started (started), .frames_started (frames_started),
+        .frames_ended (frames_ended_all), .releases (releases), .current_slot (current_slot),
+        .written (written), .cut_seen (cut_seen), .early_before (early_before),
+        .start_before (start_before), .fields_before (fields_before), .fields (fields),
+        .fields_valid (fields_valid), .cut_slots (cut_slots)
+    );
+
+    // Keep the recent frame ends
+    wire [5:0] frames_ended = frames_ended_all[5:0];
+    wire       end_now = bt_valid & bt_last;
     reg  [1:0] end_history;
 
     always @(posedge clk) begin
-        if (core_rst) begin
-            frames_ended <= 6'd0;
-            end_history <= 2'd0;
-        end else begin
-            frames_ended <= frames_ended + {5'd0, end_now};
-            end_history <= {end_history[0], end_now};
-        end
-    end
-
-    // Judge only states that follow a core reset
-    reg reset_seen = 1'b0;
-
-    always @(posedge clk)
         if (core_rst)
-            reset_seen <= 1'b1;
+            end_history <= 2'd0;
+        else
+            end_history <= {end_history[0], end_now};
+    end
 
     // Assume what bypass_timing_check proves of the units ahead
     wire shown = pr_byp_early | pr_byp_valid | pr_byp_sums;
@@ -155,11 +173,28 @@ module pend_empty_check #(
         end
     end
 
-    // Assume that only a frame with a GSO record that is not dropped has a cut. The record lap
-    // keeps an old record from the slot's next frame, but no step of the chain proves this yet.
+    wire [6:0] open_frames = frames_started - frames_ended_all;
+    wire [6:0] current_frame = frames_started - 7'd1;
+    wire [5:0] frame_slot = u_segmenter.frame_slot;
+    wire [1:0] frame_fields = {u_segmenter.frame_drop, u_segmenter.frame_gso};
+    wire       cut_head = u_segmenter.frame_have && u_segmenter.cs_info_valid && !u_segmenter.cs_info_last;
+
+    // Assume what record_upstream_check proves of the parser and record_lap_check of the
+    // segmenter's record path
     always @* begin
-        if (reset_seen && RECORD)
-            if (u_segmenter.frame_have && u_segmenter.cs_info_valid && !u_segmenter.cs_info_last)
+        if (reset_seen && RECORD) begin
+            assume (open_frames <= 7'd1);
+            assume (!fs_valid || (open_frames == 7'd0));
+            assume (!cut_now || (started && !fs_valid && (current_frame == frames_ended_all)));
+            if (!core_rst && u_segmenter.frame_have && cut_slots[frame_slot])
+                assume (u_segmenter.frame_gso && !u_segmenter.frame_drop);
+        end
+    end
+
+    // Assume the record guarantee in the tasks without lemmas, which do not prove it
+    always @* begin
+        if (reset_seen && RECORD && !LEMMAS)
+            if (cut_head)
                 assume (u_segmenter.frame_gso && !u_segmenter.frame_drop);
     end
 
@@ -183,15 +218,15 @@ module pend_empty_check #(
                        + {1'b0, u_csum.s2_valid & u_csum.s2_hit & ~u_csum.s2_start & u_csum.s2_last};
 
     // Tag each info entry with the frame it belongs to
-    reg [5:0] tag [0:31];
+    reg [191:0] tags;
     wire [4:0] write_index0 = u_csum.info_wp;
     wire [4:0] write_index1 = u_csum.info_wp + 5'd1;
 
     always @(posedge clk) begin
         if (u_csum.info_push0)
-            tag[write_index0] <= frames_ended;
+            tags[6*write_index0 +: 6] <= frames_ended;
         if (u_csum.info_push1)
-            tag[write_index1] <= frames_ended;
+            tags[6*write_index1 +: 6] <= frames_ended;
     end
 
     // Check the err bits of the cut entries and the tags of neighbouring entries
@@ -210,7 +245,7 @@ module pend_empty_check #(
                     cut_err = 1'b1;
             end
             if ({1'b0, index} + 6'd1 < u_csum.info_count) begin
-                if (tag[(k + 1) % 32] != tag[k] + {5'd0, u_csum.info_entry[19*k + 1]})
+                if (tags[6*((k + 1) % 32) +: 6] != tags[6*k +: 6] + {5'd0, u_csum.info_entry[19*k + 1]})
                     tag_step_bad = 1'b1;
             end
         end
@@ -220,6 +255,13 @@ module pend_empty_check #(
     wire [1:0] head_entry = u_csum.info_entry[19*head_index +: 2];
     wire [4:0] newest_index = u_csum.info_wp - 5'd1;
     wire       newest_last = u_csum.info_entry[19*newest_index + 1];
+
+    // Assume what info_tag_check proves of a cut at the head of the info FIFO
+    always @* begin
+        if (reset_seen && !core_rst && RECORD)
+            if (u_csum.cs_info_valid && !u_csum.cs_info_last)
+                assume (cut_slots[tags[6*head_index +: 6]]);
+    end
 
     // Prove these lemmas with the guarded state, so that two steps of induction close
     always @* begin
@@ -236,9 +278,9 @@ module pend_empty_check #(
             assert (!started_last || u_segmenter.issue_active || !u_segmenter.frame_have);
             assert (!((u_segmenter.pend_count == 3'd1) && !u_csum.cs_sum_valid) || (started_last && (push_s2 != 2'd0)));
             assert (!tag_step_bad);
-            assert (!u_csum.cs_info_valid || (tag[head_index] == u_segmenter.frame_slot));
+            assert (!u_csum.cs_info_valid || (tags[6*head_index +: 6] == u_segmenter.frame_slot));
             assert ((u_csum.info_count != 6'd0) || (u_segmenter.frame_slot == frames_ended));
-            assert ((u_csum.info_count == 6'd0) || (tag[newest_index] + {5'd0, newest_last} == frames_ended));
+            assert ((u_csum.info_count == 6'd0) || (tags[6*newest_index +: 6] + {5'd0, newest_last} == frames_ended));
             assert (end_history[0] == (u_csum.s1_valid & u_csum.s1_last));
             assert (end_history[1] == (u_csum.s2_valid & u_csum.s2_last));
             assert (!u_segmenter.frame_have || !u_segmenter.rec_read_done);
@@ -248,6 +290,8 @@ module pend_empty_check #(
             assert (!((u_segmenter.pend_count == 3'd1) && !u_csum.cs_sum_valid) || (pend_last == !(u_csum.s2_hit & !u_csum.s2_start)));
             assert (!(started_last && u_segmenter.frame_have) || (u_segmenter.frame_gso && !u_segmenter.frame_drop));
             assert (!started_last || !u_segmenter.rec_stage_ok);
+            if (RECORD)
+                assert (!cut_head || (u_segmenter.frame_gso && !u_segmenter.frame_drop));
         end
     end
 
@@ -258,6 +302,7 @@ module pend_empty_check #(
             cover (u_segmenter.do_start && !u_segmenter.discard && u_segmenter.kind_plain && !u_segmenter.frame_ncsum);
             cover (u_segmenter.do_start && !u_segmenter.discard && !u_segmenter.kind_plain);
             cover (u_segmenter.do_start && u_segmenter.discard);
+            cover (u_segmenter.do_start && cut_head);
         end
     end
 

@@ -110,12 +110,12 @@ Open (each stands in `signoff/pending` with its figure):
 - Header-only GSO segments leave up to 14 cycles after the header's last beat; they have no
   payload beat, so the turnaround bound does not apply to them.
 - Of the four mutants that survived in run 013, the bench run `ipv4_fields` kills one and
-  `make proofs` proves one equivalent. The third, the ring reset no longer clearing `rg_err`, is
-  what the RTL now does, and `make proofs` proves that every response carries its own access's
-  error flag. The fourth (the `pend_empty` guard on plain frames) has neither a killing test nor
-  a complete proof: `make prove-pend-empty` proves the guard redundant only while a frame with a
-  cut has a GSO record that is not dropped. The slot reuse fault that broke this is fixed (review
-  row 51), but the assumption itself is not yet proved.
+  `make proofs` proves two equivalent: the bypass-stale guard held at 1, and the `pend_empty`
+  guard dropped for plain frames, whose proof now also proves the record guarantee that it had
+  assumed (`scripts/prove_pend_empty.sh`, 14 minutes). The third, the ring reset no longer
+  clearing `rg_err`, is what the RTL now does, and `make proofs` proves that every response
+  carries its own access's error flag. The sign-off's mutant check still counts a proved mutant
+  as a survivor (29 of 30 over all modules, 19 of 20 in control logic).
 
 ## Using the repository
 
@@ -133,7 +133,7 @@ in `$FLOW_HOME` with the ASAP7 platform, Yosys, OpenROAD, Verilator, SymbiYosys 
 | `make signoff` | the block to GDS, the whole `signoff` run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the project's own checks, B0 and its sign-off, and the hand-off views; `SIGNOFF_VARIANT=eco2`, `eco` or `base` judges a routed round's or the flow's block instead of the threshold-swap round's (`eco3`) |
 | `make b0`, `make signoff-b0` | the B0 timing ECO round at 870 ps on the A0 block that sign-off judged (`eco/b0.mk`), and its sign-off with `signoff/tso_b0.toml` (which `make b0-config` writes from the A0 configuration), the SLVT share, clock tree, scan shift and `scripts/b0_changes.py`, which counts the changed logic instances against 4% of A0's and holds the macros and the clock root to A0 |
 | `make own-checks` | the own checks alone: `starting-utilization`, `vt-share`, `clock-tree`, `turnaround`, `scan-shift`, `four-state`, `proofs`, `ring-reset-window`, `slot-reuse` |
-| `make proofs` | the proofs of the bypass-stale guard and of the ring error flag (SymbiYosys with `abc pdr`) |
+| `make proofs` | the proofs of the bypass-stale guard, of the ring error flag and of the `pend_empty` guard with the record lemmas it rests on (SymbiYosys with `abc pdr` and k-induction) |
 | `make views` | for A0 and B0, in `build/views/a0` and `build/views/b0`: GDS, LEF, Liberty at SS, TT and FF (a session for each), netlist, SPEF and SDC, each Liberty view read back and compared with flat timing, and the ECO scripts between A0 and B0 |
 
 `.ci/run` installs what the flow needs and runs `make ci`.
