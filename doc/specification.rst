@@ -1057,8 +1057,11 @@ targets. Each ECO round is a script on the routed A0 database that sizes, re-thr
 moves standard cells. The rounds together touch at most 4% of the A0 block's logic instances, each
 counted once whether it was added, removed, resized, re-thresholded or moved (``scripts/b0_changes.py``,
 which also holds the macros' origins and orientations and the clock root, the ``clk`` pin and the
-trunk up to its tap, to A0). B0 is a single round (``make b0``), so the round that sign-off proves
-equivalent to A0 and signs off at 870 ps is the only one.
+trunk up to its tap, to A0). ``make b0`` runs two rounds. The first (``b0r``) sizes cells and
+adds buffers at 870 ps and routes the changed nets again, as the closing ECO does. The second
+(``b0``) gives cells their SLVT twin on the first round's block, which needs no route. Both read
+the sign-off's own extraction of the block that they start from. The sign-off proves each round
+equivalent to A0 and signs it off at 870 ps (``make signoff-b0``), not only the last.
 
 B0's functional mode reads the A0 functional constraints at 870 ps (``TSO_CLK_PERIOD``) and then
 ``eco/tso_b0_func.sdc``, which sets the core clock's setup uncertainty back to 27.3 ps: the A0
@@ -1073,17 +1076,19 @@ corner and M8 feed points.
 Closing ECO
 -----------
 
-The routed block of the flow is closed by two scripted ECO rounds on its database (``make eco``
-and ``make eco2``, ``flow/eco.tcl`` and ``flow/eco_route.tcl``), the second on the first one's
-routed block, which the sign-off then reads. With the extracted parasitics at both corners a round
-buffers the scan enable branch nets (the functional SDC holds ``scan_en`` at 0, so the flow's
-repairs skip them), repairs setup (10 ps of margin in the first round, 20 ps in the second) and
-hold (8 ps, then 10 ps), legalizes only the new and resized cells, writes the repaired block, and
-routes the changed nets again in a step of its own. Where the router finds a pin without an access
-point (DRT-1231), the attempt records the nets of the named pins' cells and stops, and the next
-attempt starts again from the repaired block with those nets freed as well. The repair sees the
-nets that it creates without wires (wire load models), so the second round repairs against the
-first round's extraction, in which they have their routed parasitics. Both rounds are part of A0,
+The routed block of the flow is closed by two scripted ECO rounds on its database. The first
+(``make eco``, ``flow/eco.tcl`` and ``flow/eco_route.tcl``) reads the sign-off's own extraction of
+the routed block at both corners, buffers the scan enable branch nets (the functional SDC holds
+``scan_en`` at 0, so the flow's repairs skip them) and nets within 3% of the slew limit, repairs
+setup to 10 ps of margin and hold to 8 ps, legalizes only the new and resized cells, writes the
+repaired block, and routes the changed nets again in a step of its own. Where the router finds a
+pin without an access point (DRT-1231), the attempt records the nets of the named pins' cells and
+stops, and the next attempt starts again from the repaired block with those nets freed as well.
+The repair sees the nets that it creates without wires (wire load models), so the second round
+(``make eco3``, ``flow/eco_vt.tcl`` and ``flow/eco_vt_apply.tcl``) reads the sign-off's
+extraction of the first round's block and gives the cells on the remaining setup misses, and the
+drivers of pins near the slew limit, their SLVT twin. A twin has the same layout, so that round
+needs no route. ``make eco2`` puts a second routed round between them. The rounds are part of A0,
 not B0 rounds. A round also renames any net that shares its name with a cell, which neither a
 Verilog netlist nor OpenSTA's SPEF reader can hold. The tree and scan enable hooks name their nets
 apart from their cells.

@@ -116,6 +116,60 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 3 -verbose
 set_case_analysis 0 [get_ports scan_en]
 
+# Put a repeater halfway to the load pins that stay near the slew limit, where asked
+# Their slew comes from the wire's resistance, which neither a larger driver nor the slew repair above cures: run 018's first round left net25520, a BUFx16f driving 49 fF of wire, at 327.9 ps at two scan enable buffers, and a BUFx10 net with 70 loads at 324.0 ps at FF.
+if {[info exists ::env(ECO_SLEW_REPEAT)] && $::env(ECO_SLEW_REPEAT)} {
+    unset_case_analysis [get_ports scan_en]
+    set repeat_limit [expr {0.97 * $::env(ECO_MAX_SLEW_PS)}]
+    set far_loads [dict create]
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $repeat_limit} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        dict lappend far_loads [$net getName] $pin
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set repeaters 0
+    dict for {name pins} $far_loads {
+        set net [$block findNet $name]
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            utl::warn FLW 971 "eco: $name has pins over [format %.1f $repeat_limit] ps of slew and no cell driving it"
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+            lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $pins]
+        set x [expr {($driver_x + $sum_x / double($count)) / 2.0 / $dbu}]
+        set y [expr {($driver_y + $sum_y / double($count)) / 2.0 / $dbu}]
+        incr repeaters
+        insert_buffer -net [get_nets $name] -load_pins $pins -buffer_cell $::env(ECO_REPEATER_CELL) \
+            -location [list $x $y] -buffer_name eco_slew_rep_$repeaters -net_name eco_slew_net_$repeaters
+        utl::info FLW 972 "eco: eco_slew_rep_$repeaters at ([format %.1f $x], [format %.1f $y]) drives $count pins of $name"
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    utl::info FLW 973 "eco: $repeaters repeaters on nets with load pins over [format %.1f $repeat_limit] ps of slew"
+}
+
 # Repair setup, then hold, to small margins
 set sequence {}
 if {[info exists ::env(ECO_SETUP_SEQUENCE)] && $::env(ECO_SETUP_SEQUENCE) ne ""} {

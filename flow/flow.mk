@@ -42,6 +42,9 @@ ECO_CLOCK_SLEW_PS ?= 1000
 ECO_REROUTE_ALL ?= 0
 # Each routing attempt that stops on DRT-1231 frees the named cells' nets for the next one
 ECO_ROUTE_ATTEMPTS ?= 4
+# 1 puts a repeater halfway to the load pins that stay within 3% of the slew limit after the slew repair
+ECO_SLEW_REPEAT ?= 0
+ECO_REPEATER_CELL ?= BUFx8_ASAP7_75t_SL
 # A round for another period sets TSO_CLK_PERIOD (ps), which the SDC reads, and may name the repair's move sequence
 TSO_CLK_PERIOD ?=
 ECO_SETUP_SEQUENCE ?=
@@ -58,6 +61,9 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) \
 	ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) \
 	ECO_SETUP_SEQUENCE='$(ECO_SETUP_SEQUENCE)' \
+	ECO_SLEW_REPEAT=$(ECO_SLEW_REPEAT) \
+	ECO_REPEATER_CELL=$(ECO_REPEATER_CELL) \
+	ECO_MAX_SLEW_PS=$(ECO_MAX_SLEW_PS) \
 	$(if $(TSO_CLK_PERIOD),TSO_CLK_PERIOD=$(TSO_CLK_PERIOD))
 
 .PHONY: synth floorplan place cts route final eco eco2 eco3 eco-round eco-vt-round check-floorplan flow-hooks
@@ -102,11 +108,11 @@ eco: final
 
 # Second closing round on the first round's routed block
 # The repair of a round sees the nets that it changes without wires (EST-0027: wire load models), so the first round left a BUFx2 driving 36 fF and missed setup by 12.4 ps (run 014). The second round reads the first round's extraction, in which those nets have their routed parasitics, and repairs to wider margins for the few nets that it changes itself.
-ECO2_SETUP_MARGIN ?= 20
-ECO2_HOLD_MARGIN ?= 10
+ECO2_SETUP_MARGIN ?= 10
+ECO2_HOLD_MARGIN ?= 5
 eco2: eco
 	@$(MAKE) --no-print-directory eco-round ECO_SOURCE_RESULTS=$(ECO_RESULTS) ECO_VARIANT_NAME=eco2 \
-	    ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO2_HOLD_MARGIN)
+	    ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) ECO_SLEW_REPEAT=1
 
 # The routed rounds' repair reads sign-off's own extraction of the block that it starts from (1), or the flow's (0)
 ECO_SIGNOFF_SPEF ?= 1
@@ -115,7 +121,7 @@ ECO_ROUND_PARASITICS = $(abspath $(FLOW_HOOK_DIR)../build/signoff-parasitics-$(n
 # One ECO round from a routed database, redone when that database, the ECO scripts or the settings change in content
 eco-round:
 	@mkdir -p $(ECO_RESULTS)
-	@sum=$$( (cat $(FLOW_HOOK_DIR)eco.tcl $(FLOW_HOOK_DIR)eco_route.tcl $(ECO_SOURCE_RESULTS)/6_final.odb $(ECO_INPUTS); echo $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_REROUTE_ALL) $(TSO_CLK_PERIOD) $(ECO_SETUP_SEQUENCE) $(ECO_SIGNOFF_SPEF)) | md5sum | cut -d' ' -f1); \
+	@sum=$$( (cat $(FLOW_HOOK_DIR)eco.tcl $(FLOW_HOOK_DIR)eco_route.tcl $(ECO_SOURCE_RESULTS)/6_final.odb $(ECO_INPUTS); echo $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_REROUTE_ALL) $(TSO_CLK_PERIOD) $(ECO_SETUP_SEQUENCE) $(ECO_SIGNOFF_SPEF) $(ECO_SLEW_REPEAT) $(ECO_REPEATER_CELL)) | md5sum | cut -d' ' -f1); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco.md5 2>/dev/null)" = "$$sum" ]; then \
 	    echo "eco: $(ECO_VARIANT_NAME) up to date"; \
 	else \
@@ -146,8 +152,8 @@ eco-round:
 
 # Threshold swaps on the routed round's block, timed with sign-off's extraction
 # The second round's repair read its block 40 ps better than sign-off did on u_pack/rot_q[148] to the u_fields_gate clone's enable (run 017), and its hold buffers and rerouting cost an hour a round. Threshold twins share their layout, so this round needs no route.
-# The routed round reads sign-off's extraction since run 018, so the threshold round follows the first routed round; ECO3_SOURCE = eco2 puts the second routed round between them.
-ECO3_SOURCE ?= eco
+# The routed rounds read sign-off's extraction since run 018. The second routed round puts repeaters on the nets whose wires keep their load pins near the slew limit (run 018), and ECO3_SOURCE = eco takes the threshold round straight to the first.
+ECO3_SOURCE ?= eco2
 ECO3_SETUP_MARGIN ?= 5
 eco3: $(ECO3_SOURCE)
 	@$(MAKE) --no-print-directory eco-vt-round ECO_SOURCE_VARIANT=$(ECO3_SOURCE) ECO_VARIANT_NAME=eco3 ECO_SETUP_MARGIN=$(ECO3_SETUP_MARGIN)
