@@ -1057,11 +1057,11 @@ targets. Each ECO round is a script on the routed A0 database that sizes, re-thr
 moves standard cells. The rounds together touch at most 4% of the A0 block's logic instances, each
 counted once whether it was added, removed, resized, re-thresholded or moved (``scripts/b0_changes.py``,
 which also holds the macros' origins and orientations and the clock root, the ``clk`` pin and the
-trunk up to its tap, to A0). ``make b0`` runs two rounds. The first (``b0r``) sizes cells and
-adds buffers at 870 ps and routes the changed nets again, as the closing ECO does. The second
-(``b0``) gives cells their SLVT twin on the first round's block, which needs no route. Both read
-the sign-off's own extraction of the block that they start from. The sign-off proves each round
-equivalent to A0 and signs it off at 870 ps (``make signoff-b0``), not only the last.
+trunk up to its tap, to A0). ``make b0`` gives cells their SLVT twin at 870 ps (``b0``), which
+needs no route, timed with the sign-off's own extraction of the A0 block. With ``B0_ROUTED=1`` a
+routed round (``b0r``) first sizes cells and adds buffers at 870 ps and routes the changed nets
+again, as the closing ECO does, and the threshold round follows on its block. The sign-off proves
+each round equivalent to A0 and signs it off at 870 ps (``make signoff-b0``), not only the last.
 
 B0's functional mode reads the A0 functional constraints at 870 ps (``TSO_CLK_PERIOD``) and then
 ``eco/tso_b0_func.sdc``, which sets the core clock's setup uncertainty back to 27.3 ps: the A0
@@ -1076,22 +1076,24 @@ corner and M8 feed points.
 Closing ECO
 -----------
 
-The routed block of the flow is closed by two scripted ECO rounds on its database. The first
-(``make eco``, ``flow/eco.tcl`` and ``flow/eco_route.tcl``) reads the sign-off's own extraction of
-the routed block at both corners, buffers the scan enable branch nets (the functional SDC holds
-``scan_en`` at 0, so the flow's repairs skip them) and nets within 3% of the slew limit, repairs
-setup to 10 ps of margin and hold to 8 ps, legalizes only the new and resized cells, writes the
-repaired block, and routes the changed nets again in a step of its own. Where the router finds a
-pin without an access point (DRT-1231), the attempt records the nets of the named pins' cells and
-stops, and the next attempt starts again from the repaired block with those nets freed as well.
-The repair sees the nets that it creates without wires (wire load models), so the second round
-(``make eco3``, ``flow/eco_vt.tcl`` and ``flow/eco_vt_apply.tcl``) reads the sign-off's
-extraction of the first round's block and gives the cells on the remaining setup misses, and the
-drivers of pins near the slew limit, their SLVT twin. A twin has the same layout, so that round
-needs no route. ``make eco2`` puts a second routed round between them. The rounds are part of A0,
-not B0 rounds. A round also renames any net that shares its name with a cell, which neither a
-Verilog netlist nor OpenSTA's SPEF reader can hold. The tree and scan enable hooks name their nets
-apart from their cells.
+The routed block of the flow is closed by three scripted ECO rounds on its database, each on the
+block that the one before it wrote, and each timed with the sign-off's own extraction of that block
+at both corners. The first (``make eco``, ``flow/eco.tcl`` and ``flow/eco_route.tcl``) buffers the
+scan enable branch nets (the functional SDC holds ``scan_en`` at 0, so the flow's repairs skip
+them) and nets within 3% of the slew limit, repairs setup to 10 ps of margin and hold to 8 ps,
+legalizes only the new and resized cells, writes the repaired block, and routes the changed nets
+again in a step of its own. Where the router finds a pin without an access point (DRT-1231), the
+attempt records the nets of the named pins' cells and stops, and the next attempt starts again
+from the repaired block with those nets freed as well. The second (``make eco2``, the same
+scripts) puts a repeater halfway to the load pins that stay within 3% of the slew limit, whose
+slew comes from the wire rather than the driver, and repairs with 10 ps of setup and 5 ps of hold
+margin. A routed round sees the nets that it creates without wires (wire load models), so the
+third (``make eco3``, ``flow/eco_vt.tcl`` and ``flow/eco_vt_apply.tcl``) reads the extraction of
+the second round's block and gives the cells on any remaining setup miss, and the drivers of pins
+near the slew limit, their SLVT twin. A twin has the same layout, so that round needs no route.
+The rounds are part of A0, not B0 rounds. A routed round also renames any net that shares its
+name with a cell, which neither a Verilog netlist nor OpenSTA's SPEF reader can hold. The tree
+and scan enable hooks name their nets apart from their cells.
 
 Sign-off and own checks
 -----------------------

@@ -14,11 +14,15 @@ B0_RESULTS = $(FLOW_WORK_HOME)/results/asap7/tso/b0
 b0-config:
 	$(PYTHON) scripts/b0_config.py --start build/flow/results/asap7/tso/$(B0_START_VARIANT)/6_final.odb
 
-# First a routed round at the B0 period: sizing and buffers, timed with sign-off's extraction of the A0 block
-# Threshold swaps alone left run 017's B0 at -24.6 ps on the u_fields_gate clone's enable path, which needs a larger driver or a buffer.
+# A routed round at the B0 period ahead of the threshold round, where asked (B0_ROUTED = 1): sizing and buffers, timed with sign-off's extraction of the A0 block
+# Threshold swaps alone left run 017's B0 at -24.6 ps on the u_fields_gate clone's enable path, which needed a larger driver or a buffer. Run 018's A0 block read -3.5 ps at 870 ps on one endpoint, which threshold swaps reach, so B0 is one round by default.
+B0_ROUTED ?= 0
 B0_ROUTED_SETUP_MARGIN ?= 10
 B0_ROUTED_HOLD_MARGIN ?= 8
-b0-route: $(if $(filter base,$(B0_START_VARIANT)),final,$(B0_START_VARIANT))
+B0_START_TARGET = $(if $(filter base,$(B0_START_VARIANT)),final,$(B0_START_VARIANT))
+B0_VT_SOURCE = $(if $(filter 1,$(B0_ROUTED)),b0r,$(B0_START_VARIANT))
+B0_ROUNDS = $(if $(filter 1,$(B0_ROUTED)),b0r) b0
+b0-route: $(B0_START_TARGET)
 	@$(MAKE) --no-print-directory eco-round \
 	    ECO_SOURCE_RESULTS=$(FLOW_WORK_HOME)/results/asap7/tso/$(B0_START_VARIANT) \
 	    ECO_VARIANT_NAME=b0r \
@@ -28,10 +32,10 @@ b0-route: $(if $(filter base,$(B0_START_VARIANT)),final,$(B0_START_VARIANT))
 	    FLOW_SDC_FILE=$(abspath eco/tso_b0_flow.sdc) \
 	    ECO_INPUTS='$(B0_SDC_FILES)'
 
-# Then threshold swaps on the routed round's block, timed with sign-off's extraction of it
-b0: b0-route
+# Threshold swaps on the A0 block, or on the routed round's block, timed with sign-off's extraction of it
+b0: $(if $(filter 1,$(B0_ROUTED)),b0-route,$(B0_START_TARGET))
 	@$(MAKE) --no-print-directory eco-vt-round \
-	    ECO_SOURCE_VARIANT=b0r \
+	    ECO_SOURCE_VARIANT=$(B0_VT_SOURCE) \
 	    ECO_VARIANT_NAME=b0 \
 	    TSO_CLK_PERIOD=$(B0_PERIOD_PS) \
 	    ECO_SETUP_MARGIN=$(B0_SETUP_MARGIN) \
@@ -40,7 +44,6 @@ b0: b0-route
 
 # B0 sign-off of each round, and the own checks on the last round's block
 # Each round is judged whole at 870 ps, equivalence with the A0 netlist and the frozen A0 logic among it, not only the last.
-B0_ROUNDS = b0r b0
 signoff-b0: b0 b0-config
 	@status=0; \
 	for round in $(B0_ROUNDS); do \

@@ -21,3 +21,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 017-threshold-closing,2026-12-26,e2bb20a,signoff (second closing round redone with BUFx2 and BUFx3 kept out),-20.3,-231,5.5,0 gcells,0 (detailed route),13709,,1 slew pin at SS and 22 at FF; 568 and 1324 hold buffers; route attempts 2 and 3 (DRT-1231 on the same pins as run 015)
 017-threshold-closing,2026-12-26,ffc787f,signoff (threshold swaps with sign-off's SPEF; no route),7.0,0,5.5,unchanged,unchanged,13709,,12 threshold swaps; slack class failed only on the stale pending row; 1 slew pin at SS and 22 at FF
 017-threshold-closing,2026-12-26,74b05cb,signoff tso_b0 (threshold round at 870 ps on eco3; no route),-24.6,-514,5.5,unchanged,unchanged,,97423,280 threshold swaps (0.29%); IR 2.47% VDD 2.67% VSS at 240.8 mW; slew as A0; SLVT 14.35%
+018-fourth-full-pass,2026-12-26,25f205b,route (flow's block; flow timing with sign-off's extraction),-7.2,,-2.4,0 gcells,0 (detailed route),,95703,post-freeze RTL and fixed outline; tree without head buffers 372.2/71.1/79.1 ps at SS; chains ordered by clock net; 2033 hold buffers (4158 in run 015); 3 h to GDS
+018-fourth-full-pass,2026-12-26,88819aa,signoff (routed round and threshold round with sign-off's extraction),10.2,0,8.0,0 gcells,0 (detailed route),13693,,360 instances in the routed round (one route attempt) and 10 threshold swaps; open electrical only: 2 slew pins at SS and 11 at FF up to 327.9 ps on long wires; IR 2.41% VDD 2.73% VSS at 236.4 mW; SLVT 13.51%

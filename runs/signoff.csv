@@ -1,19 +1,19 @@
 name,figure,value
 tso,bench_gso64k_cycles,2181
 tso,bench_gso64k_ts_cycles,2215
-tso,cell_area_um2,13709.2
+tso,cell_area_um2,13693.1
 tso,core_area_um2,54894.4
 tso,die_area_um2,57029.3
-tso,excepted_endpoints,6556
+tso,excepted_endpoints,6596
 tso,exceptions,14
-tso,hold_slack_ns,0.005451
+tso,hold_slack_ns,0.007994
 tso,max_delays_ns,10.909
 tso,period_ns,0.909
-tso,power_mw,235.809
-tso,setup_slack_ns,0.006968
-tso,synth_cells,87235
-tso,timed_endpoints,62245
-tso,wire_length_um,1.0892e+06
+tso,power_mw,236.39
+tso,setup_slack_ns,0.010161
+tso,synth_cells,87885
+tso,timed_endpoints,62247
+tso,wire_length_um,1.11907e+06
 tso_b0,bench_gso64k_cycles,2181
 tso_b0,bench_gso64k_ts_cycles,2215
 tso_b0,cell_area_um2,13709.2

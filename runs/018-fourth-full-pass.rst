@@ -1,0 +1,190 @@
+Fourth full pass, and closing rounds on sign-off's extraction
+=============================================================
+
+Run: ``make final`` at commit 25f205b (8 threads) from an empty flow folder, the first full pass
+with the RTL fixes of review rows 45 and 51, the outline given by ``DIE_AREA`` and ``CORE_AREA``,
+the tree without head buffers on its first arms, the scan chains ordered by clock net after the
+tree, and the tree and scan enable nets named apart from their cells. Then ``make eco3`` at commit
+88819aa, whose routed round reads sign-off's own extraction, and the whole ``signoff`` run on the
+threshold round's block.
+
+The full pass
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis to placement
+     - 17 min
+     - 87,908 cells after synthesis; 54.65% starting utilization, 55.87% after placement repair
+   * - clock tree and its repair
+     - 11 min
+     - setup +3.5 ps in the placement estimate after repair to 40 ps of margin; 1,896 hold buffers
+   * - global route and its repair
+     - 20 min
+     - no overflow; setup +3.5 ps, hold met; 137 hold buffers
+   * - detailed route
+     - 2 h 11 min (38 GB)
+     - 0 violations after 13 iterations (the last 4 went in the stubborn tiles pass), 1,118,868 um of wire
+   * - final report and GDS
+     - 5 min
+     - 95,703 standard cells without fill, decap and taps
+
+The whole pass took 3 hours. Hold repair put 2,033 buffers in, where run 015 put 4,158, of which
+2,955 served scan shift paths. The chain order of ``flow/scan_restitch.tcl`` did that: it moved
+8,818 scan inputs and cut the shift paths that change clock net from 1,125 to 1,535 a core chain
+to 310 to 401, and freed 135 buffers that had driven scan inputs alone. ``scripts/scan_shift.py``
+passes on all 8 chains (13,543 flops, core chains of 1,922). The tree and scan enable hooks'
+naming left no net with a cell's name (the round's renaming found none).
+
+The clock tree
+--------------
+
+``scripts/clock_tree.sh`` on the routed block (the flow's SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion, ps
+     - skew, ps
+     - clock slew, ps
+     - mean insertion, ps
+   * - SS
+     - 372.2
+     - 71.1
+     - 79.1
+     - 332.1
+   * - TT
+     - 311.5
+     - 62.6
+     - 76.9
+     - 274.2
+   * - FF
+     - 281.2
+     - 58.5
+     - 78.9
+     - 245.1
+
+Against run 015's 419.9, 93.1 and 128.8 ps at SS, insertion fell by 47.7 ps and skew now passes.
+The latest sink is ``u_buffer/entry[3].data_q[232]`` at 372.2 ps and the earliest a record SRAM
+at 301.0 ps. Twelve pins on four tree nets stay over 60 ps of slew, all at the inputs of tree
+buffers: two repeaters at the end of single-load arm spans (79.1 and 64.8 ps) and two tap buffer
+groups behind one ``BUFx24`` each (78.0 ps with six loads, 65.7 ps with four). The placement
+estimate of the tree step had read 385.9 ps and 79.0 ps. The tree is the fifth structure to miss
+the insertion limit, and it stays open with this figure.
+
+The closing rounds
+------------------
+
+The first routed round (``make eco``) ran ``signoff --only parasitics`` on the flow's block (3
+minutes) and read its SS and FF SPEF. The flow's timing then read setup at -7.15 ps and hold at
+-2.41 ps, where run 015's first round, on the flow's own SPEF, read -45.4 ps on its block.
+
+::
+
+    worst slack max -7.15
+    worst slack min -2.41
+    [INFO RSZ-0034] Found 24 slew violations.
+    [INFO RSZ-0038] Inserted 25 buffers in 24 nets.
+    [INFO RSZ-0051] Resized 48 instances: 2 up, 0 up match, 0 down, 46 VT
+    [INFO RSZ-0032] Inserted 283 hold buffers.
+    [INFO FLW-0950] eco: 360 instances added, resized or moved; wires taken off 730 nets
+    [INFO FLW-0958] eco: renamed 0 nets that shared a cell's name
+
+The route took one attempt (49 minutes, 37 GB, no DRT-1231), and the round a little over an hour
+in all. The threshold round (``make eco3``) read sign-off's extraction of that block at +10.16 ps
+of setup and +7.47 ps of hold, found no setup miss, and gave 10 drivers of pins over 304 ps of
+slew their SLVT twin.
+
+Sign-off of the threshold round's block (``signoff run signoff/tso.toml -D variant=eco3 -j 8
+--record``, 26 minutes):
+
+::
+
+    OPEN  electrical   7 of 13 items passed, 356 s
+            fail slew/func/SS: 2 pins over; worst net24950_gate_se_2_buf/A 0.3279 ns (at most 0.32), net24950_gate_se_1_buf/A 0.3266 ns (at most 0.32)
+            fail slew/func/FF: 11 pins over; worst net24950_gate_se_2_buf/A 0.3265 ns (at most 0.32), net24950_gate_se_1_buf/A 0.325 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 359 s
+    PASS  ir           2 of 2 items passed, 632 s
+    PASS  mutants      2 of 2 items passed, 1318 s
+    figures: ... synth_cells=87885 die_area_um2=57029 cell_area_um2=13693 wire_length_um=1.1191e+06 power_mw=236.39 setup_slack_ns=0.010161 hold_slack_ns=0.007994 ...
+    SIGNOFF OPEN tso (not signed off): 27 passed; open: electrical
+
+Setup is met by 10.2 ps at SS and hold by 8.0 ps at FF, as the threshold round read them. IR drop
+is 2.41% on VDD and 2.73% on VSS at 236.4 mW. Every class but ``electrical`` passes; the mutant
+check catches 29 of 30 and 19 of 20, and its two survivors are the ones that ``make proofs``
+proves equivalent.
+
+The slew misses are two nets whose slew comes from the wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - driver
+     - loads
+     - wire
+     - worst pin slew
+   * - ``net25520`` (scan enable of one clock gate group)
+     - ``wire25529``, ``BUFx16f``, input slew 61.3 ps
+     - 5
+     - 49.2 fF
+     - 327.9 ps at SS
+   * - ``u_buffer/net21063``
+     - ``u_buffer/place21072``, ``BUFx10``, input slew 113.8 ps
+     - 70
+     - 25.2 fF
+     - 324.0 ps at FF (304.1 at SS)
+
+The first round's slew repair, with 3% of margin and sign-off's extraction, left both, and the
+threshold round's SLVT twin for the first driver did not bring its far pins under the limit. A
+larger driver does not shorten a wire's RC, so the second routed round (``make eco2``, commit
+24c23ec) puts a ``BUFx8`` SLVT repeater halfway between the driver and the pins over 97% of the
+limit at either corner, and then repairs with 10 ps of setup and 5 ps of hold margin. Tried on
+this block at SS alone, the step found the two scan enable nets ``net25520`` and ``net25521``.
+
+Own checks on the threshold round's block (``make -k own-checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - starting utilization, outline, pins and macros
+     - pass, 54.65%
+   * - SLVT share
+     - pass, 13.51% of standard cells
+   * - clock tree
+     - fails, table above
+   * - turnaround
+     - pass, 10 cycles worst over 235 segments
+   * - scan shift
+     - pass, 8 chains, 13,543 flops
+   * - four-state reset
+     - pass
+   * - proofs (bypass-stale guard, ring error flag, ``pend_empty`` guard with its record lemmas)
+     - pass
+   * - ring reset window
+     - fails, 96 of 288 accesses, as listed
+   * - slot reuse
+     - pass
+
+B0 at 870 ps
+------------
+
+OpenSTA on the threshold round's block with sign-off's SS extraction, the A0 functional
+constraints at 870 ps and B0's setup uncertainty reads -3.52 ps on one endpoint,
+``u_unpack/s2_hdr[62]``. The flow's repair to 40 ps of margin before routing left that much. Run
+017's block, on the old RTL, read -32.0 ps there before its round. ``make b0`` is therefore a
+single threshold round again; ``B0_ROUTED=1`` puts a routed round at 870 ps ahead of it.
+
+Not done in this run
+--------------------
+
+The hand-off views were not written from these blocks, and B0 was not rebuilt. The first round's
+stamp was renewed by hand after ``flow/eco.tcl`` gained the repeater step, which is off in that
+round, so that ``make`` does not redo a round whose result the change cannot alter.

@@ -10,46 +10,44 @@ database.
 
 ![Routed block](doc/tso_routed.png)
 
-The picture is the routed A0 block of run 017 after its threshold swaps (the flow's own routing
+The picture is the routed A0 block of run 018 after its closing rounds (the flow's own routing
 view of `6_final.odb`, shrunk by `scripts/routed_picture.sh`): the payload buffer banks and
 templates north, the context macros north-east, the logic south.
 
-**Status: not signed off.** Figures below come from run 017 at commit ffc787f (the threshold-swap
-round `eco3` on the second closing round's block) unless a row names another run. A0 now meets
-setup (+7.0 ps at SS) and hold (+5.5 ps at FF) in sign-off, after 12 threshold swaps timed with
-sign-off's own extraction, and every sign-off class but `electrical` passes: one pin at SS and 22
-pins of one net at FF stand 3 to 15 ps over the 320 ps slew limit. That run read `SIGNOFF FAIL`
-only because `signoff/pending` still listed setup as open; the row is gone. The own clock tree
-check fails on insertion, skew and clock slew. B0 at 870 ps is a threshold-swap round of the same
-kind on that block and misses setup at 870 ps by 24.6 ps.
-
-The RTL fixes of review rows 45 and 51, the clock tree and scan chain changes of rows 52 to 55 and
-the outline now given by `DIE_AREA` and `CORE_AREA` came after run 017 and have not been through
-the flow (CI has placed them). The next full pass takes them, and until
-then `make` rebuilds a block that no run has judged.
+**Status: not signed off.** Figures below come from run 018 at commit 88819aa unless a row names
+another run: a full pass at commit 25f205b with the post-freeze RTL, the fixed outline, the new
+clock tree and the chain order, then one routed closing round and one threshold round, each
+timed with sign-off's own extraction. Sign-off of that A0 block reads `SIGNOFF OPEN tso (not
+signed off): 27 passed; open: electrical`, with setup met by 10.2 ps at SS and hold by 8.0 ps at
+FF. The only open class is slew: two scan enable buffer inputs at up to 327.9 ps and nine inputs
+on one `u_buffer` net at up to 324.0 ps at FF, against 320 ps, all on long wires. A second routed
+round that puts repeaters on such wires (`make eco2`, commit 24c23ec) has not been through
+sign-off yet. The own clock tree check fails on insertion (372.2 ps) and clock slew (79.1 ps);
+skew now passes. B0 has not been rebuilt on this block: its figures are still run 017's, on the
+old RTL. On this block, setup at 870 ps reads -3.5 ps on one endpoint before any B0 round.
 
 ## Targets and measured results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, A0 | 909 ps at SS, 0.63 V, 100 C with OCV | setup +7.0 ps at SS, hold +5.5 ps at FF | run 017 (ffc787f), `signoff` slack |
-| A0 setup margin for B0 | 40 ps | -32.0 ps at 870 ps on the threshold-swap block, in the flow with sign-off's extraction | run 017, `make b0` |
-| core clock, B0 | 870 ps by ECO | setup -24.6 ps at SS on 55 endpoints, hold met, slew as A0; 280 logic instances changed (0.29%, at most 4%); IR drop 2.47% VDD, 2.67% VSS at B0's power (240.8 mW) | run 017 (74b05cb), `make signoff-b0` |
-| 64 KB send, 54-byte header | at most 2,200 cycles | 2,181 cycles | run 015, bench `workload` |
-| 64 KB burst, 66-byte header | at most 2,230 cycles | 2,215 cycles | run 015, bench `workload` |
-| segment turnaround | at most 10 cycles | 10 cycles worst over 235 segments | `scripts/turnaround.sh` (commit 64a622d) |
-| cells | planned 87,000, at most 174,000 | 87,235 after synthesis, 97,419 placed standard cells without physical-only cells | run 015 |
-| starting utilization | 54% | 54.48% | run 013, `scripts/check_floorplan.tcl` |
-| outline | at most 57,030 um2, about 2:1 | die 335.731 x 169.866 um (57,030 um2), core 331.668 x 165.510 um | run 008 |
-| pins | desc and payload west, MAC east, ring south, clock southwest | as planned | run 013, `scripts/check_floorplan.tcl` |
-| routing | no overflow, clean detailed route | no global-route overflow, 0 violations after detailed route, 1,088,853 um of wire | run 015 |
-| clock tree insertion, skew, slew | at most 350 ps, 80 ps, 60 ps | 419.9 ps, 93.1 ps, 128.8 ps at SS (routed SPEF) | run 017 (the tree of run 014), `scripts/clock_tree.sh` |
-| SLVT share | at most 28% (24% for A0) | 14.23% of standard cells | run 017, `scripts/vt_share.tcl` |
-| static IR drop | at most 3% per rail | 2.41% VDD, 2.56% VSS | run 015, `signoff` ir |
-| scan shift | every chain | all 8 chains pass (13,542 flops) | run 017, `scripts/scan_shift.py` |
-| four-state reset | no control output unknown | passes | run 013, `scripts/four_state.sh` |
-| coverage | 90% of lines and branches | passes | run 015, `signoff` coverage |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (with `ipv4_fields`, `slot_reuse` and `late_record`) | `signoff` mutants on commit f0abb34 |
+| core clock, A0 | 909 ps at SS, 0.63 V, 100 C with OCV | setup +10.2 ps at SS, hold +8.0 ps at FF | run 018 (88819aa), `signoff` slack |
+| A0 setup margin for B0 | 40 ps | -3.5 ps at 870 ps on 1 endpoint, with sign-off's extraction (the flow repairs to 40 ps before routing) | run 018, OpenSTA on the closed A0 block |
+| core clock, B0 | 870 ps by ECO | setup -24.6 ps at SS on 55 endpoints on run 017's block (old RTL); not yet rebuilt on run 018's block | run 017 (74b05cb), `make signoff-b0` |
+| 64 KB send, 54-byte header | at most 2,200 cycles | 2,181 cycles | run 018, bench `workload` |
+| 64 KB burst, 66-byte header | at most 2,230 cycles | 2,215 cycles | run 018, bench `workload` |
+| segment turnaround | at most 10 cycles | 10 cycles worst over 235 segments | run 018, `scripts/turnaround.sh` |
+| cells | planned 87,000, at most 174,000 | 87,885 after synthesis, 95,703 placed standard cells without fill, decap and taps | run 018 |
+| starting utilization | 54% | 54.65% (55.87% after placement repair) | run 018, `scripts/check_floorplan.tcl` |
+| outline | at most 57,030 um2, about 2:1 | die 335.731 x 169.866 um (57,029 um2), core 331.668 x 165.510 um | run 018 |
+| pins | desc and payload west, MAC east, ring south, clock southwest | as planned | run 018, `scripts/check_floorplan.tcl` |
+| routing | no overflow, clean detailed route | no global-route overflow, 0 violations after detailed route, 1,119,100 um of wire | run 018 |
+| clock tree insertion, skew, slew | at most 350 ps, 80 ps, 60 ps | 372.2 ps, 71.1 ps, 79.1 ps at SS (routed SPEF) | run 018, `scripts/clock_tree.sh` |
+| SLVT share | at most 28% (24% for A0) | 13.51% of standard cells | run 018, `scripts/vt_share.tcl` |
+| static IR drop | at most 3% per rail | 2.41% VDD, 2.73% VSS at 236.4 mW | run 018, `signoff` ir |
+| scan shift | every chain | all 8 chains pass (13,543 flops) | run 018, `scripts/scan_shift.py` |
+| four-state reset | no control output unknown | passes | run 018, `scripts/four_state.sh` |
+| coverage | 90% of lines and branches | passes | run 018, `signoff` coverage |
+| mutants | 26 of 30, 14 of 20 | 29 of 30 over all modules and 19 of 20 in control logic; each survivor (the `pend_empty` guard, the bypass-stale guard) is proved equivalent by `make proofs` | run 018, `signoff` mutants and `make proofs` |
 
 ## RTL freeze
 
@@ -58,47 +56,41 @@ The RTL is frozen at commit af1e8b1, which adds runs 009 and 011; it has not cha
 The outline fixed with it is the one above (die 335.731 x 169.866 um, core 331.668 x 165.510 um),
 stated in the specification and the integration notes. Two RTL changes have such a reason since:
 the ring reset fix (review row 45, commit d623037) and the record lap of the segmenter (review
-row 51, commit f0abb34). The routed blocks of runs 015 and 016 predate both.
+row 51, commit f0abb34). Run 018 is the first full pass with both.
 
 ## What is closed and what is open
 
 Closed: the specification and its review table, the reference model and its cases, the full-size
-RTL, the testbench (fifteen runs, all pass), coverage and mutants, the constraints for `func` and
+RTL, the testbench (every run passes), coverage and mutants, the constraints for `func` and
 `shift`, the floorplan, pin and scan scripts, placement, the power grid with every macro on it and
-IR drop under 3%, global and detailed routing with no overflow and no violation, two closing ECO
-rounds that route to completion and a threshold-swap round that needs no route, A0 setup and
-hold, GDS, DRC, LVS, equivalence, the hand-off views (read back within 1.0 ps of flat timing on
-the A0 and B0 blocks of run 017) and the project's own checks except those listed below. Antenna
-is not applicable, since the kit has no antenna rules. `runs/signoff.csv` holds the figures of
-run 017's sign-off runs on the A0 block (`eco3`) and on the B0 block, written with `--record`.
-The A0 run read `SIGNOFF FAIL tso (not signed off): 26 passed; failed: slack; open: electrical`,
-only because `signoff/pending` still listed setup; with the row gone, `--only slack,electrical`
-on the same block reads slack `36 of 36 items passed`. B0 read `SIGNOFF OPEN tso_b0 (not signed
-off): 27 passed; open: slack, electrical`.
+IR drop under 3%, global and detailed routing with no overflow and no violation, closing ECO
+rounds that route to completion in one attempt and a threshold round that needs no route, all
+timed with sign-off's own extraction, A0 setup and hold, power, GDS, DRC, LVS, equivalence, and
+the project's own checks except those listed below. Antenna is not applicable, since the kit has
+no antenna rules. `runs/signoff.csv` holds the figures of run 018's sign-off of the A0 block
+(`signoff run signoff/tso.toml -D variant=eco3 --record`), which read `SIGNOFF OPEN tso (not
+signed off): 27 passed; open: electrical`, and still those of run 017's B0 block.
 
 Open (each stands in `signoff/pending` with its figure):
-- Slew on the A0 block: `place20993/A` at 334.7 ps at SS and 22 pins of one net in the segmenter's
-  header context at up to 330.7 ps at FF, against 320 ps. Their drivers are already SLVT, so the
-  fix is a larger driver or a buffer, which needs a routed round.
-- The clock tree: 419.9 ps of insertion, 93.1 ps of skew and 128.8 ps of clock slew at SS against
-  350, 80 and 60 ps. The tree has eleven buffer stages from the pin, so even its mean insertion
-  (356.0 ps) is over the limit, and two of its repeater nets are routed at twice their bounding
-  box. Run 014's passing figures were read from a SPEF whose repeater nets had lost their wires,
-  because the nets share their cells' names (review row 46); `scripts/clock_tree.sh` now fails on
-  such a read. Placement estimates (run 017) show that the tree's insertion is mostly buffer
-  stages; taking the head buffers off the first arms saves about 20 ps, and the rest needs arms of
-  lower resistance, a wide-wire rule not yet routed. That, and a full pass, are open.
-- About three quarters of the hold buffers (2,955 of 4,158 in run 015) serve scan shift paths.
-  The tree step now orders each chain by clock net (`flow/scan_restitch.tcl`), which cut the shift
-  paths that change clock net from about 1,200 to about 370 a chain in a placement estimate, and
-  the tree and scan enable hooks now name their nets apart from their cells; neither has been
-  through a full pass.
-- B0 at 870 ps: a threshold round on the A0 block (280 logic instances, 0.29%) takes setup at
-  870 ps from -32.0 to -24.6 ps on 55 endpoints, with sign-off reading what the round read. The
-  worst path is the A0 block's, a clock gate clone's enable across the die, which needs sizing or
-  a buffer and so a routed round. Its sign-off passes every other class, equivalence and the
-  frozen A0 function, pins and outline among them, and IR drop at B0's power (2.47%, 2.67%); the
-  slew misses are A0's. The own checks pass except the clock tree, which B0 inherits from A0.
+- Slew on the A0 block: the inputs of two scan enable buffers, `net24950_gate_se_1_buf` and
+  `net24950_gate_se_2_buf`, at up to 327.9 ps at SS, and nine inputs on one `u_buffer` net at up
+  to 324.0 ps at FF, against 320 ps. The first is a `BUFx16f` driving 49 fF of wire and the second
+  a `BUFx10` with 70 loads, so the slew is the wire's and the drivers' size does not help. The
+  second routed round (`make eco2`) puts a repeater halfway to such pins; it has not been through
+  sign-off yet.
+- The clock tree: 372.2 ps of insertion and 79.1 ps of clock slew at SS against 350 and 60 ps;
+  skew (71.1 ps) now passes. Taking the head buffers off the first arms took insertion from 419.9
+  to 372.2 ps and skew from 93.1 to 71.1 ps (run 015 against run 018). The tree is still mostly
+  buffer stages, and twelve tree buffer inputs on four nets read over 60 ps: two repeaters at the
+  end of single-load arm spans and two groups of tap buffers behind one `BUFx24` each. Five tree
+  structures have missed the insertion limit (runs 009, 010, 012 to 015 and 018); arms of lower
+  resistance (a wide-wire rule on M6 and M7) are the next step and have not been routed.
+- B0 at 870 ps has not been rebuilt on run 018's block. Run 017's threshold round on the old RTL's
+  block missed setup by 24.6 ps on 55 endpoints. Run 018's A0 block reads -3.5 ps at 870 ps on one
+  endpoint before any round, so `make b0` is again a single threshold round (`B0_ROUTED=1` puts a
+  routed round ahead of it).
+- The hand-off views were last written and read back on run 017's blocks (within 1.0 ps of flat
+  timing), not yet on run 018's.
 - The Liberty views model a data input's long wire inside the block as a lumped load, up to
   10.9 ps off flat timing at SS with a `BUFx4` driver (integration notes, "Hand-off views"). This
   is a limit of the model, not a pending check.
@@ -128,10 +120,10 @@ in `$FLOW_HOME` with the ASAP7 platform, Yosys, OpenROAD, Verilator, SymbiYosys 
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the testbench through `signoff` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, each restarting from the stage that changed |
-| `make eco`, `make eco2` | the two closing rounds on the routed database, each a flow variant of its own: repair and legalization (`flow/eco.tcl`), then up to four routing attempts (`flow/eco_route.tcl`), each from the repaired block, then its final report and GDS |
-| `make eco3` | threshold swaps on the second round's block, timed with sign-off's own extraction of it (`signoff --only parasitics`), with no new route (`flow/eco_vt.tcl` chooses them, `flow/eco_vt_apply.tcl` makes them), then its final report and GDS |
-| `make signoff` | the block to GDS, the whole `signoff` run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the project's own checks, B0 and its sign-off, and the hand-off views; `SIGNOFF_VARIANT=eco2`, `eco` or `base` judges a routed round's or the flow's block instead of the threshold-swap round's (`eco3`) |
-| `make b0`, `make signoff-b0` | the B0 timing ECO round at 870 ps on the A0 block that sign-off judged (`eco/b0.mk`), and its sign-off with `signoff/tso_b0.toml` (which `make b0-config` writes from the A0 configuration), the SLVT share, clock tree, scan shift and `scripts/b0_changes.py`, which counts the changed logic instances against 4% of A0's and holds the macros and the clock root to A0 |
+| `make eco`, `make eco2` | the two routed closing rounds, each a flow variant of its own on the block before it, timed with sign-off's own extraction of that block (`signoff --only parasitics`): repair and legalization (`flow/eco.tcl`; the second round also puts repeaters on wires that keep their pins near the slew limit), then up to four routing attempts (`flow/eco_route.tcl`), each from the repaired block, then its final report and GDS |
+| `make eco3` | threshold swaps on the second round's block, timed with sign-off's extraction of it, with no new route (`flow/eco_vt.tcl` chooses them, `flow/eco_vt_apply.tcl` makes them), then its final report and GDS |
+| `make signoff` | the block to GDS, the whole `signoff` run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the project's own checks, B0 and its sign-off, and the hand-off views; `SIGNOFF_VARIANT=eco2`, `eco` or `base` judges a routed round's or the flow's block instead of the threshold round's (`eco3`) |
+| `make b0`, `make signoff-b0` | the B0 timing ECO at 870 ps on the A0 block that sign-off judged (`eco/b0.mk`): a threshold round, with a routed round ahead of it when `B0_ROUTED=1`; and the sign-off of each round with `signoff/tso_b0.toml` (which `make b0-config` writes from the A0 configuration), then the SLVT share, clock tree, scan shift and `scripts/b0_changes.py`, which counts the changed logic instances against 4% of A0's and holds the macros and the clock root to A0 |
 | `make own-checks` | the own checks alone: `starting-utilization`, `vt-share`, `clock-tree`, `turnaround`, `scan-shift`, `four-state`, `proofs`, `ring-reset-window`, `slot-reuse` |
 | `make proofs` | the proofs of the bypass-stale guard, of the ring error flag and of the `pend_empty` guard with the record lemmas it rests on (SymbiYosys with `abc pdr` and k-induction) |
 | `make views` | for A0 and B0, in `build/views/a0` and `build/views/b0`: GDS, LEF, Liberty at SS, TT and FF (a session for each), netlist, SPEF and SDC, each Liberty view read back and compared with flat timing, and the ECO scripts between A0 and B0 |
