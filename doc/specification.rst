@@ -1057,10 +1057,11 @@ targets. Each ECO round is a script on the routed A0 database that sizes, re-thr
 moves standard cells. The rounds together touch at most 4% of the A0 block's logic instances, each
 counted once whether it was added, removed, resized, re-thresholded or moved (``scripts/b0_changes.py``,
 which also holds the macros' origins and orientations and the clock root, the ``clk`` pin and the
-trunk up to its tap, to A0). ``make b0`` gives cells their SLVT twin at 870 ps (``b0``), which
-needs no route, timed with the sign-off's own extraction of the A0 block. With ``B0_ROUTED=1`` a
-routed round (``b0r``) first sizes cells and adds buffers at 870 ps and routes the changed nets
-again, as the closing ECO does, and the threshold round follows on its block. The sign-off proves
+trunk up to its tap, to A0). ``make b0`` runs two rounds. The first (``b0r``) sizes cells and
+adds buffers at 870 ps and routes the changed nets again, as the closing ECO does. The second
+(``b0``) gives cells their SLVT twin on the first round's block, which needs no route. Both read
+the sign-off's own extraction of the block that they start from. ``B0_ROUTED=0`` leaves the
+routed round out. The sign-off proves
 each round equivalent to A0 and signs it off at 870 ps (``make signoff-b0``), not only the last.
 
 B0's functional mode reads the A0 functional constraints at 870 ps (``TSO_CLK_PERIOD``) and then

@@ -14,9 +14,9 @@ B0_RESULTS = $(FLOW_WORK_HOME)/results/asap7/tso/b0
 b0-config:
 	$(PYTHON) scripts/b0_config.py --start build/flow/results/asap7/tso/$(B0_START_VARIANT)/6_final.odb
 
-# A routed round at the B0 period ahead of the threshold round, where asked (B0_ROUTED = 1): sizing and buffers, timed with sign-off's extraction of the A0 block
-# Threshold swaps alone left run 017's B0 at -24.6 ps on the u_fields_gate clone's enable path, which needed a larger driver or a buffer. Run 018's A0 block read -3.5 ps at 870 ps on one endpoint, which threshold swaps reach, so B0 is one round by default.
-B0_ROUTED ?= 0
+# A routed round at the B0 period ahead of the threshold round: sizing and buffers, timed with sign-off's extraction of the A0 block
+# Threshold swaps alone took run 018's A0 block from -28.6 to -8.1 ps at 870 ps, and run 017's to -24.6 ps, where the paths need larger drivers or buffers. B0_ROUTED = 0 leaves the routed round out.
+B0_ROUTED ?= 1
 B0_ROUTED_SETUP_MARGIN ?= 10
 B0_ROUTED_HOLD_MARGIN ?= 8
 B0_START_TARGET = $(if $(filter base,$(B0_START_VARIANT)),final,$(B0_START_VARIANT))

@@ -176,15 +176,20 @@ Own checks on the threshold round's block (``make -k own-checks``):
 B0 at 870 ps
 ------------
 
-OpenSTA on the threshold round's block with sign-off's SS extraction, the A0 functional
-constraints at 870 ps and B0's setup uncertainty reads -3.52 ps on one endpoint,
-``u_unpack/s2_hdr[62]``. The flow's repair to 40 ps of margin before routing left that much. Run
-017's block, on the old RTL, read -32.0 ps there before its round. ``make b0`` is therefore a
-single threshold round again; ``B0_ROUTED=1`` puts a routed round at 870 ps ahead of it.
+The B0 threshold round (``make b0 B0_ROUTED=0``) read the closed A0 block with sign-off's
+extraction at 870 ps at -28.61 ps, with 388 endpoints under its 5 ps margin. 167 threshold swaps
+took it to -8.14 ps on 16 endpoints, worst at ``u_egress/m_axis_tdata[69]``, and the swaps could
+do no more (RSZ-0062). B0 needs the routed round at 870 ps ahead of the threshold round, which is
+the default of ``make b0`` again (``B0_ROUTED=1``) and has not run on this block.
+
+An earlier reading of -3.52 ps on one endpoint, from a short OpenSTA script on the same block and
+extraction, left the clocks ideal, because the constraints propagate them only once the tree is
+built (``::clock_tree_built``). That figure stood in commit 7bf56a1 and is withdrawn.
 
 Not done in this run
 --------------------
 
-The hand-off views were not written from these blocks, and B0 was not rebuilt. The first round's
-stamp was renewed by hand after ``flow/eco.tcl`` gained the repeater step, which is off in that
-round, so that ``make`` does not redo a round whose result the change cannot alter.
+The hand-off views were not written from these blocks, and B0's routed round did not run. The
+first round's content stamp (``eco.md5``) was renewed after ``flow/eco.tcl`` gained the repeater
+step, which is off in that round, so that ``make`` does not redo a round whose result the change
+cannot alter.

@@ -24,14 +24,15 @@ on one `u_buffer` net at up to 324.0 ps at FF, against 320 ps, all on long wires
 round that puts repeaters on such wires (`make eco2`, commit 24c23ec) has not been through
 sign-off yet. The own clock tree check fails on insertion (372.2 ps) and clock slew (79.1 ps);
 skew now passes. B0 has not been rebuilt on this block: its figures are still run 017's, on the
-old RTL. On this block, setup at 870 ps reads -3.5 ps on one endpoint before any B0 round.
+old RTL. On this block, setup at 870 ps reads -28.6 ps before any B0 round, and a threshold round
+takes it to -8.1 ps.
 
 ## Targets and measured results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
 | core clock, A0 | 909 ps at SS, 0.63 V, 100 C with OCV | setup +10.2 ps at SS, hold +8.0 ps at FF | run 018 (88819aa), `signoff` slack |
-| A0 setup margin for B0 | 40 ps | -3.5 ps at 870 ps on 1 endpoint, with sign-off's extraction (the flow repairs to 40 ps before routing) | run 018, OpenSTA on the closed A0 block |
+| A0 setup margin for B0 | 40 ps | -28.6 ps at 870 ps on the closed A0 block, with sign-off's extraction (the flow repairs to 40 ps before routing) | run 018, `make b0` |
 | core clock, B0 | 870 ps by ECO | setup -24.6 ps at SS on 55 endpoints on run 017's block (old RTL); not yet rebuilt on run 018's block | run 017 (74b05cb), `make signoff-b0` |
 | 64 KB send, 54-byte header | at most 2,200 cycles | 2,181 cycles | run 018, bench `workload` |
 | 64 KB burst, 66-byte header | at most 2,230 cycles | 2,215 cycles | run 018, bench `workload` |
@@ -85,10 +86,11 @@ Open (each stands in `signoff/pending` with its figure):
   end of single-load arm spans and two groups of tap buffers behind one `BUFx24` each. Five tree
   structures have missed the insertion limit (runs 009, 010, 012 to 015 and 018); arms of lower
   resistance (a wide-wire rule on M6 and M7) are the next step and have not been routed.
-- B0 at 870 ps has not been rebuilt on run 018's block. Run 017's threshold round on the old RTL's
-  block missed setup by 24.6 ps on 55 endpoints. Run 018's A0 block reads -3.5 ps at 870 ps on one
-  endpoint before any round, so `make b0` is again a single threshold round (`B0_ROUTED=1` puts a
-  routed round ahead of it).
+- B0 at 870 ps: run 018's A0 block reads -28.6 ps at 870 ps before any round. A threshold round
+  alone (`make b0 B0_ROUTED=0`, 167 swaps) takes it to -8.1 ps on 16 endpoints in the flow's
+  reading with sign-off's extraction, worst at `u_egress/m_axis_tdata[69]`, so B0 needs the routed
+  round at 870 ps ahead of it (`B0_ROUTED=1`, the default), which has not run on this block. Run
+  017's B0, on the old RTL, missed by 24.6 ps.
 - The hand-off views were last written and read back on run 017's blocks (within 1.0 ps of flat
   timing), not yet on run 018's.
 - The Liberty views model a data input's long wire inside the block as a lumped load, up to
@@ -123,7 +125,7 @@ in `$FLOW_HOME` with the ASAP7 platform, Yosys, OpenROAD, Verilator, SymbiYosys 
 | `make eco`, `make eco2` | the two routed closing rounds, each a flow variant of its own on the block before it, timed with sign-off's own extraction of that block (`signoff --only parasitics`): repair and legalization (`flow/eco.tcl`; the second round also puts repeaters on wires that keep their pins near the slew limit), then up to four routing attempts (`flow/eco_route.tcl`), each from the repaired block, then its final report and GDS |
 | `make eco3` | threshold swaps on the second round's block, timed with sign-off's extraction of it, with no new route (`flow/eco_vt.tcl` chooses them, `flow/eco_vt_apply.tcl` makes them), then its final report and GDS |
 | `make signoff` | the block to GDS, the whole `signoff` run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the project's own checks, B0 and its sign-off, and the hand-off views; `SIGNOFF_VARIANT=eco2`, `eco` or `base` judges a routed round's or the flow's block instead of the threshold round's (`eco3`) |
-| `make b0`, `make signoff-b0` | the B0 timing ECO at 870 ps on the A0 block that sign-off judged (`eco/b0.mk`): a threshold round, with a routed round ahead of it when `B0_ROUTED=1`; and the sign-off of each round with `signoff/tso_b0.toml` (which `make b0-config` writes from the A0 configuration), then the SLVT share, clock tree, scan shift and `scripts/b0_changes.py`, which counts the changed logic instances against 4% of A0's and holds the macros and the clock root to A0 |
+| `make b0`, `make signoff-b0` | the B0 timing ECO at 870 ps on the A0 block that sign-off judged (`eco/b0.mk`): a routed round and a threshold round (`B0_ROUTED=0` leaves the routed one out); and the sign-off of each round with `signoff/tso_b0.toml` (which `make b0-config` writes from the A0 configuration), then the SLVT share, clock tree, scan shift and `scripts/b0_changes.py`, which counts the changed logic instances against 4% of A0's and holds the macros and the clock root to A0 |
 | `make own-checks` | the own checks alone: `starting-utilization`, `vt-share`, `clock-tree`, `turnaround`, `scan-shift`, `four-state`, `proofs`, `ring-reset-window`, `slot-reuse` |
 | `make proofs` | the proofs of the bypass-stale guard, of the ring error flag and of the `pend_empty` guard with the record lemmas it rests on (SymbiYosys with `abc pdr` and k-induction) |
 | `make views` | for A0 and B0, in `build/views/a0` and `build/views/b0`: GDS, LEF, Liberty at SS, TT and FF (a session for each), netlist, SPEF and SDC, each Liberty view read back and compared with flat timing, and the ECO scripts between A0 and B0 |
