@@ -23,9 +23,9 @@ Clocks
      - 10 ns
      - Core clock of the descriptor link and both streams. Enters at the southwest corner, where
        the tile spine drops it next to the DMA engine. Insertion delay at most 350 ps and skew at
-       most 80 ps inside the block are the targets; the routed A0 block of run 015 has 419.9 ps
-       (mean 356.0 ps) and 93.1 ps at SS, which your tree must match until the block's tree is
-       rebuilt.
+       most 80 ps inside the block are the targets; the routed A0 block of run 018 has 372.2 ps
+       (mean 332.1 ps) and 71.1 ps at SS, 311.5 ps at TT and 281.2 ps at FF, which your tree
+       must match.
    * - ``ring_clk``
      - 4 ns
      - 10 ns

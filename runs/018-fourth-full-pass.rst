@@ -6,7 +6,9 @@ with the RTL fixes of review rows 45 and 51, the outline given by ``DIE_AREA`` a
 the tree without head buffers on its first arms, the scan chains ordered by clock net after the
 tree, and the tree and scan enable nets named apart from their cells. Then ``make eco3`` at commit
 88819aa, whose routed round reads sign-off's own extraction, and the whole ``signoff`` run on the
-threshold round's block.
+threshold round's block; then ``make eco3`` again at commit 24c23ec, which put the second routed
+round with its slew repeaters ahead of the threshold round, and the whole ``signoff`` run on that
+block, which reads ``SIGNOFF PASS tso``.
 
 The full pass
 -------------
@@ -173,6 +175,55 @@ Own checks on the threshold round's block (``make -k own-checks``):
    * - slot reuse
      - pass
 
+The second routed round and A0 sign-off
+---------------------------------------
+
+``make eco3`` at commit 24c23ec ran the second routed round on the first one's block, read with
+sign-off's extraction of it (+10.16 ps of setup, +7.47 ps of hold). The slew repair found 5
+violations that it could not mend, and the repeater step put one ``BUFx8`` SLVT halfway to the
+pins over 310.4 ps on each of the five nets:
+
+::
+
+    [INFO FLW-0972] eco: eco_slew_rep_1 at (143.9, 136.1) drives 1 pins of u_buffer/_02508_
+    [INFO FLW-0972] eco: eco_slew_rep_2 at (101.2, 64.8) drives 20 pins of u_buffer/net21063
+    [INFO FLW-0972] eco: eco_slew_rep_3 at (239.2, 96.5) drives 4 pins of u_parser/net22830
+    [INFO FLW-0972] eco: eco_slew_rep_4 at (95.6, 117.4) drives 3 pins of net25521
+    [INFO FLW-0972] eco: eco_slew_rep_5 at (95.3, 124.9) drives 3 pins of net25520
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0033] No hold violations found.
+    [INFO FLW-0950] eco: 5 instances added, resized or moved; wires taken off 10 nets
+
+Its route took one attempt (47 minutes, 37 GB: the detailed router checks the whole block however
+few nets change), and the threshold round then read +10.39 ps and +7.47 ps and gave 6 drivers of
+pins over 304 ps their SLVT twin. Sign-off of that block (``signoff run signoff/tso.toml -D
+variant=eco3 -j 8 --record``, 26 minutes, after the ``tso:electrical`` pending row was removed):
+
+::
+
+    PASS  electrical   13 of 13 items passed, 349 s
+    PASS  slack        36 of 36 items passed, 352 s
+    PASS  ir           2 of 2 items passed, 856 s
+    PASS  drc          3 of 3 items passed, 1310 s
+    PASS  mutants      2 of 2 items passed, 1366 s
+    figures: ... synth_cells=87885 die_area_um2=57029 core_area_um2=54894 cell_area_um2=13694 wire_length_um=1.1188e+06 power_mw=236.39 period_ns=0.909 setup_slack_ns=0.010385 hold_slack_ns=0.007994 ...
+    SIGNOFF PASS tso: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A0 is signed off at 909 ps: setup +10.4 ps at SS, hold +8.0 ps at FF, the worst slew 302 ps at SS
+(``u_segmenter/header_context[0].u_context/place21785/A``) against 320 ps, IR drop 2.41% on VDD
+and 2.73% on VSS at 236.4 mW. A first run of the same sign-off, stopped after ten minutes, had
+read ``nothing fails under the pending row tso:electrical``. On this block the SLVT share is
+13.51% and scan shift passes on all 8 chains (13,543 flops). The three rounds changed 365
+instances by adding, sizing or buffering, and 6 more by threshold alone.
+
+Hand-off views of A0
+--------------------
+
+``make views-a0`` wrote the nine views of the signed-off block, a session for each corner, and
+read each Liberty view back against flat timing: the largest difference was 0.00 ps at the
+constraints' own transition and load and 0.38 ps at 30 ps and 12 fF (hold at
+``m_axis_tkeep[22]``, SS), within the 1.0 ps tolerance.
+
 B0 at 870 ps
 ------------
 
@@ -189,7 +240,7 @@ built (``::clock_tree_built``). That figure stood in commit 7bf56a1 and is withd
 Not done in this run
 --------------------
 
-The hand-off views were not written from these blocks, and B0's routed round did not run. The
+B0's routed round did not run, and so neither did B0's views. The
 first round's content stamp (``eco.md5``) was renewed after ``flow/eco.tcl`` gained the repeater
 step, which is off in that round, so that ``make`` does not redo a round whose result the change
 cannot alter.

@@ -1,7 +1,7 @@
 name,figure,value
 tso,bench_gso64k_cycles,2181
 tso,bench_gso64k_ts_cycles,2215
-tso,cell_area_um2,13693.1
+tso,cell_area_um2,13693.9
 tso,core_area_um2,54894.4
 tso,die_area_um2,57029.3
 tso,excepted_endpoints,6596
@@ -9,11 +9,11 @@ tso,exceptions,14
 tso,hold_slack_ns,0.007994
 tso,max_delays_ns,10.909
 tso,period_ns,0.909
-tso,power_mw,236.39
-tso,setup_slack_ns,0.010161
+tso,power_mw,236.388
+tso,setup_slack_ns,0.010385
 tso,synth_cells,87885
 tso,timed_endpoints,62247
-tso,wire_length_um,1.11907e+06
+tso,wire_length_um,1.11878e+06
 tso_b0,bench_gso64k_cycles,2181
 tso_b0,bench_gso64k_ts_cycles,2215
 tso_b0,cell_area_um2,13709.2

@@ -14,26 +14,23 @@ The picture is the routed A0 block of run 018 after its closing rounds (the flow
 view of `6_final.odb`, shrunk by `scripts/routed_picture.sh`): the payload buffer banks and
 templates north, the context macros north-east, the logic south.
 
-**Status: not signed off.** Figures below come from run 018 at commit 88819aa unless a row names
-another run: a full pass at commit 25f205b with the post-freeze RTL, the fixed outline, the new
-clock tree and the chain order, then one routed closing round and one threshold round, each
-timed with sign-off's own extraction. Sign-off of that A0 block reads `SIGNOFF OPEN tso (not
-signed off): 27 passed; open: electrical`, with setup met by 10.2 ps at SS and hold by 8.0 ps at
-FF. The only open class is slew: two scan enable buffer inputs at up to 327.9 ps and nine inputs
-on one `u_buffer` net at up to 324.0 ps at FF, against 320 ps, all on long wires. A second routed
-round that puts repeaters on such wires (`make eco2`, commit 24c23ec) has not been through
-sign-off yet. The own clock tree check fails on insertion (372.2 ps) and clock slew (79.1 ps);
-skew now passes. B0 has not been rebuilt on this block: its figures are still run 017's, on the
-old RTL. On this block, setup at 870 ps reads -28.6 ps before any B0 round, and a threshold round
-takes it to -8.1 ps.
+**Status: A0 signed off, B0 open.** Figures below come from run 018 unless a row names another
+run: a full pass at commit 25f205b with the post-freeze RTL, the fixed outline, the new clock tree
+and the chain order, then two routed closing rounds and a threshold round (commit 24c23ec), each
+timed with sign-off's own extraction. Sign-off of that A0 block at commit 2db7683 reads
+`SIGNOFF PASS tso: 28 passed`, with setup met by 10.4 ps at SS and hold by 8.0 ps at FF. The own
+clock tree check still fails on insertion (372.2 ps against 350) and clock slew (79.1 ps against
+60); skew now passes. B0 has only its threshold round on this block: setup at 870 ps goes from
+-28.6 to -8.1 ps, and the routed B0 round that should go ahead of it has not run. Release 1.0 has
+not been made.
 
 ## Targets and measured results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock, A0 | 909 ps at SS, 0.63 V, 100 C with OCV | setup +10.2 ps at SS, hold +8.0 ps at FF | run 018 (88819aa), `signoff` slack |
+| core clock, A0 | 909 ps at SS, 0.63 V, 100 C with OCV | setup +10.4 ps at SS, hold +8.0 ps at FF; `SIGNOFF PASS tso` | run 018 (24c23ec, sign-off at 2db7683) |
 | A0 setup margin for B0 | 40 ps | -28.6 ps at 870 ps on the closed A0 block, with sign-off's extraction (the flow repairs to 40 ps before routing) | run 018, `make b0` |
-| core clock, B0 | 870 ps by ECO | setup -24.6 ps at SS on 55 endpoints on run 017's block (old RTL); not yet rebuilt on run 018's block | run 017 (74b05cb), `make signoff-b0` |
+| core clock, B0 | 870 ps by ECO | setup -8.1 ps on 16 endpoints after the threshold round alone, in the flow's reading with sign-off's extraction; the routed B0 round has not run | run 018 (7bf56a1), `make b0 B0_ROUTED=0` |
 | 64 KB send, 54-byte header | at most 2,200 cycles | 2,181 cycles | run 018, bench `workload` |
 | 64 KB burst, 66-byte header | at most 2,230 cycles | 2,215 cycles | run 018, bench `workload` |
 | segment turnaround | at most 10 cycles | 10 cycles worst over 235 segments | run 018, `scripts/turnaround.sh` |
@@ -41,7 +38,7 @@ takes it to -8.1 ps.
 | starting utilization | 54% | 54.65% (55.87% after placement repair) | run 018, `scripts/check_floorplan.tcl` |
 | outline | at most 57,030 um2, about 2:1 | die 335.731 x 169.866 um (57,029 um2), core 331.668 x 165.510 um | run 018 |
 | pins | desc and payload west, MAC east, ring south, clock southwest | as planned | run 018, `scripts/check_floorplan.tcl` |
-| routing | no overflow, clean detailed route | no global-route overflow, 0 violations after detailed route, 1,119,100 um of wire | run 018 |
+| routing | no overflow, clean detailed route | no global-route overflow, 0 violations after detailed route, 1,118,800 um of wire | run 018 |
 | clock tree insertion, skew, slew | at most 350 ps, 80 ps, 60 ps | 372.2 ps, 71.1 ps, 79.1 ps at SS (routed SPEF) | run 018, `scripts/clock_tree.sh` |
 | SLVT share | at most 28% (24% for A0) | 13.51% of standard cells | run 018, `scripts/vt_share.tcl` |
 | static IR drop | at most 3% per rail | 2.41% VDD, 2.73% VSS at 236.4 mW | run 018, `signoff` ir |
@@ -61,24 +58,17 @@ row 51, commit f0abb34). Run 018 is the first full pass with both.
 
 ## What is closed and what is open
 
-Closed: the specification and its review table, the reference model and its cases, the full-size
-RTL, the testbench (every run passes), coverage and mutants, the constraints for `func` and
-`shift`, the floorplan, pin and scan scripts, placement, the power grid with every macro on it and
-IR drop under 3%, global and detailed routing with no overflow and no violation, closing ECO
-rounds that route to completion in one attempt and a threshold round that needs no route, all
-timed with sign-off's own extraction, A0 setup and hold, power, GDS, DRC, LVS, equivalence, and
-the project's own checks except those listed below. Antenna is not applicable, since the kit has
-no antenna rules. `runs/signoff.csv` holds the figures of run 018's sign-off of the A0 block
-(`signoff run signoff/tso.toml -D variant=eco3 --record`), which read `SIGNOFF OPEN tso (not
-signed off): 27 passed; open: electrical`, and still those of run 017's B0 block.
+Closed: the A0 sign-off (`SIGNOFF PASS tso: 28 passed`, run 018), and with it the specification
+and its review table, the reference model and its cases, the full-size RTL, the testbench (every
+run passes), coverage and mutants, the constraints for `func` and `shift`, the floorplan, pin and
+scan scripts, placement, the power grid with every macro on it and IR drop under 3%, global and
+detailed routing with no overflow and no violation, closing ECO rounds that route to completion
+in one attempt and a threshold round that needs no route, all timed with sign-off's own
+extraction, A0 setup, hold and slew, power, GDS, DRC, LVS, equivalence, and the project's own
+checks except those listed below. Antenna is not applicable, since the kit has no antenna rules.
+`runs/signoff.csv` holds the figures of run 018's sign-off runs, written with `--record`.
 
 Open (each stands in `signoff/pending` with its figure):
-- Slew on the A0 block: the inputs of two scan enable buffers, `net24950_gate_se_1_buf` and
-  `net24950_gate_se_2_buf`, at up to 327.9 ps at SS, and nine inputs on one `u_buffer` net at up
-  to 324.0 ps at FF, against 320 ps. The first is a `BUFx16f` driving 49 fF of wire and the second
-  a `BUFx10` with 70 loads, so the slew is the wire's and the drivers' size does not help. The
-  second routed round (`make eco2`) puts a repeater halfway to such pins; it has not been through
-  sign-off yet.
 - The clock tree: 372.2 ps of insertion and 79.1 ps of clock slew at SS against 350 and 60 ps;
   skew (71.1 ps) now passes. Taking the head buffers off the first arms took insertion from 419.9
   to 372.2 ps and skew from 93.1 to 71.1 ps (run 015 against run 018). The tree is still mostly
@@ -91,8 +81,8 @@ Open (each stands in `signoff/pending` with its figure):
   reading with sign-off's extraction, worst at `u_egress/m_axis_tdata[69]`, so B0 needs the routed
   round at 870 ps ahead of it (`B0_ROUTED=1`, the default), which has not run on this block. Run
   017's B0, on the old RTL, missed by 24.6 ps.
-- The hand-off views were last written and read back on run 017's blocks (within 1.0 ps of flat
-  timing), not yet on run 018's.
+- The hand-off views of the A0 block (`make views-a0`) pass: each Liberty view reads back within
+  0.4 ps of flat timing at every port and corner (run 018). B0's views wait for B0.
 - The Liberty views model a data input's long wire inside the block as a lumped load, up to
   10.9 ps off flat timing at SS with a `BUFx4` driver (integration notes, "Hand-off views"). This
   is a limit of the model, not a pending check.
