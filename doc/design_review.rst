@@ -520,7 +520,9 @@ open while its check fails on the latest routed block.
        stay under 2.51% and 2.39%.
      - ``signoff`` ir for A0 and for B0, side by side in the run record. The sign-off reads
        2.41% on VDD and 2.56% on VSS for A0 (run 015) and 2.47% and 2.67% for B0 at its own
-       power (run 016).
+       power (run 016). On run 018's blocks it reads 2.41% and 2.73% for A0 at 236.4 mW and
+       2.47% and 2.85% for B0 at 241.4 mW, the VSS worst point at a tree repeater,
+       ``clk_tree_rep_0_3_1``.
      - closed
    * - 45
      - A ring reset that falls during a ring access, after edge 3 to 6 of it, still lets response

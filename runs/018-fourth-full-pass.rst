@@ -227,11 +227,33 @@ constraints' own transition and load and 0.38 ps at 30 ps and 12 fF (hold at
 B0 at 870 ps
 ------------
 
-The B0 threshold round (``make b0 B0_ROUTED=0``) read the closed A0 block with sign-off's
+The B0 threshold round (``make b0 B0_ROUTED=0``) read the signed-off A0 block with sign-off's
 extraction at 870 ps at -28.61 ps, with 388 endpoints under its 5 ps margin. 167 threshold swaps
-took it to -8.14 ps on 16 endpoints, worst at ``u_egress/m_axis_tdata[69]``, and the swaps could
-do no more (RSZ-0062). B0 needs the routed round at 870 ps ahead of the threshold round, which is
-the default of ``make b0`` again (``B0_ROUTED=1``) and has not run on this block.
+took it to -8.14 ps, worst at ``u_egress/m_axis_tdata[69]``, and the swaps could do no more
+(RSZ-0062). Its sign-off (``make signoff-b0 B0_ROUTED=0 SIGNOFF_ARGS=--record``, 16 minutes)
+reads the same:
+
+::
+
+    FAIL  electrical   13 of 14 items passed, 353 s
+            fail pending/*: nothing fails under the pending row tso_b0:electrical: remove the row
+    OPEN  slack        35 of 36 items passed, 361 s
+            fail setup/func/SS: -0.008143 ns (at least 0), u_unpack/s2_group[0]$_DFFE_PP_/QN to u_egress/m_axis_tdata[69]$_DFFE_PP_/D; 13 of 30792 endpoints miss, by 0.04556 ns in all
+    PASS  frozen       5 of 5 items passed, 402 s
+    PASS  ir           2 of 2 items passed, 763 s
+    figures: ... power_mw=241.37 period_ns=0.87 setup_slack_ns=-0.008143 hold_slack_ns=0.007994 ...
+    SIGNOFF FAIL tso_b0 (not signed off): 27 passed; failed: electrical; open: slack
+    VT_SHARE PASS SLVT 13.58% of standard cells, limit 28%
+    b0_changes: 167 logic instances changed over 1 rounds, 0.17% of the A0 block's 96016 (limit 4.0%)
+    B0_CHANGES PASS
+
+The electrical class failed only on its stale pending row, which is now removed, and ``signoff run
+signoff/tso_b0.toml -D variant=b0 --only slack,electrical`` then reads electrical passed and slack
+open. IR drop at B0's power is 2.47% on VDD and 2.85% on VSS, under 3%, so the grid frozen with A0
+serves B0. Equivalence with the A0 netlist and the frozen A0 function, pins and outline pass, and
+so do scan shift and the macro and clock root comparison; the clock tree is A0's. B0 needs the
+routed round at 870 ps ahead of the threshold round, which is the default of ``make b0`` again
+(``B0_ROUTED=1``) and has not run on this block.
 
 An earlier reading of -3.52 ps on one endpoint, from a short OpenSTA script on the same block and
 extraction, left the clocks ideal, because the constraints propagate them only once the tree is

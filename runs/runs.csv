@@ -24,3 +24,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 018-fourth-full-pass,2026-12-26,25f205b,route (flow's block; flow timing with sign-off's extraction),-7.2,,-2.4,0 gcells,0 (detailed route),,95703,post-freeze RTL and fixed outline; tree without head buffers 372.2/71.1/79.1 ps at SS; chains ordered by clock net; 2033 hold buffers (4158 in run 015); 3 h to GDS
 018-fourth-full-pass,2026-12-26,88819aa,signoff (routed round and threshold round with sign-off's extraction),10.2,0,8.0,0 gcells,0 (detailed route),13693,,360 instances in the routed round (one route attempt) and 10 threshold swaps; open electrical only: 2 slew pins at SS and 11 at FF up to 327.9 ps on long wires; IR 2.41% VDD 2.73% VSS at 236.4 mW; SLVT 13.51%
 018-fourth-full-pass,2026-12-26,24c23ec,signoff (second routed round with slew repeaters and threshold round; SIGNOFF PASS tso),10.4,0,8.0,0 gcells,0 (detailed route),13694,,5 repeaters (one route attempt) and 6 threshold swaps; worst slew 302 ps; IR 2.41% VDD 2.73% VSS at 236.4 mW; SLVT 13.51%; views within 0.4 ps of flat timing
+018-fourth-full-pass,2026-12-26,7bf56a1,signoff tso_b0 (threshold round alone at 870 ps on the signed-off A0 block; no route),-8.1,-46,8.0,unchanged,unchanged,13694,,167 threshold swaps (0.17%); IR 2.47% VDD 2.85% VSS at 241.4 mW; slew passes; electrical read FAIL only on its stale pending row; routed B0 round not run

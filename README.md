@@ -30,7 +30,7 @@ not been made.
 |---|---|---|---|
 | core clock, A0 | 909 ps at SS, 0.63 V, 100 C with OCV | setup +10.4 ps at SS, hold +8.0 ps at FF; `SIGNOFF PASS tso` | run 018 (24c23ec, sign-off at 2db7683) |
 | A0 setup margin for B0 | 40 ps | -28.6 ps at 870 ps on the closed A0 block, with sign-off's extraction (the flow repairs to 40 ps before routing) | run 018, `make b0` |
-| core clock, B0 | 870 ps by ECO | setup -8.1 ps on 16 endpoints after the threshold round alone, in the flow's reading with sign-off's extraction; the routed B0 round has not run | run 018 (7bf56a1), `make b0 B0_ROUTED=0` |
+| core clock, B0 | 870 ps by ECO | setup -8.1 ps at SS on 13 endpoints after the threshold round alone (167 swaps), hold +8.0 ps; IR drop 2.47% VDD, 2.85% VSS at B0's power (241.4 mW); every other class passes | run 018 (7bf56a1), `make signoff-b0 B0_ROUTED=0`; the routed B0 round has not run |
 | 64 KB send, 54-byte header | at most 2,200 cycles | 2,181 cycles | run 018, bench `workload` |
 | 64 KB burst, 66-byte header | at most 2,230 cycles | 2,215 cycles | run 018, bench `workload` |
 | segment turnaround | at most 10 cycles | 10 cycles worst over 235 segments | run 018, `scripts/turnaround.sh` |
@@ -77,10 +77,13 @@ Open (each stands in `signoff/pending` with its figure):
   structures have missed the insertion limit (runs 009, 010, 012 to 015 and 018); arms of lower
   resistance (a wide-wire rule on M6 and M7) are the next step and have not been routed.
 - B0 at 870 ps: run 018's A0 block reads -28.6 ps at 870 ps before any round. A threshold round
-  alone (`make b0 B0_ROUTED=0`, 167 swaps) takes it to -8.1 ps on 16 endpoints in the flow's
-  reading with sign-off's extraction, worst at `u_egress/m_axis_tdata[69]`, so B0 needs the routed
-  round at 870 ps ahead of it (`B0_ROUTED=1`, the default), which has not run on this block. Run
-  017's B0, on the old RTL, missed by 24.6 ps.
+  alone (`make b0 B0_ROUTED=0`, 167 swaps) takes it to -8.1 ps on 13 endpoints, as sign-off reads
+  it too, worst from `u_unpack/s2_group[0]` to `u_egress/m_axis_tdata[69]`. Its sign-off passes
+  every other class, equivalence, the frozen A0 function and layout, slew and IR drop at B0's
+  power among them; the run read `SIGNOFF FAIL tso_b0` only because `signoff/pending` still listed
+  slew as open, and with that row gone `--only slack,electrical` reads electrical passed and slack
+  open. B0 needs the routed round at 870 ps ahead of the threshold round (`B0_ROUTED=1`, the
+  default), which has not run on this block.
 - The hand-off views of the A0 block (`make views-a0`) pass: each Liberty view reads back within
   0.4 ps of flat timing at every port and corner (run 018). B0's views wait for B0.
 - The Liberty views model a data input's long wire inside the block as a lumped load, up to
