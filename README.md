@@ -49,8 +49,8 @@ not been made.
 
 ## RTL freeze
 
-The RTL is frozen at commit af1e8b1, which adds runs 009 and 011; it has not changed since commit
-1915496. From here every RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit af1e8b1, which adds runs 009 and 011 to the RTL of commit 1915496.
+From here every RTL change needs a reason from a report, a review or a failing test.
 The outline fixed with it is the one above (die 335.731 x 169.866 um, core 331.668 x 165.510 um),
 stated in the specification and the integration notes. Two RTL changes have such a reason since:
 the ring reset fix (review row 45, commit d623037) and the record lap of the segmenter (review
