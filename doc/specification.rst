@@ -1057,12 +1057,19 @@ targets. Each ECO round is a script on the routed A0 database that sizes, re-thr
 moves standard cells. The rounds together touch at most 4% of the A0 block's logic instances, each
 counted once whether it was added, removed, resized, re-thresholded or moved (``scripts/b0_changes.py``,
 which also holds the macros' origins and orientations and the clock root, the ``clk`` pin and the
-trunk up to its tap, to A0). ``make b0`` runs two rounds. The first (``b0r``) sizes cells and
-adds buffers at 870 ps and routes the changed nets again, as the closing ECO does. The second
-(``b0``) gives cells their SLVT twin on the first round's block, which needs no route. Both read
-the sign-off's own extraction of the block that they start from. ``B0_ROUTED=0`` leaves the
-routed round out. The sign-off proves
-each round equivalent to A0 and signs it off at 870 ps (``make signoff-b0``), not only the last.
+trunk up to its tap, to A0). B0 is a single round (``make b0``), so that the block that sign-off
+judges is the round's only result, in three steps, each timed with the sign-off's own extraction
+of the block that it starts from at both corners. The first chooses SLVT twins on the A0 block
+for the cells on the setup misses at 870 ps and for the drivers of pins near the slew limit
+(``flow/eco_vt.tcl``) and makes those swaps before it reads the parasitics. The second repairs at
+870 ps with threshold swaps and larger cells only (``flow/eco.tcl``, 10 ps of setup and 8 ps of
+hold margin), since a resized cell keeps its nets' extracted parasitics where a buffer, a clone or
+a pin swap changes a net, which the repair then times without its wire, and routes the changed nets
+again, as the closing ECO does (``b0r``). The third gives the cells on any setup miss left in the
+routed block's extraction their SLVT twin (``flow/eco_vt.tcl`` and ``flow/eco_vt_apply.tcl``),
+which needs no route (``b0``). A twin has the same layout, so swapped cells keep their wires.
+``B0_ROUTED=0`` makes the round the swaps on the A0 block alone, with no route. ``make
+signoff-b0`` proves the round's block equivalent to A0 and signs it off at 870 ps.
 
 B0's functional mode reads the A0 functional constraints at 870 ps (``TSO_CLK_PERIOD``) and then
 ``eco/tso_b0_func.sdc``, which sets the core clock's setup uncertainty back to 27.3 ps: the A0
@@ -1083,7 +1090,10 @@ at both corners. The first (``make eco``, ``flow/eco.tcl`` and ``flow/eco_route.
 scan enable branch nets (the functional SDC holds ``scan_en`` at 0, so the flow's repairs skip
 them) and nets within 3% of the slew limit, repairs setup to 10 ps of margin and hold to 8 ps,
 legalizes only the new and resized cells, writes the repaired block, and routes the changed nets
-again in a step of its own. Where the router finds a pin without an access point (DRT-1231), the
+again in a step of its own. Where the setup repair stops on a net whose global route does not
+reach all its pins (RSZ-0074), the net and its driver are kept as they stand and the repair runs
+on; a net named twice makes it run on without buffering, and a third stop ends the repair where it
+stands, for sign-off to judge. Where the router finds a pin without an access point (DRT-1231), the
 attempt records the nets of the named pins' cells and stops, and the next attempt starts again
 from the repaired block with those nets freed as well. The second (``make eco2``, the same
 scripts) puts a repeater halfway to the load pins that stay within 3% of the slew limit, whose

@@ -10,6 +10,28 @@ set block [ord::get_db_block]
 # The run target sources no stage script, so the list is applied here. Without it the repair of run 014 drove 139 um of wire from an HB1xp67.
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Threshold swaps chosen by eco_vt.tcl on the same block, where the round is given them (ECO_VT_FIRST)
+# They are made before the parasitics are read, so that the repair below times the swapped cells' nets with their routed wires. Threshold twins share their layout, so the wires stay as they are and the swapped cells are not rerouted. The routed B0 round of run 019, which ran on the threshold round's block, stalled at -14.3 ps without them.
+if {[info exists ::env(ECO_VT_FIRST)] && $::env(ECO_VT_FIRST)} {
+    set db [ord::get_db]
+    set handle [open $::env(RESULTS_DIR)/6_0_eco_vt_swaps.txt]
+    set vt_swaps 0
+    foreach line [split [string trim [read $handle]] "\n"] {
+        if {$line eq ""} {
+            continue
+        }
+        lassign $line name old new
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+            utl::error FLW 978 "eco: $name is not a $old in the block"
+        }
+        $inst swapMaster [$db findMaster $new]
+        incr vt_swaps
+    }
+    close $handle
+    utl::info FLW 979 "eco: $vt_swaps threshold swaps made ahead of the repair"
+}
+
 # Constraints as sign-off reads them, with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
@@ -175,7 +197,44 @@ set sequence {}
 if {[info exists ::env(ECO_SETUP_SEQUENCE)] && $::env(ECO_SETUP_SEQUENCE) ne ""} {
     set sequence [list -sequence $::env(ECO_SETUP_SEQUENCE)]
 }
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp {*}$sequence -verbose
+# The rebuffering move builds each net's tree from its global route, and stops the whole repair (RSZ-0074) on a net whose route reaches too few of its pins: the routed B0 round of run 019 stopped so on u_unpack/net23856 (a route to 1 of 34 pins) and u_egress/_4444_. Such a net and its driver are kept as they stand, and the repair runs again from where it stopped. A dont_touch did not keep the move off u_unpack/net23856, so a net named twice makes the repair run on without buffering; a third stop ends the setup repair where it stands, with a warning, and sign-off judges the block.
+set log_name $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+set kept {}
+set kept_drivers {}
+set skip {}
+while {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp {*}$skip {*}$sequence -verbose} message]} {
+    set net ""
+    set pin ""
+    if {[file readable $log_name]} {
+        set handle [open $log_name]
+        foreach line [split [read $handle] "\n"] {
+            regexp {\[ERROR RSZ-0074\] .* for pin '([^']+)' and net '([^']+)'} $line -> pin net
+        }
+        close $handle
+    }
+    if {$net eq "" || [llength $kept] >= 10} {
+        utl::error FLW 975 "eco: setup repair failed: $message"
+    }
+    if {[lsearch -exact $kept $net] >= 0} {
+        if {$skip ne ""} {
+            utl::warn FLW 976 "eco: setup repair stopped on $net a third time (RSZ-0074); it ends here"
+            report_worst_slack -max
+            break
+        }
+        set skip -skip_buffering
+        utl::warn FLW 977 "eco: setup repair stopped on $net again (RSZ-0074); it runs on without buffering"
+        continue
+    }
+    lappend kept $net
+    lappend kept_drivers [get_cells [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set_dont_touch [get_nets $net]
+    set_dont_touch [lindex $kept_drivers end]
+    utl::warn FLW 974 "eco: setup repair stopped on $net, whose global route does not reach its pins (RSZ-0074); the net and its driver are kept as they stand and the repair runs again"
+}
+if {[llength $kept] > 0} {
+    unset_dont_touch [get_nets $kept]
+    unset_dont_touch $kept_drivers
+}
 unset_dont_use $weak_buffers
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 

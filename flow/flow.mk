@@ -31,6 +31,10 @@ FLOW_HOOKS = \
 	4_1_cts:scan_restitch.tcl \
 	5_1_grt:global_route_setup.tcl
 
+# Threads of the detailed router, in the full pass (and the stages after it) and in each routed round; every other stage runs on the NUM_CORES of flow/config.mk
+# The router kept 7.7 of 8 threads busy through run 018's 2 h 6 min (14 h 27 min of CPU), and its memory (34 to 38 GB) stayed the same from the first iteration to the last, whatever work each had.
+ROUTE_THREADS ?= 14
+
 # The closing ECO on the routed database runs as a variant of its own
 ECO_VARIANT_NAME ?= eco
 ECO_RESULTS = $(FLOW_WORK_HOME)/results/asap7/tso/$(ECO_VARIANT_NAME)
@@ -48,6 +52,9 @@ ECO_REPEATER_CELL ?= BUFx8_ASAP7_75t_SL
 # A round for another period sets TSO_CLK_PERIOD (ps), which the SDC reads, and may name the repair's move sequence
 TSO_CLK_PERIOD ?=
 ECO_SETUP_SEQUENCE ?=
+# 1 makes the round choose threshold swaps first (flow/eco_vt.tcl, to ECO_VT_SETUP_MARGIN) and make them ahead of its repair
+ECO_VT_FIRST ?= 0
+ECO_VT_SETUP_MARGIN ?= 5
 # Further files whose content a round depends on, such as its own constraints
 ECO_INPUTS ?=
 ECO_LOGS = $(FLOW_WORK_HOME)/logs/asap7/tso/$(ECO_VARIANT_NAME)
@@ -100,7 +107,8 @@ route: flow-hooks
 	$(ORFS) route
 
 final: flow-hooks
-	$(ORFS) finish
+	$(ORFS) grt
+	$(ORFS) finish NUM_CORES=$(ROUTE_THREADS)
 
 # Closing ECO on the flow's routed block
 eco: final
@@ -121,7 +129,7 @@ ECO_ROUND_PARASITICS = $(abspath $(FLOW_HOOK_DIR)../build/signoff-parasitics-$(n
 # One ECO round from a routed database, redone when that database, the ECO scripts or the settings change in content
 eco-round:
 	@mkdir -p $(ECO_RESULTS)
-	@sum=$$( (cat $(FLOW_HOOK_DIR)eco.tcl $(FLOW_HOOK_DIR)eco_route.tcl $(ECO_SOURCE_RESULTS)/6_final.odb $(ECO_INPUTS); echo $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_REROUTE_ALL) $(TSO_CLK_PERIOD) $(ECO_SETUP_SEQUENCE) $(ECO_SIGNOFF_SPEF) $(ECO_SLEW_REPEAT) $(ECO_REPEATER_CELL)) | md5sum | cut -d' ' -f1); \
+	@sum=$$( (cat $(FLOW_HOOK_DIR)eco.tcl $(FLOW_HOOK_DIR)eco_route.tcl $(if $(filter 1,$(ECO_VT_FIRST)),$(FLOW_HOOK_DIR)eco_vt.tcl) $(ECO_SOURCE_RESULTS)/6_final.odb $(ECO_INPUTS); echo $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_REROUTE_ALL) $(TSO_CLK_PERIOD) $(ECO_SETUP_SEQUENCE) $(ECO_SIGNOFF_SPEF) $(ECO_SLEW_REPEAT) $(ECO_REPEATER_CELL) $(ROUTE_THREADS) $(ECO_VT_FIRST) $(ECO_VT_SETUP_MARGIN) $(ECO_MAX_SLEW_PS)) | md5sum | cut -d' ' -f1); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco.md5 2>/dev/null)" = "$$sum" ]; then \
 	    echo "eco: $(ECO_VARIANT_NAME) up to date"; \
 	else \
@@ -133,12 +141,16 @@ eco-round:
 	    cp $(ECO_SOURCE_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v && \
 	    mkdir -p $(subst /results/,/reports/,$(ECO_RESULTS)) && \
 	    cp $(subst /results/,/reports/,$(ECO_SOURCE_RESULTS))/scan_chains.txt $(subst /results/,/reports/,$(ECO_RESULTS))/scan_chains.txt && \
-	    $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_HOOK_DIR)eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    $(if $(filter 1,$(ECO_VT_FIRST)),$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_HOOK_DIR)eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt \
+	        ECO_SIGNOFF_SPEF_SLOW=$(ECO_ROUND_PARASITICS)/parasitics/SS.spef ECO_SIGNOFF_SPEF_FAST=$(ECO_ROUND_PARASITICS)/parasitics/FF.spef \
+	        ECO_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) && \
+	    test -f $(ECO_RESULTS)/6_0_eco_vt_swaps.txt &&) \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_HOOK_DIR)eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_VT_FIRST=$(ECO_VT_FIRST) \
 	        $(if $(filter 1,$(ECO_SIGNOFF_SPEF)),ECO_SIGNOFF_SPEF_SLOW=$(ECO_ROUND_PARASITICS)/parasitics/SS.spef ECO_SIGNOFF_SPEF_FAST=$(ECO_ROUND_PARASITICS)/parasitics/FF.spef) && \
 	    test -f $(ECO_RESULTS)/6_0_eco_repaired.odb && \
 	    for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
 	        echo "eco: $(ECO_VARIANT_NAME) route attempt $$attempt"; \
-	        $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_HOOK_DIR)eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route; \
+	        $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_HOOK_DIR)eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route NUM_CORES=$(ROUTE_THREADS); \
 	        cp $(ECO_LOGS)/6_0_eco_route.log $(ECO_LOGS)/6_0_eco_route_$$attempt.log; \
 	        test -f $(ECO_RESULTS)/6_1_fill.odb && break; \
 	        grep -q 'FLW-0954' $(ECO_LOGS)/6_0_eco_route.log || break; \

@@ -114,11 +114,11 @@ in `$FLOW_HOME` with the ASAP7 platform, Yosys, OpenROAD, Verilator, SymbiYosys 
 | `make ci` | the test command: `signoff` on the sources (lock, design, bench, mutants), the flow through placement, `signoff --early` on the placed database, and the floorplan and scan check |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the testbench through `signoff` |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, each restarting from the stage that changed |
-| `make eco`, `make eco2` | the two routed closing rounds, each a flow variant of its own on the block before it, timed with sign-off's own extraction of that block (`signoff --only parasitics`): repair and legalization (`flow/eco.tcl`; the second round also puts repeaters on wires that keep their pins near the slew limit), then up to four routing attempts (`flow/eco_route.tcl`), each from the repaired block, then its final report and GDS |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, each restarting from the stage that changed; `make final` runs the detailed router and the stages after it on `ROUTE_THREADS` (14) threads, every other stage on 8 |
+| `make eco`, `make eco2` | the two routed closing rounds, each a flow variant of its own on the block before it, timed with sign-off's own extraction of that block (`signoff --only parasitics`): repair and legalization (`flow/eco.tcl`; the second round also puts repeaters on wires that keep their pins near the slew limit), then up to four routing attempts (`flow/eco_route.tcl`, on `ROUTE_THREADS` threads), each from the repaired block, then its final report and GDS |
 | `make eco3` | threshold swaps on the second round's block, timed with sign-off's extraction of it, with no new route (`flow/eco_vt.tcl` chooses them, `flow/eco_vt_apply.tcl` makes them), then its final report and GDS |
 | `make signoff` | the block to GDS, the whole `signoff` run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the project's own checks, B0 and its sign-off, and the hand-off views; `SIGNOFF_VARIANT=eco2`, `eco` or `base` judges a routed round's or the flow's block instead of the threshold round's (`eco3`) |
-| `make b0`, `make signoff-b0` | the B0 timing ECO at 870 ps on the A0 block that sign-off judged (`eco/b0.mk`): a routed round and a threshold round (`B0_ROUTED=0` leaves the routed one out); and the sign-off of each round with `signoff/tso_b0.toml` (which `make b0-config` writes from the A0 configuration), then the SLVT share, clock tree, scan shift and `scripts/b0_changes.py`, which counts the changed logic instances against 4% of A0's and holds the macros and the clock root to A0 |
+| `make b0`, `make signoff-b0` | the B0 timing ECO at 870 ps on the A0 block that sign-off judged (`eco/b0.mk`): one round that chooses threshold swaps first (`flow/eco_vt.tcl`), makes them, then sizes and buffers (`flow/eco.tcl`) and routes the changed nets again (`B0_ROUTED=0` makes it the swaps alone, with no route); and the sign-off of the round with `signoff/tso_b0.toml` (which `make b0-config` writes from the A0 configuration), then the SLVT share, clock tree, scan shift and `scripts/b0_changes.py`, which counts the changed logic instances against 4% of A0's and holds the macros and the clock root to A0 |
 | `make own-checks` | the own checks alone: `starting-utilization`, `vt-share`, `clock-tree`, `turnaround`, `scan-shift`, `four-state`, `proofs`, `ring-reset-window`, `slot-reuse` |
 | `make proofs` | the proofs of the bypass-stale guard, of the ring error flag and of the `pend_empty` guard with the record lemmas it rests on (SymbiYosys with `abc pdr` and k-induction) |
 | `make views` | for A0 and B0, in `build/views/a0` and `build/views/b0`: GDS, LEF, Liberty at SS, TT and FF (a session for each), netlist, SPEF and SDC, each Liberty view read back and compared with flat timing, and the ECO scripts between A0 and B0 |
