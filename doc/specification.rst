@@ -1067,7 +1067,11 @@ hold margin), since a resized cell keeps its nets' extracted parasitics where a 
 a pin swap changes a net, which the repair then times without its wire, and routes the changed nets
 again, as the closing ECO does (``b0r``). The third gives the cells on any setup miss left in the
 routed block's extraction their SLVT twin (``flow/eco_vt.tcl`` and ``flow/eco_vt_apply.tcl``),
-which needs no route (``b0``). A twin has the same layout, so swapped cells keep their wires.
+and then the clock buffer of the registers on the misses that remain its slower LVT twin, one
+level up from the register and then the next, below the clock trunk and tree, wherever every
+register behind that buffer keeps 5 ps of setup slack on the paths that it launches and 5 ps of
+hold slack at its inputs, read at both corners with the sign-off's extraction. This step needs no
+route (``b0``). A twin has the same layout, so swapped cells keep their wires.
 ``B0_ROUTED=0`` makes the round the swaps on the A0 block alone, with no route. ``make
 signoff-b0`` proves the round's block equivalent to A0 and signs it off at 870 ps.
 

@@ -16,7 +16,7 @@ b0-config:
 
 # B0 is one round on the A0 block, routed by default (B0_ROUTED = 1), in three steps, each timed with sign-off's own extraction of the block that it starts from:
 # - threshold swaps chosen on the A0 block (flow/eco_vt.tcl) and made ahead of the repair, then a repair at the B0 period that only swaps thresholds and sizes cells up (flow/eco.tcl), then the incremental route (flow/eco_route.tcl): the step's block is b0r;
-# - threshold swaps on that routed block, which need no route (flow/eco_vt.tcl and flow/eco_vt_apply.tcl): the round's block is b0, the one that sign-off judges.
+# - threshold swaps on that routed block, which need no route (flow/eco_vt.tcl and flow/eco_vt_apply.tcl), and the slower twin for the clock buffer of the registers on the last setup misses, where every register behind it keeps its setup and hold margins (ECO_USEFUL_SKEW): the round's block is b0, the one that sign-off judges.
 # Threshold swaps alone took run 018's A0 block from -28.6 to -8.1 ps at 870 ps, where the last paths need larger drivers or split loads. The routed repair alone stalled at -14.3 ps on u_unpack/s2_hdr[224] (run 019), which the swaps take to +19.9 ps, so the round swaps first. The last step reads the routed block's extraction, in which the resized cells' nets have their new wires.
 # B0_ROUTED = 0 makes the round the threshold swaps alone, on the A0 block, with no route.
 B0_ROUTED ?= 1
@@ -25,6 +25,8 @@ B0_ROUTED_HOLD_MARGIN ?= 8
 # The routed repair only swaps thresholds and sizes cells up: a resized cell keeps its nets and their extracted parasitics, where a buffer, a clone or a pin swap changes a net, which the repair then times without its wire (EST-0027: wire load models)
 # Run 019's routed step read +7.6 ps in the flow and -10.5 ps in sign-off's extraction after its route with every move allowed, and +9.5 against -10.2 ps with threshold swaps, sizing and pin swaps. In both, one pin swap on u_unpack/_14714_ put the 121-pin net u_unpack/net23857 on the far input of that OA211x2: the repair then timed the whole net without its wire (its reading rose from -8.1 to -4.5 ps at that swap), and once routed the wire to that input read 68.6 ps and 209 ps of slew.
 B0_SETUP_SEQUENCE ?= vt_swap,sizeup
+# Hold slack (ps) that every register behind a slowed clock buffer keeps at FF. The last step reads sign-off's own extraction at both corners and changes no wire, so it reads hold as sign-off does.
+B0_SKEW_HOLD_MARGIN ?= 5
 B0_START_TARGET = $(if $(filter base,$(B0_START_VARIANT)),final,$(B0_START_VARIANT))
 B0_ROUNDS = b0
 # The blocks that the round writes, in order, which scripts/b0_changes.py counts
@@ -49,6 +51,8 @@ b0: $(if $(filter 1,$(B0_ROUTED)),b0-route,$(B0_START_TARGET))
 	    ECO_VARIANT_NAME=b0 \
 	    TSO_CLK_PERIOD=$(B0_PERIOD_PS) \
 	    ECO_SETUP_MARGIN=$(B0_SETUP_MARGIN) \
+	    ECO_USEFUL_SKEW=$(if $(filter 1,$(B0_ROUTED)),1,0) \
+	    ECO_SKEW_HOLD_MARGIN=$(B0_SKEW_HOLD_MARGIN) \
 	    FLOW_SDC_FILE=$(abspath eco/tso_b0_flow.sdc) \
 	    ECO_INPUTS='$(B0_SDC_FILES)'
 

@@ -32,10 +32,6 @@ if {[info exists ::env(ECO_VT_FIRST)] && $::env(ECO_VT_FIRST)} {
     utl::info FLW 979 "eco: $vt_swaps threshold swaps made ahead of the repair"
 }
 
-# Constraints as sign-off reads them, with the tree built
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-
 # Extracted parasitics of the routed block at each corner
 # Sign-off's own extraction, where the round is given it: the flow's extraction read the first round of run 017 40 ps better than sign-off on one path, and sign-off's own SPEF made the flow read what sign-off reads (-20.35 against -20.349 ps). Otherwise the flow's SPEF, one set of extraction rules for both corners.
 foreach corner $::env(CORNERS) {
@@ -46,6 +42,11 @@ foreach corner $::env(CORNERS) {
     }
     log_cmd read_spef -corner $corner $spef
 }
+
+# Constraints as sign-off reads them, with the tree built, read after the parasitics
+# The constraints place the outside world at the clock's mean arrival (at_mean_arrival), which they measure when they are read: read before the parasitics, they measured it without the clock wires and read the m_axis_tready paths to the u_egress clock gates 8.9 ps better than sign-off did (run 019).
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
 report_worst_slack -max
 report_worst_slack -min
 

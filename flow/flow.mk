@@ -173,12 +173,15 @@ eco3: $(ECO3_SOURCE)
 # One threshold-swap round from a routed database, redone when that database, the script or the settings change in content
 ECO_SOURCE_VARIANT ?= eco2
 ECO_MAX_SLEW_PS ?= 320
+# 1 makes a threshold round also give the clock buffer of the registers on its last setup misses its slower twin, where every register behind the buffer keeps ECO_SETUP_MARGIN of setup and ECO_SKEW_HOLD_MARGIN (ps) of hold slack
+ECO_USEFUL_SKEW ?= 0
+ECO_SKEW_HOLD_MARGIN ?= 8
 ECO_PARASITICS = $(abspath $(FLOW_HOOK_DIR)../build/signoff-parasitics-$(ECO_SOURCE_VARIANT))
 ECO_SOURCE_VT = $(FLOW_WORK_HOME)/results/asap7/tso/$(ECO_SOURCE_VARIANT)
 eco-vt-round:
 	@mkdir -p $(ECO_RESULTS)
 	@src=$(ECO_SOURCE_VT); \
-	sum=$$( (cat $(FLOW_HOOK_DIR)eco_vt.tcl $(FLOW_HOOK_DIR)eco_vt_apply.tcl $$src/6_final.odb $(ECO_INPUTS); echo $(ECO_SETUP_MARGIN) $(ECO_MAX_SLEW_PS) $(TSO_CLK_PERIOD)) | md5sum | cut -d' ' -f1); \
+	sum=$$( (cat $(FLOW_HOOK_DIR)eco_vt.tcl $(FLOW_HOOK_DIR)eco_vt_apply.tcl $$src/6_final.odb $(ECO_INPUTS); echo $(ECO_SETUP_MARGIN) $(ECO_MAX_SLEW_PS) $(TSO_CLK_PERIOD) $(ECO_USEFUL_SKEW) $(ECO_SKEW_HOLD_MARGIN)) | md5sum | cut -d' ' -f1); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco.md5 2>/dev/null)" = "$$sum" ]; then \
 	    echo "eco: $(ECO_VARIANT_NAME) up to date"; \
 	else \
@@ -191,7 +194,7 @@ eco-vt-round:
 	    cp $(subst /results/,/reports/,$(ECO_SOURCE_VT))/scan_chains.txt $(subst /results/,/reports/,$(ECO_RESULTS))/scan_chains.txt && \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_HOOK_DIR)eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt \
 	        ECO_SIGNOFF_SPEF_SLOW=$(ECO_PARASITICS)/parasitics/SS.spef ECO_SIGNOFF_SPEF_FAST=$(ECO_PARASITICS)/parasitics/FF.spef \
-	        ECO_MAX_SLEW_PS=$(ECO_MAX_SLEW_PS) && \
+	        ECO_MAX_SLEW_PS=$(ECO_MAX_SLEW_PS) ECO_USEFUL_SKEW=$(ECO_USEFUL_SKEW) ECO_SKEW_HOLD_MARGIN=$(ECO_SKEW_HOLD_MARGIN) && \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_HOOK_DIR)eco_vt_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_vt_apply && \
 	    test -f $(ECO_RESULTS)/6_1_fill.odb && \
 	    $(ORFS_ECO) do-6_report do-gds && \
