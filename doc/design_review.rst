@@ -572,7 +572,7 @@ open while its check fails on the latest routed block.
      - B0's func mode reads ``eco/tso_b0_func.sdc`` after the A0 constraints, which sets 27.3 ps
        again, and the B0 round's repair reads the same pair through ``eco/tso_b0_flow.sdc``.
      - ``signoff`` sdc and constrained on ``tso_b0`` (``make signoff-b0``), both passing in
-       run 016
+       runs 016 and 019
      - closed
    * - 48
      - B0's power and IR drop would be judged at A0's clock or with the wrong feeds (plan
@@ -583,7 +583,8 @@ open while its check fails on the latest routed block.
        figure and the IR drop are taken at B0's clock, and it carries A0's ``[power]`` table
        (SS corner, the 448 and 455 M8 feed points), macros and other entries.
      - ``signoff`` power and ir on ``tso_b0`` (``make signoff-b0``), beside A0's in the run record;
-       both pass in run 016 (IR drop 2.47% and 2.67% at B0's power)
+       both pass in run 016 (IR drop 2.47% and 2.67% at B0's power) and run 019 (2.47% and 2.89%
+       at 241.3 mW)
      - closed
    * - 49
      - The 4% instance budget of the B0 rounds was not defined, and fill, decap and tap cells,
@@ -596,14 +597,19 @@ open while its check fails on the latest routed block.
        trunk up to its tap) between A0 and the last round. It was seen to fail on a placed
        database against a routed one (44.49% changed, no trunk).
      - ``scripts/b0_changes.py`` in ``make signoff-b0``: 416 of 97,419 logic instances (0.43%)
-       in run 016, macros and clock root as in A0
+       in run 016, and 284 of 96,016 (0.30%) over the two blocks of run 019's round, macros and
+       clock root as in A0
      - closed
    * - 50
      - Only the last ECO round would be proved and signed off (plan review, finding 18).
      - Medium
      - B0 is a single round, so the round that ``signoff/tso_b0.toml`` proves equivalent to the
-       A0 netlist and judges at 870 ps is every round.
-     - ``signoff`` equiv and frozen on ``tso_b0`` (``make signoff-b0``), both passing in run 016
+       A0 netlist and judges at 870 ps is every round. Since run 019 the round has three steps
+       (threshold swaps and a routed repair, then threshold swaps and slower clock buffers) and
+       writes one block for sign-off; ``scripts/b0_changes.py`` counts the changes of both blocks
+       that it writes.
+     - ``signoff`` equiv and frozen on ``tso_b0`` (``make signoff-b0``), both passing in runs 016
+       and 019
      - closed
    * - 51
      - A slot's record can outlive its frame. When the segmenter retires a frame in the cycle

@@ -32,7 +32,7 @@ FLOW_HOOKS = \
 	5_1_grt:global_route_setup.tcl
 
 # Threads of the detailed router, in the full pass (and the stages after it) and in each routed round; every other stage runs on the NUM_CORES of flow/config.mk
-# The router kept 7.7 of 8 threads busy through run 018's 2 h 6 min (14 h 27 min of CPU), and its memory (34 to 38 GB) stayed the same from the first iteration to the last, whatever work each had.
+# The router kept 7.7 of 8 threads busy through run 018's 2 h 6 min (14 h 27 min of CPU). In run 019 a routed B0 step on 14 threads took 13.4 min for its first iteration where 8 threads had taken 27 on a like step, 30 to 34 min in all against 52, at a peak of 41.4 GB against 38.4.
 ROUTE_THREADS ?= 14
 
 # The closing ECO on the routed database runs as a variant of its own

@@ -25,3 +25,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 018-fourth-full-pass,2026-12-26,88819aa,signoff (routed round and threshold round with sign-off's extraction),10.2,0,8.0,0 gcells,0 (detailed route),13693,,360 instances in the routed round (one route attempt) and 10 threshold swaps; open electrical only: 2 slew pins at SS and 11 at FF up to 327.9 ps on long wires; IR 2.41% VDD 2.73% VSS at 236.4 mW; SLVT 13.51%
 018-fourth-full-pass,2026-12-26,24c23ec,signoff (second routed round with slew repeaters and threshold round; SIGNOFF PASS tso),10.4,0,8.0,0 gcells,0 (detailed route),13694,,5 repeaters (one route attempt) and 6 threshold swaps; worst slew 302 ps; IR 2.41% VDD 2.73% VSS at 236.4 mW; SLVT 13.51%; views within 0.4 ps of flat timing
 018-fourth-full-pass,2026-12-26,7bf56a1,signoff tso_b0 (threshold round alone at 870 ps on the signed-off A0 block; no route),-8.1,-46,8.0,unchanged,unchanged,13694,,167 threshold swaps (0.17%); IR 2.47% VDD 2.85% VSS at 241.4 mW; slew passes; electrical read FAIL only on its stale pending row; routed B0 round not run
+019-b0-round,2026-12-26,289f4e3,signoff tso_b0 (routed step with every move on the threshold round's block; sign-off's extraction after the route),-10.5,-106,,0 gcells,0 (detailed route),,,55 instances and 4 hold buffers; the flow read +7.6 ps: one pin swap left a 121-pin net timed without its wire; route 52 min on 8 threads (38.4 GB)
+019-b0-round,2026-12-26,289f4e3,signoff tso_b0 (routed step with threshold swaps and sizing only; sign-off's extraction after the route),-3.4,,8.0,0 gcells,0 (detailed route),,,110 resized (43 up and 67 thresholds) and 4 hold buffers; route 33.6 min on 14 threads (40.6 GB)
+019-b0-round,2026-12-26,f9fea30,signoff tso_b0 (the B0 round: routed step then threshold swaps and 8 slower clock buffers; SIGNOFF OPEN tso_b0),-0.33,-0.33,7.2,0 gcells,0 (detailed route),13696,,1 of 30792 endpoints (m_axis_tready to the u_egress/entry[2].slice[4] clock gate); IR 2.47% VDD 2.89% VSS at 241.3 mW; SLVT 13.71%; views within 0.4 ps of flat timing

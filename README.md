@@ -14,15 +14,16 @@ The picture is the routed A0 block of run 018 after its closing rounds (the flow
 view of `6_final.odb`, shrunk by `scripts/routed_picture.sh`): the payload buffer banks and
 templates north, the context macros north-east, the logic south.
 
-**Status: A0 signed off, B0 open.** Figures below come from run 018 unless a row names another
-run: a full pass at commit 25f205b with the post-freeze RTL, the fixed outline, the new clock tree
-and the chain order, then two routed closing rounds and a threshold round (commit 24c23ec), each
-timed with sign-off's own extraction. Sign-off of that A0 block at commit 2db7683 reads
-`SIGNOFF PASS tso: 28 passed`, with setup met by 10.4 ps at SS and hold by 8.0 ps at FF. The own
-clock tree check still fails on insertion (372.2 ps against 350) and clock slew (79.1 ps against
-60); skew now passes. B0 has only its threshold round on this block: setup at 870 ps goes from
--28.6 to -8.1 ps, and the routed B0 round that should go ahead of it has not run. Release 1.0 has
-not been made.
+**Status: A0 signed off, B0 open by 0.33 ps.** Figures below come from run 018 unless a row names
+another run: a full pass at commit 25f205b with the post-freeze RTL, the fixed outline, the new
+clock tree and the chain order, then two routed closing rounds and a threshold round (commit
+24c23ec), each timed with sign-off's own extraction. Sign-off of that A0 block at commit 2db7683
+reads `SIGNOFF PASS tso: 28 passed`, with setup met by 10.4 ps at SS and hold by 8.0 ps at FF. The
+own clock tree check still fails on insertion (372.2 ps against 350) and clock slew (79.1 ps
+against 60); skew passes. B0 is one round on that block (run 019, commits 289f4e3 and f9fea30):
+sign-off at 870 ps passes every class but slack, which misses by 0.33 ps on one endpoint of
+30,792 (`m_axis_tready` to the `u_egress/entry[2].slice[4]` clock gate). Release 1.0 has not been
+made.
 
 ## Targets and measured results
 
@@ -30,7 +31,7 @@ not been made.
 |---|---|---|---|
 | core clock, A0 | 909 ps at SS, 0.63 V, 100 C with OCV | setup +10.4 ps at SS, hold +8.0 ps at FF; `SIGNOFF PASS tso` | run 018 (24c23ec, sign-off at 2db7683) |
 | A0 setup margin for B0 | 40 ps | -28.6 ps at 870 ps on the closed A0 block, with sign-off's extraction (the flow repairs to 40 ps before routing) | run 018, `make b0` |
-| core clock, B0 | 870 ps by ECO | setup -8.1 ps at SS on 13 endpoints after the threshold round alone (167 swaps), hold +8.0 ps; IR drop 2.47% VDD, 2.85% VSS at B0's power (241.4 mW); every other class passes | run 018 (7bf56a1), `make signoff-b0 B0_ROUTED=0`; the routed B0 round has not run |
+| core clock, B0 | 870 ps by ECO | setup -0.33 ps at SS on 1 of 30,792 endpoints, hold +7.2 ps; IR drop 2.47% VDD, 2.89% VSS at B0's power (241.3 mW); SLVT 13.71%; `SIGNOFF OPEN tso_b0: 28 passed; open: slack` | run 019 (289f4e3, f9fea30), one round on run 018's A0 block |
 | 64 KB send, 54-byte header | at most 2,200 cycles | 2,181 cycles | run 018, bench `workload` |
 | 64 KB burst, 66-byte header | at most 2,230 cycles | 2,215 cycles | run 018, bench `workload` |
 | segment turnaround | at most 10 cycles | 10 cycles worst over 235 segments | run 018, `scripts/turnaround.sh` |
@@ -76,16 +77,30 @@ Open (each stands in `signoff/pending` with its figure):
   end of single-load arm spans and two groups of tap buffers behind one `BUFx24` each. Five tree
   structures have missed the insertion limit (runs 009, 010, 012 to 015 and 018); arms of lower
   resistance (a wide-wire rule on M6 and M7) are the next step and have not been routed.
-- B0 at 870 ps: run 018's A0 block reads -28.6 ps at 870 ps before any round. A threshold round
-  alone (`make b0 B0_ROUTED=0`, 167 swaps) takes it to -8.1 ps on 13 endpoints, as sign-off reads
-  it too, worst from `u_unpack/s2_group[0]` to `u_egress/m_axis_tdata[69]`. Its sign-off passes
-  every other class, equivalence, the frozen A0 function and layout, slew and IR drop at B0's
-  power among them; the run read `SIGNOFF FAIL tso_b0` only because `signoff/pending` still listed
-  slew as open, and with that row gone `--only slack,electrical` reads electrical passed and slack
-  open. B0 needs the routed round at 870 ps ahead of the threshold round (`B0_ROUTED=1`, the
-  default), which has not run on this block.
+- B0 at 870 ps, by 0.33 ps on one endpoint (run 019). Run 018's A0 block reads -28.6 ps at 870 ps,
+  and threshold swaps alone take it to -8.1 ps. B0 is now one round (`make b0`): threshold swaps,
+  a routed repair that only swaps thresholds and sizes cells up, then threshold swaps and slower
+  clock buffers for the registers and clock gates on the last misses, each step timed with
+  sign-off's extraction. Its sign-off reads `SIGNOFF OPEN tso_b0: 28 passed; open: slack`, with
+  equivalence, the frozen A0 function and layout, hold (+7.2 ps), slew, DRC, LVS and IR drop at
+  B0's power passing. The last miss runs from `m_axis_tready` to the
+  `u_egress/entry[2].slice[4]` clock gate: the round's last step read it at +0.6 ps, because the
+  constraints' reference pin for the outside world stays as read while the step slows tap
+  buffers, and sign-off measures it afresh. Attempts so far: threshold swaps alone, a routed repair
+  with every move (+7.6 ps in the flow, -10.5 ps once routed: a pin swap left a 121-pin net timed
+  without its wire), the same without buffers and clones (-10.2 ps), and this round. The routed
+  step of run 019 ran before the ECO sessions read their constraints after the parasitics
+  (commit f9fea30), which had hidden this path from its repair; the next round reruns it so.
+- Release 1.0 (`make signoff` from a clean checkout with an empty `build/`, at one commit) has not
+  been made. With the detailed router on 14 threads the whole run is about 7 hours (full pass
+  about 2 h, three A0 rounds 1 h 50 min, the B0 round 1 h 10 min, the sign-offs, own checks and
+  views about 2 h), longer than one working session of this machine, so it will run in two parts
+  at one commit on one build folder.
+- The hand-off views of B0 (`make views-b0`, run 019) pass on the block above: each Liberty view
+  reads back within 0.4 ps of flat timing at every port and corner. They are views of a block that
+  is not signed off.
 - The hand-off views of the A0 block (`make views-a0`) pass: each Liberty view reads back within
-  0.4 ps of flat timing at every port and corner (run 018). B0's views wait for B0.
+  0.4 ps of flat timing at every port and corner (run 018).
 - The Liberty views model a data input's long wire inside the block as a lumped load, up to
   10.9 ps off flat timing at SS with a `BUFx4` driver (integration notes, "Hand-off views"). This
   is a limit of the model, not a pending check.
@@ -118,7 +133,7 @@ in `$FLOW_HOME` with the ASAP7 platform, Yosys, OpenROAD, Verilator, SymbiYosys 
 | `make eco`, `make eco2` | the two routed closing rounds, each a flow variant of its own on the block before it, timed with sign-off's own extraction of that block (`signoff --only parasitics`): repair and legalization (`flow/eco.tcl`; the second round also puts repeaters on wires that keep their pins near the slew limit), then up to four routing attempts (`flow/eco_route.tcl`, on `ROUTE_THREADS` threads), each from the repaired block, then its final report and GDS |
 | `make eco3` | threshold swaps on the second round's block, timed with sign-off's extraction of it, with no new route (`flow/eco_vt.tcl` chooses them, `flow/eco_vt_apply.tcl` makes them), then its final report and GDS |
 | `make signoff` | the block to GDS, the whole `signoff` run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the project's own checks, B0 and its sign-off, and the hand-off views; `SIGNOFF_VARIANT=eco2`, `eco` or `base` judges a routed round's or the flow's block instead of the threshold round's (`eco3`) |
-| `make b0`, `make signoff-b0` | the B0 timing ECO at 870 ps on the A0 block that sign-off judged (`eco/b0.mk`): one round that chooses threshold swaps first (`flow/eco_vt.tcl`), makes them, then sizes and buffers (`flow/eco.tcl`) and routes the changed nets again (`B0_ROUTED=0` makes it the swaps alone, with no route); and the sign-off of the round with `signoff/tso_b0.toml` (which `make b0-config` writes from the A0 configuration), then the SLVT share, clock tree, scan shift and `scripts/b0_changes.py`, which counts the changed logic instances against 4% of A0's and holds the macros and the clock root to A0 |
+| `make b0`, `make signoff-b0` | the B0 timing ECO at 870 ps on the A0 block that sign-off judged (`eco/b0.mk`): one round that chooses threshold swaps first (`flow/eco_vt.tcl`), makes them, repairs with threshold swaps and larger cells only (`flow/eco.tcl`) and routes the changed nets again, then swaps thresholds on the routed block and gives the clock buffers of the registers on the last misses their slower twin where every register behind them keeps its margins (`B0_ROUTED=0` makes it the swaps alone, with no route); and the sign-off of the round with `signoff/tso_b0.toml` (which `make b0-config` writes from the A0 configuration), then the SLVT share, clock tree, scan shift and `scripts/b0_changes.py`, which counts the changed logic instances against 4% of A0's and holds the macros and the clock root to A0 |
 | `make own-checks` | the own checks alone: `starting-utilization`, `vt-share`, `clock-tree`, `turnaround`, `scan-shift`, `four-state`, `proofs`, `ring-reset-window`, `slot-reuse` |
 | `make proofs` | the proofs of the bypass-stale guard, of the ring error flag and of the `pend_empty` guard with the record lemmas it rests on (SymbiYosys with `abc pdr` and k-induction) |
 | `make views` | for A0 and B0, in `build/views/a0` and `build/views/b0`: GDS, LEF, Liberty at SS, TT and FF (a session for each), netlist, SPEF and SDC, each Liberty view read back and compared with flat timing, and the ECO scripts between A0 and B0 |
