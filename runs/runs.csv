@@ -28,3 +28,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 019-b0-round,2026-12-26,289f4e3,signoff tso_b0 (routed step with every move on the threshold round's block; sign-off's extraction after the route),-10.5,-106,,0 gcells,0 (detailed route),,,55 instances and 4 hold buffers; the flow read +7.6 ps: one pin swap left a 121-pin net timed without its wire; route 52 min on 8 threads (38.4 GB)
 019-b0-round,2026-12-26,289f4e3,signoff tso_b0 (routed step with threshold swaps and sizing only; sign-off's extraction after the route),-3.4,,8.0,0 gcells,0 (detailed route),,,110 resized (43 up and 67 thresholds) and 4 hold buffers; route 33.6 min on 14 threads (40.6 GB)
 019-b0-round,2026-12-26,f9fea30,signoff tso_b0 (the B0 round: routed step then threshold swaps and 8 slower clock buffers; SIGNOFF OPEN tso_b0),-0.33,-0.33,7.2,0 gcells,0 (detailed route),13696,,1 of 30792 endpoints (m_axis_tready to the u_egress/entry[2].slice[4] clock gate); IR 2.47% VDD 2.89% VSS at 241.3 mW; SLVT 13.71%; views within 0.4 ps of flat timing
+020-release-1.0,2026-12-26,059df3a,release part 1: full pass from an empty build folder (detailed route on 14 threads),-7.15,,-0.46,0 gcells,0 (detailed route),,,flow timing with sign-off's extraction; detailed route 1 h 24 min (42.3 GB); 1118868 um of wire as run 018; 2 h 15 min to GDS
+020-release-1.0,2026-12-26,059df3a,release part 1: eco eco2 eco3 (A0 rounds; probe signoff --only slack electrical on eco3),10.3,0,7.8,0 gcells,0 (detailed route),,,each routed round in one attempt; probe is not the release verdict
+020-release-1.0,2026-12-26,059df3a,release part 1: B0 round b0r and b0 at 870 ps (probe signoff --only slack on b0),-0.13,-0.13,7.2,0 gcells,0 (detailed route),,,1 of 30792 endpoints (m_axis_tready to the u_egress/entry[2].slice[4] clock gate); part 1 4 h 47 min; probe is not the release verdict

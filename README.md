@@ -22,8 +22,11 @@ reads `SIGNOFF PASS tso: 28 passed`, with setup met by 10.4 ps at SS and hold by
 own clock tree check still fails on insertion (372.2 ps against 350) and clock slew (79.1 ps
 against 60); skew passes. B0 is one round on that block (run 019, commits 289f4e3 and f9fea30):
 sign-off at 870 ps passes every class but slack, which misses by 0.33 ps on one endpoint of
-30,792 (`m_axis_tready` to the `u_egress/entry[2].slice[4]` clock gate). Release 1.0 has not been
-made.
+30,792 (`m_axis_tready` to the `u_egress/entry[2].slice[4]` clock gate). Release 1.0 is half
+made: its first part, `make b0` of commit 059df3a from a clean checkout with an empty `build/`,
+built the A0 database and the B0 round in 4 h 47 min (run 020); its second part, the sign-offs,
+own checks and views of `make signoff` on the same checkout and build folder, has not run, so no
+figure here comes from the release yet.
 
 ## Targets and measured results
 
@@ -91,11 +94,14 @@ Open (each stands in `signoff/pending` with its figure):
   without its wire), the same without buffers and clones (-10.2 ps), and this round. The routed
   step of run 019 ran before the ECO sessions read their constraints after the parasitics
   (commit f9fea30), which had hidden this path from its repair; the next round reruns it so.
-- Release 1.0 (`make signoff` from a clean checkout with an empty `build/`, at one commit) has not
-  been made. With the detailed router on 14 threads the whole run is about 7 hours (full pass
-  about 2 h, three A0 rounds 1 h 50 min, the B0 round 1 h 10 min, the sign-offs, own checks and
-  views about 2 h), longer than one working session of this machine, so it will run in two parts
-  at one commit on one build folder.
+- Release 1.0 (`make signoff` of commit 059df3a from a clean checkout with an empty `build/`) runs
+  in two parts on one checkout and build folder, since the whole run is longer than one working
+  session of this machine. Part 1 (`make b0`: the full pass with the detailed router on 14
+  threads, the three A0 rounds and the B0 round) took 4 h 47 min and passed (run 020). Part 2
+  (`make signoff SIGNOFF_ARGS=--record`: the sign-offs, own checks and views) has not run. Two
+  `--only` probes of part 1's blocks, outside the release's build folder, read A0 slack and
+  electrical passing (+10.3 ps setup, +7.8 ps hold) and B0 open by 0.13 ps on the same endpoint
+  as run 019; they are not the release's verdicts.
 - The hand-off views of B0 (`make views-b0`, run 019) pass on the block above: each Liberty view
   reads back within 0.4 ps of flat timing at every port and corner. They are views of a block that
   is not signed off.
