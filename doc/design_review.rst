@@ -522,7 +522,8 @@ open while its check fails on the latest routed block.
        2.41% on VDD and 2.56% on VSS for A0 (run 015) and 2.47% and 2.67% for B0 at its own
        power (run 016). On run 018's blocks it reads 2.41% and 2.73% for A0 at 236.4 mW and
        2.47% and 2.85% for B0 at 241.4 mW, the VSS worst point at a tree repeater,
-       ``clk_tree_rep_0_3_1``.
+       ``clk_tree_rep_0_3_1``. Release 1.0 (run 020) reads 2.41% and 2.73% for A0 at 236.4 mW
+       and 2.47% and 2.89% for B0 at 241.3 mW, at the same points.
      - closed
    * - 45
      - A ring reset that falls during a ring access, after edge 3 to 6 of it, still lets response
@@ -583,8 +584,8 @@ open while its check fails on the latest routed block.
        figure and the IR drop are taken at B0's clock, and it carries A0's ``[power]`` table
        (SS corner, the 448 and 455 M8 feed points), macros and other entries.
      - ``signoff`` power and ir on ``tso_b0`` (``make signoff-b0``), beside A0's in the run record;
-       both pass in run 016 (IR drop 2.47% and 2.67% at B0's power) and run 019 (2.47% and 2.89%
-       at 241.3 mW)
+       both pass in run 016 (IR drop 2.47% and 2.67% at B0's power), run 019 (2.47% and 2.89%
+       at 241.3 mW) and release 1.0 (run 020: 2.47% and 2.89% at 241.3 mW)
      - closed
    * - 49
      - The 4% instance budget of the B0 rounds was not defined, and fill, decap and tap cells,
@@ -597,8 +598,8 @@ open while its check fails on the latest routed block.
        trunk up to its tap) between A0 and the last round. It was seen to fail on a placed
        database against a routed one (44.49% changed, no trunk).
      - ``scripts/b0_changes.py`` in ``make signoff-b0``: 416 of 97,419 logic instances (0.43%)
-       in run 016, and 284 of 96,016 (0.30%) over the two blocks of run 019's round, macros and
-       clock root as in A0
+       in run 016, 284 of 96,016 (0.30%) over the two blocks of run 019's round, and 299 of
+       95,871 (0.31%) in release 1.0 (run 020), macros and clock root as in A0
      - closed
    * - 50
      - Only the last ECO round would be proved and signed off (plan review, finding 18).
@@ -608,8 +609,8 @@ open while its check fails on the latest routed block.
        (threshold swaps and a routed repair, then threshold swaps and slower clock buffers) and
        writes one block for sign-off; ``scripts/b0_changes.py`` counts the changes of both blocks
        that it writes.
-     - ``signoff`` equiv and frozen on ``tso_b0`` (``make signoff-b0``), both passing in runs 016
-       and 019
+     - ``signoff`` equiv and frozen on ``tso_b0`` (``make signoff-b0``), both passing in runs 016,
+       019 and 020 (release 1.0)
      - closed
    * - 51
      - A slot's record can outlive its frame. When the segmenter retires a frame in the cycle

@@ -23,9 +23,9 @@ Clocks
      - 10 ns
      - Core clock of the descriptor link and both streams. Enters at the southwest corner, where
        the tile spine drops it next to the DMA engine. Insertion delay at most 350 ps and skew at
-       most 80 ps inside the block are the targets; the routed A0 block of run 018 has 372.2 ps
-       (mean 332.1 ps) and 71.1 ps at SS, 311.5 ps at TT and 281.2 ps at FF, which your tree
-       must match.
+       most 80 ps inside the block are the targets; the routed A0 block of release 1.0 (run 020)
+       has 372.2 ps (mean 332.1 ps) and 71.2 ps at SS, 311.5 ps at TT and 281.2 ps at FF, and
+       its B0 block 372.3 ps (mean 332.2 ps) at SS, which your tree must match.
    * - ``ring_clk``
      - 4 ns
      - 10 ns
@@ -188,8 +188,9 @@ specification's feed table gives. The block's analysis uses these macro powers:
      - 118 mW
 
 The macros stand along the north edge, so most of the block's current is drawn there. With the
-standard cells' power from the sustained workload run, the block draws 235.8 mW at SS (run 015),
-and its worst static drop is 2.41% on VDD and 2.56% on VSS.
+standard cells' power from the sustained workload run, the A0 block of release 1.0 (run 020)
+draws 236.4 mW at SS, with a worst static drop of 2.41% on VDD and 2.73% on VSS, and its B0
+block draws 241.3 mW at 870 ps, with 2.47% on VDD and 2.89% on VSS.
 
 Register ring
 -------------

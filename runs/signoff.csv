@@ -1,22 +1,22 @@
 name,figure,value
 tso,bench_gso64k_cycles,2181
 tso,bench_gso64k_ts_cycles,2215
-tso,cell_area_um2,13693.9
+tso,cell_area_um2,13683.4
 tso,core_area_um2,54894.4
 tso,die_area_um2,57029.3
 tso,excepted_endpoints,6596
 tso,exceptions,14
-tso,hold_slack_ns,0.007994
+tso,hold_slack_ns,0.007829
 tso,max_delays_ns,10.909
 tso,period_ns,0.909
-tso,power_mw,236.388
-tso,setup_slack_ns,0.010385
+tso,power_mw,236.356
+tso,setup_slack_ns,0.010346
 tso,synth_cells,87885
 tso,timed_endpoints,62247
-tso,wire_length_um,1.11878e+06
+tso,wire_length_um,1.11869e+06
 tso_b0,bench_gso64k_cycles,2181
 tso_b0,bench_gso64k_ts_cycles,2215
-tso_b0,cell_area_um2,13695.9
+tso_b0,cell_area_um2,13685.9
 tso_b0,core_area_um2,54894.4
 tso_b0,die_area_um2,57029.3
 tso_b0,excepted_endpoints,6596
@@ -24,8 +24,8 @@ tso_b0,exceptions,14
 tso_b0,hold_slack_ns,0.007197
 tso_b0,max_delays_ns,10.87
 tso_b0,period_ns,0.87
-tso_b0,power_mw,241.331
-tso_b0,setup_slack_ns,-0.000332
+tso_b0,power_mw,241.302
+tso_b0,setup_slack_ns,-0.000125
 tso_b0,synth_cells,87885
 tso_b0,timed_endpoints,62247
-tso_b0,wire_length_um,1.11882e+06
+tso_b0,wire_length_um,1.11873e+06
