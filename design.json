@@ -47,7 +47,10 @@
       "+test=reset_ring",
       "+test=reset_both",
       "+test=ring",
-      "+test=random_b +seed=1"
+      "+test=random_b +seed=1",
+      "+test=ipv4_fields",
+      "+test=slot_reuse",
+      "+test=late_record"
     ]
   },
   "spec": "doc/specification.rst",
