@@ -47,10 +47,7 @@
       "+test=reset_ring",
       "+test=reset_both",
       "+test=ring",
-      "+test=random_b +seed=1",
-      "+test=ipv4_fields",
-      "+test=slot_reuse",
-      "+test=late_record"
+      "+test=random_b +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -30,11 +30,7 @@ Every bench run passes on the current RTL: ``workload``, ``headers``, ``plain``,
 ``reset_both``, ``ring``, ``random_b`` (``+seed=1``), ``ipv4_fields``, ``slot_reuse`` and
 ``late_record``. In the sign-off run of commit f0abb34 the bench passes, coverage reaches 99.8% of
 lines and 99.6% of branches, and the benches catch 29 of 30 mutants over all modules and 19 of 20
-in control logic; release 1.0 (run 020) reads the same. Up to release 1.0 the last three runs were
-``[[extra_bench]]`` runs of the sign-off configuration, which do not count at the release bars, so
-that the release run with ``--release`` caught 28 of 30; they are now runs of the design's own
-bench (``design.json``), with which a sign-off run of the mutant and coverage checks alone catches
-29 of 30 with no note of a release shortfall. The earlier mutant runs are in row 29.
+in control logic; the earlier mutant runs are in row 29.
 The block has been routed and run through the sign-off in runs 009 and 013, and a row stays
 open while its check fails on the latest routed block.
 
@@ -345,9 +341,7 @@ open while its check fails on the latest routed block.
      - ``ipv4_fields``, ``make proofs``, ``make prove-pend-empty``, sign-off mutant check (28 of
        30 over all modules, 19 of 20 in control logic, with ``ipv4_fields``; 29 of 30 and 19 of
        20 on commit f0abb34 with ``slot_reuse`` and ``late_record`` as well, where the second
-       mutant, now at line 189, and the fourth survive; release 1.0 (run 020) reads 29 of 30 and
-       19 of 20, and 28 of 30 at the release bars, which leave ``ipv4_fields`` out while it is an
-       ``[[extra_bench]]`` run; it is a run of the design's own bench since release 1.0)
+       mutant, now at line 189, and the fourth survive)
      - open: the ring reset window
    * - 30
      - Each template column's two clock pins are 0.2 um apart, but the columns are now 52 um

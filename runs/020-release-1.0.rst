@@ -291,16 +291,3 @@ B0 fails the release bars on its one open item, as a release must: the setup mis
 that part 2 read as open. Its mutants read as A0's (28 of 30, the same three survivors).
 
 Part 3 ran from 00:48 to 01:52 UTC on 2026-12-27 (1 h 4 min). It is not part of ``make signoff``.
-
-After the release
------------------
-
-The commit that follows this record makes ``ipv4_fields``, ``slot_reuse`` and ``late_record``
-runs of the design's own bench (``design.json``) instead of ``[[extra_bench]]`` runs, so that the
-test that kills mutant 23 counts at the release bars. On that tree, from a clone with its own
-build folder, ``signoff run signoff/tso.toml --only bench`` passes 19 of 19 items (the 15 runs
-among them), and ``signoff run signoff/tso.toml --only mutants,coverage -j 4`` reads 29 of 30
-over all modules and 19 of 20 in control logic with no note that the design's own bench alone
-falls short, and coverage as in part 2 (99.848% of lines, 99.574% of branches). ``--release``
-refuses ``--only``, so the bars themselves are read at the next release. The release's blocks are
-unchanged by it.

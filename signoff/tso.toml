@@ -14,6 +14,12 @@ synth = "build/flow/results/asap7/tso/$variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/tso/$variant/6_final.odb"
 gds = "build/flow/results/asap7/tso/$variant/6_final.gds"
 
+# Bench runs beyond the twelve of design.json, on the same testbench
+[[extra_bench]]
+top = "tso_tb"
+files = ["tb/tso_tb.sv"]
+plusargs = ["+test=ipv4_fields", "+test=slot_reuse", "+test=late_record"]
+
 # Modes
 [[mode]]
 name = "func"

@@ -52,7 +52,7 @@ All from release 1.0: run 020, commit 059df3a.
 | scan shift | every chain | 8 chains, 13,543 flops pass | 8 chains pass | `scripts/scan_shift.py` |
 | four-state reset | no control output unknown | passes | (same RTL) | `scripts/four_state.sh` |
 | coverage | 90% of lines and branches | 99.85% of lines, 99.57% of branches | the same | `signoff` coverage |
-| mutants | 26 of 30, 14 of 20 | 29 of 30 over all modules, 19 of 20 in control logic; the survivors (the `pend_empty` guard, the bypass-stale guard) are proved equivalent by `make proofs`, which passes. At the release bars, which count the design's own bench alone, 28 of 30: the parser's IPv4 sum carry mutant is caught only by `ipv4_fields`, then an `[[extra_bench]]` run (a run of the design's own bench since) | the same | `signoff` mutants, `make proofs` |
+| mutants | 26 of 30, 14 of 20 | 29 of 30 over all modules, 19 of 20 in control logic; the survivors (the `pend_empty` guard, the bypass-stale guard) are proved equivalent by `make proofs`, which passes. At the release bars, which count the design's own bench alone, 28 of 30: the parser's IPv4 sum carry mutant is caught only by the `[[extra_bench]]` run `ipv4_fields` | the same | `signoff` mutants, `make proofs` |
 | hand-off views | Liberty read back against flat timing | within 0.38 ps at every port and corner | within 0.38 ps | `make views` |
 
 ## RTL freeze
@@ -107,11 +107,6 @@ Open (each stands in `signoff/pending` with its figure):
   measured in run 015). This is a limit of the model, not a pending check.
 - Header-only GSO segments leave up to 14 cycles after the header's last beat; they have no
   payload beat, so the turnaround bound does not apply to them.
-- At release 1.0's release bars the parser's IPv4 sum carry mutant survived, since its killing
-  run `ipv4_fields` was an `[[extra_bench]]` run, which the bars leave out. `ipv4_fields`,
-  `slot_reuse` and `late_record` are now runs of the design's own bench (`design.json`), and a
-  sign-off run of the mutant and coverage checks alone on the sources after release 1.0 catches
-  29 of 30 with them; the next release shows it at the bars.
 - The sign-off's mutant check counts a mutant that `make proofs` proves equivalent as a survivor
   (29 of 30 over all modules, 19 of 20 in control logic); both survivors, the bypass-stale guard
   held at 1 and the `pend_empty` guard dropped for plain frames, are proved equivalent in the
