@@ -37,10 +37,12 @@ SIGNOFF_RESULTS = $(FLOW_WORK_HOME)/results/asap7/tso/$(SIGNOFF_VARIANT)
 
 # Full rebuild and sign-off
 # The sign-off run and every own check run even when an earlier one fails, and the target fails if any did.
+# Each level's views are written before its sign-off run, whose rebuilt check compares them with the committed ones in views/.
 signoff: $(SIGNOFF_STAGE)
 	@status=0; \
+	$(MAKE) --no-print-directory views-a0 || status=1; \
 	$(SIGNOFF) run signoff/tso.toml -D variant=$(SIGNOFF_VARIANT) --out build/signoff/tso $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k own-checks signoff-b0 views || status=1; \
+	$(MAKE) -k own-checks signoff-b0 || status=1; \
 	exit $$status
 
 # Targets that signoff does not measure

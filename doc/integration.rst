@@ -257,6 +257,12 @@ a session of its own for its corner, from the functional constraints without the
 so that the clock port's driver is yours. The B0 folder also holds the ECO scripts that make B0
 from the A0 database (``eco/``).
 
+The repository holds the LEF, Liberty and SDC views of release 1.0 (run 020) in ``views/a0`` and
+``views/b0``, with the logs that compare each Liberty view with flat timing; ``views/README.rst``
+gives the sizes and MD5 sums of the netlist, SPEF and GDS of that release, which ``make views``
+rebuilds. Each sign-off run compares the committed LEF, Liberty and SDC views with the ones just
+built (its ``rebuilt`` check).
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78

@@ -60,6 +60,7 @@ b0: $(if $(filter 1,$(B0_ROUTED)),b0-route,$(B0_START_TARGET))
 # Each round is judged whole at 870 ps, equivalence with the A0 netlist and the frozen A0 logic among it, not only the last.
 signoff-b0: b0 b0-config
 	@status=0; \
+	$(MAKE) --no-print-directory views-b0 || status=1; \
 	for round in $(B0_ROUNDS); do \
 	    $(SIGNOFF) run signoff/tso_b0.toml -D variant=$$round --out build/signoff/tso_b0-$$round $(SIGNOFF_ARGS) || status=1; \
 	done; \

@@ -291,3 +291,20 @@ B0 fails the release bars on its one open item, as a release must: the setup mis
 that part 2 read as open. Its mutants read as A0's (28 of 30, the same three survivors).
 
 Part 3 ran from 00:48 to 01:52 UTC on 2026-12-27 (1 h 4 min). It is not part of ``make signoff``.
+
+After the release
+-----------------
+
+The hand-off views of the release are committed in ``views/a0`` and ``views/b0`` (LEF, Liberty at
+SS, TT and FF, and the SDC of each mode, with the logs that compare each Liberty view with flat
+timing), copied from the release's ``build/views``; ``views/README.rst`` gives the sizes and MD5
+sums of the netlist, SPEF and GDS, which are not committed for their size. ``signoff/tso.toml``
+and ``signoff/tso_b0.toml`` list them as ``[[rebuilt]]`` views, and ``make signoff`` now writes
+each level's views before its sign-off run. From a copy of that tree whose ``build`` points at
+the release's build folder, ``signoff run ... --only rebuilt`` passes 6 of 6 items for each level,
+and fails (``225 entries differ``) with A0's SS Liberty view put in B0's place.
+
+The parser's carry mutant (23) survives at the release bars because ``ipv4_fields`` is an
+``[[extra_bench]]`` run. Commit 8d3c558 made ``ipv4_fields``, ``slot_reuse`` and
+``late_record`` runs of ``design.json``; the sign-off's ``design`` check then failed in CI
+(``bench/runs: 15 runs (at most 12)``), and commit f26f489 reverted it.

@@ -39,6 +39,9 @@ def main():
                           '[[mode]]\nname = "func"\nsdc = ["constraints/tso_func.sdc", "eco/tso_b0_func.sdc"]\n'
                           f'vars = {{ TSO_CLK_PERIOD = "{B0_PERIOD_PS}" }}\n', text)
     assert count == 1, "no func mode in signoff/tso.toml"
+    # The committed views to compare are B0's
+    text, count = re.subn(r'"(build/)?views/a0/', lambda m: '"' + (m.group(1) or "") + "views/b0/", text)
+    assert count == 6, "not three [[rebuilt]] views of A0 in signoff/tso.toml"
 
     frozen = f'''
 # B0 is made by timing ECO rounds on the routed A0 block

@@ -20,6 +20,19 @@ top = "tso_tb"
 files = ["tb/tso_tb.sv"]
 plusargs = ["+test=ipv4_fields", "+test=slot_reuse", "+test=late_record"]
 
+# Committed hand-off views (views/README.rst) against the ones that make views has just built
+[[rebuilt]]
+committed = "views/a0/*.lef"
+built = "build/views/a0/*.lef"
+
+[[rebuilt]]
+committed = "views/a0/*.lib"
+built = "build/views/a0/*.lib"
+
+[[rebuilt]]
+committed = "views/a0/*.sdc"
+built = "build/views/a0/*.sdc"
+
 # Modes
 [[mode]]
 name = "func"
