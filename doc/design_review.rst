@@ -28,7 +28,9 @@ cells, and the scan chains ordered by clock net after the tree.
 Every bench run passes on the current RTL: ``workload``, ``headers``, ``plain``, ``random``
 (``+seed=1`` and ``+seed=2``), ``errors``, ``turnaround``, ``reset_core``, ``reset_ring``,
 ``reset_both``, ``ring``, ``random_b`` (``+seed=1``), ``ipv4_fields``, ``slot_reuse`` and
-``late_record``. In the sign-off run of commit f0abb34 the bench passes, coverage reaches 99.8% of
+``late_record``; the last three are ``[[extra_bench]]`` runs, since the design file holds twelve
+runs at most, and the ``headers`` case ends with the frames of ``ipv4_fields``. In the sign-off
+run of commit f0abb34 the bench passes, coverage reaches 99.8% of
 lines and 99.6% of branches, and the benches catch 29 of 30 mutants over all modules and 19 of 20
 in control logic; the earlier mutant runs are in row 29.
 The block has been routed and run through the sign-off in runs 009 and 013, and a row stays
@@ -341,7 +343,10 @@ open while its check fails on the latest routed block.
      - ``ipv4_fields``, ``make proofs``, ``make prove-pend-empty``, sign-off mutant check (28 of
        30 over all modules, 19 of 20 in control logic, with ``ipv4_fields``; 29 of 30 and 19 of
        20 on commit f0abb34 with ``slot_reuse`` and ``late_record`` as well, where the second
-       mutant, now at line 189, and the fourth survive)
+       mutant, now at line 189, and the fourth survive; release 1.0 (run 020) reads 29 of 30 and
+       19 of 20, and 28 of 30 at the release bars, which count the design's own bench alone and
+       so leave out the ``[[extra_bench]]`` run ``ipv4_fields``; since then the ``headers`` case
+       ends with the same IPv4 frames, with which the design's own bench alone catches 29 of 30)
      - open: the ring reset window
    * - 30
      - Each template column's two clock pins are 0.2 um apart, but the columns are now 52 um

@@ -373,8 +373,36 @@ def headers_case():
     # Send the largest segment the specification allows
     frame = tcp_frame(case.payload(9150 + 100), tcp_options=TS)
     case.send(gso_descriptor(frame, 9150), frame, header_then_payload(case, frame, (2000, 5000)))
+
+    # Vary every IPv4 word that the header checksum covers, as the ipv4_fields case does, so that
+    # a run of the design's own bench carries these frames too
+    ipv4_field_frames(case, random.Random(IPV4_FIELDS_SEED), IPV4_FIELD_FRAMES)
     case.finish()
     return case
+
+
+# IPv4 header fields
+
+IPV4_FIELDS_SEED = 4004
+IPV4_FIELD_FRAMES = 300
+
+# Timestamp option with room for two entries, padded to a word
+TIMESTAMP_OPTION = bytes([0x44, 12, 5, 0])
+
+
+def ipv4_field_frames(case, rng, count):
+    """Send count IPv4 GSO frames with random addresses, IDs, options and VLAN tags, each as one
+    fragment at a random lane; rng draws the fields and case.payload the payload bytes"""
+    for _ in range(count):
+        options = rng.choice([b"", ROUTER_ALERT, TIMESTAMP_OPTION + rng.randbytes(8)])
+        vlans = rng.choice([[], [(VLAN, rng.randrange(4096))]])
+        gso_size = rng.randint(64, 100)
+        frame = tcp_frame(case.payload(rng.randint(gso_size + 1, 2 * gso_size)),
+                          vlans=vlans, ip_options=options, src=rng.randbytes(4),
+                          dst=rng.randbytes(4), ident=rng.randrange(1 << 16),
+                          seq=rng.randrange(1 << 32))
+        case.send(gso_descriptor(frame, gso_size), frame,
+                  fragment(frame.length, rng.randrange(BEAT_BYTES)))
 
 
 # Plain frames

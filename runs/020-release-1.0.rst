@@ -306,5 +306,14 @@ and fails (``225 entries differ``) with A0's SS Liberty view put in B0's place.
 
 The parser's carry mutant (23) survives at the release bars because ``ipv4_fields`` is an
 ``[[extra_bench]]`` run. Commit 8d3c558 made ``ipv4_fields``, ``slot_reuse`` and
-``late_record`` runs of ``design.json``; the sign-off's ``design`` check then failed in CI
-(``bench/runs: 15 runs (at most 12)``), and commit f26f489 reverted it.
+``late_record`` runs of ``design.json``; the sign-off's ``design`` check then failed in a run of
+``.ci/run`` on a clean clone (``bench/runs: 15 runs (at most 12)``), and commit f26f489 reverted
+it. The commit after this record instead puts the ``ipv4_fields`` frames (300 IPv4 GSO frames
+with random addresses, IDs, options and VLAN tags, drawn from their own seed) at the end of the
+``headers`` case, one of the design's twelve runs; ``ipv4_fields`` stays an
+``[[extra_bench]]`` run with its case unchanged, and no other case changes. On that tree,
+``signoff run signoff/tso.toml --only design,bench,coverage,mutants -j 8`` passes ``design`` (14
+of 14) and ``bench`` (16 of 16), and reads mutants ``all: 96.7% by the design's own bench
+alone`` (29 of 30, mutant 23 caught by ``test=headers``) and ``control: 95.0%``, with coverage as
+in the release (99.8% and 99.6% by the design's own bench alone). The release bars themselves
+need ``--release``, which runs every check, so they are read at the next release.

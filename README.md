@@ -52,7 +52,7 @@ All from release 1.0: run 020, commit 059df3a.
 | scan shift | every chain | 8 chains, 13,543 flops pass | 8 chains pass | `scripts/scan_shift.py` |
 | four-state reset | no control output unknown | passes | (same RTL) | `scripts/four_state.sh` |
 | coverage | 90% of lines and branches | 99.85% of lines, 99.57% of branches | the same | `signoff` coverage |
-| mutants | 26 of 30, 14 of 20 | 29 of 30 over all modules, 19 of 20 in control logic; the survivors (the `pend_empty` guard, the bypass-stale guard) are proved equivalent by `make proofs`, which passes. At the release bars, which count the design's own bench alone, 28 of 30: the parser's IPv4 sum carry mutant is caught only by the `[[extra_bench]]` run `ipv4_fields` | the same | `signoff` mutants, `make proofs` |
+| mutants | 26 of 30, 14 of 20 | 29 of 30 over all modules, 19 of 20 in control logic; the survivors (the `pend_empty` guard, the bypass-stale guard) are proved equivalent by `make proofs`, which passes. At the release bars, which count the design's own bench alone, 28 of 30: the parser's IPv4 sum carry mutant is caught only by the `[[extra_bench]]` run `ipv4_fields` (the `headers` run carries those frames since, below) | the same | `signoff` mutants, `make proofs` |
 | hand-off views | Liberty read back against flat timing | within 0.38 ps at every port and corner | within 0.38 ps | `make views` |
 
 ## RTL freeze
@@ -107,6 +107,13 @@ Open (each stands in `signoff/pending` with its figure):
   measured in run 015). This is a limit of the model, not a pending check.
 - Header-only GSO segments leave up to 14 cycles after the header's last beat; they have no
   payload beat, so the turnaround bound does not apply to them.
+- At release 1.0's release bars, which count the design's own bench alone, the parser's IPv4 sum
+  carry mutant survived (28 of 30), since the run that kills it, `ipv4_fields`, is an
+  `[[extra_bench]]` run and the design file allows twelve runs. Since the release the `headers`
+  case ends with the same 300 IPv4 frames, and a sign-off run of the design, bench, coverage and
+  mutant checks on that tree reads 29 of 30 by the design's own bench alone
+  (`runs/020-release-1.0.rst`, "After the release"); the release bars read it at the next
+  release.
 - The sign-off's mutant check counts a mutant that `make proofs` proves equivalent as a survivor
   (29 of 30 over all modules, 19 of 20 in control logic); both survivors, the bypass-stale guard
   held at 1 and the `pend_empty` guard dropped for plain frames, are proved equivalent in the
