@@ -24,7 +24,10 @@ min). After it, `signoff run --release` of both blocks at the same commit read `
 29 passed` and `SIGNOFF FAIL tso_b0: 29 passed; failed: slack` (the release bars fail any open
 item). Every figure below comes from that run (`runs/020-release-1.0.rst`); `runs/signoff.csv`
 holds its recorded sign-off figures. Two own checks fail in it (the clock tree and the ring reset
-window), and B0's slack is open; each is in `signoff/pending` with its figure.
+window), and B0's slack is open; each is in `signoff/pending` with its figure. The commits after
+059df3a change neither block: they record the release, commit its LEF, Liberty and SDC views in
+`views/` (compared by sign-off's `rebuilt` check from the next run on), and end the `headers`
+bench case with the IPv4 frames of `ipv4_fields` (see the open items).
 
 ## Targets and measured results
 
