@@ -33,3 +33,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 020-release-1.0,2026-12-26,059df3a,release part 1: B0 round b0r and b0 at 870 ps (probe signoff --only slack on b0),-0.13,-0.13,7.2,0 gcells,0 (detailed route),,,1 of 30792 endpoints (m_axis_tready to the u_egress/entry[2].slice[4] clock gate); part 1 4 h 47 min; probe is not the release verdict
 020-release-1.0,2026-12-26,059df3a,release part 2: signoff tso on eco3 (SIGNOFF PASS tso: 28 passed),10.35,0,7.83,0 gcells,0 (detailed route),13683,95871,IR 2.41% VDD 2.73% VSS at 236.4 mW; SLVT 13.54%; own clock tree check fails (372.2 ps insertion and 79.2 ps slew at SS); ring reset window fails; views within 0.38 ps of flat timing
 020-release-1.0,2026-12-26,059df3a,release part 2: signoff tso_b0 on b0 (SIGNOFF OPEN tso_b0: 28 passed; open: slack),-0.125,-0.125,7.20,0 gcells,0 (detailed route),13686,95873,1 of 30792 endpoints (m_axis_tready to the u_egress/entry[2].slice[4] clock gate); IR 2.47% VDD 2.89% VSS at 241.3 mW; SLVT 13.74%; 299 logic instances changed (0.31%); views within 0.38 ps
+020-release-1.0,2026-12-27,059df3a,release part 3: signoff tso --release on eco3 (SIGNOFF PASS tso: 29 passed),10.35,0,7.83,0 gcells,0 (detailed route),13683,95871,release bars; mutants 28 of 30 by the design's own bench (the carry mutant of the parser's IPv4 sum is caught only by the extra bench run ipv4_fields)
+020-release-1.0,2026-12-27,059df3a,release part 3: signoff tso_b0 --release on b0 (SIGNOFF FAIL tso_b0: 29 passed; failed: slack),-0.125,-0.125,7.20,0 gcells,0 (detailed route),13686,95873,release bars fail the open slack item; mutants as A0
