@@ -258,8 +258,8 @@ so that the clock port's driver is yours. The B0 folder also holds the ECO scrip
 from the A0 database (``eco/``).
 
 The repository holds the LEF, Liberty and SDC views of release 1.0 (run 020) in ``views/a0`` and
-``views/b0``, with the logs that compare each Liberty view with flat timing; ``views/README.rst``
-gives the sizes and MD5 sums of the netlist, SPEF and GDS of that release, which ``make views``
+``views/b0``. ``views/README.rst`` gives each Liberty view's largest difference from flat timing,
+and the sizes and MD5 sums of the netlist, SPEF and GDS of that release, which ``make views``
 rebuilds. Each sign-off run compares the committed LEF, Liberty and SDC views with the ones just
 built (its ``rebuilt`` check).
 
@@ -295,7 +295,8 @@ check derate.
 
 Each view is then read back in OpenSTA and its ports' slack compared with flat timing, rise and
 fall, setup and hold, at the constraints' own input transition and load and again at 30 ps and
-12 fF, between the characterized points (``logs/compare_*.log`` in each folder). The step fails
+12 fF, between the characterized points (``logs/compare_*.log`` in each folder, summed up by
+corner and interface in ``compare.rst``). The step fails
 when any port differs by more than 1.0 ps. Note that the first comparison checks the writing and
 reading of the values more than the model, since the values come from the same flat timing. The
 second comparison tests the tables between their points.

@@ -268,15 +268,16 @@ of it. 40 descriptor inputs drive nothing and are left out.
 IR drop split, before and after the grid changes
 ------------------------------------------------
 
-The grid of run 014 was chosen by trials on run 013's clock-tree database with
-``scripts/ir_split/run.sh``: each trial rebuilds the grid, runs the flow's
-``analyze_power_grid`` with the kit's resistances and run 013's sign-off instance powers (234.1 mW
-mapped onto the clock-tree cells) and the feed points, and ``split.py`` follows the worst
-instance's drop back to its feed point along the steepest path, adding each resistor's drop to
-the part of the grid that it belongs to. Before is trial t0 (run 013's grid and its 427 and 434
-feed points); after is trial t4 (the grid that ``flow/pdn.tcl`` took over: the record SRAMs'
-own grid with a 0.2 um halo above and below, and three more M7 pairs over them, with 448 and
-455 feed points). Drops in mV at the worst instance, a record SRAM in each case:
+The grid of run 014 was chosen by trials on run 013's clock-tree database. Each trial rebuilt
+the grid, ran the flow's ``analyze_power_grid`` with the kit's resistances and run 013's sign-off
+instance powers (234.1 mW mapped onto the clock-tree cells) and the feed points, and a split
+script followed the worst instance's drop back to its feed point along the steepest path, adding
+each resistor's drop to the part of the grid that it belongs to. The trial scripts were removed
+from the tree after run 015, and the figures below are theirs. Before is trial t0 (run 013's
+grid and its 427 and 434 feed points); after is trial t4 (the grid that ``flow/pdn.tcl`` took
+over: the record SRAMs' own grid with a 0.2 um halo above and below, and three more M7 pairs over
+them, with 448 and 455 feed points). Drops in mV at the worst instance, a record SRAM in each
+case:
 
 .. list-table::
    :header-rows: 1

@@ -9,15 +9,17 @@ database=$results/6_final.odb
 gds=""
 placed=0
 compare_only=0
+table_only=0
 tolerance=1.0
 out_dir=$project_root/build/views/out
 top=tso_top
 
 usage() {
-    echo "usage: $0 [--db FILE.odb] [--gds FILE.gds] [--placed] [--tolerance PS] [--compare-only] [OUT_DIR]" >&2
+    echo "usage: $0 [--db FILE.odb] [--gds FILE.gds] [--placed] [--tolerance PS] [--compare-only | --table-only] [OUT_DIR]" >&2
     echo "  --placed        a placed or clock-tree database: timing from placement estimates, no SPEF or GDS" >&2
     echo "  --tolerance     the largest difference in ps between a view and flat timing at any port (default 1.0)" >&2
     echo "  --compare-only  compare the Liberty views already in OUT_DIR with their flat timing again, and write none" >&2
+    echo "  --table-only    write OUT_DIR/compare.rst from the Liberty views and comparison logs already in OUT_DIR" >&2
     exit 2
 }
 
@@ -29,6 +31,7 @@ while [ $# -gt 0 ]; do
         --placed) placed=1; shift ;;
         --tolerance) tolerance=$2; shift 2 ;;
         --compare-only) compare_only=1; shift ;;
+        --table-only) compare_only=1; table_only=1; shift ;;
         -h|--help) usage ;;
         -*) usage ;;
         *) out_dir=$1; shift ;;
@@ -51,12 +54,14 @@ fi
 # Clear earlier views
 mkdir -p "$out_dir/logs"
 if [ $compare_only = 0 ]; then
-    for view in $top.lef $top.v ${top}_func.sdc ${top}_shift.sdc ${top}_ss.lib ${top}_tt.lib ${top}_ff.lib $top.spef $top.gds; do
+    for view in $top.lef $top.v ${top}_func.sdc ${top}_shift.sdc ${top}_ss.lib ${top}_tt.lib ${top}_ff.lib $top.spef $top.gds compare.rst; do
         rm -f "$out_dir/$view"
     done
     echo "views: $database into $out_dir$([ $placed = 1 ] && echo ', placed database')"
-else
+elif [ $table_only = 0 ]; then
     echo "views: comparing the Liberty views in $out_dir with flat timing again"
+else
+    echo "views: writing the comparison table from the logs in $out_dir/logs"
 fi
 
 # Run one openroad session and show its progress
@@ -68,7 +73,7 @@ session() {
     echo "views: session $name"
     # The comparison reads a Liberty view into a netlist without a layout, which OpenSTA alone does
     local tool=openroad
-    [[ $name == compare_* ]] && tool=sta
+    [[ $name == compare_* || $name == table ]] && tool=sta
     env "$@" VIEWS_DB="$database" VIEWS_OUT="$out_dir" VIEWS_PLACED=$placed VIEWS_TOLERANCE=$tolerance \
         $tool -exit -no_init -threads 4 "$script_dir/write_views.tcl" >"$out_dir/logs/$name.log" 2>&1
     local status=$?
@@ -90,15 +95,25 @@ if [ $compare_only = 0 ]; then
 fi
 
 # Read each Liberty view back and compare its ports' slack with the flat timing of its session
-for corner in SS TT FF; do
-    session compare_$corner VIEWS_STEP=compare VIEWS_CORNER=$corner
-done
+if [ $table_only = 0 ]; then
+    for corner in SS TT FF; do
+        session compare_$corner VIEWS_STEP=compare VIEWS_CORNER=$corner
+    done
+fi
+
+# Sum up the comparison logs, which stay in logs/, in a short table
+rm -f "$out_dir/compare.rst"
+session table VIEWS_STEP=table
 if [ $compare_only = 1 ]; then
     if [ $failures -gt 0 ]; then
-        echo "views: FAIL, $failures of 3 comparisons failed"
+        echo "views: FAIL, $failures sessions failed"
         exit 1
     fi
-    echo "views: PASS, the Liberty views in $out_dir match flat timing within $tolerance ps"
+    if [ $table_only = 1 ]; then
+        echo "views: PASS, wrote $out_dir/compare.rst"
+    else
+        echo "views: PASS, the Liberty views in $out_dir match flat timing within $tolerance ps"
+    fi
     exit 0
 fi
 

@@ -647,12 +647,239 @@ proc compare_slacks {label flat_path view_path left_out tolerance} {
     return $beyond
 }
 
-note "step $step on [expr {$step eq "compare" ? "the views in $out_dir" : $database}]"
-if {$step ne "compare" && ![file exists $database]} {
-    fail "no database $database"
+# Read the port directions of a Liberty view
+proc view_directions {path} {
+    if {![file exists $path]} {
+        fail "no Liberty view $path for the port directions"
+    }
+    set handle [open $path]
+    set directions [dict create]
+    set pin ""
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            continue
+        }
+        if {$pin ne "" && [regexp {^\s*direction : (\w+);} $line -> direction]} {
+            dict set directions $pin $direction
+            set pin ""
+        }
+    }
+    close $handle
+    if {![dict size $directions]} {
+        fail "no pin directions in [file tail $path]"
+    }
+    return $directions
 }
-# The comparison session reads the written views only
-if {$step ne "compare"} {
+
+# Read one corner's comparison log into its conditions, summaries and port groups
+# Every line must be one that the compare step or OpenSTA is known to write, so a log that a
+# failed or changed session left can't pass for a comparison.
+proc read_comparison {path corner} {
+    if {![file exists $path]} {
+        fail "$corner: no comparison log $path"
+    }
+    set banner {^(OpenSTA \S+ .*Copyright|License GPLv3|This is free software|under certain conditions|This program comes with ABSOLUTELY NO WARRANTY)}
+    set label "${corner}(?: at (\[0-9.\]+) ps and (\[0-9.\]+) fF)?"
+    set found [dict create]
+    set offpoint ""
+    set tolerance ""
+    set warnings 0
+    set number 0
+    set handle [open $path]
+    while {[gets $handle line] >= 0} {
+        incr number
+        if {[string trim $line] eq "" || [regexp $banner $line]} {
+            continue
+        }
+
+        # Take the warnings that the wrapper's constraints always give
+        # The rewritten SDC keeps current_design and the SRAM derates of the flat session, and the view session reads no SRAM library, so OpenSTA warns 347 and 353. Any other warning is unparsed.
+        if {[regexp {^Warning (347|353): views_constraints_\w+\.sdc line [0-9]+, } $line]} {
+            incr warnings
+            continue
+        }
+
+        if {[regexp {^views: (step compare on the views in |port slacks of [0-9]+ ports written to )} $line]
+            || [regexp "^views: $corner: \[0-9\]+ (port declarations read from |port delays moved from their reference pins)" $line]} {
+            continue
+        }
+        if {[regexp "^views: $corner: view within (\[0-9.\]+) ps of flat timing at every compared port\$" $line -> tolerance]} {
+            continue
+        }
+        if {[regexp "^views: $label: (setup|hold) slack at \[0-9\]+ port edges, largest difference view less flat (\[-+\]\[0-9.\]+) ps at (\\S+) (rise|fall) \\(flat \\S+, view \\S+\\)\$" \
+                $line -> transition load check difference port edge]} {
+            set condition [comparison_condition $transition $load offpoint $path]
+            dict set found $condition summary $check [list $difference "$port $edge"]
+        } elseif {[regexp "^views: $label: (\\S+), view less flat: (.*)\$" $line -> transition load group ranges]} {
+            set condition [comparison_condition $transition $load offpoint $path]
+            foreach range [split $ranges ","] {
+                if {![regexp {^\s*(setup|hold) ([-+][0-9.]+) to ([-+][0-9.]+) ps$} $range -> check low high]} {
+                    fail "$corner: unparsed range '$range' in line $number of [file tail $path]: $line"
+                }
+                dict set found $condition groups $group $check [list $low $high]
+            }
+        } elseif {[regexp "^views: $label: \[0-9\]+ ports left out " $line -> transition load]} {
+            comparison_condition $transition $load offpoint $path
+        } elseif {[regexp {^views: ERROR (.*)$} $line -> message]} {
+            fail "$corner: the comparison in [file tail $path] failed: $message"
+        } else {
+            fail "$corner: unparsed line $number of [file tail $path]: $line"
+        }
+    }
+    close $handle
+
+    # Require both comparisons, each with both checks, and the step's own pass line
+    if {$tolerance eq ""} {
+        fail "$corner: [file tail $path] has no line saying the view is within the bound of flat timing"
+    }
+    foreach condition {own offpoint} {
+        if {![dict exists $found $condition groups]} {
+            fail "$corner: [file tail $path] lacks the comparison at [condition_label $condition $offpoint]"
+        }
+        foreach check {setup hold} {
+            if {![dict exists $found $condition summary $check]} {
+                fail "$corner: [file tail $path] has no $check summary at [condition_label $condition $offpoint]"
+            }
+        }
+    }
+    note "$corner: read [file tail $path], $number lines, $warnings known OpenSTA warnings, bound $tolerance ps"
+    return [dict create comparisons $found offpoint $offpoint tolerance $tolerance]
+}
+
+# Tell the constraints' own comparison from the one between the characterized points
+proc comparison_condition {transition load offpoint_name path} {
+    upvar $offpoint_name offpoint
+    if {$transition eq ""} {
+        return own
+    }
+    if {$offpoint ne "" && $offpoint ne [list $transition $load]} {
+        fail "[file tail $path] holds comparisons at two different off-point conditions"
+    }
+    set offpoint [list $transition $load]
+    return offpoint
+}
+
+proc condition_label {condition offpoint} {
+    if {$condition eq "own"} {
+        return "the constraints' transition and load"
+    }
+    if {$offpoint eq ""} {
+        return "a transition and load between the characterized points"
+    }
+    return "[lindex $offpoint 0] ps and [lindex $offpoint 1] fF"
+}
+
+# Write the largest difference of each corner, comparison and interface as an RST table
+proc write_comparison_table {path corners} {
+    file delete $path
+    set columns {{input setup} {input hold} {output setup} {output hold}}
+    set rows {}
+    set bound ""
+    foreach corner $corners {
+        set log $::out_dir/logs/compare_$corner.log
+        set comparison [read_comparison $log $corner]
+        set directions [view_directions $::out_dir/${::top}_[string tolower $corner].lib]
+        set tolerance [dict get $comparison tolerance]
+        if {$bound ne "" && $bound ne $tolerance} {
+            fail "$corner: bound $tolerance ps, other corners $bound ps"
+        }
+        set bound $tolerance
+        foreach condition {own offpoint} {
+            set found [dict get $comparison comparisons $condition]
+
+            # Take each group's direction from the view's pins
+            set largest [dict create]
+            dict for {group checks} [dict get $found groups] {
+                set direction ""
+                dict for {pin pin_direction} $directions {
+                    if {$pin eq $group || [string match "$group\\\[*" $pin]} {
+                        if {$direction ne "" && $direction ne $pin_direction} {
+                            fail "$corner: group $group has pins of both directions"
+                        }
+                        set direction $pin_direction
+                    }
+                }
+                if {$direction ni {input output}} {
+                    fail "$corner: group $group has no input or output pin in the view"
+                }
+                dict for {check range} $checks {
+                    set column "$direction $check"
+                    lassign $range low high
+                    set value [expr {abs($low) > abs($high) ? $low : $high}]
+                    set sign [expr {$low < 0 && $high > 0 && abs($low) == abs($high) ? "\u00b1" : ""}]
+                    if {![dict exists $largest $column] || abs($value) > abs([lindex [dict get $largest $column] 0])} {
+                        dict set largest $column [list $value $group $sign]
+                    }
+                }
+            }
+
+            # Hold the groups to the comparison's own summary
+            foreach check {setup hold} {
+                set worst 0.0
+                foreach direction {input output} {
+                    if {[dict exists $largest "$direction $check"]} {
+                        set worst [expr {max($worst, abs([lindex [dict get $largest "$direction $check"] 0]))}]
+                    }
+                }
+                lassign [dict get $found summary $check] summary where
+                if {abs($worst - abs($summary)) > 0.006} {
+                    fail [format "%s: %s groups give %.2f ps of %s difference, the summary %s ps at %s" \
+                        $corner [condition_label $condition [dict get $comparison offpoint]] $worst $check $summary $where]
+                }
+                if {abs($summary) > $tolerance} {
+                    fail "$corner: $check difference $summary ps at $where is over the bound of $tolerance ps"
+                }
+            }
+
+            # Add the corner's row
+            set cells [list $corner [expr {$condition eq "own" ? "the constraints'" : [format "%s ps, %s fF" {*}[dict get $comparison offpoint]]}]]
+            foreach column $columns {
+                if {![dict exists $largest $column]} {
+                    lappend cells "not compared"
+                    continue
+                }
+                lassign [dict get $largest $column] value group sign
+                if {abs($value) < 0.005} {
+                    lappend cells "0.00"
+                } elseif {$sign ne ""} {
+                    lappend cells [format "%s%.2f (``%s``)" $sign [expr {abs($value)}] $group]
+                } else {
+                    lappend cells [format "%+.2f (``%s``)" $value $group]
+                }
+            }
+            lappend rows $cells
+        }
+    }
+
+    # Write the table
+    set title "Liberty views against flat timing"
+    set lines [list $title [string repeat - [string length $title]] ""]
+    lappend lines "Largest difference of port slack, view less flat timing, in ps, with the port group where" \
+        "it occurs. Each corner is compared at the constraints' own input transition and output load," \
+        "and again between the characterized points. The compare step's bound is $bound ps." "" \
+        ".. list-table::" "   :header-rows: 1" ""
+    foreach cells [linsert $rows 0 [list corner {transition and load} {*}$columns]] {
+        lappend lines "   * - [lindex $cells 0]"
+        foreach cell [lrange $cells 1 end] {
+            lappend lines "     - $cell"
+        }
+    }
+    set handle [open $path w]
+    puts $handle [join $lines "\n"]
+    close $handle
+    note "wrote [file tail $path]: [llength $rows] rows from [llength $corners] comparison logs"
+}
+
+switch $step {
+    compare { note "step compare on the views in $out_dir" }
+    table { note "step table on the comparison logs in $out_dir/logs" }
+    default { note "step $step on $database" }
+}
+# The comparison and the table read the written views and logs only
+if {$step ni {compare table}} {
+    if {![file exists $database]} {
+        fail "no database $database"
+    }
     read_db $database
 }
 file mkdir $out_dir
@@ -911,6 +1138,10 @@ switch $step {
             fail "$corner: $beyond port checks differ from flat timing by more than $tolerance ps"
         }
         note "$corner: view within $tolerance ps of flat timing at every compared port"
+    }
+    table {
+        # Sum up the three comparisons in a table beside the views
+        write_comparison_table $out_dir/compare.rst {SS TT FF}
     }
     default {
         fail "unknown step $step"
