@@ -70,6 +70,7 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 # Clock nets route on M6 and M7, which the tree's wire estimate assumes. Estimated on M5, the same tree took 47 ps more to its last register.
 export MIN_CLK_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_setup.tcl
 
 # GDS
 # The kit's SRAM macros come with no layout, so their cells stay empty in the merged GDS.

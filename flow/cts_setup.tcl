@@ -99,70 +99,91 @@ foreach gate $gates {
 }
 utl::info FLW 934 "cts_setup: sized [llength $gates] clock gates to [$gate_master getName] and added $clones clones, one for each 25 um tile of registers"
 
-# Find the core clock's sinks and the centre of their bounding box
+# Find the core clock's sinks
 set clock_port [$block findBTerm clk]
 set port_net [$clock_port getNet]
 set sinks {}
-set xs {}
-set ys {}
 foreach pin [$port_net getITerms] {
-    if {![$pin isInputSignal]} {
-        continue
+    if {[$pin isInputSignal]} {
+        lappend sinks $pin
     }
-    set box [[$pin getInst] getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend sinks $pin
 }
-set xs [lsort -integer $xs]
-set ys [lsort -integer $ys]
-set centre_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
-set centre_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
 
-# Place the trunk from the clk pin to the centre, where the H-tree starts
-# The pin sits at the southwest corner, far from most loads. The first buffer stands at the pin, because the port's driver took 30 ps and 91 ps of slew into a long first span, and the others follow at most 120 um apart.
+# Hang the sinks on a root net, from which the H-tree is built
+set root_net [odb::dbNet_create $block clk_root]
+$root_net setSigType CLOCK
+foreach pin $sinks {
+    $pin disconnect
+    $pin connect $root_net
+}
+
+# Build the core clock's H-tree
+source [file join [file dirname [info script]] cts_tree.tcl]
+odb::dbNet_destroy $root_net
+
+# Drive the halves' groups from the clk pin by a trunk of three stages
+# The pin sits at the southwest corner, far from most loads. The first buffer stands at the pin, because the port's driver took 30 ps and 91 ps of slew into a long first span. The path from the pin through the centre to a half's centre is cut in three equal spans, so the last stage stands short of the centre and drives a group's first-level buffers in a half's centre directly, where the trunk of release 1.0 ended in the centre and each half's arm began with a repeater, a stage more. Each trunk net drives four buffers at most.
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-set length [expr {abs($centre_x - $port_x) + abs($centre_y - $port_y)}]
-set spans [expr {max(1, int(ceil(double($length) / (120.0 * $dbu))))}]
+set tree_x [expr {([lindex $by_x 0 0] + [lindex $by_x end 0]) / 2}]
+set tree_y [expr {([lindex $by_y 0 1] + [lindex $by_y end 1]) / 2}]
+set trunk_length [expr {abs($tree_x - $port_x) + abs($tree_y - $port_y)}]
+set arm_length 0
+foreach group $::root_groups {
+    set arm_length [expr {max($arm_length, abs([lindex $group 0] - $tree_x) + abs([lindex $group 1] - $tree_y))}]
+}
+set path_length [expr {$trunk_length + $arm_length}]
 set trunk_master [$db findMaster BUFx24_ASAP7_75t_SL]
 set ::trunk_nets [list [$port_net getName]]
-set input_net $port_net
-for {set stage 0} {$stage <= $spans} {incr stage} {
-    set fraction [expr {double($stage) / $spans}]
-    set x [expr {round($port_x + ($centre_x - $port_x) * $fraction)}]
-    set y [expr {round($port_y + ($centre_y - $port_y) * $fraction)}]
-    set buffer [odb::dbInst_create $block $trunk_master "clk_trunk_buf_[expr {$stage + 1}]"]
+proc trunk_point {fraction} {
+    upvar 1 port_x port_x port_y port_y tree_x tree_x tree_y tree_y
+    return [list [expr {round($port_x + ($tree_x - $port_x) * $fraction)}] [expr {round($port_y + ($tree_y - $port_y) * $fraction)}]]
+}
+proc trunk_buffer {name point input_net} {
+    upvar 1 block block trunk_master trunk_master
+    lassign $point x y
+    set buffer [odb::dbInst_create $block $trunk_master $name]
     $buffer setLocation [expr {$x - [$trunk_master getWidth] / 2}] [expr {$y - [$trunk_master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
-    if {$stage == $spans} {
-        set output_net [odb::dbNet_create $block clk_tap]
-    } else {
-        set output_net [odb::dbNet_create $block "clk_trunk_[expr {$stage + 1}]"]
-        lappend ::trunk_nets [$output_net getName]
-    }
-    $output_net setSigType CLOCK
+    set net [odb::dbNet_create $block "${name}_out"]
+    $net setSigType CLOCK
     [$buffer findITerm A] connect $input_net
-    [$buffer findITerm Y] connect $output_net
-    set input_net $output_net
+    [$buffer findITerm Y] connect $net
+    lappend ::trunk_nets [$net getName]
+    return $net
 }
-foreach pin $sinks {
-    $pin disconnect
-    $pin connect $input_net
+set first_net [trunk_buffer clk_trunk_buf_1 [trunk_point 0.0] $port_net]
+set second_point [trunk_point [expr {min(1.0, $path_length / 3.0 / $trunk_length)}]]
+set third_point [trunk_point [expr {min(1.0, 2.0 * $path_length / 3.0 / $trunk_length)}]]
+set third 0
+set second 0
+for {set start 0} {$start < [llength $::root_groups]} {incr start 4} {
+    incr second
+    set second_net [trunk_buffer clk_trunk_buf_2_$second $second_point $first_net]
+    foreach group [lrange $::root_groups $start [expr {$start + 3}]] {
+        incr third
+        set third_net [trunk_buffer clk_trunk_buf_3_$third $third_point $second_net]
+        foreach load [lindex $group 2] {
+            foreach pin [lindex $load 2] {
+                $pin disconnect
+                $pin connect $third_net
+            }
+        }
+    }
 }
-utl::info FLW 935 "cts_setup: trunk of [expr {$spans + 1}] buffers over [expr {$length / $dbu}] um to ([expr {double($centre_x) / $dbu}], [expr {double($centre_y) / $dbu}]), tap drives [llength $sinks] sinks"
+if {$second > 4} {
+    utl::error FLW 914 "cts_setup: $second second-stage trunk buffers, over the first stage's four loads"
+}
+utl::info FLW 935 "cts_setup: trunk of 1, $second and $third buffers over [expr {$path_length / $dbu}] um from the pin through ([expr {double($tree_x) / $dbu}], [expr {double($tree_y) / $dbu}]) to the halves' centres"
 
-# Build the core clock's H-tree from the tap
-source [file join [file dirname [info script]] cts_tree.tcl]
-
-# Keep the trunk and the tree at double spacing on M5 and M6
-# The kit's width tables allow no width between the minimum and five times it on M5 and above, so the rule widens the spacing alone. create_ndr rejects a list of three layers (ODB-1006), so M7 keeps the default spacing.
-create_ndr -name clk_trunk -spacing {M5:0.048 M6:0.064}
-lappend ::trunk_nets clk_tap
+# Keep the trunk and the tree at double spacing on M5 to M7
+# The kit's width tables allow no width between the minimum and 0.16 um on M6 and M7, and the kit's extraction rules hold one width on each layer, so a wider wire reads the minimum width's resistance in sign-off's extraction (run 021's trial). create_ndr takes pairs of a layer or layer range and a value: written as M5:0.048, the rule of release 1.0 was dropped with ODB-1009 and left those nets at the default width and spacing.
+create_ndr -name clk_trunk -spacing {M5 0.048 M6:M7 0.064}
 foreach name [concat $::trunk_nets $::tree_nets] {
     assign_ndr -ndr clk_trunk -net $name
 }
+utl::info FLW 938 "cts_setup: double spacing on [llength [concat $::trunk_nets $::tree_nets]] trunk and tree nets"
 
 # Build the ring clock's tree with the tree builder
 # The core clock's tree is complete, so the builder gets only the ring clock's net.

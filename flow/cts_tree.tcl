@@ -7,8 +7,8 @@ set ::tree_master [$db findMaster BUFx24_ASAP7_75t_SL]
 set ::leaf_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set ::clock_block $block
 
-# Collect the sinks that the trunk's tap drives
-set tap_net [$block findNet clk_tap]
+# Collect the sinks on the root net, which the trunk replaces
+set tap_net [$block findNet clk_root]
 set sinks {}
 foreach pin [$tap_net getITerms] {
     if {![$pin isInputSignal]} {
@@ -60,19 +60,22 @@ proc add_buffer {master name x y net_name} {
     return $buffer
 }
 
-# Split a list of points at its median across its longer side until each part is small enough
+# Split a list of points across its longer side into as few parts as the limit allows
+# Each cut keeps the parts' sizes in proportion to the number of parts on either side, so nine loads under a limit of four make three parts of three, where halving made four.
 proc split_points {points limit} {
-    if {[llength $points] <= $limit} {
+    set count [llength $points]
+    if {$count <= $limit} {
         return [list $points]
     }
+    set parts [expr {($count + $limit - 1) / $limit}]
     set by_x [lsort -integer -index 0 $points]
     set by_y [lsort -integer -index 1 $points]
     set width [expr {[lindex $by_x end 0] - [lindex $by_x 0 0]}]
     set height [expr {[lindex $by_y end 1] - [lindex $by_y 0 1]}]
     set sorted [expr {$width >= $height ? $by_x : $by_y}]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [split_points [lrange $sorted $half end] $limit]]
+    set cut [expr {int(round(double($count) * ($parts / 2) / $parts))}]
+    return [concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+        [split_points [lrange $sorted $cut end] $limit]]
 }
 
 # Find the centre of a list of points
@@ -87,32 +90,27 @@ proc centre {points} {
 }
 
 # Drive loads from one point, with as many parallel buffers as the fanout limit needs
-# Each load is {x y pins}. Each buffer is returned as a load of the level above. A repeated arm gets a second buffer at the midpoint to its loads. An arm without a head starts at its repeater, which the trunk's tap drives directly: the head buffers of run 014 stood at the tap itself and added a stage of about 20 ps to every path.
+# Each load is {x y pins}. Each buffer is returned as a load of the level above. A repeated arm gets a second buffer at the midpoint to its loads. The last level's buffers stand at the centre of their own loads, as the tap buffers do, because a last-level arm whose tap buffers stood 40 um beyond its region's centre read 78 ps of slew (run 018), and a repeater at those loads cost the arm's registers a stage (run 021's trial).
 set ::tree_nets {}
 set ::tap_drivers {}
-proc drive_loads {x y loads limit name {repeat 0} {head 1}} {
+proc drive_loads {x y loads limit name repeat at_loads} {
     set drivers {}
     set index 0
     foreach part [split_points $loads $limit] {
         if {![llength $part]} {
             continue
         }
-        set input ""
-        if {$head || !$repeat} {
-            set buffer [add_buffer $::tree_master "clk_tree_buf${name}_$index" $x $y "clk_tree${name}_$index"]
-            set net [[$buffer findITerm Y] getNet]
-            lappend ::tree_nets [$net getName]
-            set input [$buffer findITerm A]
-        }
+        lassign [centre $part] load_x load_y
+        set head_x [expr {$at_loads ? $load_x : $x}]
+        set head_y [expr {$at_loads ? $load_y : $y}]
+        set buffer [add_buffer $::tree_master "clk_tree_buf${name}_$index" $head_x $head_y "clk_tree${name}_$index"]
+        set net [[$buffer findITerm Y] getNet]
+        lappend ::tree_nets [$net getName]
+        set input [$buffer findITerm A]
         if {$repeat} {
-            lassign [centre $part] load_x load_y
             set repeater [add_buffer $::tree_master "clk_tree_rep${name}_$index" \
-                [expr {($x + $load_x) / 2}] [expr {($y + $load_y) / 2}] "clk_tree_rep${name}_${index}_out"]
-            if {$input eq ""} {
-                set input [$repeater findITerm A]
-            } else {
-                [$repeater findITerm A] connect $net
-            }
+                [expr {($head_x + $load_x) / 2}] [expr {($head_y + $load_y) / 2}] "clk_tree_rep${name}_${index}_out"]
+            [$repeater findITerm A] connect $net
             set net [[$repeater findITerm Y] getNet]
             lappend ::tree_nets [$net getName]
         }
@@ -122,7 +120,7 @@ proc drive_loads {x y loads limit name {repeat 0} {head 1}} {
                 $pin connect $net
             }
         }
-        lappend drivers [list $x $y [list $input]]
+        lappend drivers [list $head_x $head_y [list $input]]
         incr index
     }
     return $drivers
@@ -134,9 +132,12 @@ set ::leaf_count 0
 proc drive_tap_region {members name} {
     set loads {}
     set free {}
+    set srams {}
     foreach member $members {
         lassign $member x y gate pin
-        if {$gate} {
+        if {$gate == 2} {
+            lappend srams [list $x $y [list $pin]]
+        } elseif {$gate} {
             lappend loads [list $x $y [list $pin]]
         } else {
             lappend free $member
@@ -177,12 +178,13 @@ proc drive_tap_region {members name} {
         lappend drivers $driver
         lappend ::tap_drivers $driver
     }
-    return $drivers
+    return [concat $drivers $srams]
 }
 
 # Build the tree by halving the sinks' bounding box across its longer side, then quartering twice
-# A region's buffers stand at its centre, and the centres of its parts lie at equal distances from it, so every path from the root to a tap region has the same length and the same number of stages. Each arm has buffers of its own, at most four loads each, because a buffer driving several arms at once gave 77 ps of slew.
+# A region's buffers stand at its centre, and the centres of its parts lie at equal distances from it, so every path from the root to a tap region has the same length and the same number of stages. Each arm has buffers of its own, at most four loads each, because a buffer driving several arms at once gave 77 ps of slew. The halves get no buffers of their own: their loads, in groups of four, are the ends of the trunk (flow/cts_setup.tcl).
 set ::tree_splits {2 4 4}
+set ::root_groups {}
 
 # Repeat the arms longer than 60 um at their midpoints
 # The routed arms of 80 to 113 um reached 98 ps of slew with four loads in run 013, and the extracted wire takes a 55 ps slew no further than about 75 um. The span is measured between region centres, so every arm of one level is repeated or none is.
@@ -216,24 +218,22 @@ proc build_region {x0 y0 x1 y1 depth name members} {
             }
         }
         set loads [build_region $part_x0 $part_y0 $part_x1 $part_y1 [expr {$depth + 1}] ${name}_$index $inside]
-        set span [expr {abs(($part_x0 + $part_x1) / 2 - $x) + abs(($part_y0 + $part_y1) / 2 - $y)}]
-        if {[llength $loads]} {
-            lappend drivers {*}[drive_loads $x $y $loads 4 ${name}_$index [expr {$span > $::repeater_span}] \
-                [expr {$depth > 0}]]
+        set part_x [expr {($part_x0 + $part_x1) / 2}]
+        set part_y [expr {($part_y0 + $part_y1) / 2}]
+        set span [expr {abs($part_x - $x) + abs($part_y - $y)}]
+        if {![llength $loads]} {
+        } elseif {$depth == 0} {
+            foreach group [split_points $loads 4] {
+                lappend ::root_groups [list $part_x $part_y $group]
+            }
+        } else {
+            set last [expr {$depth == [llength $::tree_splits] - 1}]
+            lappend drivers {*}[drive_loads $x $y $loads 4 ${name}_$index [expr {!$last && $span > $::repeater_span}] $last]
         }
         incr index
     }
     return $drivers
 }
-
-# Hang the tree on the trunk's tap
-set by_x [lsort -integer -index 0 $sinks]
-set by_y [lsort -integer -index 1 $sinks]
-set roots [build_region [lindex $by_x 0 0] [lindex $by_y 0 1] [lindex $by_x end 0] [lindex $by_y end 1] 0 "" $sinks]
-foreach root $roots {
-    [lindex $root 2 0] connect $tap_net
-}
-utl::info FLW 936 "cts_tree: [llength $::tree_nets] tree buffers ([llength $::tap_drivers] at the taps), $::leaf_count leaf buffers, [llength $roots] on the trunk's tap"
 
 # Group the SRAM clock pins that stand within 12 um of each other
 set clusters {}
@@ -256,28 +256,25 @@ dict for {name net_name} $::sram_clock_nets {
     }
 }
 
-# Hang each group of SRAM clock pins on a buffer fed from the parent net of the nearest tap buffer
-# The buffer stands at the depth of the tap buffers, so the SRAMs are clocked with the registers' last stage.
+# Give each group of SRAM clock pins a buffer that joins the tree as a load of the tap buffers' level
+# The buffer stands at the depth of the tap buffers, so the SRAMs are clocked with the registers' last stage, and the arm above counts it among its four loads.
 set index 0
 foreach cluster $clusters {
     lassign [centre $cluster] center_x center_y
-    set feed ""
-    set best 0
-    foreach driver $::tap_drivers {
-        lassign $driver x y pins
-        set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
-        if {$feed eq "" || $distance < $best} {
-            set feed [[lindex $pins 0] getNet]
-            set best $distance
-        }
-    }
     set buffer [add_buffer $::tree_master "sram_clkbuf_$index" $center_x $center_y "sram_clk_$index"]
-    [$buffer findITerm A] connect $feed
     set net [[$buffer findITerm Y] getNet]
     lappend ::tree_nets [$net getName]
     foreach member $cluster {
         [lindex $member 2] connect $net
     }
-    utl::info FLW 933 "cts_tree: sram_clkbuf_$index drives [llength $cluster] SRAM clock pins from [$feed getName], [expr {$best / $dbu}] um from the nearest tap buffer"
+    set box [$buffer getBBox]
+    lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] 2 [$buffer findITerm A]]
+    utl::info FLW 933 "cts_tree: sram_clkbuf_$index drives [llength $cluster] SRAM clock pins"
     incr index
 }
+
+# Build the tree under the root net
+set by_x [lsort -integer -index 0 $sinks]
+set by_y [lsort -integer -index 1 $sinks]
+build_region [lindex $by_x 0 0] [lindex $by_y 0 1] [lindex $by_x end 0] [lindex $by_y end 1] 0 "" $sinks
+utl::info FLW 936 "cts_tree: [llength $::tree_nets] tree buffers ([llength $::tap_drivers] at the taps), $::leaf_count leaf buffers, [llength $::root_groups] groups at the halves' centres"

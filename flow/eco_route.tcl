@@ -27,6 +27,10 @@ if {[llength $free] > 0} {
     utl::info FLW 956 "eco: wires taken off [llength $free] more nets named by earlier attempts"
 }
 
+# Put the clock rules back for the detailed router
+source [file join [file dirname [info script]] clock_rules.tcl]
+restore_clock_rules
+
 # Route the nets without wires
 # A router that stops on a pin without an access point (DRT-1231) has already taken the wires out of this session's block. The attempt therefore records every net on the named pins' cells and stops, and the next attempt starts again from the repaired block with those nets freed too.
 if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 20 -verbose 1} message]} {

@@ -29,7 +29,10 @@ FLOW_HOOKS = \
 	4_1_cts:cts_tree.tcl \
 	4_1_cts:cts_repair.tcl \
 	4_1_cts:scan_restitch.tcl \
-	5_1_grt:global_route_setup.tcl
+	5_1_grt:global_route_setup.tcl \
+	5_1_grt:clock_rules.tcl \
+	5_2_route:detail_route_setup.tcl \
+	5_2_route:clock_rules.tcl
 
 # Threads of the detailed router, in the full pass (and the stages after it) and in each routed round; every other stage runs on the NUM_CORES of flow/config.mk
 # The router kept 7.7 of 8 threads busy through run 018's 2 h 6 min (14 h 27 min of CPU). In run 019 a routed B0 step on 14 threads took 13.4 min for its first iteration where 8 threads had taken 27 on a like step, 30 to 34 min in all against 52, at a peak of 41.4 GB against 38.4.
@@ -129,7 +132,7 @@ ECO_ROUND_PARASITICS = $(abspath $(FLOW_HOOK_DIR)../build/signoff-parasitics-$(n
 # One ECO round from a routed database, redone when that database, the ECO scripts or the settings change in content
 eco-round:
 	@mkdir -p $(ECO_RESULTS)
-	@sum=$$( (cat $(FLOW_HOOK_DIR)eco.tcl $(FLOW_HOOK_DIR)eco_route.tcl $(if $(filter 1,$(ECO_VT_FIRST)),$(FLOW_HOOK_DIR)eco_vt.tcl) $(ECO_SOURCE_RESULTS)/6_final.odb $(ECO_INPUTS); echo $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_REROUTE_ALL) $(TSO_CLK_PERIOD) $(ECO_SETUP_SEQUENCE) $(ECO_SIGNOFF_SPEF) $(ECO_SLEW_REPEAT) $(ECO_REPEATER_CELL) $(ROUTE_THREADS) $(ECO_VT_FIRST) $(ECO_VT_SETUP_MARGIN) $(ECO_MAX_SLEW_PS)) | md5sum | cut -d' ' -f1); \
+	@sum=$$( (cat $(FLOW_HOOK_DIR)eco.tcl $(FLOW_HOOK_DIR)eco_route.tcl $(FLOW_HOOK_DIR)clock_rules.tcl $(if $(filter 1,$(ECO_VT_FIRST)),$(FLOW_HOOK_DIR)eco_vt.tcl) $(ECO_SOURCE_RESULTS)/6_final.odb $(ECO_INPUTS); echo $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_REROUTE_ALL) $(TSO_CLK_PERIOD) $(ECO_SETUP_SEQUENCE) $(ECO_SIGNOFF_SPEF) $(ECO_SLEW_REPEAT) $(ECO_REPEATER_CELL) $(ROUTE_THREADS) $(ECO_VT_FIRST) $(ECO_VT_SETUP_MARGIN) $(ECO_MAX_SLEW_PS)) | md5sum | cut -d' ' -f1); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco.md5 2>/dev/null)" = "$$sum" ]; then \
 	    echo "eco: $(ECO_VARIANT_NAME) up to date"; \
 	else \

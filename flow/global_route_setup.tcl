@@ -9,3 +9,7 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # Route clocks on M5 and above, and signals on M2 to M7
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Take the clock rules off for the global router
+source [file join [file dirname [info script]] clock_rules.tcl]
+hide_clock_rules
