@@ -122,7 +122,7 @@ source [file join [file dirname [info script]] cts_tree.tcl]
 odb::dbNet_destroy $root_net
 
 # Drive the halves' groups from the clk pin by a trunk of three stages
-# The pin sits at the southwest corner, far from most loads. The first buffer stands at the pin, because the port's driver took 30 ps and 91 ps of slew into a long first span. The path from the pin through the centre to a half's centre is cut in three equal spans, so the last stage stands short of the centre and drives a group's first-level buffers in a half's centre directly, where the trunk of release 1.0 ended in the centre and each half's arm began with a repeater, a stage more. Each trunk net drives four buffers at most.
+# The pin sits at the southwest corner, far from most loads. The first buffer stands at the pin, because the port's driver took 30 ps and 91 ps of slew into a long first span. The path from the pin through the centre to a half's centre is cut in three equal spans, so the last stage stands short of the centre and drives a group's first-level buffers in a half's centre directly, where the trunk of release 1.0 ended in the centre and each half's arm began with a repeater, a stage more. The spans are about 100 um, so the second stage drives two buffers and the third three, which kept the slew of the trunk routed alone at 57 ps with four (run 021's trial).
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
@@ -158,10 +158,10 @@ set second_point [trunk_point [expr {min(1.0, $path_length / 3.0 / $trunk_length
 set third_point [trunk_point [expr {min(1.0, 2.0 * $path_length / 3.0 / $trunk_length)}]]
 set third 0
 set second 0
-for {set start 0} {$start < [llength $::root_groups]} {incr start 4} {
+for {set start 0} {$start < [llength $::root_groups]} {incr start 2} {
     incr second
     set second_net [trunk_buffer clk_trunk_buf_2_$second $second_point $first_net]
-    foreach group [lrange $::root_groups $start [expr {$start + 3}]] {
+    foreach group [lrange $::root_groups $start [expr {$start + 1}]] {
         incr third
         set third_net [trunk_buffer clk_trunk_buf_3_$third $third_point $second_net]
         foreach load [lindex $group 2] {

@@ -182,7 +182,7 @@ proc drive_tap_region {members name} {
 }
 
 # Build the tree by halving the sinks' bounding box across its longer side, then quartering twice
-# A region's buffers stand at its centre, and the centres of its parts lie at equal distances from it, so every path from the root to a tap region has the same length and the same number of stages. Each arm has buffers of its own, at most four loads each, because a buffer driving several arms at once gave 77 ps of slew. The halves get no buffers of their own: their loads, in groups of four, are the ends of the trunk (flow/cts_setup.tcl).
+# A region's buffers stand at its centre, and the centres of its parts lie at equal distances from it, so every path from the root to a tap region has the same length and the same number of stages. Each arm has buffers of its own, at most four loads each, because a buffer driving several arms at once gave 77 ps of slew. The halves get no buffers of their own: their loads, in groups of three, are the ends of the trunk (flow/cts_setup.tcl).
 set ::tree_splits {2 4 4}
 set ::root_groups {}
 
@@ -223,7 +223,7 @@ proc build_region {x0 y0 x1 y1 depth name members} {
         set span [expr {abs($part_x - $x) + abs($part_y - $y)}]
         if {![llength $loads]} {
         } elseif {$depth == 0} {
-            foreach group [split_points $loads 4] {
+            foreach group [split_points $loads 3] {
                 lappend ::root_groups [list $part_x $part_y $group]
             }
         } else {
