@@ -1,4 +1,4 @@
-# B0 timing ECO rounds
+# B0 timing ECO round
 
 # The round works at the B0 period on the A0 block that sign-off judged, timed with sign-off's own extraction of that block
 # Run 016's routed round, which timed with the flow's own extraction, read 16.7 ps better than sign-off did.
@@ -14,9 +14,9 @@ B0_RESULTS = $(FLOW_WORK_HOME)/results/asap7/tso/b0
 b0-config:
 	$(PYTHON) scripts/b0_config.py --start build/flow/results/asap7/tso/$(B0_START_VARIANT)/6_final.odb
 
-# B0 is one round on the A0 block, routed by default (B0_ROUTED = 1), in three steps, each timed with sign-off's own extraction of the block that it starts from:
+# B0 is one round on the A0 block, routed by default (B0_ROUTED = 1), in two steps, each timed with sign-off's own extraction of the block that it starts from:
 # - threshold swaps chosen on the A0 block (flow/eco_vt.tcl) and made ahead of the repair, then a repair at the B0 period that only swaps thresholds and sizes cells up (flow/eco.tcl), then the incremental route (flow/eco_route.tcl): the step's block is b0r;
-# - threshold swaps on that routed block, which need no route (flow/eco_vt.tcl and flow/eco_vt_apply.tcl), and the slower twin for the clock buffer of the registers on the last setup misses, where every register behind it keeps its setup and hold margins (ECO_USEFUL_SKEW): the round's block is b0, the one that sign-off judges.
+# - threshold swaps on that routed block, which need no route (flow/eco_vt.tcl and flow/eco_vt_apply.tcl), and the slower twin for the clock buffer of the registers on the last setup misses, where every register behind it and every port path keep their setup and hold margins and the tree stays within the specification's clock limits, each trial timed with the constraints read again (ECO_USEFUL_SKEW): the round's block is b0, the one that sign-off judges.
 # Threshold swaps alone took run 018's A0 block from -28.6 to -8.1 ps at 870 ps, where the last paths need larger drivers or split loads. The routed repair alone stalled at -14.3 ps on u_unpack/s2_hdr[224] (run 019), which the swaps take to +19.9 ps, so the round swaps first. The last step reads the routed block's extraction, in which the resized cells' nets have their new wires.
 # B0_ROUTED = 0 makes the round the threshold swaps alone, on the A0 block, with no route.
 B0_ROUTED ?= 1
@@ -28,8 +28,9 @@ B0_SETUP_SEQUENCE ?= vt_swap,sizeup
 # Hold slack (ps) that every register behind a slowed clock buffer keeps at FF. The last step reads sign-off's own extraction at both corners and changes no wire, so it reads hold as sign-off does.
 B0_SKEW_HOLD_MARGIN ?= 5
 B0_START_TARGET = $(if $(filter base,$(B0_START_VARIANT)),final,$(B0_START_VARIANT))
+# The round's block, which sign-off judges
 B0_ROUNDS = b0
-# The blocks that the round writes, in order, which scripts/b0_changes.py counts
+# The block that each step of the round writes, in order, which scripts/b0_changes.py counts as steps of the one round
 B0_STEPS = $(if $(filter 1,$(B0_ROUTED)),b0r) b0
 
 b0-route: $(B0_START_TARGET)
@@ -56,8 +57,8 @@ b0: $(if $(filter 1,$(B0_ROUTED)),b0-route,$(B0_START_TARGET))
 	    FLOW_SDC_FILE=$(abspath eco/tso_b0_flow.sdc) \
 	    ECO_INPUTS='$(B0_SDC_FILES)'
 
-# B0 sign-off of each round, and the own checks on the last round's block
-# Each round is judged whole at 870 ps, equivalence with the A0 netlist and the frozen A0 logic among it, not only the last.
+# B0 sign-off of the round's block, and the own checks on it
+# The block is judged whole at 870 ps, with equivalence to the A0 netlist and the frozen A0 logic among the checks.
 signoff-b0: b0 b0-config
 	@status=0; \
 	$(MAKE) --no-print-directory views-b0 || status=1; \

@@ -1,16 +1,16 @@
 #!/usr/bin/env python3
 """B0 change count and frozen A0 structure
 
-Reads the routed A0 database and the database of each B0 round in order, and checks:
-- the logic instances (cells with a signal pin, as scripts/vt_share.tcl sorts them) that the rounds
-  added, removed, resized, re-thresholded or moved, each counted once over all rounds, are at most
+Reads the routed A0 database and the block that each step of the B0 round wrote, in order, and checks:
+- the logic instances (cells with a signal pin, as scripts/vt_share.tcl sorts them) that the steps
+  added, removed, resized, re-thresholded or moved, each counted once over all steps, are at most
   LIMIT percent of the A0 block's logic instances;
-- every SRAM macro has the same origin and orientation in A0 and in the last round;
+- every SRAM macro has the same origin and orientation in A0 and in the last step's block;
 - the clock root is the same: the clk pin's shapes, and the trunk from it up to its tap (each cell on
   the chain of single-load nets from the pin, and the first cell whose output fans out), with the same
   names, masters, places, orientations and nets.
 
-Fill, decap and tap cells are neither counted nor compared, since every round removes and places them again.
+Fill, decap and tap cells are neither counted nor compared, since every step removes and places them again.
 Prints B0_CHANGES PASS or B0_CHANGES FAIL with the reasons, and exits 1 on a failure or on anything unread.
 """
 
@@ -123,12 +123,12 @@ def dump(odb):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("a0", help="routed A0 database")
-    parser.add_argument("rounds", nargs="+", help="each B0 round's database, in order")
+    parser.add_argument("steps", nargs="+", help="the database of each step of the B0 round, in order")
     parser.add_argument("--limit", type=float, default=4.0, help="largest share of changed logic instances, in percent")
     args = parser.parse_args()
 
     try:
-        listings = [dump(args.a0)] + [dump(path) for path in args.rounds]
+        listings = [dump(args.a0)] + [dump(path) for path in args.steps]
     except (RuntimeError, subprocess.TimeoutExpired) as error:
         print(f"B0_CHANGES FAIL {error}")
         return 1
@@ -140,7 +140,9 @@ def main():
         print("B0_CHANGES FAIL the A0 database has no logic instances")
         return 1
 
-    # Every logic instance that any round changed, counted once
+    # Every logic instance that any step changed, counted once
+    # A step is named by the flow variant folder that holds its database (b0r, b0).
+    names = [os.path.basename(os.path.dirname(os.path.abspath(path))) for path in args.steps]
     changed = {}
     for number, (before, after) in enumerate(zip(listings, listings[1:]), start=1):
         kinds = {"added": 0, "removed": 0, "resized": 0, "moved": 0}
@@ -159,34 +161,35 @@ def main():
                 kind = "moved"
             kinds[kind] += 1
             changed.setdefault(name, kind)
-        print(f"b0_changes: round {number} ({args.rounds[number - 1]}): "
+        print(f"b0_changes: step {number}, {names[number - 1]} ({args.steps[number - 1]}): "
               + ", ".join(f"{count} {kind}" for kind, count in kinds.items())
               + f"; {len(after['logic'])} logic instances")
     share = 100.0 * len(changed) / base
-    print(f"b0_changes: {len(changed)} logic instances changed over {len(args.rounds)} rounds, "
+    steps = f"{len(names)} step{'s' if len(names) != 1 else ''}"
+    print(f"b0_changes: {len(changed)} logic instances changed over 1 round of {steps} ({', '.join(names)}), "
           f"{share:.2f}% of the A0 block's {base} (limit {args.limit}%)")
     if share > args.limit:
         failures.append(f"{len(changed)} changed logic instances are {share:.2f}% of {base}, over {args.limit}%")
 
-    # Macros and the clock root, A0 against the last round
+    # Macros and the clock root, A0 against the last step
     last = listings[-1]
     if set(a0["macro"]) != set(last["macro"]):
-        failures.append("the SRAM macros differ in name between A0 and the last round")
+        failures.append("the SRAM macros differ in name between A0 and the last step")
     moved_macros = [name for name in a0["macro"] if name in last["macro"] and a0["macro"][name] != last["macro"][name]]
     for name in moved_macros:
-        failures.append(f"macro {name} at {a0['macro'][name]} in A0 and {last['macro'][name]} after the rounds")
+        failures.append(f"macro {name} at {a0['macro'][name]} in A0 and {last['macro'][name]} after the round")
     print(f"b0_changes: {len(a0['macro'])} SRAM macros compared by master, origin and orientation, {len(moved_macros)} differ")
     if not a0["pin"]:
         failures.append("the clk pin has no shapes in A0")
     if sorted(a0["pin"]) != sorted(last["pin"]):
-        failures.append("the clk pin's shapes differ between A0 and the last round")
+        failures.append("the clk pin's shapes differ between A0 and the last step")
     trunk_cells = [entry for entry in a0["trunk"] if entry[0] == "trunk_cell"]
     if not trunk_cells:
         failures.append("no clock trunk cell found behind the clk pin in A0")
     if a0["trunk"] != last["trunk"]:
         differences = [f"{old} / {new}" for old, new in zip(a0["trunk"], last["trunk"]) if old != new]
         if len(a0["trunk"]) != len(last["trunk"]):
-            differences.append(f"{len(a0['trunk'])} trunk entries in A0, {len(last['trunk'])} after the rounds")
+            differences.append(f"{len(a0['trunk'])} trunk entries in A0, {len(last['trunk'])} after the round")
         failures.append("the clock trunk differs: " + "; ".join(differences[:3]))
     print(f"b0_changes: clk pin with {len(a0['pin'])} shapes and a trunk of {len(trunk_cells)} cells "
           f"({', '.join(entry[2] for entry in trunk_cells)}) compared")
