@@ -23,7 +23,10 @@ same wires before and after the closing ECO renamed the nets. Rows 47 to 50 are 
 fault in the RTL, found while working the proof of the fourth mutant of row 29 and shown by a
 bench case. Rows 52 to 55 come from a review of the changes made for the next full pass: the
 H-tree's first arms without head buffers, the tree and scan enable nets named apart from their
-cells, and the scan chains ordered by clock net after the tree.
+cells, and the scan chains ordered by clock net after the tree. Rows 56 to 61 are findings 19 to
+24 of the review of the release 1.1 plan (a new clock tree, planned buffering of the MAC ready
+logic, and B0 on the rebuilt A0), and rows 62 and 63 are faults found by that plan's trial route of
+the tree.
 
 Every bench run passes on the current RTL: ``workload``, ``headers``, ``plain``, ``random``
 (``+seed=1`` and ``+seed=2``), ``errors``, ``turnaround``, ``reset_core``, ``reset_ring``,
@@ -610,10 +613,10 @@ open while its check fails on the latest routed block.
      - Only the last ECO round would be proved and signed off (plan review, finding 18).
      - Medium
      - B0 is a single round, so the round that ``signoff/tso_b0.toml`` proves equivalent to the
-       A0 netlist and judges at 870 ps is every round. Since run 019 the round has three steps
-       (threshold swaps and a routed repair, then threshold swaps and slower clock buffers) and
-       writes one block for sign-off; ``scripts/b0_changes.py`` counts the changes of both blocks
-       that it writes.
+       A0 netlist and judges at 870 ps is every round. Since run 019 the round has two steps
+       (threshold swaps and a routed repair, ``b0r``, then threshold swaps and slower clock
+       buffers, ``b0``), and only the second step's block goes to sign-off;
+       ``scripts/b0_changes.py`` counts the changes of both steps as those of the one round.
      - ``signoff`` equiv and frozen on ``tso_b0`` (``make signoff-b0``), both passing in runs 016,
        019 and 020 (release 1.0)
      - closed
@@ -696,3 +699,93 @@ open while its check fails on the latest routed block.
      - A reading of the specification's scan, clock tree and closing ECO sections against
        ``flow/scan_restitch.tcl`` and ``flow/cts_tree.tcl`` with the next full pass's record
      - fixed in the text; the full pass is open
+   * - 56
+     - The planned wide clock wire of 0.064 um is not a legal width: the kit's width table on M6
+       and M7 allows 0.032, 0.16, 0.288, 0.416 and 0.544 um, and its deck flags 64 nm wires
+       (M6.W.3, M7.W.3).
+     - High
+     - The rule was built at 0.16 um with 0.072 um spacing, and the trunk and both arm levels
+       routed with it alone without a violation. Their extraction then read the minimum width's
+       resistance (1,717 ohm over 144 um of 0.16 um M6), because the kit's extraction rules hold
+       one width on each layer, so sign-off's extraction cannot credit a wider wire (row 62).
+       The tree keeps double spacing and no wide rule.
+     - Run 021's trial route and extraction of the trunk and arms alone
+     - the wide rule is dropped
+   * - 57
+     - The slew tail has no larger driver to use: every trunk, tree and tap buffer is already
+       ``BUFx24`` SLVT, and the two tap-group nets over 60 ps (78.0 ps with six loads, 65.7 ps with
+       four) are last-level arms whose slew comes from wire.
+     - High
+     - Every tree net has at most four loads, with the SRAM clock buffers among the last level's
+       loads, and the last level's buffers stand at the centre of their own loads, so that no arm
+       reaches 40 um past its region's centre. A repeater at the loads of each reaching arm was
+       tried first, and it made those arms' registers the latest (385.8 ps in the estimate,
+       against 367.5 ps without it).
+     - ``scripts/clock_tree.sh`` at SS, TT and FF on run 021's routed block: the last level's
+       arms stay under 60 ps, and the slew limit fails at 93.3 ps on four nets above them, two
+       third-stage trunk nets and one north arm that the router detoured round the congested
+       band south of the banks
+     - open
+   * - 58
+     - The trunk budget rested on halving a resistance that is only 60% metal, and one clock wire
+       estimate cannot serve wide and narrow nets.
+     - High
+     - The trial's table of estimate against extraction for each level sets the budgets. With no
+       wide rule (row 56), one estimate serves every clock net, and the table shows it
+       pessimistic on every level (the trunk's wire 23.3 ps against 13.6 ps). A stage is removed:
+       the trunk's last stage now drives the halves' buffers directly, where release 1.0 ended
+       its trunk in the centre and began each half's arm with a repeater.
+     - The table in run 021, and the routed figures against it: 328.5 ps of insertion at SS on
+       the flow's extraction, 321.8 ps on sign-off's, against the estimate's 357.7 ps
+     - closed for insertion; slew is row 57
+   * - 59
+     - B0's buffers would be chosen on nets without wires: the routed repair times each net that
+       it creates as a point (EST-0027), and run 019's step read +7.6 ps in the flow and -10.5 ps
+       in sign-off.
+     - High
+     - The routed repair of B0 stays at threshold swaps and sizing. A buffer that B0 needs is
+       placed by a script at a chosen place, and that round routes, extracts and runs a
+       threshold-only step on the extraction.
+     - Each B0 round's flow reading against sign-off's, within 2 ps
+     - open; B0 has not run on the new block
+   * - 60
+     - The slower-twin step judges its swaps on a stale reference register and ignores the clock
+       limits, and its closing reading of release 1.0 (-1093.94 ps) was not the block's.
+     - High
+     - The step reads the constraints again after each trial swap, judges on those slacks, and
+       rejects a swap that takes a clock pin over 60 ps or a sink beyond 350 ps of insertion or
+       80 ps of skew at SS.
+     - The step on release 1.0's ``b0r`` block, and B0's clock tree check on its last round
+     - open; B0 has not run on the new block
+   * - 61
+     - The MAC ready buffering would be built on the wrong loads and too early: ``m_axis_tready``
+       drives no gate enable, and the enables of the 36 egress gates exist on their clones only
+       after the tree is built.
+     - Low
+     - After cloning, the tree step's repair hook gives each egress gate enable net a buffer for
+       each group of clone pins within 40 um (53 buffers on 7 nets), and stands the port's own
+       buffer at the pin, where placement had drawn it 76 um in.
+     - The worst ``m_axis_tready`` path at SS at 870 ps in run 021's pass, +25.8 ps on the
+       routed block before its closing rounds, to an egress data register and no longer to a
+       gate enable, and in B0
+     - open until B0
+   * - 62
+     - The double-spacing rule of release 1.0 was never applied: ``create_ndr -spacing
+       {M5:0.048 M6:0.064}`` reads pairs of a layer range and a value, so it took ``M5:0.048`` for
+       a range and dropped both values with ODB-1009, and the trunk and tree nets routed at the
+       default width and spacing.
+     - Medium
+     - The rule is written ``{M5 0.048 M6:M7 0.064}``, and the trial's DEF lists it with its
+       spacing on M6 and M7.
+     - Run 021's trial, and the tree step's log of run 021
+     - fixed
+   * - 63
+     - The global router stops on GRT-0228 (an edge usage of 65441 against 3300) with the wide
+       rule on the trunk and arm nets, and with the double-spacing rule alone it routed the 278
+       tree nets only after 30 extra overflow iterations (5 minutes for those nets alone).
+     - Medium
+     - ``flow/clock_rules.tcl`` takes the rules off for each global route, as release 1.0 routed
+       them in effect, and keeps each net's rule name on the net, and the detailed route, in the
+       flow and in each routed round, puts them back.
+     - Run 021's trial route and full pass
+     - fixed

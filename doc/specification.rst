@@ -935,19 +935,22 @@ horizontal pin layers apart.
 Clock tree
 ~~~~~~~~~~
 
-The tile spine drops the clock at the southwest corner, far from most of its loads. A placed trunk
-of large buffers, the first at the pin and the others at most 120 um apart, carries it to the
-centre of the registers' bounding box, and an H-tree of the project's own is built from there
-(``flow/cts_tree.tcl``). The tree halves the box across its long side and then quarters each half
-twice, which gives 32 tap regions of about 41 by 41 um. Each region's buffers stand at its centre,
-so every path from the trunk to a tap region has the same length and the same number of stages,
-wherever the registers are. Each arm gets buffers of its own, at most four loads each. The arms
-of the first two levels span about 82 um between region centres, and a routed arm with four loads
-takes a 55 ps slew no further than about 75 um, so each of those arms gets a repeater at its
-midpoint. The first arms have no buffer at the centre: the trunk's last buffer drives their
-repeaters directly, since a buffer there would drive only its repeater and add a stage of about
-20 ps. Every path keeps the same number of stages, and every net of the tree stays short
-enough for the kit's 60 ps clock slew.
+The tile spine drops the clock at the southwest corner, far from most of its loads. An H-tree of
+the project's own is built over the registers' bounding box (``flow/cts_tree.tcl``). The tree
+halves the box across its long side and then quarters each half twice, which gives 32 tap regions
+of about 41 by 41 um. The buffers at each half's centre drive the arms to its four quarters, whose
+82 um spans each get a repeater at the midpoint, since a routed arm with four loads takes a 55 ps
+slew no further than about 75 um. Those arms have the same length and the same number of stages,
+wherever the registers are. In each quarter, the last level's buffers stand at the centre of their
+own loads, as the tap buffers do, because tap buffers can stand 40 um beyond their region's
+centre, which gave an arm of run 018 78 ps of slew. Each arm gets buffers of its own, at most four
+loads each, and the SRAM clock buffers count among the loads of the last level.
+
+A trunk of placed ``BUFx24`` cells in three stages carries the clock from the pin through the
+centre to the halves' centres, where it drives the second level's buffers directly. The path is
+cut into three spans of about 100 um, and the trunk fans out on its way, to at most four loads on
+its first net, two on its second and three on its third, because a 100 um span with four loads
+read 57 ps of slew routed alone. The halves have no buffers of their own.
 
 In a tap region, the free registers are grouped by position into leaf buffers of at most 16, and
 the clock gates stand beside the leaf buffers as loads of the tap buffers, at most 12 loads a tap
@@ -955,15 +958,19 @@ buffer. A gated register therefore sits one gate below the tap and a free regist
 buffer below it. Where placement spreads a gate's registers, the gate is cloned once for every
 25 um tile that they occupy, with at most 8 registers a clone, and each clone is placed among its
 registers, because an ``ICGx4`` with 16 registers took 78 ps at SS against 29 ps for a leaf buffer.
-The SRAM clock pins are taken off before the tree is built and hung on buffers of their own, fed
-from the parent net of the nearest tap buffer, so that they are clocked at the tap buffers' depth.
-The tree builder of the flow builds only the ring clock's tree.
+The SRAM clock pins are taken off before the tree is built and hung on buffers of their own, which
+join the tree beside the tap buffers, so that they are clocked at the tap buffers' depth. The tree
+builder of the flow builds only the ring clock's tree.
 
 The trunk, the tree, the clock gates and the SRAM clock buffers use SLVT cells, because in LVT the
 path to the farthest register alone would take most of the 350 ps. Clock nets route on M6 and M7,
 whose resistance is about 12 ohm/um against 19 on M5, and the trunk and tree nets carry a
-double-spacing rule. Every clock pin, macros included, must meet the kit's 60 ps clock slew. Port
-registers must sit within 5% of the period (45 ps for A0) of the mean clock arrival.
+double-spacing rule. The global router stops with that rule on its nets (GRT-0228), so the flow
+takes it off for the global route and puts it back for the detailed router. A wider wire gains
+nothing in sign-off: the kit's width tables allow nothing between the minimum and 0.16 um on M6
+and M7, and its extraction rules hold one width on each layer, so a 0.16 um wire reads the
+minimum width's 11.9 ohm/um. Every clock pin, macros included, must meet the kit's 60 ps clock
+slew. Port registers must sit within 5% of the period (45 ps for A0) of the mean clock arrival.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1058,20 +1065,25 @@ moves standard cells. The rounds together touch at most 4% of the A0 block's log
 counted once whether it was added, removed, resized, re-thresholded or moved (``scripts/b0_changes.py``,
 which also holds the macros' origins and orientations and the clock root, the ``clk`` pin and the
 trunk up to its tap, to A0). B0 is a single round (``make b0``), so that the block that sign-off
-judges is the round's only result, in three steps, each timed with the sign-off's own extraction
-of the block that it starts from at both corners. The first chooses SLVT twins on the A0 block
-for the cells on the setup misses at 870 ps and for the drivers of pins near the slew limit
-(``flow/eco_vt.tcl``) and makes those swaps before it reads the parasitics. The second repairs at
-870 ps with threshold swaps and larger cells only (``flow/eco.tcl``, 10 ps of setup and 8 ps of
+judges is the round's only result, in two steps, each timed with the sign-off's own extraction
+of the block that it starts from at both corners. The first step (``b0r``) chooses SLVT twins on
+the A0 block for the cells on the setup misses at 870 ps and for the drivers of pins near the slew
+limit (``flow/eco_vt.tcl``) and makes those swaps before it reads the parasitics. It then repairs
+at 870 ps with threshold swaps and larger cells only (``flow/eco.tcl``, 10 ps of setup and 8 ps of
 hold margin), since a resized cell keeps its nets' extracted parasitics where a buffer, a clone or
 a pin swap changes a net, which the repair then times without its wire, and routes the changed nets
-again, as the closing ECO does (``b0r``). The third gives the cells on any setup miss left in the
-routed block's extraction their SLVT twin (``flow/eco_vt.tcl`` and ``flow/eco_vt_apply.tcl``),
-and then the clock buffer of the registers on the misses that remain its slower LVT twin, one
-level up from the register and then the next, below the clock trunk and tree, wherever every
+again, as the closing ECO does. A buffer that B0 needs is placed by a script at a chosen place
+ahead of that route, never by the repair. The second step (``b0``) gives the cells on any setup
+miss left in the routed block's extraction their SLVT twin (``flow/eco_vt.tcl`` and
+``flow/eco_vt_apply.tcl``), and then the clock buffer of the registers on the misses that remain
+its slower LVT twin, one level up from the register and then the next, below the clock trunk and
+tree. Each such trial reads the constraints again, so that the port budgets take the reference
+register that sign-off would choose on the slowed tree, and the swap stays only where every
 register behind that buffer keeps 5 ps of setup slack on the paths that it launches and 5 ps of
-hold slack at its inputs, read at both corners with the sign-off's extraction. This step needs no
-route (``b0``). A twin has the same layout, so swapped cells keep their wires.
+hold slack at its inputs, no port path loses its margin, and the tree stays within 60 ps of clock
+slew, 350 ps of insertion and 80 ps of skew at SS, read at both corners with the sign-off's
+extraction. This step needs no route. A twin has the same layout, so swapped cells keep their
+wires.
 ``B0_ROUTED=0`` makes the round the swaps on the A0 block alone, with no route. ``make
 signoff-b0`` proves the round's block equivalent to A0 and signs it off at 870 ps.
 

@@ -35,3 +35,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 020-release-1.0,2026-12-26,059df3a,release part 2: signoff tso_b0 on b0 (SIGNOFF OPEN tso_b0: 28 passed; open: slack),-0.125,-0.125,7.20,0 gcells,0 (detailed route),13686,95873,1 of 30792 endpoints (m_axis_tready to the u_egress/entry[2].slice[4] clock gate); IR 2.47% VDD 2.89% VSS at 241.3 mW; SLVT 13.74%; 299 logic instances changed (0.31%); views within 0.38 ps
 020-release-1.0,2026-12-27,059df3a,release part 3: signoff tso --release on eco3 (SIGNOFF PASS tso: 29 passed),10.35,0,7.83,0 gcells,0 (detailed route),13683,95871,release bars; mutants 28 of 30 by the design's own bench (the carry mutant of the parser's IPv4 sum is caught only by the extra bench run ipv4_fields)
 020-release-1.0,2026-12-27,059df3a,release part 3: signoff tso_b0 --release on b0 (SIGNOFF FAIL tso_b0: 29 passed; failed: slack),-0.125,-0.125,7.20,0 gcells,0 (detailed route),13686,95873,release bars fail the open slack item; mutants as A0
+021-fifth-full-pass,2026-12-27,0f56ddd (working tree),clock tree trials on run 020's placement,,,,,,,,placement estimate at SS of the latest sink: release 1.0's tree 385.9 ps; the committed tree (G) 357.7 ps; the wide rule's 0.16 um wire reads the minimum width's 11.9 ohm/um in extraction
+021-fifth-full-pass,2026-12-27,3d7bb61,full pass: final (base),-2.73,,-12.60,0 gcells,0 (detailed route),,,setup and hold with sign-off's extraction before the closing rounds; own clock tree check: insertion 328.5 ps and skew 56.5 ps pass at SS and slew 93.3 ps fails on four nets; m_axis_tready worst path +25.8 ps at 870 ps
