@@ -347,6 +347,36 @@ repair: setup -2.73 ps and hold -12.60 ps (release 1.0's first round: -7.15 and 
 870 ps the same block reads -41.73 ps. The first closing round put in 26 slew buffers and 432 hold
 buffers (467 instances added, resized or moved).
 
+The B0 step's clock buffer trials
+---------------------------------
+
+Release 1.0's last B0 step (``flow/eco_vt.tcl`` with ``ECO_USEFUL_SKEW``) closed at -1093.94 ps
+of setup after its seven clock buffer swaps, where sign-off read the same block at -0.125 ps. The
+step was run again in scratch sessions on release 1.0's ``b0r`` block with sign-off's extraction
+of it, as the flow runs it:
+
+- A session that reads the registers' pin slacks and then swaps a clock buffer reads its worst
+  slack at -1098.83 ps at ``u_pack/rot_q[139]``, whose own slack and path read +12.3 ps. The
+  figure stays after the swap is undone and is gone once the constraints are read again
+  (-3.32 ps). The incremental worst slack goes stale after such a swap; the parasitics of the
+  swapped buffer were intact (2.327 fF before and after), and reading the SPEF again changed
+  nothing.
+- On the seven-swap block, reading the constraints again moves the port budgets' reference
+  register from ``u_segmenter/tmpl_stage[245]`` to ``u_buffer/entry[1].data_q[66]``, and the
+  worst path, ``m_axis_tready`` to ``u_egress/entry[2].slice[4]``'s gate, from +0.62 to +0.07 ps.
+  Sign-off reads that path at -0.125 ps. The 0.2 ps left between them is not explained; the step
+  loads both corners in one session, and sign-off chose ``u_csum/g_entry[14].sum_q[1]`` as the
+  reference in its SS session.
+
+The step now reads the constraints again after each trial swap and judges on those slacks. It
+keeps a swap where the registers behind the buffer gain setup and keep their hold margin, every
+port path keeps its slack or the margin, and no clock pin, sink insertion or skew at SS ends over
+the specification's limits. It closes with a fresh reading. On release 1.0's ``b0r`` block it kept
+five swaps of seven and closed at +0.68 ps on the same endpoint, with 7.75 ps of hold, in 1,067 s
+(a trial takes about 114 s, of which a reading of the constraints takes 32 to 37 s). Sign-off was
+not run on that five-swap block. ``scripts/b0_changes.py`` now names ``b0r`` and ``b0`` as the two
+steps of the one round.
+
 Not done in this run
 --------------------
 
