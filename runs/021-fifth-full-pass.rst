@@ -377,6 +377,19 @@ five swaps of seven and closed at +0.68 ps on the same endpoint, with 7.75 ps of
 not run on that five-swap block. ``scripts/b0_changes.py`` now names ``b0r`` and ``b0`` as the two
 steps of the one round.
 
+The over-slew nets in the global route
+--------------------------------------
+
+The first closing round's route stopped on DRT-1231 after 20 minutes and started a second attempt,
+which was stopped so that the machine could run two global routes of the whole block from the tree
+step's result (``4_cts.odb``), with the tree's rules as the flow has them and shown to the router.
+With the rules hidden, as the flow routes, the global route took 3 min 17 s and planned the west
+third-stage trunk net, ``clk_trunk_buf_3_2_out``, with 17.6 fF of wire, about as long as the
+east ones (20.0 and 20.2 fF); the detailed router then routed it about twice as long as the trial
+did. It planned the north arm, ``clk_tree_rep_0_3_1_out``, at 34.2 fF, long already. With the
+double-spacing rule shown, the global router was still removing overflow after 31 extra
+iterations (25 minutes) at the end of this run.
+
 Not done in this run
 --------------------
 
