@@ -1,13 +1,13 @@
 # Clock non-default rules around the global router
 
-# Take the non-default rules off their nets, and keep each rule's name on its net
-# The global router stops on GRT-0228 (an edge usage of 65441 against 3300) where the wide first-level arms leave the half centres side by side. The detailed router, which the rules are for, gets them back from restore_clock_rules.
+# Take the non-default rules off the tree's nets below the first-level arms, and keep each rule's name on its net
+# The global router sees the rule of the trunk and the first-level arms, clk_trunk, so that it plans their routes with room for the spacing. Hidden, as in run 021, it planned the west third-stage trunk net at 17.6 fF, and the detailed router routed that net twice as long and at 88.2 ps of slew. With the rule shown on those 48 nets of run 021's tree, the global route of the whole block ended without overflow after 23 extra iterations in 7.5 min; with every tree net's rule shown it was still removing overflow after 31 extra iterations (25 min), so the rule of the tree's other nets, clk_tree, is hidden from the global router and put back for the detailed router by restore_clock_rules.
 proc hide_clock_rules {} {
     set block [ord::get_db_block]
     set count 0
     foreach net [$block getNets] {
         set rule [$net getNonDefaultRule]
-        if {$rule eq "NULL"} {
+        if {$rule eq "NULL" || [$rule getName] eq "clk_trunk"} {
             continue
         }
         set property [odb::dbStringProperty_find $net tso_clock_rule]

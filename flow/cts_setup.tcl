@@ -122,7 +122,7 @@ source [file join [file dirname [info script]] cts_tree.tcl]
 odb::dbNet_destroy $root_net
 
 # Drive the halves' groups from the clk pin by a trunk of three stages
-# The pin sits at the southwest corner, far from most loads. The first buffer stands at the pin, because the port's driver took 30 ps and 91 ps of slew into a long first span. The path from the pin through the centre to a half's centre is cut in three equal spans, so the last stage stands short of the centre and drives a group's first-level buffers in a half's centre directly, where the trunk of release 1.0 ended in the centre and each half's arm began with a repeater, a stage more. The spans are about 100 um, so the second stage drives two buffers and the third three, which kept the slew of the trunk routed alone at 57 ps with four (run 021's trial).
+# The pin sits at the southwest corner, far from most loads. The first buffer stands at the pin, because the port's driver took 30 ps and 91 ps of slew into a long first span. The path from the pin through the centre to a half's centre is cut in three equal spans, so the last stage stands short of the centre and drives a group's first-level buffers in a half's centre directly, where the trunk of release 1.0 ended in the centre and each half's arm began with a repeater, a stage more. The spans are about 100 um, so the second stage drives two buffers and the third two or three, which kept the slew of the trunk routed alone at 57 ps with four (run 021's trial).
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
@@ -130,8 +130,8 @@ set tree_x [expr {([lindex $by_x 0 0] + [lindex $by_x end 0]) / 2}]
 set tree_y [expr {([lindex $by_y 0 1] + [lindex $by_y end 1]) / 2}]
 set trunk_length [expr {abs($tree_x - $port_x) + abs($tree_y - $port_y)}]
 set arm_length 0
-foreach group $::root_groups {
-    set arm_length [expr {max($arm_length, abs([lindex $group 0] - $tree_x) + abs([lindex $group 1] - $tree_y))}]
+foreach half $::root_halves {
+    set arm_length [expr {max($arm_length, abs([lindex $half 0] - $tree_x) + abs([lindex $half 1] - $tree_y))}]
 }
 set path_length [expr {$trunk_length + $arm_length}]
 set trunk_master [$db findMaster BUFx24_ASAP7_75t_SL]
@@ -156,6 +156,26 @@ proc trunk_buffer {name point input_net} {
 set first_net [trunk_buffer clk_trunk_buf_1 [trunk_point 0.0] $port_net]
 set second_point [trunk_point [expr {min(1.0, $path_length / 3.0 / $trunk_length)}]]
 set third_point [trunk_point [expr {min(1.0, 2.0 * $path_length / 3.0 / $trunk_length)}]]
+
+# Give each third-stage buffer three of a half's first-level buffers, or two where they stand over 80 um from it
+# The east half's first-level buffers stand about 98 um from the third stage and the west half's about 71 um. Over that span a third-stage buffer with three loads read 60.2 and 65.0 ps of slew and one with two 56.4 and 56.8 ps (run 021).
+set ::root_groups {}
+foreach half $::root_halves {
+    lassign $half half_x half_y loads
+    set points {}
+    foreach load $loads {
+        set box [[[lindex $load 2 0] getInst] getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    lassign [centre $points] heads_x heads_y
+    set span [expr {abs($heads_x - [lindex $third_point 0]) + abs($heads_y - [lindex $third_point 1])}]
+    set limit [expr {$span > 80 * $dbu ? 2 : 3}]
+    set groups [split_points $loads $limit]
+    foreach group $groups {
+        lappend ::root_groups [list $half_x $half_y $group]
+    }
+    utl::info FLW 932 "cts_setup: [llength $loads] first-level buffers [expr {$span / $dbu}] um from the third stage, in [llength $groups] groups of at most $limit"
+}
 set third 0
 set second 0
 for {set start 0} {$start < [llength $::root_groups]} {incr start 2} {
@@ -179,11 +199,21 @@ utl::info FLW 935 "cts_setup: trunk of 1, $second and $third buffers over [expr 
 
 # Keep the trunk and the tree at double spacing on M5 to M7
 # The kit's width tables allow no width between the minimum and 0.16 um on M6 and M7, and the kit's extraction rules hold one width on each layer, so a wider wire reads the minimum width's resistance in sign-off's extraction (run 021's trial). create_ndr takes pairs of a layer or layer range and a value: written as M5:0.048, the rule of release 1.0 was dropped with ODB-1009 and left those nets at the default width and spacing.
+# The trunk and the first-level arms take the rule clk_trunk, which the global router sees, and the tree's other nets the same spacing as clk_tree, which only the detailed router sees (flow/clock_rules.tcl).
 create_ndr -name clk_trunk -spacing {M5 0.048 M6:M7 0.064}
-foreach name [concat $::trunk_nets $::tree_nets] {
+create_ndr -name clk_tree -spacing {M5 0.048 M6:M7 0.064}
+set shown [concat $::trunk_nets $::arm_nets]
+foreach name $shown {
     assign_ndr -ndr clk_trunk -net $name
 }
-utl::info FLW 938 "cts_setup: double spacing on [llength [concat $::trunk_nets $::tree_nets]] trunk and tree nets"
+set hidden 0
+foreach name $::tree_nets {
+    if {$name ni $shown} {
+        assign_ndr -ndr clk_tree -net $name
+        incr hidden
+    }
+}
+utl::info FLW 938 "cts_setup: double spacing on [llength $shown] trunk and first-level arm nets (clk_trunk) and $hidden other tree nets (clk_tree)"
 
 # Build the ring clock's tree with the tree builder
 # The core clock's tree is complete, so the builder gets only the ring clock's net.

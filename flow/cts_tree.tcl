@@ -31,21 +31,79 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Move a point off the macros to the nearest macro edge
-proc free_point {x y {tries 0}} {
-    if {$tries > 8} {
-        return [list $x $y]
+# Tell whether a point lies in the core and off every macro's halo
+set core [$block getCoreArea]
+set ::core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+proc is_free {x y} {
+    lassign $::core_box x0 y0 x1 y1
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+        return 0
     }
     foreach box $::macro_boxes {
         lassign $box x0 y0 x1 y1
         if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-            set candidates [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-                [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-            lassign [lindex [lsort -integer -index 0 $candidates] 0] distance x y
-            return [free_point $x $y [expr {$tries + 1}]]
+            return 0
         }
     }
-    return [list $x $y]
+    return 1
+}
+
+# Move a point off the macros to the nearest free point, searched in rings of 1 um
+# The banks abut in pairs, so the nearest edge of one macro can lie inside the next one. Moving to the nearest edge, as release 1.0 and run 021 did, went back and forth between two abutting banks and left the north arm's repeater of the west half inside them, for the placer to put 40 um from its loads (run 021).
+proc free_point {x y} {
+    if {[is_free $x $y]} {
+        return [list $x $y]
+    }
+    set step [[ord::get_db_block] getDefUnits]
+    for {set ring 1} {$ring <= 400} {incr ring} {
+        for {set dx [expr {-$ring}]} {$dx <= $ring} {incr dx} {
+            set dy [expr {$ring - abs($dx)}]
+            foreach sign {1 -1} {
+                set px [expr {$x + $dx * $step}]
+                set py [expr {$y + $sign * $dy * $step}]
+                if {[is_free $px $py]} {
+                    return [list $px $py]
+                }
+            }
+        }
+    }
+    utl::error FLW 915 "cts_tree: no free point within 400 um of ([expr {$x / $step}], [expr {$y / $step}])"
+}
+
+# Find the free point for an arm's repeater that makes the longer of its two spans shortest
+# One span runs from the arm's head to the repeater, the other from the repeater to its farthest load. The point is searched on a 1 um grid over the box of the head and the loads; among equal points the one nearest the midpoint of the head and the loads' centre wins.
+proc repeater_point {head_x head_y loads} {
+    set step [[ord::get_db_block] getDefUnits]
+    set xs [list $head_x]
+    set ys [list $head_y]
+    foreach load $loads {
+        lappend xs [lindex $load 0]
+        lappend ys [lindex $load 1]
+    }
+    lassign [centre $loads] centre_x centre_y
+    set mid_x [expr {($head_x + $centre_x) / 2}]
+    set mid_y [expr {($head_y + $centre_y) / 2}]
+    set best {}
+    for {set x [tcl::mathfunc::min {*}$xs]} {$x <= [tcl::mathfunc::max {*}$xs]} {incr x $step} {
+        for {set y [tcl::mathfunc::min {*}$ys]} {$y <= [tcl::mathfunc::max {*}$ys]} {incr y $step} {
+            if {![is_free $x $y]} {
+                continue
+            }
+            set span [expr {abs($x - $head_x) + abs($y - $head_y)}]
+            foreach load $loads {
+                set span [expr {max($span, abs($x - [lindex $load 0]) + abs($y - [lindex $load 1]))}]
+            }
+            set key [list $span [expr {abs($x - $mid_x) + abs($y - $mid_y)}] $x $y]
+            if {![llength $best] || [lindex $key 0] < [lindex $best 0]
+                || ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
+                set best $key
+            }
+        }
+    }
+    if {![llength $best]} {
+        return [free_point $mid_x $mid_y]
+    }
+    return [lrange $best 2 3]
 }
 
 # Place a clock buffer at a point, with a new net on its output
@@ -90,7 +148,7 @@ proc centre {points} {
 }
 
 # Drive loads from one point, with as many parallel buffers as the fanout limit needs
-# Each load is {x y pins}. Each buffer is returned as a load of the level above. A repeated arm gets a second buffer at the midpoint to its loads. The last level's buffers stand at the centre of their own loads, as the tap buffers do, because a last-level arm whose tap buffers stood 40 um beyond its region's centre read 78 ps of slew (run 018), and a repeater at those loads cost the arm's registers a stage (run 021's trial).
+# Each load is {x y pins}. Each buffer is returned as a load of the level above. A repeated arm gets a second buffer at the free point that makes the longer of its two spans shortest (repeater_point). The last level's buffers stand at the centre of their own loads, as the tap buffers do, because a last-level arm whose tap buffers stood 40 um beyond its region's centre read 78 ps of slew (run 018), and a repeater at those loads cost the arm's registers a stage (run 021's trial).
 set ::tree_nets {}
 set ::tap_drivers {}
 proc drive_loads {x y loads limit name repeat at_loads} {
@@ -108,8 +166,8 @@ proc drive_loads {x y loads limit name repeat at_loads} {
         lappend ::tree_nets [$net getName]
         set input [$buffer findITerm A]
         if {$repeat} {
-            set repeater [add_buffer $::tree_master "clk_tree_rep${name}_$index" \
-                [expr {($head_x + $load_x) / 2}] [expr {($head_y + $load_y) / 2}] "clk_tree_rep${name}_${index}_out"]
+            lassign [repeater_point $head_x $head_y $part] repeater_x repeater_y
+            set repeater [add_buffer $::tree_master "clk_tree_rep${name}_$index" $repeater_x $repeater_y "clk_tree_rep${name}_${index}_out"]
             [$repeater findITerm A] connect $net
             set net [[$repeater findITerm Y] getNet]
             lappend ::tree_nets [$net getName]
@@ -182,9 +240,10 @@ proc drive_tap_region {members name} {
 }
 
 # Build the tree by halving the sinks' bounding box across its longer side, then quartering twice
-# A region's buffers stand at its centre, and the centres of its parts lie at equal distances from it, so every path from the root to a tap region has the same length and the same number of stages. Each arm has buffers of its own, at most four loads each, because a buffer driving several arms at once gave 77 ps of slew. The halves get no buffers of their own: their loads, in groups of three, are the ends of the trunk (flow/cts_setup.tcl).
+# A region's buffers stand at its centre, and the centres of its parts lie at equal distances from it, so every path from the root to a tap region has the same length and the same number of stages. Each arm has buffers of its own, at most four loads each, because a buffer driving several arms at once gave 77 ps of slew. The halves get no buffers of their own: their loads, in groups of two or three, are the ends of the trunk (flow/cts_setup.tcl).
 set ::tree_splits {2 4 4}
-set ::root_groups {}
+set ::root_halves {}
+set ::arm_nets {}
 
 # Repeat the arms longer than 60 um at their midpoints
 # The routed arms of 80 to 113 um reached 98 ps of slew with four loads in run 013, and the extracted wire takes a 55 ps slew no further than about 75 um. The span is measured between region centres, so every arm of one level is repeated or none is.
@@ -223,12 +282,14 @@ proc build_region {x0 y0 x1 y1 depth name members} {
         set span [expr {abs($part_x - $x) + abs($part_y - $y)}]
         if {![llength $loads]} {
         } elseif {$depth == 0} {
-            foreach group [split_points $loads 3] {
-                lappend ::root_groups [list $part_x $part_y $group]
-            }
+            lappend ::root_halves [list $part_x $part_y $loads]
         } else {
             set last [expr {$depth == [llength $::tree_splits] - 1}]
+            set first [llength $::tree_nets]
             lappend drivers {*}[drive_loads $x $y $loads 4 ${name}_$index [expr {!$last && $span > $::repeater_span}] $last]
+            if {$depth == 1} {
+                lappend ::arm_nets {*}[lrange $::tree_nets $first end]
+            }
         }
         incr index
     }
@@ -277,4 +338,4 @@ foreach cluster $clusters {
 set by_x [lsort -integer -index 0 $sinks]
 set by_y [lsort -integer -index 1 $sinks]
 build_region [lindex $by_x 0 0] [lindex $by_y 0 1] [lindex $by_x end 0] [lindex $by_y end 1] 0 "" $sinks
-utl::info FLW 936 "cts_tree: [llength $::tree_nets] tree buffers ([llength $::tap_drivers] at the taps), $::leaf_count leaf buffers, [llength $::root_groups] groups at the halves' centres"
+utl::info FLW 936 "cts_tree: [llength $::tree_nets] tree buffers ([llength $::tap_drivers] at the taps), $::leaf_count leaf buffers, [llength $::root_halves] halves"
