@@ -939,8 +939,12 @@ The tile spine drops the clock at the southwest corner, far from most of its loa
 the project's own is built over the registers' bounding box (``flow/cts_tree.tcl``). The tree
 halves the box across its long side and then quarters each half twice, which gives 32 tap regions
 of about 41 by 41 um. The buffers at each half's centre drive the arms to its four quarters, whose
-82 um spans each get a repeater at the midpoint, since a routed arm with four loads takes a 55 ps
-slew no further than about 75 um. Those arms have the same length and the same number of stages,
+82 um spans each get a repeater, since a routed arm with four loads takes a 55 ps slew no further
+than about 75 um. The repeater stands at the free point, off the macros and their halos, that
+makes the longer of its two spans shortest: the one from the arm's head and the one to its
+farthest load. Buffers whose point falls on a macro move to the nearest free point, found by a
+search in rings of 1 um, since the banks abut in pairs and the nearest edge of one bank can lie
+inside the next. Those arms have the same length and the same number of stages,
 wherever the registers are. In each quarter, the last level's buffers stand at the centre of their
 own loads, as the tap buffers do, because tap buffers can stand 40 um beyond their region's
 centre, which gave an arm of run 018 78 ps of slew. Each arm gets buffers of its own, at most four
@@ -950,7 +954,8 @@ A trunk of placed ``BUFx24`` cells in three stages carries the clock from the pi
 centre to the halves' centres, where it drives the second level's buffers directly. The path is
 cut into three spans of about 100 um, and the trunk fans out on its way, to at most four loads on
 its first net, two on its second and three on its third, because a 100 um span with four loads
-read 57 ps of slew routed alone. The halves have no buffers of their own.
+read 57 ps of slew routed alone. Where a half's buffers stand over 80 um from the third stage, as
+the east half's do, each third-stage buffer drives two of them. The halves have no buffers of their own.
 
 In a tap region, the free registers are grouped by position into leaf buffers of at most 16, and
 the clock gates stand beside the leaf buffers as loads of the tap buffers, at most 12 loads a tap
@@ -965,8 +970,10 @@ builder of the flow builds only the ring clock's tree.
 The trunk, the tree, the clock gates and the SRAM clock buffers use SLVT cells, because in LVT the
 path to the farthest register alone would take most of the 350 ps. Clock nets route on M6 and M7,
 whose resistance is about 12 ohm/um against 19 on M5, and the trunk and tree nets carry a
-double-spacing rule. The global router stops with that rule on its nets (GRT-0228), so the flow
-takes it off for the global route and puts it back for the detailed router. A wider wire gains
+double-spacing rule. The global router charges a net with that rule about 200 tracks on an edge of 22 to
+27, so it never removed the overflow at the trunk's third stage and the east half's centre with
+the rule on the trunk and the first-level arms alone, and stops on the wide rule (GRT-0228). The
+flow takes the rule off for every global route and puts it back for the detailed router. A wider wire gains
 nothing in sign-off: the kit's width tables allow nothing between the minimum and 0.16 um on M6
 and M7, and its extraction rules hold one width on each layer, so a 0.16 um wire reads the
 minimum width's 11.9 ohm/um. Every clock pin, macros included, must meet the kit's 60 ps clock

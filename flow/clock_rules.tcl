@@ -1,13 +1,13 @@
 # Clock non-default rules around the global router
 
-# Take the non-default rules off the tree's nets below the first-level arms, and keep each rule's name on its net
-# The global router sees the rule of the trunk and the first-level arms, clk_trunk, so that it plans their routes with room for the spacing. Hidden, as in run 021, it planned the west third-stage trunk net at 17.6 fF, and the detailed router routed that net twice as long and at 88.2 ps of slew. With the rule shown on those 48 nets of run 021's tree, the global route of the whole block ended without overflow after 23 extra iterations in 7.5 min; with every tree net's rule shown it was still removing overflow after 31 extra iterations (25 min), so the rule of the tree's other nets, clk_tree, is hidden from the global router and put back for the detailed router by restore_clock_rules.
+# Take the non-default rules off for the global router, and keep each rule's name on its net
+# With the rule on the trunk and the first-level arms alone, the trial global routes of the tree step's block ended without overflow after 21 and 23 extra iterations, but the flow's global route of run 022 charged each such net a usage of about 200 on edges of 22 to 27 tracks, at the third-stage stack, the east half's centre and the arms' pins, and still held 17 such edges after 37 iterations. With every tree net's rule shown it was still removing overflow after 31 extra iterations in run 021, and the wide rule stopped it on GRT-0228. The rules are therefore hidden from every global route, and the detailed router, which the rules are for, gets them back from restore_clock_rules.
 proc hide_clock_rules {} {
     set block [ord::get_db_block]
     set count 0
     foreach net [$block getNets] {
         set rule [$net getNonDefaultRule]
-        if {$rule eq "NULL" || [$rule getName] eq "clk_trunk"} {
+        if {$rule eq "NULL"} {
             continue
         }
         set property [odb::dbStringProperty_find $net tso_clock_rule]

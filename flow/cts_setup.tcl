@@ -199,21 +199,21 @@ utl::info FLW 935 "cts_setup: trunk of 1, $second and $third buffers over [expr 
 
 # Keep the trunk and the tree at double spacing on M5 to M7
 # The kit's width tables allow no width between the minimum and 0.16 um on M6 and M7, and the kit's extraction rules hold one width on each layer, so a wider wire reads the minimum width's resistance in sign-off's extraction (run 021's trial). create_ndr takes pairs of a layer or layer range and a value: written as M5:0.048, the rule of release 1.0 was dropped with ODB-1009 and left those nets at the default width and spacing.
-# The trunk and the first-level arms take the rule clk_trunk, which the global router sees, and the tree's other nets the same spacing as clk_tree, which only the detailed router sees (flow/clock_rules.tcl).
+# The trunk and the first-level arms take the rule clk_trunk, and the tree's other nets the same spacing as clk_tree, so that the two sets can be told apart in a route. The global router sees neither (flow/clock_rules.tcl).
 create_ndr -name clk_trunk -spacing {M5 0.048 M6:M7 0.064}
 create_ndr -name clk_tree -spacing {M5 0.048 M6:M7 0.064}
-set shown [concat $::trunk_nets $::arm_nets]
-foreach name $shown {
+set trunk_rule_nets [concat $::trunk_nets $::arm_nets]
+foreach name $trunk_rule_nets {
     assign_ndr -ndr clk_trunk -net $name
 }
-set hidden 0
+set others 0
 foreach name $::tree_nets {
-    if {$name ni $shown} {
+    if {$name ni $trunk_rule_nets} {
         assign_ndr -ndr clk_tree -net $name
-        incr hidden
+        incr others
     }
 }
-utl::info FLW 938 "cts_setup: double spacing on [llength $shown] trunk and first-level arm nets (clk_trunk) and $hidden other tree nets (clk_tree)"
+utl::info FLW 938 "cts_setup: double spacing on [llength $trunk_rule_nets] trunk and first-level arm nets (clk_trunk) and $others other tree nets (clk_tree)"
 
 # Build the ring clock's tree with the tree builder
 # The core clock's tree is complete, so the builder gets only the ring clock's net.

@@ -13,7 +13,3 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Take the clock rules off for the global router
 source [file join [file dirname [info script]] clock_rules.tcl]
 hide_clock_rules
-
-# Allow the global router 50 iterations to remove overflow, where the platform allows 30
-# The clock rule that the global router sees on the trunk and the first-level arms cost it about ten more iterations: 21 on the tree step's block in the trial of run 022, against 11 with every rule hidden in run 021.
-set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 50 -congestion_report_iter_step 5 -verbose"
