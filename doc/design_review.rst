@@ -26,7 +26,7 @@ H-tree's first arms without head buffers, the tree and scan enable nets named ap
 cells, and the scan chains ordered by clock net after the tree. Rows 56 to 61 are findings 19 to
 24 of the review of the release 1.1 plan (a new clock tree, planned buffering of the MAC ready
 logic, and B0 on the rebuilt A0), and rows 62 and 63 are faults found by that plan's trial route of
-the tree.
+the tree. Rows 64 to 66 come from reading run 021's routed tree and run 022's flow.
 
 Every bench run passes on the current RTL: ``workload``, ``headers``, ``plain``, ``random``
 (``+seed=1`` and ``+seed=2``), ``errors``, ``turnaround``, ``reset_core``, ``reset_ring``,
@@ -724,7 +724,10 @@ open while its check fails on the latest routed block.
      - ``scripts/clock_tree.sh`` at SS, TT and FF on run 021's routed block: the last level's
        arms stay under 60 ps, and the slew limit fails at 93.3 ps on four nets above them, two
        third-stage trunk nets and one north arm that the router detoured round the congested
-       band south of the banks
+       band south of the banks. On run 022's block, after rows 64 and 65, the north arm and the
+       west trunk nets are within the limit, and it fails at 78.9 ps (SS), 77.8 ps (TT) and
+       79.5 ps (FF) on three east third-stage trunk nets of about 100 um, which the router takes
+       onto M2 to M5 for 12 to 39 um at the stacked buffers
      - open
    * - 58
      - The trunk budget rested on halving a resistance that is only 60% metal, and one clock wire
@@ -789,3 +792,32 @@ open while its check fails on the latest routed block.
        flow and in each routed round, puts them back.
      - Run 021's trial route and full pass
      - fixed
+   * - 64
+     - The tree step moved a buffer off a macro to the nearest edge of that macro's halo, and the
+       banks abut in pairs, so that edge can lie inside the next bank: the north arm's repeater
+       of run 021 was still on the banks after eight moves, and the placer put it 44 and 39 um
+       from its loads, where it read 93.3 ps.
+     - High
+     - A point moves to the nearest free point of the core, searched in rings of 1 um, and an
+       arm's repeater stands at the free point that makes the longer of its two spans shortest.
+     - Run 022's tree step (the repeater at 60.4 and 57.5 um from its head and farthest load)
+       and routed block (58.7 um of wire, under 48 ps)
+     - fixed
+   * - 65
+     - The third stage of the trunk drives the east half's first-level buffers over about 98 um,
+       where three loads read 60.2 and 65.0 ps in run 021.
+     - Medium
+     - A third-stage buffer drives two first-level buffers where they stand over 80 um from it.
+     - Run 022's routed block: the east nets with two loads read 56.2 to 78.9 ps, so the span
+       leaves no margin (row 57)
+     - open
+   * - 66
+     - Shown to the flow's global router on the trunk and first-level arms, the double-spacing
+       rule cost each net about 200 tracks on edges of 22 to 27, and 17 edges still overflowed
+       after 37 iterations, where scratch global routes of the same nets had converged in 21
+       and 23 iterations.
+     - Medium
+     - The rules stay hidden from every global route (row 63), and the run record keeps the
+       trial and flow figures. The cause of the difference is not known.
+     - Run 022's first global route, stopped
+     - open

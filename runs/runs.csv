@@ -37,3 +37,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 020-release-1.0,2026-12-27,059df3a,release part 3: signoff tso_b0 --release on b0 (SIGNOFF FAIL tso_b0: 29 passed; failed: slack),-0.125,-0.125,7.20,0 gcells,0 (detailed route),13686,95873,release bars fail the open slack item; mutants as A0
 021-fifth-full-pass,2026-12-27,0f56ddd (working tree),clock tree trials on run 020's placement,,,,,,,,placement estimate at SS of the latest sink: release 1.0's tree 385.9 ps; the committed tree (G) 357.7 ps; the wide rule's 0.16 um wire reads the minimum width's 11.9 ohm/um in extraction
 021-fifth-full-pass,2026-12-27,3d7bb61,full pass: final (base),-2.73,,-12.60,0 gcells,0 (detailed route),,,setup and hold with sign-off's extraction before the closing rounds; own clock tree check: insertion 328.5 ps and skew 56.5 ps pass at SS and slew 93.3 ps fails on four nets; m_axis_tready worst path +25.8 ps at 870 ps
+022-sixth-full-pass,2026-12-27,45502d6,full pass: global route with the tree's rule shown on the trunk and first-level arms (stopped),,,,17 edges after 37 iterations,,,,each net with the rule charged about 200 tracks on edges of 22 to 27; stopped and the rule hidden again at e517915
+022-sixth-full-pass,2026-12-27,e517915,full pass: final (base),-54.14,,-0.71,0 gcells,0 (detailed route),,,setup and hold with sign-off's extraction before the closing rounds (u_buffer/count[1] to a bank's wd_in[53]); own clock tree check: insertion 334.7 ps and skew 70.4 ps pass at SS and slew 78.9 ps (SS) 77.8 (TT) 79.5 (FF) fails on three east third-stage trunk nets; m_axis_tready worst path +37.5 ps at 909 ps and +18.0 ps at 870 ps
+022-sixth-full-pass,2026-12-27,e517915,closing rounds: eco eco2 eco3,8.54,,7.98,0 gcells,0 (detailed route),,,threshold round's reading with sign-off's extraction of the second round's block; first round 96 instances changed; second round none; threshold round 3 SLVT swaps; sign-off not run

@@ -22,12 +22,12 @@ clean checkout, and every figure below comes from it ([runs/020-release-1.0.rst]
 The commits after 059df3a change neither block: they record the release, commit its LEF, Liberty
 and SDC views in `views/`, and end the `headers` bench case with the IPv4 frames of `ipv4_fields`.
 
-Work toward release 1.1 (not a release; [runs/021](runs/021-fifth-full-pass.rst)): run 021 routed A0
-again at commit 3d7bb61 with a new clock tree and the egress clock gate enables buffered by
-position. Its routed tree reads 328.5 ps of insertion and 56.5 ps of skew at SS, both within the
-limits, and fails the 60 ps clock slew at 93.3 ps on four nets that the router detoured round the
-congested band south of the buffer banks. Its closing rounds and B0 have not run to the end, and
-every figure below is still release 1.0's.
+Work toward release 1.1 (not a release): run 022 ([runs/022](runs/022-sixth-full-pass.rst), commit
+e517915) routed A0 again with the tree's repeaters at the free points of shortest spans and two loads
+on the east trunk nets. Its routed tree reads 334.7 ps of insertion and 70.4 ps of skew at SS, within
+the limits, and fails the 60 ps clock slew at 78.9 ps on three east trunk nets of about 100 um (run 021:
+93.3 ps on four nets). Its closing rounds read +8.54 ps of setup and +7.98 ps of hold with sign-off's
+extraction; sign-off and B0 were not run on it. Every figure below is still release 1.0's.
 
 ## Targets and measured results
 
