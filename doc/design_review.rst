@@ -26,7 +26,7 @@ H-tree's first arms without head buffers, the tree and scan enable nets named ap
 cells, and the scan chains ordered by clock net after the tree. Rows 56 to 61 are findings 19 to
 24 of the review of the release 1.1 plan (a new clock tree, planned buffering of the MAC ready
 logic, and B0 on the rebuilt A0), and rows 62 and 63 are faults found by that plan's trial route of
-the tree. Rows 64 to 66 come from reading run 021's routed tree and run 022's flow.
+the tree. Rows 64 to 67 come from reading run 021's routed tree and run 022's flow.
 
 Every bench run passes on the current RTL: ``workload``, ``headers``, ``plain``, ``random``
 (``+seed=1`` and ``+seed=2``), ``errors``, ``turnaround``, ``reset_core``, ``reset_ring``,
@@ -821,3 +821,17 @@ open while its check fails on the latest routed block.
        trial and flow figures. The cause of the difference is not known.
      - Run 022's first global route, stopped
      - open
+   * - 67
+     - Three trunk stages leave the east half's last span at 98 to 115 um routed, where two loads
+       read 56 to 79 ps, and the east half's nine first-level buffers stand together at the mouth
+       of the channel south of ``u_segmenter/template[0]``, whose pins the router reaches on M2 to
+       M5.
+     - High
+     - The trunk has four stages in spans of about 80 um, and each first-level buffer whose arm
+       runs on without turning back stands at the point of equal spans on its path, which moves
+       5 of the 17 (3 of the east half's 9).
+     - Run 022's trial: the placement estimate reads the latest sink 6.4 ps later (366.0 ps), and
+       the trunk routed alone reads at most 37 ps on the east span and 51 ps on any; the next
+       full pass
+     - open until routed
+

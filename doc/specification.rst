@@ -950,12 +950,15 @@ own loads, as the tap buffers do, because tap buffers can stand 40 um beyond the
 centre, which gave an arm of run 018 78 ps of slew. Each arm gets buffers of its own, at most four
 loads each, and the SRAM clock buffers count among the loads of the last level.
 
-A trunk of placed ``BUFx24`` cells in three stages carries the clock from the pin through the
-centre to the halves' centres, where it drives the second level's buffers directly. The path is
-cut into three spans of about 100 um, and the trunk fans out on its way, to at most four loads on
-its first net, two on its second and three on its third, because a 100 um span with four loads
-read 57 ps of slew routed alone. Where a half's buffers stand over 80 um from the third stage, as
-the east half's do, each third-stage buffer drives two of them. The halves have no buffers of their own.
+A trunk of placed ``BUFx24`` cells in four stages carries the clock from the pin through the
+centre toward each half's first-level buffers, which it drives directly. The longest path, to the
+east half's buffers, is cut into four spans of about 80 um: the second and third stages stand on
+the line to the centre, and each half's fourth stage three spans along its own path. The trunk
+fans out on its way, to two loads on each of its first three nets and two or three on the fourth,
+two where the first-level buffers stand over 75 um away. With three stages, the east half's last
+span of about 100 um read up to 79 ps of slew routed. A first-level buffer whose arm runs on from
+the fourth stage without turning back stands at the free point on that path that cuts it into two
+equal spans, which keeps the path's length. The halves have no buffers of their own.
 
 In a tap region, the free registers are grouped by position into leaf buffers of at most 16, and
 the clock gates stand beside the leaf buffers as loads of the tap buffers, at most 12 loads a tap

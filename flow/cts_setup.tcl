@@ -121,28 +121,38 @@ foreach pin $sinks {
 source [file join [file dirname [info script]] cts_tree.tcl]
 odb::dbNet_destroy $root_net
 
-# Drive the halves' groups from the clk pin by a trunk of three stages
-# The pin sits at the southwest corner, far from most loads. The first buffer stands at the pin, because the port's driver took 30 ps and 91 ps of slew into a long first span. The path from the pin through the centre to a half's centre is cut in three equal spans, so the last stage stands short of the centre and drives a group's first-level buffers in a half's centre directly, where the trunk of release 1.0 ended in the centre and each half's arm began with a repeater, a stage more. The spans are about 100 um, so the second stage drives two buffers and the third two or three, which kept the slew of the trunk routed alone at 57 ps with four (run 021's trial).
+# Drive the halves' groups from the clk pin by a trunk of four stages
+# The pin sits at the southwest corner, far from most loads. The first buffer stands at the pin, because the port's driver took 30 ps and 91 ps of slew into a long first span. The longest path, from the pin through the centre to the east half's first-level buffers, is cut in four equal spans of about 80 um. With three stages its spans were about 100 um, and the east half's last span of 98 to 115 um read 56 to 79 ps of slew with two loads (run 022), where a trunk of four stages routed alone read at most 37 ps on that span and 51 ps on any (run 022's trial). It cost 6.4 ps of the latest sink's insertion in the placement estimate. The second stage drives two buffers, the third two and the fourth two or three.
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 set tree_x [expr {([lindex $by_x 0 0] + [lindex $by_x end 0]) / 2}]
 set tree_y [expr {([lindex $by_y 0 1] + [lindex $by_y end 1]) / 2}]
 set trunk_length [expr {abs($tree_x - $port_x) + abs($tree_y - $port_y)}]
-set arm_length 0
-foreach half $::root_halves {
-    set arm_length [expr {max($arm_length, abs([lindex $half 0] - $tree_x) + abs([lindex $half 1] - $tree_y))}]
+
+# Each half's path runs from the pin through the centre to the centre of its first-level buffers, as placed
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set path_length [expr {$trunk_length + $arm_length}]
+set path_length 0
+set halves {}
+foreach half $::root_halves {
+    lassign $half half_x half_y loads
+    set points {}
+    foreach load $loads {
+        lappend points [inst_centre [[lindex $load 2 0] getInst]]
+    }
+    lassign [centre $points] heads_x heads_y
+    set arm [expr {abs($heads_x - $tree_x) + abs($heads_y - $tree_y)}]
+    set path_length [expr {max($path_length, $trunk_length + $arm)}]
+    lappend halves [list $heads_x $heads_y $arm $loads]
+}
 set trunk_master [$db findMaster BUFx24_ASAP7_75t_SL]
 set ::trunk_nets [list [$port_net getName]]
-proc trunk_point {fraction} {
-    upvar 1 port_x port_x port_y port_y tree_x tree_x tree_y tree_y
-    return [list [expr {round($port_x + ($tree_x - $port_x) * $fraction)}] [expr {round($port_y + ($tree_y - $port_y) * $fraction)}]]
-}
 proc trunk_buffer {name point input_net} {
     upvar 1 block block trunk_master trunk_master
-    lassign $point x y
+    lassign [free_point {*}$point] x y
     set buffer [odb::dbInst_create $block $trunk_master $name]
     $buffer setLocation [expr {$x - [$trunk_master getWidth] / 2}] [expr {$y - [$trunk_master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
@@ -153,49 +163,113 @@ proc trunk_buffer {name point input_net} {
     lappend ::trunk_nets [$net getName]
     return $net
 }
-set first_net [trunk_buffer clk_trunk_buf_1 [trunk_point 0.0] $port_net]
-set second_point [trunk_point [expr {min(1.0, $path_length / 3.0 / $trunk_length)}]]
-set third_point [trunk_point [expr {min(1.0, 2.0 * $path_length / 3.0 / $trunk_length)}]]
-
-# Give each third-stage buffer three of a half's first-level buffers, or two where they stand over 80 um from it
-# The east half's first-level buffers stand about 98 um from the third stage and the west half's about 71 um. Over that span a third-stage buffer with three loads read 60.2 and 65.0 ps of slew and one with two 56.4 and 56.8 ps (run 021).
-set ::root_groups {}
-foreach half $::root_halves {
-    lassign $half half_x half_y loads
-    set points {}
-    foreach load $loads {
-        set box [[[lindex $load 2 0] getInst] getBBox]
-        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# The point at a distance along the path of a half: on the line from the pin to the centre, then on the line from the centre to the half's first-level buffers
+# A trunk buffer stands at the free point nearest to its point, since the centre lies on the banks.
+proc path_point {distance heads_x heads_y arm} {
+    upvar 1 port_x port_x port_y port_y tree_x tree_x tree_y tree_y trunk_length trunk_length
+    if {$distance <= $trunk_length} {
+        set fraction [expr {double($distance) / $trunk_length}]
+        return [list [expr {round($port_x + ($tree_x - $port_x) * $fraction)}] [expr {round($port_y + ($tree_y - $port_y) * $fraction)}]]
     }
-    lassign [centre $points] heads_x heads_y
-    set span [expr {abs($heads_x - [lindex $third_point 0]) + abs($heads_y - [lindex $third_point 1])}]
-    set limit [expr {$span > 80 * $dbu ? 2 : 3}]
+    set fraction [expr {min(1.0, double($distance - $trunk_length) / max($arm, 1))}]
+    return [list [expr {round($tree_x + ($heads_x - $tree_x) * $fraction)}] [expr {round($tree_y + ($heads_y - $tree_y) * $fraction)}]]
+}
+
+# Cut the longest path in four equal spans: the second and third stages stand on the line to the centre, and each half's fourth stage at three spans along its own path
+set span [expr {$path_length / 4.0}]
+set second_point [path_point [expr {round($span)}] 0 0 1]
+set third_point [path_point [expr {round(2 * $span)}] 0 0 1]
+set ::root_groups {}
+# Move a first-level buffer whose arm runs on from the fourth stage through the buffer's place without turning back to the free point on that path that cuts it into two equal spans
+# The path keeps its length, so the tree stays balanced; an arm that turns back at the buffer keeps it where it stands. The east half's nine first-level buffers stood together at the east mouth of the 11 um channel between u_segmenter/template[0] and the record SRAMs, and the trunk reached their pins on M2 to M5 for 12 to 39 um of each net (run 022).
+proc head_point {tx ty cx cy rx ry} {
+    set step [[ord::get_db_block] getDefUnits]
+    set total [expr {abs($rx - $tx) + abs($ry - $ty)}]
+    if {abs($cx - $tx) + abs($cy - $ty) + abs($rx - $cx) + abs($ry - $cy) - $total > 2 * $step} {
+        return [list $cx $cy]
+    }
+    set best {}
+    for {set x [expr {min($tx, $rx)}]} {$x <= max($tx, $rx)} {incr x $step} {
+        for {set y [expr {min($ty, $ry)}]} {$y <= max($ty, $ry)} {incr y $step} {
+            if {![is_free $x $y]} {
+                continue
+            }
+            set first [expr {abs($x - $tx) + abs($y - $ty)}]
+            set key [list [expr {abs(2 * $first - $total)}] [expr {abs($x - $cx) + abs($y - $cy)}] $x $y]
+            if {![llength $best] || [lindex $key 0] < [lindex $best 0]
+                || ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
+                set best $key
+            }
+        }
+    }
+    if {![llength $best]} {
+        return [list $cx $cy]
+    }
+    return [lrange $best 2 3]
+}
+foreach half $halves {
+    lassign $half heads_x heads_y arm loads
+    set fourth_point [path_point [expr {round(3 * $span)}] $heads_x $heads_y $arm]
+    lassign [free_point {*}$fourth_point] fx fy
+    set moved {}
+    foreach load $loads {
+        set head [[lindex $load 2 0] getInst]
+        lassign [inst_centre $head] cx cy
+        set repeater ""
+        foreach pin [[[$head findITerm Y] getNet] getITerms] {
+            if {[$pin isInputSignal] && [string match clk_tree_rep* [[$pin getInst] getName]]} {
+                set repeater [$pin getInst]
+            }
+        }
+        if {$repeater eq ""} {
+            lappend moved $load
+            continue
+        }
+        lassign [inst_centre $repeater] rx ry
+        lassign [head_point $fx $fy $cx $cy $rx $ry] px py
+        if {$px != $cx || $py != $cy} {
+            $head setLocation [expr {$px - [[$head getMaster] getWidth] / 2}] [expr {$py - [[$head getMaster] getHeight] / 2}]
+            utl::info FLW 916 "cts_setup: [$head getName] moved to ([expr {double($px) / $dbu}], [expr {double($py) / $dbu}]), [expr {(abs($px - $fx) + abs($py - $fy)) / $dbu}] um from the fourth stage and [expr {(abs($rx - $px) + abs($ry - $py)) / $dbu}] um from its repeater"
+        }
+        lappend moved [list $px $py [lindex $load 2]]
+    }
+    set loads $moved
+    set reach 0
+    foreach load $loads {
+        set reach [expr {max($reach, abs([lindex $load 0] - $fx) + abs([lindex $load 1] - $fy))}]
+    }
+    set limit [expr {$reach > 75 * $dbu ? 2 : 3}]
     set groups [split_points $loads $limit]
     foreach group $groups {
-        lappend ::root_groups [list $half_x $half_y $group]
+        lappend ::root_groups [list $fourth_point $group]
     }
-    utl::info FLW 932 "cts_setup: [llength $loads] first-level buffers [expr {$span / $dbu}] um from the third stage, in [llength $groups] groups of at most $limit"
+    utl::info FLW 932 "cts_setup: [llength $loads] first-level buffers [expr {$reach / $dbu}] um from the fourth stage, in [llength $groups] groups of at most $limit"
 }
-set third 0
-set second 0
-for {set start 0} {$start < [llength $::root_groups]} {incr start 2} {
-    incr second
-    set second_net [trunk_buffer clk_trunk_buf_2_$second $second_point $first_net]
-    foreach group [lrange $::root_groups $start [expr {$start + 1}]] {
-        incr third
-        set third_net [trunk_buffer clk_trunk_buf_3_$third $third_point $second_net]
-        foreach load [lindex $group 2] {
-            foreach pin [lindex $load 2] {
-                $pin disconnect
-                $pin connect $third_net
+set first_net [trunk_buffer clk_trunk_buf_1 [path_point 0 0 0 1] $port_net]
+set counts {0 0 0}
+for {set a 0} {$a < [llength $::root_groups]} {incr a 4} {
+    lset counts 0 [expr {[lindex $counts 0] + 1}]
+    set second_net [trunk_buffer clk_trunk_buf_2_[lindex $counts 0] $second_point $first_net]
+    for {set b $a} {$b < min($a + 4, [llength $::root_groups])} {incr b 2} {
+        lset counts 1 [expr {[lindex $counts 1] + 1}]
+        set third_net [trunk_buffer clk_trunk_buf_3_[lindex $counts 1] $third_point $second_net]
+        foreach group [lrange $::root_groups $b [expr {$b + 1}]] {
+            lassign $group fourth_point members
+            lset counts 2 [expr {[lindex $counts 2] + 1}]
+            set fourth_net [trunk_buffer clk_trunk_buf_4_[lindex $counts 2] $fourth_point $third_net]
+            foreach load $members {
+                foreach pin [lindex $load 2] {
+                    $pin disconnect
+                    $pin connect $fourth_net
+                }
             }
         }
     }
 }
-if {$second > 4} {
-    utl::error FLW 914 "cts_setup: $second second-stage trunk buffers, over the first stage's four loads"
+if {[lindex $counts 0] > 4} {
+    utl::error FLW 914 "cts_setup: [lindex $counts 0] second-stage trunk buffers, over the first stage's four loads"
 }
-utl::info FLW 935 "cts_setup: trunk of 1, $second and $third buffers over [expr {$path_length / $dbu}] um from the pin through ([expr {double($tree_x) / $dbu}], [expr {double($tree_y) / $dbu}]) to the halves' centres"
+utl::info FLW 935 "cts_setup: trunk of 1, [join $counts { , }] buffers in spans of [expr {$span / $dbu}] um over [expr {$path_length / $dbu}] um from the pin through ([expr {double($tree_x) / $dbu}], [expr {double($tree_y) / $dbu}])"
 
 # Keep the trunk and the tree at double spacing on M5 to M7
 # The kit's width tables allow no width between the minimum and 0.16 um on M6 and M7, and the kit's extraction rules hold one width on each layer, so a wider wire reads the minimum width's resistance in sign-off's extraction (run 021's trial). create_ndr takes pairs of a layer or layer range and a value: written as M5:0.048, the rule of release 1.0 was dropped with ODB-1009 and left those nets at the default width and spacing.

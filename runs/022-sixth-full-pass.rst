@@ -276,3 +276,11 @@ there, and routed at 334.7 ps with the flow's extraction):
   to the free point of equal spans on its path: 5 of the 17 buffers move, and 6 of the east
   half's 9 stay at its centre. It reads 366.0 ps latest, 337.5 ps mean and 308.1 ps earliest
   (+6.4 and +6.3 ps).
+
+The last variant routed alone, with the block's other nets removed and the rules hidden from
+both routers, as the trial of run 021 routed, and extracted with sign-off's extraction rules at
+SS: the east fourth-stage nets (79 to 80 um, two loads) read 33.6 to 36.8 ps, the west ones (64
+to 74 um, two or three loads) 37.5 to 50.8 ps, and no tree net over 51 ps. The routed trial leaves
+out the congestion that took run 022's east nets onto M2 to M5, so it bounds the span's share
+only. This variant is the tree step of the next full pass (review row 67); it has not been routed
+with the block.
