@@ -195,11 +195,7 @@ proc head_point {tx ty cx cy rx ry} {
                 continue
             }
             set first [expr {abs($x - $tx) + abs($y - $ty)}]
-            set key [list [expr {abs(2 * $first - $total)}] [expr {abs($x - $cx) + abs($y - $cy)}] $x $y]
-            if {![llength $best] || [lindex $key 0] < [lindex $best 0]
-                || ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
-                set best $key
-            }
+            set best [better_point $best [list [expr {abs(2 * $first - $total)}] [expr {abs($x - $cx) + abs($y - $cy)}] $x $y]]
         }
     }
     if {![llength $best]} {

@@ -70,6 +70,15 @@ proc free_point {x y} {
     utl::error FLW 915 "cts_tree: no free point within 400 um of ([expr {$x / $step}], [expr {$y / $step}])"
 }
 
+# Keep the better of two candidate points, each {cost tie x y}: the lower cost, then the lower tie
+proc better_point {best key} {
+    if {![llength $best] || [lindex $key 0] < [lindex $best 0]
+        || ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
+        return $key
+    }
+    return $best
+}
+
 # Find the free point for an arm's repeater that makes the longer of its two spans shortest
 # One span runs from the arm's head to the repeater, the other from the repeater to its farthest load. The point is searched on a 1 um grid over the box of the head and the loads; among equal points the one nearest the midpoint of the head and the loads' centre wins.
 proc repeater_point {head_x head_y loads} {
@@ -93,11 +102,7 @@ proc repeater_point {head_x head_y loads} {
             foreach load $loads {
                 set span [expr {max($span, abs($x - [lindex $load 0]) + abs($y - [lindex $load 1]))}]
             }
-            set key [list $span [expr {abs($x - $mid_x) + abs($y - $mid_y)}] $x $y]
-            if {![llength $best] || [lindex $key 0] < [lindex $best 0]
-                || ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
-                set best $key
-            }
+            set best [better_point $best [list $span [expr {abs($x - $mid_x) + abs($y - $mid_y)}] $x $y]]
         }
     }
     if {![llength $best]} {
