@@ -831,7 +831,8 @@ open while its check fails on the latest routed block.
        runs on without turning back stands at the point of equal spans on its path, which moves
        5 of the 17 (3 of the east half's 9).
      - Run 022's trial: the placement estimate reads the latest sink 6.4 ps later (366.0 ps), and
-       the trunk routed alone reads at most 37 ps on the east span and 51 ps on any; the next
-       full pass
-     - open until routed
+       the trunk routed alone reads at most 37 ps on the east span and 51 ps on any. Run 023's
+       routed block: the east fourth-stage nets read 42.1 to 44.5 ps, insertion 345.0 ps at SS,
+       and one west fourth-stage net routed on M4 reads 114.5 ps (row 57)
+     - fixed for the east span; row 57 stays open
 

@@ -27,9 +27,10 @@ e517915) routed A0 again with the tree's repeaters at the free points of shortes
 on the east trunk nets. Its routed tree reads 334.7 ps of insertion and 70.4 ps of skew at SS, within
 the limits, and fails the 60 ps clock slew at 78.9 ps on three east trunk nets of about 100 um (run 021:
 93.3 ps on four nets). Its closing rounds read +8.54 ps of setup and +7.98 ps of hold with sign-off's
-extraction; sign-off and B0 were not run on it. Commit cb33cac then cuts the trunk into four stages of
-about 80 um for the next pass, judged so far by the placement estimate and a route of the tree alone.
-Every figure below is still release 1.0's.
+extraction; sign-off and B0 were not run on it. Run 023 ([runs/023](runs/023-seventh-full-pass.rst),
+commit d348622) cut the trunk into four stages of about 80 um: every east net is within the slew limit,
+insertion reads 345.0 ps and skew 62.6 ps at SS, and one west trunk net, routed 57.8 um on M4, fails at
+114.5 ps; its closing rounds had not ended. Every figure below is still release 1.0's.
 
 ## Targets and measured results
 
