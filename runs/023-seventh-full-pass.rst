@@ -75,5 +75,10 @@ Not done
 
 The closing rounds, sign-off, the own checks other than the clock tree check, the views and B0
 were not run to the end on this block. The over-slew net is a route on M4 of a net that the
-global router planned on M6 and M7; what makes the detailed router leave the clock layers there
-has not been read.
+global router planned on M6 and M7: its guides, like its twin's, hold M1 to M5 only at the pins'
+stacks and M6 and M7 between them, so the detailed router left its guides there. The three west
+fourth-stage nets leave one spot together for the same place over about 68 um, each with the
+double-spacing rule that the global router does not see; whether that is what pushed one of them
+off M6 has not been shown. The candidates for the next step are a routed repair that takes that
+net's wire off and routes it again as a scripted stage, and fewer parallel nets on the west
+span.
