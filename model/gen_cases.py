@@ -12,8 +12,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from frames import (IPV4_MF, QINQ, TCP_ACK, TCP_CWR, TCP_ECE, TCP_FIN, TCP_PSH, TCP_URG, VLAN,
                     Frame, gso_descriptor, plain_descriptor, tcp_frame, timestamp_option, udp_frame,
                     zero_checksum_udp_frame)
-from tso_model import (DESCRIPTOR_DROPS, Descriptor, Engine, GSO_ECN, GSO_TCPV4, GSO_TCPV6,
-                       GSO_UDP, GSO_UDP_L4, NEEDS_CSUM, PARSE_DROPS)
+from tso_model import (DESCRIPTOR_DROPS, DROP_GSO_SIZE, DROP_GSO_TYPE, DROP_HEADER_CUT,
+                       DROP_LENGTH, DROP_NO_CSUM, DROP_PARSE, Descriptor, Engine, GSO_ECN,
+                       GSO_TCPV4, GSO_TCPV6, GSO_UDP, GSO_UDP_L4, MAX_HEADER, MIN_GSO_SIZE,
+                       NEEDS_CSUM, PARSE_DROPS)
 
 KIND_DESCRIPTOR = 0x01
 KIND_BEAT = 0x02
@@ -27,6 +29,8 @@ KIND_END = 0xFF
 FLAG_LAST = 0x01
 FLAG_CHECKSUM_BEAT = 0x02
 FLAG_FRAME_END = 0x04
+FLAG_HEADER_ONLY = 0x08
+FLAG_MEASURED = 0x10
 
 RESET_CORE = 1
 RESET_RING = 2
@@ -92,18 +96,29 @@ class Case:
     def payload(self, count):
         return self.rng.randbytes(count)
 
-    def send(self, desc, stream, beats=None, desc_idle=0, figure=None):
-        """Write one frame's descriptor, input beats and expected output beats"""
+    def send(self, desc, stream, beats=None, desc_idle=0, figure=None, hold=None, measured=False,
+             desc_with_input=False):
+        """Write one frame's descriptor, input beats and expected output beats
+
+        With desc_with_input set, the descriptor waits until every input beat of the earlier
+        frames is accepted, and desc_idle counts from there. hold is (beat number, frame, cycles):
+        that beat of this frame is offered so that it is accepted cycles (2 or more) after the
+        handshake of an earlier frame's last output beat, or later while s_axis_tready is low.
+        With measured set, the bench fails if it cannot measure this frame's turnaround and
+        header-only beats."""
         if isinstance(stream, Frame):
             stream = stream.data
         if beats is None:
             beats = fragment(len(stream), 0)
         assert sum(count for lane, count, idle in beats) == len(stream)
+        held_beat, awaited_frame, held_cycles = hold if hold is not None else (None, 0, 0)
+        assert hold is None or (0 < awaited_frame <= self.frames and held_cycles >= 2
+                                and 0 <= held_beat < len(beats))
         self.frames += 1
         frame_id = self.frames
         result = self.engine.run(desc, stream)
 
-        self.add(KIND_DESCRIPTOR, frame_id, desc_idle, data=desc.pack())
+        self.add(KIND_DESCRIPTOR, frame_id, desc_idle, int(desc_with_input), data=desc.pack())
         if figure:
             self.add(KIND_FIGURE, frame_id, figure)
 
@@ -117,7 +132,10 @@ class Case:
             lanes[lane:lane + count] = stream[offset:offset + count]
             keep = ((1 << count) - 1) << lane
             flags = FLAG_LAST if number == len(beats) - 1 else 0
-            self.add(KIND_BEAT, frame_id, idle, flags=flags, keep=keep,
+            awaited = 0
+            if number == held_beat:
+                idle, awaited = held_cycles, awaited_frame
+            self.add(KIND_BEAT, frame_id, idle, awaited, flags=flags, keep=keep,
                      data=int.from_bytes(lanes, "little"))
             starts.append(offset)
             offset += count
@@ -128,7 +146,9 @@ class Case:
         for segment in result.segments:
             completing = first_beat + bisect_right(starts, segment.end - 1) - 1
             checksum_beat = None
-            # A header-only segment has no payload beat, so the turnaround bound does not apply to it
+            # A header-only segment has no payload beat, so its last beat is held to its own bound
+            # from the header's last beat instead of the turnaround
+            header_only = segment.payload_length == 0
             if segment.tcp_checksum_at is not None and segment.payload_length:
                 checksum_beat = segment.tcp_checksum_at // BEAT_BYTES
             data = segment.data
@@ -140,9 +160,14 @@ class Case:
                     flags |= FLAG_LAST
                     if segment.last:
                         flags |= FLAG_FRAME_END
+                    if header_only:
+                        flags |= FLAG_HEADER_ONLY
+                        aux0 = completing
                 if beat_start // BEAT_BYTES == checksum_beat:
                     flags |= FLAG_CHECKSUM_BEAT
                     aux0 = completing
+                if measured and flags & (FLAG_CHECKSUM_BEAT | FLAG_HEADER_ONLY):
+                    flags |= FLAG_MEASURED
                 self.add(KIND_OUTPUT, frame_id, aux0, flags=flags, keep=(1 << len(chunk)) - 1,
                          data=int.from_bytes(chunk, "little"))
 
@@ -724,8 +749,260 @@ def turnaround_case():
     frame = tcp_frame(payload_for(case, 64, 2), ipv6=True, tcp_flags=TCP_ACK | TCP_PSH | TCP_FIN)
     beats = fragment(67, 0, 64) + fragment(frame.length - 67, 3)
     send(frame, 64, spaced(beats, segment_ends(frame, 64)))
+
+    # Follow frames that leave nothing, run segments of 256 bytes and more back to back, and end
+    # first segments shorter than gso_size near the data offset at every header shape
+    behind_empty_frames(case)
+    segment_rate_frames(case)
+    short_first_segments(case, gap)
+
+    # End on a parse drop to make the last drop reason certain
+    descriptor, parse = case.last_descriptor_drop, case.last_parse_drop
+    if descriptor and parse and parse[0] < descriptor[0]:
+        parse_drop(case)
     case.finish()
     return case
+
+
+# Frames that leave nothing
+
+ETHERTYPE_ARP = 0x0806
+EMPTY_KINDS = ("parse", "header cut", "descriptor", "length error")
+
+# Idle cycles from the last input beat to the next group's descriptor, long enough for the engine
+# to empty
+GROUP_IDLE = 100
+
+
+def empty_frame(case, kind, variant):
+    """Descriptor, stream and expected drop code of a frame that leaves nothing"""
+    if kind == "parse":
+        if variant % 2:
+            frame = tcp_frame(case.payload(10))
+            data = bytearray(frame.data)
+            data[12:14] = ETHERTYPE_ARP.to_bytes(2, "big")
+            return gso_descriptor(frame, 64), bytes(data), DROP_PARSE
+        # Ends at byte 40, before the data offset at byte 46
+        frame = tcp_frame(case.payload(1000 - 54))
+        return gso_descriptor(frame, 1448), frame.data[:40], DROP_PARSE
+
+    if kind == "header cut":
+        frame = tcp_frame(case.payload(64), tcp_options=TS)
+        if variant % 2:
+            return gso_descriptor(frame, 64, length=65), frame.data[:65], DROP_HEADER_CUT
+        return gso_descriptor(frame, 64), frame.data[:60], DROP_HEADER_CUT
+
+    if kind == "descriptor":
+        frame = tcp_frame(case.payload(100))
+        choices = [(gso_descriptor(frame, 64, flags=0), frame.data, DROP_NO_CSUM),
+                   (gso_descriptor(frame, 63), frame.data, DROP_GSO_SIZE),
+                   (gso_descriptor(frame, 64, gso_type=GSO_UDP), frame.data, DROP_GSO_TYPE),
+                   (Descriptor(13), case.payload(13), DROP_LENGTH)]
+        return choices[variant % len(choices)]
+
+    # Cut in segment 0, late tlast on a single segment, and a plain frame ended early and late
+    frame = tcp_frame(payload_for(case, 64, 3))
+    single = tcp_frame(case.payload(50))
+    choices = [(gso_descriptor(frame, 64), frame.data[:frame.header_end + 40]),
+               (gso_descriptor(single, 1448), single.data + case.payload(20)),
+               (plain_descriptor(frame), frame.data[:100]),
+               (plain_descriptor(frame), frame.data + case.payload(7))]
+    desc, stream = choices[variant % len(choices)]
+    return desc, stream, 0
+
+
+def behind_empty_frames(case):
+    """Header-only and payload segments behind 1 to 4 frames that leave nothing"""
+    vlan = [(VLAN, 0x0005)]
+    qinq = [(QINQ, 0x0031), (VLAN, 0x0032)]
+    header_only_shapes = [dict(vlans=vlan), dict(tcp_options=TS), dict(ipv6=True, vlans=qinq),
+                          dict(vlans=qinq, ip_options=RECORD_ROUTE)]
+
+    def send_empty(kind, variant, first):
+        desc, stream, drop = empty_frame(case, kind, variant)
+        result = case.send(desc, stream, fragment(len(stream), 0),
+                           desc_idle=GROUP_IDLE if first else 0, desc_with_input=first)
+        assert not result.segments and result.drop_reason == drop
+        assert result.length_error == (kind == "length error")
+
+    def send_empty_frames(kind, count, first=True):
+        for variant in range(count):
+            send_empty(kind, variant, first and variant == 0)
+
+    def send_long_frame(segments):
+        frame = tcp_frame(case.payload(segments * 64))
+        result = case.send(gso_descriptor(frame, 64), frame, desc_idle=GROUP_IDLE,
+                           desc_with_input=True)
+        assert len(result.segments) == segments
+        return case.frames
+
+    def send_full_segment(payload, hold=None):
+        frame = tcp_frame(case.payload(payload))
+        beats = fragment(frame.length, 0)
+        if hold is not None:
+            hold = (len(beats) - 1, hold, 2)
+        result = case.send(gso_descriptor(frame, payload), frame, beats, hold=hold, measured=True)
+        assert len(result.segments) == 1
+
+    # Hold a 1,448-byte segment's last beat until 2 cycles after the last of 22 segments has
+    # left, with 1 to 4 frames of ethertype 0x0806 between them
+    for count in range(1, 5):
+        long_frame = send_long_frame(22)
+        for _ in range(count):
+            send_empty("parse", 1, False)
+        send_full_segment(1448, long_frame)
+
+    for kind in EMPTY_KINDS:
+        for count in range(1, 5):
+            # Send a header-only frame one idle cycle after the frames in front
+            send_empty_frames(kind, count)
+            frame = tcp_frame(b"", **header_only_shapes[count - 1])
+            beats = fragment(frame.length, 0)
+            beats[0] = (0, beats[0][1], 1)
+            result = case.send(gso_descriptor(frame, 1448), frame, beats, measured=True)
+            assert result.segments[0].payload_length == 0
+
+            # Send a full first segment right behind them
+            send_empty_frames(kind, count)
+            send_full_segment(128)
+
+            # Hold the segment's last beat until 2 cycles after a frame of 8 segments has left
+            long_frame = send_long_frame(8)
+            send_empty_frames(kind, count, False)
+            send_full_segment(128, long_frame)
+
+
+# Segment rate
+
+def segment_rate_frames(case):
+    """GSO frames of segments of 256 bytes and more, with the input far ahead of the output"""
+    vlans = [(VLAN, 0x0041), (VLAN, 0x0042)]
+    shapes = [dict(), dict(tcp_options=TS), dict(ipv6=True), dict(ipv6=True, tcp_options=TS),
+              dict(vlans=vlans, ip_options=RECORD_ROUTE),
+              dict(vlans=vlans, ip_options=RECORD_ROUTE, tcp_options=MAX_TCP_OPTIONS[:24])]
+
+    def send(frame, gso_size):
+        case.send(gso_descriptor(frame, gso_size), frame, desc_idle=GROUP_IDLE,
+                  desc_with_input=True)
+
+    # Count 256 bytes with the 54-byte header and as gso_size, twelve segments each
+    for gso_size in (202, 256):
+        send(tcp_frame(case.payload(12 * gso_size)), gso_size)
+
+    # Count it both ways behind headers of 66 to 126 bytes
+    for shape in shapes[1:]:
+        header_end = tcp_frame(b"", **shape).header_end
+        for gso_size in (256 - header_end, 256):
+            send(tcp_frame(payload_for(case, gso_size, 6), **shape), gso_size)
+
+    # Grow the segment from 257 to 512 bytes behind the 54-byte header
+    for length in (257, 288, 289, 320, 352, 353, 512):
+        send(tcp_frame(payload_for(case, length - 54, 6)), length - 54)
+
+
+# Short first segments
+
+def header_shapes():
+    """Every supported header: 0 to 2 tags, IPv4 with IHL 5 to 15 or IPv6 (IHL None), and every
+    TCP data offset from 5 to 15 up to a header end of 128"""
+    for tags in range(3):
+        for ihl in list(range(5, 16)) + [None]:
+            l4 = 14 + 4 * tags + (40 if ihl is None else 4 * ihl)
+            for data_offset in range(5, min(15, (MAX_HEADER - l4) // 4) + 1):
+                yield tags, ihl, data_offset
+
+
+def shaped_frame(payload, tags, ihl, data_offset):
+    vlans = [[], [(VLAN, 0x0051)], [(QINQ, 0x0061), (VLAN, 0x0062)]][tags]
+    ip_options = b"" if ihl is None else bytes([1]) * (4 * (ihl - 5))
+    option_bytes = 4 * (data_offset - 5)
+    if option_bytes >= len(TS):
+        tcp_options = TS + bytes([1]) * (option_bytes - len(TS))
+    else:
+        tcp_options = bytes([1]) * option_bytes
+    return tcp_frame(payload, ipv6=ihl is None, vlans=vlans, ip_options=ip_options,
+                     tcp_options=tcp_options)
+
+
+def beats_ending_after(case, length, offset_byte, later):
+    """Beats whose last one holds the frame's last byte and comes later beats after the beat that
+    holds offset_byte"""
+    rng = case.rng
+    last = length - 1
+    reach = BEAT_BYTES - 1
+    start = rng.randint(max(0, offset_byte - reach, last - reach - BEAT_BYTES * later), offset_byte)
+    end = rng.randint(max(offset_byte, last - BEAT_BYTES * later), min(start + reach, last - later))
+    beats = fragment(start, rng.randrange(BEAT_BYTES))
+    count = end + 1 - start
+    beats.append((rng.randint(0, BEAT_BYTES - count), count, 0))
+    remaining = last - end
+    for number in range(later):
+        left = later - 1 - number
+        count = rng.randint(max(1, remaining - BEAT_BYTES * left),
+                            min(BEAT_BYTES, remaining - left))
+        beats.append((rng.randint(0, BEAT_BYTES - count), count, 0))
+        remaining -= count
+    assert remaining == 0
+    return beats
+
+
+def dense_beats_ending_after(case, length, offset_byte, later):
+    """Whole beats from one lane where that lane gives the spacing, else beats_ending_after"""
+    lanes = [lane for lane in range(BEAT_BYTES)
+             if (length - 1 + lane) // BEAT_BYTES - (offset_byte + lane) // BEAT_BYTES == later]
+    if lanes:
+        return fragment(length, case.rng.choice(lanes))
+    return beats_ending_after(case, length, offset_byte, later)
+
+
+def short_first_segments(case, gap):
+    """GSO frames of one segment shorter than gso_size, whose last payload byte lies in the beat
+    with the TCP data offset or one or two beats after it"""
+
+    # Send every other frame's descriptor just before its first beat, the rest ahead of it
+    def send(frame, beats, idle=gap):
+        payload = frame.length - frame.header_end
+        gso_size = case.rng.choice([1448, 536, max(MIN_GSO_SIZE, payload + 1)])
+        with_input = case.frames % 2 == 1
+        beats = [(beats[0][0], beats[0][1], 0 if with_input else idle)] + beats[1:]
+        result = case.send(gso_descriptor(frame, gso_size), frame, beats, desc_idle=idle,
+                           measured=True, desc_with_input=with_input)
+        assert len(result.segments) == 1 and result.segments[0].payload_length == payload
+
+    # Send 16 and 1 payload bytes behind two 0x8100 tags, IHL 15 and doff 5, in beats from lane 0
+    for payload in (16, 1):
+        frame = tcp_frame(case.payload(payload), vlans=[(VLAN, 0x0071), (VLAN, 0x0072)],
+                          ip_options=RECORD_ROUTE)
+        assert frame.l4 == 82 and frame.header_end == 102
+        send(frame, fragment(frame.length, 0), GROUP_IDLE)
+
+    # End the payload in each reachable beat at every header shape
+    for tags, ihl, data_offset in header_shapes():
+        probe = shaped_frame(b"", tags, ihl, data_offset)
+        offset_byte = probe.l4 + 12
+        for later in range(3):
+            # The last payload byte lies span bytes after the data offset
+            span_low = probe.header_end - offset_byte
+            span_high = BEAT_BYTES * (later + 1) - 1
+            if span_high < span_low:
+                continue
+            span = case.rng.randint(span_low, span_high)
+            frame = shaped_frame(case.payload(span + 1 - span_low), tags, ihl, data_offset)
+            send(frame, beats_ending_after(case, frame.length, offset_byte, later))
+
+    # Sweep the payload until its last byte lies 100 bytes after the data offset, for the
+    # checksum in output beats 1, 2 and 3
+    for shape in ((0, 5, 5), (0, None, 5), (2, 15, 5), (2, 15, 11)):
+        probe = shaped_frame(b"", *shape)
+        offset_byte = probe.l4 + 12
+        for payload in range(1, offset_byte + 101 - probe.header_end + 1):
+            frame = shaped_frame(case.payload(payload), *shape)
+            span = frame.length - 1 - offset_byte
+            spacings = [later for later in range(3) if span < BEAT_BYTES * (later + 1)]
+            for later in spacings:
+                send(frame, dense_beats_ending_after(case, frame.length, offset_byte, later))
+            if not spacings:
+                send(frame, fragment(frame.length, case.rng.randrange(BEAT_BYTES)))
 
 
 # Random traffic

@@ -65,8 +65,10 @@ if [ "$worst" -gt "$bound" ]; then
     fail "worst turnaround $worst cycles ($where) is over $bound"
 fi
 
-# Refuse a run that stopped for another fault, because its measurement may be cut short
-if [ "$verdict" != "BENCH PASS" ] && ! grep -q 'over the turnaround limit' <<<"$verdict"; then
+# Refuse a run that stopped for another fault, because its measurement may be cut short, and one
+# whose verdict names other timing checks beside the turnaround
+if [ "$verdict" != "BENCH PASS" ] \
+    && ! grep -qE '^BENCH FAIL [0-9]+ segments over the turnaround limit of [0-9]+ cycles \(cycle' <<<"$verdict"; then
     fail "the testbench run failed: ${verdict:-no verdict line}"
 fi
 [ $status -eq 0 ] || fail "the testbench exited with status $status"
