@@ -144,19 +144,11 @@ module tso_desc_in (
       hd_code = 4'd1;
   end
 
-  // Register the check result one cycle after the head settles
-  reg        chk_valid;
-  reg [3:0]  chk_code;
-
-  always @(posedge clk) begin
-    if (core_rst) begin
-      chk_valid <= 1'b0;
-      chk_code <= 4'd0;
-    end else begin
-      chk_valid <= (dq_count != 2'd0) & ~dq_pop;
-      chk_code <= hd_code;
-    end
-  end
+  // Judge the head descriptor in the cycle that it reaches the head
+  wire       chk_valid;
+  wire [3:0] chk_code;
+  assign chk_valid = (dq_count != 2'd0);
+  assign chk_code = hd_code;
 
   // Input FIFO, two entries: {data, first lane, byte count, tlast}
   localparam IW = 268;
@@ -266,9 +258,16 @@ module tso_desc_in (
   // Hold a GSO beat holding offset 117 or beyond until the parser reports the header end. A beat that starts below the parser's
   // next needed byte is taken anyway, which avoids a deadlock, because it ends at least 40 bytes ahead of the first cut.
   // The raw byte count keeps the adder off the stall path, and stalling a beat cut short by len is harmless.
+  // A frame that ends before its first possible cut (H + gso_size, with H at least 54 and at least l4 + 20) is never held.
   wire [7:0] reach;
+  reg        no_cut;
+  wire [7:0] header_least;
   assign reach = {1'b0, off[6:0]} + {2'b00, ih_count};
-  assign gso_wait = fs_gso & ~h_known & ~pr_done & ((|off[16:7]) | (reach > 8'd117)) & (off >= {9'd0, pr_need_end});
+  assign header_least = (pr_need_end > 8'd47) ? pr_need_end + 8'd7 : 8'd54;
+  assign gso_wait = fs_gso & ~h_known & ~pr_done & ~no_cut & ((|off[16:7]) | (reach > 8'd117)) & (off >= {9'd0, pr_need_end});
+
+  always @(posedge clk)
+    no_cut <= ({1'b0, fs_len} <= {9'd0, header_least} + {2'b00, fs_gso_size});
   assign resources = space_ok & bf_wq_ok & cs_space_ok;
   assign marker = active & fwd & drop_pend & resources;
   assign fwd_go = active & fwd & ih_valid & ~drop_pend & resources & ~gso_wait;

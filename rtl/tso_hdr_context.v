@@ -6,6 +6,9 @@ module tso_hdr_context (
   input  wire          hc_load_tmpl,
   input  wire          hc_load_byp,
   input  wire          hc_load_k1,
+  input  wire          hc_load_sums,
+  input  wire [15:0]   hc_byp_a0,
+  input  wire [15:0]   hc_byp_k2,
   input  wire [1023:0] hc_tmpl_data,
   input  wire [1023:0] hc_byp_data,
   input  wire          hc_rec_v6,
@@ -19,6 +22,8 @@ module tso_hdr_context (
   input  wire [10:0]   hc_seg_k,
   input  wire [16:0]   hc_seg_kg,
   input  wire          hc_track,
+  input  wire          hc_flight,
+  input  wire          hc_snap,
   input  wire [15:0]   hc_info_end,
   input  wire          hc_info_last,
   input  wire [15:0]   hc_len_base,
@@ -27,6 +32,7 @@ module tso_hdr_context (
   output wire [255:0]  hc_beat_data,
   output wire          hc_ready,
   output wire [15:0]   hc_tcp_const,
+  output wire [15:0]   hc_a0,
   output reg  [15:0]   hc_ip_csum
 );
 
@@ -73,8 +79,13 @@ module tso_hdr_context (
       v6 <= hc_rec_v6;
       tags <= hc_rec_tags;
       l4_code <= hc_rec_l4_code;
+    end
+    if (load) begin
       a0 <= hc_rec_a0;
       k2 <= hc_rec_k2;
+    end else if (hc_load_sums) begin
+      a0 <= hc_byp_a0;
+      k2 <= hc_byp_k2;
     end
     if (load)
       k1 <= hc_rec_k1;
@@ -103,11 +114,19 @@ module tso_hdr_context (
     first_next = hc_prep ? (hc_seg_k == 11'd0) : seg_first;
   end
 
+  // Count the cycles since K1 was loaded
+  // The sum steps below run every cycle, so a K1 that arrives after the prepare is in the
+  // constants three cycles later.
+  reg  [1:0] k1_age;
+  wire [1:0] k1_age_next = (core_rst | load) ? 2'd3 : (hc_load_k1 ? 2'd0 : k1_age + {1'b0, k1_age != 2'd3});
+  always @(posedge clk)
+    k1_age <= k1_age_next;
+
   // A first segment needs only the header; later ones wait for the constants below.
   // The flag is registered to keep the header fanout of seg_first off the start decision.
   always @(posedge clk) begin
     prep_count <= prep_next;
-    ready <= (prep_next != 3'd0) & (first_next | (prep_next == 3'd7) | (prep_next == 3'd6));
+    ready <= (prep_next != 3'd0) & (first_next | (((prep_next == 3'd7) | (prep_next == 3'd6)) & (k1_age_next == 2'd3)));
   end
 
   always @(posedge clk) begin
@@ -202,10 +221,39 @@ module tso_hdr_context (
   end
 
   // Pick the constant of a last segment from the info head, so it is ready at the start decision
-  assign hc_tcp_const = seg_first ? a0 : (hc_const_last ? tcp_const_last : tcp_const_middle);
+  assign hc_tcp_const = hc_const_last ? tcp_const_last : tcp_const_middle;
+  assign hc_a0 = a0;
+
+  // Hold the rewritten fields of the segment in flight
+  // The next segment of the frame is prepared while this one's header beats are still merged, so
+  // the overlay reads these copies from the cycle after the start until the context is released.
+  reg        flight_held;
+  reg        flight_first;
+  reg [31:0] flight_seq;
+  reg [15:0] flight_id;
+  always @(posedge clk) begin
+    if (core_rst)
+      flight_held <= 1'b0;
+    else if (hc_snap)
+      flight_held <= 1'b1;
+    else if (~hc_flight)
+      flight_held <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (hc_snap) begin
+      flight_first <= seg_first;
+      flight_seq <= seq_k;
+      flight_id <= id_k;
+    end
+  end
+
+  wire        out_first = flight_held ? flight_first : seg_first;
+  wire [31:0] out_seq   = flight_held ? flight_seq : seq_k;
+  wire [15:0] out_id    = flight_held ? flight_id : id_k;
 
   // IPv4 header checksum over the new length and ID
-  wire [15:0] id_now = seg_first ? id_live : id_k;
+  wire [15:0] id_now = out_first ? id_live : out_id;
   reg  [17:0] ip_sum;
   always @(posedge clk) begin
     ip_sum <= {2'b00, k2} + {2'b00, id_now} + {2'b00, length};
@@ -213,7 +261,7 @@ module tso_hdr_context (
   end
 
   // Flags of this segment
-  wire [7:0] flags_new = flags_live & ~(last ? 8'h00 : 8'h09) & ~(seg_first ? 8'h00 : 8'h80);
+  wire [7:0] flags_new = flags_live & ~(last ? 8'h00 : 8'h09) & ~(out_first ? 8'h00 : 8'h80);
 
   // Overlay the rewritten fields on beat hc_beat
   wire [6:0] length_pos = 7'd16 + {3'd0, tags, 2'b00} + (v6 ? 7'd2 : 7'd0);
@@ -230,18 +278,18 @@ module tso_hdr_context (
         beat[8*i +: 8] = length[15:8];
       if (pos == length_pos + 7'd1)
         beat[8*i +: 8] = length[7:0];
-      if (~v6 & ~seg_first & (pos == id_pos))
-        beat[8*i +: 8] = id_k[15:8];
-      if (~v6 & ~seg_first & (pos == id_pos + 7'd1))
-        beat[8*i +: 8] = id_k[7:0];
-      if (~seg_first & (pos == seq_pos))
-        beat[8*i +: 8] = seq_k[31:24];
-      if (~seg_first & (pos == seq_pos + 7'd1))
-        beat[8*i +: 8] = seq_k[23:16];
-      if (~seg_first & (pos == seq_pos + 7'd2))
-        beat[8*i +: 8] = seq_k[15:8];
-      if (~seg_first & (pos == seq_pos + 7'd3))
-        beat[8*i +: 8] = seq_k[7:0];
+      if (~v6 & ~out_first & (pos == id_pos))
+        beat[8*i +: 8] = out_id[15:8];
+      if (~v6 & ~out_first & (pos == id_pos + 7'd1))
+        beat[8*i +: 8] = out_id[7:0];
+      if (~out_first & (pos == seq_pos))
+        beat[8*i +: 8] = out_seq[31:24];
+      if (~out_first & (pos == seq_pos + 7'd1))
+        beat[8*i +: 8] = out_seq[23:16];
+      if (~out_first & (pos == seq_pos + 7'd2))
+        beat[8*i +: 8] = out_seq[15:8];
+      if (~out_first & (pos == seq_pos + 7'd3))
+        beat[8*i +: 8] = out_seq[7:0];
       if (pos == flags_pos)
         beat[8*i +: 8] = flags_new;
     end

@@ -39,6 +39,7 @@ module tso_parser (
   output wire [83:0]   pr_byp_rec,
   output reg           pr_byp_early,
   output reg           pr_byp_sums,
+  output wire          pr_sums_next,
   output reg           ev_parse_drop,
   output reg  [3:0]    ev_parse_reason
 );
@@ -197,7 +198,11 @@ module tso_parser (
   assign net_ihl = opt_ihl[4*tags +: 4];
 
   // l4 = 14 + 4 * l4_words
+  wire [7:0] l3_now;
+  wire [7:0] l4_now;
   assign l4_words = {3'd0, tags} + (fr_v6 ? 5'd10 : {1'b0, net_ihl});
+  assign l3_now = 8'd14 + {4'd0, tags, 2'b00};
+  assign l4_now = 8'd14 + {1'b0, l4_words, 2'b00};
 
   reg [1:0]  lk_tags;
   reg [3:0]  lk_ihl;
@@ -223,10 +228,8 @@ module tso_parser (
     end
   end
 
-  // Capture the data offset byte first and decide a cycle later
+  // Decide on the transport header in the cycle that its data offset arrives
   reg        tcp_seen;
-  reg        tcp_step;
-  reg        tcp_enough;
   reg [3:0]  tcp_doff;
   wire       tcp_look;
   wire       tcp_bytes;
@@ -234,33 +237,25 @@ module tso_parser (
   assign tcp_look = pr_busy & l3_done & ~tcp_seen & ~decided & (tcp_bytes | ended_next);
 
   always @(posedge clk) begin
-    if (core_rst | fs_valid) begin
+    if (core_rst | fs_valid)
       tcp_seen <= 1'b0;
-      tcp_step <= 1'b0;
-    end else begin
-      tcp_step <= tcp_look;
-      if (tcp_look)
-        tcp_seen <= 1'b1;
-    end
-    if (tcp_look) begin
-      tcp_enough <= tcp_bytes;
+    else if (tcp_look)
+      tcp_seen <= 1'b1;
+    if (tcp_look)
       tcp_doff <= doff_nibble;
-    end
   end
 
   wire [3:0]  doff;
   wire [7:0]  hdr_end;
   wire [16:0] cut_at;
-  wire [17:0] rest_after;
   wire        tcp_ready;
   wire        over_128;
   wire        over_len;
   wire        over_size;
-  assign doff = tcp_doff;
+  assign doff = tcp_look ? doff_nibble : tcp_doff;
   assign hdr_end = lk_l4 + {2'b00, doff, 2'b00};
   assign cut_at = lk_cut_base + {11'd0, doff, 2'b00};
-  assign rest_after = lk_rest - {12'd0, doff, 2'b00};
-  assign tcp_ready = tcp_enough;
+  assign tcp_ready = tcp_bytes;
   assign over_128 = (hdr_end > 8'd128);
   assign over_len = ~|fr_len[16:8] & (hdr_end > fr_len[7:0]);
   assign over_size = fr_limit_neg | (~fr_limit_big & (hdr_end > fr_limit)) | ((lk_tags == 2'd0) & fr_len_over_14) | ((lk_tags == 2'd1) & fr_len_over_18);
@@ -268,14 +263,17 @@ module tso_parser (
   reg [7:0]  tc_end;
 
   // Parse decisions
+  wire       header_in;
   wire       net_step;
   wire       wait_step;
   wire       have_all;
+  wire       have_all_next;
   reg        drop_now;
   reg [3:0]  drop_code;
   assign net_step = pr_busy & ~l3_done & ~decided & (net_ready | ended_next);
   assign have_all = (have >= tc_end);
-  assign wait_step = pr_busy & l4_done & ~decided & (have_all | ended);
+  assign have_all_next = (have_next >= tc_end);
+  assign wait_step = pr_busy & l4_done & ~decided & (have_all_next | ended_next);
 
   always @* begin
     drop_now = 1'b0;
@@ -284,19 +282,19 @@ module tso_parser (
       drop_now = 1'b1;
       drop_code = 4'd5;
     end
-    if (tcp_step) begin
+    if (tcp_look) begin
       drop_now = 1'b1;
       if (~tcp_ready | (doff < 4'd5))
         drop_code = 4'd5;
       else if (over_128)
         drop_code = 4'd6;
-      else if (over_len)
+      else if (over_len | (ended_next & ~header_in))
         drop_code = 4'd7;
       else
         drop_now = 1'b0;
     end
     if (wait_step) begin
-      if (~have_all) begin
+      if (~have_all_next) begin
         drop_now = 1'b1;
         drop_code = 4'd7;
       end else if (size_drop) begin
@@ -306,19 +304,13 @@ module tso_parser (
     end
   end
 
-  // Wide per-frame terms follow the link and network decision by one cycle, ahead of the first transport decision
-  reg lk_fresh;
-  always @(posedge clk)
-    lk_fresh <= ~core_rst & net_step & ~drop_now;
-
   // Accept in the transport step when the whole header is in by the end of the cycle, else wait for it
-  wire header_in;
   wire accept_early;
   wire tcp_pass;
   wire accept;
   assign header_in = (have_next >= hdr_end);
-  assign accept_early = tcp_step & ~over_size & header_in;
-  assign tcp_pass = tcp_step & ~drop_now;
+  assign accept_early = tcp_look & ~over_size & header_in;
+  assign tcp_pass = tcp_look & ~drop_now;
   assign accept = (wait_step | accept_early) & ~drop_now;
 
   always @(posedge clk) begin
@@ -326,23 +318,24 @@ module tso_parser (
       lk_tags <= tags;
       lk_ihl <= fr_v6 ? 4'd0 : net_ihl;
       lk_words <= l4_words;
-      lk_l3 <= 8'd14 + {4'd0, tags, 2'b00};
-      lk_l4 <= 8'd14 + {1'b0, l4_words, 2'b00};
+      lk_l3 <= l3_now;
+      lk_l4 <= l4_now;
       lk_need <= 8'd27 + {1'b0, l4_words, 2'b00};
     end
-    if (lk_fresh) begin
-      lk_cut_base <= fr_size_14 + {10'd0, lk_words, 2'b00};
-      lk_tcp_len <= fr_len_14 - {9'd0, lk_words, 2'b00};
-      lk_rest <= fr_len_size_14 - {11'd0, lk_words, 2'b00};
+    if (net_step) begin
+      lk_cut_base <= fr_size_14 + {10'd0, l4_words, 2'b00};
+      lk_tcp_len <= fr_len_14 - {9'd0, l4_words, 2'b00};
+      lk_rest <= fr_len_size_14 - {11'd0, l4_words, 2'b00};
     end
-    if (tcp_step)
+    if (tcp_look)
       tc_end <= hdr_end;
-    if (tcp_step)
+    if (tcp_look)
       pr_cut_at <= cut_at;
   end
 
   // Frame state
   wire sums_done;
+  wire cut_short;
 
   always @(posedge clk) begin
     if (core_rst) begin
@@ -361,7 +354,7 @@ module tso_parser (
       ev_parse_reason <= 4'd0;
       pr_need_end <= 8'd32;
     end else begin
-      pr_done <= (net_step & drop_now) | tcp_step;
+      pr_done <= (net_step & drop_now) | tcp_look;
       pr_drop <= drop_now;
       pr_cut <= tcp_pass & ~over_size;
       ev_parse_drop <= drop_now;
@@ -392,38 +385,37 @@ module tso_parser (
           decided <= 1'b1;
         if (drop_now)
           dropped <= 1'b1;
-        if (pr_rec_we)
+        if (drop_now | cut_short | pr_rec_we)
           pr_busy <= 1'b0;
       end
     end
   end
 
-  // Word classes: [0, l4) for A0, IPv4 header for K2, TCP header for K1. They are registered, so they trail the parse results by one cycle.
+  // Word classes: [0, l4) for A0, IPv4 header for K2, TCP header for K1. The prefix classes are
+  // registered with the network decision, so the prefix sums can start in the next cycle.
   reg [63:0] cls_a0;
   reg [63:0] cls_ip;
   reg [63:0] cls_tcp;
-  reg        cls_net_ok;
   reg        cls_tcp_ok;
   // Bytes below 34 always precede l4, so their A0 class is fixed
   generate
     for (g = 0; g < 64; g = g + 1) begin : g_word
       localparam [7:0] POS = 2 * g;
       always @(posedge clk) begin
-        cls_a0[g] <= (POS < 8'd34) | (POS < lk_l4);
-        cls_ip[g] <= ~fr_v6 & (POS >= lk_l3) & (POS < lk_l4) & (POS != lk_l3 + 8'd2) & (POS != lk_l3 + 8'd4) & (POS != lk_l3 + 8'd10);
+        if (net_step) begin
+          cls_a0[g] <= (POS < 8'd34) | (POS < l4_now);
+          cls_ip[g] <= ~fr_v6 & (POS >= l3_now) & (POS < l4_now) & (POS != l3_now + 8'd2) & (POS != l3_now + 8'd4) & (POS != l3_now + 8'd10);
+        end
         cls_tcp[g] <= (POS >= lk_l4) & (POS < tc_end) & (POS != lk_l4 + 8'd4) & (POS != lk_l4 + 8'd6) & (POS != lk_l4 + 8'd12);
       end
     end
   endgenerate
 
   always @(posedge clk) begin
-    if (core_rst | fs_valid) begin
-      cls_net_ok <= 1'b0;
+    if (core_rst | fs_valid)
       cls_tcp_ok <= 1'b0;
-    end else begin
-      cls_net_ok <= l3_done;
+    else
       cls_tcp_ok <= l4_done;
-    end
   end
 
   // Header sums: one 32-byte beat of the header register per cycle. The first pass covers [0, l4) for A0 and K2 and
@@ -441,14 +433,21 @@ module tso_parser (
   wire         tcp_beat_last;
   wire         tcp_beat_ready;
   assign beat_top = {1'b0, sum_beat} + 3'd1;
-  assign net_beat_last = ({beat_top, 5'd0} >= lk_l4);
-  // The first IPv6 prefix beat has fixed classes, so it starts without waiting for them
-  assign net_beat_ready = (cls_net_ok | (fr_v6 & l3_done & sum_sel[0])) & ((have >= {beat_top, 5'd0}) | (have >= lk_l4));
+  assign net_beat_last = ({beat_top, 5'd0} >= (l3_done ? lk_l4 : l4_now));
+  // The first prefix beat can be summed in the cycle of the network decision, with its IPv4
+  // classes taken from the tag count of that cycle, because it lies wholly below l4
+  wire         net_now;
+  assign net_now = net_step & ~drop_now;
+  assign net_beat_ready = (l3_done & ((have_next >= {beat_top, 5'd0}) | (have_next >= lk_l4))) | (net_now & sum_sel[0] & ~sum_pass & (have_next >= 8'd32));
   assign tcp_beat_last = ({beat_top, 5'd0} >= tc_end);
   assign tcp_beat_ready = cls_tcp_ok & ~size_drop & ((have >= {beat_top, 5'd0}) | have_all);
   assign beat_last = sum_pass ? tcp_beat_last : net_beat_last;
   assign beat_ready = sum_pass ? tcp_beat_ready : net_beat_ready;
   assign beat_go = pr_busy & ~dropped & ~sum_seq_done & beat_ready;
+
+  // Sum header beats 1 and 2 together when both complete a prefix that ends in beat 2
+  wire         pair_go;
+  assign pair_go = beat_go & ~sum_pass & sum_sel[1] & l3_done & (lk_l4 > 8'd64) & (have_next >= lk_l4);
 
   // Select the beat and its classes with a one-hot copy of sum_beat, so no decode sits ahead of the 256 data muxes
   wire [255:0] beat_bytes;
@@ -457,9 +456,16 @@ module tso_parser (
   wire [15:0]  beat_tcp;
   wire [3:0]   pass_sel;
   assign pass_sel = 4'd1 << lk_l4[6:5];
-  assign beat_bytes = ({256{sum_sel[0]}} & hdr[255:0]) | ({256{sum_sel[1]}} & hdr[511:256]) | ({256{sum_sel[2]}} & hdr[767:512]) | ({256{sum_sel[3]}} & hdr[1023:768]);
-  assign beat_a0 = ({16{sum_sel[0]}} & cls_a0[15:0]) | ({16{sum_sel[1]}} & cls_a0[31:16]) | ({16{sum_sel[2]}} & cls_a0[47:32]) | ({16{sum_sel[3]}} & cls_a0[63:48]);
-  assign beat_ip = ({16{sum_sel[0]}} & cls_ip[15:0]) | ({16{sum_sel[1]}} & cls_ip[31:16]) | ({16{sum_sel[2]}} & cls_ip[47:32]) | ({16{sum_sel[3]}} & cls_ip[63:48]);
+  assign beat_bytes = ({256{sum_sel[0]}} & hdr_next[255:0]) | ({256{sum_sel[1]}} & hdr_next[511:256]) | ({256{sum_sel[2]}} & hdr_next[767:512]) | ({256{sum_sel[3]}} & hdr_next[1023:768]);
+  assign beat_a0 = {16{sum_sel[0]}} | ({16{sum_sel[1]}} & cls_a0[31:16]) | ({16{sum_sel[2]}} & cls_a0[47:32]) | ({16{sum_sel[3]}} & cls_a0[63:48]);
+  wire [15:0]  ip_first;
+  generate
+    for (g = 0; g < 16; g = g + 1) begin : g_ip_first
+      localparam [7:0] POS = 2 * g;
+      assign ip_first[g] = ~fr_v6 & (POS >= l3_now) & (POS != l3_now + 8'd2) & (POS != l3_now + 8'd4) & (POS != l3_now + 8'd10);
+    end
+  endgenerate
+  assign beat_ip = ({16{sum_sel[0]}} & (l3_done ? cls_ip[15:0] : ip_first)) | ({16{sum_sel[1]}} & cls_ip[31:16]) | ({16{sum_sel[2]}} & cls_ip[47:32]) | ({16{sum_sel[3]}} & cls_ip[63:48]);
   assign beat_tcp = ({16{sum_sel[0]}} & cls_tcp[15:0]) | ({16{sum_sel[1]}} & cls_tcp[31:16]) | ({16{sum_sel[2]}} & cls_tcp[47:32]) | ({16{sum_sel[3]}} & cls_tcp[63:48]);
 
   // Compress four vectors to a sum and a carry vector, with the late input d in the last XOR
@@ -507,20 +513,27 @@ module tso_parser (
   reg [19:0] hs_ip_carry;
   reg [19:0] hs_tcp_sum;
   reg [19:0] hs_tcp_carry;
+  reg        hs_pair;
+  reg [19:0] hs2_a0_sum;
+  reg [19:0] hs2_a0_carry;
+  reg [19:0] hs2_ip_sum;
+  reg [19:0] hs2_ip_carry;
 
   always @(posedge clk) begin
     if (core_rst | fs_valid) begin
       hs_valid <= 1'b0;
+      hs_pair <= 1'b0;
       sum_beat <= 2'd0;
       sum_sel <= 4'd1;
       sum_pass <= 1'b0;
       sum_seq_done <= 1'b0;
     end else begin
       hs_valid <= beat_go;
+      hs_pair <= pair_go;
       if (beat_go) begin
         sum_beat <= sum_beat + 2'd1;
         sum_sel <= {sum_sel[2:0], sum_sel[3]};
-        if (beat_last & ~sum_pass) begin
+        if ((beat_last | pair_go) & ~sum_pass) begin
           sum_pass <= 1'b1;
           sum_beat <= lk_l4[6:5];
           sum_sel <= pass_sel;
@@ -529,8 +542,10 @@ module tso_parser (
           sum_seq_done <= 1'b1;
       end
     end
-    hs_last <= beat_last;
+    hs_last <= beat_last | pair_go;
     hs_pass <= sum_pass;
+    {hs2_a0_carry, hs2_a0_sum} <= word_csa16(hdr_next[767:512], cls_a0[47:32]);
+    {hs2_ip_carry, hs2_ip_sum} <= word_csa16(hdr_next[767:512], cls_ip[47:32]);
     {hs_a0_carry, hs_a0_sum} <= word_csa16(beat_bytes, beat_a0);
     {hs_ip_carry, hs_ip_sum} <= word_csa16(beat_bytes, beat_ip);
     {hs_tcp_carry, hs_tcp_sum} <= word_csa16(beat_bytes, beat_tcp);
@@ -542,17 +557,19 @@ module tso_parser (
   reg  [22:0] acc_tcp;
   reg         net_acc_done;
   reg         tcp_acc_done;
-  reg  [15:0] a0_rest;
-  reg  [1:0]  a0_flags;
+  wire [1:0]  a0_flags;
   wire        single;
+  wire [15:0] a0_rest_term;
+  wire [15:0] a0_doff_term;
   wire [15:0] tcp_extra;
 
-  // Track the A0 correction from the data offset on. It is complete once the frame is accepted.
-  assign single = rest_after[17] | (rest_after == 18'd0);
-  always @(posedge clk) begin
-    a0_rest <= single ? 16'd0 : rest_after[15:0];
-    a0_flags <= single ? 2'd0 : fin_psh;
-  end
+  // Form the A0 correction in the cycle of the accept, so that the sums can be published with it.
+  // The payload after the first segment is lk_rest - 4 * doff, and its complement is taken as the
+  // complement of lk_rest plus 4 * doff, which keeps the subtraction off the path.
+  assign single = lk_rest[17] | (~|lk_rest[16:6] & (lk_rest[5:0] <= {doff, 2'b00}));
+  assign a0_flags = single ? 2'd0 : fin_psh;
+  assign a0_rest_term = single ? 16'hFFFF : ~lk_rest[15:0];
+  assign a0_doff_term = single ? 16'd0 : {10'd0, doff, 2'b00};
   assign tcp_extra = ~lk_tcp_len;
 
   // Compress three accumulator terms to a sum and a carry vector
@@ -587,13 +604,25 @@ module tso_parser (
     end
   endfunction
 
-  // Reduce each accumulator update to two vectors
+  // Reduce each accumulator update to two vectors, with the second beat of a pair
+  wire [19:0] hs2_a0_pick_sum   = {20{hs_pair}} & hs2_a0_sum;
+  wire [19:0] hs2_a0_pick_carry = {20{hs_pair}} & hs2_a0_carry;
+  wire [19:0] hs2_ip_pick_sum   = {20{hs_pair}} & hs2_ip_sum;
+  wire [19:0] hs2_ip_pick_carry = {20{hs_pair}} & hs2_ip_carry;
   wire [45:0] a0_terms;
   wire [45:0] ip_terms;
   wire [45:0] tcp_partial;
   wire [45:0] tcp_terms;
-  assign a0_terms = compress3(acc_a0, {3'd0, hs_a0_sum}, {3'd0, hs_a0_carry});
-  assign ip_terms = compress3(acc_ip, {3'd0, hs_ip_sum}, {3'd0, hs_ip_carry});
+  wire [45:0] a0_pair_sum;
+  wire [45:0] a0_pair_terms;
+  wire [45:0] ip_pair_sum;
+  wire [45:0] ip_pair_terms;
+  assign a0_pair_sum = compress3(acc_a0, {3'd0, hs_a0_sum}, {3'd0, hs_a0_carry});
+  assign a0_pair_terms = compress3(a0_pair_sum[22:0], a0_pair_sum[45:23], {3'd0, hs2_a0_pick_sum});
+  assign a0_terms = compress3(a0_pair_terms[22:0], a0_pair_terms[45:23], {3'd0, hs2_a0_pick_carry});
+  assign ip_pair_sum = compress3(acc_ip, {3'd0, hs_ip_sum}, {3'd0, hs_ip_carry});
+  assign ip_pair_terms = compress3(ip_pair_sum[22:0], ip_pair_sum[45:23], {3'd0, hs2_ip_pick_sum});
+  assign ip_terms = compress3(ip_pair_terms[22:0], ip_pair_terms[45:23], {3'd0, hs2_ip_pick_carry});
   assign tcp_partial = compress3(acc_tcp, {3'd0, hs_tcp_sum}, {3'd0, hs_tcp_carry});
   assign tcp_terms = compress3(tcp_partial[22:0], tcp_partial[45:23], hs_last ? {7'd0, tcp_extra} : 23'd0);
 
@@ -672,8 +701,17 @@ module tso_parser (
   wire net_go;
   assign net_beat = hs_valid & ~hs_pass;
   assign net_final = net_acc_done | (net_beat & hs_last);
-  assign net_go = pr_busy & net_final & ~net_sent & decided & ~dropped;
+  assign net_go = pr_busy & net_final & ~net_sent & (decided | accept) & ~dropped;
+
+  // Tell the segmenter a cycle ahead that the sums of an accepted frame are published
+  assign pr_sums_next = pr_busy & net_final & ~net_sent & decided & ~dropped;
   assign sums_done = pr_busy & tcp_acc_done & ~tcp_sent & (net_sent | net_go) & ~dropped;
+
+  // Write the record of a frame that ends inside its first segment, short of len, without its sums
+  // Such a frame sends nothing, so the next frame need not wait for them.
+  wire [16:0] first_cut = tcp_look ? cut_at : pr_cut_at;
+  assign cut_short = pr_busy & ~dropped & ~drop_now & (decided | accept) & ~tcp_sent & ~sums_done & ended_next
+                   & (have_next != 8'hFF) & ({9'd0, have_next} < first_cut) & ({9'd0, have_next} < fr_len);
 
   always @(posedge clk) begin
     if (core_rst | fs_valid) begin
@@ -696,34 +734,60 @@ module tso_parser (
   assign net_a0_carry = {20{net_beat}} & hs_a0_carry;
   assign net_ip_sum = {20{net_beat}} & hs_ip_sum;
   assign net_ip_carry = {20{net_beat}} & hs_ip_carry;
+  wire [19:0] pair_a0_sum;
+  wire [19:0] pair_a0_carry;
+  wire [19:0] pair_ip_sum;
+  wire [19:0] pair_ip_carry;
+  assign pair_a0_sum = {20{net_beat}} & hs2_a0_pick_sum;
+  assign pair_a0_carry = {20{net_beat}} & hs2_a0_pick_carry;
+  assign pair_ip_sum = {20{net_beat}} & hs2_ip_pick_sum;
+  assign pair_ip_carry = {20{net_beat}} & hs2_ip_pick_carry;
 
   // A0 adds the complements of the prefix sum and the correction. A complement of a short term is never zero, so A0 is never zero either.
   wire [31:0] a0_level1a;
   wire [31:0] a0_level1b;
+  wire [31:0] a0_level1c;
+  wire [31:0] a0_level1d;
   wire [31:0] a0_level2a;
   wire [31:0] a0_level2b;
-  wire [31:0] a0_level3;
+  wire [31:0] a0_level2c;
+  wire [31:0] a0_level3a;
+  wire [31:0] a0_level3b;
   wire [31:0] a0_level4;
+  wire [31:0] a0_level5;
   wire [15:0] a0_value;
-  assign a0_level1a = ones_csa(~acc_a0[15:0], ~{9'd0, acc_a0[22:16]}, ~a0_rest);
+  assign a0_level1a = ones_csa(~acc_a0[15:0], ~{9'd0, acc_a0[22:16]}, a0_rest_term);
   assign a0_level1b = ones_csa(~{12'd0, a0_flags[1], 2'b00, a0_flags[0]}, ~net_a0_sum[15:0], ~net_a0_carry[15:0]);
+  assign a0_level1c = ones_csa(a0_doff_term, ~{12'd0, net_a0_sum[19:16]}, ~{12'd0, net_a0_carry[19:16]});
+  assign a0_level1d = ones_csa(~pair_a0_sum[15:0], ~pair_a0_carry[15:0], ~{12'd0, pair_a0_sum[19:16]});
   assign a0_level2a = ones_csa(a0_level1a[15:0], a0_level1a[31:16], a0_level1b[15:0]);
-  assign a0_level2b = ones_csa(a0_level1b[31:16], ~{12'd0, net_a0_sum[19:16]}, ~{12'd0, net_a0_carry[19:16]});
-  assign a0_level3 = ones_csa(a0_level2a[15:0], a0_level2a[31:16], a0_level2b[15:0]);
-  assign a0_level4 = ones_csa(a0_level3[15:0], a0_level3[31:16], a0_level2b[31:16]);
-  assign a0_value = ones_add(a0_level4[15:0], a0_level4[31:16]);
+  assign a0_level2b = ones_csa(a0_level1b[31:16], a0_level1c[15:0], a0_level1c[31:16]);
+  assign a0_level2c = ones_csa(a0_level1d[15:0], a0_level1d[31:16], ~{12'd0, pair_a0_carry[19:16]});
+  assign a0_level3a = ones_csa(a0_level2a[15:0], a0_level2a[31:16], a0_level2b[15:0]);
+  assign a0_level3b = ones_csa(a0_level2b[31:16], a0_level2c[15:0], a0_level2c[31:16]);
+  assign a0_level4 = ones_csa(a0_level3a[15:0], a0_level3a[31:16], a0_level3b[15:0]);
+  assign a0_level5 = ones_csa(a0_level4[15:0], a0_level4[31:16], a0_level3b[31:16]);
+  assign a0_value = ones_add(a0_level5[15:0], a0_level5[31:16]);
 
   // Sum the IPv4 words for K2. The result is zero only when every word is, as with a fold of the binary sum.
   wire [31:0] k2_level1a;
   wire [31:0] k2_level1b;
+  wire [31:0] k2_level1c;
+  wire [31:0] k2_level2a;
+  wire [31:0] k2_level2b;
   wire [31:0] k2_level2;
   wire [31:0] k2_level3;
   wire [15:0] k2_value;
   assign k2_level1a = ones_csa(acc_ip[15:0], {9'd0, acc_ip[22:16]}, net_ip_sum[15:0]);
   assign k2_level1b = ones_csa(net_ip_carry[15:0], {12'd0, net_ip_sum[19:16]}, {12'd0, net_ip_carry[19:16]});
-  assign k2_level2 = ones_csa(k2_level1a[15:0], k2_level1a[31:16], k2_level1b[15:0]);
-  assign k2_level3 = ones_csa(k2_level2[15:0], k2_level2[31:16], k2_level1b[31:16]);
-  assign k2_value = ones_add(k2_level3[15:0], k2_level3[31:16]);
+  assign k2_level1c = ones_csa(pair_ip_sum[15:0], pair_ip_carry[15:0], {12'd0, pair_ip_sum[19:16]});
+  assign k2_level2a = ones_csa(k2_level1a[15:0], k2_level1a[31:16], k2_level1b[15:0]);
+  assign k2_level2b = ones_csa(k2_level1b[31:16], k2_level1c[15:0], k2_level1c[31:16]);
+  assign k2_level2 = ones_csa(k2_level2a[15:0], k2_level2a[31:16], k2_level2b[15:0]);
+  assign k2_level3 = ones_csa(k2_level2[15:0], k2_level2[31:16], k2_level2b[31:16]);
+  wire [31:0] k2_level4;
+  assign k2_level4 = ones_csa(k2_level3[15:0], k2_level3[31:16], {12'd0, pair_ip_carry[19:16]});
+  assign k2_value = ones_add(k2_level4[15:0], k2_level4[31:16]);
 
   // Record staging, gated per field group
   reg [28:0] rec_fields;
@@ -752,7 +816,7 @@ module tso_parser (
       fields_next[3] = fr_v6;
       fields_next[5:4] = lk_tags;
       fields_next[9:6] = lk_ihl;
-      fields_next[13:10] = tcp_doff;
+      fields_next[13:10] = doff;
       fields_next[27:14] = fr_gso_size;
     end
   end
@@ -767,8 +831,8 @@ module tso_parser (
   // Plain and dropped frames get zero sums
   wire net_sums_load;
   wire tcp_sums_load;
-  assign net_sums_load = net_go | plain_start | drop_now;
-  assign tcp_sums_load = sums_done | plain_start | drop_now;
+  assign net_sums_load = net_go | plain_start | drop_now | cut_short;
+  assign tcp_sums_load = sums_done | plain_start | drop_now | cut_short;
 
   tso_clock_gate u_sums_gate_0 (
     .clk     (clk),
@@ -811,7 +875,7 @@ module tso_parser (
       rec_pending <= 1'b0;
     end else begin
       pr_tp_we <= accept;
-      rec_pending <= plain_start | drop_now;
+      rec_pending <= plain_start | drop_now | cut_short;
       pr_rec_we <= rec_pending | sums_done;
       if (fs_valid) begin
         pr_byp_valid <= 1'b0;

@@ -146,6 +146,7 @@ module tso_top #(
     wire [83:0]   pr_byp_rec;
     wire          pr_byp_early;
     wire          pr_byp_sums;
+    wire          pr_sums_next;
     wire          ev_parse_drop;
     wire [3:0]    ev_parse_reason;
 
@@ -355,6 +356,7 @@ module tso_top #(
         .pr_byp_rec      (pr_byp_rec),
         .pr_byp_early    (pr_byp_early),
         .pr_byp_sums     (pr_byp_sums),
+        .pr_sums_next    (pr_sums_next),
         .ev_parse_drop   (ev_parse_drop),
         .ev_parse_reason (ev_parse_reason)
     );
@@ -398,6 +400,7 @@ module tso_top #(
         .pr_byp_rec          (pr_byp_rec),
         .pr_byp_early        (pr_byp_early),
         .pr_byp_sums         (pr_byp_sums),
+        .pr_sums_next        (pr_sums_next),
         .cs_info_valid       (cs_info_valid),
         .cs_info_end         (cs_info_end),
         .cs_info_last        (cs_info_last),
