@@ -256,7 +256,7 @@ module tso_hdr_context (
   wire [15:0] id_now = out_first ? id_live : out_id;
   reg  [17:0] ip_sum;
   always @(posedge clk) begin
-    ip_sum <= {2'b00, k2} + {2'b00, id_now} + {2'b00, length};
+    ip_sum <= {2'b00, hc_load_sums ? hc_byp_k2 : k2} + {2'b00, id_now} + {2'b00, length};
     hc_ip_csum <= ~fold19({1'b0, ip_sum});
   end
 

@@ -433,21 +433,18 @@ module tso_parser (
   wire         tcp_beat_last;
   wire         tcp_beat_ready;
   assign beat_top = {1'b0, sum_beat} + 3'd1;
-  assign net_beat_last = ({beat_top, 5'd0} >= (l3_done ? lk_l4 : l4_now));
-  // The first prefix beat can be summed in the cycle of the network decision, with its IPv4
-  // classes taken from the tag count of that cycle, because it lies wholly below l4
-  wire         net_now;
-  assign net_now = net_step & ~drop_now;
-  assign net_beat_ready = (l3_done & ((have_next >= {beat_top, 5'd0}) | (have_next >= lk_l4))) | (net_now & sum_sel[0] & ~sum_pass & (have_next >= 8'd32));
+  assign net_beat_last = ({beat_top, 5'd0} >= lk_l4);
+  assign net_beat_ready = l3_done & ((have >= {beat_top, 5'd0}) | (have >= lk_l4));
   assign tcp_beat_last = ({beat_top, 5'd0} >= tc_end);
   assign tcp_beat_ready = cls_tcp_ok & ~size_drop & ((have >= {beat_top, 5'd0}) | have_all);
   assign beat_last = sum_pass ? tcp_beat_last : net_beat_last;
   assign beat_ready = sum_pass ? tcp_beat_ready : net_beat_ready;
   assign beat_go = pr_busy & ~dropped & ~sum_seq_done & beat_ready;
 
-  // Sum header beats 1 and 2 together when both complete a prefix that ends in beat 2
+  // Sum header beats 1 and 2 together when both complete a prefix that ends in beat 2, beat 2 in
+  // the cycle that its last prefix byte arrives
   wire         pair_go;
-  assign pair_go = beat_go & ~sum_pass & sum_sel[1] & l3_done & (lk_l4 > 8'd64) & (have_next >= lk_l4);
+  assign pair_go = beat_go & ~sum_pass & sum_sel[1] & (lk_l4 > 8'd64) & (have_next >= lk_l4);
 
   // Select the beat and its classes with a one-hot copy of sum_beat, so no decode sits ahead of the 256 data muxes
   wire [255:0] beat_bytes;
@@ -456,16 +453,9 @@ module tso_parser (
   wire [15:0]  beat_tcp;
   wire [3:0]   pass_sel;
   assign pass_sel = 4'd1 << lk_l4[6:5];
-  assign beat_bytes = ({256{sum_sel[0]}} & hdr_next[255:0]) | ({256{sum_sel[1]}} & hdr_next[511:256]) | ({256{sum_sel[2]}} & hdr_next[767:512]) | ({256{sum_sel[3]}} & hdr_next[1023:768]);
+  assign beat_bytes = ({256{sum_sel[0]}} & hdr[255:0]) | ({256{sum_sel[1]}} & hdr[511:256]) | ({256{sum_sel[2]}} & hdr[767:512]) | ({256{sum_sel[3]}} & hdr[1023:768]);
   assign beat_a0 = {16{sum_sel[0]}} | ({16{sum_sel[1]}} & cls_a0[31:16]) | ({16{sum_sel[2]}} & cls_a0[47:32]) | ({16{sum_sel[3]}} & cls_a0[63:48]);
-  wire [15:0]  ip_first;
-  generate
-    for (g = 0; g < 16; g = g + 1) begin : g_ip_first
-      localparam [7:0] POS = 2 * g;
-      assign ip_first[g] = ~fr_v6 & (POS >= l3_now) & (POS != l3_now + 8'd2) & (POS != l3_now + 8'd4) & (POS != l3_now + 8'd10);
-    end
-  endgenerate
-  assign beat_ip = ({16{sum_sel[0]}} & (l3_done ? cls_ip[15:0] : ip_first)) | ({16{sum_sel[1]}} & cls_ip[31:16]) | ({16{sum_sel[2]}} & cls_ip[47:32]) | ({16{sum_sel[3]}} & cls_ip[63:48]);
+  assign beat_ip = ({16{sum_sel[0]}} & cls_ip[15:0]) | ({16{sum_sel[1]}} & cls_ip[31:16]) | ({16{sum_sel[2]}} & cls_ip[47:32]) | ({16{sum_sel[3]}} & cls_ip[63:48]);
   assign beat_tcp = ({16{sum_sel[0]}} & cls_tcp[15:0]) | ({16{sum_sel[1]}} & cls_tcp[31:16]) | ({16{sum_sel[2]}} & cls_tcp[47:32]) | ({16{sum_sel[3]}} & cls_tcp[63:48]);
 
   // Compress four vectors to a sum and a carry vector, with the late input d in the last XOR
@@ -557,19 +547,21 @@ module tso_parser (
   reg  [22:0] acc_tcp;
   reg         net_acc_done;
   reg         tcp_acc_done;
-  wire [1:0]  a0_flags;
+  reg  [1:0]  a0_flags;
   wire        single;
-  wire [15:0] a0_rest_term;
-  wire [15:0] a0_doff_term;
+  reg  [15:0] a0_rest_term;
+  reg  [15:0] a0_doff_term;
   wire [15:0] tcp_extra;
 
-  // Form the A0 correction in the cycle of the accept, so that the sums can be published with it.
-  // The payload after the first segment is lk_rest - 4 * doff, and its complement is taken as the
+  // Track the A0 correction from the data offset on. It is complete once the frame is accepted.
+  // The payload after the first segment is lk_rest - 4 * doff, and its complement is kept as the
   // complement of lk_rest plus 4 * doff, which keeps the subtraction off the path.
   assign single = lk_rest[17] | (~|lk_rest[16:6] & (lk_rest[5:0] <= {doff, 2'b00}));
-  assign a0_flags = single ? 2'd0 : fin_psh;
-  assign a0_rest_term = single ? 16'hFFFF : ~lk_rest[15:0];
-  assign a0_doff_term = single ? 16'd0 : {10'd0, doff, 2'b00};
+  always @(posedge clk) begin
+    a0_flags <= single ? 2'd0 : fin_psh;
+    a0_rest_term <= single ? 16'hFFFF : ~lk_rest[15:0];
+    a0_doff_term <= single ? 16'd0 : {10'd0, doff, 2'b00};
+  end
   assign tcp_extra = ~lk_tcp_len;
 
   // Compress three accumulator terms to a sum and a carry vector
@@ -701,7 +693,7 @@ module tso_parser (
   wire net_go;
   assign net_beat = hs_valid & ~hs_pass;
   assign net_final = net_acc_done | (net_beat & hs_last);
-  assign net_go = pr_busy & net_final & ~net_sent & (decided | accept) & ~dropped;
+  assign net_go = pr_busy & net_final & ~net_sent & decided & ~dropped;
 
   // Tell the segmenter a cycle ahead that the sums of an accepted frame are published
   assign pr_sums_next = pr_busy & net_final & ~net_sent & decided & ~dropped;

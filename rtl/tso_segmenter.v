@@ -265,7 +265,8 @@ module tso_segmenter #(
   wire       frame_dropped = rec_current & rec_dropped[frame_slot];
   assign read_slot = frame_have ? next_slot : frame_slot;
 
-  wire take_fields = ~frame_have & (rec_stage_ok | bypass_any | frame_dropped);
+  wire take_start  = ~frame_have & (rec_stage_ok | bypass_any);
+  wire take_fields = take_start | (~frame_have & frame_dropped);
   wire take_consts = ~frame_full & (rec_stage_ok | (bypass_match & pr_byp_valid));
   wire advance_take;
   wire take_any    = take_fields | advance_take;
@@ -282,8 +283,8 @@ module tso_segmenter #(
 
   // Frame as the start decision sees it: the taken fields, or those taken in this cycle, so that a
   // first segment can start in the cycle that its fields arrive
-  wire        cur_gso     = frame_have ? frame_gso : (src_gso | take_drop);
-  wire        cur_drop    = frame_have ? frame_drop : (src_drop | take_drop);
+  wire        cur_gso     = frame_have ? frame_gso : src_gso;
+  wire        cur_drop    = frame_have ? frame_drop : src_drop;
   wire        cur_ncsum   = frame_have ? frame_ncsum : src_ncsum;
   wire        cur_v6      = frame_have ? frame_v6 : src_v6;
   wire [1:0]  cur_tags    = frame_have ? frame_tags : src_tags;
@@ -320,15 +321,14 @@ module tso_segmenter #(
   wire [1:0] start_state = ctx_state[start_ptr];
 
   // Prepare the context of the next segment
-  wire prep_idle    = kind_gso & (frame_have | take_fields) & (start_state == CTX_FREE);
+  wire prep_idle    = kind_gso & (frame_have | take_start) & (start_state == CTX_FREE);
   // A first segment starts with A0 and K2, before K1 is known
   reg  [3:0] ctx_k1_wait;
-  // A first segment whose IPv4 checksum is not in beat 0 can start a cycle before A0 and K2 arrive.
-  // The parser publishes them at the next edge, so the context takes them from the bypass in the
-  // next cycle, and the segment's combine waits for that cycle.
+  // A first segment can start a cycle before A0 and K2 arrive. The parser publishes them at the
+  // next edge, so the context takes them from the bypass in the next cycle, its IPv4 checksum
+  // reads K2 from the bypass in that cycle, and the segment's combine waits for it.
   reg  [3:0] ctx_sums_wait;
-  wire sums_late_ok = (cur_tags == 2'd2) | cur_v6;
-  wire byp_ready    = cur_first ? (pr_byp_sums | (pr_sums_next & sums_late_ok)) : pr_byp_valid;
+  wire byp_ready    = cur_first ? (pr_byp_sums | pr_sums_next) : pr_byp_valid;
   wire prep_held    = prep_idle & ctx_hold[start_ptr];
   wire prep_load    = prep_idle & ~ctx_hold[start_ptr] & ~ctx_inuse[start_ptr];
   wire prep_bypass  = prep_load & bypass_match & byp_ready;
@@ -339,7 +339,7 @@ module tso_segmenter #(
   wire ctx_go = ((start_state == CTX_PREPPED) & ctx_ready[start_ptr] & ~ctx_inuse[start_ptr] & (~ctx_k1_wait[start_ptr] | cur_first)) | (prep_now_start & cur_first) | (prep_arrive & (tmpl_target == start_ptr) & cur_first);
 
   // Decide the start of the next segment or discard
-  wire common_ok = (frame_have | take_fields) & cs_info_valid & bf_commit_ready & ~issue_active & pend_space;
+  wire common_ok = (frame_have | take_start) & cs_info_valid & bf_commit_ready & ~issue_active & pend_space;
   wire plain_ok  = credit_ok & (~cur_ncsum | (pend_empty & cs_sum_valid));
   wire gso_ok    = credit_ok & ctx_go;
   wire discard_ok = ~kind_gso | (start_state != CTX_LOADING);
