@@ -39,6 +39,10 @@ module tso_parser (
   output wire [83:0]   pr_byp_rec,
   output reg           pr_byp_early,
   output reg           pr_byp_sums,
+  output wire [3:0]    pr_byp_l4_code,
+  output wire [6:0]    pr_byp_l3,
+  output wire [6:0]    pr_byp_l4,
+  output wire [7:0]    pr_byp_h,
   output wire          pr_sums_next,
   output reg           ev_parse_drop,
   output reg  [3:0]    ev_parse_reason
@@ -210,6 +214,7 @@ module tso_parser (
   reg [7:0]  lk_l3;
   reg [7:0]  lk_l4;
   reg [7:0]  lk_need;
+  reg [3:0]  lk_l4_code;
   reg [16:0] lk_cut_base;
   reg [15:0] lk_tcp_len;
   reg [17:0] lk_rest;
@@ -321,6 +326,7 @@ module tso_parser (
       lk_l3 <= l3_now;
       lk_l4 <= l4_now;
       lk_need <= 8'd27 + {1'b0, l4_words, 2'b00};
+      lk_l4_code <= l4_words[3:0] - 4'd5;
     end
     if (net_step) begin
       lk_cut_base <= fr_size_14 + {10'd0, l4_words, 2'b00};
@@ -496,6 +502,7 @@ module tso_parser (
   // Sum stage 1: each class of the beat in carry-save form
   reg        hs_valid;
   reg        hs_last;
+  reg        hs_net_last;
   reg        hs_pass;
   reg [19:0] hs_a0_sum;
   reg [19:0] hs_a0_carry;
@@ -512,6 +519,7 @@ module tso_parser (
   always @(posedge clk) begin
     if (core_rst | fs_valid) begin
       hs_valid <= 1'b0;
+      hs_net_last <= 1'b0;
       hs_pair <= 1'b0;
       sum_beat <= 2'd0;
       sum_sel <= 4'd1;
@@ -519,6 +527,7 @@ module tso_parser (
       sum_seq_done <= 1'b0;
     end else begin
       hs_valid <= beat_go;
+      hs_net_last <= beat_go & ~sum_pass & (beat_last | pair_go);
       hs_pair <= pair_go;
       if (beat_go) begin
         sum_beat <= sum_beat + 2'd1;
@@ -692,7 +701,9 @@ module tso_parser (
   wire net_final;
   wire net_go;
   assign net_beat = hs_valid & ~hs_pass;
-  assign net_final = net_acc_done | (net_beat & hs_last);
+  // The last prefix beat in flight has a flop of its own, which keeps the wide fanout of hs_pass off
+  // the segmenter's start decision
+  assign net_final = net_acc_done | hs_net_last;
   assign net_go = pr_busy & net_final & ~net_sent & decided & ~dropped;
 
   // Tell the segmenter a cycle ahead that the sums of an accepted frame are published
@@ -853,6 +864,12 @@ module tso_parser (
 
   assign pr_rec_data = {7'd0, rec_k2, rec_k1, rec_a0, rec_fields};
   assign pr_byp_rec = pr_rec_data;
+
+  // Header offsets for the segmenter's first segment, which it would otherwise decode from the record
+  assign pr_byp_l4_code = lk_l4_code;
+  assign pr_byp_l3 = lk_l3[6:0];
+  assign pr_byp_l4 = lk_l4[6:0];
+  assign pr_byp_h = tc_end;
 
   // Record, template and bypass strobes
   reg rec_pending;

@@ -20,6 +20,10 @@ module tso_segmenter #(
   input  wire          pr_byp_early,
   input  wire          pr_byp_sums,
   input  wire          pr_sums_next,
+  input  wire [3:0]    pr_byp_l4_code,
+  input  wire [6:0]    pr_byp_l3,
+  input  wire [6:0]    pr_byp_l4,
+  input  wire [7:0]    pr_byp_h,
   input  wire          cs_info_valid,
   input  wire [16:0]   cs_info_end,
   input  wire          cs_info_last,
@@ -209,6 +213,26 @@ module tso_segmenter #(
       stale_slot <= frame_slot;
   end
 
+  // Decode the offsets of a record as it enters the stage
+  reg  [3:0]  stage_l4_code;
+  reg  [6:0]  stage_l4;
+  reg  [6:0]  stage_l3;
+  reg  [7:0]  stage_h;
+  wire        read_v6   = rec_rdata[3];
+  wire [1:0]  read_tags = rec_rdata[5:4];
+  wire [3:0]  read_ihl  = rec_rdata[9:6];
+  wire [3:0]  read_doff = rec_rdata[13:10];
+  wire [3:0]  read_l4_code = read_v6 ? 4'd5 + {2'b00, read_tags} : {2'b00, read_tags} + read_ihl - 4'd5;
+  wire [6:0]  read_l4   = 7'd34 + {1'b0, read_l4_code, 2'b00};
+  always @(posedge clk) begin
+    if (rec_read_done | ahead_read_done) begin
+      stage_l4_code <= read_l4_code;
+      stage_l4 <= read_l4;
+      stage_l3 <= 7'd14 + {3'd0, read_tags, 2'b00};
+      stage_h <= {1'b0, read_l4} + {2'b00, read_doff, 2'b00};
+    end
+  end
+
   // Decode a record
   wire [76:0] rec_source = (rec_stage_ok | ahead_ok) ? rec_stage[76:0] : pr_byp_rec[76:0];
   wire        src_gso   = rec_source[0];
@@ -216,14 +240,13 @@ module tso_segmenter #(
   wire        src_ncsum = rec_source[2];
   wire        src_v6    = rec_source[3];
   wire [1:0]  src_tags  = rec_source[5:4];
-  wire [3:0]  src_ihl   = rec_source[9:6];
-  wire [3:0]  src_doff  = rec_source[13:10];
   wire [13:0] src_field = rec_source[27:14];
   wire        src_odd   = rec_source[28];
-  wire [3:0]  src_l4_code = src_v6 ? 4'd5 + {2'b00, src_tags} : {2'b00, src_tags} + src_ihl - 4'd5;
-  wire [6:0]  src_l4    = 7'd34 + {1'b0, src_l4_code, 2'b00};
-  wire [6:0]  src_l3    = 7'd14 + {3'd0, src_tags, 2'b00};
-  wire [7:0]  src_h     = {1'b0, src_l4} + {2'b00, src_doff, 2'b00};
+  wire        stage_sel = rec_stage_ok | ahead_ok;
+  wire [3:0]  src_l4_code = stage_sel ? stage_l4_code : pr_byp_l4_code;
+  wire [6:0]  src_l4    = stage_sel ? stage_l4 : pr_byp_l4;
+  wire [6:0]  src_l3    = stage_sel ? stage_l3 : pr_byp_l3;
+  wire [7:0]  src_h     = stage_sel ? stage_h : pr_byp_h;
 
   // Current frame
   reg        frame_have;

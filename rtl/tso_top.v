@@ -147,6 +147,10 @@ module tso_top #(
     wire          pr_byp_early;
     wire          pr_byp_sums;
     wire          pr_sums_next;
+    wire [3:0]    pr_byp_l4_code;
+    wire [6:0]    pr_byp_l3;
+    wire [6:0]    pr_byp_l4;
+    wire [7:0]    pr_byp_h;
     wire          ev_parse_drop;
     wire [3:0]    ev_parse_reason;
 
@@ -357,6 +361,10 @@ module tso_top #(
         .pr_byp_early    (pr_byp_early),
         .pr_byp_sums     (pr_byp_sums),
         .pr_sums_next    (pr_sums_next),
+        .pr_byp_l4_code  (pr_byp_l4_code),
+        .pr_byp_l3       (pr_byp_l3),
+        .pr_byp_l4       (pr_byp_l4),
+        .pr_byp_h        (pr_byp_h),
         .ev_parse_drop   (ev_parse_drop),
         .ev_parse_reason (ev_parse_reason)
     );
@@ -401,6 +409,10 @@ module tso_top #(
         .pr_byp_early        (pr_byp_early),
         .pr_byp_sums         (pr_byp_sums),
         .pr_sums_next        (pr_sums_next),
+        .pr_byp_l4_code      (pr_byp_l4_code),
+        .pr_byp_l3           (pr_byp_l3),
+        .pr_byp_l4           (pr_byp_l4),
+        .pr_byp_h            (pr_byp_h),
         .cs_info_valid       (cs_info_valid),
         .cs_info_end         (cs_info_end),
         .cs_info_last        (cs_info_last),
