@@ -155,9 +155,9 @@ runs 009 and 011).
 Power and IR drop
 -----------------
 
-Static IR drop inside the block is at most 3% on each rail, measured from the block's M7 supply
-pins. The chip grid's own drop to those pins adds to it, so the chip may lose at most 2% of the
-supply between its bumps and the block's M7 pins, for at most 5% at any cell of the block. The
+The static drop allowed on each rail is 3% of the supply at any cell of the block, shared between
+the two grids. The block takes at most 2%, measured from its M7 supply pins, and your grid may lose
+at most 1% between the chip's bumps and the block's M7 pins. The
 block's M7 supply pins stand 5.4 um apart for each net (2.7 um over the record SRAMs), and the
 chip's M8 grid must cross them with a VDD and a VSS strap at least every 27 um, as the
 specification's feed table gives. The block's analysis uses these macro powers:
@@ -190,7 +190,8 @@ specification's feed table gives. The block's analysis uses these macro powers:
 The macros stand along the north edge, so most of the block's current is drawn there. With the
 standard cells' power from the sustained workload run, the A0 block of release 1.0 (run 020)
 draws 236.4 mW at SS, with a worst static drop of 2.41% on VDD and 2.73% on VSS, and its B0
-block draws 241.3 mW at 870 ps, with 2.47% on VDD and 2.89% on VSS.
+block draws 241.3 mW at 870 ps, with 2.47% on VDD and 2.89% on VSS. Both are over the block's 2%
+share, so the block is not yet signed off against it.
 
 Register ring
 -------------
@@ -207,8 +208,9 @@ The master must follow these rules:
   the previous response has returned. A message that reaches a node while that node sends its
   response is lost.
 - After releasing ``ring_rst_n``, wait 5 ``ring_clk`` cycles before sending a request.
-- Time out a request that gets no response and send it again. A ring reset during an access loses
-  the access, and every writable register can be written again safely.
+- Time out a request that gets no response and send it again. A ring reset during an access can
+  still let a whole response leave in the first 3 ``ring_clk`` edges after ``ring_rst_n`` falls,
+  and otherwise loses the access. Every writable register can be written again safely.
 - Treat a response with ERR set as an access that was not performed. It comes from an address that
   is not a register, or from a request that reached the block while its core domain was in reset.
 

@@ -175,7 +175,8 @@ These rules hold on ``s_axis_``:
 - A beat belongs to one frame, and ``s_axis_tlast`` marks the beat that holds the frame's last
   byte.
 - A frame's first beat is offered only after its descriptor has been accepted. Descriptors may
-  run ahead of their frames, and frames arrive in descriptor order.
+  run ahead of their frames, and frames arrive in descriptor order. At most three accepted
+  descriptors wait for their frames' ``tlast`` beats: the frame being received and two more.
 - ``s_axis_tvalid`` may be low for any number of cycles between beats.
 
 The block sends one output frame for each segment that leaves, in descriptor order and, within a
@@ -209,7 +210,8 @@ code:
      - The descriptor is dropped when
      - Applies to
    * - 1
-     - len is below 14, or above 9,216 for a plain frame, or above 65,557 for a GSO frame
+     - len is below 14, or above 9,216 for a frame that is not a GSO frame, or above 65,557 for a
+       GSO frame
      - all frames
    * - 4
      - ``gso_type`` bits 6:0 are not 0, 1 or 4 (UDP, UDP_L4 or unknown)
@@ -368,19 +370,35 @@ Outcome for every input
 Timing at the ports
 -------------------
 
-The engine sustains one beat per cycle in both directions.
+The engine sustains one beat per cycle in both directions within a frame and over the segments
+of a GSO send. With ``m_axis_tready`` high and the input ahead, the output frames follow each
+other as below, counted from one output frame's first beat to the next one's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Output frame
+     - Next output frame starts at the earliest
+   * - A plain frame, or any frame before a plain frame
+     - In the cycle after its last beat
+   * - A segment of a GSO frame, before the next segment of that frame
+     - 7 cycles after its first beat, so a segment of n < 7 beats is followed by 7 - n idle cycles
+   * - A GSO frame's last segment, before the next GSO frame
+     - 7 cycles after that segment's first beat
 
 The header beat that holds a GSO segment's TCP checksum handshakes on ``m_axis_`` at most 10
 ``clk`` cycles after the ``s_axis_`` handshake of the beat that holds the segment's last payload
-byte. The limit applies when the egress had no output beat pending at that handshake and
-``m_axis_tready`` stayed high, for every supported header shape and payload length. A header-only
-segment has no payload beat and is not held to the limit. It leaves up to 14 cycles after the
-handshake of the header's last beat.
+byte, for every supported header shape and payload length. The limit applies when every earlier
+output frame has left by that handshake and ``m_axis_tready`` stays high until the checksum beat.
+A header-only segment has no payload beat. Its last beat handshakes at most 14 ``clk`` cycles
+after the handshake of the header's last beat, under the same conditions.
 
 The workload run sends two 64 KB TCP sends with a ``gso_size`` of 1,448, each with its header as
 its own fragment and its payload in 4 KB fragments that start at odd lanes, with
-``m_axis_tready`` held high. Each figure counts the ``clk`` cycles from the descriptor handshake
-to the handshake of the frame's last output beat.
+``m_axis_tready`` held high. Each send starts from an idle block, with its descriptor handshake
+as the first cycle. Each figure counts the ``clk`` cycles from the descriptor handshake to the
+handshake of the frame's last output beat.
 
 .. list-table::
    :header-rows: 1
@@ -427,8 +445,13 @@ The registers are 32 bits wide, in the core domain, at byte addresses.
      - STATUS
      - RO
      - 0x00000001
-     - Bit 0 IDLE (no frame in flight and the output empty). Bits 14:8 slots in use (0 to 64).
-       Bits 26:16 buffer beats in use (0 to 1024). Other bits read 0.
+     - Bit 0 IDLE (no frame in flight and the output empty). A frame is in flight from its
+       descriptor's handshake until its ``tlast`` beat has been taken and everything that it sends
+       has left, dropped frames included. Bits 14:8 slots in use (0 to 64). A frame takes its slot
+       when its descriptor leaves the descriptor queue, and gives it back when its last segment
+       starts to leave. Bits 26:16 buffer beats in use (0 to 1024). A segment's buffer beats are
+       counted until its last beat has been read from the buffer, which is before it has left the
+       port. Other bits read 0.
    * - 0x00C
      - SCRATCH
      - RW
@@ -438,7 +461,8 @@ The registers are 32 bits wide, in the core domain, at byte addresses.
      - FRAMES_IN
      - RO
      - 0x00000000
-     - Accepted descriptors, dropped or not.
+     - Accepted descriptors, dropped or not, counted in the cycle after the descriptor's
+       handshake.
    * - 0x014
      - FRAMES_OUT
      - RO
@@ -463,7 +487,8 @@ The registers are 32 bits wide, in the core domain, at byte addresses.
      - DROP_REASON
      - RO
      - 0x00000000
-     - Bits 3:0 hold the code of the last drop. Other bits read 0.
+     - Bits 3:0 hold the code of the drop recorded last. A parse drop is recorded when the parser
+       decides it, which can come after the descriptor drop of the next frame. Other bits read 0.
 
 These access rules apply:
 
@@ -525,7 +550,9 @@ The node handles each message as follows:
   goes first and the response waits.
 
 With no message passing through and ``clk`` at its functional period, the first word of the
-response leaves 5 or 6 ``ring_clk`` cycles after the first word of the request arrived. The error
+response leaves 5 or 6 ``ring_clk`` cycles after the first word of the request arrived, counted
+from the ``ring_clk`` edge that samples the request's first word to the edge that launches the
+response's first word on ``ring_out_data``. The error
 flag is set when the address is not one of the registers or when the core domain was in reset, and
 in both cases no write was performed and the read data are 0.
 
@@ -557,8 +584,11 @@ clock after the reset input changed.
      - Unaffected.
    * - ``ring_out_valid``, ``ring_out_data``
      - Unaffected. Responses to requests that reach the core side while it is in reset carry ERR.
-     - Low after the fifth ``ring_clk`` edge at the latest. A message that arrives during reset
-       is neither taken nor forwarded.
+     - Low after the fifth ``ring_clk`` edge at the latest. A response can still leave in the
+       first 3 ``ring_clk`` edges after ``ring_rst_n`` falls (4 when the first edge is missed),
+       whole and with its access's own answer, and a message that arrives in those edges may still
+       be forwarded, whole or cut. After them nothing is taken or forwarded, and no response
+       returns.
 
 ``rst_n`` also resets the DMA engine's and the MAC's side of the descriptor link and both streams.
 After a core reset, the descriptor link and both streams restart at a frame boundary, and the MAC
@@ -568,8 +598,9 @@ After ``rst_n`` rises, a descriptor or beat offered in the first cycle is accept
 rises. A register access whose request reaches the core side before the core reset has ended is
 answered with ERR, and the core side leaves reset within 4 ``clk`` cycles after ``rst_n`` rises.
 After ``ring_rst_n`` rises, the node takes a request 5 ``ring_clk`` cycles later at the latest, or
-4 when the first edge after the release is not missed. A message that arrives earlier can be lost,
-so the master waits 5 cycles or retries after its time-out.
+4 when the first edge after the release is not missed. The master must send nothing to the node
+in the first 5 ``ring_clk`` cycles after ``ring_rst_n`` rises. A message that arrives earlier can
+be lost, or cut to its second word, which the node may forward alone.
 
 Requests that meet
 ------------------
@@ -609,18 +640,23 @@ Where two requests meet on one address or resource, the outcome is as follows.
        with its frame.
    * - An input beat offered in the cycle a core reset takes effect
      - Not accepted, because ``s_axis_tready`` is low.
-   * - A message arriving while the node sends its response
-     - The arriving message is lost.
-   * - A request for the node arriving while the node still holds an unanswered request
-     - The arriving request is lost. The master rule excludes this case.
+   * - A passing message arriving while the node sends its response
+     - Lost.
+   * - A request for the node arriving before its previous response has returned
+     - Lost while the node holds the previous request, and taken and answered from the edge at
+       which the node launches its response. The master rule excludes both.
    * - A request arriving while the previous access's acknowledge has not yet fallen
-     - The request waits in the node and is performed once the acknowledge has fallen.
+     - The request waits in the node and is performed once the acknowledge has fallen, and it is
+       answered within the latency given under Register ring.
    * - A core reset during a ring access
      - A response always returns, so the ring never hangs. An access performed before the reset
        reached the core side answers normally. One that reaches the core side during the reset
        answers with ERR and read data 0, and no write is performed.
    * - A ring reset during a ring access
-     - The access is lost and no response returns. A write may or may not have been performed.
+     - A response can still leave in the first 3 ``ring_clk`` edges after ``ring_rst_n`` falls
+       (4 when the first edge is missed), whole and with its access's own answer, and a message
+       that arrives in those edges may still be forwarded, whole or cut. After them nothing is
+       taken or forwarded, and no response returns. A write may or may not have been performed.
        The master retries after its time-out. Every writable register can be written again safely.
    * - A core reset and a ring reset together
      - Each has its own effect. The order in which they are released is free.

@@ -202,8 +202,11 @@ write multiplexer on every byte and its masked sum stage, the buffer's 8-entry w
 256-bit beats, and the egress's 5-entry credit buffer of 289-bit beats. The synthesis also maps
 each Yosys gate to a cell without logic restructuring (``-noabc``), which raises every count.
 
-With one context, every segment shorter than 256 bytes costs a bubble. The workload's segments
-are far longer, so its figures are unaffected (see `Throughput`_).
+With one context, the next segment of a frame is prepared while the current one is sent, and its
+first beat follows the current segment's first beat 7 cycles later at the earliest. A segment of
+n < 7 beats (under 224 bytes) therefore leaves 7 - n idle cycles, and segments of 7 beats or more
+follow each other without one. The workload's segments are far longer, so its figures are
+unaffected (see `Throughput`_).
 
 Pipeline
 --------
@@ -248,7 +251,8 @@ Segment turnaround
 
 The header beat that holds a segment's TCP checksum must leave at most 10 cycles after the
 segment's last payload beat is accepted, that is at edge a+10 at the latest, for every supported
-header shape. The limit applies with the egress idle and ``m_axis_tready`` held high.
+header shape and payload length. The limit applies when every earlier output frame has left by
+the handshake of the last payload beat and ``m_axis_tready`` stays high until the checksum beat.
 
 Two paths lead to that beat. The checksum itself passes these stages:
 
@@ -318,9 +322,11 @@ late. After a hold at the ingress this delay can persist while the input runs wi
 the table's spare cycles cover it (a+10 for beat 3).
 
 For the frame's first segment (segment 0) the context loads the header and record from the parser
-bypass, so that the macro round trip is saved. The parser hands the record over in three steps.
-Let edge *d* be the ``s_axis_`` handshake of the input beat that carries the TCP data offset (byte
-l4 + 12).
+bypass, so that the macro round trip is saved. Let edge *d* be the ``s_axis_`` handshake of the
+input beat that carries the TCP data offset (byte l4 + 12). The beat is consumed at d+1, and the
+parser decides on the transport header in the next cycle, from the rotated beat and the per-frame
+terms that it registered with the network decision. The record reaches the segmenter in three
+steps.
 
 .. list-table::
    :header-rows: 1
@@ -331,37 +337,46 @@ l4 + 12).
      - Edge
    * - ``pr_byp_early``
      - Every record field except the sums A0, K1 and K2
-     - d+3
+     - d+2
    * - ``pr_byp_sums``
-     - A0 and K2 as well. Segment 0 can start.
-     - d+4
+     - A0 and K2 as well. Segment 0 can start one edge earlier.
+     - d+3
    * - ``pr_byp_valid``
      - K1 as well. The context takes K1 when it arrives.
      - after ``pr_byp_sums``
 
-``pr_byp_sums`` comes at d+4 when the header's last byte has arrived by then, and otherwise after
-that byte. Segment 0's checksum needs only A0, and K1 is needed only from segment 1 on. The first
-command is registered one edge after ``pr_byp_sums``, at E = max(a+2, d+5), and beat *j* leaves at
-max(a+6+j, d+9+j). Segment 0 ends at least at byte l4 + 83 (H is at least l4 + 20 and
-``gso_size`` at least 64), and the beat that carries the data offset ends at most at byte l4 + 43,
-so its last payload beat is accepted two beats after that beat at the earliest, and a is at least
-d+2. The second figure is therefore a+10 at most. The context has the edges from d+5 to d+8 to
-rewrite beat 0. A last payload beat that the ingress holds for the parser's report (see `Which
-bytes are summed`_) is consumed only after the report, and the turnaround run covers these shapes
-too.
+``pr_byp_early`` comes at d+2 when the header's last byte has arrived by then, and otherwise at
+the edge after the beat that brings it. A0 and K2 follow one edge after the accept, once the
+prefix [0, l4) is summed. The parser sums one header beat a cycle from the header register after
+the network decision, and beats 1 and 2 together, the second as it arrives, when the prefix ends
+in beat 2. The prefix is therefore summed in time unless its last header-register beat arrives
+in the data offset's beat and is summed alone. The segmenter takes the fields and starts segment 0 in the cycle in which the parser
+signals that the sums follow at the next edge, so the first command is registered with the sums.
+The context takes A0 and K2 from the bypass a cycle later, its IPv4 header checksum reads K2 from
+the bypass in that cycle, and the segment's checksum waits for A0.
 
-The case that reaches the limit has the checksum in beat 3 (IPv4 with two VLAN tags and 40 bytes
-of options, l4 = 82) and segment 0's last payload beat accepted two beats after the beat that
-carries the data offset. Its checksum beat leaves at a+10, so the turnaround must also be tested
-on short segment 0 payloads.
+Segment 0's checksum beat *j* must leave by a+10, so the first command must be registered by
+E = a+6-j. With the data offset and the header end in beat d, E is d+3 when the prefix is summed
+in time. It is d+4 when the prefix's last header-register beat arrives in beat d and is summed
+alone, which happens only for an l4 of 64 or less, where j is at most 2. The beat then leaves by
+d+10 for every j, and a is at least d. When the header ends in a later
+beat, that beat's handshake is at most a, and E is at most three edges after it. The context has
+the edges from E to E+3 to rewrite beat 0.
+
+Frames that leave nothing delay no later frame. A descriptor is judged in the cycle that it
+reaches the head of its queue, the parser is freed by a drop, or by a frame that ends inside its
+first segment short of len, as soon as it is decided, and the segmenter takes a dropped frame from
+its slot's drop mark and the next frame's record from a read ahead, so that such frames retire
+one a cycle.
 
 These rules follow from the derivation and must hold in the RTL:
 
-- ``pr_byp_sums`` is registered at d+4 and segment 0 starts on it without waiting for K1. One more
-  edge puts the case above at a+11.
+- The transport decision is made in the cycle that the data offset arrives, and segment 0 starts
+  in the cycle before its sums arrive. One more edge on either path puts the cases above at a+11.
 - A beat that starts below the parser's next needed byte is never held for the parser's report
   (see `Which bytes are summed`_). Otherwise the beat that carries the data offset can wait for a
-  report that needs it, and the ingress deadlocks.
+  report that needs it, and the ingress deadlocks. A frame that ends before its first possible cut
+  is never held either.
 
 Throughput
 ~~~~~~~~~~
@@ -407,8 +422,8 @@ frame's last output beat.
      - about 48 + 10 + 2,127 = 2,185
      - about 49 + 10 + 2,160 = 2,219
    * - Measured (``workload`` run)
-     - 2,181
-     - 2,215
+     - 2,180
+     - 2,214
    * - Bound
      - 2,200
      - 2,230
@@ -472,7 +487,9 @@ after, so the beat that carries the data offset is never held. A beat taken on t
 least 40 bytes ahead of the first cut. A held beat stops the whole ingress, the packer and the
 parser's feed included. A beat such as bytes 90 to 121 of a frame with two VLAN tags and 40 bytes
 of IPv4 options carries the TCP data offset (byte 94) and reaches offset 118. It starts below
-``pr_need_end`` (95), and if it were held the frame would never be parsed.
+``pr_need_end`` (95), and if it were held the frame would never be parsed. A frame whose len is
+at most the smallest first cut that its known offsets allow, the larger of 54 and l4 + 20 plus
+``gso_size``, has no cut before its end, so none of its beats is held.
 
 Because ``gso_size`` is at least 64, a 32-byte beat holds at most one cut, and it can also hold the
 frame end. The info and sum FIFOs therefore take two entries a cycle. The ingress accepts a beat
@@ -800,7 +817,10 @@ A request carries a hop count. The node that receives it at zero takes it, and t
 decrement the count and forward the request one ``ring_clk`` cycle later. Responses are marked by
 their RESP bit and are forwarded unchanged. The master keeps one request outstanding on the whole
 ring until its response returns, so a node never has to forward a message while it sends its
-response. A message that arrives anyway while a node sends its response is lost.
+response. A passing message that arrives anyway while a node sends its response is lost. A request
+for the node that arrives before its previous response has returned is lost while the node holds
+the previous request, and is taken and answered from the edge at which the node launches its
+response. The master rule excludes both.
 
 A node crosses into the core domain with a four-phase request and acknowledge handshake with held
 address and data. The ring side raises the request, the core side performs the access and raises
@@ -992,7 +1012,11 @@ current leaves its thin M4 rails only where an M5 strap crosses them, and each m
 straps of its own every 2.7 um that join the M7 straps. The three record SRAMs are stacked
 0.48 um apart, so their grid keeps a halo of only 0.2 um above and below, and its M5 straps reach
 every rail of each macro. Signals use M1 to M7.
-Static IR drop is at most 3% on each rail, with these macro powers:
+
+The 3% static drop allowed on each rail is shared, because the drops of the chip's grid and the
+block's add. The block keeps at most 2%, from its M7 supply pins to every cell and macro pin, and
+the chip's grid at most 1%, from its bumps to those pins. The block's analysis uses these macro
+powers:
 
 .. list-table::
    :header-rows: 1
@@ -1050,9 +1074,9 @@ which gives 448 feed points on VDD and 455 on VSS, in block coordinates:
 
 No point of a strap is then more than 13.5 um from its nearest feed. The block draws about 4 W
 per mm2 at SS, half of it in the macros, and with M8 rows 54 um apart and half as many M7
-straps the drop reached 8.9% (run 009). The 3% on each rail covers the drop from these points to
-every cell and macro pin. The chip's own drop from its bumps to the M8 straps comes on top of it
-and must be budgeted at chip level. A denser M8 grid only lowers the block's drop. If your straps
+straps the drop reached 8.9% (run 009). The block's 2% covers the drop from these points to every
+cell and macro pin, and the chip's 1% the drop from its bumps to the M8 straps and through the V7
+arrays. A denser M8 grid only lowers the block's drop. If your straps
 fall elsewhere, or more sparsely, the block's analysis must be run again with your crossings.
 
 Threshold voltages and the B0 margin
