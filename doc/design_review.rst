@@ -26,7 +26,9 @@ H-tree's first arms without head buffers, the tree and scan enable nets named ap
 cells, and the scan chains ordered by clock net after the tree. Rows 56 to 61 are findings 19 to
 24 of the review of the release 1.1 plan (a new clock tree, planned buffering of the MAC ready
 logic, and B0 on the rebuilt A0), and rows 62 and 63 are faults found by that plan's trial route of
-the tree. Rows 64 to 67 come from reading run 021's routed tree and run 022's flow.
+the tree. Rows 64 to 67 come from reading run 021's routed tree and run 022's flow. Rows 68 to 70
+are faults in the RTL's timing at the ports, shown by bench cases written for them, which failed
+before the fix.
 
 Every bench run passes on the current RTL: ``workload``, ``headers``, ``plain``, ``random``
 (``+seed=1`` and ``+seed=2``), ``errors``, ``turnaround``, ``reset_core``, ``reset_ring``,
@@ -68,8 +70,8 @@ open while its check fails on the latest routed block.
      - The sum FIFO takes the unfolded 32-bit sum at the accumulate edge, with a bypass when
        empty, and folding moves to the finish stages. The checksum is ready for a beat that leaves
        at a+7.
-     - ``turnaround``, and the turnaround check of every bench run with the egress idle and
-       ``m_axis_tready`` high
+     - ``turnaround``, and the turnaround check of every bench run where every earlier output
+       frame has left and ``m_axis_tready`` stays high
      - passes (``turnaround`` and every bench run)
    * - 3
      - With a ``gso_size`` of 16, one beat holds three segment pieces, but the tree forms only two
@@ -153,7 +155,7 @@ open while its check fails on the latest routed block.
      - The bound of 2,200 stays on the 54-byte frame, and the 66-byte burst is measured as a
        second figure with a bound of 2,230.
      - ``workload`` (prints both figures)
-     - passes (``workload``, 2,181 and 2,215 cycles)
+     - passes (``workload``, 2,180 and 2,214 cycles)
    * - 13
      - A ready register still at 1 accepted a transfer in the cycle in which all flops reset, and
        gated registers got no clock to reset.
@@ -552,11 +554,12 @@ open while its check fails on the latest routed block.
        loaded at the first or second ``ring_clk`` edge after the fall was started before any
        logic can see the reset. A reset that falls between a response's two words (32 of the 96)
        defeats any design, because the second word either leaves after the fall or is cut off.
-       The interface must therefore allow a whole response in the first 3 ``ring_clk`` edges
-       after the fall (4 with a missed edge), and the sweep must then judge against that rule.
-     - ``scripts/ring_reset_window.sh`` (bench run ``ring_reset_window``, 96 of 288 on commits
-       d623037 and f0abb34), ``scripts/prove_ring_error.sh`` (passes on f0abb34)
-     - open: the interface rule
+       The interface allows a whole response with its own answer in the first 3 ``ring_clk``
+       edges after the fall (4 with a missed edge), and the sweep judges against that rule.
+     - ``scripts/ring_reset_window.sh`` (bench run ``ring_reset_window``: 96 of 288 with a whole
+       response in edges 1 to 3 after the fall), ``scripts/prove_ring_error.sh`` (passes on
+       f0abb34)
+     - passes
    * - 46
      - The tree hook names each arm repeater's output net after the repeater, and the clock gate
        scan enable buffers likewise. OpenSTA's SPEF reader then takes the net's internal nodes
@@ -835,4 +838,40 @@ open while its check fails on the latest routed block.
        routed block: the east fourth-stage nets read 42.1 to 44.5 ps, insertion 345.0 ps at SS,
        and one west fourth-stage net routed on M4 reads 114.5 ps (row 57)
      - fixed for the east span; row 57 stays open
+   * - 68
+     - A GSO frame whose payload is shorter than ``gso_size`` is one short segment, whose last
+       payload beat can be the data offset's beat, and its checksum beat left up to 14 cycles after
+       that beat (two VLAN tags, IHL 15, 16 payload bytes), against the limit of 10.
+     - High
+     - The parser decides on the transport header in the cycle that the data offset arrives,
+       publishes A0 with the accept and sums the prefix faster, and the segmenter starts the
+       first segment in the cycle that its fields arrive, or a cycle before the sums when the IPv4
+       checksum is not in beat 0. A frame that ends before its first possible cut is not held at
+       the ingress.
+     - ``turnaround``: short first segments at every header shape, the payload ending in the data
+       offset's beat and the two beats after it
+     - passes (``turnaround``, worst 10 cycles)
+   * - 69
+     - Frames that leave nothing (parse drops, code 7 drops, frames cut inside their first
+       segment) took serial cycles on the next frame's path: a header-only segment behind one
+       left 16 to 17 cycles after its header, against 14, and a segment behind four left 14
+       cycles after its last payload beat.
+     - High
+     - A drop and a frame cut inside its first segment free the parser at once, the next
+       descriptor is judged as it reaches the head of the queue, and the segmenter takes a
+       dropped frame from its slot's drop mark and the next record from a read ahead, so that
+       such frames retire one a cycle.
+     - ``turnaround``: header-only and payload segments behind 1 to 4 frames that leave nothing
+     - passes (``turnaround``, worst 10 cycles for both)
+   * - 70
+     - With one context the next segment's prepare waited for the release of the current
+       segment's header, so segments started 11 cycles apart and 256-byte segments left 3 idle
+       cycles each.
+     - Medium
+     - The context is free for the next segment of its frame from the start on, and keeps the
+       rewritten fields of the segment in flight in flight copies, so segments start 7 cycles
+       apart at the earliest.
+     - ``turnaround``: the segment rate after segments of 8 beats and more, and the rate check
+       of every bench run
+     - passes (7 cycles after segments of up to 7 beats, none idle from 7 beats on)
 

@@ -326,3 +326,8 @@ sources.VSS = [
     ["M7", 279.452, 167.0], ["M7", 284.852, 167.0], ["M7", 290.252, 167.0], ["M7", 295.652, 167.0], ["M7", 301.052, 167.0], ["M7", 306.452, 167.0],
     ["M7", 311.852, 167.0], ["M7", 317.252, 167.0], ["M7", 322.652, 167.0], ["M7", 328.052, 167.0], ["M7", 333.452, 167.0]
 ]
+
+# The block's share of the 3% static drop per rail, with 1% left to the chip's grid up to the M7 supply pins
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.0
