@@ -712,9 +712,8 @@ module tso_parser (
 
   // Write the record of a frame that ends inside its first segment, short of len, without its sums
   // Such a frame sends nothing, so the next frame need not wait for them.
-  wire [16:0] first_cut = tcp_look ? cut_at : pr_cut_at;
-  assign cut_short = pr_busy & ~dropped & ~drop_now & (decided | accept) & ~tcp_sent & ~sums_done & ended_next
-                   & (have_next != 8'hFF) & ({9'd0, have_next} < first_cut) & ({9'd0, have_next} < fr_len);
+  assign cut_short = pr_busy & ~dropped & decided & ~tcp_sent & ~sums_done & ended_next
+                   & (have_next != 8'hFF) & ({9'd0, have_next} < pr_cut_at) & ({9'd0, have_next} < fr_len);
 
   always @(posedge clk) begin
     if (core_rst | fs_valid) begin
