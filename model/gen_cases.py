@@ -633,6 +633,20 @@ def errors_case():
            segments=0, length_error=True)
     expect(send(plain_descriptor(frame), frame), segments=1)
 
+    # End GSO frames in the beat of their network header, before the data offset, so that the
+    # transport decision rests on the ended flag alone
+    for length in (30, 32):
+        frame = tcp_frame(case.payload(100))
+        expect(send(gso_descriptor(frame, 64, length=length), frame.data[:length],
+                    fragment(length, 0)), drop=5)
+
+    # Bring the network header and the data offset in one beat that starts at byte 23 or 24, so
+    # that the first cut, at byte 118, lies two beats later, before the parser's report can arm it
+    for start in (23, 24):
+        frame = tcp_frame(case.payload(3 * 64 + 10))
+        beats = fragment(start, BEAT_BYTES - start) + fragment(frame.length - start, 0)
+        expect(send(gso_descriptor(frame, 64), frame, beats), segments=4)
+
     # Finish on a parse drop to make the last drop reason certain
     expect(send(desc4, patched(v4, 23, 17)), drop=5)
     case.finish()
