@@ -124,7 +124,9 @@ module tso_segmenter #(
 
   // Record macros, parser writes first
   // The record of the next frame is read ahead while the current one is sent, so that it can be
-  // taken in the cycle that the current frame retires.
+  // taken in the cycle that the current frame retires. A read is dropped when its frame is taken
+  // from the bypass or its drop mark as the read completes, since that frame can also retire in
+  // the same cycle and leave the stage to the next one.
   reg        rec_read_done;
   reg        rec_stage_ok;
   reg        ahead_read_done;
@@ -397,7 +399,7 @@ module tso_segmenter #(
       tmpl_target <= 2'd0;
     end else begin
       rec_read_done <= rec_read | (ahead_read & frame_advance);
-      rec_stage_ok <= rec_read_done | (ahead_read_done & frame_advance);
+      rec_stage_ok <= (rec_read_done & ~take_fields) | (ahead_read_done & frame_advance);
       ahead_read_done <= ahead_read & ~frame_advance;
       ahead_ok <= (ahead_read_done & ~frame_advance) | (ahead_ok & ~frame_advance);
       tmpl_read_done <= prep_fetch_go;

@@ -128,6 +128,7 @@ module record_lap_check #(
             if (WRITES)
                 assume (!pr_rec_we || (pr_byp_early && !written));
             assume ((pr_rec_slot == pr_byp_slot) && (pr_rec_data == pr_byp_rec));
+            assume (!pr_byp_early || !pr_byp_rec[1] || pr_byp_rec[0]);
             assume (!fs_valid || written || pr_rec_we);
             assume (!fs_valid || !started || pr_byp_early);
             assume (!fs_valid || (in_flight + 7'd1 <= 7'd64));
@@ -140,7 +141,7 @@ module record_lap_check #(
     reg [1:0] stage_fields;
 
     always @(posedge clk)
-        if (u_segmenter.rec_read_done || core_rst)
+        if (u_segmenter.rec_read_done || u_segmenter.ahead_read_done || core_rst)
             stage_fields <= u_segmenter.rec_rdata[1:0];
 
     always @* begin
@@ -179,6 +180,8 @@ module record_lap_check #(
     // Expect each slot's lap bit and record from the last frame that took the slot
     reg [63:0] lap_bad;
     reg [63:0] record_bad;
+    reg [63:0] dropped_bad;
+    reg [63:0] kind_bad;
     reg [63:0] cut_bad;
     reg [5:0]  distance;
     reg [6:0]  last_taker;
@@ -196,11 +199,15 @@ module record_lap_check #(
             cut_bad[s] = cut_slots[s] && fields_valid[s] && (fields[2*s +: 2] != 2'b01);
             record_bad[s] = (lapped || (s[5:0] < frames_started[5:0])) && last_written
                           && !(fields_valid[s] && (word[1:0] == fields[2*s +: 2]));
+            dropped_bad[s] = (lapped || (s[5:0] < frames_started[5:0])) && last_written
+                           && (u_segmenter.rec_dropped[s] != word[1]);
+            kind_bad[s] = fields_valid[s] && fields[2*s + 1] && !fields[2*s];
         end
     end
 
     // Prove these lemmas with the frame check, so that induction closes
     wire [6:0] ahead = frames_started - frame_number;
+    wire [5:0] next_slot = u_segmenter.next_slot;
 
     always @* begin
         if (reset_seen && !core_rst && LEMMAS && !STAGE) begin
@@ -219,6 +226,14 @@ module record_lap_check #(
                     && (u_segmenter.rec_rdata[1:0] == fields[2*frame_slot +: 2])));
             assert (!u_segmenter.rec_stage_ok || ((ahead != 7'd0) && fields_valid[frame_slot]
                     && (stage_fields == fields[2*frame_slot +: 2])));
+            assert (dropped_bad == 64'd0);
+            assert (kind_bad == 64'd0);
+            assert (!u_segmenter.ahead_read_done || (u_segmenter.frame_have && (ahead >= 7'd2) && fields_valid[next_slot]
+                    && (u_segmenter.rec_rdata[1:0] == fields[2*next_slot +: 2])));
+            assert (!u_segmenter.ahead_ok || (u_segmenter.frame_have && (ahead >= 7'd2) && fields_valid[next_slot]
+                    && (stage_fields == fields[2*next_slot +: 2])));
+            assert (!(u_segmenter.ahead_read_done && u_segmenter.ahead_ok));
+            assert (!(u_segmenter.rec_read_done || u_segmenter.rec_stage_ok) || !(u_segmenter.ahead_read_done || u_segmenter.ahead_ok));
         end
     end
 
