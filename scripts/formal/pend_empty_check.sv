@@ -298,8 +298,8 @@ module pend_empty_check #(
     // Show that the assumptions leave every kind of start reachable
     always @* begin
         if (reset_seen && COVERS) begin
-            cover (u_segmenter.do_start && !u_segmenter.discard && u_segmenter.kind_plain && u_segmenter.frame_ncsum);
-            cover (u_segmenter.do_start && !u_segmenter.discard && u_segmenter.kind_plain && !u_segmenter.frame_ncsum);
+            cover (u_segmenter.do_start && !u_segmenter.discard && u_segmenter.kind_plain && u_segmenter.cur_ncsum);
+            cover (u_segmenter.do_start && !u_segmenter.discard && u_segmenter.kind_plain && !u_segmenter.cur_ncsum);
             cover (u_segmenter.do_start && !u_segmenter.discard && !u_segmenter.kind_plain);
             cover (u_segmenter.do_start && u_segmenter.discard);
             cover (u_segmenter.do_start && cut_head);
@@ -312,7 +312,7 @@ endmodule
 module pend_empty_start (
     input wire clk,
     input wire core_rst,
-    input wire frame_ncsum,
+    input wire cur_ncsum,
     input wire cs_sum_valid,
     input wire common_ok,
     input wire discard,
@@ -330,7 +330,7 @@ module pend_empty_start (
     // The guard of plain_ok is 0 only in this state
     always @*
         if (reset_seen)
-            assert (!(common_ok && !discard && kind_plain && credit_ok && frame_ncsum && cs_sum_valid && !pend_empty));
+            assert (!(common_ok && !discard && kind_plain && credit_ok && cur_ncsum && cs_sum_valid && !pend_empty));
 
 endmodule
 

@@ -193,8 +193,10 @@ module record_upstream_check #(
             assert (u_desc_in.st_slots == in_flight + {6'd0, fs_valid});
             assert (!fs_valid || (in_flight + 7'd1 <= 7'd64));
         end
-        if (reset_seen && (GROUP == 2))
+        if (reset_seen && (GROUP == 2)) begin
             assert (!((cut_seen || cut_now) && pr_byp_early) || (pr_byp_rec[1:0] == 2'b01));
+            assert (!(shown || pr_rec_we) || (pr_byp_rec[1:0] != 2'b10));
+        end
     end
 
     // Model the gated record fields as a register loaded on their clock enable
