@@ -220,18 +220,26 @@ module tso_parser (
   reg [17:0] lk_rest;
 
   // Transport layer: data offset at l4 + 12, FIN and PSH at l4 + 13
-  reg [3:0] doff_nibble;
   reg [1:0] fin_psh;
   always @* begin
-    doff_nibble = 4'd0;
     fin_psh = 2'd0;
     for (n = 5; n < 18; n = n + 1) begin
-      if (lk_words == n[4:0]) begin
-        doff_nibble = hdr_next[8*(26+4*n)+4 +: 4];
+      if (lk_words == n[4:0])
         fin_psh = {hdr_next[8*(27+4*n)+3], hdr_next[8*(27+4*n)]};
-      end
     end
   end
+
+  // Read the data offset from the rotated beat that brings it, or from the header register when
+  // it came earlier. Both are picked by the byte's registered position, so the decision does not
+  // wait for the header's write enables.
+  wire [7:0] doff_pos;
+  wire [3:0] doff_rot;
+  wire [3:0] doff_held;
+  wire [3:0] doff_nibble;
+  assign doff_pos = lk_need - 8'd1;
+  assign doff_rot = pk_rot_data[{doff_pos[4:0], 3'b100} +: 4];
+  assign doff_held = hdr[{doff_pos[6:0], 3'b100} +: 4];
+  assign doff_nibble = (have <= doff_pos) ? doff_rot : doff_held;
 
   // Decide on the transport header in the cycle that its data offset arrives
   reg        tcp_seen;
@@ -448,7 +456,20 @@ module tso_parser (
   assign beat_go = pr_busy & ~dropped & ~sum_seq_done & beat_ready;
 
   // Sum header beats 1 and 2 together when both complete a prefix that ends in beat 2, beat 2 in
-  // the cycle that its last prefix byte arrives
+  // the cycle that its last prefix byte arrives. Beat 2's bytes are taken from the rotated beat
+  // from the first one that it brings on, by a mask registered from the byte count, so that the
+  // sum does not wait for the header's write enables.
+  reg  [31:0]  pair_from_rot;
+  wire [255:0] pair_bytes;
+  generate
+    for (g = 0; g < 32; g = g + 1) begin : g_pair
+      localparam [7:0] POS = 64 + g;
+      always @(posedge clk)
+        pair_from_rot[g] <= (have_next <= POS);
+      assign pair_bytes[8*g +: 8] = pair_from_rot[g] ? pk_rot_data[8*g +: 8] : hdr[8*(64+g) +: 8];
+    end
+  endgenerate
+
   wire         pair_go;
   assign pair_go = beat_go & ~sum_pass & sum_sel[1] & (lk_l4 > 8'd64) & (have_next >= lk_l4);
 
@@ -543,8 +564,8 @@ module tso_parser (
     end
     hs_last <= beat_last | pair_go;
     hs_pass <= sum_pass;
-    {hs2_a0_carry, hs2_a0_sum} <= word_csa16(hdr_next[767:512], cls_a0[47:32]);
-    {hs2_ip_carry, hs2_ip_sum} <= word_csa16(hdr_next[767:512], cls_ip[47:32]);
+    {hs2_a0_carry, hs2_a0_sum} <= word_csa16(pair_bytes, cls_a0[47:32]);
+    {hs2_ip_carry, hs2_ip_sum} <= word_csa16(pair_bytes, cls_ip[47:32]);
     {hs_a0_carry, hs_a0_sum} <= word_csa16(beat_bytes, beat_a0);
     {hs_ip_carry, hs_ip_sum} <= word_csa16(beat_bytes, beat_ip);
     {hs_tcp_carry, hs_tcp_sum} <= word_csa16(beat_bytes, beat_tcp);
