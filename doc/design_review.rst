@@ -465,7 +465,7 @@ open while its check fails on the latest routed block.
        chip, where hold inside a block reads 4 to 6 ps worse. The margin applies only to the
        flow's estimates. In run 013 the flow met 15 ps after the tree, and sign-off read
        -2.2 ps at FF, so the estimate was at least 17.2 ps optimistic on that path. At 6 ps
-       nothing keeps the signed-off block 6 ps clear, because the sign-off limit is 0 ps. The
+       nothing keeps the routed block 6 ps clear, because the sign-off limit is 0 ps. The
        integration notes say nothing about flat hold.
      - High
      - The allowance is applied to extracted timing. The closing ECO's hold margin of 8 ps
@@ -473,7 +473,7 @@ open while its check fails on the latest routed block.
        state that every hold path inside the block keeps at least 6 ps of slack at FF on top of
        the 8 ps uncertainty, and that flat timing at the chip must be run and any path that reads
        more than 6 ps worse must be repaired at the chip.
-     - ``signoff`` slack (hold at FF, at least 6 ps on the signed-off database), flat timing
+     - ``signoff`` slack (hold at FF, at least 6 ps on the database that sign-off reads), flat timing
        script
      - open
    * - 41

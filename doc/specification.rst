@@ -1054,7 +1054,7 @@ feed them from the chip's M8 grid. A VDD and a VSS strap of M8 must cross the bl
 27 um, and each crossing must join the M7 strap of its net through a V7 array across the full
 strap width.
 
-Static IR drop is signed off at the SS corner, with the workload's power and the macro powers
+Static IR drop is judged at the SS corner, with the workload's power and the macro powers
 above. The block is fed only where seven M8 rows of each net cross its M7 straps of that net,
 which gives 448 feed points on VDD and 455 on VSS, in block coordinates:
 
@@ -1087,7 +1087,7 @@ repairs to a setup margin of 40 ps. B0's period is 39 ps shorter and its setup u
 at 27.3 ps (see B0 timing ECO), so a path with 39 ps of slack at A0 still meets B0. B0's rounds
 then fit in 4% of the A0 block's logic instances (the cells with a signal pin; fill, decap and tap
 cells, which every round removes and places again, are neither counted nor in the base), which
-is 3,834 of the 95,871 logic instances of the signed-off A0 block of release 1.0 (run 020), and
+is 3,834 of the 95,871 logic instances of the A0 block of release 1.0 (run 020), and
 under the same SLVT cap.
 
 B0 timing ECO

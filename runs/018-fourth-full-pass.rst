@@ -209,7 +209,7 @@ variant=eco3 -j 8 --record``, 26 minutes, after the ``tso:electrical`` pending r
     figures: ... synth_cells=87885 die_area_um2=57029 core_area_um2=54894 cell_area_um2=13694 wire_length_um=1.1188e+06 power_mw=236.39 period_ns=0.909 setup_slack_ns=0.010385 hold_slack_ns=0.007994 ...
     SIGNOFF PASS tso: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-A0 is signed off at 909 ps: setup +10.4 ps at SS, hold +8.0 ps at FF, the worst slew 302 ps at SS
+A0 passes the sign-off command at 909 ps, and is not signed off since its own clock tree check fails: setup +10.4 ps at SS, hold +8.0 ps at FF, the worst slew 302 ps at SS
 (``u_segmenter/header_context[0].u_context/place21785/A``) against 320 ps, IR drop 2.41% on VDD
 and 2.73% on VSS at 236.4 mW. A first run of the same sign-off, stopped after ten minutes, had
 read ``nothing fails under the pending row tso:electrical``. On this block the SLVT share is
@@ -219,7 +219,7 @@ instances by adding, sizing or buffering, and 6 more by threshold alone.
 Hand-off views of A0
 --------------------
 
-``make views-a0`` wrote the nine views of the signed-off block, a session for each corner, and
+``make views-a0`` wrote the nine views of the block, a session for each corner, and
 read each Liberty view back against flat timing: the largest difference was 0.00 ps at the
 constraints' own transition and load and 0.38 ps at 30 ps and 12 fF (hold at
 ``m_axis_tkeep[22]``, SS), within the 1.0 ps tolerance.
@@ -227,7 +227,7 @@ constraints' own transition and load and 0.38 ps at 30 ps and 12 fF (hold at
 B0 at 870 ps
 ------------
 
-The B0 threshold round (``make b0 B0_ROUTED=0``) read the signed-off A0 block with sign-off's
+The B0 threshold round (``make b0 B0_ROUTED=0``) read the A0 block with sign-off's
 extraction at 870 ps at -28.61 ps, with 388 endpoints under its 5 ps margin. 167 threshold swaps
 took it to -8.14 ps, worst at ``u_egress/m_axis_tdata[69]``, and the swaps could do no more
 (RSZ-0062). Its sign-off (``make signoff-b0 B0_ROUTED=0 SIGNOFF_ARGS=--record``, 16 minutes)

@@ -1,7 +1,7 @@
-B0 at 870 ps: one round on the signed-off A0 block
-=================================================
+B0 at 870 ps: one round on the A0 block
+=======================================
 
-Run: the B0 round on run 018's signed-off A0 block (``eco3``, ``SIGNOFF PASS tso`` at commit
+Run: the B0 round on run 018's A0 block (``eco3``, ``SIGNOFF PASS tso`` at commit
 2db7683), at 870 ps with the B0 constraints, in four attempts, each timed with sign-off's own
 extraction (``signoff --only parasitics``) of the block that it starts from. The A0 block and its
 rounds were not run again. Because ``flow/eco.tcl`` changed in this run, the A0 rounds' content

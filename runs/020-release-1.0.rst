@@ -29,9 +29,12 @@ Verdicts
     SIGNOFF PASS tso: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF OPEN tso_b0 (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
 
-A0 is signed off at 909 ps. B0 is open on one item of its ``slack`` check: setup at SS at 870 ps
+A0 passes the sign-off command at 909 ps and is not signed off: its own clock tree check fails
+(372.2 ps of insertion and 79.2 ps of clock slew at SS against 350 and 60 ps) and so did the ring
+reset window check (96 of 288), so ``make signoff`` exited non-zero for A0 too. B0 is open on one
+item of its ``slack`` check: setup at SS at 870 ps
 misses by 0.125 ps on 1 of 30,792 endpoints (``m_axis_tready`` to
-``u_egress/entry[2].slice[4].u_gate/u_icg/ENA``), which is the pending row ``tso_b0:slack``.
+``u_egress/entry[2].slice[4].u_gate/u_icg/ENA``), which is the pending row ``tso_b0:slack`` (narrowed since to ``tso_b0:slack:setup/func/SS``).
 Every other class of B0 passes, among them ``frozen`` (logic, ports, pins, pin order and outline
 against the A0 database), ``equiv``, hold, ``electrical``, ``ir`` at B0's own power, ``drc`` and
 ``lvs``.

@@ -41,3 +41,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 022-sixth-full-pass,2026-12-27,e517915,full pass: final (base),-54.14,,-0.71,0 gcells,0 (detailed route),,,setup and hold with sign-off's extraction before the closing rounds (u_buffer/count[1] to a bank's wd_in[53]); own clock tree check: insertion 334.7 ps and skew 70.4 ps pass at SS and slew 78.9 ps (SS) 77.8 (TT) 79.5 (FF) fails on three east third-stage trunk nets; m_axis_tready worst path +37.5 ps at 909 ps and +18.0 ps at 870 ps
 022-sixth-full-pass,2026-12-27,e517915,closing rounds: eco eco2 eco3,8.54,,7.98,0 gcells,0 (detailed route),,,threshold round's reading with sign-off's extraction of the second round's block; first round 96 instances changed; second round none; threshold round 3 SLVT swaps; sign-off not run
 023-seventh-full-pass,2026-12-27,d348622,full pass: final (base),-14.29,,-19.76,0 gcells,0 (detailed route),,,setup and hold with sign-off's extraction before the closing rounds; own clock tree check: insertion 345.0 ps and skew 62.6 ps pass at SS and slew 114.5 ps (SS) 116.0 (TT) 120.8 (FF) fails on one west fourth-stage trunk net routed 57.8 um on M4; every east net within the limit; m_axis_tready worst path +34.6 ps at 909 ps and +15.1 ps at 870 ps; closing rounds not ended
+024-turnaround-repair-synthesis,2026-12-28,51b2cf0,synthesis (OpenSTA on the netlist at SS 909 ps),78.7,,,,,,,release 1.0's RTL for comparison; worst u_csum/g_entry[3].info_q[15]
+024-turnaround-repair-synthesis,2026-12-28,b775d3a,synthesis (OpenSTA on the netlist at SS 909 ps),-241.1,,,,,,,worst u_segmenter/issue_j[10]; u_parser/rec_a0[15] -221.8
+024-turnaround-repair-synthesis,2026-12-28,d4a02eb,synthesis (OpenSTA on the netlist at SS 909 ps),-12.5,,,,,,,worst u_segmenter/header_context[0].u_context/length[14]
+024-turnaround-repair-synthesis,2026-12-28,90a0caf,synthesis (OpenSTA on the netlist at SS 909 ps),28.5,,,,,,,worst u_csum/cs_space_ok; parser +48.0 at pr_busy
