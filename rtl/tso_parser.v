@@ -532,10 +532,17 @@ module tso_parser (
   reg [19:0] hs_tcp_sum;
   reg [19:0] hs_tcp_carry;
   reg        hs_pair;
+  wire       net_take;
+  wire       pair_take;
   reg [19:0] hs2_a0_sum;
   reg [19:0] hs2_a0_carry;
   reg [19:0] hs2_ip_sum;
   reg [19:0] hs2_ip_carry;
+
+  // A prefix beat, and the second beat of a pair, in the cycle in which hs_valid & ~hs_pass and
+  // hs_pair are loaded
+  assign net_take = ~core_rst & ~fs_valid & beat_go & ~sum_pass;
+  assign pair_take = ~core_rst & ~fs_valid & pair_go;
 
   always @(posedge clk) begin
     if (core_rst | fs_valid) begin
@@ -564,10 +571,12 @@ module tso_parser (
     end
     hs_last <= beat_last | pair_go;
     hs_pass <= sum_pass;
-    {hs2_a0_carry, hs2_a0_sum} <= word_csa16(pair_bytes, cls_a0[47:32]);
-    {hs2_ip_carry, hs2_ip_sum} <= word_csa16(pair_bytes, cls_ip[47:32]);
-    {hs_a0_carry, hs_a0_sum} <= word_csa16(beat_bytes, beat_a0);
-    {hs_ip_carry, hs_ip_sum} <= word_csa16(beat_bytes, beat_ip);
+    // The prefix sums are held at zero unless they are a prefix beat's or a pair's, so that their
+    // readers need no gate of their own
+    {hs2_a0_carry, hs2_a0_sum} <= pair_take ? word_csa16(pair_bytes, cls_a0[47:32]) : 40'd0;
+    {hs2_ip_carry, hs2_ip_sum} <= pair_take ? word_csa16(pair_bytes, cls_ip[47:32]) : 40'd0;
+    {hs_a0_carry, hs_a0_sum} <= net_take ? word_csa16(beat_bytes, beat_a0) : 40'd0;
+    {hs_ip_carry, hs_ip_sum} <= net_take ? word_csa16(beat_bytes, beat_ip) : 40'd0;
     {hs_tcp_carry, hs_tcp_sum} <= word_csa16(beat_bytes, beat_tcp);
   end
 
@@ -627,10 +636,11 @@ module tso_parser (
   endfunction
 
   // Reduce each accumulator update to two vectors, with the second beat of a pair
-  wire [19:0] hs2_a0_pick_sum   = {20{hs_pair}} & hs2_a0_sum;
-  wire [19:0] hs2_a0_pick_carry = {20{hs_pair}} & hs2_a0_carry;
-  wire [19:0] hs2_ip_pick_sum   = {20{hs_pair}} & hs2_ip_sum;
-  wire [19:0] hs2_ip_pick_carry = {20{hs_pair}} & hs2_ip_carry;
+  // The second beat's sums are zero unless hs_pair is set
+  wire [19:0] hs2_a0_pick_sum   = hs2_a0_sum;
+  wire [19:0] hs2_a0_pick_carry = hs2_a0_carry;
+  wire [19:0] hs2_ip_pick_sum   = hs2_ip_sum;
+  wire [19:0] hs2_ip_pick_carry = hs2_ip_carry;
   wire [45:0] a0_terms;
   wire [45:0] ip_terms;
   wire [45:0] tcp_partial;
@@ -718,10 +728,8 @@ module tso_parser (
   // Publish A0 and K2 once the frame is accepted, in the cycle of the last prefix beat at the earliest; K1 follows
   reg  net_sent;
   reg  tcp_sent;
-  wire net_beat;
   wire net_final;
   wire net_go;
-  assign net_beat = hs_valid & ~hs_pass;
   // The last prefix beat in flight has a flop of its own, which keeps the wide fanout of hs_pass off
   // the segmenter's start decision
   assign net_final = net_acc_done | hs_net_last;
@@ -753,18 +761,19 @@ module tso_parser (
   wire [19:0] net_a0_carry;
   wire [19:0] net_ip_sum;
   wire [19:0] net_ip_carry;
-  assign net_a0_sum = {20{net_beat}} & hs_a0_sum;
-  assign net_a0_carry = {20{net_beat}} & hs_a0_carry;
-  assign net_ip_sum = {20{net_beat}} & hs_ip_sum;
-  assign net_ip_carry = {20{net_beat}} & hs_ip_carry;
+  // The prefix sums are zero unless hs_valid & ~hs_pass, and the pair's unless hs_pair is set
+  assign net_a0_sum = hs_a0_sum;
+  assign net_a0_carry = hs_a0_carry;
+  assign net_ip_sum = hs_ip_sum;
+  assign net_ip_carry = hs_ip_carry;
   wire [19:0] pair_a0_sum;
   wire [19:0] pair_a0_carry;
   wire [19:0] pair_ip_sum;
   wire [19:0] pair_ip_carry;
-  assign pair_a0_sum = {20{net_beat}} & hs2_a0_pick_sum;
-  assign pair_a0_carry = {20{net_beat}} & hs2_a0_pick_carry;
-  assign pair_ip_sum = {20{net_beat}} & hs2_ip_pick_sum;
-  assign pair_ip_carry = {20{net_beat}} & hs2_ip_pick_carry;
+  assign pair_a0_sum = hs2_a0_pick_sum;
+  assign pair_a0_carry = hs2_a0_pick_carry;
+  assign pair_ip_sum = hs2_ip_pick_sum;
+  assign pair_ip_carry = hs2_ip_pick_carry;
 
   // A0 adds the complements of the prefix sum and the correction. A complement of a short term is never zero, so A0 is never zero either.
   wire [31:0] a0_level1a;
