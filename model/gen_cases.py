@@ -15,7 +15,7 @@ from frames import (IPV4_MF, QINQ, TCP_ACK, TCP_CWR, TCP_ECE, TCP_FIN, TCP_PSH, 
 from tso_model import (DESCRIPTOR_DROPS, DROP_GSO_SIZE, DROP_GSO_TYPE, DROP_HEADER_CUT,
                        DROP_LENGTH, DROP_NO_CSUM, DROP_PARSE, Descriptor, Engine, GSO_ECN,
                        GSO_TCPV4, GSO_TCPV6, GSO_UDP, GSO_UDP_L4, MAX_HEADER, MIN_GSO_SIZE,
-                       NEEDS_CSUM, PARSE_DROPS)
+                       NEEDS_CSUM, PARSE_DROPS, fold, get16)
 
 KIND_DESCRIPTOR = 0x01
 KIND_BEAT = 0x02
@@ -402,6 +402,9 @@ def headers_case():
     # Vary every IPv4 word that the header checksum covers, as the ipv4_fields case does, so that
     # a run of the design's own bench carries these frames too
     ipv4_field_frames(case, random.Random(IPV4_FIELDS_SEED), IPV4_FIELD_FRAMES)
+
+    # Carry the IPv4 word sum out of bit 15 and around through the low byte of K2
+    k2_carry_frames(case, K2_CARRY_FRAMES)
     case.finish()
     return case
 
@@ -428,6 +431,44 @@ def ipv4_field_frames(case, rng, count):
                           seq=rng.randrange(1 << 32))
         case.send(gso_descriptor(frame, gso_size), frame,
                   fragment(frame.length, rng.randrange(BEAT_BYTES)))
+
+
+# K2 end-around carries
+
+K2_CARRY_FRAMES = 16
+
+# K2 words in the first beat of a 54-byte header. The second beat holds one more, the
+# destination's low word at byte 32.
+K2_FIRST_BEAT_WORDS = (14, 20, 22, 26, 28, 30)
+
+
+def k2_carry_frames(case, count):
+    """Send count IPv4 GSO frames whose K2 words sum to 0x1NNFF, so that the end-around carry
+    ripples through the whole low byte"""
+    rng = case.rng
+    sent = 0
+    while sent < count:
+        # Sum the first beat's K2 words with random addresses
+        src = rng.randbytes(4)
+        dst_high = rng.randbytes(2)
+        template = tcp_frame(b"", src=src, dst=dst_high + bytes(2))
+        first = fold(sum(get16(template.data, offset) for offset in K2_FIRST_BEAT_WORDS))
+
+        # Choose the low word so that the two add to 0x1NNFF. With NN from 7 to 16 the carry
+        # reaches the parser's final adder, past its carry-save stages, in most frames.
+        low = 0x100FF + (rng.randint(7, 16) << 8) - first
+        if low > 0xFFFF:
+            continue
+
+        # Send the frame as one fragment at a random lane
+        gso_size = rng.randint(64, 100)
+        frame = tcp_frame(case.payload(rng.randint(gso_size + 1, 2 * gso_size)), src=src,
+                          dst=dst_high + low.to_bytes(2, "big"), ident=rng.randrange(1 << 16),
+                          seq=rng.randrange(1 << 32))
+        assert fold(first + get16(frame.data, 32)) & 0xFF == 0
+        case.send(gso_descriptor(frame, gso_size), frame,
+                  fragment(frame.length, rng.randrange(BEAT_BYTES)))
+        sent += 1
 
 
 # Plain frames
