@@ -852,7 +852,9 @@ the parser's header register, the template and record staging registers, the hel
 the counters. A gate drives at most 32 flops, so a wide register is split among several gates with
 the same enable. Every gate stands at the same tree depth as an ungated leaf buffer. The gate's
 test enable is ``scan_en``, and the synchronized reset is ORed into its enable, except on the held
-read data, which no reset clears.
+read data, which no reset clears. The parser's record fields and sums load through plain enables
+instead, because their enables settle late in the cycle and a gate needs its enable a whole gated
+branch earlier than a register does.
 
 Floorplan
 ---------

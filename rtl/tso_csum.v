@@ -293,6 +293,7 @@ module tso_csum (
   wire [31:0]   sum_head;
   reg  [4:0]  sum_wp;
   reg  [4:0]  sum_rp;
+  reg  [4:0]  sum_rp1;
   reg  [5:0]  sum_count;
   wire        sum_pop;
   wire [5:0]  sum_count_next;
@@ -311,10 +312,12 @@ module tso_csum (
     if (core_rst) begin
       sum_wp <= 5'd0;
       sum_rp <= 5'd0;
+      sum_rp1 <= 5'd1;
       sum_count <= 6'd0;
     end else begin
       sum_wp <= sum_wp + {4'd0, sum_push0} + {4'd0, sum_push1};
       sum_rp <= sum_rp + {4'd0, sum_pop};
+      sum_rp1 <= sum_rp1 + {4'd0, sum_pop};
       sum_count <= sum_count_next;
     end
   end
@@ -341,7 +344,7 @@ module tso_csum (
     end
   endgenerate
 
-  // Read the entry after the info head and the sum head through binary mux trees
+  // Read the entries after the info and sum heads through binary mux trees
   reg [607:0]  info_select;
   reg [1023:0] sum_select;
   integer level;
@@ -352,11 +355,10 @@ module tso_csum (
     for (level = 0; level < 5; level = level + 1) begin
       for (k = 0; k < (16 >> level); k = k + 1) begin
         info_select[19*k +: 19] = info_rp1[level] ? info_select[19*(2*k+1) +: 19] : info_select[19*(2*k) +: 19];
-        sum_select[32*k +: 32] = sum_rp[level] ? sum_select[32*(2*k+1) +: 32] : sum_select[32*(2*k) +: 32];
+        sum_select[32*k +: 32] = sum_rp1[level] ? sum_select[32*(2*k+1) +: 32] : sum_select[32*(2*k) +: 32];
       end
     end
   end
-  assign sum_head = sum_select[31:0];
 
   // Load the info head register with entry info_rp as it stands after this cycle's writes.
   // The segment start decodes the head in the same cycle and has no time left for the 32:1 mux.
@@ -383,6 +385,32 @@ module tso_csum (
       info_head_q <= next_rp;
   end
   assign info_head = info_head_q;
+
+  // Load the sum head register the same way
+  // The segmenter's combine adder follows the head in the same cycle.
+  reg  [31:0] sum_head_q;
+  wire        sum_write_rp;
+  wire        sum_write_rp1;
+  wire        sum_write_zero;
+  wire [31:0] sum_next_rp;
+  wire [31:0] sum_next_rp1;
+  wire [31:0] sum_next_zero;
+  assign sum_write_rp = (sum_push0 & (sum_wp == sum_rp)) | (sum_push1 & (sum_wp1 == sum_rp));
+  assign sum_write_rp1 = (sum_push0 & (sum_wp == sum_rp1)) | (sum_push1 & (sum_wp1 == sum_rp1));
+  assign sum_write_zero = (sum_push0 & (sum_wp == 5'd0)) | (sum_push1 & (sum_wp1 == 5'd0));
+  assign sum_next_rp = sum_write_rp ? (sum_rp[0] ? sum_odd : sum_even) : sum_head_q;
+  assign sum_next_rp1 = sum_write_rp1 ? (sum_rp1[0] ? sum_odd : sum_even) : sum_select[31:0];
+  assign sum_next_zero = sum_write_zero ? sum_even : sum_entry[31:0];
+
+  always @(posedge clk) begin
+    if (core_rst)
+      sum_head_q <= sum_next_zero;
+    else if (sum_pop)
+      sum_head_q <= sum_next_rp1;
+    else
+      sum_head_q <= sum_next_rp;
+  end
+  assign sum_head = sum_head_q;
 
   // Room for the beats in flight: two entries each for up to three beats
   always @(posedge clk) begin

@@ -326,6 +326,21 @@ module tso_parser (
   assign tcp_pass = tcp_look & ~drop_now;
   assign accept = (wait_step | accept_early) & ~drop_now;
 
+  // Add or take 4 * l4_words in five bits, and pick the upper bits, ready from the frame start, by
+  // the carry or borrow. A full-width adder behind the header decode missed timing after placement.
+  wire [5:0]  cut_low;
+  wire [5:0]  tcp_low;
+  wire [5:0]  rest_low;
+  wire [9:0]  cut_high_up;
+  wire [8:0]  tcp_high_down;
+  wire [10:0] rest_high_down;
+  assign cut_low = {1'b0, fr_size_14[6:2]} + {1'b0, l4_words};
+  assign tcp_low = {1'b0, fr_len_14[6:2]} - {1'b0, l4_words};
+  assign rest_low = {1'b0, fr_len_size_14[6:2]} - {1'b0, l4_words};
+  assign cut_high_up = fr_size_14[16:7] + 10'd1;
+  assign tcp_high_down = fr_len_14[15:7] - 9'd1;
+  assign rest_high_down = fr_len_size_14[17:7] - 11'd1;
+
   always @(posedge clk) begin
     if (net_step) begin
       lk_tags <= tags;
@@ -337,9 +352,9 @@ module tso_parser (
       lk_l4_code <= l4_words[3:0] - 4'd5;
     end
     if (net_step) begin
-      lk_cut_base <= fr_size_14 + {10'd0, l4_words, 2'b00};
-      lk_tcp_len <= fr_len_14 - {9'd0, l4_words, 2'b00};
-      lk_rest <= fr_len_size_14 - {11'd0, l4_words, 2'b00};
+      lk_cut_base <= {cut_low[5] ? cut_high_up : fr_size_14[16:7], cut_low[4:0], fr_size_14[1:0]};
+      lk_tcp_len <= {tcp_low[5] ? tcp_high_down : fr_len_14[15:7], tcp_low[4:0], fr_len_14[1:0]};
+      lk_rest <= {rest_low[5] ? rest_high_down : fr_len_size_14[17:7], rest_low[4:0], fr_len_size_14[1:0]};
     end
     if (tcp_look)
       tc_end <= hdr_end;
@@ -821,16 +836,16 @@ module tso_parser (
   assign k2_level4 = ones_csa(k2_level3[15:0], k2_level3[31:16], {12'd0, pair_ip_carry[19:16]});
   assign k2_value = ones_add(k2_level4[15:0], k2_level4[31:16]);
 
-  // Record staging, gated per field group
+  // Record staging
+  // Each field group loads through an enable, not a clock gate: a gate's enable is due a whole
+  // gated branch earlier, and the decision behind these enables missed that by about 60 ps once
+  // the clock tree was built.
   reg [28:0] rec_fields;
   reg [15:0] rec_a0;
   reg [15:0] rec_k1;
   reg [15:0] rec_k2;
   reg [28:0] fields_next;
   wire       fields_load;
-  wire       fields_gclk;
-  wire       sums_gclk_0;
-  wire       sums_gclk_1;
   wire       plain_start;
   assign plain_start = fs_valid & ~fs_gso;
   assign fields_load = plain_start | drop_now | wait_step | accept_early;
@@ -853,43 +868,25 @@ module tso_parser (
     end
   end
 
-  tso_clock_gate u_fields_gate (
-    .clk     (clk),
-    .enable  (fields_load),
-    .scan_en (scan_en),
-    .gclk    (fields_gclk)
-  );
-
   // Plain and dropped frames get zero sums
   wire net_sums_load;
   wire tcp_sums_load;
   assign net_sums_load = net_go | plain_start | drop_now | cut_short;
   assign tcp_sums_load = sums_done | plain_start | drop_now | cut_short;
 
-  tso_clock_gate u_sums_gate_0 (
-    .clk     (clk),
-    .enable  (net_sums_load),
-    .scan_en (scan_en),
-    .gclk    (sums_gclk_0)
-  );
+  always @(posedge clk)
+    if (fields_load)
+      rec_fields <= fields_next;
 
-  tso_clock_gate u_sums_gate_1 (
-    .clk     (clk),
-    .enable  (tcp_sums_load),
-    .scan_en (scan_en),
-    .gclk    (sums_gclk_1)
-  );
+  always @(posedge clk)
+    if (net_sums_load) begin
+      rec_a0 <= net_go ? a0_value : 16'd0;
+      rec_k2 <= net_go ? k2_value : 16'd0;
+    end
 
-  always @(posedge fields_gclk)
-    rec_fields <= fields_next;
-
-  always @(posedge sums_gclk_0) begin
-    rec_a0 <= net_go ? a0_value : 16'd0;
-    rec_k2 <= net_go ? k2_value : 16'd0;
-  end
-
-  always @(posedge sums_gclk_1)
-    rec_k1 <= sums_done ? fold23(acc_tcp) : 16'd0;
+  always @(posedge clk)
+    if (tcp_sums_load)
+      rec_k1 <= sums_done ? fold23(acc_tcp) : 16'd0;
 
   assign pr_rec_data = {7'd0, rec_k2, rec_k1, rec_a0, rec_fields};
   assign pr_byp_rec = pr_rec_data;
