@@ -532,8 +532,45 @@ def plain_case():
     desc.gso_size = 10
     desc.hdr_len = 999
     send(frame, desc)
+
+    checksum_behind_short_frames(case)
     case.finish()
     return case
+
+
+def checksum_behind_short_frames(case):
+    """Checksum frames with the field in output beat 0, right behind a one-beat or dropped frame"""
+    shorts = ("plain", "checksum", "parse", "header cut")
+    checksum_frames = ((80, 0, 2, 10), (33, 20, 5, 26), (300, 7, 1, 30))
+
+    def send_short(kind):
+        if kind == "plain":
+            case.send(Descriptor(20), case.payload(20), fragment(20, 0))
+        elif kind == "checksum":
+            case.send(Descriptor(20, NEEDS_CSUM, 0, 0, 0, 3, 4), case.payload(20), fragment(20, 0))
+        else:
+            desc, stream, drop = empty_frame(case, kind, int(kind == "parse"))
+            result = case.send(desc, stream, fragment(len(stream), 0))
+            assert not result.segments and result.drop_reason == drop
+
+    awaited = case.frames
+    for kind in shorts:
+        for length, lane, start, offset in checksum_frames:
+            beats = fragment(length, lane)
+            for delay in range(9):
+                # Send a long frame to an idle engine
+                raw = case.payload(32 * (len(beats) + 6))
+                case.send(Descriptor(len(raw)), raw, hold=(0, awaited, 2))
+                send_short(kind)
+
+                # Delay the checksum frame's last beat by 0 to 8 cycles. At one delay its segment
+                # end reaches the segmenter in the cycle after the short frame starts behind the
+                # long one, two cycles ahead of its own sum, while the short frame's sum is still
+                # queued. A start that takes that sum for its own merges a stale checksum.
+                raw = case.payload(length)
+                held = beats[:-1] + [(beats[-1][0], beats[-1][1], delay)]
+                case.send(Descriptor(length, NEEDS_CSUM, 0, 0, 0, start, offset), raw, held)
+                awaited = case.frames
 
 
 # Drops and length errors
