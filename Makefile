@@ -65,7 +65,7 @@ scan-shift: $(SIGNOFF_STAGE)
 four-state:
 	scripts/four_state.sh
 
-# Proof that the pend_empty mutant is equivalent, with the record lemmas that it rests on
+# Record guarantees behind the segmenter's start, and a start that only the pend_empty guard holds back
 prove-pend-empty:
 	sh scripts/prove_pend_empty.sh
 
@@ -77,11 +77,12 @@ ring-reset-window:
 slot-reuse:
 	scripts/slot_reuse.sh
 
-# Proofs of the bypass-stale guard, of the ring error flag and of the pend_empty guard
+# Proofs of the bypass-stale guard, of the ring error flag, of the record guarantees and of the sum FIFO head, and the pend_empty guard's counterexample
 proofs:
 	sh scripts/prove_bypass_stale.sh
 	sh scripts/prove_ring_error.sh
 	sh scripts/prove_pend_empty.sh
+	sh scripts/prove_sum_head.sh
 
 # Hand-off views of A0 and B0, with the ECO scripts between them
 views: views-a0 views-b0

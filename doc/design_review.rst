@@ -28,7 +28,7 @@ cells, and the scan chains ordered by clock net after the tree. Rows 56 to 61 ar
 logic, and B0 on the rebuilt A0), and rows 62 and 63 are faults found by that plan's trial route of
 the tree. Rows 64 to 67 come from reading run 021's routed tree and run 022's flow. Rows 68 to 70
 are faults in the RTL's timing at the ports, shown by bench cases written for them, which failed
-before the fix.
+before the fix. Row 71 comes from a formal probe of a surviving mutant of the repaired RTL.
 
 Every bench run passes on the current RTL: ``workload``, ``headers``, ``plain``, ``random``
 (``+seed=1`` and ``+seed=2``), ``errors``, ``turnaround``, ``reset_core``, ``reset_ring``,
@@ -322,29 +322,8 @@ open while its check fails on the latest routed block.
        The fix of row 45 keeps ``rg_err`` through a ring reset, as that mutant did, so the mutant
        no longer exists, and the script now proves that every response carries the error flag
        of its own access. Given the ``tso_regs.v`` of before the fix, it fails at step 128. The
-       fourth has neither a killing test nor a complete proof. Nine directed cases of
-       back-to-back short plain frames did not kill it.
-       ``scripts/prove_pend_empty.sh`` proves on the descriptor ingress, realigner, checksum
-       unit and parser that the parser's bypass names the newest frame and comes two edges
-       after the previous frame end at the earliest (``abc pdr``, 85 to 127 s), and finds a
-       counterexample for three edges. On the segmenter with one header context and the real
-       checksum unit it then proves, by induction over two steps (about 10 s), that the guarded
-       state is never reached while every kind of start stays reachable, and with the bypass
-       one edge earlier it reaches the state at step 5. That proof also assumes that a frame
-       with a cut has a GSO record that is not dropped, and without it the state is reached at
-       step 6. The fault of row 51 broke that assumption. Its fix keeps an old record from
-       every later frame, and the script now proves the assumption too, so the fourth mutant is
-       equivalent. Four groups of lemmas, each proved in a task of its own before any other task
-       assumes it, carry it: on the ingress, realigner, checksum unit and parser, each frame
-       writes one record after its fields show and before the next frame starts, and a frame
-       with a cut shows only GSO and not dropped; on the checksum unit, a cut entry at the head
-       of the info FIFO carries its frame's cut mark (one task for each of the 64 slots); on the
-       segmenter, a held frame has the fields that its own frame showed, across the record lap
-       bits and the record SRAM model. The segmenter proof then asserts the old assumption
-       instead of assuming it. Each lemma has a cover or a variant that must fail, and the whole
-       script took 13 min 54 s and passed on the RTL of commit f0abb34. Given a segmenter that ignores the
-       record lap, it fails at the record lap proof. The clock gate and SRAM simulation models
-       stand in for the cells, and the segmenter proofs hold for one header context.
+       fourth was proved equivalent on release 1.0's segmenter, and is killed since the
+       turnaround repair (row 71).
      - ``ipv4_fields``, ``make proofs``, ``make prove-pend-empty``, sign-off mutant check (28 of
        30 over all modules, 19 of 20 in control logic, with ``ipv4_fields``; 29 of 30 and 19 of
        20 on commit f0abb34 with ``slot_reuse`` and ``late_record`` as well, where the second
@@ -874,4 +853,23 @@ open while its check fails on the latest routed block.
      - ``turnaround``: the segment rate after segments of 8 beats and more, and the rate check
        of every bench run
      - passes (7 cycles after segments of up to 7 beats, none idle from 7 beats on)
-
+   * - 71
+     - With the same-cycle take and start of the turnaround repair, the ``pend_empty`` guard of
+       plain frames that ask for a checksum decides: a plain frame can be taken and started in
+       the cycle after a discarded or one-beat frame, whose sum is still at the head of the sum
+       FIFO. Without the guard such a frame starts on that sum, its own sum reaches the
+       combine after output beat 0 has merged, and a checksum field in beat 0 carries an earlier
+       frame's checksum. The induction of the earlier equivalence proof cannot close, since the
+       guarded state is reachable from reset (step 5).
+     - High
+     - The guard stays. The ``plain`` case ends with 108 groups of a long plain frame, a short
+       plain or dropped frame and a checksum frame whose field lies in beat 0, with the last
+       beat delayed by 0 to 8 cycles, which kill the mutant. ``scripts/prove_pend_empty.sh``
+       keeps its record guarantees and now requires a counterexample in which only the guard
+       holds a start back. The sum FIFO head register's second-write term needs 31 entries,
+       and ``scripts/prove_sum_head.sh`` proves that it never applies (``abc pdr``) and finds a
+       counterexample without the ingress's room check.
+     - ``plain``, ``make proofs``, sign-off mutant check
+     - passes (30 of 30 over all modules and 17 of 20 in control logic on commit d9df04d with
+       the new cases; the survivors are the two bypass-stale mutants and the head's second-write
+       term, which the proofs cover)

@@ -232,29 +232,21 @@ done
 
 cat > "$work/pend_empty.sby" <<SBY
 [tasks]
-prove
+decides
 reach
-early_bypass
-no_record
 
 [options]
-prove: mode prove
-prove: depth 2
+decides: mode bmc
+decides: depth 8
 reach: mode cover
 reach: depth 8
-early_bypass: mode bmc
-early_bypass: depth 12
-no_record: mode bmc
-no_record: depth 12
 
 [engines]
 smtbmc yices
 
 [script]
-prove: read_slang tso_segmenter.v tso_hdr_context.v tso_csum.v tso_sram_64x256.v tso_sram_64x28.v fakeram7_64x256.v fakeram7_64x28.v tso_clock_gate.v ICGx1_ASAP7_75t_L.v record_ghost.sv pend_empty_check.sv --top pend_empty_check
-reach: read_slang tso_segmenter.v tso_hdr_context.v tso_csum.v tso_sram_64x256.v tso_sram_64x28.v fakeram7_64x256.v fakeram7_64x28.v tso_clock_gate.v ICGx1_ASAP7_75t_L.v record_ghost.sv pend_empty_check.sv --top pend_empty_check -G LEMMAS=0 -G COVERS=1
-early_bypass: read_slang tso_segmenter.v tso_hdr_context.v tso_csum.v tso_sram_64x256.v tso_sram_64x28.v fakeram7_64x256.v fakeram7_64x28.v tso_clock_gate.v ICGx1_ASAP7_75t_L.v record_ghost.sv pend_empty_check.sv --top pend_empty_check -G GAP=1 -G LEMMAS=0
-no_record: read_slang tso_segmenter.v tso_hdr_context.v tso_csum.v tso_sram_64x256.v tso_sram_64x28.v fakeram7_64x256.v fakeram7_64x28.v tso_clock_gate.v ICGx1_ASAP7_75t_L.v record_ghost.sv pend_empty_check.sv --top pend_empty_check -G RECORD=0 -G LEMMAS=0
+decides: read_slang tso_segmenter.v tso_hdr_context.v tso_csum.v tso_sram_64x256.v tso_sram_64x28.v fakeram7_64x256.v fakeram7_64x28.v tso_clock_gate.v ICGx1_ASAP7_75t_L.v record_ghost.sv pend_empty_check.sv --top pend_empty_check
+reach: read_slang tso_segmenter.v tso_hdr_context.v tso_csum.v tso_sram_64x256.v tso_sram_64x28.v fakeram7_64x256.v fakeram7_64x28.v tso_clock_gate.v ICGx1_ASAP7_75t_L.v record_ghost.sv pend_empty_check.sv --top pend_empty_check -G COVERS=1
 hierarchy -top pend_empty_check
 flatten
 cutpoint$cut
@@ -351,21 +343,16 @@ run_task record_lap writes
 [ "$verdict" = FAIL ] || fail "no counterexample with two record writes a frame ($verdict)"
 grep -m 1 "failed assertion" record_lap_writes.log | sed 's/^.*summary: */prove_pend_empty: two record writes: /'
 
-# Prove the guarded state unreachable, and a frame with a cut a GSO frame that is not dropped, by induction over two steps
-run_task pend_empty prove
-[ "$verdict" = PASS ] || fail "the segmenter proof did not pass ($verdict), see $work/pend_empty_prove"
+# Require a start that only the pend_empty guard holds back, under the proved guarantees
+# The same-cycle take and start makes the guard decide, and the plain bench case shows a start
+# without it sending an earlier frame's checksum.
+run_task pend_empty decides
+[ "$verdict" = FAIL ] || fail "no start that only the pend_empty guard holds back ($verdict), see $work/pend_empty_decides"
+grep -m 1 "failed assertion" pend_empty_decides.log | sed 's/^.*summary: */prove_pend_empty: guard decides: /'
 
-# Reach each kind of start and a start on a cut under the same assumptions, so the proof is not vacuous
+# Reach each kind of start and a start on a cut under the same assumptions, so they are not vacuous
 run_task pend_empty reach
 [ "$verdict" = PASS ] || fail "a kind of start is unreachable under the assumptions ($verdict)"
 
-# Require counterexamples with the bypass one edge earlier and without the record guarantees
-run_task pend_empty early_bypass
-[ "$verdict" = FAIL ] || fail "no counterexample with the bypass one edge early ($verdict)"
-grep -m 1 "failed assertion" pend_empty_early_bypass.log | sed 's/^.*summary: */prove_pend_empty: early bypass: /'
-run_task pend_empty no_record
-[ "$verdict" = FAIL ] || fail "no counterexample without the record guarantees ($verdict)"
-grep -m 1 "failed assertion" pend_empty_no_record.log | sed 's/^.*summary: */prove_pend_empty: no record guarantees: /'
-
-echo "prove_pend_empty: PASS, the pend_empty guard for plain frames that ask for a checksum is never the deciding term"
+echo "prove_pend_empty: PASS, the record guarantees hold and the pend_empty guard decides some plain starts"
 exit 0

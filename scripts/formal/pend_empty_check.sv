@@ -3,7 +3,6 @@
 module pend_empty_check #(
     parameter GAP = 2,
     parameter RECORD = 1,
-    parameter LEMMAS = 1,
     parameter COVERS = 0
 ) (
     input wire          clk,
@@ -191,31 +190,12 @@ module pend_empty_check #(
         end
     end
 
-    // Assume the record guarantee in the tasks without lemmas, which do not prove it
+    // Assume that a cut at the info head is a GSO frame that is not dropped
     always @* begin
-        if (reset_seen && RECORD && !LEMMAS)
+        if (reset_seen && RECORD)
             if (cut_head)
                 assume (u_segmenter.frame_gso && !u_segmenter.frame_drop);
     end
-
-    // Track the last start and the kind of entry it took
-    reg started_last;
-    reg pend_last;
-
-    always @(posedge clk) begin
-        if (core_rst)
-            started_last <= 1'b0;
-        else
-            started_last <= u_segmenter.do_start;
-        if (u_segmenter.do_start)
-            pend_last <= u_csum.cs_info_last;
-    end
-
-    // Count the entries of the beats in the checksum pipeline
-    wire [1:0] push_s1 = {1'b0, u_csum.s1_valid & ((u_csum.s1_hit & ~u_csum.s1_start) | u_csum.s1_last)}
-                       + {1'b0, u_csum.s1_valid & u_csum.s1_hit & ~u_csum.s1_start & u_csum.s1_last};
-    wire [1:0] push_s2 = {1'b0, u_csum.s2_valid & ((u_csum.s2_hit & ~u_csum.s2_start) | u_csum.s2_last)}
-                       + {1'b0, u_csum.s2_valid & u_csum.s2_hit & ~u_csum.s2_start & u_csum.s2_last};
 
     // Tag each info entry with the frame it belongs to
     reg [191:0] tags;
@@ -229,70 +209,13 @@ module pend_empty_check #(
             tags[6*write_index1 +: 6] <= frames_ended;
     end
 
-    // Check the err bits of the cut entries and the tags of neighbouring entries
-    reg       cut_err;
-    reg       tag_step_bad;
-    reg [4:0] index;
-    integer   k;
-
-    always @* begin
-        cut_err = 1'b0;
-        tag_step_bad = 1'b0;
-        for (k = 0; k < 32; k = k + 1) begin
-            index = k[4:0] - u_csum.info_rp;
-            if ({1'b0, index} < u_csum.info_count) begin
-                if (!u_csum.info_entry[19*k + 1] && u_csum.info_entry[19*k])
-                    cut_err = 1'b1;
-            end
-            if ({1'b0, index} + 6'd1 < u_csum.info_count) begin
-                if (tags[6*((k + 1) % 32) +: 6] != tags[6*k +: 6] + {5'd0, u_csum.info_entry[19*k + 1]})
-                    tag_step_bad = 1'b1;
-            end
-        end
-    end
-
     wire [4:0] head_index = u_csum.info_rp;
-    wire [1:0] head_entry = u_csum.info_entry[19*head_index +: 2];
-    wire [4:0] newest_index = u_csum.info_wp - 5'd1;
-    wire       newest_last = u_csum.info_entry[19*newest_index + 1];
 
     // Assume what info_tag_check proves of a cut at the head of the info FIFO
     always @* begin
         if (reset_seen && !core_rst && RECORD)
             if (u_csum.cs_info_valid && !u_csum.cs_info_last)
                 assume (cut_slots[tags[6*head_index +: 6]]);
-    end
-
-    // Prove these lemmas with the guarded state, so that two steps of induction close
-    always @* begin
-        if (reset_seen && !core_rst && LEMMAS) begin
-            assert (!u_csum.cs_space_ok || ((u_csum.info_count <= 6'd24) && (u_csum.sum_count <= 6'd24)));
-            assert (u_csum.info_count <= 6'd26);
-            assert (u_csum.sum_count <= 6'd30);
-            assert (u_csum.info_wp == u_csum.info_rp + u_csum.info_count[4:0]);
-            assert (u_csum.info_rp1 == u_csum.info_rp + 5'd1);
-            assert (!u_csum.cs_info_valid || (u_csum.info_head_q[1:0] == head_entry));
-            assert (!cut_err);
-            assert ({4'd0, u_segmenter.pend_count} + {1'b0, u_csum.info_count} == {1'b0, u_csum.sum_count} + {5'd0, push_s1} + {5'd0, push_s2});
-            assert (u_segmenter.pend_count <= 3'd1);
-            assert (!started_last || u_segmenter.issue_active || !u_segmenter.frame_have);
-            assert (!((u_segmenter.pend_count == 3'd1) && !u_csum.cs_sum_valid) || (started_last && (push_s2 != 2'd0)));
-            assert (!tag_step_bad);
-            assert (!u_csum.cs_info_valid || (tags[6*head_index +: 6] == u_segmenter.frame_slot));
-            assert ((u_csum.info_count != 6'd0) || (u_segmenter.frame_slot == frames_ended));
-            assert ((u_csum.info_count == 6'd0) || (tags[6*newest_index +: 6] + {5'd0, newest_last} == frames_ended));
-            assert (end_history[0] == (u_csum.s1_valid & u_csum.s1_last));
-            assert (end_history[1] == (u_csum.s2_valid & u_csum.s2_last));
-            assert (!u_segmenter.frame_have || !u_segmenter.rec_read_done);
-            assert (u_csum.info_count >= {4'd0, push_s1});
-            assert (!({1'b0, u_csum.sum_count} + {5'd0, push_s2} <= {4'd0, u_segmenter.pend_count}) || (u_csum.info_count == {4'd0, push_s1}));
-            assert (!((u_csum.info_count == {4'd0, push_s1}) && (push_s1 != 2'd0)) || (u_csum.cs_info_last == !(u_csum.s1_hit & !u_csum.s1_start)));
-            assert (!((u_segmenter.pend_count == 3'd1) && !u_csum.cs_sum_valid) || (pend_last == !(u_csum.s2_hit & !u_csum.s2_start)));
-            assert (!(started_last && u_segmenter.frame_have) || (u_segmenter.frame_gso && !u_segmenter.frame_drop));
-            assert (!started_last || !u_segmenter.rec_stage_ok);
-            if (RECORD)
-                assert (!cut_head || (u_segmenter.frame_gso && !u_segmenter.frame_drop));
-        end
     end
 
     // Show that the assumptions leave every kind of start reachable
