@@ -60,6 +60,9 @@ module tso_parser (
   reg [16:0] fr_size_14;
   reg [15:0] fr_len_14;
   reg [17:0] fr_len_size_14;
+  reg [9:0]  fr_size_14_up;
+  reg [8:0]  fr_len_14_down;
+  reg [10:0] fr_len_size_14_down;
   reg        fr_limit_neg;
   reg        fr_limit_big;
   reg [7:0]  fr_limit;
@@ -68,6 +71,14 @@ module tso_parser (
 
   wire [16:0] size_limit;
   assign size_limit = 17'd9216 - {1'b0, fs_gso_size};
+
+  // Keep the upper bits of each length 128 up or down as well, ready for the header offset
+  wire [16:0] fs_size_142;
+  wire [15:0] fs_len_142;
+  wire [17:0] fs_len_size_142;
+  assign fs_size_142 = {1'b0, fs_gso_size} + 17'd142;
+  assign fs_len_142 = fs_len[15:0] - 16'd142;
+  assign fs_len_size_142 = {1'b0, fs_len} - {2'b00, fs_gso_size} - 18'd142;
 
   always @(posedge clk) begin
     if (fs_valid) begin
@@ -79,6 +90,9 @@ module tso_parser (
       fr_size_14 <= {1'b0, fs_gso_size} + 17'd14;
       fr_len_14 <= fs_len[15:0] - 16'd14;
       fr_len_size_14 <= {1'b0, fs_len} - {2'b00, fs_gso_size} - 18'd14;
+      fr_size_14_up <= fs_size_142[16:7];
+      fr_len_14_down <= fs_len_142[15:7];
+      fr_len_size_14_down <= fs_len_size_142[17:7];
       fr_limit_neg <= size_limit[16];
       fr_limit_big <= ~size_limit[16] & (|size_limit[15:8]);
       fr_limit <= size_limit[7:0];
@@ -326,20 +340,15 @@ module tso_parser (
   assign tcp_pass = tcp_look & ~drop_now;
   assign accept = (wait_step | accept_early) & ~drop_now;
 
-  // Add or take 4 * l4_words in five bits, and pick the upper bits, ready from the frame start, by
-  // the carry or borrow. A full-width adder behind the header decode missed timing after placement.
+  // Add or take 4 * l4_words in five bits, and pick the upper bits between two registers by the
+  // carry or borrow. A full-width adder behind the header decode missed timing after placement,
+  // and synthesis turns a mux of an increment back into the adder.
   wire [5:0]  cut_low;
   wire [5:0]  tcp_low;
   wire [5:0]  rest_low;
-  wire [9:0]  cut_high_up;
-  wire [8:0]  tcp_high_down;
-  wire [10:0] rest_high_down;
   assign cut_low = {1'b0, fr_size_14[6:2]} + {1'b0, l4_words};
   assign tcp_low = {1'b0, fr_len_14[6:2]} - {1'b0, l4_words};
   assign rest_low = {1'b0, fr_len_size_14[6:2]} - {1'b0, l4_words};
-  assign cut_high_up = fr_size_14[16:7] + 10'd1;
-  assign tcp_high_down = fr_len_14[15:7] - 9'd1;
-  assign rest_high_down = fr_len_size_14[17:7] - 11'd1;
 
   always @(posedge clk) begin
     if (net_step) begin
@@ -352,9 +361,9 @@ module tso_parser (
       lk_l4_code <= l4_words[3:0] - 4'd5;
     end
     if (net_step) begin
-      lk_cut_base <= {cut_low[5] ? cut_high_up : fr_size_14[16:7], cut_low[4:0], fr_size_14[1:0]};
-      lk_tcp_len <= {tcp_low[5] ? tcp_high_down : fr_len_14[15:7], tcp_low[4:0], fr_len_14[1:0]};
-      lk_rest <= {rest_low[5] ? rest_high_down : fr_len_size_14[17:7], rest_low[4:0], fr_len_size_14[1:0]};
+      lk_cut_base <= {cut_low[5] ? fr_size_14_up : fr_size_14[16:7], cut_low[4:0], fr_size_14[1:0]};
+      lk_tcp_len <= {tcp_low[5] ? fr_len_14_down : fr_len_14[15:7], tcp_low[4:0], fr_len_14[1:0]};
+      lk_rest <= {rest_low[5] ? fr_len_size_14_down : fr_len_size_14[17:7], rest_low[4:0], fr_len_size_14[1:0]};
     end
     if (tcp_look)
       tc_end <= hdr_end;

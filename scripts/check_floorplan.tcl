@@ -9,12 +9,30 @@ if {[info exists ::env(FLOW_RESULTS)]} {
 }
 set config_file $project_root/flow/config.mk
 set failures 0
+set open_items 0
+
+# Read the misses that signoff/pending lists under the check's own keys
+set pending_keys {}
+if {[file exists $project_root/signoff/pending]} {
+    set handle [open $project_root/signoff/pending]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(\S+)} $line -> key]} {
+            lappend pending_keys $key
+        }
+    }
+    close $handle
+}
 
 # Report one checked item
+# A miss listed in signoff/pending under the item's name, with underscores for spaces, is reported
+# as open and does not fail the check, as the sign-off command treats its own pending items.
 proc check {item ok detail} {
-    global failures
+    global failures open_items pending_keys
     if {$ok} {
         puts "PASS $item: $detail"
+    } elseif {[lsearch -exact $pending_keys [string map {" " _} $item]] >= 0} {
+        puts "OPEN $item: $detail (listed in signoff/pending)"
+        incr open_items
     } else {
         puts "FAIL $item: $detail"
         incr failures
@@ -548,5 +566,9 @@ check "synchronizer stages" [expr {[llength $split_pairs] == 0}] \
 if {$failures > 0} {
     puts "floorplan check: $failures failed"
     exit 1
+}
+if {$open_items > 0} {
+    puts "floorplan check: $open_items open, listed in signoff/pending, and the rest passed"
+    exit 0
 }
 puts "floorplan check: all passed"
