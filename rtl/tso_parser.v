@@ -228,6 +228,7 @@ module tso_parser (
   reg [7:0]  lk_l3;
   reg [7:0]  lk_l4;
   reg [7:0]  lk_need;
+  reg [7:0]  lk_doff_pos;
   reg [3:0]  lk_l4_code;
   reg [16:0] lk_cut_base;
   reg [15:0] lk_tcp_len;
@@ -246,14 +247,12 @@ module tso_parser (
   // Read the data offset from the rotated beat that brings it, or from the header register when
   // it came earlier. Both are picked by the byte's registered position, so the decision does not
   // wait for the header's write enables.
-  wire [7:0] doff_pos;
   wire [3:0] doff_rot;
   wire [3:0] doff_held;
   wire [3:0] doff_nibble;
-  assign doff_pos = lk_need - 8'd1;
-  assign doff_rot = pk_rot_data[{doff_pos[4:0], 3'b100} +: 4];
-  assign doff_held = hdr[{doff_pos[6:0], 3'b100} +: 4];
-  assign doff_nibble = (have <= doff_pos) ? doff_rot : doff_held;
+  assign doff_rot = pk_rot_data[{lk_doff_pos[4:0], 3'b100} +: 4];
+  assign doff_held = hdr[{lk_doff_pos[6:0], 3'b100} +: 4];
+  assign doff_nibble = (have <= lk_doff_pos) ? doff_rot : doff_held;
 
   // Decide on the transport header in the cycle that its data offset arrives
   reg        tcp_seen;
@@ -358,6 +357,7 @@ module tso_parser (
       lk_l3 <= l3_now;
       lk_l4 <= l4_now;
       lk_need <= 8'd27 + {1'b0, l4_words, 2'b00};
+      lk_doff_pos <= 8'd26 + {1'b0, l4_words, 2'b00};
       lk_l4_code <= l4_words[3:0] - 4'd5;
     end
     if (net_step) begin
