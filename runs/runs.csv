@@ -45,3 +45,13 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 024-turnaround-repair-synthesis,2026-12-28,b775d3a,synthesis (OpenSTA on the netlist at SS 909 ps),-241.1,,,,,,,worst u_segmenter/issue_j[10]; u_parser/rec_a0[15] -221.8
 024-turnaround-repair-synthesis,2026-12-28,d4a02eb,synthesis (OpenSTA on the netlist at SS 909 ps),-12.5,,,,,,,worst u_segmenter/header_context[0].u_context/length[14]
 024-turnaround-repair-synthesis,2026-12-28,90a0caf,synthesis (OpenSTA on the netlist at SS 909 ps),28.5,,,,,,,worst u_csum/cs_space_ok; parser +48.0 at pr_busy
+025-repaired-rtl-trial-passes,2026-12-28,74112bb,placement,-46.0,-14298,,,,,,flow placement repair; OpenSTA placed: u_parser/lk_cut_base[16] -47.2 lk_rest -39.1 lk_tcp_len -33.8 u_segmenter/combined[17] -36.8; tree step repair stalled at -104.0 on a u_parser/u_fields_gate clone; stopped
+025-repaired-rtl-trial-passes,2026-12-28,d9df04d,placement,-18.0,-13683,,,,,,flow placement repair; worst u_parser/rec_fields[24]
+025-repaired-rtl-trial-passes,2026-12-28,d9df04d,cts,-43.8,,6.00,,,,,tree step repair; worst u_parser/rec_fields[24]
+025-repaired-rtl-trial-passes,2026-12-28,d9df04d,global route,-71.7,,6.01,0,,,,repair; worst u_parser/lk_cut_base[16]; 1409928 um; stopped when the finish step resynthesized
+026-repaired-rtl-layout,2026-12-28,5ec023e,synthesis,,,,,,29093,94865,make signoff from an empty build folder
+026-repaired-rtl-layout,2026-12-28,5ec023e,placement,-14.3,-13484,,,,,,flow placement repair; worst u_parser/rec_fields[14]; starting utilization 55.96%
+026-repaired-rtl-layout,2026-12-28,5ec023e,cts,-50.5,-32549,6.01,,,,,tree step repair; worst u_parser/rec_k2[10]; 1743 hold buffers
+026-repaired-rtl-layout,2026-12-28,5ec023e,global route,-72.2,-35337,6.01,0,,,,repair; worst u_parser/rec_fields[26]; 1365490 um; 1331 hold buffers
+026-repaired-rtl-layout,2026-12-28,5ec023e,detailed route,-77.7,-26877,11.25,,0,,,OpenSTA with the flow's SPEF and no OCV; 1206 endpoints short; u_egress/m_axis_tdata[145] -77.7 u_parser/rec_fields[16] -74.8; 1181385 um
+026-repaired-rtl-layout,2026-12-28,5ec023e,first closing round (sign-off extraction),-30.8,-26984,8.01,,102,,,read -63.94 hold -4.53 before the repair; 727 instances changed; its route stopped on DRT-1231 at 102 violations and the run was stopped in the second attempt

@@ -14,27 +14,32 @@ The picture is the routed A0 block of release 1.0 (run 020, the threshold round'
 shrunk by `scripts/routed_picture.sh`): buffer banks and templates north, context macros north-east,
 the logic south.
 
-**Status: release 1.0, commit 059df3a, run 020. A0 is signed off at 909 ps (`SIGNOFF PASS tso:
-28 passed`). B0 is open at 870 ps by 0.125 ps on one endpoint (`SIGNOFF OPEN tso_b0 (not signed
-off): 28 passed; open: slack`).** The installed `signoff` command is the project's sign-off, and
-only its `SIGNOFF PASS` counts as signed off. Release 1.0 is `make signoff` of commit 059df3a from a
-clean checkout, and every figure below comes from it ([runs/020-release-1.0.rst](runs/020-release-1.0.rst)).
-The commits after 059df3a change neither block: they record the release, commit its LEF, Liberty
-and SDC views in `views/`, and end the `headers` bench case with the IPv4 frames of `ipv4_fields`.
+**Status: not signed off.** The installed `signoff` command is the project's sign-off, and only a
+`make signoff` in which it gives `SIGNOFF PASS` at every level and every own script passes counts as
+signed off. The latest release is release 1.0 (`make signoff` of commit 059df3a from a clean
+checkout, [runs/020](runs/020-release-1.0.rst)). In it A0 passes the sign-off command (`SIGNOFF PASS
+tso: 28 passed`) and is not signed off, because its own clock tree check fails and the ring reset
+window check failed under the rule of that time. B0 is open at 870 ps by 0.125 ps on one endpoint
+(`SIGNOFF OPEN tso_b0: 28 passed; open: slack`). Both levels also exceed the block's 2% share of the
+static IR drop, which the sign-off configurations have asked since the release.
 
-Work toward release 1.1 (not a release): run 022 ([runs/022](runs/022-sixth-full-pass.rst), commit
-e517915) routed A0 again with the tree's repeaters at the free points of shortest spans and two loads
-on the east trunk nets. Its routed tree reads 334.7 ps of insertion and 70.4 ps of skew at SS, within
-the limits, and fails the 60 ps clock slew at 78.9 ps on three east trunk nets of about 100 um (run 021:
-93.3 ps on four nets). Its closing rounds read +8.54 ps of setup and +7.98 ps of hold with sign-off's
-extraction; sign-off and B0 were not run on it. Run 023 ([runs/023](runs/023-seventh-full-pass.rst),
-commit d348622) cut the trunk into four stages of about 80 um: every east net is within the slew limit,
-insertion reads 345.0 ps and skew 62.6 ps at SS, and one west trunk net, routed 57.8 um on M4, fails at
-114.5 ps; its closing rounds had not ended. Every figure below is still release 1.0's.
+Since the release the RTL has been repaired (commits b775d3a to 5ec023e): the checksum beat of a
+short first segment, a header-only segment behind frames that leave nothing, and the segment rate
+with one context now meet the interface at the bench. Commits 74112bb to 5ec023e then shortened the
+paths that the repair had lengthened, after trial placements of the repaired RTL missed by up to 46
+ps (run 025). Run 026 ([runs/026](runs/026-repaired-rtl-layout.rst)), a `make signoff` of commit
+5ec023e from an empty build folder, is the first layout of the repaired RTL. It routed without
+overflow or violations, and read -77.7 ps of setup with the flow's extraction after the detailed
+route, on the egress data behind the buffer's read registers and on the parser's record field load.
+Its first closing round, timed with sign-off's extraction, read -63.94 ps and repaired to -30.75 ps
+before its route; the run was stopped in that route, before sign-off. The repaired RTL has not been
+signed off. Every other layout figure below is release 1.0's, of the RTL before the repair, and the
+bench figures name the RTL that they come from.
 
 ## Targets and measured results
 
-All from release 1.0: run 020, commit 059df3a.
+Layout and sign-off figures are release 1.0's (run 020, commit 059df3a). Bench figures give release
+1.0's RTL and the repaired RTL of commit 5ec023e, on the current bench.
 
 | target | required | measured, A0 (909 ps) | measured, B0 (870 ps) | source in the run |
 |---|---|---|---|---|
@@ -43,41 +48,47 @@ All from release 1.0: run 020, commit 059df3a.
 | hold at FF | at least 0 | +7.8 ps | +7.2 ps | `signoff` slack |
 | A0 setup margin for B0 | 40 ps | -28.65 ps at 870 ps on the closed A0 block (the flow repairs to 40 ps before routing) | | `make b0`, its first reading |
 | B0 changes | at most 4% of A0's logic instances | | 299 of 95,871 (0.31%); 23 macros and the clock root as in A0 | `scripts/b0_changes.py` |
-| 64 KB send, 54-byte header | at most 2,200 cycles | 2,181 cycles | 2,181 cycles | bench `workload` |
-| 64 KB burst, 66-byte header | at most 2,230 cycles | 2,215 cycles | 2,215 cycles | bench `workload` |
-| segment turnaround | at most 10 cycles | 10 cycles worst over 235 segments | (same RTL) | `scripts/turnaround.sh` |
+| 64 KB send, 54-byte header | at most 2,200 cycles | 2,181 cycles; repaired RTL 2,180 | (same RTL) | bench `workload` |
+| 64 KB burst, 66-byte header | at most 2,230 cycles | 2,215 cycles; repaired RTL 2,214 | (same RTL) | bench `workload` |
+| segment turnaround | at most 10 cycles | release 1.0's RTL: 14 cycles worst; repaired RTL: 10 cycles worst over 1,902 segments | (same RTL) | `scripts/turnaround.sh`, bench `turnaround` |
+| header-only segment | at most 14 cycles after the header | release 1.0's RTL: 17 cycles worst; repaired RTL: 10 cycles worst over 16 segments | (same RTL) | bench `turnaround` |
+| segment rate, one context | segments of 256 bytes and more without idle cycles | release 1.0's RTL: 11 to 13 cycles from segment to segment; repaired RTL: 7 cycles at the least, none idle from 7 beats on | (same RTL) | bench `turnaround` and every bench run |
 | cells | planned 87,000, at most 174,000 | 87,885 after synthesis; 95,871 standard cells without fill, decap and taps | 95,873 | `signoff` size, `scripts/vt_share.tcl` |
-| starting utilization | 54% | 54.65% (55.87% after placement repair) | frozen | `scripts/check_floorplan.tcl` |
+| starting utilization | 54% | 54.65% (55.87% after placement repair); repaired RTL (run 026) 55.96%, over the point allowed | frozen | `scripts/check_floorplan.tcl` |
 | outline | at most 57,030 um2, about 2:1 | die 335.731 x 169.866 um (57,029 um2), core 331.668 x 165.510 um | frozen | `signoff` goals, `scripts/check_floorplan.tcl` |
 | pins | desc and payload west, MAC east, ring south, clock southwest | as planned | frozen | `scripts/check_floorplan.tcl`, `signoff` frozen |
 | routing | no overflow, clean detailed route | no global-route overflow; 0 violations; 1,118,689 um of wire | 0 violations; 1,118,726 um | flow, `signoff` routing |
 | clock tree insertion, skew, slew at SS | at most 350 ps, 80 ps, 60 ps | 372.2 ps, 71.2 ps, 79.2 ps | 372.3 ps, 71.2 ps, 79.2 ps | `scripts/clock_tree.sh` (fails) |
 | SLVT share | at most 28% (24% for A0) | 13.54% of standard cells | 13.74% | `scripts/vt_share.tcl` |
 | power at SS, workload | | 236.4 mW | 241.3 mW | `signoff` power |
-| static IR drop | at most 3% per rail | 2.41% VDD, 2.73% VSS | 2.47% VDD, 2.89% VSS | `signoff` ir |
+| static IR drop | at most 3% per rail, of which the block keeps 2% and the chip's grid 1% | 2.41% VDD, 2.73% VSS (over the block's 2%) | 2.47% VDD, 2.89% VSS (over 2%) | `signoff` ir and goals |
 | scan shift | every chain | 8 chains, 13,543 flops pass | 8 chains pass | `scripts/scan_shift.py` |
 | four-state reset | no control output unknown | passes | (same RTL) | `scripts/four_state.sh` |
-| coverage | 90% of lines and branches | 99.85% of lines, 99.57% of branches | the same | `signoff` coverage |
-| mutants | 26 of 30, 14 of 20 | 29 of 30 over all modules, 19 of 20 in control logic; the survivors (the `pend_empty` guard, the bypass-stale guard) are proved equivalent by `make proofs`, which passes. At the release bars, which count the design's own bench alone, 28 of 30: the parser's IPv4 sum carry mutant is caught only by the `[[extra_bench]]` run `ipv4_fields` (the `headers` run carries those frames since, below) | the same | `signoff` mutants, `make proofs` |
+| coverage | 90% of lines and branches | 99.85% of lines, 99.57% of branches; repaired RTL (commit 5ec023e) 99.9% and 99.6% | the same | `signoff` coverage |
+| mutants | 26 of 30, 14 of 20 | release 1.0: 29 of 30 over all modules and 19 of 20 in control logic, 28 of 30 at the release bars. Repaired RTL (commit 5ec023e, CI run): 30 of 30 over all modules, with 3 proved equivalent by the command, and 17 of 20 in control logic, by the design's own bench. The three control survivors are the bypass-stale guard's two terms, which `scripts/prove_bypass_stale.sh` proves unreachable, and the sum FIFO head's second-write term (`sum_wp1 == sum_rp`), which `scripts/prove_sum_head.sh` proves unreachable; sign-off counts them as survivors | (same RTL) | `signoff` mutants, `make proofs` |
 | hand-off views | Liberty read back against flat timing | within 0.38 ps at every port and corner | within 0.38 ps | `make views` |
 
 ## What is closed and what is open
 
-In release 1.0, A0 passes every sign-off class that applies, and every own check but the two below.
-B0 passes every class but `slack`, and its SLVT share, scan shift and change count (0.31% of A0's
-logic instances). The views of both levels pass `make views` (`views/README.rst`). The RTL is frozen
-at commit af1e8b1, with two later changes that have a reason (commits d623037 and f0abb34). Antenna
-is not applicable, since the kit has no antenna rules. `runs/runs.csv` is the run table.
+In release 1.0, A0 passes every sign-off class that applies, and B0 every class but `slack`, with
+its SLVT share, scan shift and change count (0.31% of A0's logic instances). The views of both
+levels pass `make views` (`views/README.rst`). Antenna is not applicable, since the kit has no
+antenna rules. `runs/runs.csv` is the run table.
 
-Open, the first three standing in `signoff/pending` with their figures:
+Closed since the release, at the bench: the segment turnaround for every header shape and payload
+length, header-only segments behind frames that leave nothing, and the segment rate with one context
+(design review rows 68 to 70). The ring reset window check judges against the interface's corrected
+rule, which allows a whole response in the first 3 `ring_clk` edges after `ring_rst_n` falls, and
+passes: 96 of 288 sweeps send such a response (design review row 45).
 
-- B0 setup at 870 ps: -0.125 ps at SS on 1 of 30,792 endpoints, after four round structures ([runs/016](runs/016-b0-round.rst), [019](runs/019-b0-round.rst), [020](runs/020-release-1.0.rst)).
-- Clock tree at SS: 372.2 ps of insertion and 79.2 ps of clock slew against 350 and 60 ps, after five tree structures ([runs/018](runs/018-fourth-full-pass.rst), [020](runs/020-release-1.0.rst)).
-- Ring reset window: a response can leave in the first 3 `ring_clk` edges after `ring_rst_n` falls, in 96 of 288 sweeps ([runs/020](runs/020-release-1.0.rst)).
-- Release-bar mutants: 28 of 30 by the design's own bench, and 29 of 30 in a run after the `headers` change ([runs/020](runs/020-release-1.0.rst), "After the release").
-- Proved survivors: sign-off counts the two mutants that `make proofs` proves equivalent as survivors (29 of 30, 19 of 20 in control logic).
+Open, the first five standing in `signoff/pending` with their figures:
+
+- B0 setup at 870 ps: -0.125 ps at SS on 1 of 30,792 endpoints in release 1.0, after four round structures ([runs/016](runs/016-b0-round.rst), [019](runs/019-b0-round.rst), [020](runs/020-release-1.0.rst)). B0's last step reads its timing after clock buffer swaps at -1,093.94 ps where sign-off reads -0.125 ps. The step now reads the constraints again after each trial, and has not run since.
+- Clock tree at SS: 372.2 ps of insertion and 79.2 ps of clock slew against 350 and 60 ps in release 1.0. Run 026's four-stage trunk on the repaired RTL reads 352.8 ps of insertion, 72.1 ps of skew and 114.0 ps of slew at SS, where one west trunk net runs 40.0 um on M4, as in run 023 ([runs/023](runs/023-seventh-full-pass.rst), [026](runs/026-repaired-rtl-layout.rst)).
+- Static IR drop: the block's share is 2% per rail, and release 1.0 reads 2.41% and 2.73% (A0), 2.47% and 2.89% (B0). A study of grids on a placed block of the repaired RTL is in [runs/025](runs/025-repaired-rtl-trial-passes.rst). The grid is unchanged.
+- Starting utilization: the repaired RTL fills 55.96% of the core at the floorplan against 54% within a point, on the outline fixed at RTL freeze, which the die already fills.
+- The repaired RTL is not signed off. Run 026 is its first layout: setup -77.7 ps after the detailed route with the flow's extraction, and -30.75 ps after the first closing round's repair with sign-off's extraction, before its route. The parser's record field load waits on the data offset mux, an 8-bit adder and a compare, with 41 ps of negative clock skew. B0 has not been laid out on it.
 - Liberty views: a data input's long wire is a lumped load, up to 10.9 ps off flat timing at SS with a `BUFx4` driver, as measured in run 015 ([integration notes](doc/integration.rst), "Hand-off views").
-- Header-only GSO segments leave up to 14 cycles after the header's last beat, outside the turnaround bound, which counts from the last payload beat.
 
 ## Using the repository
 
@@ -92,7 +103,7 @@ in `$FLOW_HOME` with the ASAP7 platform, Yosys, OpenROAD, Verilator, SymbiYosys 
 | `make eco`, `make eco2`, `make eco3` | the two routed closing rounds (`flow/eco.tcl`, `flow/eco_route.tcl`) and the threshold round (`flow/eco_vt.tcl`, `flow/eco_vt_apply.tcl`), each timed with sign-off's own extraction of the block before it |
 | `make signoff` | the block to GDS, A0's views, the whole `signoff` run (its `rebuilt` check compares `views/` with the views just built, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the own checks, then B0, its views and its sign-off. After it, `signoff run signoff/tso.toml -D variant=eco3 --release --out DIR` and `signoff run signoff/tso_b0.toml -D variant=b0 --release --out DIR` read the release bars |
 | `make b0`, `make signoff-b0` | the B0 timing ECO at 870 ps on the A0 block (`eco/b0.mk`), and its sign-off with `signoff/tso_b0.toml` and B0's own checks, among them `scripts/b0_changes.py` against 4% of A0's logic instances |
-| `make own-checks`, `make proofs` | the own checks alone, and the SymbiYosys proofs of the bypass-stale guard, the ring error flag and the `pend_empty` guard |
+| `make own-checks`, `make proofs` | the own checks alone, and the SymbiYosys proofs of the bypass-stale guard, the ring error flag, the record guarantees behind the segmenter's start with the `pend_empty` guard's counterexample, and the sum FIFO head |
 | `make views` | for A0 and B0, in `build/views/a0` and `build/views/b0`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, each Liberty view compared with flat timing (`compare.rst`), and the ECO scripts between A0 and B0 |
 
 `.ci/run` installs what the flow needs and runs `make ci`.
