@@ -131,6 +131,40 @@ fourth-stage net, ``clk_trunk_buf_4_1_out`` with three loads, which the detailed
 40.0 um onto M4 of its 111.6 um (M6 30.8, M5 19.6, M7 19.2 um). Insertion is 7.8 ps later than
 run 023's on the larger block.
 
+A trial on the parser's path
+---------------------------
+
+A change of the parser after commit 5ec023e, not on main, compared ``{doff, 2'b00}`` with four
+distances that are taken from ``lk_l4`` while the nibble mux settles (``have_next``, 128,
+``fr_len[7:0]`` and ``fr_limit`` less ``lk_l4``), in place of the adder and the compares behind
+it. ABC's ``dprove`` found it equal to commit 5ec023e's parser (from all-zero registers, reset
+free), and the bench, the turnaround script, the four-state check and the mutants gave the same
+figures. OpenSTA on the synthesized netlists at SS without wire load, worst slack from
+``lk_words``, ``lk_doff_pos`` and ``lk_l4`` (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - 5ec023e
+     - trial
+   * - ``rec_fields``
+     - 111.8
+     - 116.8
+   * - ``rec_k2``
+     - 118.0
+     - 110.1
+   * - ``ev_parse_reason``
+     - 129.3
+     - 164.7
+   * - ``decided``
+     - 116.3
+     - 132.6
+
+The record loads gained nothing, since the compare and the drop decision behind the mux map about
+as deep as the adder did, so the trial was not adopted. The record load's enable (``fields_load``)
+and its 41 ps of negative skew remain the parser's path to shorten.
+
 Not run
 -------
 
