@@ -282,9 +282,38 @@ module tso_parser (
   assign hdr_end = lk_l4 + {2'b00, doff, 2'b00};
   assign cut_at = lk_cut_base + {11'd0, doff, 2'b00};
   assign tcp_ready = tcp_bytes;
-  assign over_128 = (hdr_end > 8'd128);
-  assign over_len = ~|fr_len[16:8] & (hdr_end > fr_len[7:0]);
-  assign over_size = fr_limit_neg | (~fr_limit_big & (hdr_end > fr_limit)) | ((lk_tags == 2'd0) & fr_len_over_14) | ((lk_tags == 2'd1) & fr_len_over_18);
+
+  // The header end's compares for each of the 16 data offsets, worked out from registers and
+  // have_next while the nibble's mux settles, so that the nibble only picks one of each. Each
+  // compare is of a distance from l4 against 4 * doff; l4 + 60 stays below 256, since l4 is at
+  // most 14 + 4 * 17 = 82. The compares are only read in the transport step, where doff is the
+  // nibble.
+  // An adder and its compares behind the mux left the record load 75 ps short after the first
+  // closing round.
+  wire [8:0]  dist_have;
+  wire [8:0]  dist_len;
+  wire [8:0]  dist_limit;
+  wire [8:0]  dist_128;
+  wire [15:0] end_over_128;
+  wire [15:0] end_over_len;
+  wire [15:0] end_over_limit;
+  wire [15:0] end_in;
+  assign dist_have = {1'b0, have_next} - {1'b0, lk_l4};
+  assign dist_len = {1'b0, fr_len[7:0]} - {1'b0, lk_l4};
+  assign dist_limit = {1'b0, fr_limit} - {1'b0, lk_l4};
+  assign dist_128 = 9'd128 - {1'b0, lk_l4};
+  generate
+    for (g = 0; g < 16; g = g + 1) begin : g_doff
+      localparam [7:0] OFFSET = 4 * g;
+      assign end_in[g] = ~dist_have[8] & (dist_have[7:0] >= OFFSET);
+      assign end_over_len[g] = dist_len[8] | (dist_len[7:0] < OFFSET);
+      assign end_over_limit[g] = dist_limit[8] | (dist_limit[7:0] < OFFSET);
+      assign end_over_128[g] = dist_128[8] | (dist_128[7:0] < OFFSET);
+    end
+  endgenerate
+  assign over_128 = end_over_128[doff_nibble];
+  assign over_len = ~|fr_len[16:8] & end_over_len[doff_nibble];
+  assign over_size = fr_limit_neg | (~fr_limit_big & end_over_limit[doff_nibble]) | ((lk_tags == 2'd0) & fr_len_over_14) | ((lk_tags == 2'd1) & fr_len_over_18);
 
   reg [7:0]  tc_end;
 
@@ -334,7 +363,7 @@ module tso_parser (
   wire accept_early;
   wire tcp_pass;
   wire accept;
-  assign header_in = (have_next >= hdr_end);
+  assign header_in = end_in[doff_nibble];
   assign accept_early = tcp_look & ~over_size & header_in;
   assign tcp_pass = tcp_look & ~drop_now;
   assign accept = (wait_step | accept_early) & ~drop_now;
