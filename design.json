@@ -4,6 +4,7 @@
     "rtl/tso_top.v",
     "rtl/tso_desc_in.v",
     "rtl/tso_pack.v",
+    "rtl/tso_rot_copy.v",
     "rtl/tso_parser.v",
     "rtl/tso_csum.v",
     "rtl/tso_buffer.v",

@@ -71,6 +71,12 @@ segmenter without its contexts and macros.
      - Compacts fragment bytes into dense 32-byte beats in frame byte order.
      - 5,000
      - 6,126
+   * - Rotated beat copy
+     - ``tso_rot_copy``
+     - The parser's own copy of the packer's rotated beat registers, loaded with the same values
+       in the same cycles, so that it can sit between the packer and the parser.
+     - not planned
+     - not present (306 flops, run 027)
    * - Header parser
      - ``tso_parser``
      - Finds the Ethernet, IP and TCP headers, writes the template and the parsed record.
@@ -225,7 +231,8 @@ cycle, the units see it at these edges:
      - The beat enters the input FIFO (the input register).
    * - a+1
      - Tree stage 1 is registered, and the segment info entry of a segment end in this beat is
-       written. The packer registers its write requests and the rotated beat for the parser.
+       written. The packer registers its write requests and the rotated beat, and the parser's
+       copy of the rotated beat loads the same values.
    * - a+2
      - Tree stage 2 is registered. With an empty write queue and no read on the bank group, the
        buffer performs the write.

@@ -23,7 +23,14 @@ module tso_pack (
   output reg  [31:0]  pk_rot_mask,
   output reg  [7:0]   pk_rot_off,
   output reg  [7:0]   pk_rot_end,
-  output reg          pk_rot_last
+  output reg          pk_rot_last,
+  // The next values of the rotated beat registers and their load, for the parser's own copy
+  output wire         pk_rot_load,
+  output wire [255:0] pk_rot_data_next,
+  output wire [31:0]  pk_rot_mask_next,
+  output wire [7:0]   pk_rot_off_next,
+  output wire [7:0]   pk_rot_end_next,
+  output wire         pk_rot_last_next
 );
 
   integer i;
@@ -139,6 +146,13 @@ module tso_pack (
     end
   end
 
+  assign pk_rot_load = bt_valid;
+  assign pk_rot_data_next = rot_16;
+  assign pk_rot_mask_next = mask_16;
+  assign pk_rot_off_next = (|bt_off[16:8]) ? 8'hFF : bt_off[7:0];
+  assign pk_rot_end_next = (|bt_end[16:8]) ? 8'hFF : bt_end[7:0];
+  assign pk_rot_last_next = bt_last;
+
   always @(posedge clk) begin
     if (bt_valid) begin
       pk_wr_addr0 <= addr_first;
@@ -147,8 +161,8 @@ module tso_pack (
       rot_q <= rot_16;
       prev_full <= fills;
       pk_rot_mask <= mask_16;
-      pk_rot_off <= (|bt_off[16:8]) ? 8'hFF : bt_off[7:0];
-      pk_rot_end <= (|bt_end[16:8]) ? 8'hFF : bt_end[7:0];
+      pk_rot_off <= pk_rot_off_next;
+      pk_rot_end <= pk_rot_end_next;
       pk_rot_last <= bt_last;
     end
   end

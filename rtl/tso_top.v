@@ -115,6 +115,18 @@ module tso_top #(
     wire [7:0]    pk_rot_off;
     wire [7:0]    pk_rot_end;
     wire          pk_rot_last;
+    wire          pk_rot_load;
+    wire [255:0]  pk_rot_data_next;
+    wire [31:0]   pk_rot_mask_next;
+    wire [7:0]    pk_rot_off_next;
+    wire [7:0]    pk_rot_end_next;
+    wire          pk_rot_last_next;
+    wire          pr_rot_valid;
+    wire [255:0]  pr_rot_data;
+    wire [31:0]   pr_rot_mask;
+    wire [7:0]    pr_rot_off;
+    wire [7:0]    pr_rot_end;
+    wire          pr_rot_last;
 
     // Checksum unit outputs
     wire          cs_seg_end;
@@ -285,7 +297,31 @@ module tso_top #(
         .pk_rot_mask  (pk_rot_mask),
         .pk_rot_off   (pk_rot_off),
         .pk_rot_end   (pk_rot_end),
-        .pk_rot_last  (pk_rot_last)
+        .pk_rot_last  (pk_rot_last),
+        .pk_rot_load      (pk_rot_load),
+        .pk_rot_data_next (pk_rot_data_next),
+        .pk_rot_mask_next (pk_rot_mask_next),
+        .pk_rot_off_next  (pk_rot_off_next),
+        .pk_rot_end_next  (pk_rot_end_next),
+        .pk_rot_last_next (pk_rot_last_next)
+    );
+
+    // The parser's copy of the rotated beat registers
+    tso_rot_copy u_parser_rot (
+        .clk           (clk),
+        .core_rst      (core_rst),
+        .rot_load      (pk_rot_load),
+        .rot_data_next (pk_rot_data_next),
+        .rot_mask_next (pk_rot_mask_next),
+        .rot_off_next  (pk_rot_off_next),
+        .rot_end_next  (pk_rot_end_next),
+        .rot_last_next (pk_rot_last_next),
+        .rot_valid     (pr_rot_valid),
+        .rot_data      (pr_rot_data),
+        .rot_mask      (pr_rot_mask),
+        .rot_off       (pr_rot_off),
+        .rot_end       (pr_rot_end),
+        .rot_last      (pr_rot_last)
     );
 
     // Checksum unit
@@ -336,12 +372,12 @@ module tso_top #(
         .fs_needs_csum   (fs_needs_csum),
         .fs_csum_start   (fs_csum_start),
         .fs_csum_offset  (fs_csum_offset),
-        .pk_rot_valid    (pk_rot_valid),
-        .pk_rot_data     (pk_rot_data),
-        .pk_rot_mask     (pk_rot_mask),
-        .pk_rot_off      (pk_rot_off),
-        .pk_rot_end      (pk_rot_end),
-        .pk_rot_last     (pk_rot_last),
+        .pk_rot_valid    (pr_rot_valid),
+        .pk_rot_data     (pr_rot_data),
+        .pk_rot_mask     (pr_rot_mask),
+        .pk_rot_off      (pr_rot_off),
+        .pk_rot_end      (pr_rot_end),
+        .pk_rot_last     (pr_rot_last),
         .pr_busy         (pr_busy),
         .pr_done         (pr_done),
         .pr_drop         (pr_drop),

@@ -35,11 +35,11 @@ multiclock on
 abc pdr
 
 [script]
-gap2: read_slang tso_desc_in.v tso_pack.v tso_csum.v tso_parser.v tso_clock_gate.v ICGx1_ASAP7_75t_L.v bypass_timing_check.sv --top bypass_timing_check -G GAP=2
-gap3: read_slang tso_desc_in.v tso_pack.v tso_csum.v tso_parser.v tso_clock_gate.v ICGx1_ASAP7_75t_L.v bypass_timing_check.sv --top bypass_timing_check -G GAP=3
+gap2: read_slang tso_desc_in.v tso_pack.v tso_rot_copy.v tso_csum.v tso_parser.v tso_clock_gate.v ICGx1_ASAP7_75t_L.v bypass_timing_check.sv --top bypass_timing_check -G GAP=2
+gap3: read_slang tso_desc_in.v tso_pack.v tso_rot_copy.v tso_csum.v tso_parser.v tso_clock_gate.v ICGx1_ASAP7_75t_L.v bypass_timing_check.sv --top bypass_timing_check -G GAP=3
 hierarchy -top bypass_timing_check
 flatten
-cutpoint bypass_timing_check/w:u_parser.hdr bypass_timing_check/w:pk_rot_data
+cutpoint bypass_timing_check/w:u_parser.hdr bypass_timing_check/w:pk_rot_data bypass_timing_check/w:pr_rot_data
 prep -top bypass_timing_check
 techmap t:\$shiftx t:\$bmux
 opt -fast
@@ -49,6 +49,7 @@ setundef -anyseq
 [files]
 $rtl/tso_desc_in.v
 $rtl/tso_pack.v
+$rtl/tso_rot_copy.v
 $rtl/tso_csum.v
 $rtl/tso_parser.v
 $rtl/tso_clock_gate.v
@@ -60,7 +61,7 @@ SBY
 # The fields task proves the gated record fields equal to a plain register, so that the cut
 # task can take that register and run without the gated clocks. The slot count task frees
 # every parser output, which only widens what the descriptor ingress sees.
-upstream="tso_desc_in.v tso_pack.v tso_csum.v tso_parser.v tso_clock_gate.v ICGx1_ASAP7_75t_L.v record_ghost.sv record_upstream_check.sv"
+upstream="tso_desc_in.v tso_pack.v tso_rot_copy.v tso_csum.v tso_parser.v tso_clock_gate.v ICGx1_ASAP7_75t_L.v record_ghost.sv record_upstream_check.sv"
 parser_out=""
 for wire in pr_busy pr_done pr_drop pr_need_end pr_cut pr_cut_at pr_tp_we pr_tp_slot pr_tp_data \
     pr_rec_we pr_rec_slot pr_rec_data pr_byp_valid pr_byp_slot pr_byp_hdr pr_byp_rec pr_byp_early \
@@ -103,7 +104,7 @@ cover: read_slang $upstream --top record_upstream_check -G GROUP=3 -G COVERS=1
 fields: read_slang $upstream --top record_upstream_check -G GROUP=4
 hierarchy -top record_upstream_check
 flatten
-cutpoint record_upstream_check/w:u_parser.hdr record_upstream_check/w:pk_rot_data
+cutpoint record_upstream_check/w:u_parser.hdr record_upstream_check/w:pk_rot_data record_upstream_check/w:pr_rot_data
 credit: cutpoint$parser_out
 cut: cutpoint record_upstream_check/w:u_parser.rec_fields record_upstream_check/w:u_parser.rec_a0 record_upstream_check/w:u_parser.rec_k1 record_upstream_check/w:u_parser.rec_k2
 prep -top record_upstream_check
@@ -115,6 +116,7 @@ setundef -anyseq
 [files]
 $rtl/tso_desc_in.v
 $rtl/tso_pack.v
+$rtl/tso_rot_copy.v
 $rtl/tso_csum.v
 $rtl/tso_parser.v
 $rtl/tso_clock_gate.v

@@ -59,6 +59,18 @@ module record_upstream_check #(
     wire [7:0]    pk_rot_off;
     wire [7:0]    pk_rot_end;
     wire          pk_rot_last;
+    wire          pk_rot_load;
+    wire [255:0]  pk_rot_data_next;
+    wire [31:0]   pk_rot_mask_next;
+    wire [7:0]    pk_rot_off_next;
+    wire [7:0]    pk_rot_end_next;
+    wire          pk_rot_last_next;
+    wire          pr_rot_valid;
+    wire [255:0]  pr_rot_data;
+    wire [31:0]   pr_rot_mask;
+    wire [7:0]    pr_rot_off;
+    wire [7:0]    pr_rot_end;
+    wire          pr_rot_last;
     wire          cs_seg_end;
     wire [5:0]    cs_seg_bytes;
     wire          cs_space_ok;
@@ -112,7 +124,16 @@ module record_upstream_check #(
         .pk_wr_addr0 (pk_wr_addr0), .pk_wr_addr1 (pk_wr_addr1), .pk_wr_data0 (pk_wr_data0),
         .pk_wr_data1 (pk_wr_data1), .pk_wr_commit (pk_wr_commit), .pk_wptr (pk_wptr),
         .pk_rot_valid (pk_rot_valid), .pk_rot_data (pk_rot_data), .pk_rot_mask (pk_rot_mask),
-        .pk_rot_off (pk_rot_off), .pk_rot_end (pk_rot_end), .pk_rot_last (pk_rot_last)
+        .pk_rot_off (pk_rot_off), .pk_rot_end (pk_rot_end), .pk_rot_last (pk_rot_last),
+        .pk_rot_load (pk_rot_load), .pk_rot_data_next (pk_rot_data_next), .pk_rot_mask_next (pk_rot_mask_next),
+        .pk_rot_off_next (pk_rot_off_next), .pk_rot_end_next (pk_rot_end_next), .pk_rot_last_next (pk_rot_last_next)
+    );
+
+    tso_rot_copy u_parser_rot (
+        .clk (clk), .core_rst (core_rst), .rot_load (pk_rot_load), .rot_data_next (pk_rot_data_next),
+        .rot_mask_next (pk_rot_mask_next), .rot_off_next (pk_rot_off_next), .rot_end_next (pk_rot_end_next),
+        .rot_last_next (pk_rot_last_next), .rot_valid (pr_rot_valid), .rot_data (pr_rot_data),
+        .rot_mask (pr_rot_mask), .rot_off (pr_rot_off), .rot_end (pr_rot_end), .rot_last (pr_rot_last)
     );
 
     tso_csum u_csum (
@@ -130,8 +151,8 @@ module record_upstream_check #(
         .clk (clk), .core_rst (core_rst), .scan_en (1'b0), .fs_valid (fs_valid), .fs_slot (fs_slot),
         .fs_gso (fs_gso), .fs_v6 (fs_v6), .fs_len (fs_len), .fs_gso_size (fs_gso_size),
         .fs_needs_csum (fs_needs_csum), .fs_csum_start (fs_csum_start), .fs_csum_offset (fs_csum_offset),
-        .pk_rot_valid (pk_rot_valid), .pk_rot_data (pk_rot_data), .pk_rot_mask (pk_rot_mask),
-        .pk_rot_off (pk_rot_off), .pk_rot_end (pk_rot_end), .pk_rot_last (pk_rot_last),
+        .pk_rot_valid (pr_rot_valid), .pk_rot_data (pr_rot_data), .pk_rot_mask (pr_rot_mask),
+        .pk_rot_off (pr_rot_off), .pk_rot_end (pr_rot_end), .pk_rot_last (pr_rot_last),
         .pr_busy (pr_busy), .pr_done (pr_done), .pr_drop (pr_drop), .pr_cut (pr_cut), .pr_cut_at (pr_cut_at),
         .pr_need_end (pr_need_end), .pr_tp_we (pr_tp_we), .pr_tp_slot (pr_tp_slot), .pr_tp_data (pr_tp_data),
         .pr_rec_we (pr_rec_we), .pr_rec_slot (pr_rec_slot), .pr_rec_data (pr_rec_data),
