@@ -32,9 +32,17 @@ ps (run 025). Run 026 ([runs/026](runs/026-repaired-rtl-layout.rst)), a `make si
 overflow or violations, and read -77.7 ps of setup with the flow's extraction after the detailed
 route, on the egress data behind the buffer's read registers and on the parser's record field load.
 Its first closing round, timed with sign-off's extraction, read -63.94 ps and repaired to -30.75 ps
-before its route; the run was stopped in that route, before sign-off. The repaired RTL has not been
-signed off. Every other layout figure below is release 1.0's, of the RTL before the repair, and the
-bench figures name the RTL that they come from.
+before its route. Finished in run 027 ([runs/027](runs/027-parser-crossing.rst)), that round's routed
+block reads -75.54 ps with sign-off's extraction: its repair timed the nets that it changed without
+wires. The causes were two in the RTL: the parser's header end adder behind the data offset's mux,
+and about 200 ps of wire on every parser path from the packer's rotated beat, which sits 207 um west
+of the parser. Commit e58c2e4 picks the header end compares by the data offset from 16 precomputed
+compares (proved equal to the parser before it), and commit b318205 gives the parser its own copy of
+the rotated beat registers, which the placer puts between the two units. A trial layout of commit
+b318205 ends placement repair at +25.35 ps, where run 026 ended at -14.27 ps. The repaired RTL has
+not been signed off, and commit b318205 has not been routed. Every other layout figure below is
+release 1.0's, of the RTL before the repair, and the bench figures name the RTL that they come
+from.
 
 ## Targets and measured results
 
@@ -54,7 +62,7 @@ Layout and sign-off figures are release 1.0's (run 020, commit 059df3a). Bench f
 | header-only segment | at most 14 cycles after the header | release 1.0's RTL: 17 cycles worst; repaired RTL: 10 cycles worst over 16 segments | (same RTL) | bench `turnaround` |
 | segment rate, one context | segments of 256 bytes and more without idle cycles | release 1.0's RTL: 11 to 13 cycles from segment to segment; repaired RTL: 7 cycles at the least, none idle from 7 beats on | (same RTL) | bench `turnaround` and every bench run |
 | cells | planned 87,000, at most 174,000 | 87,885 after synthesis; 95,871 standard cells without fill, decap and taps | 95,873 | `signoff` size, `scripts/vt_share.tcl` |
-| starting utilization | 54% | 54.65% (55.87% after placement repair); repaired RTL (run 026) 55.96%, over the point allowed | frozen | `scripts/check_floorplan.tcl` |
+| starting utilization | 54% | 54.65% (55.87% after placement repair); repaired RTL (run 026) 55.96%; commit b318205 (run 027) 56.46%, over the point allowed | frozen | `scripts/check_floorplan.tcl` |
 | outline | at most 57,030 um2, about 2:1 | die 335.731 x 169.866 um (57,029 um2), core 331.668 x 165.510 um | frozen | `signoff` goals, `scripts/check_floorplan.tcl` |
 | pins | desc and payload west, MAC east, ring south, clock southwest | as planned | frozen | `scripts/check_floorplan.tcl`, `signoff` frozen |
 | routing | no overflow, clean detailed route | no global-route overflow; 0 violations; 1,118,689 um of wire | 0 violations; 1,118,726 um | flow, `signoff` routing |
@@ -87,7 +95,7 @@ Open, the first five standing in `signoff/pending` with their figures:
 - Clock tree at SS: 372.2 ps of insertion and 79.2 ps of clock slew against 350 and 60 ps in release 1.0. Run 026's four-stage trunk on the repaired RTL reads 352.8 ps of insertion, 72.1 ps of skew and 114.0 ps of slew at SS, where one west trunk net runs 40.0 um on M4, as in run 023 ([runs/023](runs/023-seventh-full-pass.rst), [026](runs/026-repaired-rtl-layout.rst)).
 - Static IR drop: the block's share is 2% per rail, and release 1.0 reads 2.41% and 2.73% (A0), 2.47% and 2.89% (B0). A study of grids on a placed block of the repaired RTL is in [runs/025](runs/025-repaired-rtl-trial-passes.rst). The grid is unchanged.
 - Starting utilization: the repaired RTL fills 55.96% of the core at the floorplan against 54% within a point, on the outline fixed at RTL freeze, which the die already fills.
-- The repaired RTL is not signed off. Run 026 is its first layout: setup -77.7 ps after the detailed route with the flow's extraction, and -30.75 ps after the first closing round's repair with sign-off's extraction, before its route. The parser's record field load waits on the data offset mux, an 8-bit adder and a compare, with 41 ps of negative clock skew. B0 has not been laid out on it.
+- The repaired RTL is not signed off. Run 026 is its first layout: setup -77.7 ps after the detailed route with the flow's extraction, and -75.54 ps with sign-off's extraction after the first closing round and its route (run 027), where the round's repair had read -30.75 ps before the route. Commits e58c2e4 and b318205 take the header end adder out of the parser's decision and put a copy of the rotated beat between the packer and the parser; their trial layout (run 027) reaches +25.35 ps at placement repair and has not been routed. The closing rounds' repair still times the nets that it changes without wires. B0 has not been laid out on the repaired RTL.
 - Liberty views: a data input's long wire is a lumped load, up to 10.9 ps off flat timing at SS with a `BUFx4` driver, as measured in run 015 ([integration notes](doc/integration.rst), "Hand-off views").
 
 ## Using the repository
@@ -104,6 +112,7 @@ in `$FLOW_HOME` with the ASAP7 platform, Yosys, OpenROAD, Verilator, SymbiYosys 
 | `make signoff` | the block to GDS, A0's views, the whole `signoff` run (its `rebuilt` check compares `views/` with the views just built, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the own checks, then B0, its views and its sign-off. After it, `signoff run signoff/tso.toml -D variant=eco3 --release --out DIR` and `signoff run signoff/tso_b0.toml -D variant=b0 --release --out DIR` read the release bars |
 | `make b0`, `make signoff-b0` | the B0 timing ECO at 870 ps on the A0 block (`eco/b0.mk`), and its sign-off with `signoff/tso_b0.toml` and B0's own checks, among them `scripts/b0_changes.py` against 4% of A0's logic instances |
 | `make own-checks`, `make proofs` | the own checks alone, and the SymbiYosys proofs of the bypass-stale guard, the ring error flag, the record guarantees behind the segmenter's start with the `pend_empty` guard's counterexample, and the sum FIFO head |
+| `scripts/parser_equiv.sh REV` | sequential equivalence (ABC `dprove`) of `rtl/tso_parser.v` with the parser at an earlier commit |
 | `make views` | for A0 and B0, in `build/views/a0` and `build/views/b0`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, each Liberty view compared with flat timing (`compare.rst`), and the ECO scripts between A0 and B0 |
 
 `.ci/run` installs what the flow needs and runs `make ci`.
