@@ -161,8 +161,9 @@ sees the same values in the same cycles. The bench (16 cases), coverage (99.859%
 of branches), mutants (30 of 30 with 3 proved equivalent, 17 of 20 in control logic), the
 turnaround script (10 cycles worst over 1,902 segments), the four-state check and ``make proofs``
 (the formal harnesses wired as the top, with the copy's data cut like the packer's) give the same
-verdicts as before. No equivalence proof of the whole top was run. Synthesis gives 29,358 um2
-(291 um2 more); the floorplan check reads 56.46% starting utilization (listed miss) and 57.87%
+verdicts as before. No equivalence proof of the whole top was run. Synthesis gives 29,358 um2 and
+97,197 cells against 29,067 um2 and 94,091 cells for commit e58c2e4; the copy itself is 168.6 um2,
+and the rest is the mapping of the other units, which differs from run to run. The floorplan check reads 56.46% starting utilization (listed miss) and 57.87%
 after placement repair.
 
 The placer put the copy's cells about x = 181 um, between the packer (67 um) and the parser

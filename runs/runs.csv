@@ -55,3 +55,10 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 026-repaired-rtl-layout,2026-12-28,5ec023e,global route,-72.2,-35337,6.01,0,,,,repair; worst u_parser/rec_fields[26]; 1365490 um; 1331 hold buffers
 026-repaired-rtl-layout,2026-12-28,5ec023e,detailed route,-77.7,-26877,11.25,,0,,,OpenSTA with the flow's SPEF and no OCV; 1206 endpoints short; u_egress/m_axis_tdata[145] -77.7 u_parser/rec_fields[16] -74.8; 1181385 um
 026-repaired-rtl-layout,2026-12-28,5ec023e,first closing round (sign-off extraction),-30.8,-26984,8.01,,102,,,read -63.94 hold -4.53 before the repair; 727 instances changed; its route stopped on DRT-1231 at 102 violations and the run was stopped in the second attempt
+027-parser-crossing,2026-12-28,5ec023e,first closing round after its route (sign-off extraction),-75.5,,7.95,,0,,,run 026's round finished from its repaired block; OpenSTA with sign-off's SS SPEF and no OCV: 156 endpoints short; u_parser/rec_fields[16]; 1182400 um
+027-parser-crossing,2026-12-28,e58c2e4,synthesis,,,,,,29067,94091,header end compares per data offset; proved equal to 5ec023e by scripts/parser_equiv.sh
+027-parser-crossing,2026-12-28,e58c2e4,placement,-27.95,,,,,,,repair; worst u_desc_in/in_tail[5]
+027-parser-crossing,2026-12-28,e58c2e4,clock tree,-67.19,,6.01,,,,,repair; worst u_parser/lk_cut_base[9]; 1829 hold buffers
+027-parser-crossing,2026-12-28,b318205,synthesis,,,,,,29358,97197,parser's copy of the rotated beat (168.6 um2)
+027-parser-crossing,2026-12-28,b318205,placement,25.35,,,,,,,repair; 56.46% starting utilization; 57.87% after repair
+027-parser-crossing,2026-12-28,b318205,clock tree,-11.07,,6.01,,,,,repair; worst u_parser/rec_fields[26]; 1673 hold buffers
