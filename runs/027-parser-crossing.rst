@@ -200,5 +200,21 @@ in a build folder of their own:
 
 The copy's placed block and tree step were then moved into this checkout's build folder, with
 their dates renewed in their original order, since the RTL, flow scripts and constraints are the
-same files as in the trial (``diff -r`` of ``rtl``, ``flow`` and ``constraints``); the flow goes on
-from the global route.
+same files as in the trial (``diff -r`` of ``rtl``, ``flow`` and ``constraints``), and the flow went
+on from the global route there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run 026 (5ec023e)
+     - b318205
+   * - global route
+     - no overflow, 1,365,490 um
+     - no overflow after extra iterations, 1,349,013 um, 26.74% of the resources used
+   * - global-route repair
+     - -72.2 ps (``u_parser/rec_fields[26]``), hold +6.01 ps, 1,331 hold buffers
+     - -88.51 ps before (``u_buffer/group[3].bank[1]`` write data), -5.95 ps after
+       (``u_parser/lk_cut_base[12]``), hold +6.02 ps, 211 hold buffers
+
+The flow's timing is its estimate at SS and 909 ps, where each repair aims at 40 ps of margin.
