@@ -217,4 +217,12 @@ on from the global route there:
      - -88.51 ps before (``u_buffer/group[3].bank[1]`` write data), -5.95 ps after
        (``u_parser/lk_cut_base[12]``), hold +6.02 ps, 211 hold buffers
 
+   * - detailed route
+     - 1 h 29 min, 0 violations, 1,181,385 um, 42.9 GB at peak
+     - 1 h 53 min on 14 threads, 0 violations after 14 iterations (49,189 after the first),
+       1,161,457 um, 43.4 GB at peak
+
 The flow's timing is its estimate at SS and 909 ps, where each repair aims at 40 ps of margin.
+The routed block of commit b318205 was not timed, and its closing rounds, sign-off, the own checks
+and B0 were not run: the run was stopped in the flow's finish step, after the detailed route had
+saved its block, so that its work could land.

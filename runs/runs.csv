@@ -63,3 +63,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 027-parser-crossing,2026-12-28,b318205,placement,25.35,,,,,,,repair; 56.46% starting utilization; 57.87% after repair
 027-parser-crossing,2026-12-28,b318205,clock tree,-11.07,,6.01,,,,,repair; worst u_parser/rec_fields[26]; 1673 hold buffers
 027-parser-crossing,2026-12-28,b318205,global route,-5.95,,6.02,0,,,,repair; worst u_parser/lk_cut_base[12]; 1349013 um; 211 hold buffers
+027-parser-crossing,2026-12-28,b318205,detailed route,,,,,0,,,1 h 53 min on 14 threads; 1161457 um; not timed

@@ -41,7 +41,8 @@ compares (proved equal to the parser before it), and commit b318205 gives the pa
 the rotated beat registers, which the placer puts between the two units. A trial layout of commit
 b318205 ends placement repair at +25.35 ps and the global-route repair at -5.95 ps, where run 026
 ended at -14.27 ps and -72.2 ps. The repaired RTL has
-not been signed off, and commit b318205 has not been routed. Every other layout figure below is
+not been signed off; commit b318205 routes with 0 violations and has not been timed after its
+route. Every other layout figure below is
 release 1.0's, of the RTL before the repair, and the bench figures name the RTL that they come
 from.
 
@@ -96,7 +97,7 @@ Open, the first five standing in `signoff/pending` with their figures:
 - Clock tree at SS: 372.2 ps of insertion and 79.2 ps of clock slew against 350 and 60 ps in release 1.0. Run 026's four-stage trunk on the repaired RTL reads 352.8 ps of insertion, 72.1 ps of skew and 114.0 ps of slew at SS, where one west trunk net runs 40.0 um on M4, as in run 023 ([runs/023](runs/023-seventh-full-pass.rst), [026](runs/026-repaired-rtl-layout.rst)).
 - Static IR drop: the block's share is 2% per rail, and release 1.0 reads 2.41% and 2.73% (A0), 2.47% and 2.89% (B0). A study of grids on a placed block of the repaired RTL is in [runs/025](runs/025-repaired-rtl-trial-passes.rst). The grid is unchanged.
 - Starting utilization: the repaired RTL fills 55.96% of the core at the floorplan against 54% within a point, on the outline fixed at RTL freeze, which the die already fills.
-- The repaired RTL is not signed off. Run 026 is its first layout: setup -77.7 ps after the detailed route with the flow's extraction, and -75.54 ps with sign-off's extraction after the first closing round and its route (run 027), where the round's repair had read -30.75 ps before the route. Commits e58c2e4 and b318205 take the header end adder out of the parser's decision and put a copy of the rotated beat between the packer and the parser; their trial layout (run 027) reaches +25.35 ps at placement repair and -5.95 ps at the global-route repair, without overflow. The closing rounds' repair still times the nets that it changes without wires. B0 has not been laid out on the repaired RTL.
+- The repaired RTL is not signed off. Run 026 is its first layout: setup -77.7 ps after the detailed route with the flow's extraction, and -75.54 ps with sign-off's extraction after the first closing round and its route (run 027), where the round's repair had read -30.75 ps before the route. Commits e58c2e4 and b318205 take the header end adder out of the parser's decision and put a copy of the rotated beat between the packer and the parser; their trial layout (run 027) reaches +25.35 ps at placement repair and -5.95 ps at the global-route repair, without overflow, and its detailed route ends with 0 violations; it has not been timed after the route, nor taken through the closing rounds or sign-off. The closing rounds' repair still times the nets that it changes without wires. B0 has not been laid out on the repaired RTL.
 - Liberty views: a data input's long wire is a lumped load, up to 10.9 ps off flat timing at SS with a `BUFx4` driver, as measured in run 015 ([integration notes](doc/integration.rst), "Hand-off views").
 
 ## Using the repository
