@@ -205,8 +205,8 @@ ring can hold up to 32 nodes.
 The master must follow these rules:
 
 - Keep at most one request outstanding on the whole ring, and send the next request only after
-  the previous response has returned. A message that reaches a node while that node sends its
-  response is lost.
+  the previous response has returned. A passing message that reaches a node while that node
+  sends its response is lost.
 - After releasing ``ring_rst_n``, wait 5 ``ring_clk`` cycles before sending a request.
 - Time out a request that gets no response and send it again. A ring reset during an access can
   still let a whole response leave in the first 3 ``ring_clk`` edges after ``ring_rst_n`` falls,

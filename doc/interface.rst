@@ -370,22 +370,11 @@ Outcome for every input
 Timing at the ports
 -------------------
 
-The engine sustains one beat per cycle in both directions within a frame and over the segments
-of a GSO send. With ``m_axis_tready`` high and the input ahead, the output frames follow each
-other as below, counted from one output frame's first beat to the next one's:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Output frame
-     - Next output frame starts at the earliest
-   * - A plain frame, or any frame before a plain frame
-     - In the cycle after its last beat
-   * - A segment of a GSO frame, before the next segment of that frame
-     - 7 cycles after its first beat, so a segment of n < 7 beats is followed by 7 - n idle cycles
-   * - A GSO frame's last segment, before the next GSO frame
-     - 7 cycles after that segment's first beat
+The engine sustains one beat per cycle in both directions within a frame. With one header
+context, ``m_axis_tready`` high and the input ahead, each segment of a GSO frame after the first
+starts 7 cycles after the first beat of the segment before it, or in the cycle after that
+segment's last beat when that is later. The idle cycles between output frames, and with two or
+three contexts between the segments of a frame, are free.
 
 The header beat that holds a GSO segment's TCP checksum handshakes on ``m_axis_`` at most 10
 ``clk`` cycles after the ``s_axis_`` handshake of the beat that holds the segment's last payload

@@ -210,7 +210,7 @@ each Yosys gate to a cell without logic restructuring (``-noabc``), which raises
 
 With one context, the next segment of a frame is prepared while the current one is sent, and its
 first beat follows the current segment's first beat 7 cycles later at the earliest. A segment of
-n < 7 beats (under 224 bytes) therefore leaves 7 - n idle cycles, and segments of 7 beats or more
+n < 7 beats (192 bytes or less) therefore leaves 7 - n idle cycles, and segments of 7 beats or more
 follow each other without one. The workload's segments are far longer, so its figures are
 unaffected (see `Throughput`_).
 
