@@ -102,7 +102,7 @@ class Case:
 
         With desc_with_input set, the descriptor waits until every input beat of the earlier
         frames is accepted, and desc_idle counts from there. hold is (beat number, frame, cycles):
-        that beat of this frame is offered so that it is accepted cycles (2 or more) after the
+        that beat of this frame is offered so that it is accepted cycles (1 or more) after the
         handshake of an earlier frame's last output beat, or later while s_axis_tready is low.
         With measured set, the bench fails if it cannot measure this frame's turnaround and
         header-only beats."""
@@ -112,7 +112,7 @@ class Case:
             beats = fragment(len(stream), 0)
         assert sum(count for lane, count, idle in beats) == len(stream)
         held_beat, awaited_frame, held_cycles = hold if hold is not None else (None, 0, 0)
-        assert hold is None or (0 < awaited_frame <= self.frames and held_cycles >= 2
+        assert hold is None or (0 < awaited_frame <= self.frames and held_cycles >= 1
                                 and 0 <= held_beat < len(beats))
         self.frames += 1
         frame_id = self.frames
@@ -842,11 +842,13 @@ def turnaround_case():
     beats = fragment(67, 0, 64) + fragment(frame.length - 67, 3)
     send(frame, 64, spaced(beats, segment_ends(frame, 64)))
 
-    # Follow frames that leave nothing, run segments of 256 bytes and more back to back, and end
-    # first segments shorter than gso_size near the data offset at every header shape
+    # Follow frames that leave nothing, run segments of 256 bytes and more back to back, end first
+    # segments shorter than gso_size near the data offset at every header shape, and end them in
+    # the data offset's beat right behind a short frame and frames that leave nothing
     behind_empty_frames(case)
     segment_rate_frames(case)
     short_first_segments(case, gap)
+    short_segments_behind_empty_frames(case)
 
     # End on a parse drop to make the last drop reason certain
     descriptor, parse = case.last_descriptor_drop, case.last_parse_drop
@@ -1095,6 +1097,75 @@ def short_first_segments(case, gap):
                 send(frame, dense_beats_ending_after(case, frame.length, offset_byte, later))
             if not spacings:
                 send(frame, fragment(frame.length, case.rng.randrange(BEAT_BYTES)))
+
+
+def short_segments_behind_empty_frames(case):
+    """First segments of 1 to 32 payload bytes at every header shape, whose last beat holds the TCP
+    data offset and is held until 1 to 3 cycles after a short GSO frame has left, with one or two
+    frames between them that leave nothing once their tlast is in"""
+    rng = case.rng
+    kinds = ("parse", "header cut", "length error")
+    singles = [((kind,), hold) for hold in (1, 2, 3) for kind in kinds]
+    pairs = [((first, second), hold) for hold in (1, 2, 3) for first in kinds for second in kinds]
+
+    # Lengthen the short frame in front of two frames that leave nothing, so that the input can
+    # reach the held beat by the time that the short frame has left
+    def send_short_frame(empty_count):
+        payload = rng.randint(1, 48) if empty_count == 1 else rng.randint(80, 112)
+        frame = shaped_frame(case.payload(payload), rng.randrange(3), 5, 5)
+        gso_size = rng.choice([1448, 536, max(MIN_GSO_SIZE, payload + 1)])
+        result = case.send(gso_descriptor(frame, gso_size), frame, fragment(frame.length, 0),
+                           desc_idle=GROUP_IDLE, desc_with_input=True)
+        assert len(result.segments) == 1
+        return case.frames
+
+    def send_empty(kind):
+        desc, stream, drop = empty_frame(case, kind, 0)
+        result = case.send(desc, stream, fragment(len(stream), 0))
+        assert not result.segments and result.drop_reason == drop
+        assert result.length_error == (kind == "length error")
+
+    def send_held_segment(shape, leader, hold):
+        probe = shaped_frame(b"", *shape)
+        offset_byte = probe.l4 + 12
+        offset_beat_start = offset_byte // BEAT_BYTES * BEAT_BYTES
+        room = offset_beat_start + BEAT_BYTES - probe.header_end
+
+        # End the payload in the data offset's beat. Where a lane 0 fragment leaves room in that
+        # beat, split the frame anywhere that keeps its beat count, else start the last beat at the
+        # data offset. A header that runs a whole beat past the data offset (data offset 11 and
+        # up) pushes the payload into the next beat.
+        if room >= 1:
+            payload = rng.randint(1, min(32, room))
+            frame = shaped_frame(case.payload(payload), *shape)
+            start = rng.randint(frame.length - BEAT_BYTES, offset_beat_start)
+            count = frame.length - start
+            beats = fragment(start, 0) + [(rng.randint(0, BEAT_BYTES - count), count, 0)]
+        else:
+            span = probe.header_end - offset_byte
+            payload = rng.randint(1, min(32, BEAT_BYTES * (1 + span // BEAT_BYTES) - span))
+            frame = shaped_frame(case.payload(payload), *shape)
+            beats = fragment(offset_byte, 0) + fragment(frame.length - offset_byte, 0)
+
+        # Hold the last beat until hold cycles after the short frame's last output beat
+        gso_size = rng.choice([1448, 536, max(MIN_GSO_SIZE, payload + 1)])
+        result = case.send(gso_descriptor(frame, gso_size), frame, beats,
+                           hold=(len(beats) - 1, leader, hold), measured=True)
+        assert len(result.segments) == 1 and result.segments[0].payload_length == payload
+
+    # Send one and two frames that leave nothing at each shape, cycling their kinds and the hold.
+    # Send every kind, count and hold where the frame fits in two beats, because only such a
+    # frame's last beat can be accepted while the frames in front still hold the parser.
+    for number, shape in enumerate(header_shapes()):
+        if shaped_frame(b"", *shape).header_end < 2 * BEAT_BYTES:
+            plans = singles + pairs
+        else:
+            plans = [singles[number % len(singles)], pairs[number % len(pairs)]]
+        for empties, hold in plans:
+            leader = send_short_frame(len(empties))
+            for kind in empties:
+                send_empty(kind)
+            send_held_segment(shape, leader, hold)
 
 
 # Random traffic
