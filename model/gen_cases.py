@@ -843,12 +843,14 @@ def turnaround_case():
     send(frame, 64, spaced(beats, segment_ends(frame, 64)))
 
     # Follow frames that leave nothing, run segments of 256 bytes and more back to back, end first
-    # segments shorter than gso_size near the data offset at every header shape, and end them in
-    # the data offset's beat right behind a short frame and frames that leave nothing
+    # segments shorter than gso_size near the data offset at every header shape, end them in the
+    # data offset's beat right behind a short frame and frames that leave nothing, and complete
+    # the bytes before l4 in the data offset's beat of a lone frame
     behind_empty_frames(case)
     segment_rate_frames(case)
     short_first_segments(case, gap)
     short_segments_behind_empty_frames(case)
+    prefixes_completed_with_data_offset(case)
 
     # End on a parse drop to make the last drop reason certain
     descriptor, parse = case.last_descriptor_drop, case.last_parse_drop
@@ -1166,6 +1168,68 @@ def short_segments_behind_empty_frames(case):
             for kind in empties:
                 send_empty(kind)
             send_held_segment(shape, leader, hold)
+
+
+# Prefix completed by the data offset's beat
+
+def prefixes_completed_with_data_offset(case):
+    """Lone GSO frames of one segment whose bytes before l4 complete in the input beat with the
+    TCP data offset, while the header beat that holds byte l4 - 1 starts in the beat before"""
+    rng = case.rng
+
+    # Bring the bytes before split in whole beats from lane 0, or end them with a full beat
+    def head_beats(split, dense):
+        if split < BEAT_BYTES:
+            return [(rng.randint(0, BEAT_BYTES - split), split, 0)]
+        if dense:
+            whole = split // BEAT_BYTES * BEAT_BYTES
+            return fragment(whole, 0) + [(0, split - whole, 0)]
+        return fragment(split, -split % BEAT_BYTES)
+
+    # Start the data offset's beat at split and send the rest in whole beats from lane 0
+    def send(frame, split, dense):
+        beats = head_beats(split, dense) + fragment(frame.length - split, 0)
+        payload = frame.length - frame.header_end
+        result = case.send(gso_descriptor(frame, 1448), frame, beats, desc_idle=GROUP_IDLE,
+                           measured=True, desc_with_input=True)
+        assert len(result.segments) == 1 and result.segments[0].payload_length == payload
+
+    for shape in header_shapes():
+        probe = shaped_frame(b"", *shape)
+        l4 = probe.l4
+        header_end = probe.header_end
+
+        # Split inside header beat 2 behind a long network header, else inside header beat 0, so
+        # that header beats 0 and 1 both complete in the data offset's beat. An l4 of 51 to 64
+        # puts the data offset out of reach of a beat that starts in header beat 0, so it is left
+        # out.
+        if l4 > 2 * BEAT_BYTES:
+            splits = range(max(2 * BEAT_BYTES + 1, l4 + 13 - BEAT_BYTES), l4)
+        else:
+            splits = range(max(1, l4 + 13 - BEAT_BYTES), BEAT_BYTES)
+        if not splits:
+            continue
+
+        # Sweep every payload that ends in the data offset's beat, at every split
+        covered = False
+        for split in splits:
+            room = split + BEAT_BYTES - header_end
+            for payload in range(1, room + 1):
+                send(shaped_frame(case.payload(payload), *shape), split, True)
+                covered = True
+
+            # Repeat one payload with a full input beat in front of the split
+            if room >= 1 and split > BEAT_BYTES:
+                payload = rng.randint(1, room)
+                send(shaped_frame(case.payload(payload), *shape), split, False)
+
+        # End the payload in the header end's beat, or the next one where the header fills its
+        # beat, for a header too long for the data offset's beat at every split
+        if not covered:
+            split = rng.choice(splits)
+            room = (split - header_end) % BEAT_BYTES or BEAT_BYTES
+            frame = shaped_frame(case.payload(rng.randint(1, room)), *shape)
+            send(frame, split, rng.random() < 0.5)
 
 
 # Random traffic
