@@ -354,32 +354,41 @@ steps.
 
 ``pr_byp_early`` comes at d+2 when the header's last byte has arrived by then, and otherwise at
 the edge after the beat that brings it. A0 and K2 follow one edge after the accept, once the
-prefix [0, l4) is summed. The parser sums one header beat a cycle from the header register after
-the network decision, and beats 1 and 2 together, the second as it arrives, when the prefix ends
-in beat 2. The prefix is therefore summed in time unless its last header-register beat arrives
-in the data offset's beat and is summed alone. The segmenter takes the fields and starts segment 0 in the cycle in which the parser
-signals that the sums follow at the next edge, so the first command is registered with the sums.
+prefix [0, l4) is summed. After the network decision the parser sums one header-register beat a
+cycle, each in the cycle that its last prefix byte arrives, and takes the bytes that are not yet
+in the header register from the rotated beat. When the prefix's last beat completes in the same
+cycle as the beat before it, the two are summed together. The prefix is therefore summed by the
+cycle in which the data offset arrives. The segmenter takes the fields and starts segment 0 in
+the cycle in which the parser signals that the sums follow at the next edge, so the first command
+is registered with the sums.
 The context takes A0 and K2 from the bypass a cycle later, its IPv4 header checksum reads K2 from
 the bypass in that cycle, and the segment's checksum waits for A0.
 
 Segment 0's checksum beat *j* must leave by a+10, so the first command must be registered by
-E = a+6-j. With the data offset and the header end in beat d, E is d+3 when the prefix is summed
-in time. It is d+4 when the prefix's last header-register beat arrives in beat d and is summed
-alone, which happens only for an l4 of 64 or less, where j is at most 2. The beat then leaves by
-d+10 for every j, and a is at least d. When the header ends in a later
-beat, that beat's handshake is at most a, and E is at most three edges after it. The context has
-the edges from E to E+3 to rewrite beat 0.
+E = a+6-j. With the data offset and the header end in beat d, E is d+3, so the beat leaves by
+d+10 for every j, and a is at least d. When the header ends in a later beat, that beat's
+handshake is at most a, and E is at most three edges after it. The context has the edges from E
+to E+3 to rewrite beat 0.
 
-Frames that leave nothing delay no later frame. A descriptor is judged in the cycle that it
-reaches the head of its queue, the parser is freed by a drop, or by a frame that ends inside its
-first segment short of len, as soon as it is decided, and the segmenter takes a dropped frame from
-its slot's drop mark and the next frame's record from a read ahead, so that such frames retire
-one a cycle.
+Frames that leave nothing delay no later frame past these limits. A descriptor is judged in the
+cycle that it reaches the head of its queue. A frame starts while the parser still works on the
+frame before, and its start message and first beat go to the parser in the first cycle in which
+the parser is free. The parser decides a frame that leaves nothing in the cycle that the frame's
+last beat reaches it. A frame that ends short of its data offset is dropped in the network step,
+and a frame that ends inside its first segment short of len is found in the cycle of its accept.
+The record is written at the next edge, which frees the parser, so such a frame holds the parser
+for two cycles. A later frame's last payload beat is therefore consumed one cycle late only when
+it is the frame's second beat and waited in the input FIFO behind such a frame's beat. That frame
+is at most 64 bytes long, so its checksum lies in output beat 1 and leaves by d+9 = a+9. The
+segmenter takes a dropped frame from its slot's drop mark and the next frame's record from a read
+ahead, so that such frames retire one a cycle.
 
 These rules follow from the derivation and must hold in the RTL:
 
 - The transport decision is made in the cycle that the data offset arrives, and segment 0 starts
   in the cycle before its sums arrive. One more edge on either path puts the cases above at a+11.
+- A frame that leaves nothing is decided in the cycle that its last beat reaches the parser, and
+  the next frame's start message goes out at the next edge.
 - A beat that starts below the parser's next needed byte is never held for the parser's report
   (see `Which bytes are summed`_). Otherwise the beat that carries the data offset can wait for a
   report that needs it, and the ingress deadlocks. A frame that ends before its first possible cut

@@ -24,7 +24,7 @@ module tso_desc_in (
   input  wire         pr_done,
   input  wire         pr_drop,
   input  wire [7:0]   pr_need_end,
-  output reg          fs_valid,
+  output wire         fs_valid,
   output reg  [5:0]   fs_slot,
   output reg          fs_gso,
   output reg          fs_v6,
@@ -233,6 +233,8 @@ module tso_desc_in (
   reg [16:0]  left;
   reg [5:0]   slot_next;
   reg         space_ok;
+  reg         fs_pend;
+  reg         issued;
 
   // Annotate the head beat: bytes below len are forwarded
   wire        left_small;
@@ -270,7 +272,7 @@ module tso_desc_in (
     no_cut <= ({1'b0, fs_len} <= {9'd0, header_least} + {2'b00, fs_gso_size});
   assign resources = space_ok & bf_wq_ok & cs_space_ok;
   assign marker = active & fwd & drop_pend & resources;
-  assign fwd_go = active & fwd & ih_valid & ~drop_pend & resources & ~gso_wait;
+  assign fwd_go = active & fwd & ih_valid & ~drop_pend & resources & ~gso_wait & (issued | fs_valid);
   assign disc_go = active & ~fwd & ih_valid;
   assign in_pop = fwd_go | disc_go;
 
@@ -284,9 +286,28 @@ module tso_desc_in (
   assign bt_err = ~marker & (early_end | late_end);
 
   // Start a frame from the checked head descriptor
-  assign start_ok = (chk_code != 4'd0) | (~st_slots[6] & ~pr_busy);
+  // A frame can start while the parser still works on the one before. Its start message waits until the
+  // parser is free, and its beats wait for the message, so that a frame that leaves nothing costs the
+  // next frame no cycle of its own start.
+  assign start_ok = (chk_code != 4'd0) | ~st_slots[6];
   assign start = ~active & chk_valid & start_ok;
   assign dq_pop = start;
+
+  // Hold the start message for the parser
+  assign fs_valid = fs_pend & ~pr_busy;
+
+  always @(posedge clk) begin
+    if (core_rst) begin
+      fs_pend <= 1'b0;
+      issued <= 1'b0;
+    end else if (start) begin
+      fs_pend <= (chk_code == 4'd0);
+      issued <= 1'b0;
+    end else if (fs_valid) begin
+      fs_pend <= 1'b0;
+      issued <= 1'b1;
+    end
+  end
 
   always @(posedge clk) begin
     if (core_rst) begin
@@ -305,11 +326,12 @@ module tso_desc_in (
           active <= 1'b0;
         if (marker | (fwd_go & (ih_last | reach_len)))
           fwd <= 1'b0;
-        if (pr_done)
+        // Take the parser's reports only after the frame's start message, because until then they are an earlier frame's
+        if (pr_done & issued)
           h_known <= 1'b1;
         if (marker | (fwd_go & (ih_last | reach_len)))
           drop_pend <= 1'b0;
-        else if (pr_drop & fwd)
+        else if (pr_drop & fwd & issued)
           drop_pend <= 1'b1;
       end
     end
@@ -323,14 +345,6 @@ module tso_desc_in (
       off <= beat_end;
       left <= left - {11'd0, fwd_count};
     end
-  end
-
-  // Frame start message
-  always @(posedge clk) begin
-    if (core_rst)
-      fs_valid <= 1'b0;
-    else
-      fs_valid <= start & (chk_code == 4'd0);
   end
 
   always @(posedge clk) begin

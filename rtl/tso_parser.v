@@ -137,6 +137,7 @@ module tso_parser (
   end
 
   genvar g;
+  genvar h;
   generate
     for (g = 0; g < 128; g = g + 1) begin : g_hdr_byte
       localparam [31:0] LANE = g % 32;
@@ -207,6 +208,20 @@ module tso_parser (
     end
   endgenerate
 
+  // A frame that has ended short of its data offset (l4 + 13 bytes), compared for each tag count and IHL
+  wire [2:0] opt_short;
+  generate
+    for (g = 0; g < 3; g = g + 1) begin : g_short
+      wire [15:0] v4_short;
+      for (h = 0; h < 16; h = h + 1) begin : g_ihl
+        localparam [7:0] NEED = 27 + 4 * (g + h);
+        assign v4_short[h] = (have_next < NEED);
+      end
+      localparam [7:0] NEED_V6 = 27 + 4 * (g + 10);
+      assign opt_short[g] = fr_v6 ? (have_next < NEED_V6) : v4_short[opt_ihl[4*g +: 4]];
+    end
+  endgenerate
+
   wire       net_ok;
   wire       net_ready;
   wire [3:0] net_ihl;
@@ -214,6 +229,8 @@ module tso_parser (
   assign net_ok = opt_ok[tags];
   assign net_ready = opt_ready[tags];
   assign net_ihl = opt_ihl[4*tags +: 4];
+  wire doff_missing;
+  assign doff_missing = opt_short[tags];
 
   // l4 = 14 + 4 * l4_words
   wire [7:0] l3_now;
@@ -298,6 +315,7 @@ module tso_parser (
   wire [15:0] end_over_len;
   wire [15:0] end_over_limit;
   wire [15:0] end_in;
+  wire [15:0] end_short;
   assign dist_have = {1'b0, have_next} - {1'b0, lk_l4};
   assign dist_len = {1'b0, fr_len[7:0]} - {1'b0, lk_l4};
   assign dist_limit = {1'b0, fr_limit} - {1'b0, lk_l4};
@@ -309,6 +327,7 @@ module tso_parser (
       assign end_over_len[g] = dist_len[8] | (dist_len[7:0] < OFFSET);
       assign end_over_limit[g] = dist_limit[8] | (dist_limit[7:0] < OFFSET);
       assign end_over_128[g] = dist_128[8] | (dist_128[7:0] < OFFSET);
+      assign end_short[g] = (|lk_cut_base[16:9]) | ({2'b00, have_next} < {1'b0, lk_cut_base[8:0]} + {2'b00, OFFSET});
     end
   endgenerate
   assign over_128 = end_over_128[doff_nibble];
@@ -334,6 +353,10 @@ module tso_parser (
     drop_now = 1'b0;
     drop_code = 4'd0;
     if (net_step & ~(net_ready & net_ok)) begin
+      drop_now = 1'b1;
+      drop_code = 4'd5;
+    end
+    if (net_step & ended_next & doff_missing) begin
       drop_now = 1'b1;
       drop_code = 4'd5;
     end
@@ -501,30 +524,34 @@ module tso_parser (
   wire         tcp_beat_ready;
   assign beat_top = {1'b0, sum_beat} + 3'd1;
   assign net_beat_last = ({beat_top, 5'd0} >= lk_l4);
-  assign net_beat_ready = l3_done & ((have >= {beat_top, 5'd0}) | (have >= lk_l4));
+  assign net_beat_ready = l3_done & ((have_next >= {beat_top, 5'd0}) | (have_next >= lk_l4));
   assign tcp_beat_last = ({beat_top, 5'd0} >= tc_end);
   assign tcp_beat_ready = cls_tcp_ok & ~size_drop & ((have >= {beat_top, 5'd0}) | have_all);
   assign beat_last = sum_pass ? tcp_beat_last : net_beat_last;
   assign beat_ready = sum_pass ? tcp_beat_ready : net_beat_ready;
   assign beat_go = pr_busy & ~dropped & ~sum_seq_done & beat_ready;
 
-  // Sum header beats 1 and 2 together when both complete a prefix that ends in beat 2, beat 2 in
-  // the cycle that its last prefix byte arrives. Beat 2's bytes are taken from the rotated beat
-  // from the first one that it brings on, by a mask registered from the byte count, so that the
-  // sum does not wait for the header's write enables.
-  reg  [31:0]  pair_from_rot;
-  wire [255:0] pair_bytes;
+  // Take a prefix beat in the cycle that its last byte arrives. Bytes not yet in the header register
+  // are taken from the rotated beat, by a mask registered from the byte count, so that the sum does not
+  // wait for the header's write enables.
+  reg  [95:0]  from_rot;
+  wire [767:0] mixed;
   generate
-    for (g = 0; g < 32; g = g + 1) begin : g_pair
-      localparam [7:0] POS = 64 + g;
+    for (g = 0; g < 96; g = g + 1) begin : g_mixed
+      localparam [7:0] POS = g;
       always @(posedge clk)
-        pair_from_rot[g] <= (have_next <= POS);
-      assign pair_bytes[8*g +: 8] = pair_from_rot[g] ? pk_rot_data[8*g +: 8] : hdr[8*(64+g) +: 8];
+        from_rot[g] <= (have_next <= POS);
+      assign mixed[8*g +: 8] = from_rot[g] ? pk_rot_data[8*(g % 32) +: 8] : hdr[8*g +: 8];
     end
   endgenerate
 
+  // Sum the prefix's last beat together with the one before when both complete in the same cycle
+  wire         pair_high;
+  wire [255:0] pair_bytes;
   wire         pair_go;
-  assign pair_go = beat_go & ~sum_pass & sum_sel[1] & (lk_l4 > 8'd64) & (have_next >= lk_l4);
+  assign pair_high = (lk_l4 > 8'd64);
+  assign pair_bytes = pair_high ? mixed[767:512] : mixed[511:256];
+  assign pair_go = beat_go & ~sum_pass & (pair_high ? sum_sel[1] : sum_sel[0]) & (have_next >= lk_l4);
 
   // Select the beat and its classes with a one-hot copy of sum_beat, so no decode sits ahead of the 256 data muxes
   wire [255:0] beat_bytes;
@@ -533,7 +560,7 @@ module tso_parser (
   wire [15:0]  beat_tcp;
   wire [3:0]   pass_sel;
   assign pass_sel = 4'd1 << lk_l4[6:5];
-  assign beat_bytes = ({256{sum_sel[0]}} & hdr[255:0]) | ({256{sum_sel[1]}} & hdr[511:256]) | ({256{sum_sel[2]}} & hdr[767:512]) | ({256{sum_sel[3]}} & hdr[1023:768]);
+  assign beat_bytes = ({256{sum_sel[0]}} & mixed[255:0]) | ({256{sum_sel[1]}} & mixed[511:256]) | ({256{sum_sel[2]}} & mixed[767:512]) | ({256{sum_sel[3]}} & hdr[1023:768]);
   assign beat_a0 = {16{sum_sel[0]}} | ({16{sum_sel[1]}} & cls_a0[31:16]) | ({16{sum_sel[2]}} & cls_a0[47:32]) | ({16{sum_sel[3]}} & cls_a0[63:48]);
   assign beat_ip = ({16{sum_sel[0]}} & cls_ip[15:0]) | ({16{sum_sel[1]}} & cls_ip[31:16]) | ({16{sum_sel[2]}} & cls_ip[47:32]) | ({16{sum_sel[3]}} & cls_ip[63:48]);
   assign beat_tcp = ({16{sum_sel[0]}} & cls_tcp[15:0]) | ({16{sum_sel[1]}} & cls_tcp[31:16]) | ({16{sum_sel[2]}} & cls_tcp[47:32]) | ({16{sum_sel[3]}} & cls_tcp[63:48]);
@@ -626,8 +653,8 @@ module tso_parser (
     hs_pass <= sum_pass;
     // The prefix sums are held at zero unless they are a prefix beat's or a pair's, so that their
     // readers need no gate of their own
-    {hs2_a0_carry, hs2_a0_sum} <= pair_take ? word_csa16(pair_bytes, cls_a0[47:32]) : 40'd0;
-    {hs2_ip_carry, hs2_ip_sum} <= pair_take ? word_csa16(pair_bytes, cls_ip[47:32]) : 40'd0;
+    {hs2_a0_carry, hs2_a0_sum} <= pair_take ? word_csa16(pair_bytes, pair_high ? cls_a0[47:32] : cls_a0[31:16]) : 40'd0;
+    {hs2_ip_carry, hs2_ip_sum} <= pair_take ? word_csa16(pair_bytes, pair_high ? cls_ip[47:32] : cls_ip[31:16]) : 40'd0;
     {hs_a0_carry, hs_a0_sum} <= net_take ? word_csa16(beat_bytes, beat_a0) : 40'd0;
     {hs_ip_carry, hs_ip_sum} <= net_take ? word_csa16(beat_bytes, beat_ip) : 40'd0;
     {hs_tcp_carry, hs_tcp_sum} <= word_csa16(beat_bytes, beat_tcp);
@@ -792,10 +819,13 @@ module tso_parser (
   assign pr_sums_next = pr_busy & net_final & ~net_sent & decided & ~dropped;
   assign sums_done = pr_busy & tcp_acc_done & ~tcp_sent & (net_sent | net_go) & ~dropped;
 
-  // Write the record of a frame that ends inside its first segment, short of len, without its sums
-  // Such a frame sends nothing, so the next frame need not wait for them.
-  assign cut_short = pr_busy & ~dropped & decided & ~tcp_sent & ~sums_done & ended_next
-                   & (have_next != 8'hFF) & ({9'd0, have_next} < pr_cut_at) & ({9'd0, have_next} < fr_len);
+  // Write the record of a frame that ends inside its first segment, short of len, without waiting for its sums
+  // Such a frame sends nothing, so the next frame need not wait for them. It is found in the cycle of the accept
+  // too, from the first cut of each data offset, so that the parser is free at the next edge.
+  wire cut_before;
+  assign cut_before = (decided | wait_step) ? ({9'd0, have_next} < pr_cut_at) : end_short[doff_nibble];
+  assign cut_short = pr_busy & ~dropped & (decided | accept) & ~tcp_sent & ~sums_done & ended_next
+                   & (have_next != 8'hFF) & cut_before & ({9'd0, have_next} < fr_len);
 
   always @(posedge clk) begin
     if (core_rst | fs_valid) begin
@@ -906,11 +936,12 @@ module tso_parser (
     end
   end
 
-  // Plain and dropped frames get zero sums
+  // Plain and dropped frames get zero sums. A frame cut short leaves nothing, so its record keeps the sums that stand,
+  // which keeps the accept's decision off these load enables.
   wire net_sums_load;
   wire tcp_sums_load;
-  assign net_sums_load = net_go | plain_start | drop_now | cut_short;
-  assign tcp_sums_load = sums_done | plain_start | drop_now | cut_short;
+  assign net_sums_load = net_go | plain_start | drop_now;
+  assign tcp_sums_load = sums_done | plain_start | drop_now;
 
   always @(posedge clk)
     if (fields_load)
@@ -936,6 +967,8 @@ module tso_parser (
   assign pr_byp_h = tc_end;
 
   // Record, template and bypass strobes
+  // A frame that leaves nothing writes its record at the edge after its decision, while its slot and fields still
+  // stand, because the next frame's start message can come in that cycle.
   reg rec_pending;
 
   always @(posedge clk) begin
@@ -948,8 +981,8 @@ module tso_parser (
       rec_pending <= 1'b0;
     end else begin
       pr_tp_we <= accept;
-      rec_pending <= plain_start | drop_now | cut_short;
-      pr_rec_we <= rec_pending | sums_done;
+      rec_pending <= plain_start;
+      pr_rec_we <= rec_pending | sums_done | drop_now | cut_short;
       if (fs_valid) begin
         pr_byp_valid <= 1'b0;
         pr_byp_early <= ~fs_gso;
@@ -957,9 +990,9 @@ module tso_parser (
       end else begin
         if (drop_now | accept)
           pr_byp_early <= 1'b1;
-        if (rec_pending | net_go | sums_done)
+        if (rec_pending | net_go | sums_done | drop_now | cut_short)
           pr_byp_sums <= 1'b1;
-        if (rec_pending | sums_done)
+        if (rec_pending | sums_done | drop_now | cut_short)
           pr_byp_valid <= 1'b1;
       end
     end

@@ -213,6 +213,7 @@ module record_lap_check #(
         if (reset_seen && !core_rst && LEMMAS && !STAGE) begin
             assert (started || ((frames_started == 7'd0) && written && (fields_valid == 64'd0)));
             assert (releases == frame_number - {6'd0, sg_slot_release});
+            assert (!sg_slot_release || (in_flight != 7'd0));
             assert (ahead <= 7'd64);
             assert (!u_segmenter.frame_have || (ahead != 7'd0));
             assert (lapped || (frame_number <= frames_started));

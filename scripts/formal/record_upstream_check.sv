@@ -211,7 +211,11 @@ module record_upstream_check #(
             assert (!cut_now || (started && !fs_valid && (current_frame == frames_ended)));
         end
         if (reset_seen && (GROUP == 1)) begin
-            assert (u_desc_in.st_slots == in_flight + {6'd0, fs_valid});
+            // The segmenter releases a slot only while a started frame is in flight, which record_lap_check proves
+            assume (!sg_slot_release || (in_flight != 7'd0));
+            assert (u_desc_in.st_slots == in_flight + {6'd0, u_desc_in.fs_pend});
+            assert (!u_desc_in.fs_pend || (u_desc_in.active && u_desc_in.fwd && !u_desc_in.issued && !u_desc_in.drop_pend));
+            assert ({1'b0, in_flight} + {7'd0, u_desc_in.fs_pend} <= 8'd64);
             assert (!fs_valid || (in_flight + 7'd1 <= 7'd64));
         end
         if (reset_seen && (GROUP == 2)) begin
