@@ -823,12 +823,13 @@ open while its check fails on the latest routed block.
        that beat (two VLAN tags, IHL 15, 16 payload bytes), against the limit of 10.
      - High
      - The parser decides on the transport header in the cycle that the data offset arrives,
-       publishes A0 with the accept and sums the prefix faster, and the segmenter starts the
-       first segment in the cycle that its fields arrive, or a cycle before the sums when the IPv4
-       checksum is not in beat 0. A frame that ends before its first possible cut is not held at
-       the ingress.
+       publishes A0 with the accept and sums each prefix beat in the cycle that it completes, and
+       the segmenter starts the first segment in the cycle that its fields arrive, or a cycle
+       before the sums when the IPv4 checksum is not in beat 0. A frame that ends before its first
+       possible cut is not held at the ingress.
      - ``turnaround``: short first segments at every header shape, the payload ending in the data
-       offset's beat and the two beats after it
+       offset's beat and the two beats after it, and lone frames whose prefix completes in the
+       data offset's beat
      - passes (``turnaround``, worst 10 cycles)
    * - 69
      - Frames that leave nothing (parse drops, code 7 drops, frames cut inside their first
@@ -836,11 +837,15 @@ open while its check fails on the latest routed block.
        left 16 to 17 cycles after its header, against 14, and a segment behind four left 14
        cycles after its last payload beat.
      - High
-     - A drop and a frame cut inside its first segment free the parser at once, the next
-       descriptor is judged as it reaches the head of the queue, and the segmenter takes a
+     - A frame starts while the parser works on the one before, and its start message goes out
+       in the first cycle that the parser is free. A drop and a frame cut inside its first
+       segment are decided with the frame's last beat and free the parser at the next edge. The
+       next descriptor is judged as it reaches the head of the queue, and the segmenter takes a
        dropped frame from its slot's drop mark and the next record from a read ahead, so that
        such frames retire one a cycle.
-     - ``turnaround``: header-only and payload segments behind 1 to 4 frames that leave nothing
+     - ``turnaround``: header-only and payload segments behind 1 to 4 frames that leave nothing,
+       and short first segments at every header shape behind one or two, their last beat taken
+       1 to 3 cycles after the frame in front has left
      - passes (``turnaround``, worst 10 cycles for both)
    * - 70
      - With one context the next segment's prepare waited for the release of the current

@@ -226,3 +226,29 @@ The flow's timing is its estimate at SS and 909 ps, where each repair aims at 40
 The routed block of commit b318205 was not timed, and its closing rounds, sign-off, the own checks
 and B0 were not run: the run was stopped in the flow's finish step, after the detailed route had
 saved its block, so that its work could land.
+
+The first closing round on the routed block
+-------------------------------------------
+
+On 29 December the flow's finish step was completed on the same build folder (its dates renewed
+in order in a checkout of commit 449749c), and ``make signoff`` went on into the first closing
+round with ``ECO_SETUP_SEQUENCE=vt_swap,sizeup``, so that the setup repair adds no net that it would
+time without wires. Sign-off's extraction of the routed block reads:
+
+.. code-block:: text
+
+   worst slack max -14.69
+   worst slack min -5.03
+
+The round's repair found 10 slew violations (13 buffers on 10 nets, 1 instance resized) and 60
+setup endpoints, swapped 17 instances to a faster threshold and upsized one, and ended at +10.294
+ps by its own timing, the round's margin. Hold repair then inserted 101 buffers for 94 endpoints.
+132 instances were added, resized or moved, and the wires of 284 nets were taken off.
+
+The round's detailed route did not finish. Its first attempt stopped on a pin without an access
+point (DRT-1231, ``u_buffer/group[0].read_q[58]``), and the second, with the 5 nets named by the
+first freed as well, went from 2,134 violations after the first pass to 33 after the sixth
+iteration and stayed there through the sixth and into the seventh. The run was stopped there,
+about an hour into the route, to free the machine for the layout of commit f27b482, which changes
+the RTL. The round's block was not timed after a route, and eco2, eco3, sign-off and B0 were not
+run.

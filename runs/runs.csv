@@ -64,3 +64,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 027-parser-crossing,2026-12-28,b318205,clock tree,-11.07,,6.01,,,,,repair; worst u_parser/rec_fields[26]; 1673 hold buffers
 027-parser-crossing,2026-12-28,b318205,global route,-5.95,,6.02,0,,,,repair; worst u_parser/lk_cut_base[12]; 1349013 um; 211 hold buffers
 027-parser-crossing,2026-12-28,b318205,detailed route,,,,,0,,,1 h 53 min on 14 threads; 1161457 um; not timed
+027-parser-crossing,2026-12-29,b318205,closing round 1,-14.69,,-5.03,,,,,sign-off extraction of the routed block; repair vt_swap and sizeup to +10.29 with 17 swaps and 1 upsize; 101 hold buffers
+027-parser-crossing,2026-12-29,b318205,closing round 1 route,,,,,33,,,stopped in the seventh iteration; 33 violations since the fifth

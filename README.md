@@ -23,33 +23,22 @@ window check failed under the rule of that time. B0 is open at 870 ps by 0.125 p
 (`SIGNOFF OPEN tso_b0: 28 passed; open: slack`). Both levels also exceed the block's 2% share of the
 static IR drop, which the sign-off configurations have asked since the release.
 
-Since the release the RTL has been repaired (commits b775d3a to 5ec023e): the checksum beat of a
-short first segment, a header-only segment behind frames that leave nothing, and the segment rate
-with one context now meet the interface at the bench. Commits 74112bb to 5ec023e then shortened the
-paths that the repair had lengthened, after trial placements of the repaired RTL missed by up to 46
-ps (run 025). Run 026 ([runs/026](runs/026-repaired-rtl-layout.rst)), a `make signoff` of commit
-5ec023e from an empty build folder, is the first layout of the repaired RTL. It routed without
-overflow or violations, and read -77.7 ps of setup with the flow's extraction after the detailed
-route, on the egress data behind the buffer's read registers and on the parser's record field load.
-Its first closing round, timed with sign-off's extraction, read -63.94 ps and repaired to -30.75 ps
-before its route. Finished in run 027 ([runs/027](runs/027-parser-crossing.rst)), that round's routed
-block reads -75.54 ps with sign-off's extraction: its repair timed the nets that it changed without
-wires. The causes were two in the RTL: the parser's header end adder behind the data offset's mux,
-and about 200 ps of wire on every parser path from the packer's rotated beat, which sits 207 um west
-of the parser. Commit e58c2e4 picks the header end compares by the data offset from 16 precomputed
-compares (proved equal to the parser before it), and commit b318205 gives the parser its own copy of
-the rotated beat registers, which the placer puts between the two units. A trial layout of commit
-b318205 ends placement repair at +25.35 ps and the global-route repair at -5.95 ps, where run 026
-ended at -14.27 ps and -72.2 ps. The repaired RTL has
-not been signed off; commit b318205 routes with 0 violations and has not been timed after its
-route. Every other layout figure below is
-release 1.0's, of the RTL before the repair, and the bench figures name the RTL that they come
-from.
+Since the release the RTL has been repaired (commits b775d3a to 5ec023e, then f27b482): the checksum
+beat of a short first segment, segments behind frames that leave nothing, and the segment rate with
+one context now meet the interface at the bench. Commit f27b482 lets a frame start while the parser
+works on the one before, decides frames that leave nothing with their last beat, and sums each
+header beat of the prefix as it completes ([runs/028](runs/028-empty-frame-turnaround.rst)).
+Commits 74112bb to b318205 shortened the parser's paths after trial layouts of the repaired RTL
+missed ([runs/025](runs/025-repaired-rtl-trial-passes.rst), [026](runs/026-repaired-rtl-layout.rst),
+[027](runs/027-parser-crossing.rst)). A trial layout of commit b318205 reaches the detailed route
+with 0 violations. Commit f27b482 has not been laid out, and the repaired RTL is not signed off.
+Every layout figure below is release 1.0's, of the RTL before the repair, and the bench figures
+name the RTL that they come from.
 
 ## Targets and measured results
 
 Layout and sign-off figures are release 1.0's (run 020, commit 059df3a). Bench figures give release
-1.0's RTL and the repaired RTL of commit 5ec023e, on the current bench.
+1.0's RTL and the repaired RTL of commit f27b482, on the bench of that commit.
 
 | target | required | measured, A0 (909 ps) | measured, B0 (870 ps) | source in the run |
 |---|---|---|---|---|
@@ -60,7 +49,7 @@ Layout and sign-off figures are release 1.0's (run 020, commit 059df3a). Bench f
 | B0 changes | at most 4% of A0's logic instances | | 299 of 95,871 (0.31%); 23 macros and the clock root as in A0 | `scripts/b0_changes.py` |
 | 64 KB send, 54-byte header | at most 2,200 cycles | 2,181 cycles; repaired RTL 2,180 | (same RTL) | bench `workload` |
 | 64 KB burst, 66-byte header | at most 2,230 cycles | 2,215 cycles; repaired RTL 2,214 | (same RTL) | bench `workload` |
-| segment turnaround | at most 10 cycles | release 1.0's RTL: 14 cycles worst; repaired RTL: 10 cycles worst over 1,902 segments | (same RTL) | `scripts/turnaround.sh`, bench `turnaround` |
+| segment turnaround | at most 10 cycles | release 1.0's RTL: 14 cycles worst on the bench of that time; repaired RTL: 10 cycles worst over 5,435 segments, with one or three header contexts | (same RTL) | `scripts/turnaround.sh`, bench `turnaround` |
 | header-only segment | at most 14 cycles after the header | release 1.0's RTL: 17 cycles worst; repaired RTL: 10 cycles worst over 16 segments | (same RTL) | bench `turnaround` |
 | segment rate, one context | segments of 256 bytes and more without idle cycles | release 1.0's RTL: 11 to 13 cycles from segment to segment; repaired RTL: 7 cycles at the least, none idle from 7 beats on | (same RTL) | bench `turnaround` and every bench run |
 | cells | planned 87,000, at most 174,000 | 87,885 after synthesis; 95,871 standard cells without fill, decap and taps | 95,873 | `signoff` size, `scripts/vt_share.tcl` |
@@ -85,9 +74,9 @@ its SLVT share, scan shift and change count (0.31% of A0's logic instances). The
 levels pass `make views` (`views/README.rst`). Antenna is not applicable, since the kit has no
 antenna rules. `runs/runs.csv` is the run table.
 
-Closed since the release, at the bench: the segment turnaround for every header shape and payload
-length, header-only segments behind frames that leave nothing, and the segment rate with one context
-(design review rows 68 to 70). The ring reset window check judges against the interface's corrected
+Closed since the release, at the bench of commit f27b482: the segment turnaround for every header
+shape and payload length, behind frames that leave nothing too, header-only segments behind such
+frames, and the segment rate with one context (design review rows 68 to 70). The ring reset window check judges against the interface's corrected
 rule, which allows a whole response in the first 3 `ring_clk` edges after `ring_rst_n` falls, and
 passes: 96 of 288 sweeps send such a response (design review row 45).
 
@@ -97,7 +86,7 @@ Open, the first five standing in `signoff/pending` with their figures:
 - Clock tree at SS: 372.2 ps of insertion and 79.2 ps of clock slew against 350 and 60 ps in release 1.0. Run 026's four-stage trunk on the repaired RTL reads 352.8 ps of insertion, 72.1 ps of skew and 114.0 ps of slew at SS, where one west trunk net runs 40.0 um on M4, as in run 023 ([runs/023](runs/023-seventh-full-pass.rst), [026](runs/026-repaired-rtl-layout.rst)).
 - Static IR drop: the block's share is 2% per rail, and release 1.0 reads 2.41% and 2.73% (A0), 2.47% and 2.89% (B0). A study of grids on a placed block of the repaired RTL is in [runs/025](runs/025-repaired-rtl-trial-passes.rst). The grid is unchanged.
 - Starting utilization: the repaired RTL fills 55.96% of the core at the floorplan against 54% within a point, on the outline fixed at RTL freeze, which the die already fills.
-- The repaired RTL is not signed off. Run 026 is its first layout: setup -77.7 ps after the detailed route with the flow's extraction, and -75.54 ps with sign-off's extraction after the first closing round and its route (run 027), where the round's repair had read -30.75 ps before the route. Commits e58c2e4 and b318205 take the header end adder out of the parser's decision and put a copy of the rotated beat between the packer and the parser; their trial layout (run 027) reaches +25.35 ps at placement repair and -5.95 ps at the global-route repair, without overflow, and its detailed route ends with 0 violations; it has not been timed after the route, nor taken through the closing rounds or sign-off. The closing rounds' repair still times the nets that it changes without wires. B0 has not been laid out on the repaired RTL.
+- The repaired RTL is not signed off, and commit f27b482 has not been laid out at A0 or B0. Run 026 is the first layout of the repaired RTL: setup -77.7 ps after the detailed route with the flow's extraction, and -75.54 ps with sign-off's extraction after the first closing round and its route (run 027). Commits e58c2e4 and b318205 take the header end adder out of the parser's decision and put a copy of the rotated beat between the packer and the parser; their trial layout (run 027) reaches +25.35 ps at placement repair and -5.95 ps at the global-route repair, without overflow, and its detailed route ends with 0 violations. The closing rounds' repair still times the nets that it changes without wires.
 - Liberty views: a data input's long wire is a lumped load, up to 10.9 ps off flat timing at SS with a `BUFx4` driver, as measured in run 015 ([integration notes](doc/integration.rst), "Hand-off views").
 
 ## Using the repository
