@@ -725,10 +725,60 @@ def errors_case():
         beats = fragment(start, BEAT_BYTES - start) + fragment(frame.length - start, 0)
         expect(send(gso_descriptor(frame, 64), frame, beats), segments=4)
 
+    # End frames in the beat that brings both the IPv4 protocol byte and the data offset. The
+    # network decision then falls in the last beat and the transport decision in the cycle after
+    # it, where it must rest on the frame's end as registered.
+    network_steps_in_last_beat(case)
+
     # Finish on a parse drop to make the last drop reason certain
     expect(send(desc4, patched(v4, 23, 17)), drop=5)
     case.finish()
     return case
+
+
+def network_steps_in_last_beat(case):
+    """GSO frames whose last beat brings both the IPv4 protocol byte and the data offset, cut
+    before H or ending inside the first segment, each followed by a measured frame of two beats"""
+    vlan = [(VLAN, 0x0071)]
+    qinq = [(QINQ, 0x0081), (VLAN, 0x0082)]
+
+    def send(shape, beats):
+        frame = tcp_frame(payload_for(case, 64, 3), **shape)
+        head = sum(count for lane, count, idle in beats[:-1])
+        end = head + beats[-1][1]
+        assert head <= frame.l3 + 9 and frame.l4 + 12 < end < frame.length
+        result = case.send(gso_descriptor(frame, 64), frame.data[:end], beats,
+                           desc_idle=GROUP_IDLE, desc_with_input=True)
+
+        # Measure the next frame's turnaround, which counts every cycle that the parser keeps for
+        # the frame in front
+        follower = tcp_frame(case.payload(case.rng.randint(1, 10)))
+        behind = case.send(gso_descriptor(follower, 1448), follower, fragment(follower.length, 0),
+                           measured=True)
+        assert len(behind.segments) == 1
+        return result
+
+    # Cut the header after the data offset, 2 to 19 bytes short of H
+    cuts = [(dict(), [(12, 20, 0), (0, 32, 0)]),
+            (dict(tcp_options=TS), [(17, 15, 0), (0, 32, 0)]),
+            (dict(tcp_options=TS), [(12, 20, 0), (0, 30, 3)]),
+            (dict(tcp_options=TS), [(22, 10, 0), (4, 13, 0), (0, 32, 0)]),
+            (dict(tcp_options=TS), [(16, 16, 0), (1, 31, 0)]),
+            (dict(ip_options=ROUTER_ALERT, tcp_options=TS), [(9, 23, 0), (0, 32, 0)]),
+            (dict(vlans=vlan, tcp_options=TS), [(5, 27, 0), (0, 32, 0)]),
+            (dict(vlans=qinq, tcp_options=SACK_OPTIONS), [(1, 31, 0), (0, 32, 0)])]
+    for shape, beats in cuts:
+        result = send(shape, beats)
+        assert result.drop_reason == DROP_HEADER_CUT and not result.length_error
+
+    # End at H or one byte after it, inside the first segment
+    shorts = [(dict(), [(10, 22, 0), (0, 32, 0)]),
+              (dict(), [(9, 23, 0), (0, 32, 2)]),
+              (dict(vlans=vlan), [(6, 26, 0), (0, 32, 0)]),
+              (dict(vlans=qinq), [(20, 12, 0), (13, 19, 0), (0, 32, 0)])]
+    for shape, beats in shorts:
+        result = send(shape, beats)
+        assert not result.drop_reason and result.length_error and not result.segments
 
 
 # Segment turnaround
