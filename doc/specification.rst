@@ -374,21 +374,24 @@ Frames that leave nothing delay no later frame past these limits. A descriptor i
 cycle that it reaches the head of its queue. A frame starts while the parser still works on the
 frame before, and its start message and first beat go to the parser in the first cycle in which
 the parser is free. The parser decides a frame that leaves nothing in the cycle that the frame's
-last beat reaches it. A frame that ends short of its data offset is dropped in the network step,
-and a frame that ends inside its first segment short of len is found in the cycle of its accept.
-The record is written at the next edge, which frees the parser, so such a frame holds the parser
-for two cycles. A later frame's last payload beat is therefore consumed one cycle late only when
-it is the frame's second beat and waited in the input FIFO behind such a frame's beat. That frame
-is at most 64 bytes long, so its checksum lies in output beat 1 and leaves by d+9 = a+9. The
-segmenter takes a dropped frame from its slot's drop mark and the next frame's record from a read
-ahead, so that such frames retire one a cycle.
+last beat reaches it, or in the next cycle when the frame's network step falls on that beat. A
+frame that ends short of its data offset is dropped in the network step, and a frame that ends
+inside its first segment short of len is found in the cycle of its accept. The record is written
+at the next edge, which frees the parser, so such a frame holds the parser for two or three
+cycles. A later frame's last payload beat is therefore consumed late only when it is the frame's
+second beat and waited in the input FIFO behind such a frame's beat, and then by one or two
+cycles. That frame is at most 64 bytes long, so its checksum lies in output beat 1, which leaves
+at d+8 when the beat is consumed at d+1 and by d+10 = a+10 when it is consumed two cycles late.
+The segmenter takes a dropped frame from its slot's drop mark and the next frame's record from a
+read ahead, so that such frames retire one a cycle.
 
 These rules follow from the derivation and must hold in the RTL:
 
 - The transport decision is made in the cycle that the data offset arrives, and segment 0 starts
   in the cycle before its sums arrive. One more edge on either path puts the cases above at a+11.
-- A frame that leaves nothing is decided in the cycle that its last beat reaches the parser, and
-  the next frame's start message goes out at the next edge.
+- A frame that leaves nothing is decided in the cycle that its last beat reaches the parser, or
+  in the next when its network step falls on that beat, and its record is written at the next
+  edge, when the next frame's start message goes out.
 - A beat that starts below the parser's next needed byte is never held for the parser's report
   (see `Which bytes are summed`_). Otherwise the beat that carries the data offset can wait for a
   report that needs it, and the ingress deadlocks. A frame that ends before its first possible cut

@@ -92,3 +92,19 @@ failed its induction at first, because the start message can now wait for severa
 is now held to the frames in flight plus ``fs_pend``, with ``fs_pend`` implying an active frame, and
 the task assumes that the segmenter releases a slot only while a started frame is in flight, which
 the segmenter's record lap proof now asserts.
+
+Mutants
+-------
+
+The sign-off command's mutant step on commit f27b482 (a clean clone, ``-j 8``) caught 30 of 30
+mutants over all modules, 3 more proved equivalent, and 16 of 20 in control logic. Besides the
+three survivors that ``scripts/prove_bypass_stale.sh`` and ``scripts/prove_sum_head.sh`` prove
+unreachable, one new survivor kept the parser's registered ``ended`` flag at 0. Since frames that
+end early are now decided with their last beat, the bench reached no case that needs the flag. The
+errors case gained GSO frames whose last beat brings both the IPv4 protocol byte and the data
+offset, so that the transport step comes a cycle after the last beat: eight header cuts (code 7)
+and four frames that end at or just past H inside their first segment, each followed by a measured
+frame of two beats. With the flag held at 0 the first header cut is never decided and the run
+stops on its watchdog. The mutant step then caught 17 of 20 in control logic, with the three known
+survivors. The followers leave at most 10 cycles after their last payload beat, where a frame
+behind a header cut whose network step falls on its first beat leaves at 9.

@@ -63,8 +63,8 @@ Layout and sign-off figures are release 1.0's (run 020, commit 059df3a). Bench f
 | static IR drop | at most 3% per rail, of which the block keeps 2% and the chip's grid 1% | 2.41% VDD, 2.73% VSS (over the block's 2%) | 2.47% VDD, 2.89% VSS (over 2%) | `signoff` ir and goals |
 | scan shift | every chain | 8 chains, 13,543 flops pass | 8 chains pass | `scripts/scan_shift.py` |
 | four-state reset | no control output unknown | passes | (same RTL) | `scripts/four_state.sh` |
-| coverage | 90% of lines and branches | 99.85% of lines, 99.57% of branches; repaired RTL (commit 5ec023e) 99.9% and 99.6% | the same | `signoff` coverage |
-| mutants | 26 of 30, 14 of 20 | release 1.0: 29 of 30 over all modules and 19 of 20 in control logic, 28 of 30 at the release bars. Repaired RTL (commit 5ec023e, CI run): 30 of 30 over all modules, with 3 proved equivalent by the command, and 17 of 20 in control logic, by the design's own bench. The three control survivors are the bypass-stale guard's two terms, which `scripts/prove_bypass_stale.sh` proves unreachable, and the sum FIFO head's second-write term (`sum_wp1 == sum_rp`), which `scripts/prove_sum_head.sh` proves unreachable; sign-off counts them as survivors | (same RTL) | `signoff` mutants, `make proofs` |
+| coverage | 90% of lines and branches | 99.85% of lines, 99.57% of branches; repaired RTL (commit f27b482) 99.9% and 99.6% | the same | `signoff` coverage |
+| mutants | 26 of 30, 14 of 20 | release 1.0: 29 of 30 over all modules and 19 of 20 in control logic, 28 of 30 at the release bars. Repaired RTL (commit c09e44c): 30 of 30 over all modules, with 3 proved equivalent by the command, and 17 of 20 in control logic, by the design's own bench. The three control survivors are the bypass-stale guard's two terms, which `scripts/prove_bypass_stale.sh` proves unreachable, and the sum FIFO head's second-write term (`sum_wp1 == sum_rp`), which `scripts/prove_sum_head.sh` proves unreachable; sign-off counts them as survivors | (same RTL) | `signoff` mutants, `make proofs` |
 | hand-off views | Liberty read back against flat timing | within 0.38 ps at every port and corner | within 0.38 ps | `make views` |
 
 ## What is closed and what is open
