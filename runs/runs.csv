@@ -66,3 +66,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 027-parser-crossing,2026-12-28,b318205,detailed route,,,,,0,,,1 h 53 min on 14 threads; 1161457 um; not timed
 027-parser-crossing,2026-12-29,b318205,closing round 1,-14.69,,-5.03,,,,,sign-off extraction of the routed block; repair vt_swap and sizeup to +10.29 with 17 swaps and 1 upsize; 101 hold buffers
 027-parser-crossing,2026-12-29,b318205,closing round 1 route,,,,,33,,,stopped in the seventh iteration; 33 violations since the fifth
+029-empty-frame-layout,2026-12-29,f27b482,synthesis,,,,,,29573,99593,empty-frame repair
+029-empty-frame-layout,2026-12-29,f27b482,placement,3.73,,,,,,,repair; worst u_egress/m_axis_tdata[253]; 56.86% starting utilization; 58.71% after repair
+029-empty-frame-layout,2026-12-29,f27b482,clock tree,-28.87,,6.01,,,,,repair from -131.16; worst u_egress clock gate enable from m_axis_tready; 1751 hold buffers
+029-empty-frame-layout,2026-12-29,f27b482,global route,-1.47,,6.03,0,,,,repair from -85.80; worst u_parser/lk_cut_base[9]; 1385249 um; 111 hold buffers
