@@ -4,7 +4,7 @@ Layout of commit f27b482
 ``make signoff SIGNOFF_ARGS='-j 8'`` of commit f27b482 on this machine from an empty flow folder,
 started on 29 December 2026 at 04:06. The RTL is the empty-frame repair of run 028; flow scripts,
 constraints, macro placement, pins, clock root and outline are those of commit b318205 (run 027).
-The run was still in the detailed route when this record was written.
+The detailed route ended with 0 violations; the later steps are given below as far as they ran.
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +34,10 @@ The run was still in the detailed route when this record was written.
      - -88.51 ps before, -5.95 ps after (``u_parser/lk_cut_base[12]``), 211 hold buffers
      - -85.80 ps before (``u_parser_rot/rot_data[220]``), -1.47 ps after
        (``u_parser/lk_cut_base[9]``), hold +6.03 ps, 111 hold buffers
+   * - detailed route
+     - 1 h 53 min on 14 threads, 0 violations after 14 iterations, 1,161,457 um, 43.4 GB at peak
+     - 1 h 40 min on 14 threads, 0 violations after 8 iterations (60,750 after the first),
+       1,193,408 um, 44.9 GB at peak
 
 The flow's timing is its estimate at SS and 909 ps, where each repair aims at 40 ps of margin.
 

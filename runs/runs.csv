@@ -70,3 +70,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 029-empty-frame-layout,2026-12-29,f27b482,placement,3.73,,,,,,,repair; worst u_egress/m_axis_tdata[253]; 56.86% starting utilization; 58.71% after repair
 029-empty-frame-layout,2026-12-29,f27b482,clock tree,-28.87,,6.01,,,,,repair from -131.16; worst u_egress clock gate enable from m_axis_tready; 1751 hold buffers
 029-empty-frame-layout,2026-12-29,f27b482,global route,-1.47,,6.03,0,,,,repair from -85.80; worst u_parser/lk_cut_base[9]; 1385249 um; 111 hold buffers
+029-empty-frame-layout,2026-12-29,f27b482,detailed route,,,,,0,,,1 h 40 min on 14 threads; 8 iterations; 1193408 um

@@ -32,9 +32,9 @@ Commits 74112bb to b318205 shortened the parser's paths after trial layouts of t
 missed ([runs/025](runs/025-repaired-rtl-trial-passes.rst), [026](runs/026-repaired-rtl-layout.rst),
 [027](runs/027-parser-crossing.rst)). A trial layout of commit b318205 reaches the detailed route
 with 0 violations. Run 029 ([runs/029](runs/029-empty-frame-layout.rst)) lays out commit f27b482:
-its global route has no overflow and its repair ends at -1.47 ps by the flow's estimate; its
-detailed route, closing rounds, sign-off and B0 have not been completed, and the repaired RTL is
-not signed off.
+its global route has no overflow, its repair ends at -1.47 ps by the flow's estimate, and its
+detailed route ends with 0 violations. Its closing rounds, sign-off and B0 have not been completed,
+and the repaired RTL is not signed off.
 Every layout figure below is release 1.0's, of the RTL before the repair, and the bench figures
 name the RTL that they come from.
 
@@ -89,7 +89,7 @@ Open, the first five standing in `signoff/pending` with their figures:
 - Clock tree at SS: 372.2 ps of insertion and 79.2 ps of clock slew against 350 and 60 ps in release 1.0. Run 026's four-stage trunk on the repaired RTL reads 352.8 ps of insertion, 72.1 ps of skew and 114.0 ps of slew at SS, where one west trunk net runs 40.0 um on M4, as in run 023 ([runs/023](runs/023-seventh-full-pass.rst), [026](runs/026-repaired-rtl-layout.rst)).
 - Static IR drop: the block's share is 2% per rail, and release 1.0 reads 2.41% and 2.73% (A0), 2.47% and 2.89% (B0). A study of grids on a placed block of the repaired RTL is in [runs/025](runs/025-repaired-rtl-trial-passes.rst). The grid is unchanged.
 - Starting utilization: the repaired RTL fills 55.96% of the core at the floorplan against 54% within a point, on the outline fixed at RTL freeze, which the die already fills.
-- The repaired RTL is not signed off. Commit f27b482's layout (run 029) has reached the detailed route, and B0 has not been laid out on it. Run 026 is the first layout of the repaired RTL: setup -77.7 ps after the detailed route with the flow's extraction, and -75.54 ps with sign-off's extraction after the first closing round and its route (run 027). Commits e58c2e4 and b318205 take the header end adder out of the parser's decision and put a copy of the rotated beat between the packer and the parser; their trial layout (run 027) reaches +25.35 ps at placement repair and -5.95 ps at the global-route repair, without overflow, and its detailed route ends with 0 violations. The closing rounds' repair still times the nets that it changes without wires.
+- The repaired RTL is not signed off. Commit f27b482's layout (run 029) routes with 0 violations and has not been through its closing rounds or sign-off, and B0 has not been laid out on it. Run 026 is the first layout of the repaired RTL: setup -77.7 ps after the detailed route with the flow's extraction, and -75.54 ps with sign-off's extraction after the first closing round and its route (run 027). Commits e58c2e4 and b318205 take the header end adder out of the parser's decision and put a copy of the rotated beat between the packer and the parser; their trial layout (run 027) reaches +25.35 ps at placement repair and -5.95 ps at the global-route repair, without overflow, and its detailed route ends with 0 violations. The closing rounds' repair still times the nets that it changes without wires.
 - Liberty views: a data input's long wire is a lumped load, up to 10.9 ps off flat timing at SS with a `BUFx4` driver, as measured in run 015 ([integration notes](doc/integration.rst), "Hand-off views").
 
 ## Using the repository
