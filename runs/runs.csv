@@ -71,3 +71,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 029-empty-frame-layout,2026-12-29,f27b482,clock tree,-28.87,,6.01,,,,,repair from -131.16; worst u_egress clock gate enable from m_axis_tready; 1751 hold buffers
 029-empty-frame-layout,2026-12-29,f27b482,global route,-1.47,,6.03,0,,,,repair from -85.80; worst u_parser/lk_cut_base[9]; 1385249 um; 111 hold buffers
 029-empty-frame-layout,2026-12-29,f27b482,detailed route,,,,,0,,,1 h 40 min on 14 threads; 8 iterations; 1193408 um
+029-empty-frame-layout,2026-12-29,f27b482,closing round 1,-20.58,,-0.56,,0,,,sign-off extraction of the routed block; 138 instances; repair reads +2.66; route 0 violations on the second attempt
+029-empty-frame-layout,2026-12-29,f27b482,closing round 2,1.91,,7.92,,0,,,sign-off extraction of round 1; 1 slew repeater; route 0 violations
+029-empty-frame-layout,2026-12-29,f27b482,threshold round,8.41,,7.92,,,,,sign-off extraction of round 2; 3 swaps to SLVT
+029-empty-frame-layout,2026-12-29,f27b482,A0 sign-off,8.405,,7.917,,0,15203,90947,SIGNOFF OPEN tso: 29 passed; open: goals (IR 2.41% VDD 2.30% VSS); 236.1 mW; clock tree slew 67.7 ps fails

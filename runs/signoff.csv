@@ -1,19 +1,19 @@
 name,figure,value
-tso,bench_gso64k_cycles,2181
-tso,bench_gso64k_ts_cycles,2215
-tso,cell_area_um2,13683.4
+tso,bench_gso64k_cycles,2180
+tso,bench_gso64k_ts_cycles,2214
+tso,cell_area_um2,15203.2
 tso,core_area_um2,54894.4
 tso,die_area_um2,57029.3
-tso,excepted_endpoints,6596
+tso,excepted_endpoints,7032
 tso,exceptions,14
-tso,hold_slack_ns,0.007829
+tso,hold_slack_ns,0.007917
 tso,max_delays_ns,10.909
 tso,period_ns,0.909
-tso,power_mw,236.356
-tso,setup_slack_ns,0.010346
-tso,synth_cells,87885
-tso,timed_endpoints,62247
-tso,wire_length_um,1.11869e+06
+tso,power_mw,236.065
+tso,setup_slack_ns,0.008405
+tso,synth_cells,99570
+tso,timed_endpoints,64839
+tso,wire_length_um,1.19354e+06
 tso_b0,bench_gso64k_cycles,2181
 tso_b0,bench_gso64k_ts_cycles,2215
 tso_b0,cell_area_um2,13685.9
