@@ -709,7 +709,10 @@ open while its check fails on the latest routed block.
        band south of the banks. On run 022's block, after rows 64 and 65, the north arm and the
        west trunk nets are within the limit, and it fails at 78.9 ps (SS), 77.8 ps (TT) and
        79.5 ps (FF) on three east third-stage trunk nets of about 100 um, which the router takes
-       onto M2 to M5 for 12 to 39 um at the stacked buffers
+       onto M2 to M5 for 12 to 39 um at the stacked buffers. On run 029's A0 block (commit
+       f27b482, the four-stage trunk), insertion (343.4 ps) and skew (57.5 ps) pass at SS, and
+       slew fails at 67.7 ps (SS), 66.9 ps (TT) and 68.9 ps (FF) on one west trunk net, 69.7 um
+       on M6 and 31.0 um on M7 to three ``BUFx24`` inputs, whose driver's output reads 17.1 ps
      - open
    * - 58
      - The trunk budget rested on halving a resistance that is only 60% metal, and one clock wire
@@ -731,8 +734,12 @@ open while its check fails on the latest routed block.
      - The routed repair of B0 stays at threshold swaps and sizing. A buffer that B0 needs is
        placed by a script at a chosen place, and that round routes, extracts and runs a
        threshold-only step on the extraction.
-     - Each B0 round's flow reading against sign-off's, within 2 ps
-     - open; B0 has not run on the new block
+     - Each B0 round's flow reading against sign-off's, within 2 ps. Run 029: the routed step's
+       block (``b0r``) reads -21.46 ps in the flow (sign-off's extraction, before the last step)
+       and -21.46 ps in ``signoff run signoff/tso_b0.toml -D variant=b0r`` (slack check; that run
+       was stopped after it); its repair had read -22.75 ps before the route. The last step's
+       block reads -18.87 ps in both.
+     - closed
    * - 60
      - The slower-twin step judges its swaps on a stale reference register and ignores the clock
        limits, and its closing reading of release 1.0 (-1093.94 ps) was not the block's.
@@ -740,8 +747,13 @@ open while its check fails on the latest routed block.
      - The step reads the constraints again after each trial swap, judges on those slacks, and
        rejects a swap that takes a clock pin over 60 ps or a sink beyond 350 ps of insertion or
        80 ps of skew at SS.
-     - The step on release 1.0's ``b0r`` block, and B0's clock tree check on its last round
-     - open; B0 has not run on the new block
+     - The step on release 1.0's ``b0r`` block, and B0's clock tree check on its last round.
+       Run 029: the step tried 28 clock buffers and kept 23 (93 s a trial), and its closing
+       reading, with the constraints read again, is -18.87 ps from ``u_parser_rot/rot_valid`` to
+       ``u_parser/pr_need_end[4]``, which is sign-off's reading of the same block and path;
+       B0's clock tree reads 343.3 ps of insertion and 57.5 ps of skew at SS, as A0's, and its
+       slew miss is A0's trunk net (row 57)
+     - closed
    * - 61
      - The MAC ready buffering would be built on the wrong loads and too early: ``m_axis_tready``
        drives no gate enable, and the enables of the 36 egress gates exist on their clones only
@@ -752,8 +764,9 @@ open while its check fails on the latest routed block.
        buffer at the pin, where placement had drawn it 76 um in.
      - The worst ``m_axis_tready`` path at SS at 870 ps in run 021's pass, +25.8 ps on the
        routed block before its closing rounds, to an egress data register and no longer to a
-       gate enable, and in B0
-     - open until B0
+       gate enable, and in B0. In run 029's B0 the worst setup paths at SS are the parser's, and
+       the worst ``m_axis_tready`` path's slack there was not read
+     - open
    * - 62
      - The double-spacing rule of release 1.0 was never applied: ``create_ndr -spacing
        {M5:0.048 M6:0.064}`` reads pairs of a layer range and a value, so it took ``M5:0.048`` for

@@ -23,9 +23,9 @@ Clocks
      - 10 ns
      - Core clock of the descriptor link and both streams. Enters at the southwest corner, where
        the tile spine drops it next to the DMA engine. Insertion delay at most 350 ps and skew at
-       most 80 ps inside the block are the targets; the routed A0 block of release 1.0 (run 020)
-       has 372.2 ps (mean 332.1 ps) and 71.2 ps at SS, 311.5 ps at TT and 281.2 ps at FF, and
-       its B0 block 372.3 ps (mean 332.2 ps) at SS, which your tree must match.
+       most 80 ps inside the block are the targets; the routed A0 block of run 029 (commit
+       f27b482) has 343.4 ps (mean 314.2 ps) and 57.5 ps at SS, 284.5 ps at TT and 255.1 ps at
+       FF, and its B0 block 343.3 ps (mean 314.4 ps) at SS, which your tree must match.
    * - ``ring_clk``
      - 4 ns
      - 10 ns
@@ -188,9 +188,9 @@ specification's feed table gives. The block's analysis uses these macro powers:
      - 118 mW
 
 The macros stand along the north edge, so most of the block's current is drawn there. With the
-standard cells' power from the sustained workload run, the A0 block of release 1.0 (run 020)
-draws 236.4 mW at SS, with a worst static drop of 2.41% on VDD and 2.73% on VSS, and its B0
-block draws 241.3 mW at 870 ps, with 2.47% on VDD and 2.89% on VSS. Both are over the block's 2%
+standard cells' power from the sustained workload run, the A0 block of run 029 (commit f27b482)
+draws 236.1 mW at SS, with a worst static drop of 2.41% on VDD and 2.30% on VSS, and its B0
+block draws 241.0 mW at 870 ps, with 2.47% on VDD and 2.37% on VSS. Both are over the block's 2%
 share, so the block is not yet signed off against it.
 
 Register ring
@@ -259,10 +259,10 @@ a session of its own for its corner, from the functional constraints without the
 so that the clock port's driver is yours. The B0 folder also holds the ECO scripts that make B0
 from the A0 database (``eco/``).
 
-The repository holds the LEF, Liberty and SDC views of release 1.0 (run 020) in ``views/a0`` and
-``views/b0``. ``views/README.rst`` gives each Liberty view's largest difference from flat timing,
-and the sizes and MD5 sums of the netlist, SPEF and GDS of that release, which ``make views``
-rebuilds. Each sign-off run compares the committed LEF, Liberty and SDC views with the ones just
+The repository holds the LEF, Liberty and SDC views of run 029 (commit f27b482) in ``views/a0``
+and ``views/b0``. ``views/README.rst`` gives each Liberty view's largest difference from flat
+timing, and the sizes and MD5 sums of the netlist, SPEF and GDS of that run, which ``make views``
+rebuilds. B0's views are those of a block that misses setup (see the README). Each sign-off run compares the committed LEF, Liberty and SDC views with the ones just
 built (its ``rebuilt`` check).
 
 .. list-table::

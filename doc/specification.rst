@@ -1108,7 +1108,7 @@ repairs to a setup margin of 40 ps. B0's period is 39 ps shorter and its setup u
 at 27.3 ps (see B0 timing ECO), so a path with 39 ps of slack at A0 still meets B0. B0's rounds
 then fit in 4% of the A0 block's logic instances (the cells with a signal pin; fill, decap and tap
 cells, which every round removes and places again, are neither counted nor in the base), which
-is 3,834 of the 95,871 logic instances of the A0 block of release 1.0 (run 020), and
+is 4,425 of the 110,640 logic instances of the A0 block of run 029 (commit f27b482), and
 under the same SLVT cap.
 
 B0 timing ECO

@@ -122,3 +122,50 @@ routed 69.7 um on M6 and 31.0 um on M7 (16.3 fF of wire). Read with sign-off's e
 same block (``scripts/clock_tree.sh --spef SS=...``, SS, func), insertion is 338.8 ps, skew 56.7 ps
 and slew 65.4 ps on the same pins; the driver's output has 17.1 ps of slew there, so the wire makes
 the miss.
+
+B0 round
+--------
+
+``make signoff-b0 SIGNOFF_ARGS='-j 8 --record'`` on the threshold round's A0 block (``eco3``), at
+870 ps. Each step reads sign-off's own extraction of the block that it starts from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - reading
+     - changes
+   * - A0 block at 870 ps
+     - setup -30.59 ps, hold +7.92 ps
+     -
+   * - ``b0r``: threshold swaps chosen on the A0 block
+     - -26.82 ps (``u_parser_rot/rot_valid`` to ``u_parser/pr_cut_at[16]``)
+     - 430 swaps
+   * - ``b0r``: repair with threshold swaps and larger cells only, then the incremental route
+     - -22.75 ps by the repair's own timing (134 endpoints under its 10 ps margin), 2 hold
+       buffers; route 0 violations after 4 iterations in 34 min 37 s on 14 threads, 42.8 GB at
+       peak
+     - 271 resized (99 upsized, 172 threshold swaps), 251 instances in all
+   * - ``b0``: threshold swaps and slower clock buffers, no route
+     - -21.46 ps at its start; 28 clock buffers tried (93 s a trial), 23 kept; closing reading,
+       with the constraints read again, -18.87 ps (``u_parser_rot/rot_valid`` to
+       ``u_parser/pr_need_end[4]``), hold +5.12 ps
+     - 82 resized
+
+``scripts/b0_changes.py``: 743 logic instances changed over 1 round of 2 steps (``b0r``: 2 added,
+661 resized; ``b0``: 82 resized), 0.67% of A0's 110,640 (limit 4%); the 23 macros and the clock
+root as in A0.
+
+B0 sign-off, ``signoff run signoff/tso_b0.toml -D variant=b0 -j 8 --record``:
+``SIGNOFF FAIL tso_b0 (not signed off): 27 passed; failed: rebuilt; open: slack, goals``.
+``rebuilt`` failed on release 1.0's B0 views, which this record replaces with the run's (within
+0.46 ps of flat timing at every port and corner). Setup -18.87 ps at SS on 103 of 32,088 endpoints
+(1.018 ns in all), the same path and figure as the step's closing reading; hold +5.12 ps at FF;
+241.0 mW; static drop 2.47% on VDD and 2.37% on VSS; equivalence to the synthesised netlist and the
+frozen A0 logic, ports, pins and outline pass. The worst path is about 27 cells of the parser's
+decision logic, every one SLVT. The same sign-off of the ``b0r`` block was run to its slack check
+(-21.46 ps on 118 endpoints, from ``u_parser/lk_doff_pos[3]`` to ``u_parser/pr_need_end[5]``) and
+then stopped; its first attempt had failed every check for want of ``build/b0/design.json``, which
+``make b0-config`` writes. B0's own checks: SLVT 15.39% (limit 28%); scan shift passes on 8
+chains; the clock tree reads 343.3 ps of insertion, 57.5 ps of skew and 67.7 ps of slew at SS
+(A0's trunk net), and fails on slew.

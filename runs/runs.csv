@@ -75,3 +75,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 029-empty-frame-layout,2026-12-29,f27b482,closing round 2,1.91,,7.92,,0,,,sign-off extraction of round 1; 1 slew repeater; route 0 violations
 029-empty-frame-layout,2026-12-29,f27b482,threshold round,8.41,,7.92,,,,,sign-off extraction of round 2; 3 swaps to SLVT
 029-empty-frame-layout,2026-12-29,f27b482,A0 sign-off,8.405,,7.917,,0,15203,90947,SIGNOFF OPEN tso: 29 passed; open: goals (IR 2.41% VDD 2.30% VSS); 236.1 mW; clock tree slew 67.7 ps fails
+029-empty-frame-layout,2026-12-29,f27b482,B0 routed step,-21.46,,8.03,,0,,,870 ps; from -30.59 on the A0 block; 430 swaps then 271 resized; sign-off's extraction after the route
+029-empty-frame-layout,2026-12-29,f27b482,B0 sign-off,-18.87,,5.12,,0,15208,,870 ps; SIGNOFF FAIL tso_b0: 27 passed; failed: rebuilt (old views); open: slack (103 endpoints), goals (IR 2.47%); 743 changes (0.67%)
