@@ -166,6 +166,9 @@ frozen A0 logic, ports, pins and outline pass. The worst path is about 27 cells 
 decision logic, every one SLVT. The same sign-off of the ``b0r`` block was run to its slack check
 (-21.46 ps on 118 endpoints, from ``u_parser/lk_doff_pos[3]`` to ``u_parser/pr_need_end[5]``) and
 then stopped; its first attempt had failed every check for want of ``build/b0/design.json``, which
-``make b0-config`` writes. B0's own checks: SLVT 15.39% (limit 28%); scan shift passes on 8
+``make b0-config`` writes. With the new B0 views and figures in the tree,
+``signoff run signoff/tso_b0.toml -D variant=b0 -j 8`` was run again on the ``b0`` block (49 min):
+``SIGNOFF OPEN tso_b0 (not signed off): 29 passed; open: slack, goals``, with ``rebuilt`` and
+``record`` passing. B0's own checks: SLVT 15.39% (limit 28%); scan shift passes on 8
 chains; the clock tree reads 343.3 ps of insertion, 57.5 ps of skew and 67.7 ps of slew at SS
 (A0's trunk net), and fails on slew.

@@ -28,12 +28,14 @@ one context now meet the interface ([runs/028](runs/028-empty-frame-turnaround.r
 out commit f27b482 once, with release 1.0's macro placement, pins, clock root and outline, and signs
 off both levels:
 
-- A0 at 909 ps: `SIGNOFF OPEN tso (not signed off): 29 passed; open: goals`. Setup +8.41 ps and
+- A0 at 909 ps: `SIGNOFF OPEN tso (not signed off): 29 passed; open: goals`, in a second sign-off
+  run of the same block once its new views were committed. Setup +8.41 ps and
   hold +7.92 ps; the only open item is the static IR drop goal (2.41% against the block's 2% share).
   Every own check passes but the clock tree's slew (67.7 ps on one trunk net against 60 ps).
 - B0 at 870 ps: setup -18.87 ps at SS on 103 of 32,088 endpoints, in the parser's decision paths,
-  after the one B0 round (`SIGNOFF FAIL tso_b0: 27 passed; failed: rebuilt; open: slack, goals` in
-  the make run, before B0's new views were committed). The A0 block reads -30.59 ps at 870 ps, where
+  after the one B0 round: `SIGNOFF OPEN tso_b0 (not signed off): 29 passed; open: slack, goals`, in a
+  second sign-off run once B0's new views were committed (the make run's read `failed: rebuilt` on
+  release 1.0's views). The A0 block reads -30.59 ps at 870 ps, where
   the plan asks for 40 ps of margin.
 
 Every layout and sign-off figure below is run 029's, of commit f27b482 (made from a checkout of
@@ -47,7 +49,7 @@ and the repaired RTL of commit f27b482.
 
 | target | required | measured, A0 (909 ps) | measured, B0 (870 ps) | source in the run |
 |---|---|---|---|---|
-| sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN tso: 29 passed; open: goals` (IR drop) | `SIGNOFF FAIL tso_b0: 27 passed; failed: rebuilt; open: slack, goals` (rebuilt before B0's new views were committed) | `signoff run` |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN tso: 29 passed; open: goals` (IR drop) | `SIGNOFF OPEN tso_b0: 29 passed; open: slack, goals` | `signoff run` |
 | setup at SS, 0.63 V, 100 C with OCV | at least 0 | +8.41 ps (`u_unpack/s2_group[0]` to `u_egress/m_axis_tdata[132]`) | -18.87 ps on 103 of 32,088 endpoints (`u_parser_rot/rot_valid` to `u_parser/pr_need_end[4]`) | `signoff` slack |
 | hold at FF | at least 0 | +7.92 ps | +5.12 ps | `signoff` slack |
 | A0 setup margin for B0 | 40 ps | -30.59 ps at 870 ps on the closed A0 block, with sign-off's extraction (the flow repairs to 40 ps before routing) | | `make b0`, its first reading |
@@ -75,8 +77,7 @@ and the repaired RTL of commit f27b482.
 ## What is closed and what is open
 
 In run 029 (commit f27b482), A0 passes every sign-off class that applies but the IR drop goal, and
-B0 every class but `slack`, the IR drop goal and, in the make run, `rebuilt`, whose committed views
-were release 1.0's until this record; B0 passes its SLVT share and scan shift. The views of both
+B0 every class but `slack` and the IR drop goal, with its SLVT share, scan shift and change count. The views of both
 levels pass `make views` (`views/README.rst`). Antenna is not applicable, since the kit has no
 antenna rules. `runs/runs.csv` is the run table.
 
