@@ -3,11 +3,17 @@
 #
 # Usage: scripts/parser_equiv.sh REVISION [PARSER_FILE]
 #
-# Builds a miter of rtl/tso_parser.v at REVISION and PARSER_FILE (the working tree's parser by
-# default), both starting from all-zero registers, and asks ABC's dprove whether any input sequence
-# makes an output differ. Passes only on "Networks are equivalent"; a difference, an undecided
-# proof, a time-out or a missing tool fails. The parser's header clock gates are modelled as
-# passing the clock, since every gated header byte reloads its own value when not written.
+# Compares rtl/tso_parser.v at REVISION with PARSER_FILE (the working tree's parser by default) in
+# two ways, and passes if either proves them equal:
+# 1. Yosys's equivalence flow matches the two netlists' registers and wires by name (equiv_make),
+#    proves each match by SAT over one cycle (equiv_simple) and then by induction over the
+#    matched registers (equiv_induct). It passes only when equiv_status reports every match
+#    proven. This suits a change that keeps the registers and regroups the logic between them.
+# 2. Otherwise, a miter of the two, both starting from all-zero registers, goes to ABC's dprove,
+#    which asks whether any input sequence makes an output differ. It passes only on "Networks are
+#    equivalent"; a difference, an undecided proof or a time-out fails.
+# A missing tool fails. The parser's header clock gates are modelled as passing the clock, since
+# every gated header byte reloads its own value when not written.
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -44,6 +50,29 @@ module tso_clock_gate (
 endmodule
 EOF
 
+cat > "$work/equiv.ys" <<EOF
+read_verilog -sv $work/old.v
+read_verilog -sv $new
+read_verilog -sv $work/gate.v
+hierarchy -check
+proc
+flatten
+opt_clean
+async2sync
+equiv_make tso_parser_old tso_parser equiv
+hierarchy -top equiv
+equiv_simple -seq 1
+equiv_induct -seq 1
+equiv_status -assert
+EOF
+
+if timeout "$limit" yosys -q -l "$work/equiv.log" "$work/equiv.ys" > /dev/null 2>&1 \
+    && grep -q "Equivalence successfully proven" "$work/equiv.log"; then
+    echo "parser_equiv: PASS, the parser equals its source at $revision ($(grep -m1 'Of those cells' "$work/equiv.log" | sed 's/^ *//'), by name-matched induction)"
+    exit 0
+fi
+echo "parser_equiv: the name-matched induction did not prove every match ($work/equiv.log), trying dprove"
+
 cat > "$work/miter.ys" <<EOF
 read_verilog -sv $work/old.v
 read_verilog -sv $new
@@ -66,7 +95,7 @@ write_aiger $work/miter.aig
 EOF
 
 yosys -q -l "$work/miter.log" "$work/miter.ys" > /dev/null 2>&1 || fail "yosys could not build the miter ($work/miter.log)"
-timeout "$limit" yosys-abc -c "read_aiger $work/miter.aig; print_stats; dprove -v" > "$work/dprove.log" 2>&1
+(cd "$work" && timeout "$limit" yosys-abc -c "read_aiger $work/miter.aig; print_stats; dprove -v" > "$work/dprove.log" 2>&1)
 status=$?
 [ $status -eq 124 ] && fail "dprove timed out after $limit s ($work/dprove.log)"
 [ $status -eq 0 ] || fail "dprove stopped with status $status ($work/dprove.log)"
