@@ -167,97 +167,77 @@ module tso_parser (
   assign pr_tp_data = hdr;
   assign pr_byp_hdr = hdr;
 
-  // The parts of the step decisions that read the byte count and the end flag are worked out
-  // twice, for a cycle without a rotated beat and for a cycle with one (the two cofactors of
-  // pk_rot_valid), and pk_rot_valid picks between them last. The beat's end is then compared
-  // without a mux ahead of the compares, and the beat's valid passes a single mux on its way to
-  // the loads that the decisions enable. The network header's checks read the header bytes as
-  // they stand at the end of the cycle, once for both.
+  // Link layer: up to two VLAN tags
+  wire [15:0] type_12;
+  wire [15:0] type_16;
+  wire        vlan_12;
+  wire        vlan_16;
+  wire [1:0]  tags;
+  assign type_12 = {hdr_next[8*12 +: 8], hdr_next[8*13 +: 8]};
+  assign type_16 = {hdr_next[8*16 +: 8], hdr_next[8*17 +: 8]};
+  assign vlan_12 = (type_12 == 16'h8100) | (type_12 == 16'h88A8);
+  assign vlan_16 = (type_16 == 16'h8100) | (type_16 == 16'h88A8);
+  assign tags = vlan_12 ? (vlan_16 ? 2'd2 : 2'd1) : 2'd0;
 
-  // a >= b, as the carry out of a + ~b + 1 on a Kogge-Stone tree
-  function ge8;
-    input [7:0] a;
-    input [7:0] b;
-    reg [7:0] carry_gen;
-    reg [7:0] carry_prop;
-    integer span;
-    integer k;
-    begin
-      carry_gen = a & ~b;
-      carry_prop = ~(a ^ b);
-      for (span = 1; span < 8; span = 2 * span) begin
-        for (k = 7; k >= span; k = k - 1) begin
-          carry_gen[k] = carry_gen[k] | (carry_prop[k] & carry_gen[k-span]);
-          carry_prop[k] = carry_prop[k] & carry_prop[k-span];
-        end
-      end
-      ge8 = carry_gen[7] | carry_prop[7];
+  // Check the network header at each possible l3 in parallel, then pick by the tag count
+  wire [2:0]  opt_ok;
+  wire [2:0]  opt_ready;
+  wire [11:0] opt_ihl;
+  generate
+    for (g = 0; g < 3; g = g + 1) begin : g_l3
+      localparam integer BASE = 14 + 4 * g;
+      localparam [31:0] NEED_V6 = BASE + 7;
+      localparam [31:0] NEED_V4 = BASE + 10;
+      wire [15:0] net_type;
+      wire [7:0]  ip_b0;
+      wire [7:0]  ip_b6;
+      wire [7:0]  ip_b7;
+      wire [7:0]  ip_b9;
+      wire        v4_ok;
+      wire        v6_ok;
+      assign net_type = {hdr_next[8*(BASE-2) +: 8], hdr_next[8*(BASE-1) +: 8]};
+      assign ip_b0 = hdr_next[8*BASE +: 8];
+      assign ip_b6 = hdr_next[8*(BASE+6) +: 8];
+      assign ip_b7 = hdr_next[8*(BASE+7) +: 8];
+      assign ip_b9 = hdr_next[8*(BASE+9) +: 8];
+      assign v4_ok = (net_type == 16'h0800) & (ip_b0[7:4] == 4'd4) & (ip_b0[3:0] >= 4'd5) & (ip_b9 == 8'd6) & (ip_b6[5:0] == 6'd0) & (ip_b7 == 8'd0);
+      assign v6_ok = (net_type == 16'h86DD) & (ip_b0[7:4] == 4'd6) & (ip_b6 == 8'd6);
+      assign opt_ok[g] = fr_v6 ? v6_ok : v4_ok;
+      assign opt_ready[g] = fr_v6 ? (have_next >= NEED_V6[7:0]) : (have_next >= NEED_V4[7:0]);
+      assign opt_ihl[4*g +: 4] = ip_b0[3:0];
     end
-  endfunction
+  endgenerate
 
-  // a - b in ten bits, two's complement, on a Kogge-Stone tree
-  function [9:0] sub10;
-    input [9:0] a;
-    input [9:0] b;
-    reg [9:0] carry_gen;
-    reg [9:0] carry_prop;
-    reg [9:0] half;
-    integer span;
-    integer k;
-    begin
-      half = a ^ ~b;
-      carry_gen = a & ~b;
-      carry_prop = half;
-      for (span = 1; span < 10; span = 2 * span) begin
-        for (k = 9; k >= span; k = k - 1) begin
-          carry_gen[k] = carry_gen[k] | (carry_prop[k] & carry_gen[k-span]);
-          carry_prop[k] = carry_prop[k] & carry_prop[k-span];
-        end
+  // A frame that has ended short of its data offset (l4 + 13 bytes), compared for each tag count and IHL
+  wire [2:0] opt_short;
+  generate
+    for (g = 0; g < 3; g = g + 1) begin : g_short
+      wire [15:0] v4_short;
+      for (h = 0; h < 16; h = h + 1) begin : g_ihl
+        localparam [7:0] NEED = 27 + 4 * (g + h);
+        assign v4_short[h] = (have_next < NEED);
       end
-      // carry into bit k is the carry out of bits [k-1:0] with a carry in of 1
-      sub10 = half ^ {carry_gen[8:0] | carry_prop[8:0], 1'b1};
+      localparam [7:0] NEED_V6 = 27 + 4 * (g + 10);
+      assign opt_short[g] = fr_v6 ? (have_next < NEED_V6) : v4_short[opt_ihl[4*g +: 4]];
     end
-  endfunction
+  endgenerate
 
-  // a + b + carry_in in ten bits, on a Kogge-Stone tree. The decisions' small adders are written
-  // out this way because synthesis otherwise maps them as ripple chains off its own critical path.
-  function [9:0] add10;
-    input [9:0] a;
-    input [9:0] b;
-    input       carry_in;
-    reg [9:0] carry_gen;
-    reg [9:0] carry_prop;
-    reg [9:0] half;
-    integer span;
-    integer k;
-    begin
-      half = a ^ b;
-      carry_gen = a & b;
-      carry_prop = half;
-      for (span = 1; span < 10; span = 2 * span) begin
-        for (k = 9; k >= span; k = k - 1) begin
-          carry_gen[k] = carry_gen[k] | (carry_prop[k] & carry_gen[k-span]);
-          carry_prop[k] = carry_prop[k] & carry_prop[k-span];
-        end
-      end
-      add10 = half ^ {carry_gen[8:0] | (carry_prop[8:0] & {9{carry_in}}), carry_in};
-    end
-  endfunction
+  wire       net_ok;
+  wire       net_ready;
+  wire [3:0] net_ihl;
+  wire [4:0] l4_words;
+  assign net_ok = opt_ok[tags];
+  assign net_ready = opt_ready[tags];
+  assign net_ihl = opt_ihl[4*tags +: 4];
+  wire doff_missing;
+  assign doff_missing = opt_short[tags];
 
-  // An increment written as XORs with the AND of the lower bits, since synthesis turns a mux of an
-  // increment back into an adder behind the carry
-  function [7:0] increment8;
-    input [7:0] a;
-    reg lower;
-    integer k;
-    begin
-      lower = 1'b1;
-      for (k = 0; k < 8; k = k + 1) begin
-        increment8[k] = a[k] ^ lower;
-        lower = lower & a[k];
-      end
-    end
-  endfunction
+  // l4 = 14 + 4 * l4_words
+  wire [7:0] l3_now;
+  wire [7:0] l4_now;
+  assign l4_words = {3'd0, tags} + (fr_v6 ? 5'd10 : {1'b0, net_ihl});
+  assign l3_now = 8'd14 + {4'd0, tags, 2'b00};
+  assign l4_now = 8'd14 + {1'b0, l4_words, 2'b00};
 
   reg [1:0]  lk_tags;
   reg [3:0]  lk_ihl;
@@ -270,9 +250,6 @@ module tso_parser (
   reg [16:0] lk_cut_base;
   reg [15:0] lk_tcp_len;
   reg [17:0] lk_rest;
-  reg [7:0]  tc_end;
-  reg        tcp_seen;
-  reg [3:0]  tcp_doff;
 
   // Transport layer: data offset at l4 + 12, FIN and PSH at l4 + 13
   reg [1:0] fin_psh;
@@ -292,250 +269,15 @@ module tso_parser (
   wire [3:0] doff_nibble;
   assign doff_rot = pk_rot_data[{lk_doff_pos[4:0], 3'b100} +: 4];
   assign doff_held = hdr[{lk_doff_pos[6:0], 3'b100} +: 4];
-  assign doff_nibble = ge8(lk_doff_pos, have) ? doff_rot : doff_held;
+  assign doff_nibble = (have <= lk_doff_pos) ? doff_rot : doff_held;
 
-  // The header end's compares for each of the 16 data offsets, worked out from registers while
-  // the nibble's mux settles, so that the nibble only picks one of each. Each compare is of a
-  // distance from l4 against 4 * doff; l4 + 60 stays below 256, since l4 is at most
-  // 14 + 4 * 17 = 82. The compares are only read in the transport step, where doff is the nibble.
-  // An adder and its compares behind the mux left the record load 75 ps short after the first
-  // closing round.
-  wire [8:0]  dist_len;
-  wire [8:0]  dist_limit;
-  wire [8:0]  dist_128;
-  wire [15:0] end_over_128;
-  wire [15:0] end_over_len;
-  wire [15:0] end_over_limit;
-  assign dist_len = {1'b0, fr_len[7:0]} - {1'b0, lk_l4};
-  assign dist_limit = {1'b0, fr_limit} - {1'b0, lk_l4};
-  assign dist_128 = 9'd128 - {1'b0, lk_l4};
-  generate
-    for (g = 0; g < 16; g = g + 1) begin : g_doff
-      localparam [7:0] OFFSET = 4 * g;
-      assign end_over_len[g] = dist_len[8] | (dist_len[7:0] < OFFSET);
-      assign end_over_limit[g] = dist_limit[8] | (dist_limit[7:0] < OFFSET);
-      assign end_over_128[g] = dist_128[8] | (dist_128[7:0] < OFFSET);
-    end
-  endgenerate
-
-  wire over_128;
-  wire over_len;
-  wire over_size;
-  wire doff_low;
-  assign over_128 = end_over_128[doff_nibble];
-  assign over_len = ~|fr_len[16:8] & end_over_len[doff_nibble];
-  assign over_size = fr_limit_neg | (~fr_limit_big & end_over_limit[doff_nibble]) | ((lk_tags == 2'd0) & fr_len_over_14) | ((lk_tags == 2'd1) & fr_len_over_18);
-  assign doff_low = (doff_nibble < 4'd5);
-
-  wire look_base;
-  assign look_base = pr_busy & l3_done & ~tcp_seen & ~decided;
-
-  // Cofactor outputs, bit c for the cofactor of pk_rot_valid = c
-  wire [1:0] c_net_step;
-  wire [1:0] c_net_load;
-  wire [1:0] c_tcp_look;
-  wire [1:0] c_tcp_pass;
-  wire [1:0] c_accept_early;
-  wire [1:0] c_wait_step;
-  wire [1:0] c_drop_now;
-  wire [1:0] c_accept;
-  wire [1:0] c_decide;
-  wire [1:0] c_done;
-  wire [7:0] c_drop_code;
-
-  // Link layer: up to two VLAN tags
-  wire [15:0] type_12;
-  wire [15:0] type_16;
-  wire        vlan_12;
-  wire        vlan_16;
-  wire [1:0]  tags;
-  assign type_12 = {hdr_next[8*12 +: 8], hdr_next[8*13 +: 8]};
-  assign type_16 = {hdr_next[8*16 +: 8], hdr_next[8*17 +: 8]};
-  assign vlan_12 = (type_12 == 16'h8100) | (type_12 == 16'h88A8);
-  assign vlan_16 = (type_16 == 16'h8100) | (type_16 == 16'h88A8);
-  assign tags = vlan_12 ? (vlan_16 ? 2'd2 : 2'd1) : 2'd0;
-
-  // Check the network header at each possible l3 in parallel, then pick by the tag count
-  wire [2:0]  opt_ok;
-  wire [11:0] opt_ihl;
-  generate
-    for (g = 0; g < 3; g = g + 1) begin : g_l3
-      localparam integer BASE = 14 + 4 * g;
-      wire [15:0] net_type;
-      wire [7:0]  ip_b0;
-      wire [7:0]  ip_b6;
-      wire [7:0]  ip_b7;
-      wire [7:0]  ip_b9;
-      wire        v4_ok;
-      wire        v6_ok;
-      assign net_type = {hdr_next[8*(BASE-2) +: 8], hdr_next[8*(BASE-1) +: 8]};
-      assign ip_b0 = hdr_next[8*BASE +: 8];
-      assign ip_b6 = hdr_next[8*(BASE+6) +: 8];
-      assign ip_b7 = hdr_next[8*(BASE+7) +: 8];
-      assign ip_b9 = hdr_next[8*(BASE+9) +: 8];
-      assign v4_ok = (net_type == 16'h0800) & (ip_b0[7:4] == 4'd4) & (ip_b0[3:0] >= 4'd5) & (ip_b9 == 8'd6) & (ip_b6[5:0] == 6'd0) & (ip_b7 == 8'd0);
-      assign v6_ok = (net_type == 16'h86DD) & (ip_b0[7:4] == 4'd6) & (ip_b6 == 8'd6);
-      assign opt_ok[g] = fr_v6 ? v6_ok : v4_ok;
-      assign opt_ihl[4*g +: 4] = ip_b0[3:0];
-    end
-  endgenerate
-
-  wire       net_ok;
-  wire [3:0] net_ihl;
-  assign net_ok = opt_ok[tags];
-  assign net_ihl = opt_ihl[4*tags +: 4];
-
-  genvar cof;
-  genvar gk;
-  generate
-    for (cof = 0; cof < 2; cof = cof + 1) begin : g_cof
-      wire [7:0] hn;
-      wire       en;
-      assign hn = (cof == 1) ? pk_rot_end : have;
-      assign en = (cof == 1) ? (ended | pk_rot_last) : ended;
-
-      // The network header's bytes are in for each tag count, and a frame that has ended short of
-      // its data offset (l4 + 13 bytes) is found by compares for each tag count and IHL
-      wire [2:0] opt_ready;
-      wire [2:0] opt_short;
-      for (h = 0; h < 3; h = h + 1) begin : g_l3
-        localparam integer BASE = 14 + 4 * h;
-        localparam [31:0] NEED_V6 = BASE + 7;
-        localparam [31:0] NEED_V4 = BASE + 10;
-        localparam [7:0] SHORT_V6 = 27 + 4 * (h + 10);
-        wire [15:0] v4_short;
-        assign opt_ready[h] = fr_v6 ? (hn >= NEED_V6[7:0]) : (hn >= NEED_V4[7:0]);
-        for (gk = 0; gk < 16; gk = gk + 1) begin : g_ihl
-          localparam [7:0] NEED = 27 + 4 * (h + gk);
-          assign v4_short[gk] = (hn < NEED);
-        end
-        assign opt_short[h] = fr_v6 ? (hn < SHORT_V6) : v4_short[opt_ihl[4*h +: 4]];
-      end
-
-      wire net_ready;
-      wire doff_missing;
-      wire net_step_c;
-      wire net_fail;
-      wire net_short;
-      assign net_ready = opt_ready[tags];
-      assign doff_missing = opt_short[tags];
-      assign net_step_c = pr_busy & ~l3_done & ~decided & (net_ready | en);
-      assign net_fail = net_step_c & ~(net_ready & net_ok);
-      assign net_short = net_step_c & en & doff_missing;
-
-      // Transport step, in the cycle that the data offset arrives
-      wire        tcp_bytes;
-      wire        look;
-      wire [9:0]  dist_have;
-      wire [15:0] end_in;
-      wire        header_in;
-      wire        tcp_bad;
-      wire        accept_early;
-      assign tcp_bytes = ge8(hn, lk_need);
-      assign look = look_base & (tcp_bytes | en);
-      assign dist_have = sub10({2'b00, hn}, {2'b00, lk_l4});
-      for (gk = 0; gk < 16; gk = gk + 1) begin : g_end_in
-        localparam [7:0] OFFSET = 4 * gk;
-        assign end_in[gk] = ~dist_have[9] & (dist_have[7:0] >= OFFSET);
-      end
-      assign header_in = end_in[doff_nibble];
-      assign tcp_bad = ~tcp_bytes | doff_low | over_128 | over_len | (en & ~header_in);
-      assign accept_early = look & ~over_size & header_in;
-
-      // Wait step, for a header that ends in a later beat
-      wire have_all;
-      wire wait_step;
-      wire wait_drop;
-      assign have_all = ge8(hn, tc_end);
-      assign wait_step = pr_busy & l4_done & ~decided & (have_all | en);
-      assign wait_drop = wait_step & (~have_all | size_drop);
-
-      // Drop decision and reason
-      reg       drop;
-      reg [3:0] code;
-      always @* begin
-        drop = 1'b0;
-        code = 4'd0;
-        if (net_fail) begin
-          drop = 1'b1;
-          code = 4'd5;
-        end
-        if (net_short) begin
-          drop = 1'b1;
-          code = 4'd5;
-        end
-        if (look) begin
-          drop = 1'b1;
-          if (~tcp_bytes | doff_low)
-            code = 4'd5;
-          else if (over_128)
-            code = 4'd6;
-          else if (over_len | (en & ~header_in))
-            code = 4'd7;
-          else
-            drop = 1'b0;
-        end
-        if (wait_step) begin
-          if (~have_all) begin
-            drop = 1'b1;
-            code = 4'd7;
-          end else if (size_drop) begin
-            drop = 1'b1;
-            code = 4'd8;
-          end
-        end
-      end
-
-      // The network step's loads need only its own and the wait step's drop terms, and the
-      // transport step's only its own and the wait step's: the network step needs ~l3_done and
-      // the transport step l3_done.
-      assign c_net_step[cof] = net_step_c;
-      assign c_net_load[cof] = net_step_c & ~net_fail & ~net_short & ~wait_drop;
-      assign c_tcp_look[cof] = look;
-      assign c_tcp_pass[cof] = look & ~tcp_bad & ~wait_drop;
-      assign c_accept_early[cof] = accept_early;
-      assign c_wait_step[cof] = wait_step;
-      assign c_drop_now[cof] = drop;
-      assign c_drop_code[4*cof +: 4] = code;
-      assign c_accept[cof] = (wait_step | accept_early) & ~drop;
-      assign c_decide[cof] = drop | wait_step | accept_early;
-      assign c_done[cof] = (net_step_c & drop) | look;
-    end
-  endgenerate
-
-  // Parse decisions, picked by the rotated beat's valid
-  wire       net_step;
-  wire       net_load;
+  // Decide on the transport header in the cycle that its data offset arrives
+  reg        tcp_seen;
+  reg [3:0]  tcp_doff;
   wire       tcp_look;
-  wire       tcp_pass;
-  wire       accept_early;
-  wire       wait_step;
-  wire       drop_now;
-  wire [3:0] drop_code;
-  wire       accept;
-  wire       decide;
-  wire       step_done;
-  assign net_step = pk_rot_valid ? c_net_step[1] : c_net_step[0];
-  assign net_load = pk_rot_valid ? c_net_load[1] : c_net_load[0];
-  assign tcp_look = pk_rot_valid ? c_tcp_look[1] : c_tcp_look[0];
-  assign tcp_pass = pk_rot_valid ? c_tcp_pass[1] : c_tcp_pass[0];
-  assign accept_early = pk_rot_valid ? c_accept_early[1] : c_accept_early[0];
-  assign wait_step = pk_rot_valid ? c_wait_step[1] : c_wait_step[0];
-  assign drop_now = pk_rot_valid ? c_drop_now[1] : c_drop_now[0];
-  assign drop_code = pk_rot_valid ? c_drop_code[7:4] : c_drop_code[3:0];
-  assign accept = pk_rot_valid ? c_accept[1] : c_accept[0];
-  assign decide = pk_rot_valid ? c_decide[1] : c_decide[0];
-  assign step_done = pk_rot_valid ? c_done[1] : c_done[0];
-
-  // l4 = 14 + 4 * l4_words
-  wire [4:0] l4_words;
-  wire [7:0] l3_now;
-  wire [7:0] l4_now;
-  wire [9:0] l4_words_sum;
-  assign l4_words_sum = add10({8'd0, tags}, {5'd0, fr_v6 ? 5'd10 : {1'b0, net_ihl}}, 1'b0);
-  assign l4_words = l4_words_sum[4:0];
-  assign l3_now = 8'd14 + {4'd0, tags, 2'b00};
-  assign l4_now = 8'd14 + {1'b0, l4_words, 2'b00};
+  wire       tcp_bytes;
+  assign tcp_bytes = (have_next >= lk_need);
+  assign tcp_look = pr_busy & l3_done & ~tcp_seen & ~decided & (tcp_bytes | ended_next);
 
   always @(posedge clk) begin
     if (core_rst | fs_valid)
@@ -546,9 +288,108 @@ module tso_parser (
       tcp_doff <= doff_nibble;
   end
 
-  // The data offset as decided: the nibble in the transport step, its register after
-  wire [3:0] doff;
+  wire [3:0]  doff;
+  wire [7:0]  hdr_end;
+  wire [16:0] cut_at;
+  wire        tcp_ready;
+  wire        over_128;
+  wire        over_len;
+  wire        over_size;
   assign doff = tcp_look ? doff_nibble : tcp_doff;
+  assign hdr_end = lk_l4 + {2'b00, doff, 2'b00};
+  assign cut_at = lk_cut_base + {11'd0, doff, 2'b00};
+  assign tcp_ready = tcp_bytes;
+
+  // The header end's compares for each of the 16 data offsets, worked out from registers and
+  // have_next while the nibble's mux settles, so that the nibble only picks one of each. Each
+  // compare is of a distance from l4 against 4 * doff; l4 + 60 stays below 256, since l4 is at
+  // most 14 + 4 * 17 = 82. The compares are only read in the transport step, where doff is the
+  // nibble.
+  // An adder and its compares behind the mux left the record load 75 ps short after the first
+  // closing round.
+  wire [8:0]  dist_have;
+  wire [8:0]  dist_len;
+  wire [8:0]  dist_limit;
+  wire [8:0]  dist_128;
+  wire [15:0] end_over_128;
+  wire [15:0] end_over_len;
+  wire [15:0] end_over_limit;
+  wire [15:0] end_in;
+  wire [15:0] end_short;
+  assign dist_have = {1'b0, have_next} - {1'b0, lk_l4};
+  assign dist_len = {1'b0, fr_len[7:0]} - {1'b0, lk_l4};
+  assign dist_limit = {1'b0, fr_limit} - {1'b0, lk_l4};
+  assign dist_128 = 9'd128 - {1'b0, lk_l4};
+  generate
+    for (g = 0; g < 16; g = g + 1) begin : g_doff
+      localparam [7:0] OFFSET = 4 * g;
+      assign end_in[g] = ~dist_have[8] & (dist_have[7:0] >= OFFSET);
+      assign end_over_len[g] = dist_len[8] | (dist_len[7:0] < OFFSET);
+      assign end_over_limit[g] = dist_limit[8] | (dist_limit[7:0] < OFFSET);
+      assign end_over_128[g] = dist_128[8] | (dist_128[7:0] < OFFSET);
+      assign end_short[g] = (|lk_cut_base[16:9]) | ({2'b00, have_next} < {1'b0, lk_cut_base[8:0]} + {2'b00, OFFSET});
+    end
+  endgenerate
+  assign over_128 = end_over_128[doff_nibble];
+  assign over_len = ~|fr_len[16:8] & end_over_len[doff_nibble];
+  assign over_size = fr_limit_neg | (~fr_limit_big & end_over_limit[doff_nibble]) | ((lk_tags == 2'd0) & fr_len_over_14) | ((lk_tags == 2'd1) & fr_len_over_18);
+
+  reg [7:0]  tc_end;
+
+  // Parse decisions
+  wire       header_in;
+  wire       net_step;
+  wire       wait_step;
+  wire       have_all;
+  wire       have_all_next;
+  reg        drop_now;
+  reg [3:0]  drop_code;
+  assign net_step = pr_busy & ~l3_done & ~decided & (net_ready | ended_next);
+  assign have_all = (have >= tc_end);
+  assign have_all_next = (have_next >= tc_end);
+  assign wait_step = pr_busy & l4_done & ~decided & (have_all_next | ended_next);
+
+  always @* begin
+    drop_now = 1'b0;
+    drop_code = 4'd0;
+    if (net_step & ~(net_ready & net_ok)) begin
+      drop_now = 1'b1;
+      drop_code = 4'd5;
+    end
+    if (net_step & ended_next & doff_missing) begin
+      drop_now = 1'b1;
+      drop_code = 4'd5;
+    end
+    if (tcp_look) begin
+      drop_now = 1'b1;
+      if (~tcp_ready | (doff < 4'd5))
+        drop_code = 4'd5;
+      else if (over_128)
+        drop_code = 4'd6;
+      else if (over_len | (ended_next & ~header_in))
+        drop_code = 4'd7;
+      else
+        drop_now = 1'b0;
+    end
+    if (wait_step) begin
+      if (~have_all_next) begin
+        drop_now = 1'b1;
+        drop_code = 4'd7;
+      end else if (size_drop) begin
+        drop_now = 1'b1;
+        drop_code = 4'd8;
+      end
+    end
+  end
+
+  // Accept in the transport step when the whole header is in by the end of the cycle, else wait for it
+  wire accept_early;
+  wire tcp_pass;
+  wire accept;
+  assign header_in = end_in[doff_nibble];
+  assign accept_early = tcp_look & ~over_size & header_in;
+  assign tcp_pass = tcp_look & ~drop_now;
+  assign accept = (wait_step | accept_early) & ~drop_now;
 
   // Add or take 4 * l4_words in five bits, and pick the upper bits between two registers by the
   // carry or borrow. A full-width adder behind the header decode missed timing after placement,
@@ -556,27 +397,9 @@ module tso_parser (
   wire [5:0]  cut_low;
   wire [5:0]  tcp_low;
   wire [5:0]  rest_low;
-  wire [9:0] cut_low_sum;
-  assign cut_low_sum = add10({5'd0, fr_size_14[6:2]}, {5'd0, l4_words}, 1'b0);
-  assign cut_low = cut_low_sum[5:0];
-  wire [9:0] tcp_low_sum;
-  assign tcp_low_sum = add10({5'd0, fr_len_14[6:2]}, ~{5'd0, l4_words}, 1'b1);
-  assign tcp_low = tcp_low_sum[5:0];
-  wire [9:0] rest_low_sum;
-  assign rest_low_sum = add10({5'd0, fr_len_size_14[6:2]}, ~{5'd0, l4_words}, 1'b1);
-  assign rest_low = rest_low_sum[5:0];
-
-  // The first cut adds 4 * doff to bits [8:2] of the cut base and picks the upper bits by the carry
-  wire [7:0] cut_mid;
-  wire [7:0] cut_top_up;
-  wire [9:0] cut_mid_sum;
-  assign cut_mid_sum = add10({3'd0, lk_cut_base[8:2]}, {6'd0, doff_nibble}, 1'b0);
-  assign cut_mid = cut_mid_sum[7:0];
-  assign cut_top_up = increment8(lk_cut_base[16:9]);
-
-  // The header end in the transport step
-  wire [9:0] hdr_end_sum;
-  assign hdr_end_sum = add10({2'd0, lk_l4}, {4'd0, doff_nibble, 2'b00}, 1'b0);
+  assign cut_low = {1'b0, fr_size_14[6:2]} + {1'b0, l4_words};
+  assign tcp_low = {1'b0, fr_len_14[6:2]} - {1'b0, l4_words};
+  assign rest_low = {1'b0, fr_len_size_14[6:2]} - {1'b0, l4_words};
 
   always @(posedge clk) begin
     if (net_step) begin
@@ -595,9 +418,9 @@ module tso_parser (
       lk_rest <= {rest_low[5] ? fr_len_size_14_down : fr_len_size_14[17:7], rest_low[4:0], fr_len_size_14[1:0]};
     end
     if (tcp_look)
-      tc_end <= hdr_end_sum[7:0];
+      tc_end <= hdr_end;
     if (tcp_look)
-      pr_cut_at <= {cut_mid[7] ? cut_top_up : lk_cut_base[16:9], cut_mid[6:0], lk_cut_base[1:0]};
+      pr_cut_at <= cut_at;
   end
 
   // Frame state
@@ -621,7 +444,7 @@ module tso_parser (
       ev_parse_reason <= 4'd0;
       pr_need_end <= 8'd32;
     end else begin
-      pr_done <= step_done;
+      pr_done <= (net_step & drop_now) | tcp_look;
       pr_drop <= drop_now;
       pr_cut <= tcp_pass & ~over_size;
       ev_parse_drop <= drop_now;
@@ -640,7 +463,7 @@ module tso_parser (
       end else begin
         have <= have_next;
         ended <= ended_next;
-        if (net_load) begin
+        if (net_step & ~drop_now) begin
           l3_done <= 1'b1;
           pr_need_end <= 8'd27 + {1'b0, l4_words, 2'b00};
         end
@@ -648,7 +471,7 @@ module tso_parser (
           l4_done <= 1'b1;
           size_drop <= over_size;
         end
-        if (decide)
+        if (drop_now | accept)
           decided <= 1'b1;
         if (drop_now)
           dropped <= 1'b1;
@@ -703,8 +526,6 @@ module tso_parser (
   assign net_beat_last = ({beat_top, 5'd0} >= lk_l4);
   assign net_beat_ready = l3_done & ((have_next >= {beat_top, 5'd0}) | (have_next >= lk_l4));
   assign tcp_beat_last = ({beat_top, 5'd0} >= tc_end);
-  wire have_all;
-  assign have_all = (have >= tc_end);
   assign tcp_beat_ready = cls_tcp_ok & ~size_drop & ((have >= {beat_top, 5'd0}) | have_all);
   assign beat_last = sum_pass ? tcp_beat_last : net_beat_last;
   assign beat_ready = sum_pass ? tcp_beat_ready : net_beat_ready;
@@ -1001,29 +822,10 @@ module tso_parser (
   // Write the record of a frame that ends inside its first segment, short of len, without waiting for its sums
   // Such a frame sends nothing, so the next frame need not wait for them. It is found in the cycle of the accept
   // too, from the first cut of each data offset, so that the parser is free at the next edge.
-  // Worked out for each cofactor of pk_rot_valid, as the step decisions are. In the cycle of the
-  // accept, the first cut of each data offset is compared through the distance from the cut base.
-  wire [1:0] c_cut_short;
-  generate
-    for (cof = 0; cof < 2; cof = cof + 1) begin : g_cut
-      wire [7:0]  hn;
-      wire        en;
-      wire [9:0]  dist_cut;
-      wire [15:0] end_short;
-      wire        cut_before;
-      assign hn = (cof == 1) ? pk_rot_end : have;
-      assign en = (cof == 1) ? (ended | pk_rot_last) : ended;
-      assign dist_cut = sub10({2'b00, hn}, {1'b0, lk_cut_base[8:0]});
-      for (gk = 0; gk < 16; gk = gk + 1) begin : g_short
-        localparam [8:0] OFFSET = 4 * gk;
-        assign end_short[gk] = (|lk_cut_base[16:9]) | dist_cut[9] | (dist_cut[8:0] < OFFSET);
-      end
-      assign cut_before = (decided | c_wait_step[cof]) ? ((|pr_cut_at[16:8]) | ~ge8(hn, pr_cut_at[7:0])) : end_short[doff_nibble];
-      assign c_cut_short[cof] = pr_busy & ~dropped & (decided | c_accept[cof]) & ~tcp_sent & ~sums_done & en
-                            & (hn != 8'hFF) & cut_before & ((|fr_len[16:8]) | ~ge8(hn, fr_len[7:0]));
-    end
-  endgenerate
-  assign cut_short = pk_rot_valid ? c_cut_short[1] : c_cut_short[0];
+  wire cut_before;
+  assign cut_before = (decided | wait_step) ? ({9'd0, have_next} < pr_cut_at) : end_short[doff_nibble];
+  assign cut_short = pr_busy & ~dropped & (decided | accept) & ~tcp_sent & ~sums_done & ended_next
+                   & (have_next != 8'hFF) & cut_before & ({9'd0, have_next} < fr_len);
 
   always @(posedge clk) begin
     if (core_rst | fs_valid) begin
@@ -1114,7 +916,7 @@ module tso_parser (
   wire       fields_load;
   wire       plain_start;
   assign plain_start = fs_valid & ~fs_gso;
-  assign fields_load = plain_start | decide;
+  assign fields_load = plain_start | drop_now | wait_step | accept_early;
 
   always @* begin
     fields_next = 29'd0;
@@ -1186,7 +988,7 @@ module tso_parser (
         pr_byp_early <= ~fs_gso;
         pr_byp_sums <= 1'b0;
       end else begin
-        if (decide)
+        if (drop_now | accept)
           pr_byp_early <= 1'b1;
         if (rec_pending | net_go | sums_done | drop_now | cut_short)
           pr_byp_sums <= 1'b1;
