@@ -891,3 +891,17 @@ open while its check fails on the latest routed block.
      - passes (30 of 30 over all modules and 17 of 20 in control logic on commit d9df04d with
        the new cases; the survivors are the two bypass-stale mutants and the head's second-write
        term, which the proofs cover)
+   * - 72
+     - B0 misses 870 ps by 18.87 ps on the parser's same-cycle decisions (``pr_need_end``,
+       ``pr_cut_at``, ``rec_a0``): the rotated beat's valid, end and data reach the load enables
+       through the network checks, the data offset's muxes and the whole drop decision, about 27
+       cells.
+     - High
+     - Regroupings of the decisions with outputs proved equal (``scripts/parser_equiv.sh``) were
+       tried: cofactors of the beat's valid, split drop terms, parallel-prefix arithmetic, a
+       second copy of the beat's control registers, and a module of their own. None read the
+       block better than the laid-out RTL at placement or after the tree step, since synthesis
+       and placement moved unchanged parser paths by as much; the RTL stays as laid out in run
+       029.
+     - Run 030 (trial syntheses, placements and tree steps at 870 ps), B0 sign-off of run 029
+     - open (-18.87 ps at 870 ps in run 029)

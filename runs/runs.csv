@@ -77,3 +77,11 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 029-empty-frame-layout,2026-12-29,f27b482,A0 sign-off,8.405,,7.917,,0,15203,90947,SIGNOFF OPEN tso: 29 passed; open: goals (IR 2.41% VDD 2.30% VSS); 236.1 mW; clock tree slew 67.7 ps fails
 029-empty-frame-layout,2026-12-29,f27b482,B0 routed step,-21.46,,8.03,,0,,,870 ps; from -30.59 on the A0 block; 430 swaps then 271 resized; sign-off's extraction after the route
 029-empty-frame-layout,2026-12-29,f27b482,B0 sign-off,-18.87,,5.12,,0,15208,,870 ps; SIGNOFF FAIL tso_b0: 27 passed; failed: rebuilt (old views); open: slack (103 endpoints), goals (IR 2.47%); 743 changes (0.67%)
+030-parser-decision-trials,2026-12-30,f27b482,synthesis,,,,,,29573,,rebuilt on a new machine; equal to run 029; 870 ps without wires: pr_need_end +130.4 pr_cut_at +86.8 rec_a0 +79.8
+030-parser-decision-trials,2026-12-30,f27b482,placement repair,3.73,,,,,,,equal to run 029; 870 ps placement estimate: -37.5 ps and 1056 failing endpoints
+030-parser-decision-trials,2026-12-30,f27b482,global route,-1.47,,6.03,0,,,,equal to run 029; 1385249 um; tree step -131.16 to -28.87
+030-parser-decision-trials,2026-12-30,2ca7f65,synthesis,,,,,,29511,,decisions regrouped (variant A); 870 ps without wires: pr_need_end +173.5 pr_cut_at +142.3 rec_a0 +90.2
+030-parser-decision-trials,2026-12-30,2ca7f65,placement repair,-21.40,,,,,,,variant A; starting utilization 56.75%; 870 ps placement estimate: -57.7 ps and 2863 failing endpoints; stopped in the tree step
+030-parser-decision-trials,2026-12-30,2ca7f65 (working tree),synthesis,,,,,,29611,,variant B (second copy of the beat's control registers); 870 ps without wires: pr_need_end +133.9 rec_a0 +22.5
+030-parser-decision-trials,2026-12-30,2ca7f65 (working tree),placement repair,-5.14,,,,,,,variant B; starting utilization 56.92%; 870 ps placement estimate: -44.8 ps and 1442 failing endpoints; after the tree step -60.9 ps; stopped
+030-parser-decision-trials,2026-12-30,2ca7f65 (working tree),synthesis,,,,,,29833,,variant C (decision module); stopped after synthesis

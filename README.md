@@ -38,9 +38,15 @@ off both levels:
   release 1.0's views). The A0 block reads -30.59 ps at 870 ps, where
   the plan asks for 40 ps of margin.
 
+Run 030 ([runs/030](runs/030-parser-decision-trials.rst)) tried regroupings of the parser's
+step decisions, with outputs proved equal to f27b482's, to shorten B0's worst paths. None read the
+block better than f27b482's RTL at placement or after the tree step, so commit b1ba16f returned
+the RTL to f27b482's and no new layout was made.
+
 Every layout and sign-off figure below is run 029's, of commit f27b482 (made from a checkout of
-commit cd4e4f3, whose RTL, constraints and flow scripts equal f27b482's); bench figures name the
-RTL that they come from.
+commit cd4e4f3, whose RTL, constraints and flow scripts equal f27b482's); the RTL, constraints and
+flow scripts of the tree's latest commit equal f27b482's too. Bench figures name the RTL that they
+come from.
 
 ## Targets and measured results
 
@@ -98,7 +104,12 @@ Open, the first five standing in `signoff/pending` with their figures:
   (`u_parser_rot/rot_valid` to `u_parser/pr_need_end`), about 27 cells deep and all SLVT already,
   so the remaining gap is logic depth that cell swaps cannot take out. Release 1.0's B0 missed by
   0.125 ps after four round structures ([runs/016](runs/016-b0-round.rst),
-  [019](runs/019-b0-round.rst), [020](runs/020-release-1.0.rst)).
+  [019](runs/019-b0-round.rst), [020](runs/020-release-1.0.rst)). Run 030 regrouped the
+  decisions in RTL (cofactors of the beat's valid, split drop terms, parallel-prefix arithmetic,
+  a second copy of the beat's control registers): at 870 ps the placed blocks read -57.7 and
+  -44.8 ps against -37.5 ps for f27b482's RTL, as synthesis and placement moved unchanged parser
+  paths by as much as the changes gained, and the RTL was returned
+  ([runs/030](runs/030-parser-decision-trials.rst)).
 - Clock tree: insertion (343.4 ps) and skew (57.5 ps) pass at SS, and clock slew fails at 67.7 ps
   against 60 ps on one west trunk net of about 100 um of M6 and M7 to three buffers, whose driver's
   output reads 17.1 ps, at both levels ([runs/029](runs/029-empty-frame-layout.rst)).
@@ -126,7 +137,7 @@ in `$FLOW_HOME` with the ASAP7 platform, Yosys, OpenROAD, Verilator, SymbiYosys 
 | `make signoff` | the block to GDS, A0's views, the whole `signoff` run (its `rebuilt` check compares `views/` with the views just built, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the own checks, then B0, its views and its sign-off. After it, `signoff run signoff/tso.toml -D variant=eco3 --release --out DIR` and `signoff run signoff/tso_b0.toml -D variant=b0 --release --out DIR` read the release bars |
 | `make b0`, `make signoff-b0` | the B0 timing ECO at 870 ps on the A0 block (`eco/b0.mk`), and its sign-off with `signoff/tso_b0.toml` and B0's own checks, among them `scripts/b0_changes.py` against 4% of A0's logic instances |
 | `make own-checks`, `make proofs` | the own checks alone, and the SymbiYosys proofs of the bypass-stale guard, the ring error flag, the record guarantees behind the segmenter's start with the `pend_empty` guard's counterexample, and the sum FIFO head |
-| `scripts/parser_equiv.sh REV` | sequential equivalence (ABC `dprove`) of `rtl/tso_parser.v` with the parser at an earlier commit |
+| `scripts/parser_equiv.sh REV` | equivalence of `rtl/tso_parser.v` with the parser at an earlier commit: Yosys's name-matched induction over the registers, then ABC's `dprove` of the whole miter if that does not prove every match |
 | `make views` | for A0 and B0, in `build/views/a0` and `build/views/b0`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, each Liberty view compared with flat timing (`compare.rst`), and the ECO scripts between A0 and B0 |
 
 `.ci/run` installs what the flow needs and runs `make ci`.
