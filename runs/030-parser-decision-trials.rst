@@ -131,7 +131,8 @@ modules' areas (``tso_unpack`` from -45 to +39 um2). The flow maps each module w
 script, whose ``&nf`` calls have no delay target (``-D`` defaults to the best possible delay):
 ABC maps a module's critical path for delay and recovers area on the other paths up to that
 delay. A copy of the script with ``&nf -D 650`` gave f27b482's synthesis the same 29,573.07 um2,
-so the 650 ps target does not bind there. That would explain the variation: each variant moves
+so the 650 ps target does not bind there; a copy with ``&nf -F 0`` (no area-flow rounds) stopped
+ABC with status 6 on f27b482's RTL, so mapping without area recovery was not measured. That would explain the variation: each variant moves
 the parser's critical delay in ABC's model, and with it the mapping of every other parser path;
 it was not shown path by path. C keeps the decisions out of the parser's relaxation and grows
 the area by 260 um2.
