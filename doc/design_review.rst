@@ -28,7 +28,9 @@ cells, and the scan chains ordered by clock net after the tree. Rows 56 to 61 ar
 logic, and B0 on the rebuilt A0), and rows 62 and 63 are faults found by that plan's trial route of
 the tree. Rows 64 to 67 come from reading run 021's routed tree and run 022's flow. Rows 68 to 70
 are faults in the RTL's timing at the ports, shown by bench cases written for them, which failed
-before the fix. Row 71 comes from a formal probe of a surviving mutant of the repaired RTL.
+before the fix. Row 71 comes from a formal probe of a surviving mutant of the repaired RTL. Row
+72 is B0's miss on the parser's decisions. Row 73 is a gap in the bench, shown by a one-line fault
+in the segmenter's buffer release that every bench run passed.
 
 Every bench run passes on the current RTL: ``workload``, ``headers``, ``plain``, ``random``
 (``+seed=1`` and ``+seed=2``), ``errors``, ``turnaround``, ``reset_core``, ``reset_ring``,
@@ -880,7 +882,7 @@ open while its check fails on the latest routed block.
        frame's checksum. The induction of the earlier equivalence proof cannot close, since the
        guarded state is reachable from reset (step 5).
      - High
-     - The guard stays. The ``plain`` case ends with 108 groups of a long plain frame, a short
+     - The guard stays. The ``plain`` case holds 108 groups of a long plain frame, a short
        plain or dropped frame and a checksum frame whose field lies in beat 0, with the last
        beat delayed by 0 to 8 cycles, which kill the mutant. ``scripts/prove_pend_empty.sh``
        keeps its record guarantees and now requires a counterexample in which only the guard
@@ -905,3 +907,21 @@ open while its check fails on the latest routed block.
        029.
      - Run 030 (trial syntheses, placements and tree steps at 870 ps), B0 sign-off of run 029
      - open (-18.87 ps at 870 ps in run 029)
+   * - 73
+     - No bench run filled the payload buffer: the ``workload`` case runs with ``m_axis_tready``
+       always high, and the cases with backpressure send frames of at most about 3,000 bytes, so
+       the ingress never waited for free beat addresses while a segment was read. A fault that
+       moves the buffer's release pointer to the segment's end at every read command of the
+       segment, not only at its last one (``issue_now | issue_last`` for
+       ``issue_now & issue_last`` in the segmenter's release condition), passed every run.
+     - Medium
+     - No RTL change. The ``plain`` case ends with six frames of 9,216 bytes, three of them with
+       a checksum, while ``m_axis_tready`` is low in 85% of cycles: the input fills the buffer to
+       1,023 of its 1,024 beat addresses and waits for space while each frame is read. A release
+       that comes only while the segment's last beat waits for credit (``issue_last`` alone in
+       that term) still passes every run: the ingress keeps one beat address free, so such a
+       release lets the input write up to the beat before the unread one. By this reading no
+       output can show that fault; no proof of it was run.
+     - ``plain``, sign-off mutant check
+     - passes; with the first fault the ``plain`` run fails at the first of the six frames
+       (output beat 255 differs)

@@ -14,8 +14,8 @@ from frames import (IPV4_MF, QINQ, TCP_ACK, TCP_CWR, TCP_ECE, TCP_FIN, TCP_PSH, 
                     zero_checksum_udp_frame)
 from tso_model import (DESCRIPTOR_DROPS, DROP_GSO_SIZE, DROP_GSO_TYPE, DROP_HEADER_CUT,
                        DROP_LENGTH, DROP_NO_CSUM, DROP_PARSE, Descriptor, Engine, GSO_ECN,
-                       GSO_TCPV4, GSO_TCPV6, GSO_UDP, GSO_UDP_L4, MAX_HEADER, MIN_GSO_SIZE,
-                       NEEDS_CSUM, PARSE_DROPS, fold, get16)
+                       GSO_TCPV4, GSO_TCPV6, GSO_UDP, GSO_UDP_L4, MAX_HEADER, MAX_PLAIN_LENGTH,
+                       MIN_GSO_SIZE, NEEDS_CSUM, PARSE_DROPS, fold, get16)
 
 KIND_DESCRIPTOR = 0x01
 KIND_BEAT = 0x02
@@ -534,6 +534,7 @@ def plain_case():
     send(frame, desc)
 
     checksum_behind_short_frames(case)
+    frames_filling_the_buffer(case)
     case.finish()
     return case
 
@@ -571,6 +572,23 @@ def checksum_behind_short_frames(case):
                 held = beats[:-1] + [(beats[-1][0], beats[-1][1], delay)]
                 case.send(Descriptor(length, NEEDS_CSUM, 0, 0, 0, start, offset), raw, held)
                 awaited = case.frames
+
+
+def frames_filling_the_buffer(case):
+    """Frames of the maximum length while m_axis_tready is low in 85% of cycles
+
+    The input runs about six times faster than the output, so the payload buffer fills and the
+    ingress waits for free beat addresses while each frame is read out. The input then writes each
+    address again as soon as its release allows, and a frame whose beats were released before
+    they were read leaves with later frames' bytes in them."""
+    case.backpressure(85, 0x2C6B)
+    for number in range(6):
+        raw = case.payload(MAX_PLAIN_LENGTH)
+        if number % 2:
+            desc = Descriptor(len(raw))
+        else:
+            desc = Descriptor(len(raw), NEEDS_CSUM, 0, 0, 0, 7 * number + 1, 10)
+        case.send(desc, raw, random_beats(case, len(raw)))
 
 
 # Drops and length errors

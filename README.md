@@ -77,7 +77,7 @@ and the repaired RTL of commit f27b482.
 | scan shift | every chain | 8 chains, 14,193 flops pass | 8 chains pass | `scripts/scan_shift.py` |
 | four-state reset | no control output unknown | passes | (same RTL) | `scripts/four_state.sh` |
 | coverage | 90% of lines and branches | 99.86% of lines, 99.64% of branches | the same | `signoff` coverage |
-| mutants | 26 of 30, 14 of 20 | release 1.0: 29 of 30 over all modules and 19 of 20 in control logic, 28 of 30 at the release bars. Repaired RTL (commit c09e44c): 30 of 30 over all modules, with 3 proved equivalent by the command, and 17 of 20 in control logic, by the design's own bench. The three control survivors are the bypass-stale guard's two terms, which `scripts/prove_bypass_stale.sh` proves unreachable, and the sum FIFO head's second-write term (`sum_wp1 == sum_rp`), which `scripts/prove_sum_head.sh` proves unreachable; sign-off counts them as survivors | (same RTL) | `signoff` mutants, `make proofs` |
+| mutants | 26 of 30, 14 of 20 | release 1.0: 29 of 30 over all modules and 19 of 20 in control logic, 28 of 30 at the release bars. Repaired RTL (commit c09e44c): 30 of 30 over all modules, with 3 proved equivalent by the command, and 17 of 20 in control logic, by the design's own bench. The three control survivors are the bypass-stale guard's two terms, which `scripts/prove_bypass_stale.sh` proves unreachable, and the sum FIFO head's second-write term (`sum_wp1 == sum_rp`), which `scripts/prove_sum_head.sh` proves unreachable; sign-off counts them as survivors. The same figures and survivors on the sources of the latest commit, whose `plain` case fills the payload buffer under backpressure (design review row 73) | (same RTL) | `signoff` mutants, `make proofs` |
 | hand-off views | Liberty read back against flat timing | within 0.46 ps at every port and corner | within 0.46 ps | `make views` |
 
 ## What is closed and what is open
