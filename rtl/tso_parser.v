@@ -19,8 +19,9 @@ module tso_parser (
   input  wire [255:0]  pk_rot_data,
   input  wire [31:0]   pk_rot_mask,
   input  wire [7:0]    pk_rot_off,
-  input  wire [7:0]    pk_rot_end,
-  input  wire          pk_rot_last,
+  input  wire [7:0]    pk_rot_have,
+  input  wire          pk_rot_ended,
+  input  wire [31:12]  pk_rot_hdr0_we,
   output reg           pr_busy,
   output reg           pr_done,
   output reg           pr_drop,
@@ -112,11 +113,12 @@ module tso_parser (
   reg        decided;
   reg        dropped;
   reg [7:0]  have;
-  reg        ended;
   wire [7:0] have_next;
   wire       ended_next;
-  assign have_next = pk_rot_valid ? pk_rot_end : have;
-  assign ended_next = ended | (pk_rot_valid & pk_rot_last);
+  // The byte count and end flag with the beat in the rotated beat register counted, which the
+  // copy of that register keeps
+  assign have_next = pk_rot_have;
+  assign ended_next = pk_rot_ended;
 
   // Header register write enables
   wire [1023:0] hdr;
@@ -138,11 +140,23 @@ module tso_parser (
 
   genvar g;
   genvar h;
+  // Bytes 12 to 31 take their write enables from the copy of the rotated beat, which works them out
+  // a cycle ahead. hdr_dec holds those bytes as they stand at the next edge of a busy parser: the
+  // network decision reads them, and only while busy.
+  // Bytes 15, 19, 26 and 30 are not read
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [255:96] hdr_dec;
+  /* verilator lint_on UNUSEDSIGNAL */
   generate
     for (g = 0; g < 128; g = g + 1) begin : g_hdr_byte
       localparam [31:0] LANE = g % 32;
       localparam [31:0] BEAT = g / 32;
-      assign hdr_we[g] = rot_take & pk_rot_mask[LANE] & (lane_upper[LANE] ? (rot_beat == BEAT[2:0]) : (rot_wrap_beat == BEAT[2:0]));
+      if (g >= 12 && g < 32) begin : g_early
+        assign hdr_we[g] = pr_busy & pk_rot_hdr0_we[g];
+        assign hdr_dec[8*g +: 8] = pk_rot_hdr0_we[g] ? pk_rot_data[8*LANE +: 8] : hdr[8*g +: 8];
+      end else begin : g_late
+        assign hdr_we[g] = rot_take & pk_rot_mask[LANE] & (lane_upper[LANE] ? (rot_beat == BEAT[2:0]) : (rot_wrap_beat == BEAT[2:0]));
+      end
       assign hdr_next[8*g +: 8] = hdr_we[g] ? pk_rot_data[8*LANE +: 8] : hdr[8*g +: 8];
     end
   endgenerate
@@ -173,8 +187,8 @@ module tso_parser (
   wire        vlan_12;
   wire        vlan_16;
   wire [1:0]  tags;
-  assign type_12 = {hdr_next[8*12 +: 8], hdr_next[8*13 +: 8]};
-  assign type_16 = {hdr_next[8*16 +: 8], hdr_next[8*17 +: 8]};
+  assign type_12 = {hdr_dec[8*12 +: 8], hdr_dec[8*13 +: 8]};
+  assign type_16 = {hdr_dec[8*16 +: 8], hdr_dec[8*17 +: 8]};
   assign vlan_12 = (type_12 == 16'h8100) | (type_12 == 16'h88A8);
   assign vlan_16 = (type_16 == 16'h8100) | (type_16 == 16'h88A8);
   assign tags = vlan_12 ? (vlan_16 ? 2'd2 : 2'd1) : 2'd0;
@@ -195,11 +209,11 @@ module tso_parser (
       wire [7:0]  ip_b9;
       wire        v4_ok;
       wire        v6_ok;
-      assign net_type = {hdr_next[8*(BASE-2) +: 8], hdr_next[8*(BASE-1) +: 8]};
-      assign ip_b0 = hdr_next[8*BASE +: 8];
-      assign ip_b6 = hdr_next[8*(BASE+6) +: 8];
-      assign ip_b7 = hdr_next[8*(BASE+7) +: 8];
-      assign ip_b9 = hdr_next[8*(BASE+9) +: 8];
+      assign net_type = {hdr_dec[8*(BASE-2) +: 8], hdr_dec[8*(BASE-1) +: 8]};
+      assign ip_b0 = hdr_dec[8*BASE +: 8];
+      assign ip_b6 = hdr_dec[8*(BASE+6) +: 8];
+      assign ip_b7 = hdr_dec[8*(BASE+7) +: 8];
+      assign ip_b9 = hdr_dec[8*(BASE+9) +: 8];
       assign v4_ok = (net_type == 16'h0800) & (ip_b0[7:4] == 4'd4) & (ip_b0[3:0] >= 4'd5) & (ip_b9 == 8'd6) & (ip_b6[5:0] == 6'd0) & (ip_b7 == 8'd0);
       assign v6_ok = (net_type == 16'h86DD) & (ip_b0[7:4] == 4'd6) & (ip_b6 == 8'd6);
       assign opt_ok[g] = fr_v6 ? v6_ok : v4_ok;
@@ -245,7 +259,6 @@ module tso_parser (
   reg [7:0]  lk_l3;
   reg [7:0]  lk_l4;
   reg [7:0]  lk_need;
-  reg [7:0]  lk_doff_pos;
   reg [3:0]  lk_l4_code;
   reg [16:0] lk_cut_base;
   reg [15:0] lk_tcp_len;
@@ -262,14 +275,28 @@ module tso_parser (
   end
 
   // Read the data offset from the rotated beat that brings it, or from the header register when
-  // it came earlier. Both are picked by the byte's registered position, so the decision does not
-  // wait for the header's write enables.
-  wire [3:0] doff_rot;
-  wire [3:0] doff_held;
-  wire [3:0] doff_nibble;
-  assign doff_rot = pk_rot_data[{lk_doff_pos[4:0], 3'b100} +: 4];
-  assign doff_held = hdr[{lk_doff_pos[6:0], 3'b100} +: 4];
-  assign doff_nibble = (have <= lk_doff_pos) ? doff_rot : doff_held;
+  // it came earlier. The byte lies at l4 + 12 = lk_need - 1, and came earlier when the bytes
+  // counted before the beat pass it. Both sources are picked by one-hot registers loaded with the
+  // position at the network step, so the decision does not wait for the header's write enables:
+  // doff_lane names the lane of the rotated beat, 4 * j + 2 for bit j, and doff_at the header byte,
+  // 46 + 4 * k for bit k, which covers the 13 data offset positions of a frame that passes the
+  // network step (l4 words from 5 to 17). The transport step reads the nibble only after such a step.
+  reg  [7:0]  doff_lane;
+  reg  [12:0] doff_at;
+  reg  [3:0]  doff_rot;
+  reg  [3:0]  doff_held;
+  wire [3:0]  doff_nibble;
+  integer pick;
+  integer lane;
+  always @* begin
+    doff_rot = 4'd0;
+    for (pick = 0; pick < 8; pick = pick + 1)
+      doff_rot = doff_rot | ({4{doff_lane[pick]}} & pk_rot_data[8 * (4 * pick + 2) + 4 +: 4]);
+    doff_held = 4'd0;
+    for (pick = 0; pick < 13; pick = pick + 1)
+      doff_held = doff_held | ({4{doff_at[pick]}} & hdr[8 * (46 + 4 * pick) + 4 +: 4]);
+  end
+  assign doff_nibble = (have < lk_need) ? doff_rot : doff_held;
 
   // Decide on the transport header in the cycle that its data offset arrives
   reg        tcp_seen;
@@ -296,8 +323,25 @@ module tso_parser (
   wire        over_len;
   wire        over_size;
   assign doff = tcp_look ? doff_nibble : tcp_doff;
-  assign hdr_end = lk_l4 + {2'b00, doff, 2'b00};
-  assign cut_at = lk_cut_base + {11'd0, doff, 2'b00};
+
+  // The header end and the first cut load only in the transport step, where doff is the nibble.
+  // The cut adds 4 * doff to bits [5:2] and picks bits [16:6] between the base and its increment
+  // by the carry; the increment is written out bit by bit, since synthesis turns a mux of an
+  // increment back into an adder behind the carry.
+  wire [4:0]  cut_nib;
+  wire [10:0] cut_base_up;
+  assign hdr_end = lk_l4 + {2'b00, doff_nibble, 2'b00};
+  assign cut_nib = {1'b0, lk_cut_base[5:2]} + {1'b0, doff_nibble};
+  generate
+    for (g = 0; g < 11; g = g + 1) begin : g_cut_up
+      if (g == 0) begin : g_first
+        assign cut_base_up[g] = ~lk_cut_base[6];
+      end else begin : g_rest
+        assign cut_base_up[g] = lk_cut_base[6 + g] ^ (&lk_cut_base[6 +: g]);
+      end
+    end
+  endgenerate
+  assign cut_at = {cut_nib[4] ? cut_base_up : lk_cut_base[16:6], cut_nib[3:0], lk_cut_base[1:0]};
   assign tcp_ready = tcp_bytes;
 
   // The header end's compares for each of the 16 data offsets, worked out from registers and
@@ -342,45 +386,45 @@ module tso_parser (
   wire       wait_step;
   wire       have_all;
   wire       have_all_next;
-  reg        drop_now;
+  wire       drop_now;
   reg [3:0]  drop_code;
+  wire       net_drop;
+  wire       tcp_drop;
+  wire       wait_drop;
   assign net_step = pr_busy & ~l3_done & ~decided & (net_ready | ended_next);
   assign have_all = (have >= tc_end);
   assign have_all_next = (have_next >= tc_end);
   assign wait_step = pr_busy & l4_done & ~decided & (have_all_next | ended_next);
 
+  // The reason of a drop, from the step that drops
   always @* begin
-    drop_now = 1'b0;
     drop_code = 4'd0;
-    if (net_step & ~(net_ready & net_ok)) begin
-      drop_now = 1'b1;
+    if (net_step & net_drop)
       drop_code = 4'd5;
-    end
-    if (net_step & ended_next & doff_missing) begin
-      drop_now = 1'b1;
-      drop_code = 4'd5;
-    end
     if (tcp_look) begin
-      drop_now = 1'b1;
-      if (~tcp_ready | (doff < 4'd5))
+      if (~tcp_ready | (doff_nibble < 4'd5))
         drop_code = 4'd5;
       else if (over_128)
         drop_code = 4'd6;
       else if (over_len | (ended_next & ~header_in))
         drop_code = 4'd7;
-      else
-        drop_now = 1'b0;
     end
     if (wait_step) begin
-      if (~have_all_next) begin
-        drop_now = 1'b1;
+      if (~have_all_next)
         drop_code = 4'd7;
-      end else if (size_drop) begin
-        drop_now = 1'b1;
+      else if (size_drop)
         drop_code = 4'd8;
-      end
     end
   end
+
+  // The drop of each step, without its step term. The three steps exclude one another: the
+  // network step waits for l3_done to be clear, the transport step for it to be set and for
+  // tcp_seen to be clear, and the wait step for l4_done, which follows tcp_seen. So the loads of
+  // each step read its own drop alone.
+  assign net_drop = ~(net_ready & net_ok) | (ended_next & doff_missing);
+  assign tcp_drop = ~tcp_ready | (doff_nibble < 4'd5) | over_128 | over_len | (ended_next & ~header_in);
+  assign wait_drop = ~have_all_next | size_drop;
+  assign drop_now = (net_step & net_drop) | (tcp_look & tcp_drop) | (wait_step & wait_drop);
 
   // Accept in the transport step when the whole header is in by the end of the cycle, else wait for it
   wire accept_early;
@@ -388,8 +432,8 @@ module tso_parser (
   wire accept;
   assign header_in = end_in[doff_nibble];
   assign accept_early = tcp_look & ~over_size & header_in;
-  assign tcp_pass = tcp_look & ~drop_now;
-  assign accept = (wait_step | accept_early) & ~drop_now;
+  assign tcp_pass = tcp_look & ~tcp_drop;
+  assign accept = (wait_step & ~wait_drop) | (accept_early & ~tcp_drop);
 
   // Add or take 4 * l4_words in five bits, and pick the upper bits between two registers by the
   // carry or borrow. A full-width adder behind the header decode missed timing after placement,
@@ -409,7 +453,10 @@ module tso_parser (
       lk_l3 <= l3_now;
       lk_l4 <= l4_now;
       lk_need <= 8'd27 + {1'b0, l4_words, 2'b00};
-      lk_doff_pos <= 8'd26 + {1'b0, l4_words, 2'b00};
+      for (lane = 0; lane < 8; lane = lane + 1)
+        doff_lane[lane] <= (l4_words[2:0] + 3'd6 == lane[2:0]);
+      for (lane = 0; lane < 13; lane = lane + 1)
+        doff_at[lane] <= (l4_words == 5'd5 + lane[4:0]);
       lk_l4_code <= l4_words[3:0] - 4'd5;
     end
     if (net_step) begin
@@ -436,7 +483,6 @@ module tso_parser (
       decided <= 1'b0;
       dropped <= 1'b0;
       have <= 8'd0;
-      ended <= 1'b0;
       pr_done <= 1'b0;
       pr_drop <= 1'b0;
       pr_cut <= 1'b0;
@@ -444,7 +490,7 @@ module tso_parser (
       ev_parse_reason <= 4'd0;
       pr_need_end <= 8'd32;
     end else begin
-      pr_done <= (net_step & drop_now) | tcp_look;
+      pr_done <= (net_step & net_drop) | tcp_look;
       pr_drop <= drop_now;
       pr_cut <= tcp_pass & ~over_size;
       ev_parse_drop <= drop_now;
@@ -458,12 +504,10 @@ module tso_parser (
         decided <= 1'b0;
         dropped <= 1'b0;
         have <= 8'd0;
-        ended <= 1'b0;
         pr_need_end <= 8'd32;
       end else begin
         have <= have_next;
-        ended <= ended_next;
-        if (net_step & ~drop_now) begin
+        if (net_step & ~net_drop) begin
           l3_done <= 1'b1;
           pr_need_end <= 8'd27 + {1'b0, l4_words, 2'b00};
         end

@@ -125,8 +125,9 @@ module tso_top #(
     wire [255:0]  pr_rot_data;
     wire [31:0]   pr_rot_mask;
     wire [7:0]    pr_rot_off;
-    wire [7:0]    pr_rot_end;
-    wire          pr_rot_last;
+    wire [7:0]    pr_rot_have;
+    wire          pr_rot_ended;
+    wire [31:12]  pr_rot_hdr0_we;
 
     // Checksum unit outputs
     wire          cs_seg_end;
@@ -310,6 +311,7 @@ module tso_top #(
     tso_rot_copy u_parser_rot (
         .clk           (clk),
         .core_rst      (core_rst),
+        .fs_valid      (fs_valid),
         .rot_load      (pk_rot_load),
         .rot_data_next (pk_rot_data_next),
         .rot_mask_next (pk_rot_mask_next),
@@ -320,8 +322,9 @@ module tso_top #(
         .rot_data      (pr_rot_data),
         .rot_mask      (pr_rot_mask),
         .rot_off       (pr_rot_off),
-        .rot_end       (pr_rot_end),
-        .rot_last      (pr_rot_last)
+        .rot_have      (pr_rot_have),
+        .rot_ended     (pr_rot_ended),
+        .rot_hdr0_we   (pr_rot_hdr0_we)
     );
 
     // Checksum unit
@@ -376,8 +379,9 @@ module tso_top #(
         .pk_rot_data     (pr_rot_data),
         .pk_rot_mask     (pr_rot_mask),
         .pk_rot_off      (pr_rot_off),
-        .pk_rot_end      (pr_rot_end),
-        .pk_rot_last     (pr_rot_last),
+        .pk_rot_have     (pr_rot_have),
+        .pk_rot_ended    (pr_rot_ended),
+        .pk_rot_hdr0_we  (pr_rot_hdr0_we),
         .pr_busy         (pr_busy),
         .pr_done         (pr_done),
         .pr_drop         (pr_drop),

@@ -68,8 +68,9 @@ module bypass_timing_check #(
     wire [255:0]  pr_rot_data;
     wire [31:0]   pr_rot_mask;
     wire [7:0]    pr_rot_off;
-    wire [7:0]    pr_rot_end;
-    wire          pr_rot_last;
+    wire [7:0]    pr_rot_have;
+    wire          pr_rot_ended;
+    wire [31:12]  pr_rot_hdr0_we;
     wire          cs_seg_end;
     wire [5:0]    cs_seg_bytes;
     wire          cs_space_ok;
@@ -129,10 +130,11 @@ module bypass_timing_check #(
     );
 
     tso_rot_copy u_parser_rot (
-        .clk (clk), .core_rst (core_rst), .rot_load (pk_rot_load), .rot_data_next (pk_rot_data_next),
+        .clk (clk), .core_rst (core_rst), .fs_valid (fs_valid), .rot_load (pk_rot_load), .rot_data_next (pk_rot_data_next),
         .rot_mask_next (pk_rot_mask_next), .rot_off_next (pk_rot_off_next), .rot_end_next (pk_rot_end_next),
         .rot_last_next (pk_rot_last_next), .rot_valid (pr_rot_valid), .rot_data (pr_rot_data),
-        .rot_mask (pr_rot_mask), .rot_off (pr_rot_off), .rot_end (pr_rot_end), .rot_last (pr_rot_last)
+        .rot_mask (pr_rot_mask), .rot_off (pr_rot_off), .rot_have (pr_rot_have), .rot_ended (pr_rot_ended),
+        .rot_hdr0_we (pr_rot_hdr0_we)
     );
 
     tso_csum u_csum (
@@ -151,7 +153,8 @@ module bypass_timing_check #(
         .fs_gso (fs_gso), .fs_v6 (fs_v6), .fs_len (fs_len), .fs_gso_size (fs_gso_size),
         .fs_needs_csum (fs_needs_csum), .fs_csum_start (fs_csum_start), .fs_csum_offset (fs_csum_offset),
         .pk_rot_valid (pr_rot_valid), .pk_rot_data (pr_rot_data), .pk_rot_mask (pr_rot_mask),
-        .pk_rot_off (pr_rot_off), .pk_rot_end (pr_rot_end), .pk_rot_last (pr_rot_last),
+        .pk_rot_off (pr_rot_off), .pk_rot_have (pr_rot_have), .pk_rot_ended (pr_rot_ended),
+        .pk_rot_hdr0_we (pr_rot_hdr0_we),
         .pr_busy (pr_busy), .pr_done (pr_done), .pr_drop (pr_drop), .pr_cut (pr_cut), .pr_cut_at (pr_cut_at),
         .pr_need_end (pr_need_end), .pr_tp_we (pr_tp_we), .pr_tp_slot (pr_tp_slot), .pr_tp_data (pr_tp_data),
         .pr_rec_we (pr_rec_we), .pr_rec_slot (pr_rec_slot), .pr_rec_data (pr_rec_data),
