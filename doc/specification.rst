@@ -74,7 +74,10 @@ segmenter without its contexts and macros.
    * - Rotated beat copy
      - ``tso_rot_copy``
      - The parser's own copy of the packer's rotated beat registers, loaded with the same values
-       in the same cycles, so that it can sit between the packer and the parser.
+       in the same cycles, so that it can sit between the packer and the parser. In place of the
+       beat's end and last flag it holds the parser's byte count and end flag with the beat
+       counted, and the write enables of header bytes 12 to 31, so that the parser's same-cycle
+       decisions start at registers.
      - not planned
      - not present (306 flops, run 027)
    * - Header parser
@@ -232,7 +235,8 @@ cycle, the units see it at these edges:
    * - a+1
      - Tree stage 1 is registered, and the segment info entry of a segment end in this beat is
        written. The packer registers its write requests and the rotated beat, and the parser's
-       copy of the rotated beat loads the same values.
+       copy of the rotated beat loads the same values, the byte count and end flag with the beat
+       counted, and the write enables of header bytes 12 to 31.
    * - a+2
      - Tree stage 2 is registered. With an empty write queue and no read on the bank group, the
        buffer performs the write.

@@ -137,7 +137,7 @@ in `$FLOW_HOME` with the ASAP7 platform, Yosys, OpenROAD, Verilator, SymbiYosys 
 | `make signoff` | the block to GDS, A0's views, the whole `signoff` run (its `rebuilt` check compares `views/` with the views just built, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the own checks, then B0, its views and its sign-off. After it, `signoff run signoff/tso.toml -D variant=eco3 --release --out DIR` and `signoff run signoff/tso_b0.toml -D variant=b0 --release --out DIR` read the release bars |
 | `make b0`, `make signoff-b0` | the B0 timing ECO at 870 ps on the A0 block (`eco/b0.mk`), and its sign-off with `signoff/tso_b0.toml` and B0's own checks, among them `scripts/b0_changes.py` against 4% of A0's logic instances |
 | `make own-checks`, `make proofs` | the own checks alone, and the SymbiYosys proofs of the bypass-stale guard, the ring error flag, the record guarantees behind the segmenter's start with the `pend_empty` guard's counterexample, and the sum FIFO head |
-| `scripts/parser_equiv.sh REV` | equivalence of `rtl/tso_parser.v` with the parser at an earlier commit: Yosys's name-matched induction over the registers, then ABC's `dprove` of the whole miter if that does not prove every match |
+| `scripts/parser_equiv.sh REV` | equivalence of the parser with its copy of the rotated beat (`rtl/tso_rot_copy.v`, `rtl/tso_parser.v`) against those at an earlier commit, from the all-zero state: Yosys's name-matched induction over the registers; then, between the copy that holds the beat's end and last flag and the one that holds the byte count, end flag and early header write enables, induction over the relations in `scripts/formal/parser_relations.v` (`scripts/parser_step.py` writes the checks); then ABC's `dprove` and `pdr` of the whole miter |
 | `make views` | for A0 and B0, in `build/views/a0` and `build/views/b0`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, each Liberty view compared with flat timing (`compare.rst`), and the ECO scripts between A0 and B0 |
 
 `.ci/run` installs what the flow needs and runs `make ci`.
