@@ -85,3 +85,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 030-parser-decision-trials,2026-12-30,2ca7f65 (working tree),synthesis,,,,,,29611,,variant B (second copy of the beat's control registers); 870 ps without wires: pr_need_end +133.9 rec_a0 +22.5
 030-parser-decision-trials,2026-12-30,2ca7f65 (working tree),placement repair,-5.14,,,,,,,variant B; starting utilization 56.92%; 870 ps placement estimate: -44.8 ps and 1442 failing endpoints; after the tree step -60.9 ps; stopped
 030-parser-decision-trials,2026-12-30,2ca7f65 (working tree),synthesis,,,,,,29833,,variant C (decision module); stopped after synthesis
+031-parser-decisions-from-registers,2026-12-31,9dc7bfc (working tree),synthesis,,,,,,29572,,first step (copy registers; early header enables; per-step drops); 870 ps without wires: pr_need_end +216.6 pr_cut_at +51.1 rec_fields +31.4; placed at 870 ps: -39.4 ps and 1806 failing endpoints
+031-parser-decisions-from-registers,2026-12-31,9dc7bfc (working tree),synthesis,,,,,,29590,,with one-hot data offset picks and lk_doff_pos kept; placed at 870 ps: -36.8 ps and 342 failing endpoints
+031-parser-decisions-from-registers,2026-12-31,20ba856,synthesis,,,,,,29550,,870 ps without wires: pr_need_end +259.7 pr_cut_at +140.5 decided +168.4 rec_fields +89.6
+031-parser-decisions-from-registers,2026-12-31,e139fc4,placement repair,12.20,,,,,,,starting utilization 56.82%; placed at 870 ps: -37.3 ps and 282 failing endpoints
+031-parser-decisions-from-registers,2026-12-31,e139fc4,tree step repair,11.20,,6.00,,,,,-52.15 ps before the repair
+031-parser-decisions-from-registers,2026-12-31,e139fc4,global-route repair,23.69,,6.02,0,,,,-62.31 ps before the repair; 1360761 um

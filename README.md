@@ -38,20 +38,16 @@ off both levels:
   release 1.0's views). The A0 block reads -30.59 ps at 870 ps, where
   the plan asks for 40 ps of margin.
 
-Run 030 ([runs/030](runs/030-parser-decision-trials.rst)) tried regroupings of the parser's
-step decisions, with outputs proved equal to f27b482's, to shorten B0's worst paths. None read the
-block better than f27b482's RTL at placement or after the tree step, so commit b1ba16f returned
-the RTL to f27b482's and no new layout was made.
-
-Every layout and sign-off figure below is run 029's, of commit f27b482 (made from a checkout of
-commit cd4e4f3, whose RTL, constraints and flow scripts equal f27b482's); the RTL, constraints and
-flow scripts of the tree's latest commit equal f27b482's too. Bench figures name the RTL that they
-come from.
+Every layout and sign-off figure below, and the views, are run 029's, of commit f27b482. Commits
+20ba856 and e139fc4 changed the parser and its copy of the rotated beat, proved equal at their
+outputs to f27b482's by `scripts/parser_equiv.sh`; that RTL has not been laid out. Bench figures
+name the RTL that they come from.
 
 ## Targets and measured results
 
 Layout and sign-off figures are run 029's (commit f27b482). Bench figures give release 1.0's RTL
-and the repaired RTL of commit f27b482.
+and the repaired RTL of commit f27b482, whose figures the parser change of commit 20ba856 keeps
+(bench, `scripts/turnaround.sh`).
 
 | target | required | measured, A0 (909 ps) | measured, B0 (870 ps) | source in the run |
 |---|---|---|---|---|
@@ -77,7 +73,7 @@ and the repaired RTL of commit f27b482.
 | scan shift | every chain | 8 chains, 14,193 flops pass | 8 chains pass | `scripts/scan_shift.py` |
 | four-state reset | no control output unknown | passes | (same RTL) | `scripts/four_state.sh` |
 | coverage | 90% of lines and branches | 99.86% of lines, 99.64% of branches | the same | `signoff` coverage |
-| mutants | 26 of 30, 14 of 20 | release 1.0: 29 of 30 over all modules and 19 of 20 in control logic, 28 of 30 at the release bars. Repaired RTL (commit c09e44c): 30 of 30 over all modules, with 3 proved equivalent by the command, and 17 of 20 in control logic, by the design's own bench. The three control survivors are the bypass-stale guard's two terms, which `scripts/prove_bypass_stale.sh` proves unreachable, and the sum FIFO head's second-write term (`sum_wp1 == sum_rp`), which `scripts/prove_sum_head.sh` proves unreachable; sign-off counts them as survivors. The same figures and survivors on the sources of the latest commit, whose `plain` case fills the payload buffer under backpressure (design review row 73) | (same RTL) | `signoff` mutants, `make proofs` |
+| mutants | 26 of 30, 14 of 20 | release 1.0: 29 of 30 over all modules and 19 of 20 in control logic, 28 of 30 at the release bars. Repaired RTL (commit c09e44c): 30 of 30 over all modules, with 3 proved equivalent by the command, and 17 of 20 in control logic, by the design's own bench. The three control survivors are the bypass-stale guard's two terms, which `scripts/prove_bypass_stale.sh` proves unreachable, and the sum FIFO head's second-write term (`sum_wp1 == sum_rp`), which `scripts/prove_sum_head.sh` proves unreachable; sign-off counts them as survivors. The same figures and survivors on the sources of commit 9dc7bfc (f27b482's RTL), whose `plain` case fills the payload buffer under backpressure (design review row 73). Commit 20ba856's sources (the parser change): 29 of 30 over all modules and 17 of 20 in control logic, with the same three control survivors; the new survivor, `u_pack.mask_16[16]` stuck at 1 in the early write enable of header byte 16 in the copy of the rotated beat, is by reasoning not seen at any output, but no proof of that was run and no test kills it ([runs/031](runs/031-parser-decisions-from-registers.rst)) | (same RTL) | `signoff` mutants, `make proofs` |
 | hand-off views | Liberty read back against flat timing | within 0.46 ps at every port and corner | within 0.46 ps | `make views` |
 
 ## What is closed and what is open
@@ -109,7 +105,9 @@ Open, the first five standing in `signoff/pending` with their figures:
   a second copy of the beat's control registers): at 870 ps the placed blocks read -57.7 and
   -44.8 ps against -37.5 ps for f27b482's RTL, as synthesis and placement moved unchanged parser
   paths by as much as the changes gained, and the RTL was returned
-  ([runs/030](runs/030-parser-decision-trials.rst)).
+  ([runs/030](runs/030-parser-decision-trials.rst)). Commits 20ba856 and e139fc4 start the
+  decisions at registers ([runs/031](runs/031-parser-decisions-from-registers.rst)); that RTL has
+  not been laid out.
 - Clock tree: insertion (343.4 ps) and skew (57.5 ps) pass at SS, and clock slew fails at 67.7 ps
   against 60 ps on one west trunk net of about 100 um of M6 and M7 to three buffers, whose driver's
   output reads 17.1 ps, at both levels ([runs/029](runs/029-empty-frame-layout.rst)).
