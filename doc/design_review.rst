@@ -903,10 +903,15 @@ open while its check fails on the latest routed block.
        tried: cofactors of the beat's valid, split drop terms, parallel-prefix arithmetic, a
        second copy of the beat's control registers, and a module of their own. None read the
        block better than the laid-out RTL at placement or after the tree step, since synthesis
-       and placement moved unchanged parser paths by as much; the RTL stays as laid out in run
-       029.
-     - Run 030 (trial syntheses, placements and tree steps at 870 ps), B0 sign-off of run 029
-     - open (-18.87 ps at 870 ps in run 029)
+       and placement moved unchanged parser paths by as much. The parser now starts its
+       decisions at registers: the copy of the rotated beat holds the byte count, the end flag
+       and the write enables of header bytes 12 to 31, one-hot registers pick the data offset,
+       and each step's loads read that step's drop alone, with outputs proved equal to the
+       earlier RTL by ``scripts/parser_equiv.sh``.
+     - Runs 030 and 031 (trial syntheses and placements at 870 ps), B0 sign-off of run 029, the
+       A0 block and B0 routed step of run 032
+     - open: -18.87 ps at 870 ps in run 029's B0 sign-off; run 032's A0 block reads -24.38 ps
+       at 870 ps against run 029's -30.59 ps, and its B0 round has not been signed off
    * - 73
      - No bench run filled the payload buffer: the ``workload`` case runs with ``m_axis_tready``
        always high, and the cases with backpressure send frames of at most about 3,000 bytes, so

@@ -91,3 +91,13 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 031-parser-decisions-from-registers,2026-12-31,e139fc4,placement repair,12.20,,,,,,,starting utilization 56.82%; placed at 870 ps: -37.3 ps and 282 failing endpoints
 031-parser-decisions-from-registers,2026-12-31,e139fc4,tree step repair,11.20,,6.00,,,,,-52.15 ps before the repair
 031-parser-decisions-from-registers,2026-12-31,e139fc4,global-route repair,23.69,,6.02,0,,,,-62.31 ps before the repair; 1360761 um
+032-parser-decisions-layout,2027-01-01,e139fc4,synthesis,,,,,,29550,,parser decisions from registers; same as run 031
+032-parser-decisions-layout,2027-01-01,e139fc4,placement,12.20,,,,,,,repair; worst u_parser/hs_a0_sum[14]; 56.82% starting utilization; 58.57% after repair
+032-parser-decisions-layout,2027-01-01,e139fc4,clock tree,11.20,,6.00,,,,,repair from -52.15; worst u_parser/rec_k2[15]; 1603 hold buffers
+032-parser-decisions-layout,2027-01-01,e139fc4,global route,23.69,,6.02,0,,,,repair from -62.31; worst u_csum/g_entry[31].info_q[1]; 1360761 um; 186 hold buffers
+032-parser-decisions-layout,2027-01-01,e139fc4,detailed route,,,,,0,,,1 h 18 min on 14 threads; 12 iterations; 1176307 um; 43.2 GB peak
+032-parser-decisions-layout,2027-01-01,e139fc4,closing round 1,14.54,,2.10,,0,,,sign-off extraction of the routed block; 10 slew buffers and 59 hold buffers; route 0 violations at the first attempt
+032-parser-decisions-layout,2027-01-01,e139fc4,closing round 2,14.62,,8.00,,0,,,sign-off extraction of round 1; no change
+032-parser-decisions-layout,2027-01-01,e139fc4,threshold round,14.62,,8.00,,,,,sign-off extraction of round 2; 4 swaps to SLVT; worst u_unpack/s2_shift[4] to u_egress/m_axis_tdata[44]; clock tree passes (333.2/55.1/55.2 ps at SS); SLVT 14.84%; scan shift passes
+032-parser-decisions-layout,2027-01-01,e139fc4,B0 A0 block at 870 ps,-24.38,,8.00,,,,,sign-off extraction of the threshold round's block
+032-parser-decisions-layout,2027-01-01,e139fc4,B0 routed step repair,-0.56,,,,,,,870 ps; 131 threshold swaps (-14.52 ps) then 102 resized (47 up 55 VT); the repair's own timing before its route
