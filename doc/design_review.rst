@@ -911,7 +911,8 @@ open while its check fails on the latest routed block.
      - Runs 030 and 031 (trial syntheses and placements at 870 ps), B0 sign-off of run 029, the
        A0 block and B0 routed step of run 032
      - open: -18.87 ps at 870 ps in run 029's B0 sign-off; run 032's A0 block reads -24.38 ps
-       at 870 ps against run 029's -30.59 ps, and its B0 round has not been signed off
+       at 870 ps against run 029's -30.59 ps, and its B0 routed step +1.04 ps with sign-off's
+       extraction; B0 has not been signed off
    * - 73
      - No bench run filled the payload buffer: the ``workload`` case runs with ``m_axis_tready``
        always high, and the cases with backpressure send frames of at most about 3,000 bytes, so

@@ -97,12 +97,15 @@ of the block that it starts from.
        buffers; route 0 violations in 35 min 50 s on 14 threads, 44.2 GB at peak
      - 102 resized (47 upsized, 55 threshold swaps); 89 instances added, resized or moved, wires
        taken off 266 nets
+   * - ``b0``: the routed step's block, at the last step's start
+     - setup +1.04 ps, hold +8.01 ps, with sign-off's own extraction of ``b0r``
+     -
 
 Where the run stands
 --------------------
 
 The B0 round's last step (``b0``), which starts from sign-off's extraction of the routed step's
-block, was started at about 12:00 and stopped with the machine before it ended; B0's sign-off, A0's
+block, read that block at +1.04 ps and was stopped with the machine before it ended; B0's sign-off, A0's
 sign-off and B0's views have not run. ``views/a0`` holds the A0 views that ``make views`` wrote
 from the threshold round's block (every Liberty view within 0.40 ps of flat timing at every port
 and corner, at SS, TT and FF). The run goes on from the flow folder: ``make b0`` redoes only the

@@ -101,3 +101,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 032-parser-decisions-layout,2027-01-01,e139fc4,threshold round,14.62,,8.00,,,,,sign-off extraction of round 2; 4 swaps to SLVT; worst u_unpack/s2_shift[4] to u_egress/m_axis_tdata[44]; clock tree passes (333.2/55.1/55.2 ps at SS); SLVT 14.84%; scan shift passes
 032-parser-decisions-layout,2027-01-01,e139fc4,B0 A0 block at 870 ps,-24.38,,8.00,,,,,sign-off extraction of the threshold round's block
 032-parser-decisions-layout,2027-01-01,e139fc4,B0 routed step repair,-0.56,,,,,,,870 ps; 131 threshold swaps (-14.52 ps) then 102 resized (47 up 55 VT); the repair's own timing before its route
+032-parser-decisions-layout,2027-01-01,e139fc4,B0 routed step,1.04,,8.01,,0,,,870 ps; sign-off extraction after the route (35 min 50 s; 0 violations); the last step's start

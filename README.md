@@ -47,8 +47,9 @@ yet. Its A0 block (the threshold round's), timed with sign-off's own extraction,
 +14.62 ps at SS and hold +8.00 ps at FF at 909 ps, and -24.38 ps at 870 ps (run 029: -30.59 ps);
 its clock tree check passes at every corner (insertion 333.2 ps, skew 55.1 ps and slew 55.2 ps at
 SS), and `views/a0` holds its views. B0's routed step read -14.52 ps after its threshold swaps and
--0.56 ps by its repair's own timing, and its route ended with 0 violations; B0's last step and
-sign-off, and A0's sign-off, have not run.
+-0.56 ps by its repair's own timing, and its route ended with 0 violations; timed with
+sign-off's own extraction, that routed block reads setup +1.04 ps at SS and hold +8.01 ps at FF at
+870 ps. B0's last step and sign-off, and A0's sign-off, have not run.
 
 Every sign-off figure below, every B0 layout figure and `views/b0` are run 029's, of commit
 f27b482, whose parser RTL is not the tree's. Rows that run 032 has measured give its figure too.
